@@ -86,8 +86,12 @@ export PLACED_DEF              = $(FLOW_BUILD)/placed.def
 # turned the spread into a chain of single inverters. The leaves drive at most
 # 8 pins, the library's fanout limit, and the skew bound keeps the builder from
 # spending skew on timing. A hold margin of 0.1 ns left 2 ps at sign-off.
+# The builder is held to buffers, because it once put an inverter straight
+# after a clock gate.
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_trunk.tcl
-export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.3
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 8 -max_skew 0.3 \
+                                -repair_clock_nets \
+                                -buf_list "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16"
 export HOLD_SLACK_MARGIN      = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
@@ -100,6 +104,9 @@ export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+
+# Hold into the SRAMs is repaired once more on the extracted routed layout.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
 
 # Decap cells break Metal1 spacing next to some cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
@@ -125,4 +132,5 @@ $(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/stage_report.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/stage_report.tcl
+$(STAGE_RESULTS)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(POST_FINAL_REPORT_TCL)

@@ -38,9 +38,10 @@ SOUTH_PITCH = 0.96
 SIDE_PITCH = 1.68
 WINDOW_MIN = 130.0
 
-# Each lane receiver (about 1,000 cells, 0.03 mm2) is fenced this deep into the
-# west band, so that its clock tree and Gray pointers stay short.
-LANE_DEPTH = 120.0
+# Each lane receiver is fenced into its quarter of the west band, so that its
+# clock tree and Gray pointers stay short. The fence is as deep as the lane's
+# cells need at the core's utilization, with the same growth.
+LANE_UNIT = "g_lane[0].u_lane_rx."
 
 SCAN_TWIN = {
     "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
@@ -83,12 +84,14 @@ def cell_areas():
     return areas
 
 
-def netlist_area(path, areas):
+def netlist_area(path, areas, prefix=""):
     text = open(path).read()
     body = text[text.index(";", text.index("module ")):]
     cells = flops = 0
     area = scan_area = 0.0
-    for master in re.findall(r"^\s*(sg13g2_\w+)\s+\S+\s*\(", body, re.M):
+    for master, name in re.findall(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\(", body, re.M):
+        if not name.lstrip("\\").startswith(prefix):
+            continue
         cells += 1
         area += areas[master]
         if master in SCAN_TWIN:
@@ -142,6 +145,8 @@ def main():
 
     cells, flops, synth_area, scan_area = netlist_area(args.netlist, cell_areas())
     cell_area = (synth_area + scan_area) * (1 + GROWTH)
+    _, _, lane_synth_area, lane_scan_area = netlist_area(args.netlist, cell_areas(), LANE_UNIT)
+    lane_area = (lane_synth_area + lane_scan_area) * (1 + GROWTH)
     core_area = (cell_area + macro_area) / UTILIZATION
 
     # --------------------------------------------------------------------------
@@ -287,11 +292,12 @@ def main():
     # Lane fences at the west pins, lane 0 northmost
     # --------------------------------------------------------------------------
 
+    lane_depth = snap(lane_area / (UTILIZATION * lane_height), SITE_WIDTH)
     regions = []
     for lane in range(lanes):
         top = band_high - lane * lane_height
         regions.append({"name": f"lane{lane}", "unit": f"g_lane[{lane}].u_lane_rx",
-                        "box": [core[0], round(top - lane_height, 3), round(core[0] + LANE_DEPTH, 3), round(top, 3)]})
+                        "box": [core[0], round(top - lane_height, 3), round(core[0] + lane_depth, 3), round(top, 3)]})
 
     placed_cell_area = synth_area + scan_area
     plan = {
@@ -310,6 +316,7 @@ def main():
             "placed_utilization": round((placed_cell_area + macro_area) / (core_w * core_h), 3),
             "core_area_um2": round(core_w * core_h), "row_width_um": round(row_width, 3),
             "row_gap_um": gap,
+            "lane_area_um2": round(lane_area), "lane_depth_um": lane_depth,
             "aspect": round(die[2] / die[3], 3),
         },
     }
@@ -330,6 +337,7 @@ def main():
           f"macros {macro_area / 1e6:.3f} mm2")
     print(f"south window {plan['window']['width']:.1f} um for {south_pins} pins, "
           f"utilization at placement {sizing['placed_utilization'] * 100:.1f}%")
+    print(f"lane fences {lane_depth:.2f} x {lane_height:.1f} um for {lane_area:.0f} um2 of lane cells each")
     return 0
 
 

@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
   incr gates
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal] && ![string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]} {
-      utl::error FLW 941 "clock gate [$inst getName] drives [[$iterm getInst] getName] without a buffer"
+      utl::error FLW 941 "clock gate [$inst getName] drives [[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName]) without a buffer"
     }
   }
 }
@@ -32,38 +32,81 @@ puts "all $gates clock gates drive buffers only"
 
 # The chains are stitched after the port buffers of placement, and repair can
 # take a port buffer out again, so a port can meet logic directly. Each such
-# port gets a buffer of its own, held against later repair.
-set clock_ports {core_clk hclk rclk0 rclk1 rclk2 rclk3}
-set port_buffers {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  set net  [$bterm getNet]
-  if {[$bterm getSigType] in {POWER GROUND} || $name in $clock_ports || $net eq "NULL"} {
-    continue
-  }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
+# port gets a buffer of its own, and the port's net is then held against
+# repair, which otherwise hangs loads on it again.
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set clock_ports {core_clk hclk rclk0 rclk1 rclk2 rclk3}
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net  [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $name in $clock_ports || $net eq "NULL"} {
+      continue
     }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+          -buffer_name port_input -net_name port_input]
+      } else {
+        set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+          -buffer_name port_output -net_name port_output]
+      }
+      lappend buffers [get_name $buffer]
+    }
+    set_dont_touch [get_nets [[$bterm getNet] getName]]
   }
-  if {!$bare} {
+  if {[llength $buffers] > 0} {
+    set_dont_touch $buffers
+  }
+  detailed_placement
+  puts "buffered [llength $buffers] ports that met logic directly"
+}
+
+buffer_bare_ports
+
+# ------------------------------------------------------------------------------
+# Clock roots
+# ------------------------------------------------------------------------------
+
+# The lane trees are small enough that the builder hangs every leaf buffer on
+# the port's own net, past the library's fanout limit of 8. Such a root is
+# split into groups of neighbouring loads, each behind a buffer of its own, so
+# every branch gains the same stage.
+set fanout_limit 8
+foreach port {core_clk hclk rclk0 rclk1 rclk2 rclk3} {
+  set net   [[$block findBTerm $port] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $x "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  if {[llength $loads] <= $fanout_limit} {
     continue
   }
-  if {[$bterm getIoType] eq "INPUT"} {
-    set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
-      -buffer_name port_input -net_name port_input]
-  } else {
-    set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
-      -buffer_name port_output -net_name port_output]
+  set groups [expr {int(ceil([llength $loads] / double($fanout_limit)))}]
+  if {$groups > $fanout_limit} {
+    utl::error FLW 942 "clock root $port has [llength $loads] loads"
   }
-  lappend port_buffers [get_name $buffer]
-}
-if {[llength $port_buffers] > 0} {
-  set_dont_touch $port_buffers
+  set size  [expr {int(ceil([llength $loads] / double($groups)))}]
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set pins {}
+    foreach load [lrange $loads $first [expr {$first + $size - 1}]] {
+      lappend pins [get_pins [lindex $load 1]]
+    }
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 \
+      -buffer_name ${port}_root -net_name ${port}_root
+  }
+  puts "clock root $port split into $groups groups of at most $size loads"
 }
 detailed_placement
-puts "buffered [llength $port_buffers] ports that met logic directly"
 
 # ------------------------------------------------------------------------------
 # Constraints on the built tree
@@ -83,6 +126,7 @@ estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement
+buffer_bare_ports
 estimate_parasitics -placement
 
 stage_report cts

@@ -142,6 +142,9 @@ dict for {root group} $units {
 # Stitch, scan_in through every SCD to scan_out
 # ------------------------------------------------------------------------------
 
+set db          [ord::get_db]
+set scan_enable [port_net scan_en in]
+
 file mkdir [file dirname $::env(SCAN_REPORT)]
 set report [open $::env(SCAN_REPORT) w]
 puts $report [format "%-6s %-9s %6s  %s" chain clock flops "first ... last"]
@@ -158,10 +161,21 @@ foreach chain [lsort -integer [dict keys $chains]] {
     }
   }
 
+  # Functional mode holds each scan output low, as the RTL ties it, so a chain
+  # that ends on a register without a reset shows no unknown at its port.
+  set last  [lindex $flops end]
+  set gate  [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm X] connect $gated
+  $gate setLocation {*}[$last getLocation]
+  $gate setPlacementStatus PLACED
+
   set sink [port_net "scan_out\[$chain\]" out]
   set tie [$sink getNet]
   $sink disconnect
-  $sink connect $net
+  $sink connect $gated
   if {$tie ne "NULL" && [llength [$tie getITerms]] == 1 && [llength [$tie getBTerms]] == 0} {
     set tie_cell [[lindex [$tie getITerms] 0] getInst]
     odb::dbInst_destroy $tie_cell
@@ -169,7 +183,6 @@ foreach chain [lsort -integer [dict keys $chains]] {
   }
 
   set first [lindex $flops 0]
-  set last  [lindex $flops end]
   set root  [clock_root [[$first findITerm CLK] getNet]]
   puts $report [format "%-6d %-9s %6d  %s ... %s" $chain $root [llength $flops] [$first getName] [$last getName]]
   if {[llength $flops] > 2000} {
@@ -177,4 +190,5 @@ foreach chain [lsort -integer [dict keys $chains]] {
   }
 }
 close $report
+global_connect
 puts "stitched [dict size $chains] scan chains, see $::env(SCAN_REPORT)"

@@ -149,6 +149,12 @@ def plant(layout, masters, faults):
                 if (flop, "SCD") in ends:
                     ends.remove((flop, "SCD"))
                     break
+        elif kind == "ungate_output":
+            gate = f"scan_out_gate_{fault['chain']}"
+            for ends in layout["nets"].values():
+                if (gate, "B") in ends:
+                    ends.remove((gate, "B"))
+                    break
 
 
 # ------------------------------------------------------------------------------
@@ -394,11 +400,30 @@ def check_chains(report, layout, masters, plan):
             net = net_of.get((buffers[0], "X"))
         return False
 
+    # Every net that scan_en reaches through its buffer tree
+    enable_nets = set()
+    pending = [net_of.get(("PIN", "scan_en"))]
+    while pending:
+        net = pending.pop()
+        if net is None or net in enable_nets:
+            continue
+        enable_nets.add(net)
+        for instance, pin in nets.get(net, []):
+            if instance != "PIN" and pin == "A" and components[instance]["master"].startswith("sg13g2_buf"):
+                pending.append(net_of.get((instance, "X")))
     domains = plan["core_chains"] * ["core_clk"] + [f"rclk{n}" for n in range(plan["lanes"])] + ["hclk"]
     seen = set()
     for chain, domain in enumerate(domains):
         net = past_buffers(net_of.get(("PIN", f"scan_in[{chain}]")), True)
         out_net = past_buffers(net_of.get(("PIN", f"scan_out[{chain}]")), False)
+
+        # Each chain leaves through an AND gate that scan_en opens, so that the
+        # port stays low in functional mode.
+        gates = [i for i, p in nets.get(out_net, []) if i != "PIN" and p == "X"
+                 and components[i]["master"].startswith("sg13g2_and2")]
+        gated = len(gates) == 1 and net_of.get((gates[0], "B")) in enable_nets
+        if gated:
+            out_net = net_of.get((gates[0], "A"))
         order = []
         while net and not reaches(net, out_net) and len(order) <= len(scan_flops):
             nexts = [i for i in scan_loads(net) if i not in seen]
@@ -411,9 +436,10 @@ def check_chains(report, layout, masters, plan):
         roots = collections.Counter(clock_root(flop) for flop in order)
         last = order[-1] if order else ""
         first_stage = re.search(r"\.stage1(\[|\$|$)", last) is not None
-        ok = complete and set(roots) == {domain} and len(order) <= CHAIN_MAX and not first_stage
+        ok = complete and gated and set(roots) == {domain} and len(order) <= CHAIN_MAX and not first_stage
         report.check(ok, "chains", f"chain {chain}: {len(order)} flops on {', '.join(str(r) for r in roots) or 'none'}"
-                     + ("" if complete else ", broken before scan_out") + (", ends on a first stage" if first_stage else ""))
+                     + ("" if complete else ", broken before scan_out") + ("" if gated else ", scan_out not gated by scan_en")
+                     + (", ends on a first stage" if first_stage else ""))
     report.check(seen == scan_flops, "chains", f"{len(scan_flops - seen)} scan flops on no chain")
 
 
