@@ -2,14 +2,14 @@
 # puku_rng.toml  Sign-off configuration of the tracker
 # ==============================================================================
 
-include = "signoff/puku_rng.limits.toml"
+include = ["signoff/puku_rng.limits.toml", "signoff/puku_rng.feeds.toml"]
 design  = "design.json"
 
 # Flow results, which a run can point elsewhere with -D
 [vars]
 synth  = "build/flow/synth/puku_rng.v"
-layout = "build/flow/placed.def"
-gds    = "build/flow/puku_rng.gds"
+layout = "build/flow/routed/puku_rng.def"
+gds    = "build/flow/routed/puku_rng.gds"
 
 [files]
 synth = "$synth"
