@@ -9,7 +9,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 
-.PHONY: all lint model unit bench function early readme-picture ci signoff clean
+.PHONY: all lint model unit bench function early layout-checks measure feed-points readme-picture ci signoff clean
 
 all: place
 
@@ -39,20 +39,47 @@ bench:
 # ------------------------------------------------------------------------------
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 12 --out build/checks/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 12 --out build/checks/function
 
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/checks/early
 
 floorplan-check floorplan-check-faults placed-picture: place
 
+# The routed layout's constraints, macros, grid, wires and slack. A miss fails
+# unless signoff/pending lists it.
+layout-checks: final
+	signoff run $(CONFIG) --only constrained,sdc,exceptions,placement,macros,grid,routing,slack -j 12 \
+	  --out build/checks/layout
+
+# ------------------------------------------------------------------------------
+# Own measurements on the routed layout
+# ------------------------------------------------------------------------------
+
+ROUTED  = build/flow/routed
+MEASURE = build/measure
+
+measure: final
+	python3 tools/four_state.py --netlist $(ROUTED)/puku_rng.v --out $(MEASURE)/four_state
+	python3 tools/scan_shift.py --design $(ROUTED)/puku_rng.v --chains build/flow/reports/scan_chains.txt \
+	  --out $(MEASURE)/scan_shift
+	python3 tests/gray_bus/run.py --def $(ROUTED)/puku_rng.def --out $(MEASURE)/gray_bus
+	python3 tests/clock_tree/run.py --def $(ROUTED)/puku_rng.def --out $(MEASURE)/clock_tree
+
+# The chip's feed points follow the block's TopMetal1 straps.
+feed-points: final
+	python3 flow/feed_points.py --def $(ROUTED)/puku_rng.def --out signoff/puku_rng.feeds.toml
+
 # The README's picture is the placed picture reduced to 900 pixels and 32 colours.
 readme-picture: placed-picture
 	mkdir -p doc/images
 	convert $(PLACED_PICTURE) -resize 900x -colors 32 doc/images/puku_rng_placed.png
 
-signoff:
+# From a clean checkout: the level to GDS, every sign-off check, then the
+# project's own measurements.
+signoff: final
 	signoff run $(CONFIG) --out build/signoff/puku_rng
+	$(MAKE) measure
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -62,11 +89,14 @@ ci:
 	python3 tests/ci_steps.py \
 	  "reference models=$(MAKE) model" \
 	  "unit testbenches=$(MAKE) unit" \
-	  "lock, design, bench and mutants=$(MAKE) function" \
+	  "lock, design, bench, coverage and mutants=$(MAKE) function" \
 	  "flow through placement=$(MAKE) place" \
 	  "early constraints=$(MAKE) early" \
 	  "floorplan and scan targets=$(MAKE) floorplan-check" \
-	  "floorplan check fails on planted faults=$(MAKE) floorplan-check-faults"
+	  "floorplan check fails on planted faults=$(MAKE) floorplan-check-faults" \
+	  "flow through detailed routing to GDS=$(MAKE) final" \
+	  "layout checks=$(MAKE) layout-checks" \
+	  "equivalence of the routed netlist=$(MAKE) equiv"
 
 clean:
 	rm -rf build/checks build/flow

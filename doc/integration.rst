@@ -33,6 +33,17 @@ feed points at the crossings of the chip's TopMetal2 straps with the block's
 TopMetal1 straps. The chip's own grid drop adds to this figure, so the chip
 budget must leave the block its 3%.
 
+The chip's grid over the block is assumed as in the following table. Sign-off
+places a feed point at every crossing of these straps with a block strap of
+the same net, and a chip grid that is coarser than this must be checked again.
+
+============== ========= ======================= ====================================
+Net            Layer     Pitch                   First strap above the south edge
+============== ========= ======================= ====================================
+``VDD``        TopMetal2 150 µm                  37.5 µm
+``VSS``        TopMetal2 150 µm                  112.5 µm
+============== ========= ======================= ====================================
+
 Clocks and resets
 -----------------
 
