@@ -65,6 +65,7 @@ measure: final
 	  --out $(MEASURE)/scan_shift
 	python3 tests/gray_bus/run.py --def $(ROUTED)/puku_rng.def --out $(MEASURE)/gray_bus
 	python3 tests/clock_tree/run.py --def $(ROUTED)/puku_rng.def --out $(MEASURE)/clock_tree
+	python3 tools/annotation.py --def $(ROUTED)/puku_rng.def --out $(MEASURE)/annotation
 
 # The chip's feed points follow the block's TopMetal1 straps.
 feed-points: final

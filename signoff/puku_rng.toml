@@ -96,6 +96,15 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after placement"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave with zero wait states answers SEQ as NONSEQ and BUSY as IDLE, so only HTRANS[1] is decoded"
+
+# ------------------------------------------------------------------------------
 # Crossings, resets
 # ------------------------------------------------------------------------------
 
