@@ -63,9 +63,12 @@ measure: final
 	python3 tools/four_state.py --netlist $(ROUTED)/puku_rng.v --out $(MEASURE)/four_state
 	python3 tools/scan_shift.py --design $(ROUTED)/puku_rng.v --chains build/flow/reports/scan_chains.txt \
 	  --out $(MEASURE)/scan_shift
-	python3 tests/gray_bus/run.py --def $(ROUTED)/puku_rng.def --out $(MEASURE)/gray_bus
-	python3 tests/clock_tree/run.py --def $(ROUTED)/puku_rng.def --out $(MEASURE)/clock_tree
+	python3 tests/gray_bus/run.py --def $(ROUTED)/puku_rng.def --spef $(ROUTED)/puku_rng.spef --out $(MEASURE)/gray_bus
+	python3 tests/clock_tree/run.py --def $(ROUTED)/puku_rng.def --spef $(ROUTED)/puku_rng.spef --out $(MEASURE)/clock_tree
 	python3 tools/annotation.py --def $(ROUTED)/puku_rng.def --out $(MEASURE)/annotation
+	python3 tools/latency.py --cases tests/cases/latency_faults.json
+	python3 tests/ta_latency/run.py --faults tests/cases/ta_latency_faults.json
+	python3 tests/utilization/run.py
 
 # The chip's feed points follow the block's TopMetal1 straps.
 feed-points: final

@@ -93,14 +93,14 @@ it.
      - The width comes from the SRAM row plus a window of at least 130 um, the
        height from the measured area at 62%. The 5 mm2 figure of the
        statement of work is reported as exceeded.
-     - run 04: outline 3,286.6 x 1,655.6 um (5.44 mm2), 56% placed, south window 173.8 um for 139 pins
+     - run 04: outline 3,286.6 x 1,655.6 um (5.44 mm2), 56% placed, south window 173.8 um for 139 pins; run 05 (routed): 59.9% of the core in cells and SRAMs, same outline and window, floorplan check on every landing
    * - R9
      - A downlink NCO on the core clock either adds a stage or integrates a
        converted rate known only to 300 ppm.
      - moderate
      - The downlink phase follows the carrier NCO through the turnaround ratio
        on each sample, within 5 stages of the carrier NCO's phase register.
-     - bench runs ``latency`` (downlink phase exact on every sample, equal pin cycle for every channel) and ``track`` (open, fails), channel unit test
+     - bench runs ``latency`` (downlink phase exact on every sample, equal pin cycle for every channel) and ``track``, channel unit test
    * - R10
      - With enables held for both cycles of a two-cycle SRAM read, the macro
        reads again at the middle edge, so the real path is one cycle.
@@ -112,13 +112,13 @@ it.
      - A vertical clock trunk on horizontal Metal5 meets every strap.
      - moderate
      - The trunk runs on Metal4 up the centreline, which no SRAM blocks.
-     - clock tree run of the first full pass (not yet run)
+     - run 05: trunk held to Metal4 on the centreline by global routing, routed core insertion 1.977 ns and skew 0.496 ns (``tests/clock_tree``)
    * - R12
      - The insertion budget added to 3.08 ns, over the 3.0 ns limit.
      - moderate
      - 0.2 ns port buffer, 0.3 ns trunk, 1.0 ns spreading, 0.9 ns local,
        about 2.5 ns derated, and a buffer after every clock gate.
-     - insertion and skew report of the first full pass (not yet run)
+     - run 05: 1.977 ns at the latest register against 3.0 ns, port buffer and trunk 0.37 ns together, the flow's check that every clock gate drives buffers
    * - R13
      - The bins hold one component of a search, the next component
        overwrites them, and a full-scale signal wraps a 24-bit bin.
@@ -133,7 +133,7 @@ it.
      - moderate
      - 16-bit values relative to full-width references, and prediction only
        from entries written under confirmed lock.
-     - coast unit test; bench run ``coast`` (open, fails before its checks)
+     - coast unit test; bench run ``coast``
    * - R15
      - A 64-bit entry read in two transfers can be written by the unit
        between them.
@@ -146,7 +146,7 @@ it.
      - low
      - A toggle synchronizer for the overflow flag and a ``puku_sync`` into an
        hclk register for ``irq``.
-     - crossings check of the sign-off command (first full pass)
+     - crossings check of the first whole sign-off run on the routed layout (run 05), 11 of 11 items passed
    * - R17
      - The release latency table started at the capture edge and read low.
      - low

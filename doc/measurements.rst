@@ -11,26 +11,32 @@ Layout measurements
 Design
 ------
 
-Two groups of targets are measured on the routed layout by the project's own
-scripts, because the sign-off command does not judge them: the delay and
-bit-to-bit skew of the eight Gray pointer buses, and the insertion delay and
-skew of every clock tree. Both scripts read the routed DEF, the functional
+The targets that the sign-off command does not judge are measured on the
+routed layout by the project's own scripts. Two of them time the layout: the
+delay and bit-to-bit skew of the eight Gray pointer buses, and the insertion
+delay and skew of every clock tree. They read the routed DEF, the functional
 mode constraints and parasitics at the slow corner, and time the layout in
-OpenROAD's timer with every clock propagated.
+OpenROAD's timer with every clock propagated. Three more read the final
+netlist or the DEF: the release latency simulation, the register stages from
+each channel's NCO to the east pins, and the utilization.
 
-============================ ================================================
-Script                       Measures
-============================ ================================================
-``tests/gray_bus/run.py``    delay of every bit and skew of every Gray bus
-``tests/clock_tree/run.py``  insertion delay and skew of every clock
-============================ ================================================
+================================ ================================================
+Script                           Measures
+================================ ================================================
+``tests/gray_bus/run.py``        delay of every bit and skew of every Gray bus
+``tests/clock_tree/run.py``      insertion delay and skew of every clock
+``tools/latency.py``             release latency over 20 resets, final netlist
+``tests/ta_latency/run.py``      register stages from the NCO to the ``ta_*``
+                                 pins, final netlist
+``tests/utilization/run.py``     cell and macro area over the core area
+================================ ================================================
 
 The limits are those of the statement of work (Requirements) and are the
 following. A figure above its limit is a miss.
 
-========================================== ==========
+========================================== =================================
 Quantity                                   Limit
-========================================== ==========
+========================================== =================================
 Gray bus delay, every bit                  6.0 ns
 Gray bus skew, every bus                   1.0 ns
 ``core_clk`` insertion delay               3.0 ns
@@ -38,7 +44,11 @@ Gray bus skew, every bus                   1.0 ns
 ``rclk0`` to ``rclk3`` insertion delay     2.7 ns
 ``rclk0`` to ``rclk3`` skew, each clock    0.5 ns
 ``hclk`` insertion delay and skew          reported
-========================================== ==========
+Release latency, latest lane               24 core cycles
+Release latency spread over 20 resets      one core cycle
+NCO to ``ta_*`` pins, every channel        5 register stages, all equal
+Utilization, cells and macros              62%
+========================================== =================================
 
 Timing conditions
 -----------------
@@ -168,6 +178,171 @@ Clock tree  clock pin of ``g_lane[0].u_lane_rx.wr_bin_q[0]`` unhooked DEF copy  
 Clock tree  0.6 pF on one ``rclk1`` leaf net                          SPEF copy  ``rclk1:skew``
 Clock tree  1.5 pF on one ``rclk2`` leaf net                          SPEF copy  ``rclk2:insertion``
 =========== ========================================================= ========== ===================
+
+Release latency on the netlist
+------------------------------
+
+The latency run of the top-level testbench (``+test=latency +seed=2``) is
+repeated on the final netlist of the layout by ``tools/latency.py``. The
+netlist is simulated at gate level in four states from an unknown start, with
+the kit's cell and SRAM models and no delays. The testbench, its files, the
+seed and the core period are those of ``design.json``, so the run is the one
+that the testbench makes on the RTL with the netlist in place of the RTL.
+
+The testbench finds the release of every word from the ``ta_phase`` changes at
+the east pins, as the chapter Verification describes in Release latency at the
+pins, and prints the shortest and the longest latency of the latest lane
+over 20 core resets. The latency is counted from the marker valid at its pin,
+with the lane clocks at random offsets within +/-300 ppm and at random phases.
+The script prints the following figures, the first two as the testbench
+prints them.
+
+============================ =================================================
+Figure                       Meaning
+============================ =================================================
+``latency_min_cycles``       shortest latency of the latest lane, core cycles
+``latency_max_cycles``       longest latency of the latest lane, core cycles
+``latency_spread_cycles``    longest less shortest, over all 20 resets
+============================ =================================================
+
+The run passes when the testbench passes, all 20 resets are measured, the
+longest latency is at most 24 core cycles and the spread is within one core
+cycle. The spread limit and the reset count are read from the testbench
+packages, so the tolerance is the one that the chapter Verification gives in
+Tolerances. Because the cells have no delay, the figure holds the
+pipeline of the layout's logic, its scan flip-flops, clock gates and hold
+buffers included, but not the insertion of the lane trees and the delay of
+the Gray buses, which the two timing scripts measure.
+
+The script is run as follows, and with ``--cases`` it runs the netlist as
+given and then every planted fault of the file.
+
+.. code-block:: sh
+
+   python3 tools/latency.py --netlist build/flow/routed/puku_rng.v
+   python3 tools/latency.py --cases tests/cases/latency_faults.json
+
+A planted fault makes one release register of the deskew a two-stage delay,
+with one more flip-flop on the same clock and reset in a copy of the netlist.
+The cases are the following.
+
+======================== ================================================ =======================
+Case                     Register made a two-stage delay                  Caught as
+======================== ================================================ =======================
+``delay_release_lane0``  ``u_deskew.g_lane[0].u_lane.strobe_q``           spread above the limit
+``delay_release_lane3``  ``u_deskew.g_lane[3].u_lane.strobe_q``           spread above the limit
+======================== ================================================ =======================
+
+The script ends with one ``LATENCY PASS`` or ``LATENCY FAIL`` line and exits
+with 1 on a failure, a missing input or a run that did not end within 15
+minutes.
+
+NCO to pin register stages
+--------------------------
+
+``tests/ta_latency/run.py`` counts the register stages from each channel's
+NCO to its ``ta_phase``, ``ta_chip`` and ``ta_lock`` pins in the final
+netlist. The kit's Liberty gives the direction of every pin and tells which
+cells are flip-flops, latches, clock gates or memories. Of a scan flip-flop
+only the functional data pin (D) is followed, and clock, reset and scan pins
+are not.
+
+A path starts at one of the following registers of the channel. The chapter
+Tracking channel counts P and G as the first stage in Downlink phase and chip,
+and the channel output register takes ``ta_chip`` and ``ta_lock`` from the other two.
+
+================================== ==========================================
+Register, below ``g_channel[n]``   Holds
+================================== ==========================================
+``u_nco.carr_phase``               carrier NCO phase P
+``u_nco.ta_accum``                 downlink accumulator G, for ``ta_phase``
+``u_code_gen.range_chip``          range chip of the sample, for ``ta_chip``
+``u_nco.lock_applied_q``           lock of the applied update, for ``ta_lock``
+================================== ==========================================
+
+The script finds every register in the fan-in of the ``ta_*`` outputs through
+the logic. A register that lies on a feedback loop of two or more registers
+holds tracking or control state (the loops, the lock detector, the code
+generator and the channel control), so a path through it has no fixed length
+and is not counted. A register's hold path to itself is not a loop. Every
+other path from a start register to an output is counted, with the start
+register and the pin register included, so the path from G through the
+channel output register and the ``puku_ta_out`` register counts 3. The carrier
+NCO phase P reaches the pins only through the tracking loop, because the
+downlink phase is kept in G, which the same step updates, and the report
+states this in a note.
+
+The run passes when every ``ta_*`` bit is reached from a start register of
+its own channel, no count exceeds 5, every bit of a port group counts the
+same, and every channel gives the same count. A failure is reported with the
+following labels.
+
+===================== =========================================================
+Label                 Cause
+===================== =========================================================
+``GROUP:limit``       a path of more than 5 register stages
+``GROUP:spread``      the bits of one channel's port group differ
+``GROUP:unequal``     the channels differ
+``GROUP:unreached``   a bit that no start register reaches through pipeline
+                      registers
+``GROUP:crossing``    a bit reached from another channel's register
+===================== =========================================================
+
+The script prints the fewest and the most stages of every channel and port
+group, and ``FIGURE`` lines such as ``ta_phase_stages_max``. With ``--faults``
+each fault is planted in its own copy of the netlist, and it counts as caught
+only when its label shows on the copy and not on the netlist as given. The
+cases stand in ``tests/cases/ta_latency_faults.json`` and are the following.
+
+=============================================== ========================== =====================
+Register                                        Fault                      Caught as
+=============================================== ========================== =====================
+``u_ta_out.ta_phase[29]``                       one flip-flop added        ``ta_phase:unequal``
+``g_channel[2].u_channel.u_nco.ta_phase[7]``    stage removed              ``ta_phase:unequal``
+``u_ta_out.ta_lock[3]``                         three flip-flops added     ``ta_lock:limit``
+=============================================== ========================== =====================
+
+.. code-block:: sh
+
+   python3 tests/ta_latency/run.py --netlist build/flow/routed/puku_rng.v \
+     --faults tests/cases/ta_latency_faults.json
+
+The exit code is 0 for a pass, 1 for a miss or a missed fault, and 2 when the
+netlist or a Liberty file is missing, a cell has no Liberty view, or a planted
+register is not found.
+
+Utilization
+-----------
+
+``tests/utilization/run.py`` reads the routed DEF and the LEF of every cell
+and macro (by default the kit's cell LEF and the LEFs of the three SRAMs). The
+core area is the bounding box of the placement rows. Every component is
+counted with its LEF size, and the groups are the following.
+
+===================== =========================================================
+Group                 Components
+===================== =========================================================
+Macros                masters of class BLOCK
+Fill                  masters of class CORE SPACER or CORE WELLTAP, not counted
+Clock tree            cells that the clock tree and repair steps inserted
+                      (``SOURCE TIMING``) with one input and one output, whose
+                      output is on a clock net (``USE CLOCK``)
+Repair                the other inserted cells with one input and one output
+                      (buffers, inverters and hold delay cells)
+Logic                 every other standard cell, tie cells and remapped gates
+                      included
+===================== =========================================================
+
+The script prints ``FIGURE`` lines of the core area, the cell area with and
+without the clock tree and repair cells, each of those two groups, the macro
+area, and the utilization of cells and macros over the core area with and
+without the clock tree and repair cells. It passes when the utilization of
+all cells and macros is at most 62%, and fails with exit 2 on a missing DEF or
+LEF, a master that no LEF defines, or a component that is not placed.
+
+.. code-block:: sh
+
+   python3 tests/utilization/run.py --def build/flow/routed/puku_rng.def
 
 Results of the trial route
 --------------------------

@@ -177,12 +177,15 @@ run above.
 =========== ==================== ======================== ================
 Chains      Ports                Clock                    Flops each
 =========== ==================== ======================== ================
-0 to 15     ``scan_in[0..15]``   ``core_clk``             1,095 to 1,096
+0 to 15     ``scan_in[0..15]``   ``core_clk``             1,105 to 1,106
 16 to 19    ``scan_in[16..19]``  ``rclk0`` to ``rclk3``   425
-20          ``scan_in[20]``      ``hclk``                 114
+20          ``scan_in[20]``      ``hclk``                 115
 =========== ==================== ======================== ================
 
-Each chain ends on ``scan_out`` of the same index. ``scan_en`` and
+Each chain ends on ``scan_out`` of the same index through an AND gate
+(``sg13g2_and2_1``) whose second input is ``scan_en``. In functional mode every
+``scan_out`` is therefore low, as the RTL ties it, even where a chain ends on a
+register without a reset. ``scan_en`` and
 ``test_mode`` get buffer trees in the repair after placement, because both reach
 far more pins than the fanout limit of 8.
 
@@ -190,9 +193,12 @@ Placement
 ---------
 
 Global placement runs timing driven and routability driven, with a target
-density of 0.64. Each lane receiver's registers are fenced into a strip 120 µm
-deep at its own quarter of the west band, so that its clock tree and Gray
-pointers stay short. The placer and global router see the following layer
+density of 0.64. Each lane receiver's registers are fenced into a strip at its
+own quarter of the west band, so that its clock tree and Gray pointers stay
+short. The strip is as deep as the lane's synthesized and scan area, with the
+15% growth, needs at 62% (198.24 µm for 37,153 µm2). A first fence of 120 µm
+ended 99% full after the tree and repair, which left no room for hold cells and
+made the tightest area of global routing. The placer and global router see the following layer
 adjustments.
 
 ====================== ================= =================
@@ -206,23 +212,18 @@ Metal4, Metal5         0.30              0.15
 Signals route on Metal2 to Metal5 and reach the cells' Metal1 pins. Routing
 tracks lie on the cell grid, 0.48 µm in x and 0.42 µm in y on Metal1 to Metal5.
 
-The following table gives the placed results of the run above, at the slow
-corner with ideal clocks, the constraints' uncertainty and 5% derates, scan
-flops and clock gates in.
+The following table gives the placed results of run 05 (commit ``af36ca8``),
+at the slow corner with ideal clocks, the constraints' uncertainty and 5%
+derates, scan flops and clock gates in.
 
 =================== =========== ============ =============
 Group               WNS (ns)    TNS (ns)     Failing ends
 =================== =========== ============ =============
-``core_clk``        -0.341      -3.426       25
-``hclk``            8.471       0            0
-``rclk0`` to 3      16.155      0            0
-recovery            0.613       0            0
+``core_clk``        +0.307      0            0
+``hclk``            +8.395      0            0
+``rclk0`` to 3      +16.015     0            0
+recovery            +1.569      0            0
 =================== =========== ============ =============
-
-All 25 failing ends of ``core_clk`` lie between the code generator's
-``load_chip_q`` and its ``reduce_q`` registers, within 5% of the period. The
-placed utilization is 57.6% of the core. Synthesis, floorplan and placement
-together take 1 minute 26 seconds on 8 threads and 1.7 GB.
 
 Clock trees
 -----------
@@ -237,8 +238,14 @@ buffer and the leaf clusters drive buffers only, and global routing holds them
 to Metal4 (vertical) and Metal5 (horizontal). No SRAM blocks the centreline.
 
 The tree builder's leaves drive at most 8 pins, the library's fanout limit, and
-its skew bound is 0.3 ns, so that it does not spend skew on timing. Every clock
-gate drives its registers through buffers, and the flow stops if one does not.
+its skew bound is 0.3 ns, so that it does not spend skew on timing. It may use
+buffers only, because it once put an inverter straight after a clock gate.
+Every clock gate drives its registers through buffers, and the flow stops if
+one does not. The builder bounds only its leaves, so a lane tree small enough
+to hang every leaf buffer on the port's net can exceed the limit at its root.
+Such a root is split after the tree into groups of at most 8 neighbouring
+loads, each behind an ``sg13g2_buf_8``, so every branch gains the same stage
+(``rclk2`` in run 05).
 The SRAM clock pins are sinks of the register tree. Each lane clock's tree stays
 in its own fence in the west band, and the ``hclk`` tree stays at the window.
 The reset nets get their buffer trees in the repair after placement.
@@ -247,21 +254,24 @@ The port budgets count from the mean clock arrival at the registers, which
 exists only once the tree is built. The tree step therefore reads the
 constraints again with propagated clocks and with ``scan_en`` free, so that the
 scan paths get hold repair too, and then repairs setup and hold at both corners
-with a hold margin of 0.15 ns. Ports that meet logic directly, such as scan inputs
-stitched after the port buffers, get a buffer of their own at this step. The lane inputs are timed against their clock pin,
-so their hold is met by delay cells.
+with a hold margin of 0.15 ns. Ports that meet logic directly, such as scan
+inputs stitched after the port buffers, get a buffer of their own at this step,
+and every port's net is then held, because repair had hung the synchronizer
+inputs of ``lrst3_n`` on the port again. The check runs once more after repair.
+The lane inputs are timed against their clock pin, so their hold is met by
+delay cells.
 
 The following table gives the insertion budget of the core clock, against the
-limit of 3.0 ns at the slow corner with the 5% derate, and the routed figures of
-the run below.
+limit of 3.0 ns at the slow corner with the 5% derate, and the routed figure of
+run 05.
 
 ======================= ================ ===========================
 Stage                   Budget (ns)      Routed (ns)
 ======================= ================ ===========================
-Port buffer             0.2              0.14 (estimate at the tree)
-Trunk to the centre     0.3              0.26 (estimate at the tree)
+Port buffer             0.2              0.17 (sign-off setup path)
+Trunk to the centre     0.3              0.20 (sign-off setup path)
 Spread and clusters     1.9              the rest
-Latest register         2.5 (estimate)   2.144
+Latest register         2.5 (estimate)   1.977
 ======================= ================ ===========================
 
 Routing
@@ -270,52 +280,63 @@ Routing
 Signals route on Metal2 to Metal5 and reach the cells' Metal1 pins. Nothing of
 the block uses TopMetal2. Global routing sees the layer adjustments of the table
 in the placement section, and the detailed router then repairs antennas.
+
+A scripted stage on the routed database follows detailed routing
+(``flow/route_eco.tcl``). It extracts the layout, and every register or macro
+input that keeps less than 0.08 ns of hold at the fast corner, with at least
+1.0 ns of setup to spare, gets a delay cell (``sg13g2_dlygate4sd1_1``) in the
+fence of its register. The other cells stay locked, the touched nets lose their
+wires, and the router completes them again. Global-route repair had run out of
+room beside the SRAM pin rows in an earlier layout, where sign-off then read
+hold 0.012 ns short into one history SRAM's ``A_DIN``. In run 05 no end was
+below the margin, so the stage changed nothing.
+
 Filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) close the rows, because the
 kit's decap cells break Metal1 spacing next to some cells. The final step
 extracts the layout, writes its DEF, netlist, SPEF and constraints, and KLayout
 merges the GDS. The platform's layer map writes every pin shape on its metal's
 drawing and pin datatypes.
 
-The following table gives the stages of the working-tree run of the flow above
-at ``CHANNELS`` = 4, with 8 threads. Setup is at the slow corner and hold is the
-worst of both corners. The tree and global route figures rest on estimated
-wires, and the final ones on the extracted layout.
+The following table gives the stages of run 05 (commit ``af36ca8``) with 8
+threads. Setup is at the slow corner and hold is the worst of both corners.
+The tree and global route figures rest on estimated wires, and the final ones
+on the extracted layout.
 
 ============= ============== =========== ============ ==================
 Stage         ``core_clk``   Hold (ns)   Recovery     Core insertion,
               setup (ns)                 (ns)         skew (ns)
 ============= ============== =========== ============ ==================
-Placement     +0.129         n/a         n/a          ideal
-Clock tree    +0.486         +0.149      +1.002       2.185, 0.372
-Global route  +0.570         +0.010      +1.392       2.153, 0.423
-Final         +0.467         +0.037      +1.573       2.122, 0.466
+Placement     +0.307         n/a         +1.569       ideal
+Clock tree    +0.312         +0.149      +1.156       2.273, 0.362
+Global route  +0.597         +0.145      +1.443       n/a
+Final         +0.390         +0.082      +1.588       1.957, 0.487
 ============= ============== =========== ============ ==================
 
 Every other clock meets setup by more than 8 ns. Detailed routing ends with no
-violation and no antenna violation. Global routing leaves 429 tracks over the
-adjusted capacity on 314 gcell edges, all of which have free tracks, around the
-gap between the acquisition pairs and at the lane fence edge. The tree, global
-and detailed routing and the final step take 64 s, 68 s, 9 s and 9 s.
+violation and no antenna violation. Global routing leaves 1,005 tracks over the
+adjusted capacity on 541 gcell edges, all of which have free tracks, most of
+them along the east edge of the lane fences, which every lane's buffer words
+cross on their way to the deskew unit. The tree, global and detailed routing
+and the final step take 19 s, 18 s, 10 s and 19 s.
 
-Sign-off's slack and electrical checks on this layout found three misses. Hold
-into ``A_DIN`` of one history SRAM fails by 0.012 ns at the fast corner in both
-modes (three endpoints). The roots of the ``rclk2`` and ``rclk0`` trees drive 15
-and 9 pins, over the fanout limit of 8, because the tree builder bounds only its
-leaves. The previous netlist, on the same flow without the port buffer step,
-passed every slack item with +0.231 ns of setup and +0.082 ns of hold.
+The first whole sign-off run on this layout passed slack, electrical, clocks,
+corners, routing, antenna, grid, macros, placement, power, static drop, LVS,
+equivalence, gatesim and crossings (records of run 05). Static drop with the
+feed points of the integration notes is 0.06% on each rail at the bench
+workload's 38.9 mW.
 
-The project's own measurements on the routed parasitics at the slow corner give
-the following clock figures.
+The project's own measurements on the routed layout, at the slow corner with
+the flow's extracted SPEF, give the following clock figures.
 
 =============== ======= ================ ======= ============== =======
 Clock           Sinks   Insertion (ns)   Limit   Skew (ns)      Limit
 =============== ======= ================ ======= ============== =======
-``core_clk``    17,691  2.144            3.0     0.475          0.6
-``rclk0`` to 3  425     1.005 to 1.297   2.7     0.056 to 0.370 0.5
-``hclk``        115     0.677            none    0.022          none
+``core_clk``    17,691  1.977            3.0     0.496          0.6
+``rclk0`` to 3  425     0.962 to 1.084   2.7     0.072 to 0.135 0.5
+``hclk``        115     0.723            none    0.015          none
 =============== ======= ================ ======= ============== =======
 
-The eight Gray pointer buses measure at most 0.465 ns of delay and 0.119 ns of
+The eight Gray pointer buses measure at most 0.419 ns of delay and 0.073 ns of
 bit-to-bit skew, against 6.0 ns and 1.0 ns.
 
 Floorplan check
