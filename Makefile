@@ -74,10 +74,12 @@ measure: final
 feed-points: final
 	python3 flow/feed_points.py --def $(ROUTED)/puku_rng.def --out signoff/puku_rng.feeds.toml
 
-# The README's picture is the placed picture reduced to 900 pixels and 32 colours.
-readme-picture: placed-picture
+# The README's pictures are the placed and routed pictures reduced to 900
+# pixels and 32 colours.
+readme-picture: placed-picture routed-picture
 	mkdir -p doc/images
 	convert $(PLACED_PICTURE) -resize 900x -colors 32 doc/images/puku_rng_placed.png
+	convert $(ROUTED_PICTURE) -resize 900x -colors 32 doc/images/puku_rng_routed.png
 
 # From a clean checkout: the level to GDS, every sign-off check, then the
 # project's own measurements.

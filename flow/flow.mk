@@ -8,13 +8,22 @@ PLACED_DEF     ?= $(FLOW_BUILD)/placed.def
 PLACED_PICTURE  = $(FLOW_BUILD)/placed.png
 FLOORPLAN_PLAN  = $(FLOW_BUILD)/floorplan/floorplan.json
 
-.PHONY: placed-picture floorplan-check floorplan-check-faults
+ROUTED_DEF      = $(FLOW_BUILD)/routed/puku_rng.def
+ROUTED_PICTURE  = $(FLOW_BUILD)/routed.png
+
+.PHONY: placed-picture routed-picture floorplan-check floorplan-check-faults
 
 $(PLACED_PICTURE): $(PLACED_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(abspath $(PLACED_DEF)) PICTURE=$(abspath $@) \
 	  openroad -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 
 placed-picture: $(PLACED_PICTURE)
+
+$(ROUTED_PICTURE): $(ROUTED_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(abspath $(ROUTED_DEF)) PICTURE=$(abspath $@) \
+	  openroad -exit flow/picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1
+
+routed-picture: $(ROUTED_PICTURE)
 
 floorplan-check:
 	python3 tests/floorplan_check/check.py --def $(PLACED_DEF) --plan $(FLOORPLAN_PLAN)

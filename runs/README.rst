@@ -8,7 +8,8 @@ Runs
 Each run of the flow that decided something is recorded beside this table.
 The following table lists them with the stage that they reached. Timing is
 the worst setup slack of ``core_clk`` at the slow corner with ideal clocks,
-unless the record says otherwise.
+unless the record says otherwise. From run 05 on it is sign-off's slack on the
+routed layout, with hold at the fast corner.
 
 === ============================== ========= ======== ========= ========= ======== ======== ===== ==============
 No. Run                            Commit    Stage    WNS (ns)  TNS (ns)  Hold     Overflow DRC   Area
@@ -19,4 +20,5 @@ No. Run                            Commit    Stage    WNS (ns)  TNS (ns)  Hold  
 03  timing-driven placement        after     place    +0.543    0         n/a      n/a      n/a   9.09 mm2, 58%
                                    bf30596
 04  four channels                  1063636   place    +0.129    0         n/a      n/a      n/a   5.44 mm2, 58%
+05  first full pass                af36ca8   final    +0.257    0         +0.068   0 real   0     5.44 mm2, 60%
 === ============================== ========= ======== ========= ========= ======== ======== ===== ==============

@@ -13,59 +13,62 @@ the value whose synthesized size comes nearest the planned 110,000 cells, and
 the block then holds 8 SRAM macros (4 history, 2 replica, 2 bins). The
 specification is in `doc/` (start at `doc/index.rst`).
 
-![Placed layout](doc/images/puku_rng_placed.png)
+![Routed layout](doc/images/puku_rng_routed.png)
 
 ## Targets and results
 
-The figures below come from commit `1063636` (placement from a clean
-checkout, run 04 in `runs/`) and from the sign-off command's bench check at
-commit `a55bf4a`, unless a row says otherwise. Timing is at the slow corner
-(1.08 V, 125 C) with the 5% derate and the locked uncertainty. Placed figures
-use ideal clocks.
+The figures below come from the routed layout of commit `af36ca8` and the
+first whole sign-off run on it (run 05 in `runs/`), unless a row says
+otherwise. Timing is sign-off's, with extracted parasitics, the 5% derate and
+the locked uncertainty, in both modes at the slow, typical and fast corners.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, `core_clk` (125 MHz) | no negative slack | +0.129 ns placed | run 04 |
-| Setup, `hclk`, `rclk0` to `rclk3` | no negative slack | +8.315 ns, +16.189 ns or more, placed | run 04 |
+| Setup, every clock (`core_clk` 125 MHz) | no negative slack | +0.257 ns worst, slow corner | sign-off `slack`, run 05 |
+| Hold, every clock | no negative slack | +0.068 ns worst, fast corner | sign-off `slack`, run 05 |
 | Channel updates per lane sample | at least 100% | 100% | bench `workload` |
 | Mean core cycles between releases | at most 4.17 | 4.168 | bench `workload` |
-| Latest lane's marker at its pin to release | at most 24 cycles, repeating within one | 9.416 to 10.417 cycles over 20 resets | bench `latency` |
-| Carrier NCO to `ta_*` pin | at most 5 register stages, equal per channel | 3 stages by design, equal pin cycle checked | channel specification, bench `latency` |
-| Gray pointer bus delay and skew | 6.0 ns and 1.0 ns | 0.465 ns and 0.119 ns | trial final layout of the current netlist (not the official build) |
-| Core clock insertion and skew | 3.0 ns and 0.6 ns | 2.144 ns and 0.475 ns | same trial, with the trunk (the stock tree gave 3.825 ns and 1.055 ns) |
-| Lane clock insertion and skew | 2.7 ns and 0.5 ns | 1.297 ns and 0.370 ns at most | same trial |
-| Utilization | 62% | 58% placed, before the tree and repair | run 04 |
-| Outline | about 2:1, under 5 mm2 (estimate) | 3,286.1 x 1,655.6 um, 1.985:1, 5.44 mm2 (over) | run 04 |
-| Size | about 110,000 cells (estimate) | 108,597 cells without buffers | run 04 |
-| Static IR drop | 3% per rail | not measured at sign-off | |
+| Latest lane's marker at its pin to release | at most 24 cycles, repeating within one | 9.416 to 10.417 cycles over 20 resets, on the RTL and on the routed netlist | bench `latency`, `tools/latency.py` |
+| Carrier NCO to `ta_*` pin | at most 5 register stages, equal per channel | 3 stages on every channel | `tests/ta_latency` |
+| Gray pointer bus delay and skew | 6.0 ns and 1.0 ns | 0.419 ns and 0.073 ns | `tests/gray_bus`, run 05 |
+| Core clock insertion and skew | 3.0 ns and 0.6 ns | 1.977 ns and 0.496 ns | `tests/clock_tree`, run 05 |
+| Lane clock insertion and skew | 2.7 ns and 0.5 ns | 1.084 ns and 0.135 ns at most | `tests/clock_tree`, run 05 |
+| Utilization | 62% | 59.86% (cells 44.09%, SRAMs 15.77%) | `tests/utilization`, run 05 |
+| Outline | about 2:1, under 5 mm2 (estimate) | 3,286.1 x 1,655.6 um, 1.985:1, 5.44 mm2 (over, review finding R8) | run 05 |
+| Size | about 110,000 cells (estimate) | 110,653 cells without tree and repair buffers, 108,597 synthesized without buffers | `tests/utilization`, run 04 |
+| Static IR drop | 3% per rail | 0.063% `VDD`, 0.057% `VSS` at 38.94 mW | sign-off `ir`, run 05 |
+| Coverage | 90% of lines and branches | 96.8% and 93.1% | sign-off `coverage`, run 05 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 43% and 55%, **missed** | first draw, listed in `signoff/pending` |
-| Sign-off | SIGNOFF PASS | not run whole; lock, design and bench pass, and the early check passes | CI steps |
+| DRC, LVS, antennas, routing | clean | clean | sign-off, run 05 |
+| Sign-off | SIGNOFF PASS | **FAIL** on run 05: `structure`, `rtl` and `record` since answered, `parasitics` listed as a tool item, `mutants` open | run 05 |
 
 ## Status
 
-The first milestone is closed but for the mutant score: the specification, the reference models, the
-whole RTL at full size, the top-level testbench (all nine runs pass), the
-constraints for both modes and the flow through placement, which meets setup
-on every clock at the slow corner. CI runs the model self-tests, the unit
-testbenches, the sign-off command's `lock`, `design`, `bench` and `mutants`
-checks (the mutant score is open), the
-flow through placement, the early check of the constraints and the project's
-floorplan and scan check.
+The first milestone is closed but for the mutant score. The second has its
+routed full-size layout, GDS and one whole sign-off run in both modes (run 05),
+with every miss either answered or listed in `signoff/pending`: the mutant
+score, and one net that the sign-off extractor reads in two pieces while the
+routing check and the layout tool's own extraction read it whole (a `tool:`
+item; `tools/annotation.py` stands in). The project's own measurements pass on
+that layout.
 
-Open: the clock trees, routing, GDS and the whole sign-off run (trials only,
-see `runs/`), coverage, the mutant score (13 of 30 and 11 of 20 caught),
-the measured IR drop, and the RTL freeze. The block is not signed off.
-`signoff/pending` lists the open sign-off items, and `doc/verification.rst`
-lists what the bench does not yet check.
+Open: the mutant score (13 of 30 and 11 of 20 caught; better tests are being
+written), a second whole sign-off run with the record row, and the RTL freeze.
+The block is not signed off. `doc/verification.rst` lists what the bench does
+not yet check.
 
 ## Building and testing
 
-The test command is `make ci`. It runs, in order: the sign-off command's
-`lock`, `design` and `bench` checks; synthesis, floorplan, power grid, scan and
-placement at full size; the sign-off command's early check of the constraints
-on the placed design; and the project's own check of the placed design against
-the floorplan and scan targets, with its planted faults. The last line counts
-the steps passed and failed.
+The test command is `make ci`. It runs, in order: the reference model
+self-tests and unit testbenches; the sign-off command's `lock`, `design`,
+`bench`, `coverage` and `mutants` checks; synthesis, floorplan, power grid,
+scan and placement at full size; the early check of the constraints and the
+project's floorplan and scan check with its planted faults; the flow through
+clock trees, routing and GDS; the sign-off command's `constrained`, `sdc`,
+`exceptions`, `placement`, `macros`, `grid`, `routing` and `slack` checks on the
+routed layout (a miss fails unless `signoff/pending` lists it); and the
+equivalence of the routed netlist with the RTL. The last line counts the steps
+passed and failed.
 
 | Target | What it does |
 |---|---|
@@ -74,9 +77,12 @@ the steps passed and failed.
 | `make model` | self-tests of the reference models |
 | `make unit` | unit testbenches of every unit |
 | `make bench` | the top-level testbench runs in the four-state simulator |
-| `make synth`, `make floorplan`, `make place` | the flow stage by stage, each restartable |
-| `make placed-picture` | the layout picture from the placed DEF |
-| `make signoff` | the whole sign-off run |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stage by stage, each restartable; `final` leaves DEF, GDS, netlist and SPEF in `build/flow/routed/` |
+| `make layout-checks` | sign-off's layout and timing checks on the routed layout |
+| `make equiv` | equivalence of the flow's last netlist with the RTL |
+| `make measure` | the project's own measurements on the routed layout |
+| `make readme-picture` | the placed and routed pictures |
+| `make signoff` | from a clean checkout: the flow to GDS, the whole sign-off run, then `make measure` |
 
 The project needs the machine's `signoff` command (its sign-off), the
 synthesis, layout, simulation and equivalence tools that `tools/README.rst`
