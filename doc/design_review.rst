@@ -100,7 +100,7 @@ it.
      - moderate
      - The downlink phase follows the carrier NCO through the turnaround ratio
        on each sample, within 5 stages of the carrier NCO's phase register.
-     - bench runs ``latency`` (downlink phase exact on every sample, equal pin cycle for every channel) and ``track``, channel unit test
+     - bench runs ``latency`` (downlink phase exact on every sample, equal pin cycle for every channel) and ``track``, channel unit test, ``tests/ta_latency`` on the routed netlist of run 05 (3 register stages on every channel)
    * - R10
      - With enables held for both cycles of a two-cycle SRAM read, the macro
        reads again at the middle edge, so the real path is one cycle.
@@ -151,7 +151,7 @@ it.
      - The release latency table started at the capture edge and read low.
      - low
      - The table counts from pin valid.
-     - bench run ``latency`` (9.416 to 10.417 core cycles over 20 resets)
+     - bench run ``latency`` (9.416 to 10.417 core cycles over 20 resets), the same run on the routed netlist of run 05 (``tools/latency.py``, same figures)
 
 Findings of the second review
 -----------------------------
