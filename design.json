@@ -111,8 +111,14 @@
       "tb/puku_tb_east.sv",
       "tb/puku_tb.sv"
     ],
-    "inc": [],
-    "data": [],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/model_ops.hex",
+      "tests/cases/model_pins.hex",
+      "tests/cases/model_phases.hex"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -124,7 +130,9 @@
       "+test=acquire +seed=6",
       "+test=memories +seed=7",
       "+test=track +seed=8",
-      "+test=coast +seed=9"
+      "+test=coast +seed=9",
+      "+test=model +seed=10",
+      "+test=registers +seed=11"
     ]
   },
   "spec": "doc/index.rst",

@@ -186,6 +186,42 @@ module puku_tb;
   endtask
 
   // ===========================================================================
+  // Turnaround pins in a core reset
+  // ===========================================================================
+
+  // The pin registers are cleared asynchronously, so every ta_* pin must be 0
+  // just after core_rst_n falls and at every core edge until it rises. The
+  // pins then stay 0 until a channel starts.
+  bit after_core_reset = 1'b0;
+  int reset_falls      = 0;
+  int reset_chip_high  = 0;
+
+  logic [CHANNELS-1:0] chip_before;
+
+  always @(negedge core_clk)
+    chip_before = ta_chip;
+
+  function automatic bit pins_clear();
+    return ta_phase === '0 && ta_chip === '0 && ta_lock === '0;
+  endfunction
+
+  always @(negedge core_rst_n) begin
+    reset_falls++;
+    if (chip_before !== '0 && !$isunknown(chip_before))
+      reset_chip_high++;
+    after_core_reset = 1'b1;
+    #0.01;
+    check(pins_clear(), $sformatf("ta_* pins not cleared as core_rst_n fell: ta_chip %b, ta_lock %b",
+                                  ta_chip, ta_lock));
+  end
+
+  always @(posedge core_clk) begin
+    #0.01;
+    if (core_rst_n === 1'b0 && !pins_clear())
+      fail($sformatf("ta_* pins not 0 during core_rst_n: ta_chip %b, ta_lock %b", ta_chip, ta_lock));
+  end
+
+  // ===========================================================================
   // Lane control
   // ===========================================================================
 
@@ -309,6 +345,16 @@ module puku_tb;
         g_lane[3].u_lane.chip_accel = carrier_accel * chip_rate / (carrier_rate == 0.0 ? 1.0 : carrier_rate);
         g_lane[3].u_lane.code_on = (chip_rate != 0.0); g_lane[3].u_lane.noise = noise;
       end
+      default: ;
+    endcase
+  endtask
+
+  task automatic lane_constant(input int lane, input int value_i, input int value_q);
+    case (lane)
+      0: begin g_lane[0].u_lane.data_mode = 2; g_lane[0].u_lane.constant_i = value_i; g_lane[0].u_lane.constant_q = value_q; end
+      1: begin g_lane[1].u_lane.data_mode = 2; g_lane[1].u_lane.constant_i = value_i; g_lane[1].u_lane.constant_q = value_q; end
+      2: begin g_lane[2].u_lane.data_mode = 2; g_lane[2].u_lane.constant_i = value_i; g_lane[2].u_lane.constant_q = value_q; end
+      3: begin g_lane[3].u_lane.data_mode = 2; g_lane[3].u_lane.constant_i = value_i; g_lane[3].u_lane.constant_q = value_q; end
       default: ;
     endcase
   endtask
@@ -495,7 +541,7 @@ module puku_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       ppm = random_real(0, -ppm_spread, ppm_spread);
       if (opposite)
-        ppm = (lane % 2 == 0) ? ppm_spread : -ppm_spread;
+        ppm = (lane == 0) ? -ppm_spread : ppm_spread;
       lane_clock(lane, ppm, random_real(0, 10.0, 43.0), 0);
       lane_frames(lane, MARKER_PERIOD, (lane % 2 == 0) ? lag : 0);
       lane_run(lane, 1'b1);
@@ -783,6 +829,11 @@ module puku_tb;
   task automatic channel_start(input int channel);
     logic [15:0] base;
     logic [31:0] control;
+    if (after_core_reset) begin
+      after_core_reset = 1'b0;
+      check(ta_phase === '0 && ta_lock === '0,
+            $sformatf("ta_phase or ta_lock not 0 after a core reset before any start, ta_lock %b", ta_lock));
+    end
     base    = channel_register(channel, 0);
     control = 32'(1 << CTRL_ENABLE) | 32'(channel_lane[channel] << CTRL_LANE);
     if (channel_loops[channel])
@@ -889,6 +940,39 @@ module puku_tb;
       fail($sformatf("%s: channel %0d ta_phase wrong on %0d samples in all", what, channel, misses));
   endtask
 
+  // The code NCO starts from chip 0 and steps by CODE_INIT on every sample
+  // while the code loop and aiding are off, so sample k shows the T4B code at
+  // chip floor((k - 1) C / 2^32).
+  task automatic check_range_chip(input int channel, input int from_change, input int to_change,
+                                  input string what);
+    longint chip;
+    int     misses;
+    misses = 0;
+    for (int change = from_change; change < to_change; change++) begin
+      chip = ((longint'(change) * longint'(channel_code[channel])) >> 32) % puku_tb_code::CODE_LENGTH;
+      if (u_east.change_chip[channel][change % CHANGE_DEPTH] !== puku_tb_code::combined_chip(chip)) begin
+        misses++;
+        if (misses <= 4)
+          fail($sformatf("%s: channel %0d sample %0d ta_chip %b, expected %b of chip %0d", what, channel,
+                         change + 1, u_east.change_chip[channel][change % CHANGE_DEPTH],
+                         puku_tb_code::combined_chip(chip), chip));
+      end
+    end
+    checks++;
+    if (misses > 4)
+      fail($sformatf("%s: channel %0d ta_chip wrong on %0d samples in all", what, channel, misses));
+  endtask
+
+  // ta_lock shows the lock state of the last applied update, so it can be 1
+  // only after the lock detector has entered LOCKED.
+  task automatic check_lock_pin(input int channel, input string what);
+    logic [31:0] events;
+    reg_read(channel_register(channel, CH_EVENTS), events);
+    check(events[EVENT_LOCKED] || (u_east.lock_high[channel] == 0 && ta_lock[channel] === 1'b0),
+          $sformatf("%s: channel %0d showed ta_lock for %0d cycles with no LOCKED event", what, channel,
+                    u_east.lock_high[channel]));
+  endtask
+
   // ===========================================================================
   // Runs
   // ===========================================================================
@@ -904,6 +988,8 @@ module puku_tb;
       "memories": run_memories();
       "track":    run_track();
       "coast":    run_coast();
+      "model":    run_model();
+      "registers": run_registers();
       default:    fail($sformatf("no run named %s", test));
     endcase
   endtask
@@ -971,8 +1057,12 @@ module puku_tb;
     for (int channel = LANES; channel < active; channel++)
       check_same_cycles(channel, channel % LANES, 1, measured[channel] - 1, what);
     for (int channel = 0; channel < active; channel++)
-      if (!channel_loops[channel])
+      if (!channel_loops[channel]) begin
         check_downlink(channel, 0, measured[channel], what);
+        check_range_chip(channel, 0, measured[channel], what);
+      end
+    for (int channel = 0; channel < active; channel++)
+      check_lock_pin(channel, what);
     check_group(what);
   endtask
 
@@ -989,18 +1079,26 @@ module puku_tb;
 
     logic [31:0] events;
 
-    // Lanes 0 and 2 at +300 ppm, lanes 1 and 3 at -300 ppm. Their releases
-    // part by more than W samples after about 13,400 samples, and the
-    // drift is counted in whole releases.
+    // Lane 0, the reference, at -300 ppm and the others at +300 ppm, so every
+    // other lane's markers come ahead of the reference. Their releases part
+    // by more than W samples after about 13,400 samples, and the drift is
+    // counted in whole releases.
     power_on(300.0, 1'b1, 0);
     traffic_setup(1'b1);
     traffic_start("workload");
-    lane_samples(WORKLOAD_SAMPLES);
+
+    // Halfway the markers are about 5 samples apart, within W
+    lane_samples(WORKLOAD_SAMPLES / 2);
+    reg_read(deskew_register(DK_EVENTS), events);
+    check(events[DK_DRIFT +: LANES] == '0,
+          $sformatf("workload: DRIFT bits %b after %0d samples, before the lanes part by W",
+                    events[DK_DRIFT +: LANES], WORKLOAD_SAMPLES / 2));
+    lane_samples(WORKLOAD_SAMPLES - WORKLOAD_SAMPLES / 2);
     reg_read(deskew_register(DK_EVENTS), events);
     check(events[DK_OVERFLOW +: LANES] == '0 && events[DK_DROPPED +: LANES] == '0,
           $sformatf("workload: lanes overflowed or dropped, EVENTS 0x%08h", events));
-    check(events[DK_DRIFT +: LANES] == 4'b1010,
-          $sformatf("workload: DRIFT bits %b, expected lanes 1 and 3 against lane 0", events[DK_DRIFT +: LANES]));
+    check(events[DK_DRIFT +: LANES] == 4'b1110,
+          $sformatf("workload: DRIFT bits %b, expected lanes 1 to 3 against lane 0", events[DK_DRIFT +: LANES]));
     measure_traffic("workload");
 
     total_updates  = 0;
@@ -1905,6 +2003,7 @@ module puku_tb;
     reg_read(channel_register(0, CH_STATUS), status);
     check(status[STATUS_COASTING] && status[STATUS_STATE +: 2] == 2'(STATE_LOST),
           $sformatf("coast: STATUS 0x%08h in the outage, expected LOST and COASTING", status));
+    check(ta_lock[0] === 1'b0, "coast: ta_lock still 1 in the outage after LOST took effect");
     reg_read(channel_register(0, CH_CARR_RATE), rate);
     error = magnitude(real'($signed(rate)) - true_rate($realtime));
     bound = tracking + 1.0 + real'(COAST_UPDATES) * (2.0 * tracking + 1.0) / real'(2 ** COAST_SPAN_LOG2)
@@ -1937,6 +2036,562 @@ module puku_tb;
           $sformatf("coast: %0d updates in 64 samples after the lane returned", u_east.changes[0] - updates));
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Registers, interrupts, present flags and resets of every unit
+  // ---------------------------------------------------------------------------
+
+  // Channel settings with the fields that the register table lists. CTRL is
+  // written with ENABLE at 0 so that no channel starts.
+  localparam int CHANNEL_SETTINGS = 15;
+
+  localparam int CHANNEL_SETTING_OFFSET [CHANNEL_SETTINGS] = '{
+    CH_CTRL, CH_INT_LEN, CH_PLL_GAIN, CH_DLL_GAIN, CH_CARR_INIT, CH_CODE_INIT, CH_CODE_AID,
+    CH_TA_RATIO, CH_LOCK_LEVEL, CH_LOCK_COUNT, CH_CODE_CFG, CH_COAST_CFG, CH_SLIP_FRAC,
+    CH_SLIP_CHIP, CH_IRQ_EN
+  };
+
+  localparam logic [31:0] CHANNEL_SETTING_MASK [CHANNEL_SETTINGS] = '{
+    32'h0000_003E, 32'h0000_FFFF, 32'h0000_1F1F, 32'h0000_1F1F, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+    32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0FFF_FFFF, 32'hFFFF_FFFF, 32'h0000_0037, 32'h0000_000F,
+    32'hFFFF_FFFF, 32'h000F_FFFF, 32'h0000_007F
+  };
+
+  localparam int UNIT_COUNT = CHANNELS + 1 + ENGINES;
+
+  // Read-only channel registers from STATUS to REF_CODE_RATE
+  localparam int CHANNEL_STATUS_FIRST = CH_STATUS;
+  localparam int CHANNEL_STATUS_LAST  = CH_REF_CODE_RATE;
+
+  logic [15:0] map_addr   [$];
+  logic [31:0] map_write  [$];
+  logic [31:0] map_expect [$];
+
+  task automatic map_add(input logic [15:0] address, input logic [31:0] value, input logic [31:0] expected);
+    map_addr.push_back(address);
+    map_write.push_back(value);
+    map_expect.push_back(expected);
+  endtask
+
+  // Writes every entry of the map, then reads every entry back, so that a
+  // register answering at another's address shows.
+  task automatic map_run(input bit write, input string what);
+    int first;
+    int count;
+    first = 0;
+    if (write) begin
+      while (first < map_addr.size()) begin
+        count = (map_addr.size() - first > 32) ? 32 : map_addr.size() - first;
+        u_ahb.clear();
+        for (int k = 0; k < count; k++)
+          u_ahb.add(1'b1, map_addr[first + k], map_write[first + k]);
+        hclk_align();
+        u_ahb.run();
+        for (int k = 0; k < count; k++)
+          check(!u_ahb.queue_error[k] && !u_ahb.queue_lost[k],
+                $sformatf("%s: write to 0x%04h answered ERROR", what, map_addr[first + k]));
+        first += count;
+      end
+    end
+    first = 0;
+    while (first < map_addr.size()) begin
+      count = (map_addr.size() - first > 32) ? 32 : map_addr.size() - first;
+      u_ahb.clear();
+      for (int k = 0; k < count; k++)
+        u_ahb.add(1'b0, map_addr[first + k], '0);
+      hclk_align();
+      u_ahb.run();
+      for (int k = 0; k < count; k++)
+        check(!u_ahb.queue_error[k] && u_ahb.queue_rdata[k] === map_expect[first + k],
+              $sformatf("%s: 0x%04h read 0x%08h, expected 0x%08h", what, map_addr[first + k],
+                        u_ahb.queue_rdata[k], map_expect[first + k]));
+      first += count;
+    end
+    map_addr.delete();
+    map_write.delete();
+    map_expect.delete();
+  endtask
+
+  // Reset values of every register that software can write
+  task automatic check_settings_reset(input string what);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int k = 0; k < CHANNEL_SETTINGS; k++)
+        map_add(channel_register(channel, CHANNEL_SETTING_OFFSET[k]), '0, '0);
+    map_add(deskew_register(DK_CONTROL), '0, 32'h0000_000F);
+    map_add(deskew_register(DK_IRQ_ENABLE), '0, '0);
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      map_add(acq_register(engine, AQ_CONFIG), '0, 32'h0000_3F00);
+      map_add(acq_register(engine, AQ_DWELL), '0, 32'h0000_0400);
+      map_add(acq_register(engine, AQ_IRQ_ENABLE), '0, '0);
+      map_add(acq_register(engine, AQ_EVENT), '0, '0);
+    end
+    map_add(global_register(GL_IRQ_ENABLE), '0, '0);
+    map_add(global_register(GL_SCRATCH), '0, '0);
+    map_add(global_register(GL_BUS_STATUS), '0, '0);
+    map_add(global_register(GL_IRQ_STATUS), '0, '0);
+    map_run(1'b0, what);
+  endtask
+
+  // Random settings in every channel, engine and global register, written
+  // as one pass and read back as another. A second pass writes the
+  // complements, so every field bit is seen at 0 and at 1.
+  logic [31:0] setting_value [UNIT_COUNT][CHANNEL_SETTINGS];
+
+  task automatic check_settings(input bit complement, input string what);
+    logic [31:0] value;
+    logic [31:0] expected;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int k = 0; k < CHANNEL_SETTINGS; k++) begin
+        if (!complement)
+          setting_value[channel][k] = 32'(random_next(0));
+        value    = complement ? ~setting_value[channel][k] : setting_value[channel][k];
+        if (CHANNEL_SETTING_OFFSET[k] == CH_CTRL)
+          value[CTRL_ENABLE] = 1'b0;
+        expected = value & CHANNEL_SETTING_MASK[k];
+        if (CHANNEL_SETTING_OFFSET[k] == CH_SLIP_CHIP && expected >= 32'(puku_tb_code::CODE_LENGTH))
+          expected -= 32'(puku_tb_code::CODE_LENGTH);
+        map_add(channel_register(channel, CHANNEL_SETTING_OFFSET[k]), value, expected);
+      end
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (!complement) begin
+        setting_value[CHANNELS + 1 + engine][0] = 32'(random_next(0));
+        setting_value[CHANNELS + 1 + engine][1] = 32'(random_next(0));
+      end
+      value = complement ? ~setting_value[CHANNELS + 1 + engine][0] : setting_value[CHANNELS + 1 + engine][0];
+      map_add(acq_register(engine, AQ_CONFIG), value, value & 32'h0000_3F0F);
+      value = complement ? ~setting_value[CHANNELS + 1 + engine][1] : setting_value[CHANNELS + 1 + engine][1];
+      map_add(acq_register(engine, AQ_DWELL), value, value & 32'h0000_FFFF);
+      map_add(acq_register(engine, AQ_IRQ_ENABLE), 32'(complement), 32'(complement));
+    end
+    if (!complement) begin
+      setting_value[CHANNELS][0] = 32'(random_next(0));
+      setting_value[CHANNELS][1] = 32'(random_next(0));
+      setting_value[CHANNELS][2] = 32'(random_next(0));
+    end
+    value = complement ? ~setting_value[CHANNELS][0] : setting_value[CHANNELS][0];
+    map_add(deskew_register(DK_IRQ_ENABLE), value, value & 32'h03FF_FFFF);
+    value = complement ? ~setting_value[CHANNELS][1] : setting_value[CHANNELS][1];
+    map_add(global_register(GL_IRQ_ENABLE), value, value & 32'((1 << UNIT_COUNT) - 1));
+    value = complement ? ~setting_value[CHANNELS][2] : setting_value[CHANNELS][2];
+    map_add(global_register(GL_SCRATCH), value, value);
+    map_run(1'b1, what);
+
+    // Largest chip field, stored modulo the code length
+    map_add(channel_register(0, CH_SLIP_CHIP), 32'h000F_FFFF,
+            32'h000F_FFFF - 32'(puku_tb_code::CODE_LENGTH));
+    map_run(1'b1, what);
+
+    // Interrupt enables off again, so that irq falls
+    map_add(deskew_register(DK_IRQ_ENABLE), '0, '0);
+    map_add(global_register(GL_IRQ_ENABLE), '0, '0);
+    for (int engine = 0; engine < ENGINES; engine++)
+      map_add(acq_register(engine, AQ_IRQ_ENABLE), '0, '0);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      map_add(channel_register(channel, CH_IRQ_EN), '0, '0);
+    map_run(1'b1, what);
+  endtask
+
+  // Status registers after a core reset with no lane running. The lane
+  // interval reads its starting value of 125/30 cycles until a first
+  // measurement window completes.
+  localparam logic [31:0] INTERVAL_START = 32'd273067;
+
+  task automatic check_status_reset(input string what);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int offset = CHANNEL_STATUS_FIRST; offset <= CHANNEL_STATUS_LAST; offset += 4)
+        map_add(channel_register(channel, offset), '0, (offset == CH_LANE_INTERVAL) ? INTERVAL_START : '0);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      map_add(channel_register(channel, CH_EVENTS), '0, '0);
+    for (int engine = 0; engine < ENGINES; engine++)
+      for (int offset = AQ_STATUS; offset <= AQ_RESULT_SIGN; offset += 4)
+        if (offset != AQ_IRQ_ENABLE && offset != 'h18 && offset != 'h1C)
+          map_add(acq_register(engine, offset), '0, '0);
+    map_add(deskew_register(DK_STATE), '0, '0);
+    map_add(deskew_register(DK_EVENTS), '0, '0);
+    map_add(deskew_register(DK_COUNTS), '0, '0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      map_add(deskew_register(DK_WAIT + 4 * lane), '0, '0);
+      map_add(deskew_register(DK_RELEASES + 4 * lane), '0, '0);
+    end
+    map_run(1'b0, what);
+  endtask
+
+  // History memory of every channel, entries read back out of order
+  localparam int HISTORY_ENTRIES = 4;
+
+  logic [31:0] history_low  [CHANNELS][HISTORY_ENTRIES];
+  logic [31:0] history_high [CHANNELS][HISTORY_ENTRIES];
+
+  task automatic check_histories(input string what);
+    logic [31:0] low;
+    logic [31:0] high;
+    int          entry;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int slot = 0; slot < HISTORY_ENTRIES; slot++) begin
+        entry = 128 * slot + 8 * channel + slot;
+        history_low[channel][slot]  = 32'(random_next(0));
+        history_high[channel][slot] = 32'(random_next(0));
+        write_entry(history_entry(channel, entry), history_low[channel][slot], history_high[channel][slot]);
+      end
+    for (int channel = CHANNELS - 1; channel >= 0; channel--)
+      for (int step = 0; step < HISTORY_ENTRIES; step++) begin
+        int slot;
+        slot  = (3 * step + 1 + channel) % HISTORY_ENTRIES;
+        entry = 128 * slot + 8 * channel + slot;
+        read_entry(history_entry(channel, entry), low, high);
+        check(low === history_low[channel][slot] && high === history_high[channel][slot],
+              $sformatf("%s: channel %0d history entry %0d read 0x%08h 0x%08h, written 0x%08h 0x%08h",
+                        what, channel, entry, high, low, history_high[channel][slot],
+                        history_low[channel][slot]));
+      end
+  endtask
+
+  // Unit interrupt routed to IRQ_STATUS and, under IRQ_ENABLE alone, to irq
+  task automatic check_unit_irq(input int unit, input string what);
+    logic [31:0] all_units;
+    all_units = 32'((1 << UNIT_COUNT) - 1);
+    reg_expect(global_register(GL_IRQ_STATUS), '1, 32'(1 << unit), what);
+    hclk_cycles(8);
+    check(irq === 1'b0, $sformatf("%s: irq high with IRQ_ENABLE 0", what));
+    reg_write(global_register(GL_IRQ_ENABLE), 32'(1 << unit));
+    hclk_cycles(8);
+    check(irq === 1'b1, $sformatf("%s: irq low with unit %0d enabled", what, unit));
+    reg_write(global_register(GL_IRQ_ENABLE), all_units & ~32'(1 << unit));
+    hclk_cycles(8);
+    check(irq === 1'b0, $sformatf("%s: irq high with every unit but %0d enabled", what, unit));
+    reg_write(global_register(GL_IRQ_ENABLE), 32'(1 << unit));
+  endtask
+
+  task automatic check_irq_clear(input int unit, input string what);
+    reg_expect(global_register(GL_IRQ_STATUS), '1, '0, what);
+    hclk_cycles(8);
+    check(irq === 1'b0, $sformatf("%s: irq still high after unit %0d cleared", what, unit));
+    reg_write(global_register(GL_IRQ_ENABLE), '0);
+  endtask
+
+  task automatic check_interrupts();
+    logic [31:0] events;
+    string       what;
+    int          polls;
+
+    // Channels: the DUMP event of a running channel under IRQ_EN
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      what  = $sformatf("channel %0d interrupt", channel);
+      polls = 0;
+      do begin
+        reg_read(channel_register(channel, CH_EVENTS), events);
+        polls++;
+      end while (!events[EVENT_DUMP] && polls < 40);
+      check(events[EVENT_DUMP], $sformatf("%s: no DUMP event, EVENTS 0x%08h", what, events));
+      reg_write(channel_register(channel, CH_IRQ_EN), 32'(1 << EVENT_DUMP));
+      check_unit_irq(channel, what);
+      reg_write(channel_register(channel, CH_IRQ_EN), '0);
+      check_irq_clear(channel, what);
+    end
+
+    // Deskew: ALIGNED, cleared by a write of 1
+    what = "deskew interrupt";
+    reg_expect(deskew_register(DK_EVENTS), 32'(1 << DK_ALIGNED), 32'(1 << DK_ALIGNED), what);
+    reg_write(deskew_register(DK_IRQ_ENABLE), 32'(1 << DK_ALIGNED));
+    check_unit_irq(UNIT_DESKEW, what);
+    reg_write(deskew_register(DK_EVENTS), 32'(1 << DK_ALIGNED));
+    reg_expect(deskew_register(DK_EVENTS), 32'(1 << DK_ALIGNED), '0, what);
+    check_irq_clear(UNIT_DESKEW, what);
+    reg_write(deskew_register(DK_IRQ_ENABLE), '0);
+
+    // Engines: a search with no component ends at once with DONE
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      what = $sformatf("engine %0d interrupt", engine);
+      reg_write(acq_register(engine, AQ_CONFIG), 32'h0000_0000);
+      reg_write(acq_register(engine, AQ_IRQ_ENABLE), 32'h1);
+      reg_write(acq_register(engine, AQ_COMMAND), 32'h1);
+      reg_expect(acq_register(engine, AQ_EVENT), '1, 32'h1, what);
+      reg_expect(acq_register(engine, AQ_STATUS), 32'h003F_0003, '0, what);
+      check_unit_irq(UNIT_ACQ + engine, what);
+      reg_write(acq_register(engine, AQ_EVENT), 32'h1);
+      reg_expect(acq_register(engine, AQ_EVENT), '1, '0, what);
+      check_irq_clear(UNIT_ACQ + engine, what);
+      reg_write(acq_register(engine, AQ_IRQ_ENABLE), '0);
+    end
+  endtask
+
+  // Every channel on each lane in turn: PRESENT follows the lane's place in
+  // the group through the router's copy for that channel.
+  task automatic check_present_flags();
+    string what;
+    for (int lane = 0; lane < LANES; lane++) begin
+      what = $sformatf("present on lane %0d", lane);
+      for (int channel = 0; channel < CHANNELS; channel++)
+        channel_stop(channel);
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        channel_setup(channel, lane, 0.011 + 0.007 * channel, 0.0625, 880, 749, 1'b0);
+        channel_start(channel);
+      end
+      core_cycles(80);
+      for (int channel = 0; channel < CHANNELS; channel++)
+        reg_expect(channel_register(channel, CH_STATUS), 32'h0000_0011, 32'h0000_0011, what);
+      reg_write(deskew_register(DK_CONTROL), 32'hF & ~32'(1 << lane));
+      for (int channel = 0; channel < CHANNELS; channel++)
+        reg_expect(channel_register(channel, CH_STATUS), 32'h0000_0011, 32'h0000_0001, what);
+      reg_expect(deskew_register(DK_STATE), 32'h0000_00F0, 32'(4'hF & ~(1 << lane)) << DK_IN_GROUP, what);
+      reg_write(deskew_register(DK_CONTROL), 32'hF);
+      reg_write(deskew_register(DK_COMMAND), 32'h1);
+      wait_grouped(4'hF, what);
+      for (int channel = 0; channel < CHANNELS; channel++)
+        reg_expect(channel_register(channel, CH_STATUS), 32'h0000_0011, 32'h0000_0011, what);
+    end
+    for (int channel = 0; channel < CHANNELS; channel++)
+      channel_stop(channel);
+  endtask
+
+  // A lane far above its rate fills its buffer, overflows and is dropped,
+  // and the other lanes keep their latency.
+  task automatic check_overflow();
+    logic [31:0] events;
+    int          polls;
+    lane_run(3, 1'b0);
+    #(40.0);
+    lane_clock(3, 100000.0, $realtime + 20.0, lane_index(3) + 2);
+    lane_run(3, 1'b1);
+    polls = 0;
+    do begin
+      lane_samples(16);
+      reg_read(deskew_register(DK_EVENTS), events);
+      polls++;
+    end while (!events[DK_OVERFLOW + 3] && polls < 40);
+    check(events[DK_OVERFLOW + 3] && events[DK_DROPPED + 3]
+          && events[DK_OVERFLOW +: 3] == '0 && events[DK_DROPPED +: 3] == '0,
+          $sformatf("fast lane: EVENTS 0x%08h, expected lane 3 OVERFLOW and DROPPED alone", events));
+    check_other_lanes(3, "fast lane");
+
+    // Lane 3 now counts frames of its own, so the lanes restart together.
+    core_rst_n = 1'b0;
+    lanes_restart(MARKER_PERIOD, 1, 0.0);
+    core_rst_n = 1'b1;
+    wait_core_ready("fast lane");
+    wait_grouped(4'hF, "fast lane");
+  endtask
+
+  // Wiped tap of a constant lane word with the carrier NCO at phase 0, where
+  // the cosine is T(0) = 1023 and the sine T(63) = 13
+  function automatic longint floor_div(longint numerator, longint denominator);
+    longint quotient;
+    quotient = numerator / denominator;
+    if (numerator % denominator != 0 && numerator < 0)
+      quotient--;
+    return quotient;
+  endfunction
+
+  function automatic longint limit(longint value, longint low, longint high);
+    return value < low ? low : (value > high ? high : value);
+  endfunction
+
+  function automatic longint absolute(longint value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  function automatic longint wiped(int value_i, int value_q, bit quadrature);
+    longint sum;
+    sum = quadrature ? 1023 * longint'(value_q) - 13 * longint'(value_i)
+                     : 1023 * longint'(value_i) + 13 * longint'(value_q);
+    return limit(floor_div(sum + 512, 1024), -2048, 2047);
+  endfunction
+
+  // Constant words against a constant replica: every bin of C1 holds the
+  // dwell length times the replica value times the tap. Dwells of at most
+  // 127 samples keep every sum below the limit.
+  localparam int CONSTANT_ROUNDS = 4;
+
+  int lane_i_value [LANES];
+  int lane_q_value [LANES];
+
+  task automatic check_constant_search(input int round, input bit tripled, input bit negative);
+    logic [31:0] entry;
+    logic [31:0] data;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] status;
+    logic [31:0] extra [ENGINES][4];
+    int          channel [ENGINES];
+    int          dwell   [ENGINES];
+    longint      weight;
+    longint      sum_i;
+    longint      sum_q;
+    string       what;
+
+    what   = $sformatf("constant search %0d", round);
+    weight = (tripled ? 3 : 1) * (negative ? -1 : 1);
+    entry  = '0;
+    for (int field = 0; field < 15; field++)
+      entry[2 * field +: 2] = {negative, tripled};
+
+    // Replica of C1 and changing data in the entries after it
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      u_ahb.clear();
+      for (int k = 0; k < 4; k++) begin
+        extra[engine][k] = (k < 2) ? entry : 32'(random_next(0)) & 32'h3FFF_FFFF;
+        u_ahb.add(1'b1, replica_base(engine) + 16'(4 * k), extra[engine][k]);
+      end
+      for (int k = 0; k < 4; k++)
+        u_ahb.add(1'b0, replica_base(engine) + 16'(4 * k), '0);
+      hclk_align();
+      u_ahb.run();
+      for (int k = 0; k < 4; k++)
+        check(!u_ahb.queue_error[4 + k] && u_ahb.queue_rdata[4 + k] === extra[engine][k],
+              $sformatf("%s: replica %0d entry %0d read 0x%08h, written 0x%08h", what, engine, k,
+                        u_ahb.queue_rdata[4 + k], extra[engine][k]));
+    end
+
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      channel[engine] = (round + 2 * engine + 1) % CHANNELS;
+      dwell[engine]   = 64 + random_below(0, 64);
+      reg_write(acq_register(engine, AQ_CONFIG), 32'h0000_0100 | 32'(channel[engine]));
+      reg_write(acq_register(engine, AQ_DWELL), 32'(dwell[engine]));
+    end
+    for (int engine = 0; engine < ENGINES; engine++)
+      reg_write(acq_register(engine, AQ_COMMAND), 32'h1);
+
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      int lane;
+      wait_search(engine, 200, status);
+      lane    = channel_lane[channel[engine]];
+      sum_i   = longint'(dwell[engine]) * weight * wiped(lane_i_value[lane], lane_q_value[lane], 1'b0);
+      sum_q   = longint'(dwell[engine]) * weight * wiped(lane_i_value[lane], lane_q_value[lane], 1'b1);
+      check((status & 32'h003F_0003) === 32'h0001_0000,
+            $sformatf("%s: engine %0d STATUS 0x%08h", what, engine, status));
+      u_ahb.clear();
+      for (int j = 0; j < 8; j++) begin
+        u_ahb.add(1'b0, bins_entry(engine, j + 8 * ((j + round) % 2)), '0);
+        u_ahb.add(1'b0, bins_entry(engine, j + 8 * ((j + round) % 2)) + 16'h4, '0);
+      end
+      hclk_align();
+      u_ahb.run();
+      for (int j = 0; j < 8; j++) begin
+        int phase;
+        phase = j + 8 * ((j + round) % 2);
+        low   = u_ahb.queue_rdata[2 * j];
+        high  = u_ahb.queue_rdata[2 * j + 1];
+        check(!u_ahb.queue_error[2 * j] && low === 32'(sum_i) && high === 32'(sum_q),
+              $sformatf("%s: engine %0d %s bin %0d I %0d Q %0d, expected %0d %0d", what, engine,
+                        tripled ? "triple" : "single", phase, $signed(low), $signed(high), sum_i, sum_q));
+      end
+      reg_read(acq_register(engine, AQ_RESULT), data);
+      check(data === 32'(absolute(sum_i) + absolute(sum_q)),
+            $sformatf("%s: engine %0d RESULT_C1 0x%08h, expected phase 0 and %0d", what, engine, data,
+                      absolute(sum_i) + absolute(sum_q)));
+      reg_read(acq_register(engine, AQ_RESULT_SIGN), data);
+      check(data === (32'(sum_i < 0) | (32'(sum_q < 0) << 8)),
+            $sformatf("%s: engine %0d RESULT_SIGN 0x%08h", what, engine, data));
+    end
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] events;
+    longint      released;
+
+    active = LANES;
+    power_on(300.0, 1'b0, 0);
+
+    // Histories, and every setting written and read back
+    check_histories("histories");
+    check_settings(1'b0, "settings");
+    check_settings(1'b1, "settings complemented");
+
+    // A core reset at its minimum length restores every setting
+    core_rst_n = 1'b0;
+    #(CORE_RESET_MIN_NS);
+    core_rst_n = 1'b1;
+    released = lane_index(0);
+    wait_core_ready("settings reset");
+    check_settings_reset("settings after core_rst_n");
+
+    // Interrupts and present flags with every channel running
+    traffic_setup(1'b0);
+    traffic_start("registers");
+    check_interrupts();
+    check_present_flags();
+
+    // Core reset while every lane clock is stopped. The write sides must be
+    // cleared by the reset alone, and the lanes align normally once their
+    // clocks return. The clocks stop about 8 words into a round of the
+    // 5-bit write pointers, so that a pointer left uncleared would make the
+    // buffer look full.
+    do
+      @(posedge rclk[0]);
+    while ((lane_index(0) - released) % 32 != 10);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_run(lane, 1'b0);
+    core_cycles(20);
+    core_rst_n = 1'b0;
+    #(CORE_RESET_MIN_NS);
+    core_rst_n = 1'b1;
+    wait_core_ready("stopped clocks");
+    core_cycles(2 * LIVENESS_CYCLES);
+    check_status_reset("stopped clocks");
+    lanes_restart(MARKER_PERIOD, 1, 300.0);
+    traffic_setup(1'b0);
+    traffic_start("stopped clocks");
+    lane_samples(48);
+    reg_read(deskew_register(DK_EVENTS), events);
+    check(events[DK_OVERFLOW +: LANES] == '0 && events[DK_DROPPED +: LANES] == '0
+          && events[DK_RESTART] == 1'b0,
+          $sformatf("stopped clocks: EVENTS 0x%08h after the lanes returned", events));
+    measure_traffic("stopped clocks");
+
+    // Lane 3 at 10% above its rate
+    core_rst_n = 1'b0;
+    lanes_restart(MARKER_PERIOD, 1, 0.0);
+    core_rst_n = 1'b1;
+    wait_core_ready("fast lane");
+    traffic_setup(1'b0);
+    traffic_start("fast lane");
+    for (int lane = 0; lane < LANES; lane++) begin
+      find_gap(lane, lane, "fast lane");
+      measure_lane(lane, lane, gap_change[lane] + 2, u_east.changes[lane], "fast lane");
+    end
+    check_overflow();
+
+    // Constant lane words, channels at carrier and code rate 0
+    for (int channel = 0; channel < CHANNELS; channel++)
+      channel_stop(channel);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_i_value[lane] = random_below(0, 3600) - 1800;
+      lane_q_value[lane] = random_below(0, 3600) - 1800;
+      lane_constant(lane, lane_i_value[lane], lane_q_value[lane]);
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channel_setup(channel, channel, 0.0, 0.0, 880, 749, 1'b0);
+      reg_write(channel_register(channel, CH_LOCK_COUNT), 32'h0000_FF01);
+      channel_start(channel);
+    end
+    lane_samples(40);
+
+    // Search on no channel runs until aborted
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      reg_write(acq_register(engine, AQ_CONFIG), 32'h0000_0100 | 32'(CHANNELS + engine));
+      reg_write(acq_register(engine, AQ_COMMAND), 32'h1);
+    end
+    core_cycles(400);
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      reg_expect(acq_register(engine, AQ_STATUS), 32'h003F_0001, 32'h0000_0001, "no channel");
+      reg_write(acq_register(engine, AQ_COMMAND), 32'h2);
+      reg_expect(acq_register(engine, AQ_STATUS), 32'h003F_0001, '0, "abort");
+      reg_expect(acq_register(engine, AQ_EVENT), '1, '0, "abort");
+    end
+
+    for (int round = 0; round < CONSTANT_ROUNDS; round++) begin
+      if (round > 0)
+        for (int lane = 0; lane < LANES; lane++) begin
+          lane_i_value[lane] = random_below(0, 3600) - 1800;
+          lane_q_value[lane] = random_below(0, 3600) - 1800;
+          lane_constant(lane, lane_i_value[lane], lane_q_value[lane]);
+        end
+      lane_samples(40);
+      check_constant_search(round, round % 2, (round / 2) % 2);
+    end
+  endtask
+
+  `include "puku_tb_model.svh"
+
   // ===========================================================================
   // Dispatcher and watchdog
   // ===========================================================================
@@ -1952,6 +2607,12 @@ module puku_tb;
       fail($sformatf("%0d AHB response faults", u_ahb.protocol_fail));
     if (u_ahb.timeouts != 0)
       fail($sformatf("%0d AHB transfers without response", u_ahb.timeouts));
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (u_east.lock_alone[channel] != 0)
+        fail($sformatf("channel %0d ta_lock rose %0d times without ta_phase", channel,
+                       u_east.lock_alone[channel]));
+    $display("RESETS %0d core resets, %0d with a ta_chip pin at 1 as the reset fell", reset_falls,
+             reset_chip_high);
     $display("RESULT %0d checks, %0d failed, %0d core cycles", checks, failures, u_east.cycle);
     if (failures == 0)
       $display("BENCH PASS");

@@ -42,13 +42,19 @@ module puku_tb_east
   logic [TA_PHASE_BITS-1:0] last_phase   [CHANNELS];
   int                     unknown_count  = 0;
   int                     lock_rises     [CHANNELS];
+  int                     lock_high      [CHANNELS];
+  int                     lock_alone     [CHANNELS];
   logic                   last_lock      [CHANNELS];
+  longint                 moved_cycle    [CHANNELS];
 
   initial begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
       changes[channel]    = 0;
       last_phase[channel] = '0;
       lock_rises[channel] = 0;
+      lock_high[channel]  = 0;
+      lock_alone[channel] = 0;
+      moved_cycle[channel] = -1000;
       last_lock[channel]  = 1'b0;
     end
   end
@@ -57,9 +63,13 @@ module puku_tb_east
     for (int channel = 0; channel < CHANNELS; channel++) begin
       changes[channel]    = 0;
       lock_rises[channel] = 0;
+      lock_high[channel]  = 0;
     end
   endtask
 
+  // ta_lock may rise only together with ta_phase. A channel whose phase
+  // stands still (a downlink step of 0) shows no sample and is not judged.
+  // Falls are not judged, because a stop or a start clears ta_lock at once.
   always @(negedge core_clk) begin
     if (armed) begin
       if ($isunknown(ta_phase) || $isunknown(ta_chip) || $isunknown(ta_lock))
@@ -76,9 +86,15 @@ module puku_tb_east
           change_chip[channel][slot]   = ta_chip[channel];
           change_lock[channel][slot]   = ta_lock[channel];
           changes[channel]++;
+          moved_cycle[channel]         = cycle;
         end
         if (ta_lock[channel] === 1'b1 && last_lock[channel] !== 1'b1)
           lock_rises[channel]++;
+        if (ta_lock[channel] === 1'b1)
+          lock_high[channel]++;
+        if (ta_lock[channel] === 1'b1 && last_lock[channel] !== 1'b1 && phase === last_phase[channel]
+            && cycle - moved_cycle[channel] < 16)
+          lock_alone[channel]++;
         last_phase[channel] = phase;
         last_lock[channel]  = ta_lock[channel];
       end

@@ -30,10 +30,12 @@ module puku_tb_lane
   int     marker_period  = 64;
   int     frame_offset   = 0;
 
-  // 0: position in I and frame in Q, 1: carrier with range code. Phases
-  // are in cycles and chips, rates per sample, counted from sample
-  // signal_origin.
+  // 0: position in I and frame in Q, 1: carrier with range code, 2: the
+  // constant word constant_i, constant_q. Phases are in cycles and chips,
+  // rates per sample, counted from sample signal_origin.
   int     data_mode      = 0;
+  int     constant_i     = 0;
+  int     constant_q     = 0;
   longint signal_origin  = 0;
   real    amplitude      = 1000.0;
   real    carrier_cycles = 0.0;
@@ -157,6 +159,9 @@ module puku_tb_lane
     if (data_mode == 0) begin
       next_i = SAMPLE_BITS'(position);
       next_q = SAMPLE_BITS'(frame);
+    end else if (data_mode == 2) begin
+      next_i = SAMPLE_BITS'(constant_i);
+      next_q = SAMPLE_BITS'(constant_q);
     end else begin
       sign    = chip ? -1.0 : 1.0;
       value_i = sign * amplitude * $cos(6.283185307179586 * carrier) + noise * gaussian();

@@ -20,7 +20,7 @@ package puku_tb_regs;
   localparam int CH_TA_RATIO      = 'h1C;
   localparam int CH_LOCK_LEVEL    = 'h20;
   localparam int CH_LOCK_COUNT    = 'h24;
-  localparam int CH_EL_SPACING    = 'h28;
+  localparam int CH_CODE_CFG      = 'h28;
   localparam int CH_COAST_CFG     = 'h2C;
   localparam int CH_SLIP_FRAC     = 'h30;
   localparam int CH_SLIP_CHIP     = 'h34;
@@ -44,6 +44,9 @@ package puku_tb_regs;
   localparam int CH_CORR_QP       = 'h7C;
   localparam int CH_CORR_IL       = 'h80;
   localparam int CH_CORR_QL       = 'h84;
+  localparam int CH_COAST_STATUS  = 'h88;
+  localparam int CH_LANE_INTERVAL = 'h90;
+  localparam int CH_REF_CODE_RATE = 'hA8;
 
   localparam int CTRL_ENABLE      = 0;
   localparam int CTRL_LANE        = 1;

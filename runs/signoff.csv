@@ -1,0 +1,20 @@
+name,figure,value
+puku_rng,bench_cycles,68326
+puku_rng,bench_latency_max_cycles,10.417
+puku_rng,bench_latency_min_cycles,9.416
+puku_rng,bench_release_interval_cycles,4.168
+puku_rng,bench_update_pct,100
+puku_rng,cell_area_um2,2.35128e+06
+puku_rng,core_area_um2,5.33312e+06
+puku_rng,die_area_um2,5.44057e+06
+puku_rng,excepted_endpoints,2666
+puku_rng,exceptions,29
+puku_rng,hold_slack_ns,0.068238
+puku_rng,max_delays_ns,6
+puku_rng,multicycles,3
+puku_rng,period_ns,8
+puku_rng,power_mw,38.9397
+puku_rng,setup_slack_ns,0.257192
+puku_rng,synth_cells,111930
+puku_rng,timed_endpoints,95683
+puku_rng,wire_length_um,7.56395e+06
