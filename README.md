@@ -18,8 +18,8 @@ specification is in `doc/` (start at `doc/index.rst`).
 ## Targets and results
 
 The figures below come from the routed layout of commit `af36ca8` and the
-first whole sign-off run on it (run 05 in `runs/`), unless a row says
-otherwise. Timing is sign-off's, with extracted parasitics, the 5% derate and
+whole sign-off runs on it (runs 05 and 06 in `runs/`), unless a row says
+otherwise. A clean checkout rebuilds that layout byte for byte. Timing is sign-off's, with extracted parasitics, the 5% derate and
 the locked uncertainty, in both modes at the slow, typical and fast corners.
 
 | Target | Limit | Measured | Source |
@@ -38,24 +38,32 @@ the locked uncertainty, in both modes at the slow, typical and fast corners.
 | Size | about 110,000 cells (estimate) | 110,653 cells without tree and repair buffers, 108,597 synthesized without buffers | `tests/utilization`, run 04 |
 | Static IR drop | 3% per rail | 0.063% `VDD`, 0.057% `VSS` at 38.94 mW | sign-off `ir`, run 05 |
 | Coverage | 90% of lines and branches | 96.8% and 93.1% | sign-off `coverage`, run 05 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 43% and 55%, **missed** | first draw, listed in `signoff/pending` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30) and 80% (16 of 20) | sign-off `mutants` on the bench of `b96cb46`, run 06 |
 | DRC, LVS, antennas, routing | clean | clean | sign-off, run 05 |
-| Sign-off | SIGNOFF PASS | **FAIL** on run 05: `structure`, `rtl` and `record` since answered, `parasitics` listed as a tool item, `mutants` open | run 05 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN** on run 06: 27 checks pass; `parasitics` is a tool item and `mutants` was open on that run's bench (since passed, above) | run 06 |
 
 ## Status
 
-The first milestone is closed but for the mutant score. The second has its
-routed full-size layout, GDS and one whole sign-off run in both modes (run 05),
-with every miss either answered or listed in `signoff/pending`: the mutant
-score, and one net that the sign-off extractor reads in two pieces while the
-routing check and the layout tool's own extraction read it whole (a `tool:`
-item; `tools/annotation.py` stands in). The project's own measurements pass on
-that layout.
+Both milestones so far are met but for sign-off's `parasitics` item. The
+routed full-size layout, its GDS and two whole sign-off runs in both modes
+(runs 05 and 06) have landed. Run 06 ends SIGNOFF OPEN with 27 checks passed.
+Its `mutants` item was open on the bench of that checkout, and the bench of
+commit `b96cb46` now catches 28 of 30 and 16 of 20. The one listed item,
+`parasitics`, is a `tool:` row in `signoff/pending`: the sign-off extractor
+reads one net in two pieces while sign-off's own routing check and the layout
+tool's extraction read it whole, and `tools/annotation.py` stands in for it.
+The project's own measurements pass on the routed layout. The block is not
+signed off. `doc/verification.rst` lists what the bench does not yet check.
 
-Open: the mutant score (13 of 30 and 11 of 20 caught; better tests are being
-written), a second whole sign-off run with the record row, and the RTL freeze.
-The block is not signed off. `doc/verification.rst` lists what the bench does
-not yet check.
+**RTL freeze** is declared at commit `b96cb46`. The RTL has not changed since
+commit `1063636`, and no report, review or failing test has called for a
+change. From here an RTL change needs such a reason. At the freeze the routed
+layout measures 2,351,279 um2 of standard cells (2,117,158 um2 without the
+clock tree and repair buffers) and 841,086 um2 of SRAMs. At 62% utilization
+these need a core of 5.149 mm2, which at 2:1 is a core of 3,209 x 1,605 um
+and an outline of 3,229 x 1,627 um (5.25 mm2). The block keeps its outline of
+3,286.1 x 1,655.6 um (5.44 mm2, 59.9%), because the row of two history SRAMs
+with the south pin window sets its width (review finding R8).
 
 ## Building and testing
 
