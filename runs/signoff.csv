@@ -1,5 +1,5 @@
 name,figure,value
-puku_rng,bench_cycles,68326
+puku_rng,bench_cycles,68526
 puku_rng,bench_latency_max_cycles,10.417
 puku_rng,bench_latency_min_cycles,9.416
 puku_rng,bench_release_interval_cycles,4.168
@@ -13,7 +13,7 @@ puku_rng,hold_slack_ns,0.068238
 puku_rng,max_delays_ns,6
 puku_rng,multicycles,3
 puku_rng,period_ns,8
-puku_rng,power_mw,38.9397
+puku_rng,power_mw,38.9305
 puku_rng,setup_slack_ns,0.257192
 puku_rng,synth_cells,111930
 puku_rng,timed_endpoints,95683
