@@ -50,7 +50,9 @@ Clocks and resets
 The six clocks are asynchronous to each other, and the block needs no phase
 relation between them. Each must meet the periods of the section on clocks and
 modes. Each reset must be held for at least the minimum length of the section
-on resets, with every clock that it clears running. ``hresetn`` must be
+on resets, with ``core_clk`` and ``hclk`` running. A lane clock may be
+stopped, because the asynchronous assertion of the reset synchronizers clears
+the lane's write side without an ``rclkN`` edge. ``hresetn`` must be
 released in step with ``hclk``, as AHB-Lite requires. The other resets may be
 released at any time.
 

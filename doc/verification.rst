@@ -31,6 +31,7 @@ File                        Contents
 ``tb/puku_tb_pkg.sv``       clock constants, run sizes, random numbers
 ``tb/puku_tb_regs.sv``      register offsets, fixed latencies, reset lengths
 ``tb/puku_tb_code.sv``      PN ranging code of the lane signals
+``tb/puku_tb_model.svh``    channel runs compared with the reference model
 =========================== =====================================================
 
 All stimulus is generated in SystemVerilog, so ``tests/cases`` holds no
@@ -53,6 +54,11 @@ either the position in the frame (I) and the frame number (Q), or a carrier at
 a given rate and ramp with the PN ranging code at a given chip rate, with
 noise. The code is the combined code of CCSDS 414.1-B, Pseudo-Noise (PN)
 Ranging Systems, section 3.2, in T4B or T2B.
+
+A lane can also drive one constant word on every sample, which the
+acquisition checks use. Two cases leave the lanes' specified operation on
+purpose: every lane clock stopped through a core reset, and lane 3 run 10%
+above its rate until its buffer overflows.
 
 The AHB-Lite master pipelines address phases, drives its outputs 1 ns after
 the rising edge of ``hclk`` and samples the slave at the falling edge. A
@@ -81,6 +87,70 @@ one with the shortest latency.
 Channels are started only once the group runs, so no channel steps on a
 substitute strobe while its latency is measured.
 
+Turnaround pins
+---------------
+
+Every ``ta_*`` pin of every channel is judged in every run, as follows.
+
+* The pin registers are cleared asynchronously by the core reset. 10 ps after
+  every fall of ``core_rst_n``, and after every core clock edge while it is
+  low, ``ta_phase``, ``ta_chip`` and ``ta_lock`` must all be 0. After the
+  reset, ``ta_phase`` and ``ta_lock`` must still be 0 when the first channel
+  is started.
+* For a channel with its loops and aiding off, ``ta_phase`` is compared with
+  the downlink accumulator on every sample, and ``ta_chip`` with the T4B code
+  at chip floor((k - 1) C / 2^32) for sample k, where C is ``CODE_INIT``,
+  because the code NCO starts from chip 0 and fraction 0.
+* ``ta_lock`` may rise only in a cycle in which ``ta_phase`` changes. A channel
+  whose phase stands still (a downlink step of 0) is not judged.
+* At the end of every latency measurement, a channel whose ``EVENTS.LOCKED``
+  is clear must not have shown ``ta_lock`` at 1 since it was started. The
+  ``track`` run requires ``ta_lock`` on every channel, and the ``coast`` run
+  requires it at 0 once the outage has made the channel LOST.
+
+Registers and units
+-------------------
+
+The ``registers`` run exercises every unit through its registers.
+
+* Every writable field of every channel, both engines, the deskew unit and
+  the global registers is written with random values, and all of them are
+  read back after the last write, so a register that answers at another's
+  address shows. A second pass writes the complements. Bits that the
+  register tables do not list must read 0, ``CTRL.RESTART`` reads 0, and
+  ``SLIP_CHIP`` reads its value modulo 1,009,470 (0xFFFFF reads 39,105).
+* After a core reset at its minimum length, every writable register reads its
+  reset value.
+* Four entries of every channel's history memory are written and read back
+  in another order.
+* Each unit raises its interrupt in turn (``DUMP`` of a running channel,
+  ``ALIGNED`` of the deskew unit, ``DONE`` of a search with no component).
+  ``IRQ_STATUS`` must show that unit alone, and ``irq`` must follow
+  ``IRQ_ENABLE`` for that unit and ignore every other enable. Clearing the
+  event at the unit, or its enable there, must clear both.
+* All channels are started on each lane in turn. ``STATUS.PRESENT`` must be 1,
+  must fall when the lane is disabled in ``CONTROL``, and must return after a
+  realign.
+* ``core_rst_n`` is applied at its minimum length while every lane clock is
+  stopped. After the 48-cycle liveness wait every status register of every
+  unit must read 0, except ``LANE_INTERVAL``, which reads its starting value
+  of 273,067 (125/30 cycles x 2^16). The lanes must then align as usual, with
+  no overflow, drop or restart, and every latency check must pass.
+* Lane 3 runs at 10% above its rate. It must overflow and be dropped, with
+  ``OVERFLOW`` and ``DROPPED`` set for lane 3 alone, and the other lanes must
+  keep their latency.
+* A search on a channel number at or above ``CHANNELS`` must stay busy until
+  it is aborted, and the abort must set no ``EVENT.DONE``.
+* Constant lane words, with the channels at carrier and code rate 0, are
+  searched against a replica of one constant value on C1. With the NCO at
+  phase 0 the wipe-off gives i' = floor((1023 I + 13 Q + 512) / 1024) and
+  q' = floor((1023 Q - 13 I + 512) / 1024), and every bin must hold N r i'
+  and N r q' for a dwell of N samples (64 to 127) and a replica value r of
+  +1, +3, -1 or -3. Four searches on each engine cover the four channels and
+  single and triple values of both signs, with the result register, the signs
+  and ``STATUS``. The replica entries are rewritten with new data for every
+  search and read back.
+
 Tolerances
 ----------
 
@@ -101,6 +171,9 @@ Downlink step departure             4,000 LSB        no step at a wrap of the ca
 Predicted carrier rate              bound B below    coast predictor bound, plus one update
                                                      of the ramp for the read time
 Hand-over                           95% of chips     ``ta_chip`` against the signal's code
+Range chip, open loop               exact            code NCO, every sample
+Acquisition bins, constant words    exact            wipe-off and correlation laws
+``DRIFT`` after 8,000 samples       0                markers about 5 samples apart, within W
 =================================== ================ ==========================================
 
 The predictor bound is B = e + 1 + m(2e+1)/S LSB, where e is the largest rate error read while the loop
@@ -117,11 +190,12 @@ listed below.
 Run                            Drives and checks                                     Covers
 ============================== ===================================================== ===========
 ``+test=workload +seed=1``     four channels on four lanes for 16,000 samples,       R1, R9, S1,
-                               lanes 0 and 2 at +300 ppm and 1 and 3 at -300 ppm,    S2
+                               lane 0 at -300 ppm and lanes 1 to 3 at +300 ppm,      S2
                                carrier and code on every lane, closed loops.
                                Prints ``update_pct``, ``release_interval_cycles``
                                and ``cycles``. Latency of every word constant,
-                               no overflow or drop, ``DRIFT`` set on lanes 1 and 3
+                               no overflow or drop, ``DRIFT`` clear after 8,000
+                               samples and set on lanes 1 to 3 at the end
 ``+test=latency +seed=2``      20 core resets, lane clocks at random offsets         R17, S2, R2
                                within +/-300 ppm with opposite extremes on two
                                lanes in every other reset, random phase and skew
@@ -166,7 +240,13 @@ Run                            Drives and checks                                
                                updates, predicted rate against the bound, lane
                                clock stopped for 800 cycles: substitute updates at
                                the lane's rate, downlink steps continue, lane
-                               returns
+                               returns. ``ta_lock`` low once LOST
+``+test=model +seed=10``       four channels compared with the reference model       R9, S1
+                               sample by sample
+``+test=registers +seed=11``   every register, interrupt, history memory and present S4, R15
+                               flag of every unit, core reset with the lane clocks
+                               stopped, a lane 10% fast, acquisition bins of
+                               constant words in single and triple mode
 ============================== ===================================================== ===========
 
 The SRAM wrappers carry the assertion that no enable follows a read in the
@@ -178,28 +258,33 @@ Results
 -------
 
 The following results come from the sign-off command's bench check on the RTL
-at commit ``cd02154`` with this testbench (Verilator 5.046, the command's own
-cell models, start state of all zeros). All nine runs pass, and the check
-took 40 s with the build.
+and testbench of commit ``b96cb46`` (Verilator 5.046, the command's own cell
+models). All eleven runs pass, and together they take 21.6 s of simulation.
 
 ============== ========== ================================================ =========
 Run            CPU time   Figures                                          Verdict
 ============== ========== ================================================ =========
-workload       4.5 s      ``update_pct`` 100, ``release_interval_cycles``  pass
-                          4.168, ``cycles`` 68,326
-latency        3.1 s      latest lane 9.416 to 10.417 cycles over 20       pass
+workload       4.0 s      ``update_pct`` 100, ``release_interval_cycles``  pass
+                          4.168, ``cycles`` 68,526
+latency        1.9 s      latest lane 9.416 to 10.417 cycles over 20       pass
                           resets
 resets         0.5 s                                                       pass
-minreset       1.0 s                                                       pass
-lanes          1.3 s                                                       pass
-acquire        4.6 s      offset 123,457 + 3/8 chips found exactly,        pass
+minreset       1.3 s                                                       pass
+lanes          1.0 s                                                       pass
+acquire        4.2 s      offset 123,457 + 3/8 chips found exactly,        pass
                           ``ta_chip`` matches on 200 of 200 samples
-memories       1.0 s                                                       pass
-track          1.1 s      carrier rate 0.0371044 cycles a sample against   pass
+memories       0.8 s                                                       pass
+track          0.7 s      carrier rate 0.0371044 cycles a sample against   pass
                           0.0371, largest downlink step departure 133 LSB
-coast          1.0 s      predicted rate 109,748 LSB off against a bound   pass
+coast          0.9 s      predicted rate 109,748 LSB off against a bound   pass
                           of 295,781
+model          3.5 s      9,481 samples a channel, 296 pin blocks and 99   pass
+                          register reads a channel compared
+registers      2.8 s      1,531 checks                                     pass
 ============== ========== ================================================ =========
+
+Across the runs ``core_rst_n`` fell 75 times, 20 of them with a ``ta_chip``
+pin at 1, and every pin read 0 in each of those resets.
 
 Every reset is asserted twice at power-up. A reset synchronizer that starts at
 0 gives its domain no falling edge, and the simulator then never clears a
@@ -215,6 +300,34 @@ coast run sets a lock level of half the locked prompt sum. The stop check
 allows for the samples of the 48-cycle liveness wait, which the specification
 says are not made up.
 
+Mutants
+-------
+
+The sign-off command's mutants check on the first draw (seed 1) with these
+eleven runs catches 28 of the 30 mutants drawn over all modules and 16 of the
+20 drawn in control logic, against bars of 26 and 14. The following survivors
+of the lanes and the acquisition engines cannot be caught at the ports with
+inputs that the specification allows.
+
+================================== =====================================================
+Mutant                             Reason
+================================== =====================================================
+``pending_q`` of a deskew lane     A due release that finds the spacing short must wait
+held for one cycle only            two cycles before the change shows. That needs two
+                                   arrival intervals of 3 cycles in a row, and a
+                                   synchronizer that presents one write late shortens
+                                   only the next interval.
+``release_pop`` in state SHADOW    A lane in SHADOW releases no strobes, and its
+                                   spacing counter is reset at the strobe that ends
+                                   SHADOW, so no strobe moves.
+Data clock gate of the replica     The data register differs only in cycles in which
+memory inverted                    the macro is idle or reads, because the engine grants
+                                   a host write at least one cycle after the write data
+                                   arrive and holds them until the acknowledge.
+================================== =====================================================
+
+A second draw (seed 2) has not been run with this bench.
+
 Open results
 ------------
 
@@ -224,12 +337,24 @@ its slope window and checks it afterwards, and with seed 9 it passes. On 3 of
 12 other seeds that check fails. A gain set that both locks within the run and
 never saturates the history has not been found.
 
+The channel register table gives ``LANE_INTERVAL`` a reset value of 0, while
+the section on the coast predictor gives 273,067 until the first measurement
+window completes. The design reads 273,067, and the ``registers`` run expects
+that value.
+
+The channel section says that ``ta_lock`` changes only with ``ta_phase``, but
+a ``CTRL`` write that stops or starts a channel clears it at once, as the
+reference model does. The bench therefore judges only rises of ``ta_lock``
+against ``ta_phase``.
+
 Not covered
 -----------
 
 The statement of work asks for R1 over more than 30,000 samples. The
 workload runs 16,000, which is enough for the lanes at +300 and -300 ppm to
 part by more than W, to keep the runs within 40 s. The unit testbench of the
-lanes runs 32,000 samples. Closed-loop values are not compared with the
-reference model sample by sample, only with the laws that the specification
-states. Scan shift and the four-state reset check are separate scripts.
+lanes runs 32,000 samples. The workload sees drift in one direction only
+(lanes 1 to 3 ahead of the reference), because no lane can be slower than a
+reference at -300 ppm. No run saturates an acquisition sum below the negative
+limit, and no run enters ``test_mode``. Scan shift and the four-state reset
+check are separate scripts.
