@@ -304,7 +304,7 @@ Mutants
 -------
 
 The sign-off command's mutants check on the first draw (seed 1) with these
-eleven runs catches 28 of the 30 mutants drawn over all modules and 16 of the
+eleven runs catches 29 of the 30 mutants drawn over all modules and 16 of the
 20 drawn in control logic, against bars of 26 and 14. The following survivors
 of the lanes and the acquisition engines cannot be caught at the ports with
 inputs that the specification allows.

@@ -36,26 +36,26 @@ registers with the reference model. The registers run reads every register at
 its own address, routes every unit's interrupt to ``irq``, checks the ports
 after each reset, and resets the core while every lane clock is stopped. The
 sign-off command's ``design``, ``bench``, ``coverage`` and ``mutants`` checks
-on the bench of commit ``b96cb46`` gave the following.
+on the bench of commit ``b96cb46``, run by CI from a clean clone of commit
+``1d6361c``, gave the following. A run on the working tree a little before
+that commit caught 28 of 30.
 
 =========================== ============== =============== ==========
 Figure                      First draw     Bench b96cb46   Bar
 =========================== ============== =============== ==========
-Mutants caught, all         13 of 30       28 of 30        85%
+Mutants caught, all         13 of 30       29 of 30        85%
 Mutants caught, control     11 of 20       16 of 20        70%
 Bench runs                  9              11              at most 12
 Simulation time             17.5 s         21.1 s          40 s
 =========================== ============== =============== ==========
 
-Six mutants still survive. One changes a bit of the code generator's
-constant residue sum in component 5. One leaves a lane's core-reset
-synchronizer stage without a reset. With the lane clock stopped the write side
-then sees the reset only at the first lane clock edge after the release, where
-the first stage, which is still cleared, gives it a reset of one cycle, so the
-write side ends in the same state. Two hold the
-deskew pacing register or drop its ``SHADOW`` state from the release pop,
-which differs only for two arrivals three core cycles apart, and lane clocks
-within 300 ppm never give that. One changes the aiding unit's ratio load, and
-one inverts the replica SRAM's data-input clock gate, which changes the data
-register only while the macro is idle or reading. No test was weakened and no
+Five mutants still survive. One changes a bit of the code generator's
+constant residue sum in component 5, and one the aiding unit's ratio load. Two
+hold the deskew pacing register or drop its ``SHADOW`` state from the release
+pop, which differs only for two arrivals three core cycles apart, and lane
+clocks within 300 ppm never give that. One inverts the replica SRAM's
+data-input clock gate, which changes the data register only while the macro is
+idle or reading. The run before the commit also left a lane's core-reset
+synchronizer stage without a reset, which the committed registers run
+catches. No test was weakened and no
 RTL changed.

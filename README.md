@@ -38,7 +38,7 @@ the locked uncertainty, in both modes at the slow, typical and fast corners.
 | Size | about 110,000 cells (estimate) | 110,653 cells without tree and repair buffers, 108,597 synthesized without buffers | `tests/utilization`, run 04 |
 | Static IR drop | 3% per rail | 0.063% `VDD`, 0.057% `VSS` at 38.94 mW | sign-off `ir`, run 05 |
 | Coverage | 90% of lines and branches | 96.8% and 93.1% | sign-off `coverage`, run 05 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30) and 80% (16 of 20) | sign-off `mutants` on the bench of `b96cb46`, run 06 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30) and 80% (16 of 20) | sign-off `mutants` in CI from a clean clone of `1d6361c` (bench of `b96cb46`) |
 | DRC, LVS, antennas, routing | clean | clean | sign-off, run 05 |
 | Sign-off | SIGNOFF PASS | **SIGNOFF OPEN** on run 06: 27 checks pass; `parasitics` is a tool item and `mutants` was open on that run's bench (since passed, above) | run 06 |
 
@@ -48,7 +48,7 @@ Both milestones so far are met but for sign-off's `parasitics` item. The
 routed full-size layout, its GDS and two whole sign-off runs in both modes
 (runs 05 and 06) have landed. Run 06 ends SIGNOFF OPEN with 27 checks passed.
 Its `mutants` item was open on the bench of that checkout, and the bench of
-commit `b96cb46` now catches 28 of 30 and 16 of 20. The one listed item,
+commit `b96cb46` now catches 29 of 30 and 16 of 20 (CI from a clean clone). The one listed item,
 `parasitics`, is a `tool:` row in `signoff/pending`: the sign-off extractor
 reads one net in two pieces while sign-off's own routing check and the layout
 tool's extraction read it whole, and `tools/annotation.py` stands in for it.
