@@ -34,8 +34,9 @@ File                        Contents
 ``tb/puku_tb_model.svh``    channel runs compared with the reference model
 =========================== =====================================================
 
-All stimulus is generated in SystemVerilog, so ``tests/cases`` holds no
-vectors for this testbench. The bench keeps its own random number generator,
+All stimulus is generated in SystemVerilog. The model run also reads expected
+values from ``tests/cases/model_*.hex``, which ``tests/cases/make_model_vectors.py``
+writes from ``puku_model``. The bench keeps its own random number generator,
 so every simulator draws the same sequence from one seed.
 
 Stimulus
@@ -86,6 +87,51 @@ one with the shortest latency.
 
 Channels are started only once the group runs, so no channel steps on a
 substitute strobe while its latency is measured.
+
+Channels against the model
+--------------------------
+
+The model run compares four channels, one on each lane, with
+``puku_model.channel`` sample by sample. The lane data are noise-free and are
+computed by the same arithmetic in the generator and in the lane source, so
+the model sees exactly the samples of the RTL. Each lane carries zero input
+until a sample number that the generator fixes. A pause of 3 samples ties the
+channel's processed samples to lane samples, and the signal is then switched
+at exact lane edges.
+
+Every register access has a window of processed samples. The generator runs
+the schedule twice, with each access at the start and at the end of its
+window, and accepts it only when both give the same pins, reads and history.
+The channels share the AHB master, and an access that ends after its window
+fails the run. The least margin in the committed schedule is 3 samples, so a
+change of bus timing can make the run fail on its own schedule.
+
+The following table lists what the run drives and what it compares.
+
+======================= ==========================================================
+Case                    Driven and compared
+======================= ==========================================================
+Code loads              one slip written while stopped and 18 while running to
+                        chosen chip indices, T2B code, ``ta_chip`` compared
+Hand-over and pull-in   slip to within 0.09 chip, loops closed, lock with CONFIRM 3
+Lock test edge          carrier offset that puts abs(IP) - 2 abs(QP) at 2 to 30 in
+                        the first period with signal
+Long period             one period of 401 samples, sums beyond 2^19
+Aiding                  CODE_AID written to the running channel
+Loss and regain         LOST and back to LOCKED with CONFIRM 9, back to SEARCH at
+                        the coast limit and locked again, one bad period right
+                        after each return to LOCKED
+Coasting                predictor restart while locked, lane outage with substitute
+                        strobes and the lane's return
+Compared                ``ta_phase``, ``ta_chip`` and ``ta_lock`` in blocks of 32
+                        samples, 99 register reads, phase registers against the
+                        samples read, IRQ_STATUS, history entries after the stop
+======================= ==========================================================
+
+``ta_chip`` is not compared on the samples that passed while a slip was
+written to a running channel, because the sample that takes the slip is not
+known closer than that. The run needs ``CHANNELS`` at most ``LANES``.
+
 
 Turnaround pins
 ---------------
@@ -324,9 +370,17 @@ Data clock gate of the replica     The data register differs only in cycles in w
 memory inverted                    the macro is idle or reads, because the engine grants
                                    a host write at least one cycle after the write data
                                    arrive and holds them until the acknowledge.
+Ratio load of the aiding unit      The high word changes only when a load meets the
+held off                           start or the 32-cycle multiply of the previous
+                                   update, and loads come at least 64 samples apart,
+                                   while a stop aborts the multiply.
 ================================== =====================================================
 
-A second draw (seed 2) has not been run with this bench.
+One more survivor is reachable but not caught: a bit of the code generator's
+residue sum for component C6, which shows only for chip indices whose lower
+digits sum to a residue with bit 1 clear. The 18 slip targets of the model run
+do not meet that case. A second draw (seed 2) has not been run with this
+bench.
 
 Open results
 ------------
