@@ -72,6 +72,7 @@ export GPL_ROUTABILITY_DRIVEN  = 1
 export POST_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL          = $(FLOW_DIR)/mode_trees.tcl
+export PRE_DETAIL_PLACE_TCL    = $(FLOW_DIR)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/report_placed.tcl
 export SCAN_REPORT             = $(FLOW_BUILD)/reports/scan_chains.txt
 export PLACED_REPORT_DIR       = $(FLOW_BUILD)/reports
@@ -129,8 +130,8 @@ $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(POST_IO_PLACEMENT_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
-$(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
-$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/stage_report.tcl
+$(STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(FLOW_DIR)/region_buffers.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/stage_report.tcl $(FLOW_DIR)/region_buffers.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/stage_report.tcl
 $(STAGE_RESULTS)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(POST_FINAL_REPORT_TCL)

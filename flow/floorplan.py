@@ -10,6 +10,8 @@ import os
 import re
 import sys
 
+from unit_cells import attribute, read_netlist
+
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 CELL_LIB = os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")
 SRAM_LEF = os.path.join(KIT, "sg13g2_sram", "lef", "{}.lef")
@@ -24,14 +26,16 @@ BINS = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
-DIE_MARGIN_X = 10.08
-DIE_MARGIN_Y = 11.34
+DIE_MARGIN_X = 5.28
+DIE_MARGIN_Y = 7.56
 HALO = 20.0
 UTILIZATION = 0.62
 ASPECT = 2.0
 
-# Clock tree, port buffers and repair add this share to the scan netlist's area.
-GROWTH = 0.15
+# Clock tree, port buffers and repair add this share to the scan netlist's
+# area without the synthesis buffers. Run 05 measured 11.1% (2,117,158 to
+# 2,351,279 um2) and run 07 11.35% (2,123,934 to 2,365,045 um2).
+GROWTH = 0.115
 
 # South pins stand two Metal2 tracks apart, the edge pins four Metal3 tracks.
 SOUTH_PITCH = 0.96
@@ -40,8 +44,10 @@ WINDOW_MIN = 130.0
 
 # Each lane receiver is fenced into its quarter of the west band, so that its
 # clock tree and Gray pointers stay short. The fence is as deep as the lane's
-# cells need at the core's utilization, with the same growth.
-LANE_UNIT = "g_lane[0].u_lane_rx."
+# cells need at the core's utilization, with the same growth. Synthesis names
+# only the registers after their unit, so the gates that feed them are given
+# to the unit by the cells that they drive.
+LANE_UNIT = "g_lane[{}].u_lane_rx"
 
 SCAN_TWIN = {
     "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
@@ -84,13 +90,17 @@ def cell_areas():
     return areas
 
 
-def netlist_area(path, areas, prefix=""):
+def netlist_area(path, areas, members=None):
     text = open(path).read()
     body = text[text.index(";", text.index("module ")):]
     cells = flops = 0
     area = scan_area = 0.0
     for master, name in re.findall(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\(", body, re.M):
-        if not name.lstrip("\\").startswith(prefix):
+        if members is not None and name not in members:
+            continue
+
+        # The flow takes out synthesis buffers before placement builds its own.
+        if master.startswith("sg13g2_buf_"):
             continue
         cells += 1
         area += areas[master]
@@ -116,6 +126,7 @@ def tcl_data(plan):
                   for p in plan["pins"]]),
         ("regions", [[r["name"], r["unit"], r["box"]] for r in plan["regions"]]),
     ]
+    rows += [(f"gates,{r['name']}", r["gates"]) for r in plan["regions"]]
     lines = [f"set ::floorplan({key}) {value if not isinstance(value, list) else tcl_list(value)}" for key, value in rows]
     return "\n".join(lines) + "\n"
 
@@ -145,7 +156,14 @@ def main():
 
     cells, flops, synth_area, scan_area = netlist_area(args.netlist, cell_areas())
     cell_area = (synth_area + scan_area) * (1 + GROWTH)
-    _, _, lane_synth_area, lane_scan_area = netlist_area(args.netlist, cell_areas(), LANE_UNIT)
+
+    netlist_cells, loads = read_netlist(args.netlist)
+    owners = attribute(netlist_cells, loads)
+    lane_members = []
+    for lane in range(lanes):
+        unit = LANE_UNIT.format(lane)
+        lane_members.append({name for (_, name, _), (owner, _) in zip(netlist_cells, owners) if owner == unit})
+    _, _, lane_synth_area, lane_scan_area = netlist_area(args.netlist, cell_areas(), lane_members[0])
     lane_area = (lane_synth_area + lane_scan_area) * (1 + GROWTH)
     core_area = (cell_area + macro_area) / UTILIZATION
 
@@ -215,28 +233,39 @@ def main():
             "width": history_w, "height": history_h,
         })
 
+    # The lane fences fill the west end of the band between the SRAM rows.
+    band_low = south_y + history_h + HALO
+    band_high = north_y - HALO
+    lane_height = (band_high - band_low) / lanes
+    lane_depth = snap(lane_area / (UTILIZATION * lane_height), SITE_WIDTH)
+
     # --------------------------------------------------------------------------
-    # Engine SRAMs in the centre band, two pairs clear of the centreline
+    # Engine SRAMs in the centre band, one stacked pair in each half
     # --------------------------------------------------------------------------
 
+    # The SRAMs block Metal1 to Metal4, so side by side a pair shut 1,033 um of
+    # the band to north-south routes, and the channels' buses to the engines
+    # overflowed in the gaps left. Stacked, a pair is 596 um wide. It stands in
+    # the middle of its half of the band east of the lane fences, the bins
+    # below with their pins facing south and the replica above facing north.
     centre_y = (core[1] + core[3]) / 2
-    pair_y = snap(centre_y - max(replica_h, bins_h) / 2, ROW_HEIGHT / 2)
-    pair_width = replica_w + HALO + bins_w
+    stack_height = bins_h + 2 * HALO + replica_h
+    bins_y = snap(centre_y - stack_height / 2, ROW_HEIGHT / 2)
+    replica_y = snap(bins_y + bins_h + 2 * HALO, ROW_HEIGHT / 2)
     clearance = window / 2 + HALO
+    halves = [(core[0] + lane_depth, centre_x - clearance),
+              (centre_x + clearance, core[2])]
     for engine in range(engines):
-        if engine % 2 == 0:
-            left = centre_x - clearance - pair_width
-        else:
-            left = centre_x + clearance
-        left = snap(left, SITE_WIDTH)
+        west, east = halves[engine % 2]
+        bins_x = snap((west + east) / 2 - bins_w / 2, SITE_WIDTH)
         macros.append({
             "role": "replica", "unit": f"g_acq[{engine}]", "master": REPLICA,
-            "x": left, "y": pair_y, "orient": "R0", "pins": "south",
-            "width": replica_w, "height": replica_h,
+            "x": snap(bins_x + (bins_w - replica_w) / 2, SITE_WIDTH), "y": replica_y, "orient": "MX",
+            "pins": "north", "width": replica_w, "height": replica_h,
         })
         macros.append({
             "role": "bins", "unit": f"g_acq[{engine}]", "master": BINS,
-            "x": snap(left + replica_w + HALO, SITE_WIDTH), "y": pair_y, "orient": "R0", "pins": "south",
+            "x": bins_x, "y": bins_y, "orient": "R0", "pins": "south",
             "width": bins_w, "height": bins_h,
         })
 
@@ -244,11 +273,8 @@ def main():
     # Pin windows, listed north to south on the sides and west to east below
     # --------------------------------------------------------------------------
 
-    band_low = south_y + history_h + HALO
-    band_high = north_y - HALO
     pins = []
 
-    lane_height = (band_high - band_low) / lanes
     for lane in range(lanes):
         top = band_high - lane * lane_height
         patterns = [f"rclk{lane}", f"lrst{lane}_n", f"lane{lane}_mark", f"lane{lane}_i[*]", f"lane{lane}_q[*]"]
@@ -292,12 +318,12 @@ def main():
     # Lane fences at the west pins, lane 0 northmost
     # --------------------------------------------------------------------------
 
-    lane_depth = snap(lane_area / (UTILIZATION * lane_height), SITE_WIDTH)
     regions = []
     for lane in range(lanes):
         top = band_high - lane * lane_height
-        regions.append({"name": f"lane{lane}", "unit": f"g_lane[{lane}].u_lane_rx",
-                        "box": [core[0], round(top - lane_height, 3), round(core[0] + lane_depth, 3), round(top, 3)]})
+        regions.append({"name": f"lane{lane}", "unit": LANE_UNIT.format(lane),
+                        "box": [core[0], round(top - lane_height, 3), round(core[0] + lane_depth, 3), round(top, 3)],
+                        "gates": sorted(name for name in lane_members[lane] if name.startswith("_"))})
 
     placed_cell_area = synth_area + scan_area
     plan = {

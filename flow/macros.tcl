@@ -64,5 +64,16 @@ foreach entry $::floorplan(regions) {
   if {$members == 0} {
     utl::error FLW 906 "fence $name holds no cell of $unit"
   }
-  puts "fenced $members cells of $unit in $box"
+
+  # Gates named by synthesis, which go to the unit whose registers they feed.
+  # Buffers among them may have been taken out again before this step.
+  set gates 0
+  foreach gate $::floorplan(gates,$name) {
+    set inst [$block findInst $gate]
+    if {$inst ne "NULL"} {
+      $region addInst $inst
+      incr gates
+    }
+  }
+  puts "fenced $members cells of $unit and $gates of its gates in $box"
 }

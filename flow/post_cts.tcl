@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] region_buffers.tcl]
 
 set block [ord::get_db_block]
 
@@ -69,6 +70,8 @@ proc buffer_bare_ports {} {
   puts "buffered [llength $buffers] ports that met logic directly"
 }
 
+# The lane trees' buffers join their fences before the first legalization here.
+join_region_buffers
 buffer_bare_ports
 
 # ------------------------------------------------------------------------------
@@ -125,6 +128,7 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 
 repair_timing_helper
+join_region_buffers
 detailed_placement
 buffer_bare_ports
 estimate_parasitics -placement
