@@ -12,72 +12,257 @@ Block view
 ----------
 
 PUKU-RNG is delivered as one hardened block, ``puku_rng``, with ``CHANNELS``
-set to 4. The chip places it with its long side west to east: the lanes and
+set to 4. The chip places it with its long side west to east. The lanes and
 their recovered clocks enter at the west edge, the turnaround outputs leave at
 the east edge, and the AHB-Lite port, the core and fabric clocks, the resets
 and the test pins sit in one window at the centre of the south edge. The block
 uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its supply grid.
 TopMetal2 belongs to the chip, and nothing of the block is drawn on it.
 
+Unless a section says otherwise, the figures below come from the layout of
+run 05 (commit ``af36ca8``), which the run records describe.
+
+Clocks
+------
+
+Six clocks enter the block. They are asynchronous to each other in both
+modes, and the block needs no phase relation between any two of them. The
+following table gives each clock's source and the frequencies that the block
+is timed for.
+
+============== ========================================= ============ ================ ==========
+Clock          Source                                    Function     Tolerance        Shift
+============== ========================================= ============ ================ ==========
+``core_clk``   transponder synthesizer                   125 MHz      not specified    25 MHz
+``rclk0`` .. 3 receive PHY of lane N on the front-end     30 MHz       +/-300 ppm       25 MHz
+               die, recovered from that lane
+``hclk``       fabric clock                              50 MHz       not specified    25 MHz
+============== ========================================= ============ ================ ==========
+
+The specification gives ``core_clk`` and ``hclk`` no tolerance. They are timed
+at their nominal periods (8.000 ns and 20.000 ns), which are therefore the
+shortest periods that they may have. The lane clocks are timed at 30 MHz plus
+300 ppm (33.323 ns), and each may sit anywhere in its tolerance independently
+of the others. A lane clock may stop. The deskew unit then drops that lane,
+and the channels that track it coast until it returns (Lanes, deskew and
+sample router, section 3.4).
+
+In mode ``shift`` all six clocks run at 25 MHz with ``scan_en`` and
+``test_mode`` high, as the section on scan gives. The chip must meet the port
+budgets of Timing constraints, section 8.3, outside the block. The lane data
+are timed against ``rclkN`` at its pin, and every other port against the mean
+arrival of its clock at the registers.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, and Design, section 1.4 gives
+what each does alone. The resets need no order among themselves and may
+overlap. Each is asserted asynchronously. ``hresetn`` must be released in step
+with ``hclk``, as AHB-Lite requires, while ``core_rst_n`` and ``lrstN_n`` may
+be released at any time. ``core_clk`` and ``hclk`` must run throughout every
+reset, because the minimum lengths count their edges. A lane clock may be
+stopped, because the lane's write side is cleared without an ``rclkN`` edge.
+
+The minimum lengths are those of Design, section 1.4, which the following
+table quotes together with the sections that derive them.
+
+================ ========== ====================================================
+Reset            Minimum    Derived in
+================ ========== ====================================================
+``core_rst_n``   80 ns      Host interface, section 7.6.3
+``lrstN_n``      40 ns      Lanes, deskew and sample router, section 3.9
+``hresetn``      160 ns     Host interface, section 7.6.3
+================ ========== ====================================================
+
+At power-up the chip brings the block into operation as follows.
+
+1. ``core_clk`` and ``hclk`` run, with ``scan_en`` and ``test_mode`` low.
+2. All resets are asserted, and each is held for at least its minimum length.
+3. ``hresetn`` is released in step with ``hclk``. The other resets are
+   released in any order.
+4. Software reads a global register until the transfer is answered OKAY, since
+   transfers after a core reset get ERROR until the bridge has reloaded its
+   handshake (Host interface, section 7.6.2).
+5. The lanes align on their first markers without software, and channels are
+   then started through their registers.
+
+Outline and pins
+----------------
+
+The outline is a rectangle with its origin at the south-west corner. The
+following table gives its sizes.
+
+=================================== ===========================================
+Quantity                            Value
+=================================== ===========================================
+Die                                 3,286.08 x 1,655.64 µm (5.441 mm², 1.985:1)
+Core (rows)                         from (10.08, 11.34) to (3,276.00, 1,644.30) µm
+Margin, west and east               10.08 µm, pins and their access only
+Margin, north and south             11.34 µm, pins and their access only
+=================================== ===========================================
+
+Every signal pin is a rectangle at the die edge, 1.0 µm deep and 0.2 µm wide,
+with its centre 0.5 µm inside the outline. The following table gives the pins
+by group, with the span of their centres along the edge. The order of the pins
+within each group is that of Floorplan and clocking, section 9.4.
+
+=============== ======= ======== ======= ====== ====================================
+Group           Edge    Layer    Pitch   Pins   Pin centres
+=============== ======= ======== ======= ====== ====================================
+Lane 0          west    Metal3   1.68 µm 27     y = 1,260.00 to 1,303.68 µm
+Lane 1          west    Metal3   1.68 µm 27     y = 957.18 to 1,000.86 µm
+Lane 2          west    Metal3   1.68 µm 27     y = 654.78 to 698.46 µm
+Lane 3          west    Metal3   1.68 µm 27     y = 351.96 to 395.64 µm
+Channel 0       east    Metal3   1.68 µm 26     y = 1,260.84 to 1,302.84 µm
+Channel 1       east    Metal3   1.68 µm 26     y = 958.02 to 1,000.02 µm
+Channel 2       east    Metal3   1.68 µm 26     y = 655.62 to 697.62 µm
+Channel 3       east    Metal3   1.68 µm 26     y = 352.80 to 394.80 µm
+South window    south   Metal2   0.96 µm 139    x = 1,576.80 to 1,709.28 µm
+=============== ======= ======== ======= ====== ====================================
+
+A lane group holds ``rclkN``, ``lrstN_n``, ``laneN_mark``, ``laneN_i`` and
+``laneN_q``. A channel group holds that channel's ``ta_lock``, ``ta_chip`` and
+24 bits of ``ta_phase``. The south window holds the scan and test pins, the
+resets, ``core_clk``, ``hclk``, the AHB-Lite port and ``irq``. The north edge
+carries no pin.
+
 Supplies
 --------
 
-The block has one supply pair, ``VDD`` and ``VSS``, at the core voltage. The
-supply pins are the block's TopMetal1 straps, which run north to south across
-the whole outline. The chip reaches them from its own TopMetal2 straps, which
-run west to east, with a via array at every crossing. The SRAMs' array supply
-(``VDDARRAY!``) is joined to ``VDD`` inside the block.
+The block has one supply pair, ``VDD`` and ``VSS``, at the core voltage
+(1.20 V nominal, 1.08 V at the slow corner). The supply pins are the block's
+TopMetal1 straps, which run north to south over the whole height of the
+outline, the two nets alternating. The SRAMs' array supply (``VDDARRAY!``) is
+joined to ``VDD`` inside the block. The following table gives the straps.
 
-The block's static drop limit is 3% of the supply on each rail, measured from
-feed points at the crossings of the chip's TopMetal2 straps with the block's
-TopMetal1 straps. The chip's own grid drop adds to this figure, so the chip
-budget must leave the block its 3%.
+======= ========== ========= ========= ======================== ========
+Net     Layer      Width     Pitch     First strap centre (x)   Straps
+======= ========== ========= ========= ======================== ========
+``VSS`` TopMetal1  2.20 µm   75.6 µm   23.68 µm                 44
+``VDD`` TopMetal1  2.20 µm   75.6 µm   61.48 µm                 43
+======= ========== ========= ========= ======================== ========
 
-The chip's grid over the block is assumed as in the following table. Sign-off
-places a feed point at every crossing of these straps with a block strap of
-the same net, and a chip grid that is coarser than this must be checked again.
+The chip reaches the straps from its own TopMetal2 straps, which run west to
+east, with a via array at every crossing of straps of the same net. The
+block's static drop was computed with a feed point at each such crossing for
+the chip grid of the following table. A chip grid that is coarser than this,
+or that crosses fewer block straps, must be checked again.
 
-============== ========= ======================= ====================================
-Net            Layer     Pitch                   First strap above the south edge
-============== ========= ======================= ====================================
-``VDD``        TopMetal2 150 µm                  37.5 µm
-``VSS``        TopMetal2 150 µm                  112.5 µm
-============== ========= ======================= ====================================
+============== ========= ========= ================================== ============
+Net            Layer     Pitch     First strap above the south edge   Feed points
+============== ========= ========= ================================== ============
+``VDD``        TopMetal2 150 µm    37.5 µm                            473
+``VSS``        TopMetal2 150 µm    112.5 µm                           484
+============== ========= ========= ================================== ============
 
-Clocks and resets
------------------
+The block's limit is 3% static drop on each rail, from these feed points. On
+run 05 sign-off measured 0.063% on ``VDD`` and 0.057% on ``VSS`` at 38.94 mW,
+the bench workload at the typical corner. The chip's own grid drop adds to the
+block's, so the chip budget must leave the block its 3%.
 
-The six clocks are asynchronous to each other, and the block needs no phase
-relation between them. Each must meet the periods of the section on clocks and
-modes. Each reset must be held for at least the minimum length of the section
-on resets, with ``core_clk`` and ``hclk`` running. A lane clock may be
-stopped, because the asynchronous assertion of the reset synchronizers clears
-the lane's write side without an ``rclkN`` edge. ``hresetn`` must be
-released in step with ``hclk``, as AHB-Lite requires. The other resets may be
-released at any time.
+Keep-outs
+---------
 
-The lane data must be valid at the block's pins no later than 14 ns after the
-rising edge of their ``rclkN`` at the pin, and must stay valid until that edge
-has passed the pin. The ``ta_*`` outputs are launched by ``core_clk`` and need
-4.0 ns of output delay budget at most outside the block. The AHB inputs may
-arrive up to 9 ns after ``hclk``, and the outputs are given 8 ns outside the
-block.
+The layers over the outline are divided between the block and the chip as
+follows.
+
+* Metal1 to TopMetal1 over the whole outline belong to the block. The chip
+  routes no wire over the block on these layers, and its vias from TopMetal2
+  land only on the block's TopMetal1 straps of the same net.
+* TopMetal2 over the block is the chip's, for its supply straps and any
+  routing across the block. Nothing of the block is drawn on it.
+* Each signal pin is reached from outside the outline, on the pin's own layer
+  (Metal3 on the west and east edges, Metal2 on the south edge).
+* The block's GDS carries no metal fill shapes.
+
+Scan
+----
+
+The block has full scan. In mode ``shift`` the tester holds ``scan_en`` and
+``test_mode`` high, every reset inactive, and runs all six clocks at 25 MHz.
+Every reset synchronizer then passes its pin and every clock gate is open.
+The tester takes 40% of the shift period on each side of the block (Timing
+constraints, section 8.3). The following table gives the chains as the scan
+stitch of the placement reports them.
+
+=========== ========================== ============== ==========================
+Chains      Ports                      Clock          Flip-flops each
+=========== ========================== ============== ==========================
+0 to 15     ``scan_in[0..15]``,        ``core_clk``   1,105, or 1,106 on chains
+            ``scan_out[0..15]``                       0, 5 and 10
+16 to 19    ``scan_in[16..19]``,       ``rclk0`` to   425
+            ``scan_out[16..19]``       ``rclk3``
+20          ``scan_in[20]``,           ``hclk``       115
+            ``scan_out[20]``
+=========== ========================== ============== ==========================
+
+The 21 chains hold all 19,498 flip-flops. A load of the longest chain takes
+1,106 shift cycles, 44.24 µs at 25 MHz. Each chain ends on its ``scan_out``
+through an AND gate with ``scan_en``, so every ``scan_out`` is low in mode
+``func``.
 
 Ranging calibration
 -------------------
 
-Two latencies are fixed in the RTL and do not move after hand-off. The latency
-from a marker valid at its lane pins to its release is set by the pipeline and
-repeats within one core cycle, and a channel's downlink phase word reaches the
-east pins a fixed number of core cycles after its carrier NCO steps. Their
-figures are given in the sections on the lanes and on the tracking channel,
-and the chip's ground calibration may rely on them.
+The ranging delay is calibrated on the ground, so two latencies are fixed in
+the RTL and do not move after hand-off. The following table gives each with
+the limit and count of the specification and the measured figures.
 
-Test
-----
+============= ========================================== ======================================
+Item          Release latency                            NCO to pin
+============= ========================================== ======================================
+Path          latest lane's marker valid at its pin      carrier NCO phase register to the
+              to the aligned release (``rel_strobe``)    ``ta_*`` pin register
+Limit         at most 24 core cycles, repeating          at most 5 register stages, equal for
+              within one cycle                           every channel
+Specified     9.6 to 12.5 core cycles (Lanes, deskew     3 register stages (Tracking channel,
+              and sample router, section 3.7)            section 4.7)
+Measured      9.416 to 10.417 core cycles over 20        3 stages on every channel and every
+              core resets                                port group
+Spread        1.001 core cycles                          none, every channel equal
+Runs          bench run ``latency`` (seed 2) on the      ``tests/ta_latency/run.py`` on the
+              RTL of commit ``b96cb46``, and             routed netlist of run 05
+              ``tools/latency.py`` on the routed
+              netlist of run 05
+============= ========================================== ======================================
 
-The block has full scan. In scan shift ``test_mode`` and ``scan_en`` are
-held high, every reset synchronizer passes its pin and every clock gate is
-open. The chip's test controller drives ``scan_in[20:0]`` and reads
-``scan_out[20:0]``. Chains 0 to 15 shift on ``core_clk``, chains 16 to 19 on
-``rclk0`` to ``rclk3`` and chain 20 on ``hclk``, all at 25 MHz.
+Both release latency runs give the same figures. They simulate without cell
+or wire delay, so they leave out the lane tree insertion and the Gray bus
+delay, which on run 05 are at most 1.084 ns and 0.419 ns (Floorplan and
+clocking, section 9.9). These move the one-cycle window by at most 1.5 ns
+(0.19 core cycle) and do not widen it. Every other lane's latency is that of
+the latest lane plus its own skew to the latest lane at the pins.
+
+After its release a sample reaches the east pins 6 core cycles later, 2 in
+the sample router and 4 from the channel input to the ``ta_phase`` pins
+(Tracking channel, section 4.10). The whole path from a marker valid at its
+lane pin to the ``ta_phase`` change that it causes is therefore 15.416 to
+16.417 core cycles in the same runs. From one core reset or realignment to
+the next the latency falls anywhere within its one-cycle window, because the
+synchronizers sample the lane clocks at a random phase. The calibration must
+allow for that cycle.
+
+Hand-off views
+--------------
+
+``make views`` rebuilds every hand-off view from the routed layout that
+``make final`` leaves, and writes them to ``build/views/``. The following table
+lists the views.
+
+============ ================================================ =============================================
+View         Contents                                         Corners and modes
+============ ================================================ =============================================
+GDS          merged layout with the cells, SRAMs and filler   one
+             cells
+LEF          outline, signal pins, supply pins on TopMetal1   one
+             and the obstructions of the block
+Liberty      timing model of the block in mode ``func``       slow (1.08 V, 125 °C), typical (1.20 V,
+                                                              25 °C), fast (1.32 V, -40 °C), with the
+                                                              SRAMs' own fast view at -55 °C
+Netlist      Verilog of the routed block                      with supply pins and without
+SPEF         parasitics extracted from the routed block       slow, typical and fast
+SDC          constraints of the block                         ``func`` and ``shift``
+============ ================================================ =============================================
+
+The target's script gives the file names.

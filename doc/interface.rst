@@ -11,7 +11,7 @@ Ports and registers
 Ports
 -----
 
-The block has the following ports. Widths follow ``CHANNELS`` (8 in this
+The block has the following ports. Widths follow ``CHANNELS`` (4 in this
 release), and every bus is little-endian. Lane data are timed against their
 own ``rclkN`` at the pin. Every other budget counts from the mean arrival of
 the clock at the registers.
@@ -86,3 +86,239 @@ slot that its unit leaves free, and the unit always wins.
 .. include:: registers_history.rst
 
 .. include:: registers_acq.rst
+
+Where requests meet
+-------------------
+
+Requests meet when the host reads or writes a register in the cycle in which
+the unit's own logic changes it, when both want one SRAM, and when a command
+or a reset arrives while a unit is busy. This section gives the outcome of
+every such case, or states that the order is free.
+
+A unit takes a register request in one core cycle, which is the cycle of its
+strobe at a channel or at the deskew unit and the cycle after it at an
+acquisition engine. A read returns the whole register as it stood in that
+cycle, so a counter, status word or result never mixes two cycles, and a
+change that the unit makes in that cycle shows in the next read. A write takes
+effect at the end of that cycle. A channel's write lands, as the register
+tables put it, in the cycle after its strobe.
+
+Registers that both sides write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The following table gives the registers that the host and a unit can both
+change, and the outcome when they do so in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 34 38
+
+   * - Register
+     - Meeting
+     - Outcome
+   * - ``EVENTS`` of a channel or of the deskew unit, ``EVENT`` of an engine
+     - an event and a write of 1 to the same bit in one cycle
+     - the bit stays set
+   * - ``BUS_STATUS.TIMEOUT``
+     - a time-out and a clearing write
+     - cannot meet, because the register bus handles one transfer at a time,
+       and the time-out would win
+   * - ``COMMAND.REALIGN`` of the deskew unit
+     - a group found in the request cycle
+     - the realign wins and the markers of that group are not released
+   * - ``CONTROL`` and ``WAITn`` of the deskew unit
+     - a write that clears an enable, and a group formed in the cycle of the
+       write or the next
+     - the wait is cleared with ``VALID`` at 0, so a disabled lane never
+       keeps a recorded wait
+   * - ``CTRL.RESTART`` of a channel
+     - the restart in the cycle in which an update reaches the coast
+       predictor
+     - the update's entry is written and its references taken, and then the
+       run is forgotten
+   * - ``SLIP_CHIP`` of a channel
+     - a write while ``STATUS.SLIP_PENDING`` is 1
+     - given in the section on channel control below
+   * - ``CONFIG`` and ``DWELL`` of an engine
+     - a write while ``STATUS.BUSY`` is 1
+     - the write is ignored
+
+The counters (``COUNTS`` and ``RELEASESn`` of the deskew unit, and
+``STATUS.DUMP_COUNT``, ``COAST_ELAPSED`` and ``COAST_STATUS.RUN_LENGTH`` of a
+channel) are read only, so only their own unit changes them. A channel start
+clears ``DUMP_COUNT``. The wide values that are read in two words
+(``CODE_PHASE_LO`` and ``CODE_PHASE_HI``, and the memory entries below) are
+taken whole in the cycle of the low word's read.
+
+Memories that both sides use
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit always takes an SRAM slot before the host, and a host access waits
+for a slot that the unit leaves free. The following table gives the outcome of
+every host access that meets the unit's use of the same memory.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 54
+
+   * - Memory
+     - Host access while the unit uses it
+     - Outcome
+   * - History
+     - ``HIST_LO`` read of the entry that an update writes
+     - the new entry when the update reaches the coast predictor no later
+       than one cycle after the request, and the previous entry otherwise,
+       never a part of each
+   * - History
+     - ``HIST_LO`` read of another entry
+     - the entry as it stands, within 16 cycles
+   * - History
+     - ``HIST_HI`` read
+     - the high word held by the last ``HIST_LO`` read, whatever entry either
+       read addresses, with no SRAM access
+   * - History
+     - ``HIST_HI`` write of the entry that an update writes
+     - the two writes reach the SRAM in turn and the later one stays. An
+       update that arrives while the host write waits for its slot is written
+       first, and the host's entry then stays until the channel next writes
+       that entry
+   * - History
+     - ``HIST_LO`` read between a ``HIST_LO`` write and a ``HIST_HI`` write
+     - the held low word is kept, because writes and reads have a holding
+       register each
+   * - Bins
+     - low-half read during the 8 writes at the end of a dwell
+     - the entry as before the dwell's writes or as after them, never a part
+       of each
+   * - Bins
+     - high-half read
+     - the Q sum of the holding register, with no memory access
+   * - Bins
+     - low-half read between a low-half write and a high-half write
+     - the read reloads the whole holding register, and the high-half write
+       then writes the I sum that the read returned
+   * - Bins
+     - write during a search
+     - replaced by the engine's next write of that entry. A write that meets
+       the dwell's writes waits for them and is written after them
+   * - Replica table
+     - write during a search
+     - samples read before it use the old entry and samples read after it the
+       new one
+
+The bins holding register is not cleared by a reset. A high-half read that
+follows no low-half read after a reset returns its earlier content, which is
+unknown after power-up.
+
+Acquisition commands during a search
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A search runs on the settings with which it started. The following table gives
+the outcome of each command that meets a search.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Command
+     - Outcome
+   * - ``COMMAND.START`` while ``STATUS.BUSY`` is 1
+     - ignored, and the search goes on with no event
+   * - ``COMMAND.START`` taken in the cycle in which the search ends
+     - ignored, because ``BUSY`` clears only at the end of that cycle.
+       Software starts again once it reads ``BUSY`` at 0
+   * - ``COMMAND.START`` and ``ABORT`` in one write
+     - an abort
+   * - ``COMMAND.ABORT`` while idle
+     - nothing
+   * - ``COMMAND.ABORT`` taken in the cycle in which a component ends
+     - too late for that component. Its result and ``STATUS.DONE`` bit stand,
+       and after the last component the search ends as without the abort,
+       with ``EVENT.DONE`` set
+   * - ``COMMAND.START`` on a channel at or above ``CHANNELS``
+     - the search runs until it is aborted
+   * - both engines set to one channel
+     - each takes every sample of that channel and searches on its own
+       settings, in either order
+
+Channel control during an update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A loop update starts 8 cycles after the ``in_strobe`` of the dump sample and
+takes its settings in that first cycle. Its new rates go live 3 cycles after
+the ``in_strobe`` of sample d + 32 (Tracking channel, sections 4.5 and 4.10).
+The following table gives the outcome of each write to a running channel that
+meets an update.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Write
+     - Outcome
+   * - ``PLL_GAIN``, ``DLL_GAIN``, ``LOCK_LEVEL``, ``LOCK_COUNT``,
+       ``CODE_AID``, or ``CTRL`` changing ``PLL_EN``, ``DLL_EN`` or
+       ``AID_EN``
+     - used by an update whose first cycle is the cycle in which the write
+       lands or later, and otherwise by the next update
+   * - ``CTRL`` with ``ENABLE`` = 0
+     - the channel stops from the cycle after the write lands. An update
+       whose rates go live in the cycle in which the write lands takes effect
+       and is passed to the coast predictor. Every later step of an update in
+       progress is dropped
+   * - ``CTRL`` with ``ENABLE`` = 1
+     - no restart, and ``LANE`` waits for the next start
+   * - ``INT_LEN``
+     - taken in the step of the last sample of each period. A write that
+       lands in that cycle or before sets the next period, and a later write
+       the period after it
+   * - ``SLIP_CHIP`` while ``STATUS.SLIP_PENDING`` is 1
+     - not for normal use. If the earlier slip has not been taken, the new
+       offset replaces it and one slip is made. If a sample takes the earlier
+       slip in the cycle of the write's strobe, that slip uses the new offset
+       and the new offset stays pending, so it is applied twice. A later
+       write makes a second slip after the first
+   * - ``CARR_INIT``, ``CODE_INIT``, ``TA_RATIO``
+     - no effect on the running channel, taken at the next start
+
+Accesses around the resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset, and memory
+contents survive every reset. The following table gives what an access does
+while each reset is asserted and in the first cycle after it ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - During the reset
+     - First cycle after the reset
+   * - ``core_rst_n``
+     - The slave answers every transfer with the two-cycle ERROR from 1 to 3
+       ``hclk`` cycles after the pin falls, and launches no request. No
+       register or memory is accessed. A transfer that ends with ERROR may
+       have been performed before the reset, and never after it.
+     - Transfers get ERROR until the ``hclk`` side has seen the release, and
+       then wait with ``ahb_hreadyout`` low for the reloaded acknowledge, so
+       the first transfer gets ERROR, or OKAY with wait states. The registers
+       start from their reset values, and the history and code phase holding
+       registers from 0.
+   * - ``lrstN_n``
+     - Every access completes as usual. ``STATE`` shows the lane in reset
+       from the third core cycle after the fall, its ``WAIT`` register keeps
+       its value, and ``DROPPED`` is set if the lane was in the group.
+     - Every access completes as usual. ``STATE`` shows the lane out of reset
+       from the third core cycle after the release.
+   * - ``hresetn``
+     - The slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY and
+       takes no transfer. A transfer in progress gets no response and is
+       performed at most once. No core register changes.
+     - A transfer whose address phase is in this cycle is taken. It waits for
+       the rest of a unit access still in progress, and is then performed
+       once.
+
+While ``core_rst_n`` is asserted no access reaches the core, whatever the
+other resets do. The resets and their minimum lengths are given in Design,
+section 1.4, and the bridge's part in Host interface, section 7.6.
