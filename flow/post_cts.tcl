@@ -32,22 +32,32 @@ puts "all $gates clock gates drive buffers only"
 # ------------------------------------------------------------------------------
 
 # The chains are stitched after the port buffers of placement, and repair can
-# take a port buffer out again, so a port can meet logic directly. Each such
-# port gets a buffer of its own, and the port's net is then held against
+# take a port buffer out again or hang a far repair buffer on the port, so a
+# port can meet logic directly or through a long wire, which breaks the
+# antenna rule where nothing but a gate loads it. Each such port gets a
+# buffer of its own at its pin, and the port's net is then held against
 # repair, which otherwise hangs loads on it again.
 proc buffer_bare_ports {} {
   set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set reach [expr {100 * $dbu}]
   set clock_ports {core_clk hclk rclk0 rclk1 rclk2 rclk3}
   set buffers {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set net  [$bterm getNet]
-    if {[$bterm getSigType] in {POWER GROUND} || $name in $clock_ports || $net eq "NULL"} {
+    if {[$bterm getSigType] in {POWER GROUND} || $name in $clock_ports || $net eq "NULL" || [$net isDoNotTouch]} {
       continue
     }
+    set pin  [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set bare 0
     foreach iterm [$net getITerms] {
-      if {![string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]} {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]] ||
+          abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
         set bare 1
       }
     }
@@ -58,6 +68,17 @@ proc buffer_bare_ports {} {
       } else {
         set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
           -buffer_name port_output -net_name port_output]
+      }
+      set core [$block getCoreArea]
+      set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - 10 * $dbu)}]
+      set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - 10 * $dbu)}]
+      set inst [$block findInst [get_name $buffer]]
+      $inst setLocation $x $y
+      foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          $region addInst $inst
+        }
       }
       lappend buffers [get_name $buffer]
     }
