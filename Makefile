@@ -8,6 +8,7 @@ CONFIG := signoff/puku_rng.toml
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include flow/views.mk
 
 .PHONY: all lint model unit bench function early layout-checks measure feed-points readme-picture ci signoff clean
 

@@ -1,0 +1,50 @@
+# ==============================================================================
+# views_load.tcl  Routed layout and corner libraries for the views
+# ==============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set source   $::env(VIEWS_SOURCE)
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+# Cell library and SRAM library of each corner, as the flow timed them. The kit
+# characterizes its SRAMs at -55 C for the fast corner, the cells at -40 C.
+set corner_views {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  typ  {sg13g2_stdcell_typ_1p20V_25C   typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+# The SRAM views are those of the macros that the layout places.
+proc read_corner_libraries {corner {scene ""}} {
+  global platform sram_dir corner_views
+  lassign [dict get $corner_views $corner] cells macros
+  set where [expr {$scene eq "" ? {} : [list -corner $scene]}]
+
+  read_liberty {*}$where $platform/lib/$cells.lib
+  set placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      dict set placed [$master getName] 1
+    }
+  }
+  foreach macro [lsort [dict keys $placed]] {
+    read_liberty {*}$where $sram_dir/lib/${macro}_$macros.lib
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# The routed DEF names the via rules of the flow's technology LEF.
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach lef [lsort [glob $sram_dir/lef/RM_IHPSG13_*.lef]] {
+  read_lef $lef
+}
+read_def $source/puku_rng.def

@@ -1,0 +1,21 @@
+# ==============================================================================
+# views_model.tcl  Liberty timing model of the block at one corner
+# ==============================================================================
+
+source [file join [file dirname [info script]] views_load.tcl]
+
+set corner $::env(VIEWS_CORNER)
+read_corner_libraries $corner
+
+# The constraints come first, because a load set after the parasitics is
+# timed wrongly. They carry no port driving cell, since the chip's own drivers
+# take its place.
+read_sdc $::env(VIEWS_MODEL_SDC)
+read_spef $source/puku_rng.spef
+
+report_checks -path_delay max -group_path_count 1 -digits 3
+report_checks -path_delay min -group_path_count 1 -digits 3
+
+# Delay arcs are written without the derate, which the chip applies to them as
+# to any cell, and the setup and hold arcs with it.
+write_timing_model -library_name puku_rng_$corner -cell_name puku_rng $::env(VIEWS_LIBERTY)

@@ -1,0 +1,704 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check.py  Hand-off views read back and compared with the layout
+# ==============================================================================
+
+import argparse
+import concurrent.futures
+import fnmatch
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+import klayout.db as db
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
+SRAM_DIR = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram")
+TECH_LEF = os.path.join(PLATFORM, "lef", "sg13g2_tech.lef")
+CONSTRAINTS = os.path.join(ROOT, "constraints")
+
+# Cell library and SRAM library of each corner, as the flow timed them
+CORNERS = {
+    "slow": ("sg13g2_stdcell_slow_1p08V_125C", "slow_1p08V_125C"),
+    "typ":  ("sg13g2_stdcell_typ_1p20V_25C", "typ_1p20V_25C"),
+    "fast": ("sg13g2_stdcell_fast_1p32V_m40C", "fast_1p32V_m55C"),
+}
+MODES = ("func", "shift")
+
+SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+SUPPLY_LAYER = "TopMetal1"
+CHIP_LAYER = "TopMetal2"
+DEVICE_LAYERS = ("Activ", "GatPoly")
+EDGE_REACH = 1.0
+EPSILON = 0.001
+
+# A port figure of the model may differ from the layout's by this much. Table
+# interpolation and the model's single path per arc each account for a few ps.
+TOLERANCE_NS = 0.020
+PORT_GROUPS = (("ta_phase", "ta_phase*"), ("ahb", "ahb_*"), ("lane", "lane*"))
+SAMPLES = (("ta_phase[0]", "late"), ("ta_phase[95]", "early"), ("ahb_haddr[2]", "setup"),
+           ("ahb_hwrite", "hold"), ("lane0_i[0]", "setup"), ("lane3_mark", "hold"))
+SESSION_SECONDS = 1800
+
+
+class CheckError(Exception):
+    pass
+
+
+class Report:
+    def __init__(self, quiet=False):
+        self.failures = set()
+        self.details = {}
+        self.quiet = quiet
+
+    def check(self, ok, label, detail):
+        if not self.quiet:
+            print(f"{'pass' if ok else 'FAIL'}  {label:<22} {detail}", flush=True)
+        if not ok:
+            self.failures.add(label)
+            self.details.setdefault(label, detail)
+
+
+def views_paths(views):
+    paths = {
+        "gds": os.path.join(views, "gds", "puku_rng.gds"),
+        "lef": os.path.join(views, "lef", "puku_rng.lef"),
+        "netlist": os.path.join(views, "verilog", "puku_rng.v"),
+        "pg": os.path.join(views, "verilog", "puku_rng.pg.v"),
+        "spef": os.path.join(views, "spef", "puku_rng.spef"),
+    }
+    for mode in MODES:
+        paths[f"sdc:{mode}"] = os.path.join(views, "sdc", f"puku_rng_{mode}.sdc")
+    for corner in CORNERS:
+        paths[f"lib:{corner}"] = os.path.join(views, "lib", f"puku_rng_{corner}.lib")
+    missing = [path for path in paths.values() if not os.path.isfile(path)]
+    if missing:
+        raise CheckError(f"missing views: {' '.join(missing)}")
+    return paths
+
+
+# ------------------------------------------------------------------------------
+# Tool sessions
+# ------------------------------------------------------------------------------
+
+def session(tool, script, environment, log):
+    command = {"openroad": ["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1", script],
+               "sta": ["sta", "-no_splash", "-exit", script]}[tool]
+    with open(log, "w") as stream:
+        result = subprocess.run(command, env=dict(os.environ, **environment), stdout=stream,
+                                stderr=subprocess.STDOUT, timeout=SESSION_SECONDS)
+    if result.returncode != 0:
+        raise CheckError(f"{tool} {os.path.basename(script)} failed with exit code {result.returncode}, see {log}")
+    text = open(log).read()
+    if re.search(r"^Error", text, re.M):
+        raise CheckError(f"{tool} {os.path.basename(script)} reported an error, see {log}")
+    return text
+
+
+def run_all(jobs, threads):
+    """Run the sessions side by side; every one must end well."""
+    with concurrent.futures.ThreadPoolExecutor(max_workers=threads) as pool:
+        futures = {name: pool.submit(session, *job) for name, job in jobs.items()}
+        return {name: future.result() for name, future in futures.items()}
+
+
+def read_table(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"session wrote no table {path}")
+    rows = [line.rstrip("\n").split("\t") for line in open(path)]
+    if not rows or rows[-1] != ["end"]:
+        raise CheckError(f"table {path} is cut short")
+    return rows[:-1]
+
+
+def corner_libraries(corner, masters):
+    cells, macros = CORNERS[corner]
+    return [os.path.join(PLATFORM, "lib", f"{cells}.lib")] + \
+        [os.path.join(SRAM_DIR, "lib", f"{master}_{macros}.lib") for master in sorted(masters)]
+
+
+# ------------------------------------------------------------------------------
+# Geometry
+# ------------------------------------------------------------------------------
+
+def union_area(rects, clip):
+    """Area of the union of rectangles within the clip box, by vertical slabs."""
+    x0, y0, x1, y1 = clip
+    edges = sorted({x0, x1} | {x for r in rects for x in (r[0], r[2]) if x0 < x < x1})
+    area = 0.0
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((max(r[1], y0), min(r[3], y1)) for r in rects if r[0] <= left and r[2] >= right)
+        covered = 0.0
+        top = y0
+        for low, high in spans:
+            if high > max(low, top):
+                covered += high - max(low, top)
+                top = high
+        area += covered * (right - left)
+    return area
+
+
+def overlap_area(first, second):
+    total = 0.0
+    for a in first:
+        for b in second:
+            width = min(a[2], b[2]) - max(a[0], b[0])
+            height = min(a[3], b[3]) - max(a[1], b[1])
+            if width > EPSILON and height > EPSILON:
+                total += width * height
+    return total
+
+
+# ------------------------------------------------------------------------------
+# LEF abstract
+# ------------------------------------------------------------------------------
+
+def read_abstract(lef, out):
+    table = os.path.join(out, "lef.tsv")
+    session("openroad", os.path.join(HERE, "lef.tcl"),
+            {"TECH_LEF": TECH_LEF, "BLOCK_LEF": os.path.abspath(lef), "CHECK_TABLE": table},
+            os.path.join(out, "lef.log"))
+    view = {"size": None, "pins": {}, "obstructions": []}
+    for row in read_table(table):
+        if row[0] == "missing":
+            raise CheckError(f"{lef} has no macro {row[1]}")
+        if row[0] == "size":
+            view["size"] = (float(row[1]), float(row[2]))
+            view["class"] = row[3]
+        elif row[0] == "pin":
+            pin = view["pins"].setdefault(row[1], {"direction": row[2], "use": row[3], "shapes": []})
+            pin["shapes"].append((row[4], tuple(float(value) for value in row[5:9])))
+        elif row[0] == "obstruction":
+            view["obstructions"].append((row[1], tuple(float(value) for value in row[2:6])))
+        else:
+            raise CheckError(f"unreadable row {row} in {table}")
+    if view["size"] is None:
+        raise CheckError(f"{lef} gives no size")
+    return view
+
+
+def pin_edge(shapes, width, height):
+    edges = set()
+    for _, (x0, y0, x1, y1) in shapes:
+        if x0 < EDGE_REACH:
+            edges.add("west")
+        if x1 > width - EDGE_REACH:
+            edges.add("east")
+        if y0 < EDGE_REACH:
+            edges.add("south")
+        if y1 > height - EDGE_REACH:
+            edges.add("north")
+    return edges
+
+
+def check_abstract(report, view, plan):
+    width, height = view["size"]
+    die = plan["die"]
+    report.check(abs(width - (die[2] - die[0])) < EPSILON and abs(height - (die[3] - die[1])) < EPSILON,
+                 "lef:outline", f"SIZE {width:.2f} x {height:.2f} um, {view['class']}, floorplan die "
+                 f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
+
+    signals = {name: pin for name, pin in view["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    supplies = {name: pin for name, pin in view["pins"].items() if pin["use"] in ("POWER", "GROUND")}
+    expected = sum(group["count"] for group in plan["pins"])
+    report.check(len(signals) == expected, "lef:pins", f"{len(signals)} signal pins, {expected} in the pin plan")
+
+    claimed = set()
+    for group in plan["pins"]:
+        names = [name for name in signals
+                 if any(fnmatch.fnmatchcase(name, p.replace("[", "[[]")) for p in group["patterns"])]
+        claimed.update(names)
+        wrong = []
+        for name in names:
+            shapes = signals[name]["shapes"]
+            layers = {layer for layer, _ in shapes}
+            x = sum((r[0] + r[2]) / 2 for _, r in shapes) / len(shapes)
+            y = sum((r[1] + r[3]) / 2 for _, r in shapes) / len(shapes)
+            along = y if group["edge"] in ("west", "east") else x
+            if pin_edge(shapes, width, height) != {group["edge"]} or layers != {group["layer"]} \
+                    or not group["start"] - EPSILON <= along <= group["end"] + EPSILON:
+                wrong.append(name)
+        report.check(len(names) == group["count"] and not wrong, "lef:pins",
+                     f"{group['group']}: {len(names)} of {group['count']} pins, wanted on the {group['edge']} edge on "
+                     f"{group['layer']}" + (f", misplaced: {' '.join(sorted(wrong)[:4])}" if wrong else ""))
+    stray = sorted(set(signals) - claimed)
+    report.check(not stray, "lef:pins", f"{len(stray)} pins outside the pin plan" + (f": {' '.join(stray[:4])}" if stray else ""))
+
+    straps = {}
+    for name, pin in supplies.items():
+        straps[name] = [rect for layer, rect in pin["shapes"] if layer == SUPPLY_LAYER]
+        others = {layer for layer, _ in pin["shapes"]} - {SUPPLY_LAYER}
+        report.check(straps[name] and not others and pin["direction"] == "INOUT", "lef:supply",
+                     f"{name} ({pin['use']}): {len(straps[name])} {SUPPLY_LAYER} straps"
+                     + (f", also on {' '.join(sorted(others))}" if others else ""))
+    report.check(set(supplies) == {"VDD", "VSS"} and supplies["VDD"]["use"] == "POWER"
+                 and supplies["VSS"]["use"] == "GROUND", "lef:supply", f"supply pins {' '.join(sorted(supplies))}")
+
+    chip_shapes = [rect for pin in view["pins"].values() for layer, rect in pin["shapes"] if layer == CHIP_LAYER] + \
+        [rect for layer, rect in view["obstructions"] if layer == CHIP_LAYER]
+    report.check(not chip_shapes, "lef:topmetal2", f"{len(chip_shapes)} shapes on {CHIP_LAYER}")
+
+    outline = (0.0, 0.0, width, height)
+    for layer in SIGNAL_LAYERS:
+        rects = [rect for name, rect in view["obstructions"] if name == layer]
+        covered = union_area(rects, outline) / (width * height)
+        report.check(covered > 1 - 1e-6, "lef:obstructions", f"{layer}: {100 * covered:.2f}% of the outline blocked")
+    blocked = [rect for name, rect in view["obstructions"] if name == SUPPLY_LAYER]
+    strap_rects = [rect for rects in straps.values() for rect in rects]
+    covered = union_area(blocked + strap_rects, outline) / (width * height)
+    over = overlap_area(blocked, strap_rects)
+    report.check(covered > 1 - 1e-6 and over < EPSILON, "lef:obstructions",
+                 f"{SUPPLY_LAYER}: {100 * covered:.2f}% blocked or strap, {over:.3f} um2 of blockage on the straps")
+    return set(signals)
+
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+def layer_numbers(names):
+    text = open(os.path.join(PLATFORM, "sg13g2.lyp")).read()
+    numbers = {}
+    for name in names:
+        match = re.search(r"<name>" + name + r"\.drawing</name>\s*<source>(\d+)/0</source>", text)
+        if not match:
+            raise CheckError(f"{name} is not in the flow's layer properties")
+        numbers[name] = int(match.group(1))
+    return numbers
+
+
+def shape_count(layout, cell, number):
+    total = 0
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer == number:
+            iterator = cell.begin_shapes_rec(index)
+            while not iterator.at_end():
+                total += 1
+                iterator.next()
+    return total
+
+
+def check_gds(report, layout, size, plan):
+    tops = [cell.name for cell in layout.top_cells()]
+    report.check(tops == ["puku_rng"], "gds:top", f"top cells {' '.join(tops)}")
+    if "puku_rng" not in tops:
+        for label in ("gds:bbox", "gds:sram", "gds:topmetal2"):
+            report.check(False, label, "no top cell puku_rng")
+        return
+    top = layout.cell("puku_rng")
+
+    box = top.dbbox()
+    width, height = size
+    report.check(abs(box.left) < EPSILON and abs(box.bottom) < EPSILON and abs(box.right - width) < EPSILON
+                 and abs(box.top - height) < EPSILON, "gds:bbox",
+                 f"box {box.left:.2f} {box.bottom:.2f} {box.right:.2f} {box.top:.2f} um, LEF outline 0 0 {width:.2f} {height:.2f}")
+
+    placed = {}
+    for instance in top.each_inst():
+        placed[instance.cell.name] = placed.get(instance.cell.name, 0) + instance.size()
+    layers = layer_numbers(DEVICE_LAYERS + (CHIP_LAYER,))
+    wanted = {}
+    for macro in plan["macros"]:
+        wanted[macro["master"]] = wanted.get(macro["master"], 0) + 1
+    for master, count in sorted(wanted.items()):
+        cell = layout.cell(master)
+        counts = {layer: shape_count(layout, cell, layers[layer]) for layer in DEVICE_LAYERS} if cell else {}
+        report.check(cell is not None and placed.get(master) == count and all(counts.values()), "gds:sram",
+                     f"{master}: {placed.get(master, 0)} of {count} placed, "
+                     + ", ".join(f"{value} {layer} shapes" for layer, value in counts.items()))
+    chip = shape_count(layout, top, layers[CHIP_LAYER])
+    report.check(chip == 0, "gds:topmetal2", f"{chip} shapes on {CHIP_LAYER} (GDS layer {layers[CHIP_LAYER]})")
+
+
+# ------------------------------------------------------------------------------
+# Netlists
+# ------------------------------------------------------------------------------
+
+INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\S+) *\(")
+
+
+def read_netlist(path):
+    ports = []
+    instances = {}
+    current = None
+    in_header = False
+    for line in open(path):
+        if line.startswith("module "):
+            in_header = True
+        if in_header:
+            ports.extend(word.strip("(),; \n") for word in line.replace("module puku_rng", "").split(","))
+            if ");" in line:
+                in_header = False
+            continue
+        match = INSTANCE.match(line)
+        if match:
+            current = match.group(2).strip()
+            instances[current] = [match.group(1), set()]
+        if current:
+            instances[current][1].update(re.findall(r"\((VDD|VSS)\)", line))
+            if line.rstrip().endswith(");"):
+                current = None
+    return [port for port in ports if port], instances
+
+
+def check_netlists(report, plain_path, pg_path):
+    plain_ports, plain = read_netlist(plain_path)
+    pg_ports, pg = read_netlist(pg_path)
+    report.check(set(pg_ports) - set(plain_ports) == {"VDD", "VSS"}, "netlist:supply",
+                 f"{len(plain_ports)} ports without supplies, {len(pg_ports)} with")
+    same = set(plain) == set(pg) and all(plain[name][0] == pg[name][0] for name in plain)
+    report.check(same and plain, "netlist:cells", f"{len(plain)} cells without supplies, {len(pg)} with")
+    unpowered = [name for name, (_, nets) in pg.items() if nets != {"VDD", "VSS"}]
+    report.check(not unpowered, "netlist:supply", f"{len(unpowered)} cells not tied to both VDD and VSS"
+                 + (f": {' '.join(unpowered[:3])}" if unpowered else ""))
+    return {master for master, _ in plain.values() if master.startswith("RM_IHPSG13_")}
+
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+def masked(text):
+    """write_sdc text with the reference pins and comments left out."""
+    text = re.sub(r"-reference_pin\s+(\[get_pins \{[^}]*\}\]|\[get_pins [^\]]*\]|\S+)", "-reference_pin PIN", text)
+    return [line for line in text.splitlines() if line.strip() and not line.startswith("#")]
+
+
+def warnings(text):
+    return sorted({re.sub(r"\S+\.sdc( line \d+)?", "FILE", line) for line in text.splitlines()
+                   if re.match(r"^(Warning|Error)", line)})
+
+
+def check_sdc(report, mode, written, logs):
+    original, delivered = (masked(open(path).read()) for path in written)
+    differing = [line for line in set(original) ^ set(delivered)]
+    report.check(original == delivered, f"sdc:{mode}",
+                 f"{len(delivered)} constraints as read, {len(differing)} differ from the project's own"
+                 + (f": {differing[0][:90]}" if differing else ""))
+    extra = sorted(set(warnings(logs[1])) - set(warnings(logs[0])))
+    report.check(not extra, f"sdc:{mode}", f"{len(extra)} messages beyond the project's own"
+                 + (f": {extra[0][:90]}" if extra else ""))
+
+
+# ------------------------------------------------------------------------------
+# Liberty
+# ------------------------------------------------------------------------------
+
+GROUP = re.compile(r'(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{')
+
+
+def block_end(text, start):
+    """Index just after the brace that closes the group opened at or after start."""
+    depth = 0
+    index = text.index("{", start)
+    while True:
+        opening = text.find("{", index)
+        closing = text.find("}", index)
+        if closing < 0:
+            raise CheckError("unbalanced braces in Liberty")
+        if 0 <= opening < closing:
+            depth += 1
+            index = opening + 1
+        else:
+            depth -= 1
+            index = closing + 1
+            if depth == 0:
+                return index
+
+
+def liberty_ports(text):
+    """Ports of the cell puku_rng: name, direction and bus range."""
+    types = {}
+    for match in re.finditer(r'type\s*\(\s*"?(\w+)"?\s*\)\s*\{([^}]*)\}', text):
+        body = match.group(2)
+        types[match.group(1)] = (int(re.search(r"bit_from\s*:\s*(\d+)", body).group(1)),
+                                 int(re.search(r"bit_to\s*:\s*(\d+)", body).group(1)))
+    cell = re.search(r'cell\s*\(\s*"?puku_rng"?\s*\)\s*\{', text)
+    if not cell:
+        raise CheckError("the Liberty has no cell puku_rng")
+    end = block_end(text, cell.start())
+    index = cell.end()
+    ports = []
+    pins = set()
+    while True:
+        match = GROUP.search(text, index, end)
+        if not match:
+            break
+        close = block_end(text, match.start())
+        kind, name = match.group(1), match.group(2)
+        if kind in ("pin", "bus"):
+            direction = re.search(r"direction\s*:\s*(\w+)", text[match.end():close]).group(1)
+            ports.append((name, direction, types.get(name) if kind == "bus" else None))
+            if kind == "pin":
+                pins.add(name)
+            else:
+                pins.update(re.findall(r'pin\s*\(\s*"?([^")]+)"?\s*\)', text[match.end():close]))
+        index = close
+    return ports, pins
+
+
+def write_wrapper(ports, path):
+    lines = ["module views_top (" + ", ".join(name for name, _, _ in ports) + ");"]
+    for name, direction, span in ports:
+        lines.append(f"  {direction}{f' [{span[0]}:{span[1]}]' if span else ''} {name};")
+    lines.append("  puku_rng u_block (" + ", ".join(f".{name}({name})" for name, _, _ in ports) + ");")
+    lines.append("endmodule")
+    open(path, "w").write("\n".join(lines) + "\n")
+
+
+def surroundings(sdc, path):
+    """The derates, port drivers and loads of the delivered constraints."""
+    kept = [line.strip() for line in open(sdc)
+            if re.match(r"^\s*(set_timing_derate|set_driving_cell|set_load)\b", line)]
+    if not any(line.startswith("set_timing_derate -early") for line in kept) \
+            or not any(line.startswith("set_timing_derate -late") for line in kept) \
+            or not any(line.startswith("set_driving_cell") for line in kept) \
+            or not any(line.startswith("set_load") for line in kept):
+        raise CheckError(f"{sdc} lacks a derate, driving cell or load line")
+    open(path, "w").write("\n".join(kept) + "\n")
+
+
+def plant_arc(text, pin, timing_type, offset):
+    """Liberty text with offset added to every table of one pin's arcs of one type."""
+    match = re.search(r'pin\s*\(\s*"' + re.escape(pin) + r'"\s*\)\s*\{', text)
+    if not match:
+        raise CheckError(f"no pin {pin} in the Liberty")
+    end = block_end(text, match.start())
+    pieces = []
+    index = match.end()
+    changed = 0
+    for timing in re.finditer(r"timing\s*\(\s*\)\s*\{", text[match.end():end]):
+        start = match.end() + timing.start()
+        stop = block_end(text, start)
+        body = text[start:stop]
+        if re.search(r"timing_type\s*:\s*" + timing_type + r"\s*;", body):
+            def shift(values):
+                changed_numbers = re.sub(r"-?\d+\.?\d*(?:e-?\d+)?",
+                                         lambda number: f"{float(number.group(0)) + offset:g}", values.group(1))
+                return f'values("{changed_numbers}'
+            body = re.sub(r'values\("([^)]*?)(?=\"\s*\))', shift, body)
+            changed += 1
+        pieces.append(text[index:start])
+        pieces.append(body)
+        index = stop
+    if not changed:
+        raise CheckError(f"pin {pin} has no {timing_type} arc")
+    return text[:match.end()] + "".join(pieces) + text[index:]
+
+
+def model_figures(corner, model, out, ports_file, surroundings_file):
+    text = open(model).read()
+    ports, pins = liberty_ports(text)
+    wrapper = os.path.join(out, "views_top.v")
+    write_wrapper(ports, wrapper)
+    table = os.path.join(out, f"model_{corner}.tsv")
+    environment = {"CHECK_CELL_LIBERTY": corner_libraries(corner, [])[0], "CHECK_MODEL": os.path.abspath(model),
+                   "CHECK_WRAPPER": wrapper, "CHECK_PORTS": ports_file, "CHECK_SURROUNDINGS": surroundings_file,
+                   "CHECK_TABLE": table}
+    session("sta", os.path.join(HERE, "model.tcl"), environment, os.path.join(out, f"model_{corner}.log"))
+    return read_table(table), pins
+
+
+def figures(rows):
+    found = {}
+    for port, kind, clock, value in rows:
+        found[(port, kind)] = (clock, None if value == "none" else float(value))
+    return found
+
+
+def compare(report, corner, reference, model):
+    lines = []
+    for group, pattern in PORT_GROUPS:
+        keys = [key for key in reference if fnmatch.fnmatchcase(key[0], pattern)]
+        worst = 0.0
+        worst_key = None
+        problems = []
+        compared = 0
+        for key in keys:
+            clock, expected = reference[key]
+            got = model.get(key, (None, None))[1]
+            if expected is None and got is None:
+                continue
+            if expected is None or got is None:
+                problems.append(f"{key[0]} {key[1]} only in the {'model' if expected is None else 'layout'}")
+                continue
+            compared += 1
+            if abs(got - expected) >= abs(worst):
+                worst = got - expected
+                worst_key = key
+        ok = compared > 0 and not problems and abs(worst) <= TOLERANCE_NS
+        report.check(ok, f"liberty:{corner}:{group}",
+                     f"{compared} figures, worst model - layout {1000 * worst:+.1f} ps"
+                     + (f" ({worst_key[0]} {worst_key[1]})" if worst_key else "")
+                     + f", within {1000 * TOLERANCE_NS:.0f} ps" + (f"; {problems[0]}" if problems else ""))
+    for port, kind in SAMPLES:
+        clock, expected = reference.get((port, kind), (None, None))
+        got = model.get((port, kind), (None, None))[1]
+        if expected is not None and got is not None:
+            lines.append(f"      {corner:<5} {port:<13} {kind:<6} {clock:<9} layout {expected:7.3f} ns  "
+                         f"model {got:7.3f} ns  {1000 * (got - expected):+6.1f} ps")
+    if not report.quiet:
+        print("\n".join(lines))
+
+
+# ------------------------------------------------------------------------------
+# Whole check
+# ------------------------------------------------------------------------------
+
+def check_timing(report, paths, out, threads, masters):
+    jobs = {}
+    for corner in CORNERS:
+        jobs[f"reference_{corner}"] = ("sta", os.path.join(HERE, "reference.tcl"), {
+            "CHECK_LIBERTY": " ".join(corner_libraries(corner, masters)),
+            "CHECK_NETLIST": os.path.abspath(paths["netlist"]), "CHECK_SPEF": os.path.abspath(paths["spef"]),
+            "CHECK_SDC": os.path.join(CONSTRAINTS, "puku_rng_func.sdc"),
+            "CHECK_ANNOTATION": os.path.join(out, f"annotation_{corner}.txt"),
+            "CHECK_TABLE": os.path.join(out, f"reference_{corner}.tsv")}, os.path.join(out, f"reference_{corner}.log"))
+    for mode in MODES:
+        for origin, sdc in (("project", os.path.join(CONSTRAINTS, f"puku_rng_{mode}.sdc")), ("view", paths[f"sdc:{mode}"])):
+            jobs[f"sdc_{mode}_{origin}"] = ("sta", os.path.join(HERE, "sdc.tcl"), {
+                "CHECK_LIBERTY": " ".join(corner_libraries("slow", masters)),
+                "CHECK_NETLIST": os.path.abspath(paths["netlist"]), "CHECK_SDC": os.path.abspath(sdc),
+                "CHECK_WRITTEN": os.path.join(out, f"sdc_{mode}_{origin}.sdc")}, os.path.join(out, f"sdc_{mode}_{origin}.log"))
+    logs = run_all(jobs, threads)
+
+    for mode in MODES:
+        check_sdc(report, mode, [os.path.join(out, f"sdc_{mode}_{origin}.sdc") for origin in ("project", "view")],
+                  [logs[f"sdc_{mode}_{origin}"] for origin in ("project", "view")])
+
+    surroundings_file = os.path.join(out, "surroundings.sdc")
+    surroundings(paths["sdc:func"], surroundings_file)
+    references = {}
+    for corner in CORNERS:
+        annotation = open(os.path.join(out, f"annotation_{corner}.txt")).read()
+        counts = [int(number) for number in re.findall(r"Found (\d+) ", annotation)]
+        unannotated = re.findall(r"^\s+(\S+)$", annotation, re.M)
+        report.check(len(counts) == 2 and not any(counts) and not unannotated, f"spef:annotation:{corner}",
+                     f"{sum(counts)} drivers without parasitics or with part of them"
+                     + (f": {' '.join(unannotated[:3])}" if unannotated else ""))
+        rows = read_table(os.path.join(out, f"reference_{corner}.tsv"))
+        references[corner] = figures(rows)
+        ports_file = os.path.join(out, f"ports_{corner}.tsv")
+        open(ports_file, "w").write("".join(f"{port}\t{kind}\t{clock}\n" for port, kind, clock, _ in rows))
+    return references, surroundings_file
+
+
+def check_models(report, paths, out, references, surroundings_file, lef_pins, corners=CORNERS):
+    for corner in corners:
+        rows, pins = model_figures(corner, paths[f"lib:{corner}"], out, os.path.join(out, f"ports_{corner}.tsv"),
+                                   surroundings_file)
+        report.check(pins == lef_pins, f"liberty:{corner}:pins", f"{len(pins)} pins, {len(lef_pins)} in the LEF"
+                     + (f", differing: {' '.join(sorted(pins ^ lef_pins)[:4])}" if pins != lef_pins else ""))
+        compare(report, corner, references[corner], figures(rows))
+
+
+def run_checks(paths, plan, out, threads):
+    report = Report()
+    view = read_abstract(paths["lef"], out)
+    lef_pins = check_abstract(report, view, plan)
+
+    layout = db.Layout()
+    layout.read(paths["gds"])
+    check_gds(report, layout, view["size"], plan)
+
+    masters = check_netlists(report, paths["netlist"], paths["pg"])
+    references, surroundings_file = check_timing(report, paths, out, threads, masters)
+    check_models(report, paths, out, references, surroundings_file, lef_pins)
+    return report, {"view": view, "references": references,
+                    "surroundings": surroundings_file, "lef_pins": lef_pins}
+
+
+# ------------------------------------------------------------------------------
+# Planted faults
+# ------------------------------------------------------------------------------
+
+def plant(fault, paths, plan, out, clean):
+    """Run the check that a fault concerns on a faulted copy; return its failures."""
+    report = Report(quiet=True)
+    kind = fault["kind"]
+    if kind in ("lef_shape", "lef_move_pin"):
+        lines = open(paths["lef"]).read().splitlines()
+        if kind == "lef_shape":
+            at = lines.index("  OBS")
+            lines[at + 1:at + 1] = [f"    LAYER {fault['layer']} ;", "     RECT  " + " ".join(str(v) for v in fault["rect"]) + " ;"]
+        else:
+            start = lines.index(f"  PIN {fault['pin']}")
+            for index in range(start, len(lines)):
+                words = lines[index].split()
+                if words[:1] == ["RECT"]:
+                    lines[index] = "        RECT  " + " ".join(str(v) for v in fault["rect"]) + " ;"
+                    break
+        planted = os.path.join(out, "planted.lef")
+        open(planted, "w").write("\n".join(lines) + "\n")
+        check_abstract(report, read_abstract(planted, out), plan)
+    elif kind == "gds_empty_cell":
+        layout = db.Layout()
+        layout.read(paths["gds"])
+        cell = layout.cell(fault["cell"])
+        if cell is None:
+            raise CheckError(f"no cell {fault['cell']} in the GDS")
+        cell.clear()
+        check_gds(report, layout, clean["view"]["size"], plan)
+    elif kind == "liberty_arc":
+        corner = fault["corner"]
+        planted = os.path.join(out, f"planted_{corner}.lib")
+        text = plant_arc(open(paths[f"lib:{corner}"]).read(), fault["pin"], fault["timing_type"], fault["offset_ns"])
+        open(planted, "w").write(text)
+        faulted = dict(paths, **{f"lib:{corner}": planted})
+        check_models(report, faulted, out, clean["references"], clean["surroundings"], clean["lef_pins"], [corner])
+    else:
+        raise CheckError(f"unknown fault kind {kind}")
+    return report
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", default=os.path.join(ROOT, "build", "views"))
+    parser.add_argument("--plan", default=os.path.join(ROOT, "build", "flow", "floorplan", "floorplan.json"),
+                        help="floorplan.json of the run")
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "views", "check"))
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--faults", help="plant these faults in copies; each must be caught")
+    args = parser.parse_args()
+
+    try:
+        if os.path.isdir(args.out):
+            shutil.rmtree(args.out)
+        os.makedirs(args.out)
+        paths = views_paths(args.views)
+        plan = json.load(open(args.plan))
+        report, clean = run_checks(paths, plan, args.out, args.threads)
+        if not args.faults:
+            failed = sorted(report.failures)
+            print(f"failed checks: {' '.join(failed)}" if failed else "VIEWS PASS")
+            return 1 if failed else 0
+
+        # A fault counts as caught only where its check passes on the views as built.
+        faults = json.load(open(args.faults))
+        caught = 0
+        for fault in faults:
+            planted = plant(fault, paths, plan, args.out, clean)
+            label = fault["caught_by"]
+            ok = label not in report.failures and label in planted.failures
+            caught += ok
+            print(f"{'caught' if ok else 'MISSED'}  {fault['kind']:<15} by {label}"
+                  + (", which fails without the fault too" if label in report.failures else "")
+                  + (f": {planted.details[label]}" if label in planted.details else ""))
+        print(f"faults caught: {caught} of {len(faults)}")
+        return 0 if caught == len(faults) else 1
+    except (CheckError, OSError, ValueError, KeyError, subprocess.TimeoutExpired) as error:
+        print(f"FAIL  {error}")
+        return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())
