@@ -132,7 +132,8 @@
       "+test=track +seed=8",
       "+test=coast +seed=9",
       "+test=model +seed=10",
-      "+test=registers +seed=11"
+      "+test=registers +seed=11",
+      "+test=coast +seeds=1,6,7"
     ]
   },
   "spec": "doc/index.rst",

@@ -734,9 +734,8 @@ module puku_tb;
   // release counts give the group's marker on each lane. The markers must
   // belong to one frame, and their latency windows must share the one cycle
   // in which the group released them.
-  real    group_latency_min;
-  real    group_latency_max;
   longint group_marker [LANES];
+  int     group_wait   [LANES];
 
   task automatic check_group(input string what);
     logic [31:0] releases;
@@ -745,7 +744,6 @@ module puku_tb;
     longint      last;
     longint      sample;
     int          count;
-    int          latest;
     real         earliest_ns;
     real         latest_ns;
 
@@ -758,12 +756,12 @@ module puku_tb;
     reg_read(deskew_register(DK_COUNTS), counts);
     check(counts[7:0] == 8'd1, $sformatf("%s: %0d groups formed, expected 1", what, counts[7:0]));
 
-    latest      = 0;
     earliest_ns = -1.0e9;
     latest_ns   = 1.0e9;
     for (int lane = 0; lane < LANES; lane++) begin
       reg_read(deskew_register(DK_RELEASES + 4 * lane), releases);
       recorded = waits[lane];
+      group_wait[lane] = int'(recorded[5:0]);
       last   = lane_sample_before(lane, $realtime) - 1;
       sample = last;
       count  = 0;
@@ -785,8 +783,6 @@ module puku_tb;
         earliest_ns = lane_valid_ns(lane, sample) + lane_latency_min[lane] * core_period_ns;
       if (lane_valid_ns(lane, sample) + lane_latency_max[lane] * core_period_ns < latest_ns)
         latest_ns = lane_valid_ns(lane, sample) + lane_latency_max[lane] * core_period_ns;
-      if (lane_latency_min[lane] < lane_latency_min[latest])
-        latest = lane;
       $display("LANE %0d  latency %0.3f to %0.3f cycles, wait %0d, %0d words from frame %0d", lane,
                lane_latency_min[lane], lane_latency_max[lane], recorded[5:0], releases[15:0],
                lane_frame(lane, sample));
@@ -794,8 +790,6 @@ module puku_tb;
     check(earliest_ns <= latest_ns + 0.05 * core_period_ns,
           $sformatf("%s: the group's markers cannot share one release cycle (%0.2f cycles apart)",
                     what, (earliest_ns - latest_ns) / core_period_ns));
-    group_latency_min = lane_latency_min[latest];
-    group_latency_max = lane_latency_max[latest];
   endtask
 
   // ===========================================================================
@@ -1127,13 +1121,118 @@ module puku_tb;
   // Release latency over 20 resets
   // ---------------------------------------------------------------------------
 
+  // The edge after the launching one captures a sample
+  function automatic real capture_ns(int lane, longint sample);
+    if (lane_launched(lane, sample + 1))
+      return lane_valid_ns(lane, sample + 1) - LANE_VALID_NS;
+    return lane_valid_ns(lane, sample) - LANE_VALID_NS + lane_period_ns(lane);
+  endfunction
+
+  // First core clock edge after an instant
+  function automatic real core_edge_after(real time_ns);
+    real cycles;
+    cycles = (time_ns - u_east.edge_ns) / core_period_ns;
+    return u_east.edge_ns + ($floor(cycles + 1.0e-6) + 1.0) * core_period_ns;
+  endfunction
+
+  // A capture this close to a core edge may be taken by either edge, so it
+  // decides nothing.
+  localparam real EDGE_GUARD_NS = 0.002;
+
+  function automatic bit near_core_edge(real time_ns);
+    real after;
+    after = core_edge_after(time_ns) - time_ns;
+    return after < EDGE_GUARD_NS || after > core_period_ns - EDGE_GUARD_NS;
+  endfunction
+
+  // Whole core cycles from the first core edge after each word's capture to
+  // its release, least and most over the measured words of a lane
+  int edge_offset_min [LANES];
+  int edge_offset_max [LANES];
+
+  task automatic edge_offsets(input int channel, input int lane, input int from_change,
+                              input int to_change);
+    longint sample;
+    real    capture;
+    int     offset;
+    edge_offset_min[lane] = 1 << 20;
+    edge_offset_max[lane] = -(1 << 20);
+    for (int change = from_change; change < to_change; change++) begin
+      sample = sample_of(channel, lane, change);
+      if (sample < 0 || !lane_launched(lane, sample))
+        continue;
+      capture = capture_ns(lane, sample);
+      if (near_core_edge(capture))
+        continue;
+      offset = int'($floor((u_east.time_of(channel, change) - release_to_pin_ns() - core_edge_after(capture))
+                           / core_period_ns + 0.5));
+      if (offset < edge_offset_min[lane])
+        edge_offset_min[lane] = offset;
+      if (offset > edge_offset_max[lane])
+        edge_offset_max[lane] = offset;
+    end
+  endtask
+
+  // Release of the group's markers, found from each lane's words, and the
+  // latest lane's latency to it from its marker at the pin and from the
+  // lane clock edge that captured the marker
+  real round_ppm [LANES];
+  int  round_latest;
+  real round_from_pin;
+  real round_from_edge;
+
+  task automatic marker_release(input string what);
+    real    release_ns;
+    real    candidate;
+    real    capture;
+    longint marker;
+    int     found;
+
+    release_ns   = 0.0;
+    found        = 0;
+    round_latest = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      edge_offsets(lane, lane, 1, measured[lane] - 1);
+      check(edge_offset_max[lane] - edge_offset_min[lane] <= 1,
+            $sformatf("%s: lane %0d words released %0d to %0d cycles after the core edge that follows capture",
+                      what, lane, edge_offset_min[lane], edge_offset_max[lane]));
+      check(edge_offset_min[lane] == group_wait[lane] + WAIT_TO_RELEASE_CYCLES,
+            $sformatf("%s: lane %0d WAIT reads %0d, words released %0d cycles after the core edge that follows capture",
+                      what, lane, group_wait[lane], edge_offset_min[lane]));
+      marker = group_marker[lane];
+      if (lane_valid_ns(lane, marker) > lane_valid_ns(round_latest, group_marker[round_latest]))
+        round_latest = lane;
+      capture = capture_ns(lane, marker);
+      if (near_core_edge(capture))
+        continue;
+      candidate = core_edge_after(capture) + real'(edge_offset_min[lane]) * core_period_ns;
+      if (found == 0)
+        release_ns = candidate;
+      check(magnitude(candidate - release_ns) < 0.01,
+            $sformatf("%s: marker of lane %0d released at %0.3f ns, the group's at %0.3f ns",
+                      what, lane, candidate, release_ns));
+      found++;
+    end
+    check(found > 0, $sformatf("%s: every marker was captured at a core clock edge", what));
+
+    marker          = group_marker[round_latest];
+    round_from_pin  = (release_ns - lane_valid_ns(round_latest, marker)) / core_period_ns;
+    round_from_edge = (release_ns - capture_ns(round_latest, marker)) / core_period_ns;
+  endtask
+
   task automatic run_latency();
     real lowest;
     real highest;
-    real ppm;
-    lowest  = 1.0e9;
-    highest = -1.0e9;
-    active  = LANES;
+    real edge_lowest;
+    real edge_highest;
+    real spread;
+    real edge_spread;
+
+    lowest       = 1.0e9;
+    highest      = -1.0e9;
+    edge_lowest  = 1.0e9;
+    edge_highest = -1.0e9;
+    active       = LANES;
     power_on(300.0, 1'b0, 0);
     for (int round = 0; round < LATENCY_ROUNDS; round++) begin
       longint first;
@@ -1141,12 +1240,12 @@ module puku_tb;
       first      = fresh_index();
       for (int lane = 0; lane < LANES; lane++) begin
         lane_run(lane, 1'b0);
-        ppm = random_real(0, -300.0, 300.0);
+        round_ppm[lane] = random_real(0, -300.0, 300.0);
         if (round % 2 == 1 && lane == round / 2 % LANES)
-          ppm = 300.0;
+          round_ppm[lane] = 300.0;
         if (round % 2 == 1 && lane == (round / 2 + 1) % LANES)
-          ppm = -300.0;
-        lane_clock(lane, ppm, $realtime + RESET_HOLD_NS + random_real(0, 0.0, 34.0), first);
+          round_ppm[lane] = -300.0;
+        lane_clock(lane, round_ppm[lane], $realtime + RESET_HOLD_NS + random_real(0, 0.0, 34.0), first);
         lane_frames(lane, MARKER_PERIOD, random_below(0, SKEW_SAMPLES + 1));
       end
       #(RESET_HOLD_NS);
@@ -1160,19 +1259,36 @@ module puku_tb;
       traffic_start($sformatf("latency round %0d", round));
       lane_samples(LATENCY_SAMPLES);
       measure_traffic($sformatf("latency round %0d", round));
-      $display("LATENCY round %2d  latest lane %0.3f to %0.3f cycles", round,
-               group_latency_min, group_latency_max);
-      if (group_latency_min < lowest)
-        lowest = group_latency_min;
-      if (group_latency_max > highest)
-        highest = group_latency_max;
+      marker_release($sformatf("latency round %0d", round));
+      $display("LATENCY round %2d  ppm %6.1f %6.1f %6.1f %6.1f  latest lane %0d  from pin %7.4f  from edge %7.4f",
+               round, round_ppm[0], round_ppm[1], round_ppm[2], round_ppm[3], round_latest,
+               round_from_pin, round_from_edge);
+      if (round_from_pin < lowest)
+        lowest = round_from_pin;
+      if (round_from_pin > highest)
+        highest = round_from_pin;
+      if (round_from_edge < edge_lowest)
+        edge_lowest = round_from_edge;
+      if (round_from_edge > edge_highest)
+        edge_highest = round_from_edge;
     end
-    figure("latency_min_cycles", lowest);
-    figure("latency_max_cycles", highest);
-    check(highest - lowest <= LATENCY_SPREAD_CYCLES,
-          $sformatf("latency: spread %0.3f cycles over %0d resets", highest - lowest, LATENCY_ROUNDS));
+
+    spread      = highest - lowest;
+    edge_spread = edge_highest - edge_lowest;
+    $display("FIGURE latency_min_cycles %0.4f", lowest);
+    $display("FIGURE latency_max_cycles %0.4f", highest);
+    $display("FIGURE latency_spread_cycles %0.4f", spread);
+    $display("FIGURE latency_edge_spread_cycles %0.4f", edge_spread);
+    if (spread > 1.0)
+      $display("NOTE latency: spread from the pin %0.4f cycles, above one core cycle", spread);
+    check(spread <= LATENCY_SPREAD_CYCLES,
+          $sformatf("latency: spread from the pin %0.4f cycles over %0d resets, above %0.4f",
+                    spread, LATENCY_ROUNDS, LATENCY_SPREAD_CYCLES));
+    check(edge_spread <= 1.0,
+          $sformatf("latency: spread from the capturing edge %0.4f cycles over %0d resets, above one cycle",
+                    edge_spread, LATENCY_ROUNDS));
     check(highest <= real'(LATENCY_LIMIT_CYCLES),
-          $sformatf("latency: %0.3f cycles, above %0d", highest, LATENCY_LIMIT_CYCLES));
+          $sformatf("latency: %0.4f cycles, above %0d", highest, LATENCY_LIMIT_CYCLES));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1449,6 +1565,36 @@ module puku_tb;
       traffic_start(what);
       lane_samples(48);
       measure_traffic(what);
+    end
+
+    // Core reset released 1 ns before the edge that launches a marker on
+    // every lane. A write side takes words again from the second edge after
+    // the release at the earliest, so that marker is never taken, and the
+    // lanes pair the next frame without a restart.
+    core_rst_n = 1'b0;
+    lanes_restart(MARKER_PERIOD, 0, 0.0);
+    lane_samples(2);
+    marker     = (lane_index(0) / MARKER_PERIOD + 2) * MARKER_PERIOD;
+    release_ns = lane_planned_ns(0, marker) - LANE_VALID_NS;
+    for (int lane = 1; lane < LANES; lane++)
+      if (lane_planned_ns(lane, marker) - LANE_VALID_NS < release_ns)
+        release_ns = lane_planned_ns(lane, marker) - LANE_VALID_NS;
+    #(release_ns - 1.0 - $realtime);
+    core_rst_n = 1'b1;
+    wait_core_ready("first edge");
+    wait_grouped(4'hF, "first edge");
+    reg_read(deskew_register(DK_COUNTS), data);
+    check(data[15:0] == 16'h0001,
+          $sformatf("first edge: COUNTS 0x%08h, expected one group and no restart", data));
+    lane_samples(8);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_run(lane, 1'b0);
+    core_cycles(STOP_DRAIN_CYCLES);
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_read(deskew_register(DK_RELEASES + 4 * lane), data);
+      check(longint'(data[15:0]) == lane_sample_before(lane, $realtime) - 1 - (marker + MARKER_PERIOD) + 1,
+            $sformatf("first edge: lane %0d released %0d words, the group's marker is not sample %0d",
+                      lane, data[15:0], marker + MARKER_PERIOD));
     end
 
     // Latest lane reset in mid-traffic and brought back, then brief pulses
@@ -1954,7 +2100,137 @@ module puku_tb;
     return (COAST_CARRIER + COAST_RAMP * real'(sample - g_lane[0].u_lane.signal_origin)) * 4294967296.0;
   endfunction
 
-  task automatic run_coast();
+  // Rates read twice an update over the slope window
+  localparam int COAST_WINDOW_READS = 2 * (2 ** COAST_SPAN_LOG2 + 1);
+  localparam int COAST_ENTRIES      = 48;
+
+  logic [31:0] window_carrier [COAST_WINDOW_READS];
+  logic [31:0] window_code    [COAST_WINDOW_READS];
+  logic [31:0] window_pointer;
+
+  // The rates of the entries written since the window started, rebuilt
+  // backwards from the references with the rate differences, must give
+  // every rate read in the window. The phases do not jump while the channel
+  // tracks, so every phase residual of those entries is 0.
+  task automatic check_history_rates(input string what);
+    logic [31:0] pointer_before;
+    logic [31:0] pointer_after;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] carrier [COAST_ENTRIES];
+    logic [31:0] code    [COAST_ENTRIES];
+    int          entry;
+    int          written;
+    int          residuals;
+    int          misses;
+    bit          found_carrier;
+    bit          found_code;
+
+    do begin
+      reg_read(channel_register(0, CH_COAST_STATUS), pointer_before);
+      reg_read(channel_register(0, CH_REF_CARR_RATE), carrier[0]);
+      reg_read(channel_register(0, CH_REF_CODE_RATE), code[0]);
+      reg_read(channel_register(0, CH_COAST_STATUS), pointer_after);
+    end while (pointer_before[8:0] != pointer_after[8:0]);
+
+    written = (int'(pointer_before[8:0]) - int'(window_pointer[8:0]) + 512) % 512;
+    check(written > 0 && written < COAST_ENTRIES,
+          $sformatf("%s: %0d history entries written over the slope window", what, written));
+    residuals = 0;
+    for (int back = 0; back < COAST_ENTRIES && back <= written; back++) begin
+      entry = (int'(pointer_before[8:0]) - 1 - back + 512) % 512;
+      read_entry(history_entry(0, entry), low, high);
+      if (back < written && (low[5:0] != 6'd0 || high[5:0] != 6'd0))
+        residuals++;
+      if (back + 1 < COAST_ENTRIES) begin
+        carrier[back + 1] = carrier[back] - 32'($signed(low) >>> 6);
+        code[back + 1]    = code[back] - 32'($signed(high) >>> 6);
+      end
+    end
+    check(residuals == 0, $sformatf("%s: %0d of the %0d history entries of the window show a phase residual",
+                                    what, residuals, written));
+
+    misses = 0;
+    for (int round = 0; round < COAST_WINDOW_READS; round++) begin
+      found_carrier = 1'b0;
+      found_code    = 1'b0;
+      for (int back = 0; back < COAST_ENTRIES && back <= written + 1; back++) begin
+        if (carrier[back] === window_carrier[round])
+          found_carrier = 1'b1;
+        if (code[back] === window_code[round])
+          found_code = 1'b1;
+      end
+      if (!found_carrier || !found_code) begin
+        misses++;
+        if (misses <= 2)
+          fail($sformatf("%s: rates 0x%08h 0x%08h read in the window are in no entry rebuilt from the history",
+                         what, window_carrier[round], window_code[round]));
+      end
+    end
+    check(misses == 0, $sformatf("%s: %0d of %0d rate reads missing from the history", what, misses,
+                                 COAST_WINDOW_READS));
+  endtask
+
+  // While a channel coasts, each prediction is the last confirmed rate plus
+  // the sum of the S confirmed differences up to it, times (elapsed + 1) / S.
+  // The newest elapsed entries are the unconfirmed updates.
+  task automatic check_prediction(input string what, input int channel);
+    logic [31:0] pointer_before;
+    logic [31:0] pointer_after;
+    logic [31:0] elapsed;
+    logic [31:0] predicted_carrier;
+    logic [31:0] predicted_code;
+    logic [31:0] rate_carrier;
+    logic [31:0] rate_code;
+    logic [31:0] last_carrier;
+    logic [31:0] last_code;
+    logic [31:0] low;
+    logic [31:0] high;
+    longint      sum_carrier;
+    longint      sum_code;
+    longint      span;
+    int          entry;
+
+    do begin
+      reg_read(channel_register(channel, CH_COAST_STATUS), pointer_before);
+      reg_read(channel_register(channel, CH_COAST_ELAPSED), elapsed);
+      reg_read(channel_register(channel, CH_PRED_CARR), predicted_carrier);
+      reg_read(channel_register(channel, CH_PRED_CODE), predicted_code);
+      reg_read(channel_register(channel, CH_REF_CARR_RATE), rate_carrier);
+      reg_read(channel_register(channel, CH_REF_CODE_RATE), rate_code);
+      reg_read(channel_register(channel, CH_COAST_STATUS), pointer_after);
+    end while (pointer_before[8:0] != pointer_after[8:0]);
+
+    span = longint'(2 ** COAST_SPAN_LOG2);
+    check(elapsed[15:0] > 0 && longint'(elapsed[15:0]) + span < 512,
+          $sformatf("%s: channel %0d coasts with %0d unconfirmed updates", what, channel, elapsed[15:0]));
+    sum_carrier  = 0;
+    sum_code     = 0;
+    last_carrier = '0;
+    last_code    = '0;
+    for (int back = 0; back < int'(elapsed[15:0]) + int'(span) && back < 512; back++) begin
+      entry = (int'(pointer_before[8:0]) - 1 - back + 512) % 512;
+      read_entry(history_entry(channel, entry), low, high);
+      if (back == int'(elapsed[15:0])) begin
+        last_carrier = rate_carrier;
+        last_code    = rate_code;
+      end
+      if (back >= int'(elapsed[15:0])) begin
+        sum_carrier += longint'($signed(low) >>> 6);
+        sum_code    += longint'($signed(high) >>> 6);
+      end
+      rate_carrier = rate_carrier - 32'($signed(low) >>> 6);
+      rate_code    = rate_code - 32'($signed(high) >>> 6);
+    end
+    check(predicted_carrier === last_carrier + 32'(floor_div(sum_carrier * longint'(elapsed[15:0] + 1), span))
+          && predicted_code === last_code + 32'(floor_div(sum_code * longint'(elapsed[15:0] + 1), span)),
+          $sformatf("%s: channel %0d predicts 0x%08h 0x%08h after %0d updates, the history gives 0x%08h 0x%08h",
+                    what, channel, predicted_carrier, predicted_code, elapsed[15:0],
+                    last_carrier + 32'(floor_div(sum_carrier * longint'(elapsed[15:0] + 1), span)),
+                    last_code + 32'(floor_div(sum_code * longint'(elapsed[15:0] + 1), span))));
+  endtask
+
+  task automatic coast_pass(input string what, input longint origin, input bit lane_stop);
     logic [31:0] rate;
     logic [31:0] status;
     logic [31:0] events;
@@ -1968,50 +2244,59 @@ module puku_tb;
     int          missed;
     int          updates;
 
-    active = 1;
-    power_on(0.0, 1'b0, 0);
-    lane_signal(0, 0, 600.0, COAST_CARRIER, COAST_RAMP, 0.0, 0.0, 20.0);
-    channel_setup(0, 0, COAST_CARRIER, 0.0, 880, 749, 1'b1);
-    reg_write(channel_register(0, CH_COAST_CFG), 32'(COAST_SPAN_LOG2));
-    reg_write(channel_register(0, CH_LOCK_COUNT), 32'h0000_0201);
-    reg_write(channel_register(0, CH_LOCK_LEVEL), 32'(COAST_LOCK_LEVEL));
-    traffic_start("coast");
+    lane_signal(0, origin, 600.0, COAST_CARRIER, COAST_RAMP, 0.0, 0.0, 20.0);
+    for (int channel = 0; channel < active; channel++) begin
+      channel_setup(channel, 0, COAST_CARRIER, 0.0, 880, 749, 1'b1);
+      reg_write(channel_register(channel, CH_COAST_CFG), 32'(COAST_SPAN_LOG2));
+      reg_write(channel_register(channel, CH_LOCK_COUNT), 32'h0000_0201);
+      reg_write(channel_register(channel, CH_LOCK_LEVEL), 32'(COAST_LOCK_LEVEL));
+    end
+    traffic_start(what);
 
     // Track the ramp under lock for more than the slope span
     for (int wait_round = 0; wait_round < 40 && ta_lock[0] !== 1'b1; wait_round++)
       lane_samples(32);
-    check(ta_lock[0] === 1'b1, "coast: channel 0 did not lock on the ramp");
+    check(ta_lock[0] === 1'b1, {what, ": channel 0 did not lock on the ramp"});
     lane_samples(64 * 11);
 
     // Rate error over every update of the slope window, which the bound
     // holds for only while no rate difference saturates
     reg_write(channel_register(0, CH_EVENTS), 32'(1 << EVENT_SAT));
     tracking = 0.0;
-    for (int round = 0; round < 2 * (2 ** COAST_SPAN_LOG2 + 1); round++) begin
+    reg_read(channel_register(0, CH_COAST_STATUS), window_pointer);
+    for (int round = 0; round < COAST_WINDOW_READS; round++) begin
       reg_read(channel_register(0, CH_CARR_RATE), rate);
+      window_carrier[round] = rate;
+      reg_read(channel_register(0, CH_CODE_RATE), window_code[round]);
       error = magnitude(real'($signed(rate)) - true_rate($realtime));
       if (error > tracking)
         tracking = error;
       lane_samples(32);
     end
     reg_read(channel_register(0, CH_EVENTS), events);
-    check(!events[EVENT_SAT], "coast: a rate difference saturated in the slope window");
+    check(!events[EVENT_SAT], {what, ": a rate difference saturated in the slope window"});
+    check_history_rates(what);
 
     // Signal removed: the lock is lost and the rates follow the prediction
     lane_signal(0, g_lane[0].u_lane.signal_origin, 0.0, COAST_CARRIER, COAST_RAMP, 0.0, 0.0, 20.0);
     lane_samples(64 * COAST_UPDATES);
     reg_read(channel_register(0, CH_STATUS), status);
     check(status[STATUS_COASTING] && status[STATUS_STATE +: 2] == 2'(STATE_LOST),
-          $sformatf("coast: STATUS 0x%08h in the outage, expected LOST and COASTING", status));
-    check(ta_lock[0] === 1'b0, "coast: ta_lock still 1 in the outage after LOST took effect");
+          $sformatf("%s: STATUS 0x%08h in the outage, expected LOST and COASTING", what, status));
+    check(ta_lock[0] === 1'b0, {what, ": ta_lock still 1 in the outage after LOST took effect"});
     reg_read(channel_register(0, CH_CARR_RATE), rate);
     error = magnitude(real'($signed(rate)) - true_rate($realtime));
     bound = tracking + 1.0 + real'(COAST_UPDATES) * (2.0 * tracking + 1.0) / real'(2 ** COAST_SPAN_LOG2)
             + COAST_RAMP * 64.0 * 4294967296.0;
-    $display("COAST rate error %0.0f LSB after %0d updates, tracking error %0.0f, bound %0.0f",
-             error, COAST_UPDATES, tracking, bound);
-    check(error <= bound, $sformatf("coast: predicted rate %0.0f LSB off after %0d updates, bound %0.0f",
-                                    error, COAST_UPDATES, bound));
+    $display("COAST %s rate error %0.0f LSB after %0d updates, tracking error %0.0f, bound %0.0f",
+             what, error, COAST_UPDATES, tracking, bound);
+    check(error <= bound, $sformatf("%s: predicted rate %0.0f LSB off after %0d updates, bound %0.0f",
+                                    what, error, COAST_UPDATES, bound));
+    for (int channel = 0; channel < active; channel++)
+      check_prediction(what, channel);
+
+    if (!lane_stop)
+      return;
 
     // Lane clock stopped: the channel steps on substitute strobes at the
     // lane's own interval
@@ -2023,17 +2308,46 @@ module puku_tb;
     expected = int'(($realtime - stop_ns) / lane_period_ns(0));
     missed   = int'($ceil(real'(LIVENESS_CYCLES) * core_period_ns / lane_period_ns(0)));
     check(during >= expected - missed - 2 && during <= expected + 1,
-          $sformatf("coast: %0d updates in a lane stop of %0d samples", during, expected));
+          $sformatf("%s: %0d updates in a lane stop of %0d samples", what, during, expected));
     downlink_steps(0, u_east.changes[0] - during / 2, u_east.changes[0]);
     check(step_mean != 0.0 && step_departure < TRACK_STEP_LIMIT,
-          $sformatf("coast: downlink steps in the stop average %0.7f cycles and depart %0.0f LSB",
-                    step_mean, step_departure));
+          $sformatf("%s: downlink steps in the stop average %0.7f cycles and depart %0.0f LSB",
+                    what, step_mean, step_departure));
     lane_run(0, 1'b1);
-    wait_grouped(4'hF, "coast return");
+    wait_grouped(4'hF, {what, " return"});
     updates = u_east.changes[0];
     lane_samples(64);
     check(u_east.changes[0] - updates >= 60,
-          $sformatf("coast: %0d updates in 64 samples after the lane returned", u_east.changes[0] - updates));
+          $sformatf("%s: %0d updates in 64 samples after the lane returned", what, u_east.changes[0] - updates));
+  endtask
+
+  // Each seed of +seeds=A,B,... runs one pass after a core reset, with the
+  // random numbers started again from that seed, up to the prediction
+  task automatic run_coast();
+    string list;
+    int    pass_seed;
+    int    start;
+
+    active = 1;
+    power_on(0.0, 1'b0, 0);
+    if (!$value$plusargs("seeds=%s", list)) begin
+      coast_pass("coast", 0, 1'b1);
+      return;
+    end
+
+    start = 0;
+    for (int position = 0; position <= list.len(); position++) begin
+      if (position < list.len() && list[position] != ",")
+        continue;
+      pass_seed = list.substr(start, position - 1).atoi();
+      start     = position + 1;
+      random_start(longint'(pass_seed));
+      core_rst_n = 1'b0;
+      lanes_restart(MARKER_PERIOD, 0, 0.0);
+      core_rst_n = 1'b1;
+      wait_core_ready($sformatf("coast seed %0d", pass_seed));
+      coast_pass($sformatf("coast seed %0d", pass_seed), lane_index(0), 1'b0);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2484,8 +2798,67 @@ module puku_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Correlator sums and lock level on every lane
+  // ---------------------------------------------------------------------------
+
+  // Constant words with the NCOs at rate 0: every prompt sum is N i' and N q'
+  // with the prompt chip of code index 0, which is +1. An odd N sets the low
+  // bits of the sums. A period is good when abs(IP) reaches LOCK_LEVEL, so a
+  // level one above abs(IP) never locks and a level equal to it does.
+  localparam int CORR_LENGTH = 65;
+
+  int correlator_i [LANES] = '{-1000, 1500, -1700, 700};
+  int correlator_q [LANES] = '{0, 100, 50, -30};
+
+  task automatic check_correlators();
+    logic [31:0] data;
+    longint      expected_i [CHANNELS];
+    longint      expected_q [CHANNELS];
+    int          lane;
+
+    for (int lane_number = 0; lane_number < LANES; lane_number++)
+      lane_constant(lane_number, correlator_i[lane_number], correlator_q[lane_number]);
+    for (int rotation = 0; rotation < LANES; rotation++) begin
+      for (int channel = 0; channel < CHANNELS; channel++)
+        channel_stop(channel);
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        lane = (channel + rotation) % LANES;
+        expected_i[channel] = longint'(CORR_LENGTH) * wiped(correlator_i[lane], correlator_q[lane], 1'b0);
+        expected_q[channel] = longint'(CORR_LENGTH) * wiped(correlator_i[lane], correlator_q[lane], 1'b1);
+        channel_setup(channel, lane, 0.0, 0.0, 880, 749, 1'b0);
+        reg_write(channel_register(channel, CH_INT_LEN), 32'(CORR_LENGTH));
+        reg_write(channel_register(channel, CH_LOCK_COUNT), 32'h0000_FF01);
+        reg_write(channel_register(channel, CH_LOCK_LEVEL), 32'(absolute(expected_i[channel]) + 1));
+        reg_write(channel_register(channel, CH_EVENTS), '1);
+        channel_start(channel);
+      end
+      lane_samples(3 * CORR_LENGTH + 40);
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        lane = (channel + rotation) % LANES;
+        reg_expect(channel_register(channel, CH_CORR_IP), '1, 32'(expected_i[channel]),
+                   $sformatf("correlators: channel %0d on lane %0d IP", channel, lane));
+        reg_expect(channel_register(channel, CH_CORR_QP), '1, 32'(expected_q[channel]),
+                   $sformatf("correlators: channel %0d on lane %0d QP", channel, lane));
+        reg_read(channel_register(channel, CH_EVENTS), data);
+        check(!data[EVENT_LOCKED], $sformatf("correlators: channel %0d locked with LOCK_LEVEL abs(IP) + 1",
+                                             channel));
+        reg_write(channel_register(channel, CH_LOCK_LEVEL), 32'(absolute(expected_i[channel])));
+      end
+      lane_samples(3 * CORR_LENGTH);
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        reg_read(channel_register(channel, CH_EVENTS), data);
+        check(data[EVENT_LOCKED], $sformatf("correlators: channel %0d not locked with LOCK_LEVEL abs(IP)",
+                                            channel));
+      end
+    end
+  endtask
+
   task automatic run_registers();
     logic [31:0] events;
+    logic [31:0] counts;
+    logic [31:0] low;
+    logic [31:0] high;
     longint      released;
 
     active = LANES;
@@ -2510,6 +2883,21 @@ module puku_tb;
     check_interrupts();
     check_present_flags();
 
+    // Markers half a period apart never pair, so the search window closes
+    // and restarts. The core reset below must clear the count, and the
+    // chip index that each code phase read holds.
+    lane_frames(3, MARKER_PERIOD, (lane_offset(3) + MARKER_PERIOD / 2) % MARKER_PERIOD);
+    reg_write(deskew_register(DK_COMMAND), 32'h1);
+    lane_samples(2 * MARKER_PERIOD);
+    reg_read(deskew_register(DK_COUNTS), counts);
+    check(counts[15:8] != 8'd0,
+          $sformatf("restarts: COUNTS 0x%08h with markers half a period apart", counts));
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      read_entry(channel_register(channel, CH_CODE_PHASE_LO), low, high);
+      check(high[19:0] != '0, $sformatf("holding: channel %0d chip index 0 after %0d samples", channel,
+                                        u_east.changes[channel]));
+    end
+
     // Core reset while every lane clock is stopped. The write sides must be
     // cleared by the reset alone, and the lanes align normally once their
     // clocks return. The clocks stop about 8 words into a round of the
@@ -2525,6 +2913,9 @@ module puku_tb;
     #(CORE_RESET_MIN_NS);
     core_rst_n = 1'b1;
     wait_core_ready("stopped clocks");
+    for (int channel = 0; channel < CHANNELS; channel++)
+      reg_expect(channel_register(channel, CH_CODE_PHASE_HI), '1, '0,
+                 "stopped clocks: CODE_PHASE_HI before any CODE_PHASE_LO read");
     core_cycles(2 * LIVENESS_CYCLES);
     check_status_reset("stopped clocks");
     lanes_restart(MARKER_PERIOD, 1, 300.0);
@@ -2588,6 +2979,8 @@ module puku_tb;
       lane_samples(40);
       check_constant_search(round, round % 2, (round / 2) % 2);
     end
+
+    check_correlators();
   endtask
 
   `include "puku_tb_model.svh"

@@ -64,28 +64,46 @@
   // Shared register port
   // ===========================================================================
 
-  // The channels run in threads of their own, so every access takes the
-  // AHB master in turn.
+  // The channels run in threads of their own and take the AHB master in
+  // turn. A waiting thread whose window ends soonest, in its own samples,
+  // goes first.
   bit model_bus = 1'b0;
+  bit model_want     [CHANNELS];
+  int model_deadline [CHANNELS];
 
-  task automatic model_bus_get();
-    while (model_bus)
+  function automatic int model_slack(int channel);
+    return model_deadline[channel] - u_east.changes[channel];
+  endfunction
+
+  function automatic bit model_first(int channel);
+    for (int other = 0; other < CHANNELS; other++)
+      if (other != channel && model_want[other]
+          && (model_slack(other) < model_slack(channel)
+              || (model_slack(other) == model_slack(channel) && other < channel)))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic model_bus_get(input int channel);
+    model_want[channel] = 1'b1;
+    while (model_bus || !model_first(channel))
       @(posedge hclk);
-    model_bus = 1'b1;
+    model_bus           = 1'b1;
+    model_want[channel] = 1'b0;
   endtask
 
   task automatic model_bus_put();
     model_bus = 1'b0;
   endtask
 
-  task automatic model_write(input logic [15:0] address, input logic [31:0] data);
-    model_bus_get();
+  task automatic model_write(input int channel, input logic [15:0] address, input logic [31:0] data);
+    model_bus_get(channel);
     reg_write(address, data);
     model_bus_put();
   endtask
 
-  task automatic model_read(input logic [15:0] address, output logic [31:0] data);
-    model_bus_get();
+  task automatic model_read(input int channel, input logic [15:0] address, output logic [31:0] data);
+    model_bus_get(channel);
     reg_read(address, data);
     model_bus_put();
   endtask
@@ -112,11 +130,14 @@
     end
   endtask
 
-  int model_margin [CHANNELS];
+  int    model_margin [CHANNELS];
+  string model_tightest [CHANNELS];
 
   task automatic model_late(input int channel, input int last, input string what);
-    if (last - u_east.changes[channel] < model_margin[channel])
-      model_margin[channel] = last - u_east.changes[channel];
+    if (last - u_east.changes[channel] < model_margin[channel]) begin
+      model_margin[channel]   = last - u_east.changes[channel];
+      model_tightest[channel] = what;
+    end
     check(u_east.changes[channel] <= last,
           $sformatf("model: channel %0d %s ended at sample %0d, after its window to %0d", channel, what,
                     u_east.changes[channel], last));
@@ -213,7 +234,7 @@
           $sformatf("model: lane %0d stopped with a marker at its pins", channel));
   endtask
 
-  // The lane restarts two samples read_from a marker, with which it rejoins
+  // The lane restarts two samples before a marker, with which it rejoins
   task automatic model_lane_restart(input int channel, input int first, input int last);
     real    epoch_ns;
     real    period_ns;
@@ -223,7 +244,8 @@
     epoch_ns  = lane_planned_ns(channel, 0) - LANE_VALID_NS;
     period_ns = lane_period_ns(channel);
     lane_edge = longint'($ceil(($realtime - epoch_ns) / period_ns + 1.0e-9));
-    lane_edge = lane_edge + ((longint'(MARKER_PERIOD - 2) - lane_edge) % MARKER_PERIOD + MARKER_PERIOD) % MARKER_PERIOD;
+    lane_edge = lane_edge + ((longint'(MARKER_PERIOD - 2) - lane_edge) % MARKER_PERIOD + MARKER_PERIOD)
+                            % MARKER_PERIOD;
     wake_ns   = epoch_ns + (real'(lane_edge) - 0.5) * period_ns;
     if (wake_ns <= $realtime) begin
       lane_edge += MARKER_PERIOD;
@@ -257,7 +279,7 @@
       model_wait(channel, first, $sformatf("read of 0x%02h", offset));
     else
       model_after_stop();
-    model_read(channel_register(channel, offset), data);
+    model_read(channel, channel_register(channel, offset), data);
     if (first != MODEL_NONE)
       model_late(channel, last, $sformatf("read of 0x%02h", offset));
     model_reads[channel]++;
@@ -294,7 +316,7 @@
     offsets[2] = CH_CODE_PHASE_LO;
     model_wait(channel, first, "phase reads");
     for (int index = 0; index < 3; index++) begin
-      model_bus_get();
+      model_bus_get(channel);
       read_from = u_east.changes[channel];
       reg_read(channel_register(channel, offsets[index]), data);
       if (offsets[index] == CH_CODE_PHASE_LO)
@@ -306,13 +328,15 @@
           if (model_row_match(base, row_first, rows, 2, data, sample, sample) == sample
               && model_row_match(base, row_first, rows, 3, high, sample, sample) == sample)
             found = sample;
-        check(found >= 0, $sformatf("model: channel %0d code phase %0d + 0x%08h read at samples %0d to %0d matches no sample of the model",
-                                    channel, high, data, read_from, u_east.changes[channel]));
+        check(found >= 0, {$sformatf("model: channel %0d code phase %0d + 0x%08h read at samples %0d to %0d",
+                                     channel, high, data, read_from, u_east.changes[channel]),
+                           " matches no sample of the model"});
       end else begin
         found = model_row_match(base, row_first, rows, (index == 0) ? 1 : 0, data, read_from - 2,
                                 u_east.changes[channel] + 1);
-        check(found >= 0, $sformatf("model: channel %0d register 0x%02h read 0x%08h at samples %0d to %0d matches no sample of the model",
-                                    channel, offsets[index], data, read_from, u_east.changes[channel]));
+        check(found >= 0, {$sformatf("model: channel %0d register 0x%02h read 0x%08h at samples %0d to %0d",
+                                     channel, offsets[index], data, read_from, u_east.changes[channel]),
+                           " matches no sample of the model"});
       end
       model_reads[channel]++;
     end
@@ -325,7 +349,7 @@
       model_wait(channel, first, "interrupt read");
     else
       model_after_stop();
-    model_read(global_register(GL_IRQ_STATUS), data);
+    model_read(channel, global_register(GL_IRQ_STATUS), data);
     if (first != MODEL_NONE)
       model_late(channel, last, "interrupt read");
     check(data[channel] === expected,
@@ -338,7 +362,7 @@
     logic [31:0] read_low;
     logic [31:0] read_high;
     model_after_stop();
-    model_bus_get();
+    model_bus_get(channel);
     read_entry(history_entry(channel, entry), read_low, read_high);
     model_bus_put();
     check(read_low === low && read_high === high,
@@ -394,12 +418,13 @@
           || (chips & compare) !== (model_pins[MODEL_PIN_WORDS * block + 2] & compare)) begin
         misses++;
         if (misses <= 4)
-          fail($sformatf("model: channel %0d samples %0d to %0d: ta_phase 0x%06h sum 0x%08h chips 0x%08h lock 0x%08h, model 0x%06h 0x%08h 0x%08h 0x%08h",
-                         channel, MODEL_BLOCK * block, MODEL_BLOCK * block + MODEL_BLOCK - 1,
-                         u_east.phase_of(channel, MODEL_BLOCK * block), total, chips & compare, locks,
-                         model_pins[MODEL_PIN_WORDS * block], model_pins[MODEL_PIN_WORDS * block + 1],
-                         model_pins[MODEL_PIN_WORDS * block + 2] & compare,
-                         model_pins[MODEL_PIN_WORDS * block + 3]));
+          fail({$sformatf("model: channel %0d samples %0d to %0d: ta_phase 0x%06h sum 0x%08h chips 0x%08h",
+                          channel, MODEL_BLOCK * block, MODEL_BLOCK * block + MODEL_BLOCK - 1,
+                          u_east.phase_of(channel, MODEL_BLOCK * block), total, chips & compare),
+                $sformatf(" lock 0x%08h, model 0x%06h 0x%08h 0x%08h 0x%08h", locks,
+                          model_pins[MODEL_PIN_WORDS * block], model_pins[MODEL_PIN_WORDS * block + 1],
+                          model_pins[MODEL_PIN_WORDS * block + 2] & compare,
+                          model_pins[MODEL_PIN_WORDS * block + 3])});
       end
     end
     if (misses > 4)
@@ -437,17 +462,18 @@
       last   = int'(model_ops[MODEL_HEADER + MODEL_OP_WORDS * op + 2]);
       value  = model_ops[MODEL_HEADER + MODEL_OP_WORDS * op + 3];
       extra  = model_ops[MODEL_HEADER + MODEL_OP_WORDS * op + 4];
+      model_deadline[channel] = (first == MODEL_NONE) ? (1 << 30) : last;
       case (kind)
         OP_SETUP: begin
           if (offset == CH_CTRL)
-            model_write(channel_register(channel, offset), value | 32'(channel << CTRL_LANE));
+            model_write(channel, channel_register(channel, offset), value | 32'(channel << CTRL_LANE));
         end
         OP_WRITE, OP_STOP: begin
           if (offset == CH_CTRL)
             value |= 32'(channel << CTRL_LANE);
           model_wait(channel, first, $sformatf("write of 0x%02h", offset));
           first_seen = u_east.changes[channel];
-          model_write(channel_register(channel, offset), value);
+          model_write(channel, channel_register(channel, offset), value);
           model_late(channel, last, $sformatf("write of 0x%02h", offset));
           if (offset == CH_SLIP_CHIP && model_slips[channel] < MODEL_SLIPS_MAX) begin
             model_slip_from[channel][model_slips[channel]] = first_seen - 2;
@@ -477,8 +503,9 @@
     end
     if (!stopped)
       model_stopped++;
-    $display("MODEL channel %0d: %0d samples, %0d pin blocks and %0d register reads compared, least window margin %0d samples",
-             channel, u_east.changes[channel], model_blocks, model_reads[channel], model_margin[channel]);
+    $display("MODEL channel %0d: %0d samples, %0d pin blocks and %0d register reads compared%s", channel,
+             u_east.changes[channel], model_blocks, model_reads[channel],
+             $sformatf(", least window margin %0d samples (%s)", model_margin[channel], model_tightest[channel]));
   endtask
 
   // ===========================================================================
@@ -491,8 +518,13 @@
   // signal is switched on and off at that channel's own sample numbers.
   task automatic run_model();
     active = CHANNELS;
-    check(CHANNELS <= LANES, $sformatf("model: %0d channels but one lane each for only %0d", CHANNELS, LANES));
+    check(CHANNELS <= LANES,
+          $sformatf("model: %0d channels but one lane each for only %0d", CHANNELS, LANES));
     model_load();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      model_want[channel]     = 1'b0;
+      model_deadline[channel] = 1 << 30;
+    end
     power_on(0.0, 1'b0, 0);
     for (int lane = 0; lane < LANES; lane++) begin
       lane_code(lane, model_two_weight);
@@ -503,7 +535,8 @@
       for (int op = 0; op < model_op_count; op++)
         if (model_ops[MODEL_HEADER + MODEL_OP_WORDS * op][31:24] == 8'(OP_SETUP)
             && model_ops[MODEL_HEADER + MODEL_OP_WORDS * op][15:0] != 16'(CH_CTRL))
-          model_write(channel_register(channel, int'(model_ops[MODEL_HEADER + MODEL_OP_WORDS * op][15:0])),
+          model_write(channel,
+                      channel_register(channel, int'(model_ops[MODEL_HEADER + MODEL_OP_WORDS * op][15:0])),
                       model_ops[MODEL_HEADER + MODEL_OP_WORDS * op + 3]);
     u_east.clear();
     for (int channel = 0; channel < CHANNELS; channel++) begin

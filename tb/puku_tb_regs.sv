@@ -45,7 +45,11 @@ package puku_tb_regs;
   localparam int CH_CORR_IL       = 'h80;
   localparam int CH_CORR_QL       = 'h84;
   localparam int CH_COAST_STATUS  = 'h88;
+  localparam int CH_COAST_ELAPSED = 'h8C;
   localparam int CH_LANE_INTERVAL = 'h90;
+  localparam int CH_PRED_CARR     = 'h94;
+  localparam int CH_PRED_CODE     = 'h98;
+  localparam int CH_REF_CARR_RATE = 'hA0;
   localparam int CH_REF_CODE_RATE = 'hA8;
 
   localparam int CTRL_ENABLE      = 0;
@@ -146,6 +150,10 @@ package puku_tb_regs;
   localparam int CHANNEL_PIN_CYCLES    = 4;
   localparam int RELEASE_TO_PIN_CYCLES = ROUTER_CYCLES + CHANNEL_PIN_CYCLES;
 
+  // First synchronizer edge after capture to the release strobe, beside the
+  // recorded wait: second and late stages, arrival and release registers
+  localparam int WAIT_TO_RELEASE_CYCLES = 5;
+
   // A channel takes its first sample at least this long after its start
   localparam int CHANNEL_START_CYCLES  = 76;
 
@@ -164,9 +172,9 @@ package puku_tb_regs;
   localparam real CORE_RESET_MIN_NS     = 80.0;
   localparam real HOST_RESET_MIN_NS     = 160.0;
   localparam real LANE_RESET_MIN_NS     = 40.0;
-  // One core cycle, plus 0.01 cycle for the pin-valid-to-capture time that
-  // moves by 10 ps over the +/-300 ppm of the lane clocks
-  localparam real LATENCY_SPREAD_CYCLES = 1.01;
+
+  // Release latency, spread from the pin and largest
+  localparam real LATENCY_SPREAD_CYCLES = 1.0025;
   localparam int  LATENCY_LIMIT_CYCLES  = 24;
 
   // Smallest integration length

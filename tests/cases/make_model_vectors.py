@@ -5,6 +5,7 @@
 
 import argparse
 import math
+import random
 import struct
 import sys
 from pathlib import Path
@@ -26,7 +27,7 @@ FULL_PHASE = CODE_LENGTH * RATE_ONE
 
 CARRIER_RATE = 7.0 / 16.0              # cycles per sample
 CARRIER_ACCEL = 2.0 ** -31             # cycles per sample squared
-CHIP_RATE = 19.0 / 64.0                # chips per sample
+CHIP_RATE = 13.0 / 32.0                # chips per sample
 CHIP_PHASE = 345678.25                 # chips at the signal origin
 CODE_SELECT = T2B
 
@@ -96,9 +97,43 @@ CTRL_TRACK = CTRL_ENABLE | CTRL_AID | CTRL_PLL | CTRL_DLL
 # Code phase error that the hand-over slip leaves, in chips
 HANDOVER_ERROR = 0.09
 
-# Chip indices loaded by the slips while running: every hexadecimal digit
-# takes every value, and the last index of the code is one of them.
-SLIP_TARGETS = tuple(0x11111 * value for value in range(15)) + (0xF5FFF, 0xEFFFF, CODE_LENGTH - 1)
+# Slips while running load chip indices chosen so that each term of the
+# load reduction (component, hexadecimal digit and value) is met with both
+# levels of each bit of the sum of the lower digits' residues.
+SLIP_COUNT = 48
+SLIP_SPACING = 60
+SLIP_FIRST = 380
+REDUCED_LENGTHS = (7, 11, 15, 19, 23)
+SUM_BITS = 7
+
+
+def load_terms(chip):
+    terms = set()
+    for length in REDUCED_LENGTHS:
+        partial = 0
+        for digit in range(5):
+            value = chip >> 4 * digit & 15
+            for bit in range(SUM_BITS):
+                terms.add((length, digit, value, bit, partial >> bit & 1))
+            partial += value * pow(16, digit, length) % length
+    return frozenset(terms)
+
+
+def slip_targets():
+    generator = random.Random(414)
+    pool = [CODE_LENGTH - 1] + [generator.randrange(CODE_LENGTH) for _ in range(2000)]
+    terms = {chip: load_terms(chip) for chip in pool}
+    reachable = frozenset().union(*terms.values())
+    covered = set(terms[pool[0]])
+    chosen = [pool[0]]
+    while len(chosen) < SLIP_COUNT:
+        best = max(pool, key=lambda chip: len(terms[chip] - covered))
+        chosen.append(best)
+        covered |= terms[best]
+    return tuple(chosen), len(covered), len(reachable)
+
+
+SLIP_TARGETS, SLIP_TERMS, SLIP_REACHABLE = slip_targets()
 
 # Margin abs(IP) - 2 abs(QP) aimed at in the first period with signal, with
 # QP negative, so that the lock test decides on its last few LSB
@@ -216,17 +251,24 @@ def build_plan(tune):
     plan.add(READ, chan.SLIP_CHIP, (250, 360))
     plan.add(WRITE, chan.SLIP_FRAC, (300, 378), 0)
     for index, chips in enumerate(tune["slips"]):
-        first = 380 + 70 * index
-        plan.add(WRITE, chan.SLIP_CHIP, (first, first + 45), chips)
-    plan.add(READ_PHASE, 0, (1600, 1644))
-    plan.add(WRITE, chan.SLIP_FRAC, (1645, 1675), tune["handover"][1])
-    plan.add(WRITE, chan.SLIP_CHIP, (1680, 1710), tune["handover"][0])
-    plan.add(READ, chan.EVENTS, plan.quiet(18))
-    plan.add(READ_IRQ, 0, plan.quiet(18))
-    plan.add(WRITE, chan.EVENTS, plan.quiet(18), 0x7F)
+        first = SLIP_FIRST + SLIP_SPACING * index
+        plan.add(WRITE, chan.SLIP_CHIP, (first, first + 40), chips)
+    burst = SLIP_FIRST + SLIP_SPACING * len(tune["slips"])
+    plan.add(READ_PHASE, 0, (burst + 10, burst + 90))
+
+    # The hand-over slip changes the code fraction, which the history
+    # entries record, so it stays clear of the update that takes effect
+    # 32 samples after a dump.
+    handover = (burst + 92) // INT_LEN + 1
+    plan.add(WRITE, chan.SLIP_FRAC, (burst + 92, plan.start(handover) + 30), tune["handover"][1])
+    plan.add(WRITE, chan.SLIP_CHIP, plan.quiet(handover), tune["handover"][0])
+    quiet = handover + 1
+    plan.add(READ, chan.EVENTS, plan.quiet(quiet))
+    plan.add(READ_IRQ, 0, plan.quiet(quiet))
+    plan.add(WRITE, chan.EVENTS, plan.quiet(quiet), 0x7F)
 
     # Signal on with the loops open for two periods, then the loops closed
-    on = 19
+    on = quiet + 1
     signal_on = plan.start(on)
     plan.signal(signal_on, amplitude)
     plan.reads(on)
@@ -423,7 +465,7 @@ def slip_values(tune):
     added = 0
     slips = []
     for index, target in enumerate(SLIP_TARGETS):
-        middle = 380 + 70 * index + 6
+        middle = SLIP_FIRST + SLIP_SPACING * index + 4
         _, _, frac, chip = nominal[middle]
         offset = (target * RATE_ONE + frac - (chip * RATE_ONE + frac + added)) % FULL_PHASE
         slips.append(offset >> 32)
@@ -580,6 +622,7 @@ def pin_words(run, count):
 def summary(tune, plan, run):
     print("amplitude %d, carrier offset %d LSB, bad periods %s" % (
         tune["amplitude"], tune["carrier_offset"], tune["bad"]))
+    print("slip loads meet %d of %d reachable reduction terms" % (SLIP_TERMS, SLIP_REACHABLE))
     loads = [(first, value) for kind, offset, first, _, value, _ in plan.ops
              if kind == WRITE and offset == chan.SLIP_CHIP]
     print("slips while running:", " ".join("%d@%d" % (value, first) for first, value in loads))
