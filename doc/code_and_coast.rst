@@ -135,26 +135,69 @@ next update, and ``upd_locked``, which is 1 when the lock detector had
 confirmed lock for this update.
 
 Every update writes one 64-bit entry at the write pointer, which then
-advances modulo 512. The entry holds four 16-bit values relative to the
-reference registers, which keep the full-width values of the previous update.
-The following table gives the fields of entry k.
+advances modulo 512. The entry holds the phase residual and the rate
+difference of each NCO, relative to the reference registers, which keep the
+full-width values of the previous update. The following table gives the fields
+of entry k.
 
 ======= ================== =======================================================
 Bits    Field              Value
 ======= ================== =======================================================
-15:0    ``CARR_PHASE_RES`` (carrier phase - expected carrier phase) mod 2^32, bits 31:16
-31:16   ``CARR_RATE_DIFF`` carrier rate - previous carrier rate, saturated to 16 bits
-47:32   ``CODE_PHASE_RES`` (chip fraction - expected chip fraction) mod 2^32, bits 31:16
-63:48   ``CODE_RATE_DIFF`` code rate - previous code rate, saturated to 16 bits
+5:0     ``CARR_PHASE_RES`` (carrier phase - expected carrier phase) mod 2^32, bits 31:26
+31:6    ``CARR_RATE_DIFF`` carrier rate - previous carrier rate, saturated to 26 bits
+37:32   ``CODE_PHASE_RES`` (chip fraction - expected chip fraction) mod 2^32, bits 31:26
+63:38   ``CODE_RATE_DIFF`` code rate - previous code rate, saturated to 26 bits
 ======= ================== =======================================================
 
 The expected phase of update k is the phase of update k - 1 plus its rate
 times its N, modulo 2^32, so a phase that only follows its rate leaves a
-residual of 0, and a residual shows the phase corrections that the loop made.
-The entry is formed over two cycles, and saturation pulses ``sat_event`` in the
-second cycle after ``upd_valid``. After reset the references and expected phases
-are 0. Software rebuilds the full rates of older entries by subtracting the
-differences backwards from ``ref_carr_rate`` and ``ref_code_rate``.
+residual of 0. A residual shows a phase change that did not come from the
+rates, such as a start or a code slip, to 1/64 cycle or 1/64 chip. The rate
+difference is taken on 33 bits, with the carrier rates signed and the code
+rates unsigned, and is then limited to -2^25 to 2^25 - 1, so a rate that wraps
+saturates its difference. The entry is formed over two cycles, and saturation
+pulses ``sat_event`` in the second cycle after ``upd_valid``. After reset the
+references and expected phases are 0. Software rebuilds the full rates of older
+entries by subtracting the differences backwards from ``ref_carr_rate`` and
+``ref_code_rate``, which is exact back to the newest saturated difference. A
+difference is its 32-bit word shifted right by 6 with its sign.
+
+Between two LOOP updates with unchanged settings, a rate changes by the
+integral term of the new update and by the difference of the two proportional
+terms (tracking channel, section Loop update). A period of N samples limits the
+discriminators to abs(Ec) <= 2048 N and abs(Ed) <= 4096 N, so abs(g(Ec, k)) is
+at most ceil(2^(19-k) N) and abs(g(Ed, k)) at most ceil(2^(20-k) N). The
+largest steps are therefore
+
+  Dc = ceil(2^(19-KIc) N) + 2 ceil(2^(19-KPc) N)
+
+  Dd = ceil(2^(20-KId) N) + 2 ceil(2^(20-KPd) N) + ceil(Dc A / 2^32) + 1
+
+for the carrier and the code rate, where A is ``CODE_AID``. The last two terms
+cover the change of the aiding term and apply only while ``CTRL.AID_EN`` is 1.
+The shifts range from 0 to 31 and N up to 65,535, so the registers alone allow
+steps beyond the 32-bit rate (Dc is about 1.0 x 10^11 at KPc = KIc = 0 and
+N = 65,535). No entry that keeps the phase residuals can hold such steps, so
+the gains must keep the steps within the field instead. An entry holds every
+step of a confirmed run while Dc and Dd are at most 2^25 - 1 (33,554,431), and
+each doubling of N needs both shifts one larger. The following table gives the
+largest steps at the shortest period (N = 64) for some gains. A 16-bit
+difference would saturate in every row.
+
+============================ ============ ===========
+Gains at N = 64              Largest step Difference
+============================ ============ ===========
+Carrier KP 2, KI 6           17,301,504   holds
+Carrier KP 2, KI 2           25,165,824   holds
+Carrier KP 2, KI 1           33,554,432   saturates
+Carrier KP 1, any KI         over 2^25    saturates
+Code KP 5, KI 31, no aiding  4,194,305    holds
+Code KP 3, KI 3, no aiding   25,165,824   holds
+============================ ============ ===========
+
+A step outside these bounds, which a change of gains, ``CODE_AID`` or an enable
+between two updates can also give, saturates its difference and pulses
+``sat_event``.
 
 Prediction
 ----------
@@ -193,8 +236,9 @@ the confirmed rates deviate from the ramp by at most e LSB, the bound becomes
 e + 1 + m (2e + 1) / S LSB. A carrier rate LSB is 30 MHz / 2^32 = 0.00698 Hz
 at the lane rate, so with S = 16, e = 20 and 100 updates of outage the bound is
 277 LSB (1.9 Hz). The bound holds while no rate difference in the window is
-saturated. A saturated difference spoils the slope until it leaves the window
-S updates later.
+saturated, which the gains that the section on history entries gives ensure.
+A saturated difference spoils the slope until it leaves the window S updates
+later.
 
 Substitute strobes
 ------------------
@@ -328,24 +372,29 @@ The unit tests in ``tests/unit/code`` compare the RTL with the model in
 Verilator, and ``tests/unit/code/run.sh`` builds and runs them. The code
 generator test steps the generator 37,779 times over 200,000 cycles with
 random rates, spacings, code selections and 1,126 loads, many near the end of
-the code. The coast test runs 700,000 cycles with 2,934 updates, runs and
-outages of random length, span changes, restarts, 17 saturated differences,
-943 host reads (some against the entry being written), and a lane with four
-outages. In three of them the lane falls silent 6, 20 and 200 cycles before it
-leaves the group. The test checks every strobe against the model, the spacing
-of every sample strobe, the measured interval, and the status before every
-update. A third test shows the SRAM access assertion failing once on a write
-in the cycle after a read.
+the code. The coast test runs 700,000 cycles with 2,895 updates, runs and
+outages of random length, span changes, restarts, 984 host reads (some against
+the entry being written), and a lane with four outages. In three of them the
+lane falls silent 6, 20 and 200 cycles before it leaves the group. Its 161 rate
+steps are the largest carrier and code steps of the gains KP 2, KI 6 and KP 5,
+KI 31 at N = 64, the limits of the difference, one LSB beyond them, 40,000,000
+and the limits of a 16-bit difference, with either sign. 52 updates saturate.
+The test checks every strobe against the model, the spacing of every sample
+strobe, the measured interval, ``sat_event`` in every cycle, and the status
+before every update. A third test shows the SRAM access assertion failing once
+on a write in the cycle after a read.
 
 The following table gives the results of ``tests/unit/code/run.sh`` on this
-RTL, and of the coast test on the coast predictor as it was before the 4-cycle
-rule was enforced.
+RTL, of the coast test on the coast predictor with 16-bit rate differences, and
+of the coast test on the coast predictor as it was before the 4-cycle rule was
+enforced, the last with the vectors of that time.
 
 ======================== ================== ======================= ======
 Test                     Checks             Errors                  Result
 ======================== ================== ======================= ======
 Code generator           37,779 samples     0                       pass
 Coast predictor          167,978 strobes    0                       pass
+Coast, 16-bit difference 167,978 strobes    1,292                   fail
 Coast predictor, before  167,991 strobes    81,628 (17 in spacing)  fail
 ======================== ================== ======================= ======
 
@@ -363,9 +412,15 @@ slack rests on the macro's Liberty model.
 Module         Cells  Registers Worst path at 0.24 ns          Slack
 ============== ====== ========= ============================== =======
 puku_code_gen  2,042  262       ``apply_q`` to ``frac_q``      +0.01 ns
-puku_coast     4,647  735       ``span_q`` to ``pred_carr_q``  +0.07 ns
+puku_coast     4,933  755       ``span_q`` to ``pred_carr_q``  +0.07 ns
 puku_ta_out    208    208       no logic path                  
 ============== ====== ========= ============================== =======
+
+The coast predictor's row is from unit synthesis of this RTL with the 0.5 ns
+margin, whose layout estimate is its slack. Under the same settings the coast
+predictor with 16-bit rate differences gives 4,627 cells, 735 registers and
++0.09 ns on the same path, so the wider differences and slope sums cost about
+300 cells and 20 registers.
 
 The code generator's load reduction and fraction adder were split after the
 placed block missed setup on the reduction (``load_chip_q`` to ``reduce_q``,

@@ -131,8 +131,9 @@ it.
      - A 16-bit absolute code rate has a 57 chip/s step, and entries written
        before lock is confirmed carry noise.
      - moderate
-     - 16-bit values relative to full-width references, and prediction only
-       from entries written under confirmed lock.
+     - Phase residuals and rate differences relative to full-width
+       references, with rate differences wide enough for the loop's steps,
+       and prediction only from entries written under confirmed lock.
      - coast unit test; bench run ``coast``
    * - R15
      - A 64-bit entry read in two transfers can be written by the unit

@@ -14,12 +14,13 @@ predictor defines.
 ========== ============= ====== ===== ===========================================================
 Offset     Name          Access Reset Fields
 ========== ============= ====== ===== ===========================================================
-8e + 0x0   ``HIST_LO``   RW     none  [15:0] CARR_PHASE_RES, [31:16] CARR_RATE_DIFF
-8e + 0x4   ``HIST_HI``   RW     none  [15:0] CODE_PHASE_RES, [31:16] CODE_RATE_DIFF
+8e + 0x0   ``HIST_LO``   RW     none  [5:0] CARR_PHASE_RES, [31:6] CARR_RATE_DIFF
+8e + 0x4   ``HIST_HI``   RW     none  [5:0] CODE_PHASE_RES, [31:6] CODE_RATE_DIFF
 ========== ============= ====== ===== ===========================================================
 
 The memory is not cleared by reset, so an entry reads as the SRAM holds it
-until the first update writes it. The rate differences are two's complement.
+until the first update writes it. The rate differences are two's complement,
+so a difference is its word shifted right by 6 with its sign.
 
 The entry is read low word first. A read of ``HIST_LO`` returns the low word of
 entry e from the SRAM and loads the high word into a holding register. A read

@@ -82,8 +82,21 @@ At the end of a latency measurement every lane clock stops. Once the buffers
 have drained, the ``RELEASES`` count of each lane gives the first word that the
 group released. The bench checks that this word is a marker, that all lanes
 released markers of one frame, and that the latency windows of the four lanes
-share the one cycle in which the group released them. The latest lane is the
-one with the shortest latency.
+share the one cycle in which the group released them.
+
+The release of the markers is not seen at the pins, because the channels start
+only after the group runs. Each word is released a whole number of core cycles
+after the first core clock edge that follows its capturing ``rclkN`` edge, and
+one cycle later when the spacing rule holds it back. The latency run takes the
+least of these counts over the measured words of each lane and adds it to the
+first core edge after the capture of that lane's marker. All four lanes must
+give the same release cycle, and each lane's count must equal its ``WAIT``
+register plus 5 cycles (the second and late synchronizer stages, the arrival
+register and the release register of the release latency table in the lanes
+chapter). A capture within 2 ps of a core edge is left out of both, because
+either edge may take it. The latest lane is the one whose marker was valid at
+its pin last, and its latency is counted from that instant and from the
+capturing edge.
 
 Channels are started only once the group runs, so no channel steps on a
 substitute strobe while its latency is measured.
@@ -102,16 +115,25 @@ at exact lane edges.
 Every register access has a window of processed samples. The generator runs
 the schedule twice, with each access at the start and at the end of its
 window, and accepts it only when both give the same pins, reads and history.
-The channels share the AHB master, and an access that ends after its window
-fails the run. The least margin in the committed schedule is 3 samples, so a
-change of bus timing can make the run fail on its own schedule.
+The channels share the AHB master. A waiting channel whose window ends first,
+counted in its own samples, takes the master first, and an access that ends
+after its window fails the run. The least margin in the committed schedule is
+15 samples, on the ``INT_LEN`` write of every channel (``+test=model
++seed=10``, lines ``MODEL channel N``).
+
+The slips while running load 48 chip indices. The generator draws 2,000
+random indices and picks, one after another, the index that adds the most
+unmet terms of the load reduction, where a term is a component, a
+hexadecimal digit, its value and one level of one bit of the sum of the lower
+digits' residues. The 48 loads meet 4,143 of the 4,445 terms that the drawn
+indices reach (``tests/cases/make_model_vectors.py --summary``).
 
 The following table lists what the run drives and what it compares.
 
 ======================= ==========================================================
 Case                    Driven and compared
 ======================= ==========================================================
-Code loads              one slip written while stopped and 18 while running to
+Code loads              one slip written while stopped and 48 while running to
                         chosen chip indices, T2B code, ``ta_chip`` compared
 Hand-over and pull-in   slip to within 0.09 chip, loops closed, lock with CONFIRM 3
 Lock test edge          carrier offset that puts abs(IP) - 2 abs(QP) at 2 to 30 in
@@ -182,6 +204,11 @@ The ``registers`` run exercises every unit through its registers.
   unit must read 0, except ``LANE_INTERVAL``, which reads its starting value
   of 273,067 (125/30 cycles x 2^16). The lanes must then align as usual, with
   no overflow, drop or restart, and every latency check must pass.
+* Before that core reset, lane 3's markers are moved half a marker period
+  from the others' and the lanes are realigned. The search window must close
+  and ``COUNTS.RESTARTS`` must count it, and the core reset must clear the
+  count. The code phase of every running channel is read, and after the reset
+  ``CODE_PHASE_HI``, read before any ``CODE_PHASE_LO``, must return 0.
 * Lane 3 runs at 10% above its rate. It must overflow and be dropped, with
   ``OVERFLOW`` and ``DROPPED`` set for lane 3 alone, and the other lanes must
   keep their latency.
@@ -196,19 +223,43 @@ The ``registers`` run exercises every unit through its registers.
   single and triple values of both signs, with the result register, the signs
   and ``STATUS``. The replica entries are rewritten with new data for every
   search and read back.
+* Every channel runs on every lane in turn on constant words, with carrier
+  and code rate 0 and periods of 65 samples. ``CORR_IP`` and ``CORR_QP`` must
+  be exactly 65 i' and 65 q', because the prompt chip of code index 0 is +1.
+  With ``LOCK_LEVEL`` at abs(IP) + 1 the channel must not lock, and with
+  ``LOCK_LEVEL`` at abs(IP) it must. Two of the lanes give a negative IP.
 
 Tolerances
 ----------
+
+The latest lane's latency from its marker at the pin to the release has two
+parts. The first runs from pin valid to the capturing ``rclkN`` edge, which is
+the lane period less the 14 ns valid time. It is 19.323 ns at +300 ppm and
+19.343 ns at -300 ppm, so it moves by 20 ps (0.0025 core cycle) between two
+resets whose latest lanes run at the two ends of the range. The second part
+runs from the capturing edge to the release strobe. It is a whole number of
+core cycles plus the wait for the first synchronizer edge after the capture,
+which can take any value up to one core cycle. Over many resets the latency
+from the capturing edge therefore spreads by up to one core cycle, and the
+latency from the pin by up to 1.0025 core cycles. The statement of work asks
+for a latency that repeats within one core cycle from the pin. A spread from
+the pin above one cycle and within 1.0025 cycles is reported by the latency
+run as a miss of that target and does not fail the run.
 
 The checks use the following limits.
 
 =================================== ================ ==========================================
 Quantity                            Limit            Reason
 =================================== ================ ==========================================
-Spread of one lane's latency        1.01 core cycle  one cycle of synchronizer sampling, plus
-                                                     10 ps for the pin-to-capture time that
-                                                     moves over +/-300 ppm
+Latency spread from the pin         1.0025 cycles    latest lane's marker over the resets,
+                                                     one cycle of synchronizer sampling plus
+                                                     20 ps of pin-to-capture time
+Latency spread from the edge        1 core cycle     latest lane's marker from its capturing
+                                                     ``rclkN`` edge, synchronizer sampling
+Spread of one lane's latency        1.0025 cycles    every word of a lane within a group
 Release latency of the latest lane  24 core cycles   statement of work
+Release against ``WAIT``            exact            ``WAIT`` plus 5 cycles after the core
+                                                     edge that follows capture
 Channel updates per lane sample     100%             statement of work
 Mean release interval               4.17 cycles      statement of work
 Downlink phase, open loop           exact            downlink accumulator, every sample
@@ -216,6 +267,10 @@ Downlink rate, closed loop          2e-5 cycle       ratio times the lane carrie
 Downlink step departure             4,000 LSB        no step at a wrap of the carrier NCO
 Predicted carrier rate              bound B below    coast predictor bound, plus one update
                                                      of the ramp for the read time
+Predicted rates from the history    exact            last confirmed rate plus the sum of the
+                                                     S confirmed differences times
+                                                     (elapsed + 1) / S
+Rates rebuilt from the history      exact            rate differences of the history entries
 Hand-over                           95% of chips     ``ta_chip`` against the signal's code
 Range chip, open loop               exact            code NCO, every sample
 Acquisition bins, constant words    exact            wipe-off and correlation laws
@@ -245,9 +300,12 @@ Run                            Drives and checks                                
 ``+test=latency +seed=2``      20 core resets, lane clocks at random offsets         R17, S2, R2
                                within +/-300 ppm with opposite extremes on two
                                lanes in every other reset, random phase and skew
-                               of up to 3 samples. Latest lane's latency and its
-                               spread over the resets, every word of every lane,
-                               one frame per group, exact downlink phase
+                               of up to 3 samples. A row for every reset, the
+                               latest lane's latency from the pin and from the
+                               capturing edge with their spreads, one release
+                               cycle for the four markers, ``WAIT`` of every
+                               lane, every word of every lane, one frame per
+                               group, exact downlink phase
 ``+test=resets +seed=3``       ``hresetn`` across each phase of a write and a write  R5, R6, R7,
                                and a read in the first cycle after it, each          S4
                                ``lrstN_n`` at a random phase with an access in the
@@ -267,7 +325,8 @@ Run                            Drives and checks                                
                                lane reset for 300 ns and pulsed 3 times at 40 ns.
                                Lane 2 clock stopped for 100 samples in traffic.
                                Lane 1 clock stopped before alignment, held out
-                               when it starts, realign
+                               when it starts, realign. Core reset released 1 ns
+                               before a marker edge, next frame paired
 ``+test=acquire +seed=6``      whole search C1 to C6 of a T2B signal at 0.75 chips   R13, R10
                                a sample with a known offset, hand-over by the
                                specified procedure, loops closed, lock, ``ta_chip``
@@ -282,8 +341,12 @@ Run                            Drives and checks                                
 ``+test=track +seed=8``        four channels on lane 0 with closed loops: same       R9, S1
                                update cycles, lock, downlink rate equal to the
                                ratio times the lane carrier, no step at NCO wraps
-``+test=coast +seed=9``        ramp tracked under lock, signal removed for 12        R14, S3
-                               updates, predicted rate against the bound, lane
+``+test=coast +seed=9``        four channels on lane 0, ramp tracked under lock,     R14, S3
+                               no saturated difference in the slope window, rates
+                               rebuilt from the history against the rates read,
+                               phase residuals 0. Signal removed for 12 updates,
+                               every channel's prediction exact against its
+                               history, predicted rate against the bound. Lane
                                clock stopped for 800 cycles: substitute updates at
                                the lane's rate, downlink steps continue, lane
                                returns. ``ta_lock`` low once LOST
@@ -291,8 +354,13 @@ Run                            Drives and checks                                
                                sample by sample
 ``+test=registers +seed=11``   every register, interrupt, history memory and present S4, R15
                                flag of every unit, core reset with the lane clocks
-                               stopped, a lane 10% fast, acquisition bins of
-                               constant words in single and triple mode
+                               stopped, restarts cleared, a lane 10% fast,
+                               acquisition bins of constant words in single and
+                               triple mode, prompt sums of every channel on
+                               every lane and the lock level at abs(IP)
+``+test=coast +seeds=1,6,7``   the coast run once for each seed after a core         R14, S3
+                               reset, the random numbers started again from the
+                               seed
 ============================== ===================================================== ===========
 
 The SRAM wrappers carry the assertion that no enable follows a read in the
@@ -303,33 +371,81 @@ memories, so a failed assertion fails those runs.
 Results
 -------
 
-The following results come from the sign-off command's bench check on the RTL
-and testbench of commit ``b96cb46`` (Verilator 5.046, the command's own cell
-models). All eleven runs pass, and together they take 21.6 s of simulation.
+The following results come from the sign-off command's bench check
+(``signoff run signoff/puku_rng.toml --only bench -j 4``, Verilator 5.046, the
+command's own cell models) on the RTL of commit ``5d0739d`` with the widened
+history entries of the coast predictor, and this testbench. All twelve runs
+pass, and together they take 28.8 s of CPU time against the 40 s of the
+bench settings. The CPU times move by up to a fifth with the load of the
+machine.
 
 ============== ========== ================================================ =========
 Run            CPU time   Figures                                          Verdict
 ============== ========== ================================================ =========
-workload       4.0 s      ``update_pct`` 100, ``release_interval_cycles``  pass
+workload       4.4 s      ``update_pct`` 100, ``release_interval_cycles``  pass
                           4.168, ``cycles`` 68,526
-latency        1.9 s      latest lane 9.416 to 10.417 cycles over 20       pass
-                          resets
-resets         0.5 s                                                       pass
-minreset       1.3 s                                                       pass
+latency        1.9 s      latest lane 9.425 to 10.340 cycles from the      pass
+                          pin over 20 resets, spread 0.915 from the pin
+                          and 0.916 from the capturing edge
+resets         0.4 s                                                       pass
+minreset       1.1 s                                                       pass
 lanes          1.0 s                                                       pass
-acquire        4.2 s      offset 123,457 + 3/8 chips found exactly,        pass
+acquire        4.4 s      offset 123,457 + 3/8 chips found exactly,        pass
                           ``ta_chip`` matches on 200 of 200 samples
-memories       0.8 s                                                       pass
+memories       0.9 s                                                       pass
 track          0.7 s      carrier rate 0.0371044 cycles a sample against   pass
                           0.0371, largest downlink step departure 133 LSB
-coast          0.9 s      predicted rate 109,748 LSB off against a bound   pass
-                          of 295,781
-model          3.5 s      9,481 samples a channel, 296 pin blocks and 99   pass
-                          register reads a channel compared
-registers      2.8 s      1,531 checks                                     pass
+coast          1.3 s      predicted rate 66,503 LSB off against a bound    pass
+                          of 295,643
+model          4.1 s      11,227 to 11,232 samples a channel, 350 pin      pass
+                          blocks and 99 register reads a channel compared,
+                          least window margin 15 samples
+registers      4.4 s      1,907 checks                                     pass
+coast seeds    4.4 s      seeds 1, 6 and 7 off by 16,104, 32,662 and       pass
+                          32,662 LSB against bounds of 238,072, 214,584
+                          and 214,584
 ============== ========== ================================================ =========
 
-Across the runs ``core_rst_n`` fell 75 times, 20 of them with a ``ta_chip``
+The latency run prints one row for each core reset. The following table
+gives the rows of ``+test=latency +seed=2``, with each lane's offset from
+30 MHz, the latest lane, and its latency from its marker at the pin and from
+the ``rclkN`` edge that captured the marker, in core cycles.
+
+===== ======== ======== ======== ======== ====== ======== =========
+Reset Lane 0   Lane 1   Lane 2   Lane 3   Latest From pin From edge
+      (ppm)    (ppm)    (ppm)    (ppm)
+===== ======== ======== ======== ======== ====== ======== =========
+0     -185.9   -195.4   103.6    -198.0   2      10.0644  7.6481
+1     300.0    -300.0   -176.5   146.9    1      9.5976   7.1796
+2     -26.6    258.8    -295.8   244.7    1      9.4916   7.0760
+3     -128.5   300.0    -300.0   106.0    1      10.0662  7.6509
+4     -188.2   -146.9   3.3      -224.8   3      9.4250   7.0074
+5     -265.9   -156.5   300.0    -300.0   3      9.4292   7.0114
+6     38.6     160.0    58.8     100.6    3      9.5680   7.1518
+7     -300.0   111.2    73.9     300.0    2      10.0206  7.6043
+8     97.6     152.9    -52.3    270.7    3      10.0829  7.6674
+9     300.0    -300.0   -276.0   -98.2    1      9.7051   7.2871
+10    -145.4   169.1    -244.1   216.6    0      10.0376  7.6202
+11    242.6    300.0    -300.0   244.9    1      9.5068   7.0914
+12    -74.0    141.8    -238.1   25.9     0      10.3400  7.9230
+13    245.6    94.4     300.0    -300.0   0      9.5193   7.1036
+14    117.9    -252.7   -120.2   133.3    3      9.8631   7.4470
+15    -300.0   -220.4   -160.3   300.0    2      10.1382  7.7209
+16    -240.0   -170.4   50.0     202.5    0      9.9352   7.5175
+17    300.0    -300.0   -120.3   283.3    1      9.6538   7.2357
+18    39.1     141.0    -204.1   63.9     2      10.0460  7.6285
+19    -283.8   300.0    -300.0   81.1     1      10.2436  7.8282
+===== ======== ======== ======== ======== ====== ======== =========
+
+The latency from the pin spreads by 0.9150 cycles (FIGURE
+``latency_spread_cycles``) and from the capturing edge by 0.9156 cycles
+(``latency_edge_spread_cycles``), and the largest is 10.3400 cycles
+(``latency_max_cycles``), against 1.0025, 1 and 24. The same run on the routed
+netlist that the flow leaves, simulated without delays (``tools/latency.py``),
+gives the same rows. The figures rest on zero wire and cell delays, with the marker
+valid exactly 14 ns after its launching edge.
+
+Across the runs ``core_rst_n`` fell 81 times, 20 of them with a ``ta_chip``
 pin at 1, and every pin read 0 in each of those resets.
 
 Every reset is asserted twice at power-up. A reset synchronizer that starts at
@@ -349,56 +465,145 @@ says are not made up.
 Mutants
 -------
 
-The sign-off command's mutants check on the first draw (seed 1) with these
-eleven runs catches 29 of the 30 mutants drawn over all modules and 16 of the
-20 drawn in control logic, against bars of 26 and 14. The following survivors
-of the lanes and the acquisition engines cannot be caught at the ports with
-inputs that the specification allows.
+The sign-off command's mutants check was run on two draws, on the RTL of
+commit ``5d0739d`` and its testbench with the model run of 48 slips, before
+the history entries were widened and before the tests of the second table
+below were added (``signoff run signoff/puku_rng.toml --only mutants -j 4``,
+and the same with ``--seed 2``). The following table gives the catches against
+the bars of 26 of 30 over all modules and 14 of 20 in control logic.
+
+==== =============== =============== ==============================================
+Draw All modules     Control logic   Verdict
+==== =============== =============== ==============================================
+1    30 of 30        16 of 20        pass, 3 more proved equivalent, 1 set aside
+2    21 of 30        16 of 20        fail on all modules, 3 in control proved
+                                     equivalent
+==== =============== =============== ==============================================
+
+In draw 1 the model run catches the residue bit of component C6 that the
+earlier run of 18 slips missed. The following survivors of draw 2 are
+reachable with inputs that the specification allows, and each now has a
+test. Every test but the one for ``CODE_PHASE_HI`` was seen to fail on a
+hand-made copy of its mutant in the four-state simulator. Neither draw has
+been repeated with these tests.
+
+============================================= ========================================
+Mutant (draw 2)                               Test
+============================================= ========================================
+bit 4 of IP stuck at 0 in its magnitude,      ``registers``, lock level at abs(IP) + 1
+channel 1                                     with a negative IP
+``CODE_PHASE_HI`` holding register never      ``registers``, ``CODE_PHASE_HI`` read
+reset, channel 1                              first after a core reset
+bit 10 of a lane word inverted in channel     ``registers``, prompt sums of every
+3's router stage                              channel on every lane
+bit 0 of ``WAIT`` stuck at 0                  ``latency``, ``WAIT`` against the release
+first stage of lane 2's write-side core       ``lanes``, core reset released 1 ns
+reset synchronizer never reset                before a marker edge
+``RESTARTS`` never reset (control)            ``registers``, restarts counted, then
+                                              cleared by the core reset
+============================================= ========================================
+
+The test of the reset synchronizer reads the lanes chapter's rule that a write
+side takes words again from the second or third ``rclkN`` edge after the
+release as counting launching edges, and applies it to the core reset, whose
+write-side synchronizer is built as the lane reset's.
+
+One reachable survivor of draw 2 has no test yet. With ``!drop_q`` stuck at 1
+in the bridge (control), the core side takes the response of a unit access
+that ``hresetn`` cut, where the host chapter says that it is discarded. This
+shows only when the response comes after the core side has seen ``hresetn``
+end, about 25 core cycles after it fell at its minimum length. Only a bins
+read that meets the start of the engine's 22-cycle hold-off at the end of a
+dwell takes that long, and the bench does not yet place a read there.
+
+The following survivors cannot be caught at the ports with inputs that the
+specification allows.
 
 ================================== =====================================================
 Mutant                             Reason
 ================================== =====================================================
 ``pending_q`` of a deskew lane     A due release that finds the spacing short must wait
-held for one cycle only            two cycles before the change shows. That needs two
+held for one cycle only (draw 1)   two cycles before the change shows. That needs two
                                    arrival intervals of 3 cycles in a row, and a
                                    synchronizer that presents one write late shortens
                                    only the next interval.
 ``release_pop`` in state SHADOW    A lane in SHADOW releases no strobes, and its
-                                   spacing counter is reset at the strobe that ends
+(draw 1)                           spacing counter is reset at the strobe that ends
                                    SHADOW, so no strobe moves.
 Data clock gate of the replica     The data register differs only in cycles in which
-memory inverted                    the macro is idle or reads, because the engine grants
+memory inverted (draw 1)           the macro is idle or reads, because the engine grants
                                    a host write at least one cycle after the write data
                                    arrive and holds them until the acknowledge.
 Ratio load of the aiding unit      The high word changes only when a load meets the
-held off                           start or the 32-cycle multiply of the previous
+held off (draw 1)                  start or the 32-cycle multiply of the previous
                                    update, and loads come at least 64 samples apart,
                                    while a stop aborts the multiply.
+Bit 0 of the register bus time-out Every unit acknowledges within 64 cycles, so the
+limit inverted (draw 2)            128-cycle time-out never ends a transfer, and the
+                                   cycle in which it would fire does not show.
+Bit 0 of the T2B vote count        A count of at most 5 components reaches 4 exactly
+inverted in the test for 4         when its bit 2 is set, so bit 0 changes no chip. The
+(draw 2)                           proof did not finish in its time.
+Deskew sample counter not enabled  The counter then keeps its value from an earlier
+in WAIT (draw 2)                   group at the group's release instead of starting
+                                   from 0, and both reach their limit of 15 within 15
+                                   releases. It is read only when a marker other than
+                                   the group's own is released, and the group's next
+                                   markers come one marker period (at least 18
+                                   samples) later.
+Read data register of the AHB      The register loads in every wait state before the
+slave loaded while the request is  response instead of once at it. The response data
+pending (draw 2)                   are held from the acknowledge toggle, which reaches
+                                   ``hclk`` through a two-stage synchronizer, so the last
+                                   load already holds them. ``ahb_hrdata`` changes only
+                                   in wait states, where the host chapter leaves it
+                                   undefined.
+Old history entry read for an      The sum that the read corrects is cleared at the next
+unconfirmed update (draw 2,        update, and the prediction keeps the slope of the last
+control)                           confirmed update, so only an SRAM slot is used. That
+                                   can delay a history access by a few cycles within
+                                   the 16 cycles that the coast predictor section allows.
+                                   The exact prediction check of the ``coast`` run
+                                   passed on a hand-made copy.
+Code generator carry settle that   The channel loads the code generator 4 cycles after
+ignores a load (draw 2, control)   the step of sample k + 1 for a slip, and with no
+                                   sample in flight at a start. A step leaves carries
+                                   pending only in the two cycles after it, so a load
+                                   never meets one.
 ================================== =====================================================
-
-One more survivor is reachable but not caught: a bit of the code generator's
-residue sum for component C6, which shows only for chip indices whose lower
-digits sum to a residue with bit 1 clear. The 18 slip targets of the model run
-do not meet that case. A second draw (seed 2) has not been run with this
-bench.
 
 Open results
 ------------
 
-With the stronger loop the proportional rate steps can exceed the 16-bit rate
-differences of the history entries. The coast run clears ``EVENT.SAT`` before
-its slope window and checks it afterwards, and with seed 9 it passes. On 3 of
-12 other seeds that check fails. A gain set that both locks within the run and
-never saturates the history has not been found.
+The history entries held 16-bit rate differences, which the proportional
+steps of the loop gains (KP 2, KI 6) exceed. With the RTL and testbench of
+commit ``5d0739d`` the coast run's saturation check failed on 10 of the seeds
+1 to 24 (``+test=coast +seed=N``), each with the message ``coast: a rate
+difference saturated in the slope window`` between 84.59 and 84.66 us of
+simulated time.
 
-The channel register table gives ``LANE_INTERVAL`` a reset value of 0, while
-the section on the coast predictor gives 273,067 until the first measurement
-window completes. The design reads 273,067, and the ``registers`` run expects
-that value.
+====================== =====================================================
+Seeds                  Result on commit ``5d0739d``
+====================== =====================================================
+1, 6, 7                fail
+14 to 17, 20, 21, 24   fail
+2 to 5, 8 to 13        pass
+18, 19, 22, 23         pass
+====================== =====================================================
 
-The channel section says that ``ta_lock`` changes only with ``ta_phase``, but
-a ``CTRL`` write that stops or starts a channel clears it at once, as the
-reference model does. The bench therefore judges only rises of ``ta_lock``
+The entries now hold 26-bit differences (code generator and coast predictor,
+section History entries), and every coast run passes. The run ``+test=coast
++seeds=1,6,7`` repeats the three failing seeds of 1 to 12 in one simulation,
+because the bench may hold at most twelve runs. On the RTL of commit
+``5d0739d`` each of its three passes fails the same check. The bench's
+generator gives seeds 2k and 2k + 1 the same lane 0 noise, so the passes for
+seeds 6 and 7 differ only in their clock phases.
+
+The channel register table now gives ``LANE_INTERVAL`` the reset value
+0x42AAB (273,067) that the coast predictor section gives, and the channel
+section states that a ``CTRL`` write that stops or starts a channel clears
+``ta_lock`` in the cycle after the write. Both inconsistencies that the bench
+found are settled there. The bench still judges only rises of ``ta_lock``
 against ``ta_phase``.
 
 Not covered

@@ -11,6 +11,10 @@ SPAN_LOG2_MAX = 8
 RUN_MAX = 511
 ELAPSED_MAX = 0xFFFF
 SLOPE_FRAC_BITS = 8
+RESIDUAL_BITS = 6
+DIFF_BITS = 26
+DIFF_MAX = (1 << (DIFF_BITS - 1)) - 1
+DIFF_MIN = -(1 << (DIFF_BITS - 1))
 
 
 def signed(value, bits):
@@ -18,28 +22,41 @@ def signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
-def saturate16(value):
-    return max(-32768, min(32767, value))
+def saturate_diff(value):
+    return max(DIFF_MIN, min(DIFF_MAX, value))
 
 
 # -----------------------------------------------------------------------------
 # Entry layout
 # -----------------------------------------------------------------------------
 
+def pack_word(phase_res, rate_diff):
+    return (rate_diff & ((1 << DIFF_BITS) - 1)) << RESIDUAL_BITS | phase_res
+
+
 def pack_entry(carr_phase_res, carr_rate_diff, code_phase_res, code_rate_diff):
-    return ((code_rate_diff & 0xFFFF) << 48
-            | (code_phase_res & 0xFFFF) << 32
-            | (carr_rate_diff & 0xFFFF) << 16
-            | (carr_phase_res & 0xFFFF))
+    return pack_word(code_phase_res, code_rate_diff) << 32 | pack_word(carr_phase_res, carr_rate_diff)
 
 
 def unpack_entry(entry):
     return {
-        "carr_phase_res": entry & 0xFFFF,
-        "carr_rate_diff": signed(entry >> 16, 16),
-        "code_phase_res": (entry >> 32) & 0xFFFF,
-        "code_rate_diff": signed(entry >> 48, 16),
+        "carr_phase_res": entry & ((1 << RESIDUAL_BITS) - 1),
+        "carr_rate_diff": signed(entry >> RESIDUAL_BITS, DIFF_BITS),
+        "code_phase_res": (entry >> 32) & ((1 << RESIDUAL_BITS) - 1),
+        "code_rate_diff": signed(entry >> (32 + RESIDUAL_BITS), DIFF_BITS),
     }
+
+
+def largest_steps(samples, pll_kp, pll_ki, dll_kp, dll_ki, code_aid=0, aid_en=0):
+    """Largest carrier and code rate steps between two LOOP updates."""
+    def term(log2_scale, shift):
+        return -(-(samples << log2_scale) >> shift)
+
+    carr = term(19, pll_ki) + 2 * term(19, pll_kp)
+    code = term(20, dll_ki) + 2 * term(20, dll_kp)
+    if aid_en:
+        code += -(-(carr * code_aid) >> 32) + 1
+    return carr, code
 
 
 # -----------------------------------------------------------------------------
@@ -103,11 +120,11 @@ class Coast:
         # Entry from the references and the expected phases
         carr_diff = signed(carr_rate, 32) - signed(self.ref_carr_rate, 32)
         code_diff = (code_rate & MASK32) - (self.ref_code_rate & MASK32)
-        carr_rate_diff = saturate16(carr_diff)
-        code_rate_diff = saturate16(code_diff)
+        carr_rate_diff = saturate_diff(carr_diff)
+        code_rate_diff = saturate_diff(code_diff)
         self.sat_event = int(carr_rate_diff != carr_diff or code_rate_diff != code_diff)
-        carr_phase_res = ((carr_phase - self.expected_carr_phase) & MASK32) >> 16
-        code_phase_res = ((code_phase - self.expected_code_phase) & MASK32) >> 16
+        carr_phase_res = ((carr_phase - self.expected_carr_phase) & MASK32) >> (32 - RESIDUAL_BITS)
+        code_phase_res = ((code_phase - self.expected_code_phase) & MASK32) >> (32 - RESIDUAL_BITS)
         entry_index = self.wr_ptr
         self.entries[entry_index] = pack_entry(
             carr_phase_res, carr_rate_diff, code_phase_res, code_rate_diff)
@@ -255,13 +272,64 @@ def _selftest():
         assert abs(signed(carr, 32) - true) <= 1 + elapsed / 8, (elapsed, carr, true)
         coast.update(0, 0, carr, 0, 0, 64)
 
-    # Phase residual is zero when the phase only follows its rate
+    # Largest steps of the specification's table
+    assert largest_steps(64, 2, 6, 5, 31) == (17_301_504, 4_194_305)
+    assert largest_steps(64, 2, 2, 3, 3) == (25_165_824, 25_165_824)
+    assert largest_steps(64, 2, 1, 3, 3)[0] == DIFF_MAX + 1
+    assert largest_steps(64, 1, 31, 3, 3)[0] > DIFF_MAX + 1
+    assert largest_steps(128, 3, 7, 6, 31) == (17_301_504, 4_194_305)
+
+    # Proportional steps of the largest size leave the slope exact
+    carr_step, code_step = largest_steps(64, 2, 6, 5, 31)
+    coast = Coast(span_log2=4)
+    base = 0x0100_0000
+    for update in range(40):
+        swing = carr_step // 2 if update % 2 else -(carr_step // 2)
+        coast.update(1, 0, base + 37 * update + swing, 0, 0x0400_0000 + code_step * (update % 2), 64)
+        if update:
+            diffs = unpack_entry(coast.entries[update])
+            assert not coast.sat_event, update
+            assert diffs["carr_rate_diff"] == 37 + (carr_step if update % 2 else -carr_step)
+            assert abs(diffs["code_rate_diff"]) == code_step
+    last = base + 37 * 39 + carr_step // 2
+    for elapsed in range(1, 50):
+        carr, code, _ = coast.predict()
+        assert carr == last + 37 * elapsed, (elapsed, carr - last)
+        assert code == 0x0400_0000 + code_step
+        coast.update(0, 0, carr, 0, code, 64)
+
+    # The field limits hold and one LSB beyond saturates
+    for step, held in ((DIFF_MAX, DIFF_MAX), (DIFF_MIN, DIFF_MIN),
+                       (DIFF_MAX + 1, DIFF_MAX), (DIFF_MIN - 1, DIFF_MIN)):
+        coast = Coast()
+        coast.update(1, 0, 5_000_000, 0, 50_000_000, 64)
+        coast.update(1, 0, 5_000_000 + step, 0, 50_000_000 + step, 64)
+        diffs = unpack_entry(coast.entries[1])
+        assert diffs["carr_rate_diff"] == held and diffs["code_rate_diff"] == held, step
+        assert coast.sat_event == int(step != held), step
+
+    # Full rates rebuilt backwards from the references
+    coast = Coast()
+    rates = [(-3_000_000 + 15_000_000 * (-1) ** update + update) & MASK32 for update in range(12)]
+    for rate in rates:
+        coast.update(1, 0, rate, 0, 0, 64)
+        assert not coast.sat_event
+    rebuilt = signed(coast.ref_carr_rate, 32)
+    for update in range(11, 0, -1):
+        assert rebuilt & MASK32 == rates[update]
+        rebuilt -= unpack_entry(coast.entries[update])["carr_rate_diff"]
+    assert rebuilt & MASK32 == rates[0]
+
+    # Phase residual is zero when the phase only follows its rate, and shows
+    # a jump in units of 1/64 cycle
     coast = Coast()
     phase = 0x1234_5678
     rate = 0x0765_4321
     coast.update(1, phase, rate, 0, 0, 100)
     coast.update(1, (phase + rate * 100) & MASK32, rate, 0, 0, 100)
     assert unpack_entry(coast.entries[1])["carr_phase_res"] == 0
+    coast.update(1, (phase + rate * 200 + (5 << 26) + 0x3FF_FFFF) & MASK32, rate, 0, 0, 100)
+    assert unpack_entry(coast.entries[2])["carr_phase_res"] == 5
 
     # Substitute strobes keep the lane's rate through an outage
     strobe = SampleStrobe()

@@ -46,7 +46,7 @@ module coast_tb;
   logic [31:0] hist_rdata;
 
   logic [199:0] stimulus [CYCLES];
-  logic [22:0]  expected [CYCLES];
+  logic [23:0]  expected [CYCLES];
   logic [227:0] status   [RECORDS];
   logic [31:0]  reads    [RECORDS];
   string        vector_dir;
@@ -149,6 +149,11 @@ module coast_tb;
       reg_addr  = held_addr;
       reg_wdata = held_wdata;
       #1;
+
+      // Saturation of the update two cycles back
+      if (sat_event !== expected[cycle][23]) begin
+        report("saturation", cycle);
+      end
 
       // Strobes now, interval as left by the previous cycle
       strobe_checks++;

@@ -9,7 +9,14 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
 
-from puku_model.coast import MASK32, Coast, SampleStrobe  # noqa: E402
+from puku_model.coast import DIFF_MAX, DIFF_MIN, MASK32, Coast, SampleStrobe, largest_steps  # noqa: E402
+
+# Rate steps at the largest loop steps of the bench gains, at the limits of
+# the difference and one beyond, and at the limits of a 16-bit difference
+LARGEST_CARR, LARGEST_CODE = largest_steps(64, 2, 6, 5, 31)
+STEPS = [LARGEST_CARR, -LARGEST_CARR, LARGEST_CODE, -LARGEST_CODE,
+         DIFF_MAX, DIFF_MIN, DIFF_MAX + 1, DIFF_MIN - 1,
+         32_768, -32_769, 40_000_000, -40_000_000]
 
 
 def main(argv=None):
@@ -35,15 +42,23 @@ def main(argv=None):
     code_phase = 0
     samples = 64
     span = 4
+    carr_jumps = 0
+    code_jumps = 0
     while cycle < args.cycles - 1000:
         remaining -= 1
         if remaining == 0:
             locked ^= 1
             remaining = rng.randrange(5, 300) if locked else rng.randrange(1, 60)
-        carr_rate = (carr_rate + carr_slope + rng.randrange(-3, 4)) & MASK32
-        code_rate = (code_rate + rng.randrange(-2, 3)) & MASK32
-        if rng.random() < 0.01:
-            carr_rate = (carr_rate + rng.choice([40_000, -40_000, 32_767, -32_768])) & MASK32
+        if rng.random() < 0.03:
+            carr_rate = (carr_rate + STEPS[carr_jumps % len(STEPS)]) & MASK32
+            carr_jumps += 1
+        else:
+            carr_rate = (carr_rate + carr_slope + rng.randrange(-3, 4)) & MASK32
+        if rng.random() < 0.03:
+            code_rate = (code_rate + STEPS[code_jumps % len(STEPS)]) & MASK32
+            code_jumps += 1
+        else:
+            code_rate = (code_rate + rng.randrange(-2, 3)) & MASK32
         if rng.random() < 0.01:
             carr_slope = rng.randrange(-2000, 2000)
         if rng.random() < 0.01:
@@ -84,6 +99,7 @@ def main(argv=None):
 
     stimulus = []
     expected = []
+    saturations = set()
     status = []
     reads = []
     next_lane = 3.0
@@ -145,6 +161,8 @@ def main(argv=None):
             coast.span_log2 = upd["span"]
             coast.update(upd["locked"], upd["carr_phase"], upd["carr_rate"],
                          upd["code_phase"], upd["code_rate"], upd["samples"])
+            if coast.sat_event:
+                saturations.add(cycle + 2)
             if upd["restart"]:
                 coast.restart()
             if deferred is not None:
@@ -172,7 +190,8 @@ def main(argv=None):
                 | u.get("locked", 0) << 198
                 | int(upd is not None) << 199)
         stimulus.append(word)
-        expected.append(sample_strobe << 22 | sample_real << 21
+        expected.append(int(cycle in saturations) << 23
+                        | sample_strobe << 22 | sample_real << 21
                         | strobe.interval_valid << 20 | strobe.interval)
 
     out_dir = pathlib.Path(args.out)
@@ -190,8 +209,9 @@ def main(argv=None):
         lines.append("%057x\n" % word)
     (out_dir / "coast_status.hex").write_text("".join(lines))
     (out_dir / "coast_reads.hex").write_text("".join("%08x\n" % r for r in reads))
-    print("cycles %d updates %d status %d reads %d" % (
-        args.cycles, len(updates), len(status), len(reads)))
+    print("cycles %d updates %d status %d reads %d steps %d saturations %d" % (
+        args.cycles, len(updates), len(status), len(reads), carr_jumps + code_jumps,
+        len(saturations)))
     return 0
 
 
