@@ -82,11 +82,12 @@ readme-picture: placed-picture routed-picture
 	convert $(PLACED_PICTURE) -resize 900x -colors 32 doc/images/puku_rng_placed.png
 	convert $(ROUTED_PICTURE) -resize 900x -colors 32 doc/images/puku_rng_routed.png
 
-# From a clean checkout: the level to GDS, every sign-off check, then the
-# project's own measurements.
+# From a clean checkout: the level to GDS, every sign-off check, the
+# project's own measurements, then the hand-off views and their check.
 signoff: final
 	signoff run $(CONFIG) --out build/signoff/puku_rng
 	$(MAKE) measure
+	$(MAKE) views views-check
 
 # ------------------------------------------------------------------------------
 # Continuous integration

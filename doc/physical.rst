@@ -18,7 +18,7 @@ two rows along the north and south core edges, half of the channels in each,
 with their pins facing the core. Each channel's logic lies between its own SRAM
 and the centre band. The centre band holds the lane receivers and the deskew
 unit at its west end, the acquisition engines with their four SRAMs in two
-pairs, and the turnaround registers at its east end. The south row opens a pin
+stacked pairs, and the turnaround registers at its east end. The south row opens a pin
 window on the vertical centreline for the AHB, clock, reset and test pins, and
 the core clock trunk rises from it.
 
@@ -46,41 +46,48 @@ chains there are 139 south pins, which gives :math:`w_{win}` = 133.44 + 40 =
 173.4 µm, or 173.8 µm on the site grid.
 
 The core area holds the cells and the SRAMs at 62% utilization. The
-cell area is the synthesized area, plus the scan flops' own area over the plain
-flops, plus 15% for the clock tree, port buffers and repair:
+cell area is the synthesized area without the synthesis buffers, which the
+flow takes out before placement, plus the scan flops' own area over the plain
+flops, plus a growth g for the clock tree, port buffers and repair:
 
 .. math::
 
-   A_{core} = \frac{1.15 \cdot (A_{synth} + A_{scan}) + A_{SRAM}}{0.62}
+   A_{core} = \frac{(1 + g) \cdot (A_{synth} + A_{scan}) + A_{SRAM}}{0.62}
+
+The growth is measured on routed layouts. Run 05 grew from 2,117,158 µm² to
+2,351,279 µm² (11.1%) and run 07 from 2,123,934 µm² to 2,365,045 µm² (11.35%),
+so g is 11.5%.
 
 The core is :math:`\max(W_{row}, \sqrt{2 A_{core}})` wide and
 :math:`A_{core}` divided by that width tall, so a core that needs more area
 than the row gives keeps the 2:1 shape. In each half of a row the SRAM nearest
 the window stands flush with it, and the rest of the half is shared evenly
-between the gaps and the row end. The die adds 10.08 µm on the west and
-east sides and 11.34 µm on the north and south sides for pin access.
+between the gaps and the row end. The die adds 5.28 µm (11 sites) on the west
+and east sides and 7.56 µm (two rows) on the north and south sides for pin
+access. The block has no power ring, so nothing else stands there.
 
-The following table gives the derivation for the run of commit ed16dfd, the
-whole RTL with ``CHANNELS`` = 4.
+The following table gives the derivation for run 07, the whole RTL with
+``CHANNELS`` = 4.
 
 ================================== ====================================
 Quantity                           Value
 ================================== ====================================
-Cells, flops (synthesized)         115,116, 19,342
-:math:`A_{synth}`                  1.882 mm²
-:math:`A_{scan}`                   0.283 mm²
+Cells, flops (synthesized)         109,650, 19,578
+:math:`A_{synth}`, no buffers      1.838 mm²
+:math:`A_{scan}`                   0.286 mm²
 :math:`A_{SRAM}`                   0.841 mm²
-:math:`A_{core}`                   5.377 mm²
+:math:`A_{core}`                   5.182 mm²
 :math:`W_{row}`                    1,782.7 µm
-:math:`\sqrt{2 A_{core}}`          3,279.5 µm
-Core                               3,277.9 x 1,640.5 µm
-Row end beyond each SRAM           767.8 µm
-Die                                3,298.1 x 1,663.2 µm (5.49 mm², 1.98:1)
+:math:`\sqrt{2 A_{core}}`          3,219.3 µm
+Core                               3,217.9 x 1,610.3 µm
+Row end beyond each SRAM           737.6 µm
+Die                                3,228.5 x 1,625.4 µm (5.25 mm², 1.99:1)
 ================================== ====================================
 
 At four channels each half of a row holds one SRAM, so the width comes from
-the area and not from the row. The outline is 10% above the 5 mm² estimate of
-the statement of work.
+the area and not from the row. The outline is 5% above the 5 mm² estimate of
+the statement of work and within the outline limit of 5.26 mm², which 62% of
+the areas at the RTL freeze gives.
 
 Macro places
 ------------
@@ -95,15 +102,27 @@ SRAM                Count   Place                          Orientation  Pins fac
 =================== ======= ============================== ============ ==========
 History, 512x64     N       north row, channels 0 to N-1   R0           south
 History, 512x64     C - N   south row, channels N to C-1   MX           north
-Replica, 256x32     2       centre band, west in a pair    R0           south
-Bins, 256x48        2       centre band, east in a pair    R0           south
+Replica, 256x32     2       centre band, top of a pair     MX           north
+Bins, 256x48        2       centre band, foot of a pair    R0           south
 =================== ======= ============================== ============ ==========
 
 The history SRAMs are flush with the north and south core edges. Channels are
 numbered west to east in each row, and the first half of a row, rounded up,
 stands west of the window. Engine 0 stands west of the centreline and engine 1
-east of it, each pair 106.9 µm (half the window plus one keep-out) clear of the
-centreline and centred on the core's horizontal centreline.
+east of it. In each pair the replica SRAM stands above the bins SRAM, two
+keep-outs (40 µm) apart, with both pin edges facing out, and the pair is
+centred on the core's horizontal centreline. Engine 0's pair stands in the
+middle of the band between the lane fences and a line 106.9 µm (half the
+window plus one keep-out) west of the centreline, and engine 1's in the middle
+of the band between the same distance east of it and the core's east edge.
+
+The SRAMs block Metal1 to Metal4, so routes that cross the centre band from
+north to south must pass beside them. With the two SRAMs of a pair side by
+side (run 05) each pair closed 1,033 µm of the band, the gap of 20 µm between
+them drew the engines' read data and the register buses, and global routing
+ended 1,012 tracks over the adjusted capacity there and at the lane fences.
+Closing that gap only moved the overflow to the centreline (run 07, first
+try, 816 tracks). Stacked, a pair closes 596 µm.
 
 A placement blockage keeps cells 20 µm off every SRAM, and the gaps between
 neighbours in a row are blocked whole, so no cell stands where only SRAM pins
@@ -130,8 +149,8 @@ South           south   Metal2   the window less its keep-outs      0.96 µm    
                                                                                 ``test_mode``, resets and clocks, AHB
 =============== ======= ======== ================================== =========== ============================================
 
-In the run above the band runs from 222.7 µm to 1,440.5 µm, so each lane and
-each channel has 304.5 µm of edge. The south pins span 132.5 µm of the 173.8 µm
+In run 07 the band runs from 218.9 µm to 1,406.5 µm, so each lane and each
+channel has 296.9 µm of edge. The south pins span 132.5 µm of the 173.8 µm
 window.
 
 Power grid
@@ -171,13 +190,13 @@ the flops of each clock domain are ordered along a serpentine of 40 µm rows,
 and the core clock's serpentine is cut into ``CORE_CHAINS`` parts of equal
 length. The two stages of each synchronizer stay next to each other in their
 chain, first stage first, so no chain ends on a first stage and a first stage
-feeds only its own second stage. The following table gives the chains of the
-run above.
+feeds only its own second stage. The following table gives the chains of
+run 07.
 
 =========== ==================== ======================== ================
 Chains      Ports                Clock                    Flops each
 =========== ==================== ======================== ================
-0 to 15     ``scan_in[0..15]``   ``core_clk``             1,105 to 1,106
+0 to 15     ``scan_in[0..15]``   ``core_clk``             1,110 to 1,111
 16 to 19    ``scan_in[16..19]``  ``rclk0`` to ``rclk3``   425
 20          ``scan_in[20]``      ``hclk``                 115
 =========== ==================== ======================== ================
@@ -193,13 +212,21 @@ Placement
 ---------
 
 Global placement runs timing driven and routability driven, with a target
-density of 0.64. Each lane receiver's registers are fenced into a strip at its
-own quarter of the west band, so that its clock tree and Gray pointers stay
-short. The strip is as deep as the lane's synthesized and scan area, with the
-15% growth, needs at 62% (198.24 µm for 37,153 µm2). A first fence of 120 µm
-ended 99% full after the tree and repair, which left no room for hold cells and
-made the tightest area of global routing. The placer and global router see the following layer
-adjustments.
+density of 0.64. Each lane receiver is fenced into a strip at its own quarter
+of the west band, so that its clock tree and Gray pointers stay short.
+Synthesis names only the registers after their unit, so the gates that feed a
+lane's registers are given to the lane by the cells that they drive, and join
+its fence too. A buffer, inverter or delay cell that placement, the tree
+builder or repair adds joins the fence in which all its loads lie, before each
+legalization, starting from the middle of its loads. The strip is as deep as
+the lane's synthesized and scan area, with the growth, needs at 62% (225.6 µm
+for 41,482 µm² in run 07).
+
+Until run 07 the fences held only the named registers. The read multiplexers
+and every port, tree and repair buffer of a lane then stood in a wall along the
+fence's east edge, and each buffer word crossed the edge twice. That wall was
+the lane part of the overflow of run 05. The placer and global router see the
+following layer adjustments.
 
 ====================== ================= =================
 Layer                  Placement         Global routing
@@ -212,17 +239,17 @@ Metal4, Metal5         0.30              0.15
 Signals route on Metal2 to Metal5 and reach the cells' Metal1 pins. Routing
 tracks lie on the cell grid, 0.48 µm in x and 0.42 µm in y on Metal1 to Metal5.
 
-The following table gives the placed results of run 05 (commit ``af36ca8``),
-at the slow corner with ideal clocks, the constraints' uncertainty and 5%
-derates, scan flops and clock gates in.
+The following table gives the placed results of run 07, at the slow corner
+with ideal clocks, the constraints' uncertainty and 5% derates, scan flops and
+clock gates in.
 
 =================== =========== ============ =============
 Group               WNS (ns)    TNS (ns)     Failing ends
 =================== =========== ============ =============
-``core_clk``        +0.307      0            0
-``hclk``            +8.395      0            0
-``rclk0`` to 3      +16.015     0            0
-recovery            +1.569      0            0
+``core_clk``        +0.359      0            0
+``hclk``            +8.480      0            0
+``rclk0`` to 3      +16.780     0            0
+recovery            +0.344      0            0
 =================== =========== ============ =============
 
 Clock trees
@@ -263,7 +290,7 @@ delay cells.
 
 The following table gives the insertion budget of the core clock, against the
 limit of 3.0 ns at the slow corner with the 5% derate, and the routed figure of
-run 05.
+run 07.
 
 ======================= ================ ===========================
 Stage                   Budget (ns)      Routed (ns)
@@ -271,7 +298,7 @@ Stage                   Budget (ns)      Routed (ns)
 Port buffer             0.2              0.17 (sign-off setup path)
 Trunk to the centre     0.3              0.20 (sign-off setup path)
 Spread and clusters     1.9              the rest
-Latest register         2.5 (estimate)   1.977
+Latest register         2.5 (estimate)   2.142
 ======================= ================ ===========================
 
 Routing
@@ -288,8 +315,8 @@ input that keeps less than 0.08 ns of hold at the fast corner, with at least
 fence of its register. The other cells stay locked, the touched nets lose their
 wires, and the router completes them again. Global-route repair had run out of
 room beside the SRAM pin rows in an earlier layout, where sign-off then read
-hold 0.012 ns short into one history SRAM's ``A_DIN``. In run 05 no end was
-below the margin, so the stage changed nothing.
+hold 0.012 ns short into one history SRAM's ``A_DIN``. In run 07 one end was
+below the margin and got a delay cell.
 
 Filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) close the rows, because the
 kit's decap cells break Metal1 spacing next to some cells. The final step
@@ -297,8 +324,7 @@ extracts the layout, writes its DEF, netlist, SPEF and constraints, and KLayout
 merges the GDS. The platform's layer map writes every pin shape on its metal's
 drawing and pin datatypes.
 
-The following table gives the stages of run 05 (commit ``af36ca8``) with 8
-threads. Setup is at the slow corner and hold is the worst of both corners.
+The following table gives the stages of run 07 with 8 threads. Setup is at the slow corner and hold is the worst of both corners.
 The tree and global route figures rest on estimated wires, and the final ones
 on the extracted layout.
 
@@ -306,37 +332,30 @@ on the extracted layout.
 Stage         ``core_clk``   Hold (ns)   Recovery     Core insertion,
               setup (ns)                 (ns)         skew (ns)
 ============= ============== =========== ============ ==================
-Placement     +0.307         n/a         +1.569       ideal
-Clock tree    +0.312         +0.149      +1.156       2.273, 0.362
-Global route  +0.597         +0.145      +1.443       n/a
-Final         +0.390         +0.082      +1.588       1.957, 0.487
+Placement     +0.359         n/a         +0.344       ideal
+Clock tree    +0.443         +0.150      +1.578       2.308, 0.438
+Global route  +0.522         +0.150      +1.582       2.216, 0.472
+Final         +0.344         +0.082      +1.694       2.124, 0.447
 ============= ============== =========== ============ ==================
 
 Every other clock meets setup by more than 8 ns. Detailed routing ends with no
-violation and no antenna violation. Global routing leaves 1,005 tracks over the
-adjusted capacity on 541 gcell edges, all of which have free tracks, most of
-them along the east edge of the lane fences, which every lane's buffer words
-cross on their way to the deskew unit. The tree, global and detailed routing
-and the final step take 19 s, 18 s, 10 s and 19 s.
+violation and no antenna violation. Global routing leaves 5 tracks over the
+adjusted capacity on 5 gcell edges, all of which have free tracks (run 05: 1,012
+tracks on 511 edges). The whole flow from synthesis to GDS takes under three
+minutes.
 
-The first whole sign-off run on this layout passed slack, electrical, clocks,
-corners, routing, antenna, grid, macros, placement, power, static drop, LVS,
-equivalence, gatesim and crossings (records of run 05). Static drop with the
-feed points of the integration notes is 0.06% on each rail at the bench
-workload's 38.9 mW.
-
-The project's own measurements on the routed layout, at the slow corner with
-the flow's extracted SPEF, give the following clock figures.
+The project's own measurements on the routed layout of run 07, at the slow
+corner with the flow's extracted SPEF, give the following clock figures.
 
 =============== ======= ================ ======= ============== =======
 Clock           Sinks   Insertion (ns)   Limit   Skew (ns)      Limit
 =============== ======= ================ ======= ============== =======
-``core_clk``    17,691  1.977            3.0     0.496          0.6
-``rclk0`` to 3  425     0.962 to 1.084   2.7     0.072 to 0.135 0.5
-``hclk``        115     0.723            none    0.015          none
+``core_clk``    17,771  2.142            3.0     0.451          0.6
+``rclk0`` to 3  425     1.006 to 1.084   2.7     0.164 to 0.213 0.5
+``hclk``        115     0.725            none    0.018          none
 =============== ======= ================ ======= ============== =======
 
-The eight Gray pointer buses measure at most 0.419 ns of delay and 0.073 ns of
+The eight Gray pointer buses measure at most 0.398 ns of delay and 0.079 ns of
 bit-to-bit skew, against 6.0 ns and 1.0 ns.
 
 Floorplan check
