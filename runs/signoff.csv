@@ -4,17 +4,17 @@ puku_rng,bench_latency_max_cycles,10.417
 puku_rng,bench_latency_min_cycles,9.416
 puku_rng,bench_release_interval_cycles,4.168
 puku_rng,bench_update_pct,100
-puku_rng,cell_area_um2,2.35128e+06
-puku_rng,core_area_um2,5.33312e+06
-puku_rng,die_area_um2,5.44057e+06
+puku_rng,cell_area_um2,2.36706e+06
+puku_rng,core_area_um2,5.18175e+06
+puku_rng,die_area_um2,5.24757e+06
 puku_rng,excepted_endpoints,2666
 puku_rng,exceptions,29
-puku_rng,hold_slack_ns,0.068238
+puku_rng,hold_slack_ns,0.041662
 puku_rng,max_delays_ns,6
 puku_rng,multicycles,3
 puku_rng,period_ns,8
-puku_rng,power_mw,38.9305
-puku_rng,setup_slack_ns,0.257192
-puku_rng,synth_cells,111930
-puku_rng,timed_endpoints,95683
-puku_rng,wire_length_um,7.56395e+06
+puku_rng,power_mw,38.4546
+puku_rng,setup_slack_ns,0.209169
+puku_rng,synth_cells,113082
+puku_rng,timed_endpoints,96077
+puku_rng,wire_length_um,7.16721e+06
