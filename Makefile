@@ -10,7 +10,7 @@ include tools/sim.mk
 include flow/flow.mk
 include flow/views.mk
 
-.PHONY: all lint model unit bench function early layout-checks measure feed-points readme-picture ci signoff clean
+.PHONY: all lint model unit bench function early layout-checks measure feed-points feed-points-check readme-picture ci signoff clean
 
 all: place
 
@@ -49,7 +49,7 @@ floorplan-check floorplan-check-faults placed-picture: place
 
 # The routed layout's constraints, macros, grid, wires and slack. A miss fails
 # unless signoff/pending lists it.
-layout-checks: final
+layout-checks: final feed-points-check
 	signoff run $(CONFIG) --only constrained,sdc,exceptions,placement,macros,grid,routing,slack -j 12 \
 	  --out build/checks/layout
 
@@ -71,9 +71,16 @@ measure: final
 	python3 tests/ta_latency/run.py --faults tests/cases/ta_latency_faults.json
 	python3 tests/utilization/run.py
 
-# The chip's feed points follow the block's TopMetal1 straps.
+# The chip's feed points follow the block's TopMetal1 straps. Sign-off reads
+# the committed copy, which must be the one that the routed layout gives.
 feed-points: final
 	python3 flow/feed_points.py --def $(ROUTED)/puku_rng.def --out signoff/puku_rng.feeds.toml
+
+feed-points-check: final
+	mkdir -p build/checks
+	python3 flow/feed_points.py --def $(ROUTED)/puku_rng.def --out build/checks/puku_rng.feeds.toml
+	cmp build/checks/puku_rng.feeds.toml signoff/puku_rng.feeds.toml || \
+	  (echo "signoff/puku_rng.feeds.toml does not follow the routed layout: run make feed-points"; false)
 
 # The README's pictures are the placed and routed pictures reduced to 900
 # pixels and 32 colours.
@@ -84,7 +91,7 @@ readme-picture: placed-picture routed-picture
 
 # From a clean checkout: the level to GDS, every sign-off check, the
 # project's own measurements, then the hand-off views and their check.
-signoff: final
+signoff: final feed-points-check
 	signoff run $(CONFIG) --out build/signoff/puku_rng
 	$(MAKE) measure
 	$(MAKE) views views-check
