@@ -20,7 +20,7 @@ uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its supply grid.
 TopMetal2 belongs to the chip, and nothing of the block is drawn on it.
 
 Unless a section says otherwise, the figures below come from the layout of
-run 05 (commit ``af36ca8``), which the run records describe.
+run 07 (commit ``bbe9cc5``), which the run records describe.
 
 Clocks
 ------
@@ -96,10 +96,10 @@ following table gives its sizes.
 =================================== ===========================================
 Quantity                            Value
 =================================== ===========================================
-Die                                 3,286.08 x 1,655.64 µm (5.441 mm², 1.985:1)
-Core (rows)                         from (10.08, 11.34) to (3,276.00, 1,644.30) µm
-Margin, west and east               10.08 µm, pins and their access only
-Margin, north and south             11.34 µm, pins and their access only
+Die                                 3,228.48 x 1,625.40 µm (5.248 mm², 1.986:1)
+Core (rows)                         from (5.28, 7.56) to (3,223.20, 1,617.84) µm
+Margin, west and east               5.28 µm, pins and their access only
+Margin, north and south             7.56 µm, pins and their access only
 =================================== ===========================================
 
 Every signal pin is a rectangle at the die edge, 1.0 µm deep and 0.2 µm wide,
@@ -110,15 +110,15 @@ within each group is that of Floorplan and clocking, section 9.4.
 =============== ======= ======== ======= ====== ====================================
 Group           Edge    Layer    Pitch   Pins   Pin centres
 =============== ======= ======== ======= ====== ====================================
-Lane 0          west    Metal3   1.68 µm 27     y = 1,260.00 to 1,303.68 µm
-Lane 1          west    Metal3   1.68 µm 27     y = 957.18 to 1,000.86 µm
-Lane 2          west    Metal3   1.68 µm 27     y = 654.78 to 698.46 µm
-Lane 3          west    Metal3   1.68 µm 27     y = 351.96 to 395.64 µm
-Channel 0       east    Metal3   1.68 µm 26     y = 1,260.84 to 1,302.84 µm
-Channel 1       east    Metal3   1.68 µm 26     y = 958.02 to 1,000.02 µm
-Channel 2       east    Metal3   1.68 µm 26     y = 655.62 to 697.62 µm
-Channel 3       east    Metal3   1.68 µm 26     y = 352.80 to 394.80 µm
-South window    south   Metal2   0.96 µm 139    x = 1,576.80 to 1,709.28 µm
+Lane 0          west    Metal3   1.68 µm 27     y = 1,236.06 to 1,279.74 µm
+Lane 1          west    Metal3   1.68 µm 27     y = 939.12 to 982.80 µm
+Lane 2          west    Metal3   1.68 µm 27     y = 642.60 to 686.28 µm
+Lane 3          west    Metal3   1.68 µm 27     y = 345.66 to 389.34 µm
+Channel 0       east    Metal3   1.68 µm 26     y = 1,236.90 to 1,278.90 µm
+Channel 1       east    Metal3   1.68 µm 26     y = 939.96 to 981.96 µm
+Channel 2       east    Metal3   1.68 µm 26     y = 643.44 to 685.44 µm
+Channel 3       east    Metal3   1.68 µm 26     y = 346.50 to 388.50 µm
+South window    south   Metal2   0.96 µm 139    x = 1,548.00 to 1,680.48 µm
 =============== ======= ======== ======= ====== ====================================
 
 A lane group holds ``rclkN``, ``lrstN_n``, ``laneN_mark``, ``laneN_i`` and
@@ -139,8 +139,8 @@ joined to ``VDD`` inside the block. The following table gives the straps.
 ======= ========== ========= ========= ======================== ========
 Net     Layer      Width     Pitch     First strap centre (x)   Straps
 ======= ========== ========= ========= ======================== ========
-``VSS`` TopMetal1  2.20 µm   75.6 µm   23.68 µm                 44
-``VDD`` TopMetal1  2.20 µm   75.6 µm   61.48 µm                 43
+``VSS`` TopMetal1  2.20 µm   75.6 µm   18.88 µm                 43
+``VDD`` TopMetal1  2.20 µm   75.6 µm   56.68 µm                 42
 ======= ========== ========= ========= ======================== ========
 
 The chip reaches the straps from its own TopMetal2 straps, which run west to
@@ -152,8 +152,8 @@ or that crosses fewer block straps, must be checked again.
 ============== ========= ========= ================================== ============
 Net            Layer     Pitch     First strap above the south edge   Feed points
 ============== ========= ========= ================================== ============
-``VDD``        TopMetal2 150 µm    37.5 µm                            473
-``VSS``        TopMetal2 150 µm    112.5 µm                           484
+``VDD``        TopMetal2 150 µm    37.5 µm                            462
+``VSS``        TopMetal2 150 µm    112.5 µm                           473
 ============== ========= ========= ================================== ============
 
 The block's limit is 3% static drop on each rail, from these feed points. On
@@ -189,7 +189,7 @@ stitch of the placement reports them.
 =========== ========================== ============== ==========================
 Chains      Ports                      Clock          Flip-flops each
 =========== ========================== ============== ==========================
-0 to 15     ``scan_in[0..15]``,        ``core_clk``   1,105, or 1,106 on chains
+0 to 15     ``scan_in[0..15]``,        ``core_clk``   1,110, or 1,111 on chains
             ``scan_out[0..15]``                       0, 5 and 10
 16 to 19    ``scan_in[16..19]``,       ``rclk0`` to   425
             ``scan_out[16..19]``       ``rclk3``
@@ -197,8 +197,8 @@ Chains      Ports                      Clock          Flip-flops each
             ``scan_out[20]``
 =========== ========================== ============== ==========================
 
-The 21 chains hold all 19,498 flip-flops. A load of the longest chain takes
-1,106 shift cycles, 44.24 µs at 25 MHz. Each chain ends on its ``scan_out``
+The 21 chains hold all 19,578 flip-flops. A load of the longest chain takes
+1,111 shift cycles, 44.44 µs at 25 MHz. Each chain ends on its ``scan_out``
 through an AND gate with ``scan_en``, so every ``scan_out`` is low in mode
 ``func``.
 
@@ -218,18 +218,19 @@ Limit         at most 24 core cycles, repeating          at most 5 register stag
               within one cycle                           every channel
 Specified     9.6 to 12.5 core cycles (Lanes, deskew     3 register stages (Tracking channel,
               and sample router, section 3.7)            section 4.7)
-Measured      9.416 to 10.417 core cycles over 20        3 stages on every channel and every
+Measured      9.425 to 10.340 core cycles over 20        3 stages on every channel and every
               core resets                                port group
-Spread        1.001 core cycles                          none, every channel equal
+Spread        0.915 core cycle (0.916 from the capturing none, every channel equal
+              lane clock edge)
 Runs          bench run ``latency`` (seed 2) on the      ``tests/ta_latency/run.py`` on the
-              RTL of commit ``b96cb46``, and             routed netlist of run 05
+              RTL of commit ``bbe9cc5``, and             routed netlist of run 07
               ``tools/latency.py`` on the routed
-              netlist of run 05
+              netlist of run 07
 ============= ========================================== ======================================
 
 Both release latency runs give the same figures. They simulate without cell
 or wire delay, so they leave out the lane tree insertion and the Gray bus
-delay, which on run 05 are at most 1.084 ns and 0.419 ns (Floorplan and
+delay, which on run 07 are at most 1.084 ns and 0.398 ns (Floorplan and
 clocking, section 9.9). These move the one-cycle window by at most 1.5 ns
 (0.19 core cycle) and do not widen it. Every other lane's latency is that of
 the latest lane plus its own skew to the latest lane at the pins.
@@ -237,8 +238,8 @@ the latest lane plus its own skew to the latest lane at the pins.
 After its release a sample reaches the east pins 6 core cycles later, 2 in
 the sample router and 4 from the channel input to the ``ta_phase`` pins
 (Tracking channel, section 4.10). The whole path from a marker valid at its
-lane pin to the ``ta_phase`` change that it causes is therefore 15.416 to
-16.417 core cycles in the same runs. From one core reset or realignment to
+lane pin to the ``ta_phase`` change that it causes is therefore 15.425 to
+16.340 core cycles in the same runs. From one core reset or realignment to
 the next the latency falls anywhere within its one-cycle window, because the
 synchronizers sample the lane clocks at a random phase. The calibration must
 allow for that cycle.
@@ -247,22 +248,43 @@ Hand-off views
 --------------
 
 ``make views`` rebuilds every hand-off view from the routed layout that
-``make final`` leaves, and writes them to ``build/views/``. The following table
-lists the views.
+``make final`` leaves, and writes them to ``build/views/``. The views are never
+committed. The following table lists them.
 
-============ ================================================ =============================================
-View         Contents                                         Corners and modes
-============ ================================================ =============================================
-GDS          merged layout with the cells, SRAMs and filler   one
-             cells
-LEF          outline, signal pins, supply pins on TopMetal1   one
-             and the obstructions of the block
-Liberty      timing model of the block in mode ``func``       slow (1.08 V, 125 °C), typical (1.20 V,
-                                                              25 °C), fast (1.32 V, -40 °C), with the
-                                                              SRAMs' own fast view at -55 °C
-Netlist      Verilog of the routed block                      with supply pins and without
-SPEF         parasitics extracted from the routed block       slow, typical and fast
-SDC          constraints of the block                         ``func`` and ``shift``
-============ ================================================ =============================================
+=================================== ================================================ ==========================================
+File                                Contents                                         Corners and modes
+=================================== ================================================ ==========================================
+``gds/puku_rng.gds``                merged layout of the cells, fillers and SRAMs,   one
+                                    each SRAM checked for its full content
+``lef/puku_rng.lef``                outline, signal pins on their edges and layers,  one
+                                    Metal1 to Metal5 blocked over the outline,
+                                    ``VDD`` and ``VSS`` pins on their TopMetal1
+                                    straps, nothing on TopMetal2
+``lib/puku_rng_CORNER.lib``         timing model of the routed block in mode         slow (1.08 V, 125 °C), typical (1.20 V,
+                                    ``func``, each corner written in a session of    25 °C), fast (1.32 V, -40 °C), with the
+                                    its own                                          SRAMs' own fast view at -55 °C
+``verilog/puku_rng.v``,             Verilog of the routed block without and with     one
+``verilog/puku_rng.pg.v``           supply pins, fill cells left out
+``spef/puku_rng.spef``              parasitics of the routed block                   one rule set for every corner
+``sdc/puku_rng_{func,shift}.sdc``   each mode's constraints in one file              ``func`` and ``shift``
+=================================== ================================================ ==========================================
 
-The target's script gives the file names.
+The kit holds one calibrated extraction rule set, and the sign-off command's
+timing uses it at every corner too, so one SPEF serves the slow, typical and
+fast corners. The delay arcs of the Liberty models leave out the block's 5%
+derate, which the chip applies, and the setup and hold arcs include it. Each
+SDC copy counts its port budgets from a named register clock pin near the
+mean clock arrival, as the project's own constraints do, and is self-contained.
+The models have no view of mode ``shift``.
+
+``make views-check`` reads every view back. The LEF is read in OpenROAD and
+checked for its outline, the count, edge and layer of every pin group, the
+obstructions and the absence of TopMetal2. The GDS is read in KLayout, with
+its top cell, its outline against the LEF and the content of every SRAM. Each
+SDC copy is read alone in OpenSTA and must write the same constraints as the
+project's own file. Each Liberty model is compared in OpenSTA with the routed
+netlist and SPEF under the project's constraints, on the clock-to-output of
+every ``ta_phase`` bit and the setup and hold of every AHB and lane input (502
+figures a corner), within 20 ps. ``make views-check-faults`` plants five
+faults (a TopMetal2 shape, a moved pin, an empty SRAM cell and two changed
+arcs) and fails unless each is caught.

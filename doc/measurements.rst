@@ -344,49 +344,73 @@ LEF, a master that no LEF defines, or a component that is not placed.
 
    python3 tests/utilization/run.py --def build/flow/routed/puku_rng.def
 
-Results of the trial route
---------------------------
+Results of the released layout
+------------------------------
 
-The figures below come from the trial route of commit ed16dfd at 4 channels.
-Its clock trees were built with the flow's stock settings, without the planned
-trunk and without a skew bound, the constraints were read again after the
-trees, and detailed routing ended with no violations. The DEF was written
-from the routed database, and the script extracted its parasitics.
+The figures below come from the routed layout of run 07, which a clean
+checkout of commit ``bbe9cc5`` rebuilds byte for byte, measured by
+``make measure`` (``tests/gray_bus/run.py`` with the flow's extracted SPEF at
+the slow corner, and ``tools/latency.py`` on the routed netlist).
 
-The Gray buses measured as follows.
+The following table gives the delay of every bit of the eight Gray pointer
+buses and the bit-to-bit skew of each bus, against 6.0 ns and 1.0 ns. The
+worst delay is 0.398 ns (``wr2`` bit 0) and the worst skew 0.079 ns (``rd1``),
+and every bus passes.
 
-====== ======= ============ ============ ========
-Bus    Bits    Delay (ns)   Skew (ns)    Result
-====== ======= ============ ============ ========
-wr0    5       0.391        0.027        pass
-wr1    5       0.390        0.030        pass
-wr2    5       0.394        0.044        pass
-wr3    5       0.391        0.029        pass
-rd0    5       0.384        0.096        pass
-rd1    5       0.404        0.065        pass
-rd2    5       0.390        0.027        pass
-rd3    5       0.382        0.037        pass
-====== ======= ============ ============ ========
+====== ========== ========== ========== ========== ========== ============
+Bus    Bit 0 (ns) Bit 1 (ns) Bit 2 (ns) Bit 3 (ns) Bit 4 (ns) Skew (ns)
+====== ========== ========== ========== ========== ========== ============
+wr0    0.360      0.376      0.356      0.361      0.359      0.020
+wr1    0.348      0.359      0.355      0.355      0.352      0.013
+wr2    0.398      0.366      0.349      0.363      0.370      0.050
+wr3    0.367      0.355      0.367      0.359      0.371      0.016
+rd0    0.392      0.359      0.349      0.358      0.352      0.041
+rd1    0.367      0.354      0.368      0.355      0.338      0.079
+rd2    0.347      0.358      0.341      0.345      0.353      0.017
+rd3    0.364      0.360      0.373      0.357      0.362      0.018
+====== ========== ========== ========== ========== ========== ============
 
-The clock trees measured as follows.
+The release latency run simulates 20 core resets of the routed netlist, each
+with the four lane clocks at random offsets within +/-300 ppm and at random
+phases. The following table gives one row per reset, with each lane's offset,
+the latest lane, and that lane's latency from its marker valid at the pin to
+the release, and from the ``rclkN`` edge that captured the marker, in core
+cycles.
 
-============ ======= ======== ================ ============ ==========
-Clock        Sinks   Macros   Insertion (ns)   Skew (ns)    Result
-============ ======= ======== ================ ============ ==========
-``core_clk`` 17,536  8        3.825            1.055        miss, both
-``rclk0``    425     0        1.059            0.097        pass
-``rclk1``    425     0        0.975            0.078        pass
-``rclk2``    425     0        0.996            0.170        pass
-``rclk3``    425     0        1.017            0.139        pass
-``hclk``     114     0        0.745            0.058        reported
-============ ======= ======== ================ ============ ==========
+===== ======== ======== ======== ======== ====== ============ ============
+Reset Lane 0   Lane 1   Lane 2   Lane 3   Latest From pin     From edge
+      (ppm)    (ppm)    (ppm)    (ppm)    lane   (cycles)     (cycles)
+===== ======== ======== ======== ======== ====== ============ ============
+0     -185.9   -195.4   103.6    -198.0   2      10.0644      7.6481
+1     300.0    -300.0   -176.5   146.9    1      9.5976       7.1796
+2     -26.6    258.8    -295.8   244.7    1      9.4916       7.0760
+3     -128.5   300.0    -300.0   106.0    1      10.0662      7.6509
+4     -188.2   -146.9   3.3      -224.8   3      9.4250       7.0074
+5     -265.9   -156.5   300.0    -300.0   3      9.4292       7.0114
+6     38.6     160.0    58.8     100.6    3      9.5680       7.1518
+7     -300.0   111.2    73.9     300.0    2      10.0206      7.6043
+8     97.6     152.9    -52.3    270.7    3      10.0829      7.6674
+9     300.0    -300.0   -276.0   -98.2    1      9.7051       7.2871
+10    -145.4   169.1    -244.1   216.6    0      10.0376      7.6202
+11    242.6    300.0    -300.0   244.9    1      9.5068       7.0914
+12    -74.0    141.8    -238.1   25.9     0      10.3400      7.9230
+13    245.6    94.4     300.0    -300.0   0      9.5193       7.1036
+14    117.9    -252.7   -120.2   133.3    3      9.8631       7.4470
+15    -300.0   -220.4   -160.3   300.0    2      10.1382      7.7209
+16    -240.0   -170.4   50.0     202.5    0      9.9352       7.5175
+17    300.0    -300.0   -120.3   283.3    1      9.6538       7.2357
+18    39.1     141.0    -204.1   63.9     2      10.0460      7.6285
+19    -283.8   300.0    -300.0   81.1     1      10.2436      7.8282
+===== ======== ======== ======== ======== ====== ============ ============
 
-The core tree misses both of its limits on this trial. Its latest sink is
-``g_channel[3].u_channel.u_wipe.factor_sample_q[10]`` at 3.825 ns and its
-earliest the clock pin of the acquisition bins macro of engine 0 at 2.770 ns.
-Every sink of the six clocks was reached, and every loaded net carried
-parasitics. All six planted faults were caught.
+The latency from the pin runs from 9.4250 to 10.3400 core cycles, a
+spread of 0.9150 cycle, against one core cycle and at most 24
+cycles. From the capturing edge it runs from 7.0074 to 7.9230
+cycles, a spread of 0.9156 cycle. The testbench's run on the
+RTL gives the same rows. The simulation has no cell or wire delay, so the
+lane tree insertion (at most 1.084 ns in run 07) and the Gray bus delay (at
+most 0.398 ns) shift the window by at most 1.5 ns and do not widen it.
 
-The fast corner, the shift mode and the sign-off corner's maximum RC were not
-measured, and the trial is not the final layout. Every SRAM figure rests on the
+The fast corner, mode ``shift`` and the sign-off command's corners of maximum
+RC were not measured by these scripts, and the SRAM figures rest on the
 macros' own slow Liberty views.
