@@ -337,7 +337,10 @@ Run                            Drives and checks                                
                                byte and halfword transfers, history entries written
                                and read back to back, history and bins entries read
                                while the unit writes them, code phase snapshot of
-                               a running channel
+                               a running channel, 32 bins reads cut by
+                               ``hresetn`` at 160 ns during a search of
+                               one-sample dwells, each followed by six reads,
+                               a write and a read of ``SCRATCH``
 ``+test=track +seed=8``        four channels on lane 0 with closed loops: same       R9, S1
                                update cycles, lock, downlink rate equal to the
                                ratio times the lane carrier, no step at NCO wraps
@@ -495,7 +498,7 @@ Draw All modules     Control logic   Verdict
 The survivors of draw 2 on the final testbench are the four of the table of
 unreachable mutants below (register bus time-out, T2B vote count, deskew
 sample counter, read data register), and in control logic the bridge's
-``!drop_q`` (reachable, no test yet), the old history entry read and the code
+``!drop_q`` (reachable, given a test after the draw), the old history entry read and the code
 generator carry settle (both unreachable).
 
 In draw 1 the model run catches the residue bit of component C6 that the
@@ -526,13 +529,20 @@ side takes words again from the second or third ``rclkN`` edge after the
 release as counting launching edges, and applies it to the core reset, whose
 write-side synchronizer is built as the lane reset's.
 
-One reachable survivor of draw 2 has no test yet. With ``!drop_q`` stuck at 1
-in the bridge (control), the core side takes the response of a unit access
+The bridge's ``!drop_q`` stuck at 1 (control, draw 2) now has a test in
+``memories``. With the mutant the core side takes the response of a unit access
 that ``hresetn`` cut, where the host chapter says that it is discarded. This
 shows only when the response comes after the core side has seen ``hresetn``
-end, about 25 core cycles after it fell at its minimum length. Only a bins
-read that meets the start of the engine's 22-cycle hold-off at the end of a
-dwell takes that long, and the bench does not yet place a read there.
+end, about 25 core cycles after it fell at its minimum length, and only a bins
+read that meets the engine's hold-off at the end of a dwell takes that long.
+The run therefore cuts 32 bins reads with ``hresetn`` at 160 ns, 1 to 6 hclk
+cycles after each read's address phase, during a search of one-sample dwells,
+in which the engine holds off host access for 22 of about 27 cycles. The
+reads of ``SCRATCH`` after each release must return its value. On a copy of
+the bridge with the mutant, the run failed at seeds 1 to 7 (1 to 8 failed
+checks a seed, the first ``SCRATCH`` read returning bins data); the bridge as
+it stands passed at seeds 1, 2, 3 and 7. Draw 2 has not been repeated with
+this test.
 
 The following survivors cannot be caught at the ports with inputs that the
 specification allows.

@@ -1347,6 +1347,49 @@ module puku_tb;
                     what, last_read, value + 1));
   endtask
 
+  // A bins read cut by hresetn gets no response, even when the engine holds
+  // it off at the end of a dwell until after the core side has seen hresetn
+  // end. The reads of SCRATCH in the first cycles after the release, and a
+  // write and a read after them, are performed and answered as usual.
+  task automatic host_reset_across_bins_read(input real delay_ns, input int entry,
+                                             input logic [31:0] value, input string what);
+    real fall_ns;
+
+    reg_write(global_register(GL_SCRATCH), value);
+    hclk_align();
+    u_ahb.clear();
+    u_ahb.add(1'b0, bins_entry(0, entry), '0);
+    fork
+      u_ahb.run();
+      begin
+        #(delay_ns);
+        hresetn = 1'b0;
+        fall_ns = $realtime;
+      end
+    join
+    if (fall_ns + HOST_RESET_MIN_NS > $realtime)
+      #(fall_ns + HOST_RESET_MIN_NS - $realtime);
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    u_ahb.clear();
+    for (int k = 0; k < BINS_RESET_READS; k++)
+      u_ahb.add(1'b0, global_register(GL_SCRATCH), '0);
+    u_ahb.add(1'b1, global_register(GL_SCRATCH), ~value);
+    u_ahb.add(1'b0, global_register(GL_SCRATCH), '0);
+    u_ahb.run();
+    for (int k = 0; k < u_ahb.queued; k++)
+      check(!u_ahb.queue_error[k] && !u_ahb.queue_lost[k],
+            $sformatf("%s: transfer %0d after hresetn was not answered OKAY", what, k));
+    for (int k = 0; k < BINS_RESET_READS; k++)
+      check(u_ahb.queue_rdata[k] === value,
+            $sformatf("%s: SCRATCH read %0d after hresetn returned 0x%08h, expected 0x%08h",
+                      what, k, u_ahb.queue_rdata[k], value));
+    check(u_ahb.queue_rdata[BINS_RESET_READS + 1] === ~value,
+          $sformatf("%s: write after hresetn read back 0x%08h, expected 0x%08h",
+                    what, u_ahb.queue_rdata[BINS_RESET_READS + 1], ~value));
+  endtask
+
   // A write in flight when core_rst_n falls ends with OKAY or ERROR and is
   // never performed after the reset, so SCRATCH reads its reset value.
   task automatic core_reset_across_write(input real delay_ns, input real length_ns,
@@ -2005,6 +2048,22 @@ module puku_tb;
             || (torn_low[round] === low && torn_high[round] === high),
             $sformatf("bin %0d read as I 0x%08h Q 0x%08h during the search, finally 0x%08h 0x%08h",
                       entry, torn_low[round], torn_high[round], low, high));
+    end
+
+    // Bins reads cut by hresetn at its minimum length while a search of
+    // one-sample dwells keeps the engine holding off host access for 22 of
+    // about 27 cycles. The fall comes 1 to 6 hclk cycles after the read's
+    // address phase, so some reads are taken by the core side before it and
+    // answered only after the core side has seen hresetn end.
+    load_replica(0, 6'h3F, 1'b0);
+    reg_write(acq_register(0, AQ_CONFIG), 32'h0000_3F00);
+    reg_write(acq_register(0, AQ_DWELL), 32'd1);
+    for (int round = 0; round < BINS_RESET_ROUNDS; round++) begin
+      reg_read(acq_register(0, AQ_STATUS), status);
+      if (!status[AQ_BUSY])
+        reg_write(acq_register(0, AQ_COMMAND), 32'h1);
+      host_reset_across_bins_read(random_real(0, 1.0, 6.0) * HCLK_PERIOD_NS, round % 16,
+                                  32'hB100_0000 + round, $sformatf("bins read cut by hresetn %0d", round));
     end
   endtask
 

@@ -71,6 +71,10 @@ package puku_tb_pkg;
   // Code rate whose multiples show a torn code phase snapshot
   localparam real ACQ_SNAPSHOT_RATE   = 0.3712;
 
+  // Bins reads cut by hresetn during a search of one-sample dwells
+  localparam int  BINS_RESET_ROUNDS   = 32;
+  localparam int  BINS_RESET_READS    = 6;
+
   // Lane pause that ties channel updates to lane samples
   localparam int  PAUSE_SAMPLES   = 3;
   localparam real GAP_CYCLES      = 8.5;
