@@ -1,7 +1,9 @@
 name,figure,value
 puku_rng,bench_cycles,68526
-puku_rng,bench_latency_max_cycles,10.417
-puku_rng,bench_latency_min_cycles,9.416
+puku_rng,bench_latency_edge_spread_cycles,0.9156
+puku_rng,bench_latency_max_cycles,10.34
+puku_rng,bench_latency_min_cycles,9.425
+puku_rng,bench_latency_spread_cycles,0.915
 puku_rng,bench_release_interval_cycles,4.168
 puku_rng,bench_update_pct,100
 puku_rng,cell_area_um2,2.36706e+06
