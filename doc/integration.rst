@@ -157,8 +157,9 @@ Net            Layer     Pitch     First strap above the south edge   Feed point
 ============== ========= ========= ================================== ============
 
 The block's limit is 3% static drop on each rail, from these feed points. On
-run 05 sign-off measured 0.063% on ``VDD`` and 0.057% on ``VSS`` at 38.94 mW,
-the bench workload at the typical corner. The chip's own grid drop adds to the
+the layout of run 07, sign-off (run 08) measured a worst drop of 0.760 mV
+(0.063%) on ``VDD`` and 0.673 mV (0.056%) on ``VSS`` at 38.4 mW, the bench
+workload at the typical corner. The chip's own grid drop adds to the
 block's, so the chip budget must leave the block its 3%.
 
 Keep-outs

@@ -483,30 +483,39 @@ Draw All modules     Control logic   Verdict
                                      equivalent
 ==== =============== =============== ==============================================
 
-Both draws were then run again on the final RTL and testbench of commit
-``bbe9cc5``: draw 1 inside the whole sign-off run of that commit (run 07) and
-draw 2 on its own (``--seed 2 -j 3``). The following table gives the
+Draw 2 was then run again on its own (``--seed 2 -j 3``) on the RTL and
+testbench of commit ``bbe9cc5``, and after the test of the bridge's
+``!drop_q`` below once more on commit ``a00a4f5``. Draw 1 ran inside the whole
+sign-off run of commit ``a00a4f5`` (run 08). The following table gives the
 catches.
 
-==== =============== =============== ==============================================
-Draw All modules     Control logic   Verdict
-==== =============== =============== ==============================================
-1    see run 07      see run 07      pass
-2    26 of 30        17 of 20        pass, 3 in control proved equivalent
-==== =============== =============== ==============================================
+==== ========== =============== =============== ===================================
+Draw Commit     All modules     Control logic   Verdict
+==== ========== =============== =============== ===================================
+2    bbe9cc5    26 of 30        17 of 20        pass, 3 in control proved
+                                                equivalent
+1    a00a4f5    30 of 30        16 of 20        pass, 3 proved equivalent, 1 set
+                                                aside by rule
+2    a00a4f5    26 of 30        18 of 20        pass, 3 in control proved
+                                                equivalent
+==== ========== =============== =============== ===================================
 
-The survivors of draw 2 on the final testbench are the four of the table of
+The survivors of draw 1 on commit ``a00a4f5`` are its four in control logic,
+the draw 1 rows of the table of unreachable mutants below. Two of its caught
+mutants hung the ``resets`` run, which the check counts as caught. The
+survivors of draw 2 on commit ``a00a4f5`` are the four of the table of
 unreachable mutants below (register bus time-out, T2B vote count, deskew
-sample counter, read data register), and in control logic the bridge's
-``!drop_q`` (reachable, given a test after the draw), the old history entry read and the code
-generator carry settle (both unreachable).
+sample counter, read data register), and in control logic the old history
+entry read and the code generator carry settle (both unreachable). On commit
+``bbe9cc5`` the bridge's ``!drop_q`` also survived; the ``memories`` run now
+catches it.
 
 In draw 1 the model run catches the residue bit of component C6 that the
-earlier run of 18 slips missed. The following survivors of draw 2 are
-reachable with inputs that the specification allows, and each now has a
-test. Every test but the one for ``CODE_PHASE_HI`` was seen to fail on a
-hand-made copy of its mutant in the four-state simulator. Neither draw has
-been repeated with these tests.
+earlier run of 18 slips missed. The following survivors of the first run of
+draw 2 were reachable with inputs that the specification allows, and each now
+has a test. Every test but the one for ``CODE_PHASE_HI`` was seen to fail on a
+hand-made copy of its mutant in the four-state simulator. Draw 2, repeated
+with these tests on commits ``bbe9cc5`` and ``a00a4f5``, catches each of them.
 
 ============================================= ========================================
 Mutant (draw 2)                               Test
@@ -541,8 +550,8 @@ in which the engine holds off host access for 22 of about 27 cycles. The
 reads of ``SCRATCH`` after each release must return its value. On a copy of
 the bridge with the mutant, the run failed at seeds 1 to 7 (1 to 8 failed
 checks a seed, the first ``SCRATCH`` read returning bins data); the bridge as
-it stands passed at seeds 1, 2, 3 and 7. Draw 2 has not been repeated with
-this test.
+it stands passed at seeds 1, 2, 3 and 7. Draw 2 on commit ``a00a4f5`` catches
+it.
 
 The following survivors cannot be caught at the ports with inputs that the
 specification allows.
@@ -644,4 +653,8 @@ lanes runs 32,000 samples. The workload sees drift in one direction only
 (lanes 1 to 3 ahead of the reference), because no lane can be slower than a
 reference at -300 ppm. No run saturates an acquisition sum below the negative
 limit, and no run enters ``test_mode``. Scan shift and the four-state reset
-check are separate scripts.
+check are separate scripts. No run checks a ``SLIP_CHIP`` write while
+``STATUS.SLIP_PENDING`` is 1, which software must not make but the ports
+chapter describes, and no run reads a bins high half after a reset before a
+low half, whose result the ports chapter leaves to the earlier content of
+the holding register.
