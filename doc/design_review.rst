@@ -90,10 +90,13 @@ it.
      - A row of four history SRAMs is 3,138 um, so a 2:1 outline is at least
        4.92 mm2 before window and halos, and 5 mm2 at 62% cannot hold the cells.
      - serious
-     - The width comes from the SRAM row plus a window of at least 130 um, the
-       height from the measured area at 62%. The 5 mm2 figure of the
-       statement of work is reported as exceeded.
-     - run 04: outline 3,286.6 x 1,655.6 um (5.44 mm2), 56% placed, south window 173.8 um for 139 pins; run 05 (routed): 59.9% of the core in cells and SRAMs, same outline and window, floorplan check on every landing
+     - With ``CHANNELS`` at 4 each history row holds two SRAMs and is
+       1,782.7 um wide with the south window, so the row does not set the
+       width. The core is sized from the synthesized cell and scan area plus
+       the growth measured on routed layouts (11.5%) and the SRAM area, at
+       62% and about 2:1. The 5 mm2 figure of the statement of work is
+       reported as exceeded.
+     - run 04: outline 3,286.6 x 1,655.6 um (5.44 mm2), which 15% of growth gave, not the row; run 07 (routed): outline 3,228.48 x 1,625.40 um (5.25 mm2, 1.99:1), 61.80% of the core in cells and SRAMs, south window 173.8 um for 139 pins, floorplan check on every landing
    * - R9
      - A downlink NCO on the core clock either adds a stage or integrates a
        converted rate known only to 300 ppm.

@@ -31,8 +31,10 @@ every value of ``CHANNELS``.
 Outline
 -------
 
-The width is set by one row of history SRAMs and the south window, which
-stands on the vertical centreline. A row holds :math:`N = \lceil C/2 \rceil`
+The width is the larger of two: the width that one row of history SRAMs and
+the south window need, and the width that a 2:1 core of the needed area has.
+With ``CHANNELS`` at 4 the second is larger. The window stands on the vertical
+centreline. A row holds :math:`N = \lceil C/2 \rceil`
 SRAMs of 784.48 µm, and the wider half of it :math:`\lceil N/2 \rceil` of them,
 each with at least a 20 µm keep-out beside it:
 

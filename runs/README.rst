@@ -14,8 +14,17 @@ routed layout, with hold at the fast corner.
 RTL freeze is declared at commit ``b96cb46``, with the RTL unchanged since
 commit ``1063636``. Run 05 gives the areas at the freeze: 2,351,279 µm2 of
 standard cells, 841,086 µm2 of SRAMs, and at 62% an outline of
-3,229 x 1,627 µm, against the 3,286.1 x 1,655.6 µm that the SRAM row and the
-south window set.
+3,229 x 1,627 µm. The outline of runs 05 and 06 (3,286.1 x 1,655.6 µm) was
+larger because the floorplan script added 15% to the cell area for the clock
+tree and repair where 11% was measured, and not, as their records said,
+because the history SRAM row and the south window set its width. Run 07
+brings the outline to 3,228.5 x 1,625.4 µm. The RTL changed once after the
+freeze, at commit ``37805c8``, because the coast run failed on the 16-bit
+rate differences of the history entries.
+
+The overflow column is real overflow (edges without a free track). Run 05
+also had 1,012 tracks over the adjusted capacity on 511 edges, and run 07 has
+5 tracks on 5 edges (run 07 record).
 
 === ============================== ========= ======== ========= ========= ======== ======== ===== ==============
 No. Run                            Commit    Stage    WNS (ns)  TNS (ns)  Hold     Overflow DRC   Area
@@ -28,4 +37,6 @@ No. Run                            Commit    Stage    WNS (ns)  TNS (ns)  Hold  
 04  four channels                  1063636   place    +0.129    0         n/a      n/a      n/a   5.44 mm2, 58%
 05  first full pass                af36ca8   final    +0.257    0         +0.068   0 real   0     5.44 mm2, 60%
 06  second sign-off, mutants       af36ca8   final    +0.257    0         +0.068   0 real   0     5.44 mm2, 60%
+07  outline at the goal            bbe9cc5   final    +0.209    0         +0.042   0 real   n/a   5.25 mm2, 62%
+08  release 1.0                    368d488   final    +0.209    0         +0.042   0 real   0     5.25 mm2, 62%
 === ============================== ========= ======== ========= ========= ======== ======== ===== ==============
