@@ -226,12 +226,20 @@ A planted fault makes one release register of the deskew a two-stage delay,
 with one more flip-flop on the same clock and reset in a copy of the netlist.
 The cases are the following.
 
-======================== ================================================ =======================
+======================== ================================================ ==========================
 Case                     Register made a two-stage delay                  Caught as
-======================== ================================================ =======================
-``delay_release_lane0``  ``u_deskew.g_lane[0].u_lane.strobe_q``           spread above the limit
-``delay_release_lane3``  ``u_deskew.g_lane[3].u_lane.strobe_q``           spread above the limit
-======================== ================================================ =======================
+======================== ================================================ ==========================
+``delay_release_lane0``  ``u_deskew.g_lane[0].u_lane.strobe_q``           a marker released apart
+                                                                          from the group's
+``delay_release_lane3``  ``u_deskew.g_lane[3].u_lane.strobe_q``           a marker released apart
+                                                                          from the group's
+======================== ================================================ ==========================
+
+Since the latency run checks that every marker of a group is released in the
+group's cycle (commit ``b1bf68f``), it catches both faults there, at each of
+the 20 resets. The spread does not catch them: on the layout of run 07 it
+reads 0.915 and 0.928 cycles with the faults, because the delay moves one
+lane's release by a whole cycle at every reset.
 
 The script ends with one ``LATENCY PASS`` or ``LATENCY FAIL`` line and exits
 with 1 on a failure, a missing input or a run that did not end within 15
