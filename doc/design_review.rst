@@ -96,7 +96,7 @@ it.
        the growth measured on routed layouts (11.5%) and the SRAM area, at
        62% and about 2:1. The 5 mm2 figure of the statement of work is
        reported as exceeded.
-     - run 04: outline 3,286.6 x 1,655.6 um (5.44 mm2), which 15% of growth gave, not the row; run 07 (routed): outline 3,228.48 x 1,625.40 um (5.25 mm2, 1.99:1), 61.80% of the core in cells and SRAMs, south window 173.8 um for 139 pins, floorplan check on every landing
+     - run 04: outline 3,286.6 x 1,655.6 um (5.44 mm2), which 15% of growth gave, not the row; run 07 (routed): outline 3,228.48 x 1,625.40 um (5.25 mm2, 1.99:1), 61.91% of the core in cells and SRAMs, south window 173.8 um for 139 pins, floorplan check on every landing
    * - R9
      - A downlink NCO on the core clock either adds a stage or integrates a
        converted rate known only to 300 ppm.

@@ -75,7 +75,7 @@ Figure                             Run 05                Run 07
 ================================== ===================== =====================
 Die                                3,286.1 x 1,655.6 µm  3,228.5 x 1,625.4 µm
 Die area                           5.441 mm²             5.248 mm²
-Utilization, routed                59.86%                61.80%
+Utilization, routed                59.86%                61.91%
 Cells, routed                      2,351,279 µm²         2,367,060 µm²
 Global route, over adjusted        1,012 tracks on 511   5 tracks on 5 edges
 capacity                           edges

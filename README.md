@@ -11,59 +11,97 @@ software reaches every register and memory through an AHB-Lite port at the
 south edge. The block is one flat level, `puku_rng`. `CHANNELS` is set to 4,
 the value whose synthesized size comes nearest the planned 110,000 cells, and
 the block then holds 8 SRAM macros (4 history, 2 replica, 2 bins). The
-specification is in `doc/` (start at `doc/index.rst`).
+specification is in `doc/` (start at `doc/index.rst`), and chip integration
+starts at `doc/integration.rst`.
 
 ![Routed layout](doc/images/puku_rng_routed.png)
 
+## State
+
+The whole sign-off of commit `368d488` from a clean checkout ends
+**SIGNOFF PASS** (run 08). The release run with `--release` has not yet been
+recorded, so release 1.0 is not yet made. `make signoff` itself then
+stopped in the project's latency self-test, whose case file named the wrong
+check for its planted faults; commit `27824a7` corrects the case file, and
+the measurements, views and view check then passed on the same layout.
+
+Closed:
+
+- The outline is at the goal of at most 5,260,000 um2 (3,228.48 x 1,625.40 um),
+  61.91% full after routing, with global routing 5 tracks over the adjusted
+  capacity and no edge without a free track (run 07).
+- Timing is met in both modes at the slow, typical and fast corners, with the
+  core clock at 2.142 ns insertion and 0.451 ns skew.
+- The coast history entries hold 26-bit rate differences, and the coast runs
+  that failed on the 16-bit entries pass (an RTL change after the freeze,
+  commit `37805c8`).
+- The release latency spread is 0.915 cycles at the latest marker's pin
+  against one cycle, and the bench holds it to the derived 1.0025.
+- The hand-off views (`make views`: GDS, LEF, Liberty at three corners,
+  netlists, SPEF, SDC of each mode) are rebuilt and read back by
+  `make views-check`; the integration notes (`doc/integration.rst`), the
+  ports chapter (`doc/interface.rst`) and the two measured results
+  (`doc/measurements.rst`) describe the layout of run 07.
+
+Open: nothing is on the pending list (`signoff/pending`). The weaknesses
+below remain.
+
 ## Targets and results
 
-The figures below come from the routed layout of commit `af36ca8` and the
-whole sign-off runs on it (runs 05 and 06 in `runs/`), unless a row says
-otherwise. A clean checkout rebuilds that layout byte for byte. Timing is sign-off's, with extracted parasitics, the 5% derate and
-the locked uncertainty, in both modes at the slow, typical and fast corners.
+The figures below come from the whole sign-off run of commit `368d488`
+from a clean checkout (run 08 in `runs/`), and from the project's own
+measurements on that layout, unless a row says otherwise. That commit's
+layout is the layout of run 07: the RTL, constraints and flow are those of
+commit `bbe9cc5`, and a clean checkout rebuilds the layout byte for byte.
+Timing is sign-off's, with extracted parasitics, the 5% derate and the locked
+uncertainty, in both modes at the slow, typical and fast corners.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, every clock (`core_clk` 125 MHz) | no negative slack | +0.257 ns worst, slow corner | sign-off `slack`, run 05 |
-| Hold, every clock | no negative slack | +0.068 ns worst, fast corner | sign-off `slack`, run 05 |
-| Channel updates per lane sample | at least 100% | 100% | bench `workload` |
-| Mean core cycles between releases | at most 4.17 | 4.168 | bench `workload` |
-| Latest lane's marker at its pin to release | at most 24 cycles, repeating within one | 9.416 to 10.417 cycles over 20 resets, on the RTL and on the routed netlist | bench `latency`, `tools/latency.py` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, 4 not applicable | `make signoff`, run 08 |
+| Release | SIGNOFF PASS with `--release` | not yet recorded | `signoff run --release`, run 08 |
+| Setup, every clock (`core_clk` 125 MHz) | no negative slack | +0.209 ns worst, `func` at the slow corner | sign-off `slack` |
+| Hold, every clock | no negative slack | +0.042 ns worst, `func` at the fast corner | sign-off `slack` |
+| Outline | at most 5,260,000 um2 (goal), about 2:1 | 3,228.48 x 1,625.40 um, 5,247,571 um2, 1.99:1 | sign-off `goals` |
+| Utilization | at most 62% | 61.91% (57.39% without the clock tree and repair cells) | `tests/utilization`, sign-off |
+| Channel updates per lane sample | at least 100% | 100% | bench `workload`, sign-off `goals` |
+| Mean core cycles between releases | at most 4.17 | 4.168 | bench `workload`, sign-off `goals` |
+| Latest lane's marker at its pin to release | at most 24 cycles, spread within one | 9.425 to 10.340 cycles over 20 resets, spread 0.915 (0.916 from the capturing edge), on the RTL and on the routed netlist | bench `latency`, `tools/latency.py` |
 | Carrier NCO to `ta_*` pin | at most 5 register stages, equal per channel | 3 stages on every channel | `tests/ta_latency` |
-| Gray pointer bus delay and skew | 6.0 ns and 1.0 ns | 0.419 ns and 0.073 ns | `tests/gray_bus`, run 05 |
-| Core clock insertion and skew | 3.0 ns and 0.6 ns | 1.977 ns and 0.496 ns | `tests/clock_tree`, run 05 |
-| Lane clock insertion and skew | 2.7 ns and 0.5 ns | 1.084 ns and 0.135 ns at most | `tests/clock_tree`, run 05 |
-| Utilization | 62% | 59.86% (cells 44.09%, SRAMs 15.77%) | `tests/utilization`, run 05 |
-| Outline | about 2:1, under 5 mm2 (estimate) | 3,286.1 x 1,655.6 um, 1.985:1, 5.44 mm2 (over, review finding R8) | run 05 |
-| Size | about 110,000 cells (estimate) | 110,653 cells without tree and repair buffers, 108,597 synthesized without buffers | `tests/utilization`, run 04 |
-| Static IR drop | 3% per rail | 0.063% `VDD`, 0.057% `VSS` at 38.94 mW | sign-off `ir`, run 05 |
-| Coverage | 90% of lines and branches | 96.8% and 93.1% | sign-off `coverage`, run 05 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30) and 80% (16 of 20) | sign-off `mutants` in CI from a clean clone of `1d6361c` (bench of `b96cb46`) |
-| DRC, LVS, antennas, routing | clean | clean | sign-off, run 05 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN** on run 06: 27 checks pass; `parasitics` is a tool item and `mutants` was open on that run's bench (since passed, above) | run 06 |
+| Gray pointer bus delay and skew | 6.0 ns and 1.0 ns | 0.398 ns and 0.079 ns at most, slow corner | `tests/gray_bus` |
+| Core clock insertion and skew | 3.0 ns and 0.6 ns | 2.142 ns and 0.451 ns, slow corner | `tests/clock_tree` |
+| Lane clock insertion and skew | 2.7 ns and 0.5 ns | 1.084 ns and 0.213 ns at most, slow corner | `tests/clock_tree` |
+| Static IR drop | 3% per rail | 0.063% `VDD`, 0.056% `VSS` at 38.45 mW (typical corner) | sign-off `ir` |
+| Size | about 110,000 cells (estimate) | 109,648 cells without buffers and ties, 113,082 synthesized | sign-off `size` |
+| Coverage | 90% of lines and branches | 98.69% and 96.84% | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | draw 1: 100% (30 of 30) and 80% (16 of 20); draw 2: 86.7% and 90% | sign-off `mutants` (draw 2 with `--seed 2` on commit `a00a4f5`) |
+| DRC, LVS, antennas, routing | clean | clean (862 rules, 0 opens, 0 shorts, 0 antenna nets, 0 router violations) | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| Bench | every run passes, at most 12 runs | 12 of 12, 25.4 s of simulation (at most 40 s) | sign-off `bench` |
+| CI | well inside 180 minutes | 10 of 10 steps in 29 minutes (clean clone of `a00a4f5`) | `make ci` |
 
-## Status
+## Open weaknesses
 
-Both milestones so far are met but for sign-off's `parasitics` item. The
-routed full-size layout, its GDS and two whole sign-off runs in both modes
-(runs 05 and 06) have landed. Run 06 ends SIGNOFF OPEN with 27 checks passed.
-Its `mutants` item was open on the bench of that checkout, and the bench of
-commit `b96cb46` now catches 29 of 30 and 16 of 20 (CI from a clean clone). The one listed item,
-`parasitics`, is a `tool:` row in `signoff/pending`: the sign-off extractor
-reads one net in two pieces while sign-off's own routing check and the layout
-tool's extraction read it whole, and `tools/annotation.py` stands in for it.
-The project's own measurements pass on the routed layout. The block is not
-signed off. `doc/verification.rst` lists what the bench does not yet check.
+These are known and not closed. Each is described where it is cited.
 
-**RTL freeze** is declared at commit `b96cb46`. The RTL has not changed since
-commit `1063636`, and no report, review or failing test has called for a
-change. From here an RTL change needs such a reason. At the freeze the routed
-layout measures 2,351,279 um2 of standard cells (2,117,158 um2 without the
-clock tree and repair buffers) and 841,086 um2 of SRAMs. At 62% utilization
-these need a core of 5.149 mm2, which at 2:1 is a core of 3,209 x 1,605 um
-and an outline of 3,229 x 1,627 um (5.25 mm2). The block keeps its outline of
-3,286.1 x 1,655.6 um (5.44 mm2, 59.9%), because the row of two history SRAMs
-with the south pin window sets its width (review finding R8).
+- The CCSDS PN range code tables (the component sequences of C2 to C6) were
+  written from the specification and have not been checked against the
+  CCSDS standard itself (Range code generator, section 6.2, and
+  `doc/verification.rst`).
+- No bench run checks a `SLIP_CHIP` write while a slip is pending, or a bins
+  high-half read after a reset before any low-half read, though the ports
+  chapter describes both (`doc/verification.rst`).
+- Ten mutants survive on the released commit, four of draw 1 and six of
+  draw 2. For each, the verification chapter gives the reason why no input
+  that the specification allows shows it at the ports; these are arguments,
+  and one of them (the T2B vote count) rests on a proof that did not finish
+  in its time.
+- The project's own measurements (clock trees, Gray buses, latency on the
+  routed netlist) were made at the slow corner in mode `func` only.
+- The hand-off views have no timing model of mode `shift`, and one SPEF and
+  one set of extraction rules serve every corner, as in sign-off
+  (`doc/integration.rst`).
+- The top-level bench runs the workload for 16,000 samples, and lane drift is
+  tested in one direction at a time.
 
 ## Building and testing
 
@@ -86,18 +124,20 @@ passed and failed.
 | `make unit` | unit testbenches of every unit |
 | `make bench` | the top-level testbench runs in the four-state simulator |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stage by stage, each restartable; `final` leaves DEF, GDS, netlist and SPEF in `build/flow/routed/` |
-| `make layout-checks` | sign-off's layout and timing checks on the routed layout |
+| `make layout-checks` | sign-off's layout and timing checks on the routed layout, and the feed point check |
 | `make equiv` | equivalence of the flow's last netlist with the RTL |
 | `make measure` | the project's own measurements on the routed layout |
+| `make views`, `make views-check` | the hand-off views in `build/views/`, and their read-back check |
 | `make readme-picture` | the placed and routed pictures |
-| `make signoff` | from a clean checkout: the flow to GDS, the whole sign-off run, then `make measure` |
+| `make signoff` | from a clean checkout: the flow to GDS, the whole sign-off run, `make measure`, then the views and their check |
 
-The project needs the machine's `signoff` command (its sign-off), the
+The project needs the machine's `signoff` command, which is its sign-off:
+only its verdict SIGNOFF PASS signs the block off. It also needs the
 synthesis, layout, simulation and equivalence tools that `tools/README.rst`
-lists with their versions, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD,
-Verilator, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`. Every command of the
-four team tools stands in `tools/`. Build output goes to `build/`, which is
-never committed.
+lists with their versions and steps, OpenROAD-flow-scripts in `$FLOW_HOME`,
+Verilator, KLayout, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`. Every
+command of those four tools stands in `tools/`. Build output goes to
+`build/`, which is never committed.
 
 ## Contents
 
@@ -108,8 +148,8 @@ never committed.
 | `model/` | bit-accurate Python reference models |
 | `tests/` | unit testbenches, vector generators, the project's own checks and their cases |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | floorplan generator, grid, pins, scan and layout hooks |
+| `flow/` | floorplan generator, grid, pins, scan, layout hooks and view scripts |
 | `tools/` | synthesis script, tool make includes and tool notes |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
-| `doc/` | the specification (reStructuredText) |
+| `doc/` | the specification, integration notes and measurements (reStructuredText) |
 | `runs/` | the table of runs and the records of runs that decided something |
