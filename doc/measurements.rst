@@ -358,7 +358,9 @@ Results of the released layout
 The figures below come from the routed layout of run 07, which a clean
 checkout of commit ``bbe9cc5`` rebuilds byte for byte, measured by
 ``make measure`` (``tests/gray_bus/run.py`` with the flow's extracted SPEF at
-the slow corner, and ``tools/latency.py`` on the routed netlist).
+the slow corner, and ``tools/latency.py`` on the routed netlist). Run 08
+measured the same layout again from a clean checkout (commit ``27824a7``) and
+gave the same worst Gray bus figures and the same latency range.
 
 The following table gives the delay of every bit of the eight Gray pointer
 buses and the bit-to-bit skew of each bus, against 6.0 ns and 1.0 ns. The
