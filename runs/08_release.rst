@@ -41,7 +41,7 @@ byte for byte, as the clean builds of commit ``a00a4f5`` and of CI
 (MD5 ``2890c158191a4025858f257a37047e68``). The whole sign-off run ended
 SIGNOFF PASS after 4,714 s; DRC ended last, 3,010 s after the other checks. Its figures equal those of
 the attempt on ``a00a4f5`` but for the bench's simulation time (31.4 s
-against 25.4 s, with CI running beside it). The following lines are from its
+against 25.4 s). The following lines are from its
 summary.
 
 .. code-block:: text
@@ -74,9 +74,36 @@ release run.
 Release run
 -----------
 
-``signoff run signoff/puku_rng.toml --release --out build/signoff/release``
-was started in the same checkout at commit ``27824a7``. Its result is not yet
-recorded here.
+The same checkout, at commit ``27824a7``, then ran ``signoff run
+signoff/puku_rng.toml --release --out build/signoff/release`` once, with the
+release bars, under which an open item fails. It ended SIGNOFF PASS, and its
+report is marked as a release. Its figures equal those of the whole run of
+commit ``368d488`` but for the bench's simulation time (26.7 s). Release 1.0
+is commit ``27824a7``. The following lines are from its summary.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 190 s
+   PASS  parasitics   3 of 3 items passed, 719 s
+   PASS  slack        36 of 36 items passed, 720 s
+   PASS  bench        20 of 20 items passed, 1113 s
+   PASS  lvs          12 of 12 items passed, 1143 s
+   PASS  coverage     3 of 3 items passed, 1179 s
+   PASS  drc          3 of 3 items passed, 1217 s
+   PASS  gatesim      24 of 24 items passed, 1236 s
+   PASS  rtl          7 of 7 items passed, 1532 s
+   PASS  mutants      2 of 2 items passed, 1594 s
+   PASS  ir           2 of 2 items passed, 1950 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS puku_rng: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The four items that are not applicable have nothing to judge in this
+configuration: it freezes nothing, lists no rebuilt view, holds no hardened
+block, and lists no fault of its own.
 
 Figures
 -------

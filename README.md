@@ -18,12 +18,15 @@ starts at `doc/integration.rst`.
 
 ## State
 
-The whole sign-off of commit `368d488` from a clean checkout ends
-**SIGNOFF PASS** (run 08). The release run with `--release` has not yet been
-recorded, so release 1.0 is not yet made. `make signoff` itself then
-stopped in the project's latency self-test, whose case file named the wrong
-check for its planted faults; commit `27824a7` corrects the case file, and
-the measurements, views and view check then passed on the same layout.
+**Release 1.0 is commit `27824a7`.** The whole sign-off of commit `368d488`
+from a clean checkout (`make signoff`) ends **SIGNOFF PASS**, and
+`signoff run --release` on the same checkout at commit `27824a7` ends
+**SIGNOFF PASS** with the release bars (run 08). The two commits differ only
+in the case file of the project's latency self-test and in documents.
+`make signoff` itself stopped after its sign-off in that self-test, whose
+case file named the wrong check for its planted faults; commit `27824a7`
+corrects it, and the measurements, views and view check then passed on the
+same layout. Nothing is open in sign-off.
 
 Closed:
 
@@ -59,7 +62,7 @@ uncertainty, in both modes at the slow, typical and fast corners.
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, 4 not applicable | `make signoff`, run 08 |
-| Release | SIGNOFF PASS with `--release` | not yet recorded | `signoff run --release`, run 08 |
+| Release | SIGNOFF PASS with `--release` | **SIGNOFF PASS** at commit `27824a7`: release 1.0 | `signoff run --release`, run 08 |
 | Setup, every clock (`core_clk` 125 MHz) | no negative slack | +0.209 ns worst, `func` at the slow corner | sign-off `slack` |
 | Hold, every clock | no negative slack | +0.042 ns worst, `func` at the fast corner | sign-off `slack` |
 | Outline | at most 5,260,000 um2 (goal), about 2:1 | 3,228.48 x 1,625.40 um, 5,247,571 um2, 1.99:1 | sign-off `goals` |
@@ -76,7 +79,7 @@ uncertainty, in both modes at the slow, typical and fast corners.
 | Coverage | 90% of lines and branches | 98.69% and 96.84% | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | draw 1: 100% (30 of 30) and 80% (16 of 20); draw 2: 86.7% and 90% | sign-off `mutants` (draw 2 with `--seed 2` on commit `a00a4f5`) |
 | DRC, LVS, antennas, routing | clean | clean (862 rules, 0 opens, 0 shorts, 0 antenna nets, 0 router violations) | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| Bench | every run passes, at most 12 runs | 12 of 12, 25.4 s of simulation (at most 40 s) | sign-off `bench` |
+| Bench | every run passes, at most 12 runs | 12 of 12 runs, 20 of 20 items, 25.4 s and 31.4 s of simulation in the whole runs of a00a4f5 and 368d488 (at most 40 s) | sign-off `bench` |
 | CI | well inside 180 minutes | 10 of 10 steps in 29 minutes (clean clone of `a00a4f5`) | `make ci` |
 
 ## Open weaknesses
