@@ -158,4 +158,6 @@ CI
 
 ``make ci`` from a clean clone of commit ``a00a4f5`` passed its 10 steps in
 29 minutes: function checks 13.1 minutes, layout checks 10.1, flow to GDS 1.1,
-the rest under 2 each.
+the rest under 2 each. From a clean clone of commit ``5ac6ab3``, after the
+release, it passed its 10 steps in 35.2 minutes (function checks 15.3, layout
+checks 12.4, flow to GDS 1.2).

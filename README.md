@@ -80,7 +80,7 @@ uncertainty, in both modes at the slow, typical and fast corners.
 | Mutants caught | 85% of 30, 70% of 20 in control | draw 1: 100% (30 of 30) and 80% (16 of 20); draw 2: 86.7% and 90% | sign-off `mutants` (draw 2 with `--seed 2` on commit `a00a4f5`) |
 | DRC, LVS, antennas, routing | clean | clean (862 rules, 0 opens, 0 shorts, 0 antenna nets, 0 router violations) | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | Bench | every run passes, at most 12 runs | 12 of 12 runs, 20 of 20 items, 25.4 s and 31.4 s of simulation in the whole runs of a00a4f5 and 368d488 (at most 40 s) | sign-off `bench` |
-| CI | well inside 180 minutes | 10 of 10 steps in 29 minutes (clean clone of `a00a4f5`) | `make ci` |
+| CI | well inside 180 minutes | 10 of 10 steps in 29 minutes (clean clone of `a00a4f5`) and 35 minutes (clean clone of `5ac6ab3`) | `make ci` |
 
 ## Open weaknesses
 
