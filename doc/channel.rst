@@ -315,14 +315,24 @@ code phase against this channel's own code generator, so their result is an
 offset and not an absolute phase. Software writes the offset, in chips of the
 1,009,470-chip code and a 32-bit fraction of a chip, into ``SLIP_FRAC`` and
 then ``SLIP_CHIP``. The chip field is reduced modulo 1,009,470 as it is
-written. The write of ``SLIP_CHIP`` makes the slip pending. The slip is taken
-by the first processed sample k whose S0 falls in the acknowledge cycle of the
-write or later, while no earlier slip is in progress. The code generator is
-loaded in the cycle after S0 of sample k + 1, and sample k + 2 then has the
-code phase that it would have had plus the offset, the fraction carrying into
-the chip index and the chip index taken modulo 1,009,470. The slip takes effect
-between two samples, so no sample is lost or doubled, and ``EVENTS.SLIP`` is
-set with the load. ``STATUS.SLIP_PENDING`` is 1 from the write until the load.
+written. The write of ``SLIP_CHIP`` makes the slip pending, and a later write
+replaces a pending slip that has not been taken. No sample takes a slip in the
+cycle of a ``SLIP_CHIP`` write's strobe. The pending slip is therefore taken
+once, by the first processed sample k whose S0 falls in the acknowledge cycle
+of the last write or later, while no earlier slip is in progress, and it is
+made with the last chip count written. Its fraction is ``SLIP_FRAC`` as it
+stands in the cycle after the take. The code generator is loaded in the cycle
+after S0 of sample k + 1, and sample k + 2 then has the code phase that it
+would have had plus the offset, the fraction carrying into the chip index and
+the chip index taken modulo 1,009,470. The slip takes effect between two
+samples, so no sample is lost or doubled, and ``EVENTS.SLIP`` is set with the
+load. ``STATUS.SLIP_PENDING`` is 1 from the write until the load.
+
+A ``SLIP_CHIP`` write whose strobe comes after the take makes a second slip,
+which the first processed sample after the load of the first one takes.
+Because software cannot see the take, a write while ``STATUS.SLIP_PENDING`` is
+1 can give one slip or two.
+
 Software normally starts the channel with ``PLL_EN`` and ``DLL_EN`` clear, lets
 an engine search it, writes the slip and then sets ``PLL_EN`` and ``DLL_EN``.
 
@@ -374,6 +384,9 @@ NCO to pin (R9)              ``ta_phase`` at the pins changes 4 cycles after ``i
                              every channel, and matches the model on every sample
 Hand-over (R13)              after a slip of the measured offset the prompt code matches the signal,
                              and the lock detector reaches LOCKED
+Slip write at a take         a ``SLIP_CHIP`` write whose strobe falls in the S0 of a sample that would
+                             take a pending slip moves the take to the next processed sample, and
+                             the code phase moves once, by the last offset written
 Coast entries (R14)          ``upd_locked`` is 1 only for LOOP updates in LOCKED
 Wide registers (R15)         ``CODE_PHASE_HI`` returns the chip index of the sample at which
                              ``CODE_PHASE_LO`` was read

@@ -6,8 +6,10 @@ PUKU-RNG carrier and ranging tracker
 ====================================
 
 PUKU-RNG is the coherent carrier and ranging tracker of a deep-space relay
-transponder, one flat block in IHP SG13G2 at 125 MHz. Its specification is
-made of the following chapters.
+transponder, one flat block in IHP SG13G2 at 125 MHz. This edition of the
+specification describes release 1.1, and the integration notes give what
+changed from release 1.0. The specification is made of the following
+chapters.
 
 1. `Design <plan.rst>`__
 2. `Ports and registers <interface.rst>`__

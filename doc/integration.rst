@@ -19,8 +19,13 @@ and the test pins sit in one window at the centre of the south edge. The block
 uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its supply grid.
 TopMetal2 belongs to the chip, and nothing of the block is drawn on it.
 
+Release 1.1 is a functional ECO on the routed layout of release 1.0, which is
+the layout of run 07 (commit ``bbe9cc5``). The ECO adds one gate to each
+channel and keeps the outline, pins, placement and clock trees of release 1.0.
 Unless a section says otherwise, the figures below come from the layout of
-run 07 (commit ``bbe9cc5``), which the run records describe.
+run 07, which the run records describe. The outline, pin, supply strap and
+scan figures hold for both releases. The measured figures (static drop,
+latencies) are those of release 1.0.
 
 Clocks
 ------
@@ -248,9 +253,9 @@ allow for that cycle.
 Hand-off views
 --------------
 
-``make views`` rebuilds every hand-off view from the routed layout that
-``make final`` leaves, and writes them to ``build/views/``. The views are never
-committed. The following table lists them.
+The hand-off views of release 1.1 are built from the ECO layout, and
+``make views`` writes them to ``build/views/``. The views are never committed.
+The following table lists them.
 
 =================================== ================================================ ==========================================
 File                                Contents                                         Corners and modes
@@ -258,12 +263,16 @@ File                                Contents                                    
 ``gds/puku_rng.gds``                merged layout of the cells, fillers and SRAMs,   one
                                     each SRAM checked for its full content
 ``lef/puku_rng.lef``                outline, signal pins on their edges and layers,  one
+                                    ``USE CLOCK`` on the six clock pins,
                                     Metal1 to Metal5 blocked over the outline,
                                     ``VDD`` and ``VSS`` pins on their TopMetal1
                                     straps, nothing on TopMetal2
 ``lib/puku_rng_CORNER.lib``         timing model of the routed block in mode         slow (1.08 V, 125 °C), typical (1.20 V,
                                     ``func``, each corner written in a session of    25 °C), fast (1.32 V, -40 °C), with the
                                     its own                                          SRAMs' own fast view at -55 °C
+``lib/puku_rng_shift_CORNER.lib``   timing model of the routed block in mode         slow, typical and fast, as in mode
+                                    ``shift``, each corner written in a session of   ``func``
+                                    its own
 ``verilog/puku_rng.v``,             Verilog of the routed block without and with     one
 ``verilog/puku_rng.pg.v``           supply pins, fill cells left out
 ``spef/puku_rng.spef``              parasitics of the routed block                   one rule set for every corner
@@ -276,16 +285,60 @@ fast corners. The delay arcs of the Liberty models leave out the block's 5%
 derate, which the chip applies, and the setup and hold arcs include it. Each
 SDC copy counts its port budgets from a named register clock pin near the
 mean clock arrival, as the project's own constraints do, and is self-contained.
-The models have no view of mode ``shift``.
+The clock pins are ``core_clk``, ``rclk0`` to ``rclk3`` and ``hclk``. The
+models of mode ``shift`` are written one corner to a session, as those of
+mode ``func`` are, because a session that holds several corners takes the
+slow corner's clock-to-output into the others.
 
 ``make views-check`` reads every view back. The LEF is read in OpenROAD and
 checked for its outline, the count, edge and layer of every pin group, the
 obstructions and the absence of TopMetal2. The GDS is read in KLayout, with
 its top cell, its outline against the LEF and the content of every SRAM. Each
 SDC copy is read alone in OpenSTA and must write the same constraints as the
-project's own file. Each Liberty model is compared in OpenSTA with the routed
-netlist and SPEF under the project's constraints, on the clock-to-output of
-every ``ta_phase`` bit and the setup and hold of every AHB and lane input (502
-figures a corner), within 20 ps. ``make views-check-faults`` plants five
-faults (a TopMetal2 shape, a moved pin, an empty SRAM cell and two changed
-arcs) and fails unless each is caught.
+project's own file. Each Liberty model of mode ``func`` is compared in
+OpenSTA with the routed netlist and SPEF under the project's constraints, on
+the clock-to-output of every ``ta_phase`` bit and the setup and hold of every
+AHB and lane input (502 figures a corner), within 20 ps.
+``make views-check-faults`` plants five faults (a TopMetal2 shape, a moved
+pin, an empty SRAM cell and two changed arcs) and fails unless each is
+caught.
+
+Changes from release 1.0
+------------------------
+
+Release 1.0 is commit ``27824a7``. Release 1.1 corrects one fault at the
+ports, marks the clock pins in the LEF and adds timing models of mode
+``shift``. It changes nothing else that the chip sees. The following table
+compares the two releases.
+
+=========================== =========================================== ===========================================
+Item                        Release 1.0                                 Release 1.1
+=========================== =========================================== ===========================================
+``SLIP_CHIP`` write in the  the slip is made with the new offset, and   the write replaces the slip, which is taken
+cycle in which a sample     the new offset is applied again (Ports and  once, at the first step after the write,
+takes a pending slip        registers, section 2.9)                     with the last offset written
+Ports, pins, outline        as in section 11.4                          unchanged
+Port timing budgets         as in Timing constraints, section 8.3       unchanged
+Register map, reset values  as in Ports and registers                   unchanged
+Scan chains, clock trees    as in section 11.7 and Floorplan and        unchanged, because no register is added
+                            clocking
+Cells                       as placed in run 07                         one gate more in each channel, placed in
+                                                                        free sites beside its slip logic
+Clock pins in the LEF       ``USE SIGNAL``                              ``USE CLOCK``
+Liberty models              mode ``func`` at slow, typical and fast     modes ``func`` and ``shift`` at slow,
+                                                                        typical and fast
+=========================== =========================================== ===========================================
+
+Software sees the slip change only when it writes ``SLIP_CHIP`` while
+``STATUS.SLIP_PENDING`` is 1. Software that follows the avoidance of the
+erratum runs on release 1.1 unchanged and gets the same slips.
+
+The released sources stay as they are, so ``make final`` on them rebuilds the
+routed database of release 1.0 byte for byte (DEF MD5
+``2890c158191a4025858f257a37047e68`` in run 08). Release 1.1 is an ECO stage
+on that database. Its RTL change is a patch that is applied to a copy of the
+released sources, and ``make eco`` builds the ECO layout in
+``build/eco/routed/`` from the routed layout of release 1.0. ``make signoff``
+builds both layouts and signs both off, each with its own configuration under
+the same limits. The sign-off of release 1.1 also holds the ECO layout to the
+ports, pins, pin order, outline, clock trees and placement of release 1.0.

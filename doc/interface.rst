@@ -273,11 +273,20 @@ meets an update.
        lands in that cycle or before sets the next period, and a later write
        the period after it
    * - ``SLIP_CHIP`` while ``STATUS.SLIP_PENDING`` is 1
-     - not for normal use. If the earlier slip has not been taken, the new
-       offset replaces it and one slip is made. If a sample takes the earlier
-       slip in the cycle of the write's strobe, that slip uses the new offset
-       and the new offset stays pending, so it is applied twice. A later
-       write makes a second slip after the first
+     - if the earlier slip has not been taken, the new offset replaces it. No
+       sample takes a slip in the cycle of the write's strobe, so one slip is
+       made, with the new offset, at a step after that cycle (Tracking
+       channel, section 4.9). If a sample took the earlier slip before the
+       write's strobe, that slip keeps its own offset and the write makes a
+       second slip after it. Release 1.0 differs in the cycle of a take
+       (section 2.9)
+   * - ``SLIP_FRAC`` while ``STATUS.SLIP_PENDING`` is 1
+     - used by a slip whose take falls in the cycle of the write's strobe or
+       later, and otherwise by the next slip. A ``SLIP_FRAC`` write does not
+       hold off a take, so a slip taken between a ``SLIP_FRAC`` write and the
+       ``SLIP_CHIP`` write after it is made with the new fraction and the
+       earlier chip count, and the ``SLIP_CHIP`` write then makes a second
+       slip
    * - ``CARR_INIT``, ``CODE_INIT``, ``TA_RATIO``
      - no effect on the running channel, taken at the next start
 
@@ -322,3 +331,34 @@ while each reset is asserted and in the first cycle after it ends.
 While ``core_rst_n`` is asserted no access reaches the core, whatever the
 other resets do. The resets and their minimum lengths are given in Design,
 section 1.4, and the bridge's part in Host interface, section 7.6.
+
+Errata
+------
+
+The following table gives the faults of a release that show at the ports,
+with the way to avoid each on that release and the release that corrects it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 28 30 14
+
+   * - Release
+     - Condition
+     - What is seen
+     - Avoidance
+     - Corrected in
+   * - 1.0
+     - a ``SLIP_CHIP`` write to a running channel whose strobe falls in the
+       cycle in which a sample takes a slip still pending from an earlier
+       write
+     - the taken slip is made with the new offset, and the new offset stays
+       pending, so the first sample after that slip's load applies it again.
+       The range code phase moves twice, and the range chips on ``ta_chip``
+       are wrong by the new offset. The registers show the same as for a
+       write after the take, so nothing flags the fault
+     - write ``SLIP_CHIP`` to a running channel only after
+       ``STATUS.SLIP_PENDING`` reads 0. Only a write makes a slip pending, so
+       a write that follows such a read cannot meet a take. To change an
+       offset that is still pending, wait for that read and write the
+       difference as a second slip
+     - 1.1, as section 2.8.4 gives

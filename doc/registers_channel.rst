@@ -115,13 +115,16 @@ Register          Effect of a write while ``STATUS.RUNNING`` is 1
 ``LOCK_COUNT``    takes effect at the next loop update
 ``CODE_CFG``      takes effect at the next sample
 ``COAST_CFG``     as the coast predictor specifies
-``SLIP_FRAC``     held until ``SLIP_CHIP`` is written
-``SLIP_CHIP``     slip taken by the next processed sample, as the channel section gives.
-                  Software writes a new slip only after ``STATUS.SLIP_PENDING`` is 0.
+``SLIP_FRAC``     makes no slip of its own. A slip takes the fraction that stands in the cycle
+                  after its take.
+``SLIP_CHIP``     makes the slip pending, in place of a pending slip that has not been
+                  taken. The slip is taken by the first processed sample after the
+                  write's strobe, as the channel section gives.
 ``IRQ_EN``        takes effect in the next cycle
 ``EVENTS``        clears bits in the next cycle
 ================= ========================================================================
 
 A write while the channel is stopped only changes the register, except that a
 ``CTRL`` write with ENABLE = 1 starts it and a ``SLIP_CHIP`` write makes a slip
-pending, which the first processed sample after the start applies.
+pending. The first processed sample after the start applies the slip of the
+last such write.
