@@ -9,6 +9,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 include flow/views.mk
+include eco/eco.mk
 
 .PHONY: all lint model unit bench function early layout-checks measure feed-points feed-points-check readme-picture ci signoff clean
 

@@ -27,6 +27,20 @@ start  = "$start"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "functional ECO on the routed database of release 1.0: one gate a channel in free sites"
 
+# One gate a channel, no cell of the release taken out, and three nets a
+# channel routed again: the take, the write strobe and the gated take.
+[[goal]]
+figure = "cells_added"
+max    = 4
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 12
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/puku_rng_func.sdc"]
