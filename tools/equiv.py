@@ -261,6 +261,7 @@ def main():
     parser.add_argument("--flow-build",
                         help="flow build folder whose latest stage is checked")
     parser.add_argument("--sdc")
+    parser.add_argument("--design", help="design file that names the RTL (default design.json)")
     parser.add_argument("--plant-fault", nargs="?", const="", metavar="INSTANCE",
                         help="swap an AND gate on a data path for an OR gate in the copy checked")
     parser.add_argument("--out")
@@ -269,12 +270,14 @@ def main():
     args = parser.parse_args()
 
     # Paths given are taken from the caller's folder, defaults from the checkout
-    for name, default in (("netlist", None), ("flow_build", "build/flow"),
+    for name, default in (("netlist", None), ("flow_build", "build/flow"), ("design", "design.json"),
                           ("sdc", "constraints/puku_rng_func.sdc"), ("out", "build/equiv/check")):
         value = getattr(args, name)
         setattr(args, name, os.path.abspath(value) if value else default)
     os.chdir(ROOT)
-    design = json.load(open("design.json"))
+    if not os.path.exists(args.design):
+        fail(f"missing {args.design}")
+    design = json.load(open(args.design))
     top, files = design["top"], design["files"]
     for path in files + [args.sdc] + LIBERTY:
         if not os.path.exists(path):
