@@ -48,11 +48,11 @@ early: place
 
 floorplan-check floorplan-check-faults placed-picture: place
 
-# The routed layout's constraints, macros, grid, wires and slack. A miss fails
-# unless signoff/pending lists it.
+# The routed layout's macros, grid, wires and slack. A miss fails unless
+# signoff/pending lists it. The constraints are checked by the early run, on
+# the same SDC.
 layout-checks: final feed-points-check
-	signoff run $(CONFIG) --only constrained,sdc,exceptions,placement,macros,grid,routing,slack -j 12 \
-	  --out build/checks/layout
+	signoff run $(CONFIG) --only placement,macros,grid,routing,slack -j 12 --out build/checks/layout
 
 # ------------------------------------------------------------------------------
 # Own measurements on the routed layout
@@ -101,18 +101,23 @@ signoff: final feed-points-check
 # Continuous integration
 # ------------------------------------------------------------------------------
 
+# The sign-off's function checks need only the sources, so they run beside
+# the flow, and so do the ECO layout's checks beside the release layout's.
 ci:
 	python3 tests/ci_steps.py \
 	  "reference models=$(MAKE) model" \
 	  "unit testbenches=$(MAKE) unit" \
-	  "lock, design, bench, coverage and mutants=$(MAKE) function" \
+	  "lock, design, bench, coverage and mutants=&$(MAKE) function" \
 	  "flow through placement=$(MAKE) place" \
 	  "early constraints=$(MAKE) early" \
 	  "floorplan and scan targets=$(MAKE) floorplan-check" \
 	  "floorplan check fails on planted faults=$(MAKE) floorplan-check-faults" \
 	  "flow through detailed routing to GDS=$(MAKE) final" \
+	  "ECO stage on the routed layout=$(MAKE) eco" \
+	  "ECO layout routing and slack=&$(MAKE) eco-checks" \
 	  "layout checks=$(MAKE) layout-checks" \
-	  "equivalence of the routed netlist=$(MAKE) equiv"
+	  "equivalence of the routed netlist=$(MAKE) equiv" \
+	  "equivalence of the ECO netlist=$(MAKE) eco-equiv"
 
 clean:
 	rm -rf build/checks build/flow

@@ -42,3 +42,17 @@ $(ECO_ROUTED)/puku_rng.def: $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.
 
 eco: final eco-sources
 	$(MAKE) $(ECO_ROUTED)/puku_rng.def $(ECO_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# Routing and slack of the ECO layout. A miss fails unless signoff/pending
+# lists it.
+eco-checks: eco
+	signoff run $(ECO_CONFIG) --only routing,slack -j 8 --out build/checks/eco_layout
+
+# The ECO netlist against the patched RTL
+eco-equiv: eco
+	python3 tools/equiv.py --design $(ECO_SOURCE)/design.json --flow-build $(ECO_BUILD) \
+	  --netlist $(ECO_RESULTS)/6_final.odb --out build/equiv/eco
