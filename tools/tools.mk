@@ -67,7 +67,7 @@ synth: $(NETLIST)
 
 # The patched sources of the ECO are synthesized only for the equivalence of
 # the ECO netlist, never placed.
-$(ECO_NETLIST): $(ECO_SOURCE)/design.json tools/synth.tcl $(SDC_FILES)
+$(ECO_NETLIST): $(ECO_SOURCE)/design.json $(wildcard $(ECO_SOURCE)/rtl/*.sv) tools/synth.tcl $(SDC_FILES)
 	mkdir -p $(ECO_SYNTH_DIR)
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< \
 	  > $(ECO_SYNTH_DIR)/files.txt
