@@ -56,3 +56,21 @@ eco-checks: eco
 eco-equiv: eco
 	python3 tools/equiv.py --design $(ECO_SOURCE)/design.json --flow-build $(ECO_BUILD) \
 	  --netlist $(ECO_RESULTS)/6_final.odb --out build/equiv/eco
+
+# ------------------------------------------------------------------------------
+# Own measurements on the ECO layout
+# ------------------------------------------------------------------------------
+
+ECO_MEASURE = $(ECO_BUILD)/measure
+
+eco-measure: eco
+	python3 tools/four_state.py --netlist $(ECO_ROUTED)/puku_rng.v --out $(ECO_MEASURE)/four_state
+	python3 tools/scan_shift.py --design $(ECO_ROUTED)/puku_rng.v --chains build/flow/reports/scan_chains.txt \
+	  --out $(ECO_MEASURE)/scan_shift
+	python3 tests/gray_bus/run.py --def $(ECO_ROUTED)/puku_rng.def --spef $(ECO_ROUTED)/puku_rng.spef \
+	  --out $(ECO_MEASURE)/gray_bus
+	python3 tests/clock_tree/run.py --def $(ECO_ROUTED)/puku_rng.def --spef $(ECO_ROUTED)/puku_rng.spef \
+	  --out $(ECO_MEASURE)/clock_tree
+	python3 tools/latency.py --netlist $(ECO_ROUTED)/puku_rng.v --out $(ECO_MEASURE)/latency
+	python3 tests/ta_latency/run.py --netlist $(ECO_ROUTED)/puku_rng.v --out $(ECO_MEASURE)/ta_latency
+	python3 tests/utilization/run.py --def $(ECO_ROUTED)/puku_rng.def --out $(ECO_MEASURE)/utilization

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import filecmp
 import glob
 import json
 import os
@@ -22,6 +23,10 @@ def main():
                         help="leave this patch out, to run new tests on the released RTL")
     args = parser.parse_args()
 
+    # The copy is made beside the output, which then takes only the files that
+    # differ, so that make sees no change where the content is the same.
+    final = args.out
+    args.out = final.rstrip("/") + ".new"
     shutil.rmtree(args.out, ignore_errors=True)
     os.makedirs(args.out)
     for name in COPIED:
@@ -57,6 +62,23 @@ def main():
     with open(path, "w") as out:
         json.dump(design, out, indent=2)
         out.write("\n")
+
+    # Paths in the copy's design file name the final folder
+    text = open(path).read().replace(args.out + "/", final + "/")
+    open(path, "w").write(text)
+    for folder, _, files in os.walk(final):
+        for name in files:
+            kept = os.path.join(folder, name)
+            if not os.path.exists(os.path.join(args.out, os.path.relpath(kept, final))):
+                os.remove(kept)
+    for folder, _, files in os.walk(args.out):
+        for name in files:
+            made = os.path.join(folder, name)
+            kept = os.path.join(final, os.path.relpath(made, args.out))
+            if not os.path.exists(kept) or not filecmp.cmp(made, kept, shallow=False):
+                os.makedirs(os.path.dirname(kept), exist_ok=True)
+                shutil.copy2(made, kept)
+    shutil.rmtree(args.out)
     return 0
 
 
