@@ -18,14 +18,16 @@ VIEWS_LOAD    = flow/views_load.tcl $(VIEWS_SOURCE)/puku_rng.def
 VIEWS_RUN     = VIEWS_SOURCE=$(abspath $(VIEWS_SOURCE)) FLOW_HOME=$(FLOW_HOME) \
                 $(LAYOUT_TOOL) -threads $(VIEWS_THREADS) -exit
 
-VIEWS_GDS      = $(VIEWS_DIR)/gds/puku_rng.gds
-VIEWS_LEF      = $(VIEWS_DIR)/lef/puku_rng.lef
-VIEWS_NETLIST  = $(VIEWS_DIR)/verilog/puku_rng.v
-VIEWS_PG       = $(VIEWS_DIR)/verilog/puku_rng.pg.v
-VIEWS_SPEF     = $(VIEWS_DIR)/spef/puku_rng.spef
-VIEWS_SDC      = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/sdc/puku_rng_$(mode).sdc)
-VIEWS_LIBERTY  = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/lib/puku_rng_$(corner).lib)
-VIEWS_ALL      = $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_PG) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIBERTY)
+VIEWS_GDS       = $(VIEWS_DIR)/gds/puku_rng.gds
+VIEWS_LEF       = $(VIEWS_DIR)/lef/puku_rng.lef
+VIEWS_NETLIST   = $(VIEWS_DIR)/verilog/puku_rng.v
+VIEWS_PG        = $(VIEWS_DIR)/verilog/puku_rng.pg.v
+VIEWS_SPEF      = $(VIEWS_DIR)/spef/puku_rng.spef
+VIEWS_SDC       = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/sdc/puku_rng_$(mode).sdc)
+VIEWS_LIB_FUNC  = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/lib/puku_rng_$(corner).lib)
+VIEWS_LIB_SHIFT = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/lib/puku_rng_shift_$(corner).lib)
+VIEWS_LIBERTY   = $(VIEWS_LIB_FUNC) $(VIEWS_LIB_SHIFT)
+VIEWS_ALL       = $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_PG) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIBERTY)
 
 .PHONY: views views-check views-check-faults views-clean
 
@@ -77,25 +79,40 @@ $(VIEWS_WORK)/arrivals_%.tsv: constraints/puku_rng_%.sdc $(wildcard constraints/
 	  > $(VIEWS_WORK)/arrivals_$*.log 2>&1 || (tail -20 $(VIEWS_WORK)/arrivals_$*.log; false)
 	grep -E "reference pin" $(VIEWS_WORK)/arrivals_$*.log
 
-$(VIEWS_DIR)/sdc/puku_rng_func.sdc: $(VIEWS_WORK)/arrivals_func.tsv $(wildcard constraints/*.sdc) flow/views_sdc.py
-	python3 flow/views_sdc.py --sdc constraints/puku_rng_func.sdc --arrivals $< --out $@ \
-	  --model-out $(VIEWS_WORK)/puku_rng_func_model.sdc
+# Each mode's copy goes with a second one for its timing models, which leaves
+# out the port driving cell.
+$(VIEWS_DIR)/sdc/puku_rng_func.sdc $(VIEWS_WORK)/puku_rng_func_model.sdc &: $(VIEWS_WORK)/arrivals_func.tsv \
+  $(wildcard constraints/*.sdc) flow/views_sdc.py
+	python3 flow/views_sdc.py --sdc constraints/puku_rng_func.sdc --arrivals $< \
+	  --out $(VIEWS_DIR)/sdc/puku_rng_func.sdc --model-out $(VIEWS_WORK)/puku_rng_func_model.sdc
 
-$(VIEWS_DIR)/sdc/puku_rng_shift.sdc: $(VIEWS_WORK)/arrivals_shift.tsv $(wildcard constraints/*.sdc) flow/views_sdc.py
-	python3 flow/views_sdc.py --sdc constraints/puku_rng_shift.sdc --arrivals $< --out $@
+$(VIEWS_DIR)/sdc/puku_rng_shift.sdc $(VIEWS_WORK)/puku_rng_shift_model.sdc &: $(VIEWS_WORK)/arrivals_shift.tsv \
+  $(wildcard constraints/*.sdc) flow/views_sdc.py
+	python3 flow/views_sdc.py --sdc constraints/puku_rng_shift.sdc --arrivals $< \
+	  --out $(VIEWS_DIR)/sdc/puku_rng_shift.sdc --model-out $(VIEWS_WORK)/puku_rng_shift_model.sdc
 
 # ------------------------------------------------------------------------------
 # Timing models
 # ------------------------------------------------------------------------------
 
-# One session a corner: with several corners loaded, a model takes the slow
-# corner's clock-to-output into the fast one.
-$(VIEWS_DIR)/lib/puku_rng_%.lib: $(VIEWS_DIR)/sdc/puku_rng_func.sdc flow/views_model.tcl $(VIEWS_LOAD) \
-  $(VIEWS_SOURCE)/puku_rng.spef
+# One session for each corner and mode: with several corners loaded, a model
+# takes the slow corner's clock-to-output into the fast one. Each library is
+# named after its file (puku_rng_shift_slow), and its cell is puku_rng.
+define views_model
 	mkdir -p $(dir $@)
-	VIEWS_CORNER=$* VIEWS_MODEL_SDC=$(abspath $(VIEWS_WORK)/puku_rng_func_model.sdc) VIEWS_LIBERTY=$(abspath $@) \
-	  $(VIEWS_RUN) flow/views_model.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 || (tail -20 $(VIEWS_WORK)/model_$*.log; false)
-	grep -E "WARNING|ERROR" $(VIEWS_WORK)/model_$*.log || true
+	VIEWS_CORNER=$(2) VIEWS_MODEL_SDC=$(abspath $<) VIEWS_LIBRARY=$(notdir $(basename $@)) \
+	  VIEWS_LIBERTY=$(abspath $@) $(VIEWS_RUN) flow/views_model.tcl > $(VIEWS_WORK)/model_$(1)_$(2).log 2>&1 \
+	  || (tail -20 $(VIEWS_WORK)/model_$(1)_$(2).log; false)
+	grep -E "WARNING|ERROR" $(VIEWS_WORK)/model_$(1)_$(2).log || true
+endef
+
+$(VIEWS_LIB_FUNC): $(VIEWS_DIR)/lib/puku_rng_%.lib: $(VIEWS_WORK)/puku_rng_func_model.sdc flow/views_model.tcl \
+  $(VIEWS_LOAD) $(VIEWS_SOURCE)/puku_rng.spef
+	$(call views_model,func,$*)
+
+$(VIEWS_LIB_SHIFT): $(VIEWS_DIR)/lib/puku_rng_shift_%.lib: $(VIEWS_WORK)/puku_rng_shift_model.sdc flow/views_model.tcl \
+  $(VIEWS_LOAD) $(VIEWS_SOURCE)/puku_rng.spef
+	$(call views_model,shift,$*)
 
 $(VIEWS_DIR)/SHA256SUMS: $(VIEWS_ALL)
 	cd $(VIEWS_DIR) && sha256sum $(patsubst $(VIEWS_DIR)/%,%,$(VIEWS_ALL)) > SHA256SUMS

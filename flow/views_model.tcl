@@ -1,5 +1,5 @@
 # ==============================================================================
-# views_model.tcl  Liberty timing model of the block at one corner
+# views_model.tcl  Liberty timing model at one corner and mode
 # ==============================================================================
 
 source [file join [file dirname [info script]] views_load.tcl]
@@ -18,4 +18,4 @@ report_checks -path_delay min -group_path_count 1 -digits 3
 
 # Delay arcs are written without the derate, which the chip applies to them as
 # to any cell, and the setup and hold arcs with it.
-write_timing_model -library_name puku_rng_$corner -cell_name puku_rng $::env(VIEWS_LIBERTY)
+write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name puku_rng $::env(VIEWS_LIBERTY)
