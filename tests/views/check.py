@@ -40,9 +40,20 @@ EPSILON = 0.001
 # A port figure of the model may differ from the layout's by this much. Table
 # interpolation and the model's single path per arc each account for a few ps.
 TOLERANCE_NS = 0.020
-PORT_GROUPS = (("ta_phase", "ta_phase*"), ("ahb", "ahb_*"), ("lane", "lane*"))
-SAMPLES = (("ta_phase[0]", "late"), ("ta_phase[95]", "early"), ("ahb_haddr[2]", "setup"),
-           ("ahb_hwrite", "hold"), ("lane0_i[0]", "setup"), ("lane3_mark", "hold"))
+
+# Compared port groups of each mode: name, port pattern and direction. The scan
+# ports are compared in shift, the mode in which the tester drives them.
+FUNC_GROUPS = (("ta_phase", "ta_phase*", "output"), ("ahb", "ahb_*", "input"), ("lane", "lane*", "input"))
+PORT_GROUPS = {
+    "func":  FUNC_GROUPS,
+    "shift": FUNC_GROUPS + (("scan_in", "scan_in*", "input"), ("scan_out", "scan_out*", "output")),
+}
+SAMPLES = {
+    "func":  (("ta_phase[0]", "late"), ("ta_phase[95]", "early"), ("ahb_haddr[2]", "setup"),
+              ("ahb_hwrite", "hold"), ("lane0_i[0]", "setup"), ("lane3_mark", "hold")),
+    "shift": (("ta_phase[0]", "late"), ("lane0_i[0]", "setup"), ("scan_in[0]", "setup"),
+              ("scan_in[20]", "hold"), ("scan_out[0]", "late"), ("scan_out[16]", "early")),
+}
 SESSION_SECONDS = 1800
 
 
@@ -64,6 +75,11 @@ class Report:
             self.details.setdefault(label, detail)
 
 
+def liberty_name(mode, corner):
+    """Release 1.0 named the func models by corner alone, and they keep that name."""
+    return f"puku_rng_{corner}.lib" if mode == "func" else f"puku_rng_{mode}_{corner}.lib"
+
+
 def views_paths(views):
     paths = {
         "gds": os.path.join(views, "gds", "puku_rng.gds"),
@@ -74,8 +90,9 @@ def views_paths(views):
     }
     for mode in MODES:
         paths[f"sdc:{mode}"] = os.path.join(views, "sdc", f"puku_rng_{mode}.sdc")
-    for corner in CORNERS:
-        paths[f"lib:{corner}"] = os.path.join(views, "lib", f"puku_rng_{corner}.lib")
+    for mode in MODES:
+        for corner in CORNERS:
+            paths[f"lib:{mode}:{corner}"] = os.path.join(views, "lib", liberty_name(mode, corner))
     missing = [path for path in paths.values() if not os.path.isfile(path)]
     if missing:
         raise CheckError(f"missing views: {' '.join(missing)}")
@@ -196,7 +213,13 @@ def pin_edge(shapes, width, height):
     return edges
 
 
-def check_abstract(report, view, plan):
+def expected_use(name, clocks):
+    if name in clocks:
+        return "CLOCK"
+    return {"VDD": "POWER", "VSS": "GROUND"}.get(name, "SIGNAL")
+
+
+def check_abstract(report, view, plan, clocks):
     width, height = view["size"]
     die = plan["die"]
     report.check(abs(width - (die[2] - die[0])) < EPSILON and abs(height - (die[3] - die[1])) < EPSILON,
@@ -228,6 +251,16 @@ def check_abstract(report, view, plan):
                      f"{group['layer']}" + (f", misplaced: {' '.join(sorted(wrong)[:4])}" if wrong else ""))
     stray = sorted(set(signals) - claimed)
     report.check(not stray, "lef:pins", f"{len(stray)} pins outside the pin plan" + (f": {' '.join(stray[:4])}" if stray else ""))
+
+    # Clock pins are the sources of the constraints' clocks, in either mode.
+    wrong = sorted(f"{name} {pin['use']}" for name, pin in view["pins"].items()
+                   if pin["use"] != expected_use(name, clocks))
+    absent = sorted(set(clocks) - set(view["pins"]))
+    marked = sorted(name for name, pin in view["pins"].items() if pin["use"] == "CLOCK")
+    report.check(not wrong and not absent, "lef:use",
+                 f"USE CLOCK on {' '.join(marked) if marked else 'no pin'}, clocks of the constraints "
+                 f"{' '.join(sorted(clocks))}" + (f"; wrong: {' '.join(wrong[:4])}" if wrong else "")
+                 + (f"; not in the LEF: {' '.join(absent)}" if absent else ""))
 
     straps = {}
     for name, pin in supplies.items():
@@ -491,17 +524,22 @@ def plant_arc(text, pin, timing_type, offset):
     return text[:match.end()] + "".join(pieces) + text[index:]
 
 
-def model_figures(corner, model, out, ports_file, surroundings_file):
+def library_name(text):
+    match = re.search(r'^\s*library\s*\(\s*"?([^")\s]+)"?\s*\)', text, re.M)
+    return match.group(1) if match else None
+
+
+def model_figures(mode, corner, model, out, ports_file, surroundings_file):
     text = open(model).read()
     ports, pins = liberty_ports(text)
-    wrapper = os.path.join(out, "views_top.v")
+    wrapper = os.path.join(out, f"views_top_{mode}_{corner}.v")
     write_wrapper(ports, wrapper)
-    table = os.path.join(out, f"model_{corner}.tsv")
+    table = os.path.join(out, f"model_{mode}_{corner}.tsv")
     environment = {"CHECK_CELL_LIBERTY": corner_libraries(corner, [])[0], "CHECK_MODEL": os.path.abspath(model),
                    "CHECK_WRAPPER": wrapper, "CHECK_PORTS": ports_file, "CHECK_SURROUNDINGS": surroundings_file,
                    "CHECK_TABLE": table}
-    session("sta", os.path.join(HERE, "model.tcl"), environment, os.path.join(out, f"model_{corner}.log"))
-    return read_table(table), pins
+    session("sta", os.path.join(HERE, "model.tcl"), environment, os.path.join(out, f"model_{mode}_{corner}.log"))
+    return read_table(table), pins, library_name(text)
 
 
 def figures(rows):
@@ -511,9 +549,9 @@ def figures(rows):
     return found
 
 
-def compare(report, corner, reference, model):
+def compare(report, mode, corner, reference, model):
     lines = []
-    for group, pattern in PORT_GROUPS:
+    for group, pattern, _ in PORT_GROUPS[mode]:
         keys = [key for key in reference if fnmatch.fnmatchcase(key[0], pattern)]
         worst = 0.0
         worst_key = None
@@ -532,15 +570,15 @@ def compare(report, corner, reference, model):
                 worst = got - expected
                 worst_key = key
         ok = compared > 0 and not problems and abs(worst) <= TOLERANCE_NS
-        report.check(ok, f"liberty:{corner}:{group}",
+        report.check(ok, f"liberty:{mode}:{corner}:{group}",
                      f"{compared} figures, worst model - layout {1000 * worst:+.1f} ps"
                      + (f" ({worst_key[0]} {worst_key[1]})" if worst_key else "")
                      + f", within {1000 * TOLERANCE_NS:.0f} ps" + (f"; {problems[0]}" if problems else ""))
-    for port, kind in SAMPLES:
+    for port, kind in SAMPLES[mode]:
         clock, expected = reference.get((port, kind), (None, None))
         got = model.get((port, kind), (None, None))[1]
         if expected is not None and got is not None:
-            lines.append(f"      {corner:<5} {port:<13} {kind:<6} {clock:<9} layout {expected:7.3f} ns  "
+            lines.append(f"      {mode:<5} {corner:<5} {port:<13} {kind:<6} {clock:<9} layout {expected:7.3f} ns  "
                          f"model {got:7.3f} ns  {1000 * (got - expected):+6.1f} ps")
     if not report.quiet:
         print("\n".join(lines))
@@ -550,67 +588,107 @@ def compare(report, corner, reference, model):
 # Whole check
 # ------------------------------------------------------------------------------
 
-def check_timing(report, paths, out, threads, masters):
+def start_sessions(paths, out, threads, masters):
+    """Every timer session of the check, side by side: the layout's port timing in
+    each mode at each corner, and each mode's constraints as read."""
     jobs = {}
-    for corner in CORNERS:
-        jobs[f"reference_{corner}"] = ("sta", os.path.join(HERE, "reference.tcl"), {
-            "CHECK_LIBERTY": " ".join(corner_libraries(corner, masters)),
-            "CHECK_NETLIST": os.path.abspath(paths["netlist"]), "CHECK_SPEF": os.path.abspath(paths["spef"]),
-            "CHECK_SDC": os.path.join(CONSTRAINTS, "puku_rng_func.sdc"),
-            "CHECK_ANNOTATION": os.path.join(out, f"annotation_{corner}.txt"),
-            "CHECK_TABLE": os.path.join(out, f"reference_{corner}.tsv")}, os.path.join(out, f"reference_{corner}.log"))
     for mode in MODES:
+        inputs = " ".join(pattern for _, pattern, direction in PORT_GROUPS[mode] if direction == "input")
+        outputs = " ".join(pattern for _, pattern, direction in PORT_GROUPS[mode] if direction == "output")
+        for corner in CORNERS:
+            name = f"reference_{mode}_{corner}"
+            jobs[name] = ("sta", os.path.join(HERE, "reference.tcl"), {
+                "CHECK_LIBERTY": " ".join(corner_libraries(corner, masters)),
+                "CHECK_NETLIST": os.path.abspath(paths["netlist"]), "CHECK_SPEF": os.path.abspath(paths["spef"]),
+                "CHECK_SDC": os.path.join(CONSTRAINTS, f"puku_rng_{mode}.sdc"),
+                "CHECK_INPUTS": inputs, "CHECK_OUTPUTS": outputs,
+                "CHECK_ANNOTATION": os.path.join(out, f"annotation_{mode}_{corner}.txt"),
+                "CHECK_TABLE": os.path.join(out, f"{name}.tsv")}, os.path.join(out, f"{name}.log"))
         for origin, sdc in (("project", os.path.join(CONSTRAINTS, f"puku_rng_{mode}.sdc")), ("view", paths[f"sdc:{mode}"])):
             jobs[f"sdc_{mode}_{origin}"] = ("sta", os.path.join(HERE, "sdc.tcl"), {
                 "CHECK_LIBERTY": " ".join(corner_libraries("slow", masters)),
                 "CHECK_NETLIST": os.path.abspath(paths["netlist"]), "CHECK_SDC": os.path.abspath(sdc),
                 "CHECK_WRITTEN": os.path.join(out, f"sdc_{mode}_{origin}.sdc")}, os.path.join(out, f"sdc_{mode}_{origin}.log"))
-    logs = run_all(jobs, threads)
+    return run_all(jobs, threads)
 
+
+def constraint_clocks(out):
+    """Ports on which the project's constraints create a clock, in every mode."""
+    clocks = {}
+    for mode in MODES:
+        text = open(os.path.join(out, f"sdc_{mode}_project.sdc")).read()
+        clocks[mode] = {port for ports in re.findall(r"^create_clock\b.*\[get_ports \{?([^}\]]*)\}?\]", text, re.M)
+                        for port in ports.split()}
+        if not clocks[mode]:
+            raise CheckError(f"the {mode} constraints create no clock on a port")
+    return set().union(*clocks.values())
+
+
+def check_timing(report, paths, out, logs):
     for mode in MODES:
         check_sdc(report, mode, [os.path.join(out, f"sdc_{mode}_{origin}.sdc") for origin in ("project", "view")],
                   [logs[f"sdc_{mode}_{origin}"] for origin in ("project", "view")])
 
-    surroundings_file = os.path.join(out, "surroundings.sdc")
-    surroundings(paths["sdc:func"], surroundings_file)
-    references = {}
+    # The netlist and parasitics are the same in both modes, so the func sessions
+    # judge the annotation.
     for corner in CORNERS:
-        annotation = open(os.path.join(out, f"annotation_{corner}.txt")).read()
+        annotation = open(os.path.join(out, f"annotation_func_{corner}.txt")).read()
         counts = [int(number) for number in re.findall(r"Found (\d+) ", annotation)]
         unannotated = re.findall(r"^\s+(\S+)$", annotation, re.M)
         report.check(len(counts) == 2 and not any(counts) and not unannotated, f"spef:annotation:{corner}",
                      f"{sum(counts)} drivers without parasitics or with part of them"
                      + (f": {' '.join(unannotated[:3])}" if unannotated else ""))
-        rows = read_table(os.path.join(out, f"reference_{corner}.tsv"))
-        references[corner] = figures(rows)
-        ports_file = os.path.join(out, f"ports_{corner}.tsv")
-        open(ports_file, "w").write("".join(f"{port}\t{kind}\t{clock}\n" for port, kind, clock, _ in rows))
-    return references, surroundings_file
+
+    references = {}
+    surroundings_files = {}
+    for mode in MODES:
+        surroundings_files[mode] = os.path.join(out, f"surroundings_{mode}.sdc")
+        surroundings(paths[f"sdc:{mode}"], surroundings_files[mode])
+        for corner in CORNERS:
+            rows = read_table(os.path.join(out, f"reference_{mode}_{corner}.tsv"))
+            references[(mode, corner)] = figures(rows)
+            ports_file = os.path.join(out, f"ports_{mode}_{corner}.tsv")
+            open(ports_file, "w").write("".join(f"{port}\t{kind}\t{clock}\n" for port, kind, clock, _ in rows))
+    return references, surroundings_files
 
 
-def check_models(report, paths, out, references, surroundings_file, lef_pins, corners=CORNERS):
-    for corner in corners:
-        rows, pins = model_figures(corner, paths[f"lib:{corner}"], out, os.path.join(out, f"ports_{corner}.tsv"),
-                                   surroundings_file)
-        report.check(pins == lef_pins, f"liberty:{corner}:pins", f"{len(pins)} pins, {len(lef_pins)} in the LEF"
+def check_models(report, paths, out, references, surroundings_files, lef_pins, models=None):
+    for mode, corner in models or [(mode, corner) for mode in MODES for corner in CORNERS]:
+        model = paths[f"lib:{mode}:{corner}"]
+        labels = [f"liberty:{mode}:{corner}:{label}" for label in ("library", "pins")] + \
+            [f"liberty:{mode}:{corner}:{group}" for group, _, _ in PORT_GROUPS[mode]]
+        if not os.path.isfile(model):
+            for label in labels:
+                report.check(False, label, f"no model {model}")
+            continue
+        rows, pins, library = model_figures(mode, corner, model, out, os.path.join(out, f"ports_{mode}_{corner}.tsv"),
+                                            surroundings_files[mode])
+        wanted = os.path.splitext(liberty_name(mode, corner))[0]
+        report.check(library == wanted, labels[0], f"library {library}, expected {wanted}")
+        report.check(pins == lef_pins, labels[1], f"{len(pins)} pins, {len(lef_pins)} in the LEF"
                      + (f", differing: {' '.join(sorted(pins ^ lef_pins)[:4])}" if pins != lef_pins else ""))
-        compare(report, corner, references[corner], figures(rows))
+        compare(report, mode, corner, references[(mode, corner)], figures(rows))
 
 
 def run_checks(paths, plan, out, threads):
     report = Report()
+    _, instances = read_netlist(paths["netlist"])
+    masters = {master for master, _ in instances.values() if master.startswith("RM_IHPSG13_")}
+    logs = start_sessions(paths, out, threads, masters)
+    clocks = constraint_clocks(out)
+
     view = read_abstract(paths["lef"], out)
-    lef_pins = check_abstract(report, view, plan)
+    lef_pins = check_abstract(report, view, plan, clocks)
 
     layout = db.Layout()
     layout.read(paths["gds"])
     check_gds(report, layout, view["size"], plan)
 
-    masters = check_netlists(report, paths["netlist"], paths["pg"])
-    references, surroundings_file = check_timing(report, paths, out, threads, masters)
-    check_models(report, paths, out, references, surroundings_file, lef_pins)
-    return report, {"view": view, "references": references,
-                    "surroundings": surroundings_file, "lef_pins": lef_pins}
+    check_netlists(report, paths["netlist"], paths["pg"])
+    references, surroundings_files = check_timing(report, paths, out, logs)
+    check_models(report, paths, out, references, surroundings_files, lef_pins)
+    return report, {"view": view, "references": references, "clocks": clocks,
+                    "surroundings": surroundings_files, "lef_pins": lef_pins}
 
 
 # ------------------------------------------------------------------------------
@@ -621,21 +699,22 @@ def plant(fault, paths, plan, out, clean):
     """Run the check that a fault concerns on a faulted copy; return its failures."""
     report = Report(quiet=True)
     kind = fault["kind"]
-    if kind in ("lef_shape", "lef_move_pin"):
+    if kind in ("lef_shape", "lef_move_pin", "lef_use"):
         lines = open(paths["lef"]).read().splitlines()
         if kind == "lef_shape":
             at = lines.index("  OBS")
             lines[at + 1:at + 1] = [f"    LAYER {fault['layer']} ;", "     RECT  " + " ".join(str(v) for v in fault["rect"]) + " ;"]
         else:
             start = lines.index(f"  PIN {fault['pin']}")
+            word, text = ("RECT", "        RECT  " + " ".join(str(v) for v in fault.get("rect", []))) \
+                if kind == "lef_move_pin" else ("USE", f"    USE {fault.get('use')}")
             for index in range(start, len(lines)):
-                words = lines[index].split()
-                if words[:1] == ["RECT"]:
-                    lines[index] = "        RECT  " + " ".join(str(v) for v in fault["rect"]) + " ;"
+                if lines[index].split()[:1] == [word]:
+                    lines[index] = text + " ;"
                     break
         planted = os.path.join(out, "planted.lef")
         open(planted, "w").write("\n".join(lines) + "\n")
-        check_abstract(report, read_abstract(planted, out), plan)
+        check_abstract(report, read_abstract(planted, out), plan, clean["clocks"])
     elif kind == "gds_empty_cell":
         layout = db.Layout()
         layout.read(paths["gds"])
@@ -644,13 +723,20 @@ def plant(fault, paths, plan, out, clean):
             raise CheckError(f"no cell {fault['cell']} in the GDS")
         cell.clear()
         check_gds(report, layout, clean["view"]["size"], plan)
-    elif kind == "liberty_arc":
-        corner = fault["corner"]
-        planted = os.path.join(out, f"planted_{corner}.lib")
-        text = plant_arc(open(paths[f"lib:{corner}"]).read(), fault["pin"], fault["timing_type"], fault["offset_ns"])
-        open(planted, "w").write(text)
-        faulted = dict(paths, **{f"lib:{corner}": planted})
-        check_models(report, faulted, out, clean["references"], clean["surroundings"], clean["lef_pins"], [corner])
+    elif kind in ("liberty_arc", "liberty_missing", "liberty_swap"):
+        mode, corner = fault["mode"], fault["corner"]
+        key = f"lib:{mode}:{corner}"
+        planted = os.path.join(out, f"planted_{mode}_{corner}.lib")
+        if kind == "liberty_arc":
+            open(planted, "w").write(plant_arc(open(paths[key]).read(), fault["pin"], fault["timing_type"],
+                                               fault["offset_ns"]))
+        elif kind == "liberty_swap":
+            shutil.copyfile(paths[f"lib:{fault['from_mode']}:{fault['from_corner']}"], planted)
+        elif os.path.exists(planted):
+            os.remove(planted)
+        faulted = dict(paths, **{key: planted})
+        check_models(report, faulted, out, clean["references"], clean["surroundings"], clean["lef_pins"],
+                     [(mode, corner)])
     else:
         raise CheckError(f"unknown fault kind {kind}")
     return report

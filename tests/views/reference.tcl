@@ -33,12 +33,14 @@ close $annotation
 # ------------------------------------------------------------------------------
 
 set rows {}
-foreach port [get_ports {ahb_* lane*}] {
+foreach port [get_ports $::env(CHECK_INPUTS)] {
   if {[get_property $port direction] eq "input"} {
     lappend rows [get_full_name $port] setup [get_full_name $port] hold
   }
 }
-foreach port [get_ports ta_phase*] {
-  lappend rows [get_full_name $port] late [get_full_name $port] early
+foreach port [get_ports $::env(CHECK_OUTPUTS)] {
+  if {[get_property $port direction] eq "output"} {
+    lappend rows [get_full_name $port] late [get_full_name $port] early
+  }
 }
 write_port_figures $::env(CHECK_TABLE) $rows
