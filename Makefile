@@ -90,12 +90,16 @@ readme-picture: placed-picture routed-picture
 	convert $(PLACED_PICTURE) -resize 900x -colors 32 doc/images/puku_rng_placed.png
 	convert $(ROUTED_PICTURE) -resize 900x -colors 32 doc/images/puku_rng_routed.png
 
-# From a clean checkout: the level to GDS, every sign-off check, the
-# project's own measurements, then the hand-off views and their check.
+# From a clean checkout: release 1.0 to GDS with every sign-off check and the
+# project's own measurements, then the ECO on its database with the same, then
+# the hand-off views of the ECO layout and their check.
 signoff: final feed-points-check
 	signoff run $(CONFIG) --out build/signoff/puku_rng
 	$(MAKE) measure
-	$(MAKE) views views-check
+	$(MAKE) eco
+	signoff run $(ECO_CONFIG) --out build/signoff/puku_rng_eco1
+	$(MAKE) eco-measure
+	$(MAKE) views views-check VIEWS_SOURCE=$(ECO_ROUTED)
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -114,10 +118,10 @@ ci:
 	  "floorplan check fails on planted faults=$(MAKE) floorplan-check-faults" \
 	  "flow through detailed routing to GDS=$(MAKE) final" \
 	  "ECO stage on the routed layout=$(MAKE) eco" \
-	  "ECO layout routing and slack=&$(MAKE) eco-checks" \
+	  "ECO layout routing and slack=&$(MAKE) -o final -o eco eco-checks" \
 	  "layout checks=$(MAKE) layout-checks" \
 	  "equivalence of the routed netlist=$(MAKE) equiv" \
-	  "equivalence of the ECO netlist=$(MAKE) eco-equiv"
+	  "equivalence of the ECO netlist=$(MAKE) -o final -o eco eco-equiv"
 
 clean:
 	rm -rf build/checks build/flow
