@@ -18,6 +18,27 @@ starts at `doc/integration.rst`.
 
 ## State
 
+**Release 1.1 is not signed off.** It corrects a fault of release 1.0: a
+`SLIP_CHIP` write whose strobe met the take of the pending slip made that slip
+twice (ports chapter, errata). The correction is a functional ECO on the
+routed database of release 1.0: the RTL change is a patch in `eco/`, and
+`make eco` adds one gate a channel in free sites and routes only the 12
+touched nets (run 09 in `runs/`). On that layout the sign-off's `frozen`,
+`equiv`, `rtl`, layout, timing and logic checks of `signoff/puku_rng_eco1.toml`
+pass, with the slack, latencies, clock trees, Gray buses and utilization of
+release 1.0 unchanged (run 09, commit `040c195` for the layout). Open for
+release 1.1: the bench runs of the new outcome and of the two port cases that
+no run checked, the mutant draw on the ECO's bench, a whole sign-off of both
+configurations from a clean checkout by `make signoff`, the `--release` run,
+and the views of the ECO layout (clock pins as `USE CLOCK`, Liberty models of
+mode `shift`), whose scripts have landed. CI now runs the function checks
+beside the flow and adds the ECO stage with its routing, slack and
+equivalence; it has not yet run from a clean clone with these steps.
+
+Release 1.0 stays as it was built: `make final` from this checkout rebuilds
+its routed DEF byte for byte (MD5 `2890c158191a4025858f257a37047e68`, as in
+run 08 and in this session's build).
+
 **Release 1.0 is commit `27824a7`.** The whole sign-off of commit `368d488`
 from a clean checkout (`make signoff`) ends **SIGNOFF PASS**, and
 `signoff run --release` on the same checkout at commit `27824a7` ends
