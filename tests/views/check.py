@@ -652,7 +652,7 @@ def check_timing(report, paths, out, logs):
     return references, surroundings_files
 
 
-def check_models(report, paths, out, references, surroundings_files, lef_pins, models=None):
+def check_models(report, paths, out, references, surroundings_files, lef_pins, models=None, ports_dir=None):
     for mode, corner in models or [(mode, corner) for mode in MODES for corner in CORNERS]:
         model = paths[f"lib:{mode}:{corner}"]
         labels = [f"liberty:{mode}:{corner}:{label}" for label in ("library", "pins")] + \
@@ -661,7 +661,8 @@ def check_models(report, paths, out, references, surroundings_files, lef_pins, m
             for label in labels:
                 report.check(False, label, f"no model {model}")
             continue
-        rows, pins, library = model_figures(mode, corner, model, out, os.path.join(out, f"ports_{mode}_{corner}.tsv"),
+        rows, pins, library = model_figures(mode, corner, model, out,
+                                            os.path.join(ports_dir or out, f"ports_{mode}_{corner}.tsv"),
                                             surroundings_files[mode])
         wanted = os.path.splitext(liberty_name(mode, corner))[0]
         report.check(library == wanted, labels[0], f"library {library}, expected {wanted}")
@@ -687,7 +688,7 @@ def run_checks(paths, plan, out, threads):
     check_netlists(report, paths["netlist"], paths["pg"])
     references, surroundings_files = check_timing(report, paths, out, logs)
     check_models(report, paths, out, references, surroundings_files, lef_pins)
-    return report, {"view": view, "references": references, "clocks": clocks,
+    return report, {"out": out, "view": view, "references": references, "clocks": clocks,
                     "surroundings": surroundings_files, "lef_pins": lef_pins}
 
 
@@ -699,6 +700,9 @@ def plant(fault, paths, plan, out, clean):
     """Run the check that a fault concerns on a faulted copy; return its failures."""
     report = Report(quiet=True)
     kind = fault["kind"]
+    # Planted runs keep their tables and logs apart from the clean run's.
+    out = os.path.join(out, "planted")
+    os.makedirs(out, exist_ok=True)
     if kind in ("lef_shape", "lef_move_pin", "lef_use"):
         lines = open(paths["lef"]).read().splitlines()
         if kind == "lef_shape":
@@ -736,7 +740,7 @@ def plant(fault, paths, plan, out, clean):
             os.remove(planted)
         faulted = dict(paths, **{key: planted})
         check_models(report, faulted, out, clean["references"], clean["surroundings"], clean["lef_pins"],
-                     [(mode, corner)])
+                     [(mode, corner)], clean["out"])
     else:
         raise CheckError(f"unknown fault kind {kind}")
     return report
