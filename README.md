@@ -121,7 +121,12 @@ These are known and not closed. Each is described where it is cited.
   in its time.
 - The project's own measurements (clock trees, Gray buses, latency on the
   routed netlist) were made at the slow corner in mode `func` only.
-- The hand-off views have no timing model of mode `shift`, and one SPEF and
+- The hand-off views now have Liberty models of mode `shift` and clock pins
+  as `USE CLOCK`, but `make views-check` fails on `scan_in[16]` to
+  `scan_in[19]`: the models differ from the layout by up to 75.5 ps for setup
+  and 61.5 ps for hold at the slow corner (limit 20 ps), because those port
+  buffers stand about 2.5 mm from their pins. The miss is listed in
+  `signoff/pending`, so `make signoff` stops at its last step. One SPEF and
   one set of extraction rules serve every corner, as in sign-off
   (`doc/integration.rst`).
 - The top-level bench runs the workload for 16,000 samples, and lane drift is
