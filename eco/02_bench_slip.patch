@@ -24,7 +24,7 @@
    // ===========================================================================
    // Lanes
    // ===========================================================================
-@@ -2913,6 +2920,481 @@
+@@ -2913,6 +2920,508 @@
      end
    endtask
  
@@ -35,7 +35,7 @@
 +  // The code steps by 1/4096 chip a sample, so the chip index stands still
 +  // between slips and every load shows on ta_chip in the sample that it
 +  // reaches. Sample n after the start is change n - 1.
-+  localparam int          SLIP_CHANNEL   = 0;
++  localparam int          SLIP_LANE      = 0;
 +  localparam real         SLIP_CARRIER   = 0.0123;
 +  localparam real         SLIP_CODE_RATE = 1.0 / 4096.0;
 +  localparam logic [31:0] SLIP_FRACTION  = 32'h0800_0000;
@@ -50,9 +50,12 @@
 +  localparam int          SLIP_LOADS_MAX = 256;
 +  localparam longint      CODE_SPAN      = longint'(puku_tb_code::CODE_LENGTH) << 32;
 +
-+  int     slip_loads;
-+  int     slip_load_sample [SLIP_LOADS_MAX];
-+  longint slip_load_offset [SLIP_LOADS_MAX];
++  // Every channel runs on the same lane. The sweep writes to channel 0 and
++  // repeats the settings of distances -1 to 1 on each other channel.
++  int     slip_channel;
++  int     slip_loads       [CHANNELS];
++  int     slip_load_sample [CHANNELS][SLIP_LOADS_MAX];
++  longint slip_load_offset [CHANNELS][SLIP_LOADS_MAX];
 +
 +  // Writes of one trial and the loads that the specification gives for them
 +  int     slip_writes;
@@ -63,24 +66,24 @@
 +  longint slip_new_offset  [4];
 +
 +  function automatic longint slip_step(int sample);
-+    return u_east.change_cycle[SLIP_CHANNEL][(sample - 1) % CHANGE_DEPTH] - 3;
++    return u_east.change_cycle[slip_channel][(sample - 1) % CHANGE_DEPTH] - 3;
 +  endfunction
 +
 +  function automatic bit slip_seen_chip(int sample);
-+    return u_east.change_chip[SLIP_CHANNEL][(sample - 1) % CHANGE_DEPTH];
++    return u_east.change_chip[slip_channel][(sample - 1) % CHANGE_DEPTH];
 +  endfunction
 +
 +  function automatic int slip_seen();
-+    return u_east.changes[SLIP_CHANNEL];
++    return u_east.changes[slip_channel];
 +  endfunction
 +
 +  // Code phase of sample n in chips x 2^32, with or without the trial's loads
 +  function automatic longint slip_phase(int sample, bit with_new);
 +    longint phase;
-+    phase = longint'(sample - 1) * longint'(channel_code[SLIP_CHANNEL]);
-+    for (int load = 0; load < slip_loads; load++)
-+      if (slip_load_sample[load] <= sample)
-+        phase += slip_load_offset[load];
++    phase = longint'(sample - 1) * longint'(channel_code[slip_channel]);
++    for (int load = 0; load < slip_loads[slip_channel]; load++)
++      if (slip_load_sample[slip_channel][load] <= sample)
++        phase += slip_load_offset[slip_channel][load];
 +    if (with_new)
 +      for (int load = 0; load < slip_news; load++)
 +        if (slip_new_sample[load] <= sample)
@@ -146,10 +149,10 @@
 +  endfunction
 +
 +  function automatic void slip_commit();
-+    for (int load = 0; load < slip_news && slip_loads < SLIP_LOADS_MAX; load++) begin
-+      slip_load_sample[slip_loads] = slip_new_sample[load];
-+      slip_load_offset[slip_loads] = slip_new_offset[load];
-+      slip_loads++;
++    for (int load = 0; load < slip_news && slip_loads[slip_channel] < SLIP_LOADS_MAX; load++) begin
++      slip_load_sample[slip_channel][slip_loads[slip_channel]] = slip_new_sample[load];
++      slip_load_offset[slip_channel][slip_loads[slip_channel]] = slip_new_offset[load];
++      slip_loads[slip_channel]++;
 +    end
 +    slip_news = 0;
 +  endfunction
@@ -174,7 +177,7 @@
 +    hclk_align();
 +    start  = u_east.cycle;
 +    parity = int'(hclk_edges % 2);
-+    u_ahb.write(channel_register(SLIP_CHANNEL, CH_SLIP_CHIP), 32'(chip), error);
++    u_ahb.write(channel_register(slip_channel, CH_SLIP_CHIP), 32'(chip), error);
 +    check(!error, "slip: SLIP_CHIP write answered ERROR");
 +  endtask
 +
@@ -189,9 +192,9 @@
 +    longint phase;
 +    from = slip_seen();
 +    u_ahb.clear();
-+    u_ahb.add(1'b0, channel_register(SLIP_CHANNEL, CH_CODE_PHASE_LO), '0);
-+    u_ahb.add(1'b0, channel_register(SLIP_CHANNEL, CH_CODE_PHASE_HI), '0);
-+    u_ahb.add(1'b0, channel_register(SLIP_CHANNEL, CH_STATUS), '0);
++    u_ahb.add(1'b0, channel_register(slip_channel, CH_CODE_PHASE_LO), '0);
++    u_ahb.add(1'b0, channel_register(slip_channel, CH_CODE_PHASE_HI), '0);
++    u_ahb.add(1'b0, channel_register(slip_channel, CH_STATUS), '0);
 +    hclk_align();
 +    u_ahb.run();
 +    found = -1;
@@ -202,11 +205,11 @@
 +    check(matched, $sformatf("slip: %s: code phase %0d + 0x%08h read at samples %0d to %0d matches no sample of the model",
 +                             what, u_ahb.queue_rdata[1][19:0], u_ahb.queue_rdata[0], from, slip_seen()));
 +    phase = longint'({u_ahb.queue_rdata[1][19:0], u_ahb.queue_rdata[0]});
-+    for (int sample = from - 2; sample <= slip_seen() + 1 && !matched && slip_loads < SLIP_LOADS_MAX; sample++)
++    for (int sample = from - 2; sample <= slip_seen() + 1 && !matched && slip_loads[slip_channel] < SLIP_LOADS_MAX; sample++)
 +      if (sample >= 1 && (phase - slip_phase(sample, 1'b0)) % longint'(SLIP_FRACTION) == 0) begin
-+        slip_load_sample[slip_loads] = sample;
-+        slip_load_offset[slip_loads] = (phase - slip_phase(sample, 1'b0) + CODE_SPAN) % CODE_SPAN;
-+        slip_loads++;
++        slip_load_sample[slip_channel][slip_loads[slip_channel]] = sample;
++        slip_load_offset[slip_channel][slip_loads[slip_channel]] = (phase - slip_phase(sample, 1'b0) + CODE_SPAN) % CODE_SPAN;
++        slip_loads[slip_channel]++;
 +        break;
 +      end
 +    check(u_ahb.queue_rdata[2][STATUS_PENDING] === 1'b0 && u_ahb.queue_rdata[2][STATUS_RUNNING] === 1'b1,
@@ -222,23 +225,27 @@
 +    int          first_chip;
 +    int          second_chip;
 +
-+    channel_stop(SLIP_CHANNEL);
-+    channel_setup(SLIP_CHANNEL, SLIP_CHANNEL, SLIP_CARRIER, SLIP_CODE_RATE, 880, 749, 1'b0);
-+    reg_write(channel_register(SLIP_CHANNEL, CH_LOCK_LEVEL), 32'h0FFF_FFFF);
-+    reg_write(channel_register(SLIP_CHANNEL, CH_SLIP_FRAC), SLIP_FRACTION);
-+    slip_loads = 0;
-+    first_chip  = slip_flip(2 * longint'(channel_code[SLIP_CHANNEL]));
-+    second_chip = slip_flip(2 * longint'(channel_code[SLIP_CHANNEL]));
-+    reg_write(channel_register(SLIP_CHANNEL, CH_SLIP_CHIP), 32'(first_chip));
-+    reg_write(channel_register(SLIP_CHANNEL, CH_SLIP_CHIP), 32'(second_chip));
-+    reg_read(channel_register(SLIP_CHANNEL, CH_STATUS), status);
++    for (int channel = 0; channel < CHANNELS; channel++) begin
++      channel_stop(channel);
++      channel_setup(channel, SLIP_LANE, SLIP_CARRIER, SLIP_CODE_RATE, 880, 749, 1'b0);
++      reg_write(channel_register(channel, CH_LOCK_LEVEL), 32'h0FFF_FFFF);
++      reg_write(channel_register(channel, CH_SLIP_FRAC), SLIP_FRACTION);
++      slip_loads[channel] = 0;
++      check(ta_phase[channel*TA_PHASE_BITS +: TA_PHASE_BITS] === '0,
++            $sformatf("slip: ta_phase of stopped channel %0d is not 0, so its samples cannot be counted", channel));
++    end
++    slip_channel = 0;
++    first_chip  = slip_flip(2 * longint'(channel_code[slip_channel]));
++    second_chip = slip_flip(2 * longint'(channel_code[slip_channel]));
++    reg_write(channel_register(slip_channel, CH_SLIP_CHIP), 32'(first_chip));
++    reg_write(channel_register(slip_channel, CH_SLIP_CHIP), 32'(second_chip));
++    reg_read(channel_register(slip_channel, CH_STATUS), status);
 +    check(status[STATUS_PENDING] === 1'b1 && status[STATUS_RUNNING] === 1'b0,
 +          $sformatf("slip: STATUS 0x%08h after two slips written to the stopped channel", status));
-+    check(ta_phase[SLIP_CHANNEL*TA_PHASE_BITS +: TA_PHASE_BITS] === '0,
-+          "slip: ta_phase of the stopped channel is not 0, so its samples cannot be counted");
 +    u_east.clear();
-+    channel_start(SLIP_CHANNEL);
-+    wait_updates(SLIP_CHANNEL, 16, 2000, "slip");
++    for (int channel = 0; channel < CHANNELS; channel++)
++      channel_start(channel);
++    wait_updates(slip_channel, 16, 2000, "slip");
 +    slip_writes         = 2;
 +    slip_write_cycle[0] = -1000;
 +    slip_write_chip[0]  = first_chip;
@@ -278,7 +285,7 @@
 +      seen = slip_seen();
 +      chip = slip_flip(slip_phase(seen + 8, 1'b0));
 +      slip_write(chip, 0, start, parity);
-+      wait_updates(SLIP_CHANNEL, seen + 12, 2000, "slip");
++      wait_updates(slip_channel, seen + 12, 2000, "slip");
 +      slip_writes         = 1;
 +      slip_write_chip[0]  = chip;
 +      low  = SLIP_DELAY_MAX + 1;
@@ -351,13 +358,13 @@
 +    bit     matched;
 +
 +    do begin
-+      @(posedge rclk[SLIP_CHANNEL]);
-+      position = (lane_index(SLIP_CHANNEL) + 1 + longint'(lane_offset(SLIP_CHANNEL)))
-+                 % longint'(lane_period(SLIP_CHANNEL));
-+    end while (lane_index(SLIP_CHANNEL) % SLIP_PHASES != phase || position < 2
-+               || position > longint'(lane_period(SLIP_CHANNEL) - SLIP_PAUSE - 3));
++      @(posedge rclk[SLIP_LANE]);
++      position = (lane_index(SLIP_LANE) + 1 + longint'(lane_offset(SLIP_LANE)))
++                 % longint'(lane_period(SLIP_LANE));
++    end while (lane_index(SLIP_LANE) % SLIP_PHASES != phase || position < 2
++               || position > longint'(lane_period(SLIP_LANE) - SLIP_PAUSE - 3));
 +    fork
-+      lane_pause(SLIP_CHANNEL, SLIP_PAUSE);
++      lane_pause(SLIP_LANE, SLIP_PAUSE);
 +    join_none
 +    seen       = slip_seen();
 +    code_phase = slip_phase(seen + 6, 1'b0);
@@ -368,7 +375,7 @@
 +
 +    slip_write(first_chip, edges, first_start, first_parity);
 +    slip_write(second_chip, gap, second_start, second_parity);
-+    wait_updates(SLIP_CHANNEL, seen + 16, 2000, "slip");
++    wait_updates(slip_channel, seen + 16, 2000, "slip");
 +
 +    slip_writes         = 2;
 +    slip_write_cycle[0] = first_start + slip_delay_low[first_parity];
@@ -382,10 +389,12 @@
 +    slip_outcome(seen - 1, seen + 14);
 +    differs = slip_misses(seen - 1, seen + 16) != 0;
 +    if (differs)
-+      fail($sformatf("slip: second write %0d cycles from the take of the first: ta_chip %s from sample %0d, expected %s",
-+                     distance, slip_chips(seen - 1, seen + 16, 1'b0), seen - 1, slip_chips(seen - 1, seen + 16, 1'b1)));
++      fail($sformatf("slip: channel %0d second write %0d cycles from the take of the first: ta_chip %s from sample %0d, expected %s",
++                     slip_channel, distance, slip_chips(seen - 1, seen + 16, 1'b0), seen - 1,
++                     slip_chips(seen - 1, seen + 16, 1'b1)));
 +    slip_commit();
-+    slip_readback($sformatf("second write %0d cycles from the take of the first", distance), matched);
++    slip_readback($sformatf("channel %0d second write %0d cycles from the take of the first", slip_channel, distance),
++                  matched);
 +    if (differs || !matched)
 +      slip_failed++;
 +  endtask
@@ -422,7 +431,7 @@
 +  endfunction
 +
 +  // Every distance from SLIP_NEAR cycles before the take to SLIP_NEAR after
-+  // it, and a write at SLIP_AWAY or further ahead of it
++  // it, and a write at SLIP_AWAY or further ahead of it, on channel 0
 +  task automatic check_slips();
 +    int    counts [2 * SLIP_NEAR + 1];
 +    int    away;
@@ -491,12 +500,30 @@
 +    text = "";
 +    for (int index = 0; index <= 2 * SLIP_NEAR; index++)
 +      text = {text, $sformatf(" %0d", counts[index])};
-+    $display("SLIP %0d trials, distances %0d to %0d:%s, %0d at %0d or less, %0d differ from the model", trials,
-+             -SLIP_NEAR, SLIP_NEAR, text, away, SLIP_AWAY, slip_failed);
++
++    // The other channels, at the settings that met distances -1 to 1
++    for (int channel = 1; channel < CHANNELS; channel++)
++      for (target = -1; target <= 1; target++) begin
++        best = 0;
++        for (int phase = 0; phase < SLIP_PHASES; phase++)
++          for (int edges = 0; edges < SLIP_EDGES; edges++)
++            for (int gap = 0; gap < 2; gap++)
++              if (!best && slip_met[phase][edges][gap] == target) begin
++                best         = 1;
++                slip_channel = channel;
++                slip_trial(phase, edges, gap, distance);
++                trials++;
++                check(distance == target, $sformatf("slip: channel %0d met distance %0d at the setting of %0d",
++                                                    channel, distance, target));
++              end
++      end
++    $display("SLIP %0d trials, distances %0d to %0d on channel 0:%s, %0d at %0d or less, %0d differ from the model",
++             trials, -SLIP_NEAR, SLIP_NEAR, text, away, SLIP_AWAY, slip_failed);
 +    check(done, $sformatf("slip: distances %0d to %0d and %0d not all met in %0d trials:%s", -SLIP_NEAR,
 +                          SLIP_NEAR, SLIP_AWAY, trials, text));
 +    check(slip_failed == 0, $sformatf("slip: %0d of %0d trials differ from the model", slip_failed, trials));
-+    check_downlink(SLIP_CHANNEL, 0, u_east.changes[SLIP_CHANNEL], "slip");
++    for (int channel = 0; channel < CHANNELS; channel++)
++      check_downlink(channel, 0, u_east.changes[channel], "slip");
 +  endtask
 +
 +  localparam int BINS_KEPT_ENTRY = 37;
@@ -506,7 +533,7 @@
    task automatic run_registers();
      logic [31:0] events;
      logic [31:0] counts;
-@@ -2928,12 +3410,26 @@
+@@ -2928,12 +3437,26 @@
      check_settings(1'b0, "settings");
      check_settings(1'b1, "settings complemented");
  
@@ -534,7 +561,7 @@
      check_settings_reset("settings after core_rst_n");
  
      // Interrupts and present flags with every channel running
-@@ -3040,6 +3536,7 @@
+@@ -3040,6 +3563,7 @@
      end
  
      check_correlators();
