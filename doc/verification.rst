@@ -150,9 +150,12 @@ Compared                ``ta_phase``, ``ta_chip`` and ``ta_lock`` in blocks of 3
                         samples read, IRQ_STATUS, history entries after the stop
 ======================= ==========================================================
 
-``ta_chip`` is not compared on the samples that passed while a slip was
-written to a running channel, because the sample that takes the slip is not
-known closer than that. The run needs ``CHANNELS`` at most ``LANES``.
+In the model run, ``ta_chip`` is not compared on the samples that passed
+while a slip was written to a running channel, because the sample that takes
+the slip is not known closer than that. The run needs ``CHANNELS`` at most
+``LANES``. The registers run of release 1.1 (section Slip writes around the
+take) times its writes against the take to the cycle and compares
+``ta_chip`` on every sample.
 
 
 Turnaround pins
@@ -643,6 +646,40 @@ section states that a ``CTRL`` write that stops or starts a channel clears
 found are settled there. The bench still judges only rises of ``ta_lock``
 against ``ta_phase``.
 
+Slip writes around the take (release 1.1)
+------------------------------------------
+
+Release 1.1 corrects a ``SLIP_CHIP`` write whose strobe lands in the step in
+which a sample takes the pending slip (channel section, slip). The bench of
+release 1.1 is the bench of release 1.0 with ``eco/02_bench_slip.patch``,
+and its model with ``eco/03_model_slip.patch``; ``make eco-sources`` applies
+both to the copy in ``build/eco/src``. The cases run at the end of
+``+test=registers +seed=11``, with no new run and no new option.
+
+- All four channels run on one lane at a code rate of 1/4096 chip a sample,
+  so each slip shows on ``ta_chip`` in the sample that it reaches. A trial
+  writes a first ``SLIP_CHIP`` into a pause of the lane and a second one at
+  a chosen distance from the step that takes the first. The clocks repeat
+  every 200 ns, so the lane phase at the pause, the hclk edges to the first
+  write and the idle cycles before the second fix the distance exactly.
+- On channel 0 the trials meet every distance from 4 cycles before the take
+  to 4 after it, and a write 7 or more cycles before it. Channels 1 to 3
+  repeat distances -1 to 1.
+- Each trial compares ``ta_chip`` on the 17 samples from the sample before
+  the pause to the 16th after it, and the code phase read after them, with
+  the model, which makes the pending slip
+  once with the offset written last unless a write meets the take.
+- Two slips written to a stopped channel: the second replaces the first,
+  and the first sample after the start takes it.
+- After a core reset at its minimum length, a bins high half read before any
+  low half read returns the Q sum of the entry that the last low half read
+  loaded into the holding register, as the ports chapter states.
+
+On the release 1.1 RTL all twelve runs pass. On the release 1.0 RTL with the
+same bench the registers run fails at distance 0 on every channel and passes
+at every other distance; the failing lines are in the ECO's run record
+(Run 09, section Bench tests).
+
 Not covered
 -----------
 
@@ -653,8 +690,6 @@ lanes runs 32,000 samples. The workload sees drift in one direction only
 (lanes 1 to 3 ahead of the reference), because no lane can be slower than a
 reference at -300 ppm. No run saturates an acquisition sum below the negative
 limit, and no run enters ``test_mode``. Scan shift and the four-state reset
-check are separate scripts. No run checks a ``SLIP_CHIP`` write while
-``STATUS.SLIP_PENDING`` is 1, which software must not make but the ports
-chapter describes, and no run reads a bins high half after a reset before a
-low half, whose result the ports chapter leaves to the earlier content of
-the holding register.
+check are separate scripts. No run writes ``SLIP_FRAC`` while a slip is
+pending, so the outcome that the ports chapter states for a ``SLIP_FRAC``
+write that meets a take is not simulated.
