@@ -291,17 +291,33 @@ mode ``func`` are, because a session that holds several corners takes the
 slow corner's clock-to-output into the others.
 
 ``make views-check`` reads every view back. The LEF is read in OpenROAD and
-checked for its outline, the count, edge and layer of every pin group, the
-obstructions and the absence of TopMetal2. The GDS is read in KLayout, with
-its top cell, its outline against the LEF and the content of every SRAM. Each
-SDC copy is read alone in OpenSTA and must write the same constraints as the
-project's own file. Each Liberty model of mode ``func`` is compared in
-OpenSTA with the routed netlist and SPEF under the project's constraints, on
-the clock-to-output of every ``ta_phase`` bit and the setup and hold of every
-AHB and lane input (502 figures a corner), within 20 ps.
-``make views-check-faults`` plants five faults (a TopMetal2 shape, a moved
-pin, an empty SRAM cell and two changed arcs) and fails unless each is
-caught.
+checked for its outline, the count, edge, layer and use of every pin group
+(``USE CLOCK`` on exactly the six clock pins), the obstructions and the
+absence of TopMetal2. The GDS is read in KLayout, with its top cell, its
+outline against the LEF and the content of every SRAM. Each SDC copy is read
+alone in OpenSTA and must write the same constraints as the project's own
+file. Each Liberty model is read back with its library name and pins, and
+compared in OpenSTA with the routed netlist and SPEF under the project's
+constraints of its mode, within 20 ps: the clock-to-output of every
+``ta_phase`` bit and the setup and hold of every AHB and lane input (504
+figures a corner) in both modes, and in mode ``shift`` also the setup and
+hold of every ``scan_in`` and the clock-to-output of every ``scan_out`` (84
+figures more). ``make views-check-faults`` plants 13 faults (a TopMetal2
+shape, a moved pin, two clock pins given as signals and a signal pin given as
+a clock, an empty SRAM cell, four changed arcs, a missing model and two
+swapped models) and fails unless each is caught.
+
+The check fails on the views of release 1.1 at ``scan_in[16]`` to
+``scan_in[19]``, the scan inputs of the lane chains. Their port buffers stand
+in the lane fences, about 2.5 mm from the pins, so each pin carries up to
+0.25 pF of wire. A Liberty model gives that wire as a lumped pin capacitance,
+and the chip's driver is then timed into it without the wire's resistance.
+At the slow corner the models ask up to 75.5 ps more setup and up to 61.5 ps
+less hold than the routed netlist with its SPEF (the views of the ECO layout,
+``make views views-check``, with the ``sg13g2_buf_4`` driver of the project's
+constraints). The models of mode ``func`` have the same gap on those pins.
+The chip should time these four pins from the Verilog and SPEF views, or add
+65 ps to their hold requirement. The item is listed as open.
 
 Changes from release 1.0
 ------------------------

@@ -136,12 +136,44 @@ Four-state outputs after reset        32 known              32 known
 Scan shift                            21 chains pass        21 chains pass
 ===================================== ===================== =====================
 
-7 Not done in this run
-----------------------
+7 Bench tests
+-------------
 
-The bench runs of the new outcome (a ``SLIP_CHIP`` write in every cycle
-around a take, a write while a slip is pending, a bins high-half read after a
-reset) were being written as patches in ``eco/`` when this record was made,
-and are not in the ECO's bench of this run. The mutant draw on the ECO's
-bench, the whole sign-off of the ECO configuration, ``--release`` and the
-views of the ECO layout were not run for this record.
+The bench tests of the new outcome are patches in ``eco/``:
+``eco/02_bench_slip.patch`` adds them to the registers run
+(``+test=registers +seed=11``) and ``eco/03_model_slip.patch`` gives the
+bench's model the outcome of section 2. Verification, section Slip writes
+around the take, describes them. They were run with the sign-off command's
+bench check (``signoff run signoff/puku_rng_eco1.toml --only bench``), once on
+the patched RTL and once on a copy whose RTL patch was left out.
+
+On the patched RTL every run passed: 12 of 12 runs, 26.2 s of simulation.
+On the release 1.0 RTL the registers run failed at distance 0 on every
+channel and nowhere else, and the other eleven runs passed. The following
+lines are from its log.
+
+.. code-block:: text
+
+   SLIP strobe 12 and 12 cycles after the start of a write, from 20 slips
+   ERROR 525429.0 ns slip: channel 0 second write 0 cycles from the take of the first: ta_chip 111111111100111111 from sample 571, expected 111111111110000000
+   ERROR 526110.6 ns slip: channel 0 second write 0 cycles from the take of the first: code phase 125589 + 0x2cf00000 read at samples 588 to 608 matches no sample of the model
+   ERROR 558429.0 ns slip: channel 1 second write 0 cycles from the take of the first: ta_chip 111111111100111111 from sample 1354, expected 111111111110000000
+   ERROR 563229.0 ns slip: channel 2 second write 0 cycles from the take of the first: ta_chip 111111111100111111 from sample 1443, expected 111111111110000000
+   ERROR 568629.0 ns slip: channel 3 second write 0 cycles from the take of the first: ta_chip 111111111100111111 from sample 1550, expected 111111111110000000
+   SLIP 34 trials, distances -4 to 4 on channel 0: 1 2 4 1 2 4 1 1 1, 2 at -7 or less, 5 differ from the model
+   ERROR 570950.6 ns slip: 5 of 34 trials differ from the model
+   RESULT 2184 checks, 11 failed, 71369 core cycles
+   BENCH FAIL
+
+Channel 0 met distance 0 twice; the log has a ``ta_chip`` line and a code
+phase line for each of the five failing trials, of which the lines above
+leave out three code phase lines and the second trial on channel 0.
+
+The sign-off command's ``mutants`` check (``--only mutants``, the first
+draw's seed) on the ECO bench and the patched RTL caught 30 of 30 mutants
+over all modules and 16 of 20 in control logic, as release 1.0's first draw
+did. Its four survivors are that draw's survivors (``puku_deskew_lane.sv``
+lines 379 and 403, ``puku_chan_aid.sv`` line 51 and ``puku_sram_256x32.sv``
+line 55), which Verification, section Mutants, argues cannot be caught at
+the ports with inputs that the specification allows.
+
