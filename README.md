@@ -141,9 +141,13 @@ scan and placement at full size; the early check of the constraints and the
 project's floorplan and scan check with its planted faults; the flow through
 clock trees, routing and GDS; the sign-off command's `constrained`, `sdc`,
 `exceptions`, `placement`, `macros`, `grid`, `routing` and `slack` checks on the
-routed layout (a miss fails unless `signoff/pending` lists it); and the
-equivalence of the routed netlist with the RTL. The last line counts the steps
-passed and failed.
+routed layout (a miss fails unless `signoff/pending` lists it); the ECO
+stage of release 1.1 on the layout that it routed, with that layout's
+`routing` and `slack` checks; and the equivalence of the routed netlist and of
+the ECO netlist with their RTL. The function checks and the ECO layout's
+checks run beside the other steps. The last line counts the steps passed and
+failed. The landing of commit `83d44e5` passed CI in 1,443 s (24 minutes) on
+a clean clone.
 
 | Target | What it does |
 |---|---|
@@ -158,7 +162,9 @@ passed and failed.
 | `make measure` | the project's own measurements on the routed layout |
 | `make views`, `make views-check` | the hand-off views in `build/views/`, and their read-back check |
 | `make readme-picture` | the placed and routed pictures |
-| `make signoff` | from a clean checkout: the flow to GDS, the whole sign-off run, `make measure`, then the views and their check |
+| `make eco` | release 1.1: the patched sources in `build/eco/src`, their synthesis, and the ECO stage on the routed database of release 1.0, leaving DEF, GDS, netlist and SPEF in `build/eco/routed/` |
+| `make eco-checks`, `make eco-equiv`, `make eco-measure` | sign-off's `routing` and `slack` on the ECO layout, its equivalence with the patched RTL, and the project's measurements on it |
+| `make signoff` | from a clean checkout: the flow to GDS, the whole sign-off run of release 1.0, `make measure`, `make eco`, the whole sign-off run of the ECO, `make eco-measure`, then the views of the ECO layout and their check |
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only its verdict SIGNOFF PASS signs the block off. It also needs the
@@ -172,13 +178,14 @@ command of those four tools stands in `tools/`. Build output goes to
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL of release 1.0, one module per file (locked) |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-accurate Python reference models |
 | `tests/` | unit testbenches, vector generators, the project's own checks and their cases |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | floorplan generator, grid, pins, scan, layout hooks and view scripts |
 | `tools/` | synthesis script, tool make includes and tool notes |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `signoff/` | sign-off configurations of release 1.0 and of the ECO, locked limits and the list of open items |
+| `eco/` | release 1.1: the RTL, bench and model patches, the ECO stage and its flow variant |
 | `doc/` | the specification, integration notes and measurements (reStructuredText) |
 | `runs/` | the table of runs and the records of runs that decided something |
