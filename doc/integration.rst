@@ -315,7 +315,8 @@ and the chip's driver is then timed into it without the wire's resistance.
 At the slow corner the models ask up to 75.5 ps more setup and up to 61.5 ps
 less hold than the routed netlist with its SPEF (the views of the ECO layout,
 ``make views views-check``, with the ``sg13g2_buf_4`` driver of the project's
-constraints). The models of mode ``func`` have the same gap on those pins.
+constraints). An exploratory comparison of the models of mode ``func`` gave the same
+gap on those pins, which the check compares in mode ``shift`` only.
 The chip should time these four pins from the Verilog and SPEF views, or add
 65 ps to their hold requirement. The item is listed as open.
 

@@ -121,6 +121,9 @@ suspects), as it must.
 
 ``make eco-measure`` repeats the project's measurements on the ECO layout. The
 following table puts them beside release 1.0's (run 08). No figure differs.
+The clean clone of section 8 ran ``make measure`` on release 1.0's layout and
+``make eco-measure`` on the ECO layout within ``make signoff``, and both gave
+every figure of the table again.
 
 ===================================== ===================== =====================
 Figure                                Release 1.0           ECO
@@ -177,3 +180,120 @@ lines 379 and 403, ``puku_chan_aid.sv`` line 51 and ``puku_sram_256x32.sv``
 line 55), which Verification, section Mutants, argues cannot be caught at
 the ports with inputs that the specification allows.
 
+8 Whole sign-off from a clean checkout
+--------------------------------------
+
+A clean clone of commit ``af61dd8`` ran ``make signoff`` alone. The flow
+rebuilt the routed DEF of release 1.0 byte for byte (MD5
+``2890c158191a4025858f257a37047e68``). The whole sign-off of
+``signoff/puku_rng.toml`` then ended SIGNOFF PASS after 4,362 s, ``make
+measure`` passed, ``make eco`` built the ECO layout, and the whole sign-off
+of ``signoff/puku_rng_eco1.toml`` ended SIGNOFF PASS after 6,538 s; in both,
+DRC ended last.
+
+That checkout did not lie beside the locked files, so both runs gave
+``lock`` as not applicable. ``signoff run --only lock`` of both
+configurations on the same checkout, with the locked files in place, then
+passed (35 locked files, none missing or changed), and so did the release
+run below.
+
+The following lines are from the summary of the ECO run.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 384 s
+   PASS  equiv        6 of 6 items passed, 217 s
+   PASS  slack        36 of 36 items passed, 208 s
+   PASS  bench        20 of 20 items passed, 1717 s
+   PASS  coverage     3 of 3 items passed, 1872 s
+   PASS  rtl          7 of 7 items passed, 1884 s
+   PASS  routing      6 of 6 items passed, 2008 s
+   PASS  lvs          12 of 12 items passed, 2196 s
+   PASS  mutants      2 of 2 items passed, 2879 s
+   PASS  gatesim      24 of 24 items passed, 2991 s
+   PASS  drc          3 of 3 items passed, 6538 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS puku_rng_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The release 1.0 run ended ``SIGNOFF PASS puku_rng: 29 passed; not
+applicable: lock, frozen, rebuilt, levels, faults``. The following table
+gives the figures of both runs.
+
+============================== ===================== =====================
+Figure                         Release 1.0           ECO
+============================== ===================== =====================
+Setup slack, ``func``, slow    +0.209169 ns          +0.209072 ns
+Setup slack, ``func``, typical +2.276 ns             +2.276 ns
+Hold slack, ``func``, fast     +0.041662 ns          +0.041662 ns
+Setup, hold, ``shift``         +3.890 ns, +0.042 ns  +3.890 ns, +0.042 ns
+Cells added, removed           n/a                   4, 0 (goals 4, 0)
+Cells resized, moved           n/a                   0, 0
+Nets rerouted                  n/a                   12 (goal 12)
+Placed cells                   136,561               136,565
+Wire length                    7,167,210 µm          7,167,326 µm
+Power, bench workload, typical 38.4546 mW            38.4544 mW
+Static drop                    0.063% VDD            0.063% VDD
+Synthesized cells              113,082               113,569
+Coverage, lines and branches   98.69%, 96.84%        98.69%, 96.84%
+Mutants, draw 1                30 of 30, 16 of 20    30 of 30, 16 of 20
+Bench simulation               36.6 s                25.2 s
+============================== ===================== =====================
+
+The worst setup path is the same in both runs, from
+``g_slice[1].u_reg_slice.unit_addr[3]`` to bit 29 of channel 1's read data
+register, and is 0.1 ps slower on the ECO layout. The path runs through
+channel 1's register decode, which also makes the slip write strobe that now
+drives a gate input more; that cause was not traced further. No other slack
+of the table moved by more than 0.5 ps. The synthesized cell count
+of the ECO is that of the patched RTL synthesized anew, which the ``equiv``
+and ``size`` checks read; the layout holds the cells of release 1.0 and the
+four gates. The mutant draw of the ECO run left the four survivors of
+section 7.
+
+9 Hand-off views
+----------------
+
+``make signoff`` on the clean clone then built the views of the ECO layout
+(``make views VIEWS_SOURCE=build/eco/routed``) and ran ``make views-check``
+on them. The LEF gives ``USE CLOCK`` on exactly ``core_clk``, ``hclk`` and
+``rclk0`` to ``rclk3``, and the check read the six shift models back with
+their library names. 75 items passed and 3 failed, so ``make signoff``
+ended with an error at this, its last step. The following lines are from its
+log.
+
+.. code-block:: text
+
+   pass  lef:use                USE CLOCK on core_clk hclk rclk0 rclk1 rclk2 rclk3, clocks of the constraints core_clk hclk rclk0 rclk1 rclk2 rclk3
+   pass  liberty:shift:slow:library library puku_rng_shift_slow, expected puku_rng_shift_slow
+   pass  liberty:shift:slow:scan_out 42 figures, worst model - layout +6.5 ps (scan_out[18] late), within 20 ps
+   FAIL  liberty:shift:slow:scan_in 42 figures, worst model - layout +75.5 ps (scan_in[16] setup), within 20 ps
+   FAIL  liberty:shift:typ:scan_in 42 figures, worst model - layout +61.0 ps (scan_in[16] setup), within 20 ps
+   FAIL  liberty:shift:fast:scan_in 42 figures, worst model - layout +45.6 ps (scan_in[16] setup), within 20 ps
+   failed checks: liberty:shift:fast:scan_in liberty:shift:slow:scan_in liberty:shift:typ:scan_in
+
+Only ``scan_in[16]`` to ``scan_in[19]``, the scan inputs of the lane chains,
+exceed the tolerance. Their model less layout figures at the slow corner are
++75.5, +64.5, +44.9 and +40.0 ps for setup and -61.5, -50.2, -35.6 and
+-34.5 ps for hold (from ``build/views/check/model_shift_slow.tsv`` and
+``reference_shift_slow.tsv``). Each pin carries up to 0.25 pF of wire to a
+port buffer about 2.5 mm away in its lane fence. The model gives that wire as
+a lumped pin capacitance, so the chip's driver (the ``sg13g2_buf_4`` of the
+constraints) is timed into it without the wire's resistance, which makes the
+data path about 60 to 75 ps slower than in the layout: the setup figure is
+pessimistic and the hold figure optimistic. An exploratory comparison of the
+``func`` models on an earlier build of the views gave the same gap on these
+pins; the check compares scan ports in mode ``shift`` only. The port buffers
+cannot move in an ECO that freezes the placement, so the item stays listed in
+``signoff/pending``, and the integration notes tell the chip to time these
+four pins from the netlist and SPEF or to add 65 ps to their hold
+requirement.
+
+10 Release run
+--------------
+
+The same checkout, moved to commit ``ba76cfb``, which changes only the
+README after ``af61dd8``, runs ``signoff run signoff/puku_rng_eco1.toml
+--release --out build/signoff/release11`` once, with the locked files in
+place. It had passed ``lock`` and was still running when this record was
+written; its verdict is not yet known.

@@ -23,21 +23,37 @@ starts at `doc/integration.rst`.
 twice (ports chapter, errata). The correction is a functional ECO on the
 routed database of release 1.0: the RTL change is a patch in `eco/`, and
 `make eco` adds one gate a channel in free sites and routes only the 12
-touched nets (run 09 in `runs/`). On that layout the sign-off's `frozen`,
-`equiv`, `rtl`, layout, timing and logic checks of `signoff/puku_rng_eco1.toml`
-pass, with the slack, latencies, clock trees, Gray buses and utilization of
-release 1.0 unchanged (run 09, commit `040c195` for the layout). Open for
-release 1.1: the bench runs of the new outcome and of the two port cases that
-no run checked, the mutant draw on the ECO's bench, a whole sign-off of both
-configurations from a clean checkout by `make signoff`, the `--release` run,
-and the views of the ECO layout (clock pins as `USE CLOCK`, Liberty models of
-mode `shift`), whose scripts have landed. CI now runs the function checks
-beside the flow and adds the ECO stage with its routing, slack and
-equivalence; it has not yet run from a clean clone with these steps.
+touched nets (run 09 in `runs/`).
+
+- A clean clone of commit `af61dd8` ran `make signoff` alone. The flow
+  rebuilt release 1.0's routed DEF byte for byte. The whole sign-off of
+  `signoff/puku_rng.toml` and then that of `signoff/puku_rng_eco1.toml`
+  each ended **SIGNOFF PASS** (run 09, section 8), and the project's
+  measurements passed on both layouts. That checkout did not lie beside the
+  locked files, so `lock` was not applicable in those two runs; it passed
+  when run alone on the same checkout.
+- Release run: `signoff run signoff/puku_rng_eco1.toml --release` on the
+  same checkout at commit `ba76cfb` was running when this README was
+  written, and its verdict is not yet known (run 09, section 10).
+- Open: `make views-check` fails on the views of the ECO layout at
+  `scan_in[16]` to `scan_in[19]`. Their Liberty models ask up to 75.5 ps more
+  setup and 61.5 ps less hold than the routed netlist with its SPEF at the
+  slow corner (limit 20 ps), because their port buffers stand about 2.5 mm
+  from the pins in the lane fences of the frozen layout. The item is listed
+  in `signoff/pending`, so `make signoff` stops at its last step. The
+  integration notes tell the chip how to time those four pins.
+- Bench tests of the new outcome (slip writes from 4 cycles before the take
+  to 4 after it, two slips written while stopped, a bins high half read after
+  a reset) are patches in `eco/`. They pass on the patched RTL and fail at
+  distance 0 on the release 1.0 RTL (run 09, section 7).
+- The ECO keeps every figure of release 1.0 that the chip calibrates or
+  times: ports, pins, outline, placement and clock trees are unchanged
+  (`frozen`), and the release latency over 20 resets, the NCO-to-pin stages,
+  the clock trees, Gray buses and utilization are equal (run 09, section 6).
 
 Release 1.0 stays as it was built: `make final` from this checkout rebuilds
 its routed DEF byte for byte (MD5 `2890c158191a4025858f257a37047e68`, as in
-run 08 and in this session's build).
+run 08 and in the clean clone of `af61dd8`, run 09).
 
 **Release 1.0 is commit `27824a7`.** The whole sign-off of commit `368d488`
 from a clean checkout (`make signoff`) ends **SIGNOFF PASS**, and
@@ -47,7 +63,7 @@ in the case file of the project's latency self-test and in documents.
 `make signoff` itself stopped after its sign-off in that self-test, whose
 case file named the wrong check for its planted faults; commit `27824a7`
 corrects it, and the measurements, views and view check then passed on the
-same layout. Nothing is open in sign-off.
+same layout. Nothing was open in release 1.0's sign-off.
 
 Closed:
 
@@ -67,14 +83,18 @@ Closed:
   ports chapter (`doc/interface.rst`) and the two measured results
   (`doc/measurements.rst`) describe the layout of run 07.
 
-Open: nothing is on the pending list (`signoff/pending`). The weaknesses
-below remain.
+Open: the view check of `scan_in[16]` to `scan_in[19]` above, the one row
+of the pending list (`signoff/pending`). The weaknesses below remain.
 
 ## Targets and results
 
 The figures below come from the whole sign-off run of commit `368d488`
 from a clean checkout (run 08 in `runs/`), and from the project's own
-measurements on that layout, unless a row says otherwise. That commit's
+measurements on that layout, unless a row says otherwise. The rows of
+release 1.1 come from the clean clone of commit `af61dd8` (run 09), whose
+release 1.0 run gave the same figures as run 08 but for the bench's
+simulation time; where the ECO layout's figure differs it is given in the
+row. That commit's
 layout is the layout of run 07: the RTL, constraints and flow are those of
 commit `bbe9cc5`, and a clean checkout rebuilds the layout byte for byte.
 Timing is sign-off's, with extracted parasitics, the 5% derate and the locked
@@ -84,8 +104,12 @@ uncertainty, in both modes at the slow, typical and fast corners.
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, 4 not applicable | `make signoff`, run 08 |
 | Release | SIGNOFF PASS with `--release` | **SIGNOFF PASS** at commit `27824a7`: release 1.0 | `signoff run --release`, run 08 |
-| Setup, every clock (`core_clk` 125 MHz) | no negative slack | +0.209 ns worst, `func` at the slow corner | sign-off `slack` |
-| Hold, every clock | no negative slack | +0.042 ns worst, `func` at the fast corner | sign-off `slack` |
+| Sign-off, release 1.1 (ECO) | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, 4 not applicable (`lock` passed alone on the same checkout) | `make signoff` on a clean clone of `af61dd8`, run 09 |
+| Release 1.1 | SIGNOFF PASS with `--release`, nothing pending | running, verdict not yet known | `signoff run signoff/puku_rng_eco1.toml --release`, run 09 |
+| ECO changes | goals: 4 cells added, 0 removed, 12 nets rerouted | 4 added, 0 removed, 0 resized, 0 moved, 12 nets rerouted; ports, pins, pin order, outline, clock tree and placement unchanged | sign-off `frozen`, `goals`, run 09 |
+| Hand-off views of release 1.1 | `make views-check` passes | **fails** on `scan_in[16]` to `scan_in[19]`: up to 75.5 ps setup and 61.5 ps hold off the layout, limit 20 ps; every other check passes | `make views-check` on the views of the ECO layout, run 09 |
+| Setup, every clock (`core_clk` 125 MHz) | no negative slack | +0.209 ns worst, `func` at the slow corner (ECO +0.209 ns, 0.1 ps less) | sign-off `slack` |
+| Hold, every clock | no negative slack | +0.042 ns worst, `func` at the fast corner (ECO the same) | sign-off `slack` |
 | Outline | at most 5,260,000 um2 (goal), about 2:1 | 3,228.48 x 1,625.40 um, 5,247,571 um2, 1.99:1 | sign-off `goals` |
 | Utilization | at most 62% | 61.91% (57.39% without the clock tree and repair cells) | `tests/utilization`, sign-off |
 | Channel updates per lane sample | at least 100% | 100% | bench `workload`, sign-off `goals` |
@@ -111,24 +135,22 @@ These are known and not closed. Each is described where it is cited.
   written from the specification and have not been checked against the
   CCSDS standard itself (Range code generator, section 6.2, and
   `doc/verification.rst`).
-- No bench run checks a `SLIP_CHIP` write while a slip is pending, or a bins
-  high-half read after a reset before any low-half read, though the ports
-  chapter describes both (`doc/verification.rst`).
-- Ten mutants survive on the released commit, four of draw 1 and six of
-  draw 2. For each, the verification chapter gives the reason why no input
+- The ECO gates the take with the `SLIP_CHIP` write strobe only. A
+  `SLIP_FRAC` write does not hold off a take, so a replacement written as
+  `SLIP_FRAC` then `SLIP_CHIP` with a take between the two writes makes the
+  old slip with the new fraction and then a second slip. The ports chapter
+  states this outcome; it was found by reading the RTL and is not simulated.
+  Closing it needs a register, which the ECO does not add.
+- Ten mutants survive on release 1.0, four of draw 1 and six of draw 2; the
+  ECO bench's draw 1 leaves the same four. For each, the verification chapter gives the reason why no input
   that the specification allows shows it at the ports; these are arguments,
   and one of them (the T2B vote count) rests on a proof that did not finish
   in its time.
 - The project's own measurements (clock trees, Gray buses, latency on the
   routed netlist) were made at the slow corner in mode `func` only.
-- The hand-off views now have Liberty models of mode `shift` and clock pins
-  as `USE CLOCK`, but `make views-check` fails on `scan_in[16]` to
-  `scan_in[19]`: the models differ from the layout by up to 75.5 ps for setup
-  and 61.5 ps for hold at the slow corner (limit 20 ps), because those port
-  buffers stand about 2.5 mm from their pins. The miss is listed in
-  `signoff/pending`, so `make signoff` stops at its last step. One SPEF and
-  one set of extraction rules serve every corner, as in sign-off
-  (`doc/integration.rst`).
+- The Liberty models of `scan_in[16]` to `scan_in[19]` miss the view check
+  (State above). One SPEF and one set of extraction rules serve every
+  corner, as in sign-off (`doc/integration.rst`).
 - The top-level bench runs the workload for 16,000 samples, and lane drift is
   tested in one direction at a time.
 
