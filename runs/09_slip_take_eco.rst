@@ -293,7 +293,36 @@ requirement.
 --------------
 
 The same checkout, moved to commit ``ba76cfb``, which changes only the
-README after ``af61dd8``, runs ``signoff run signoff/puku_rng_eco1.toml
---release --out build/signoff/release11`` once, with the locked files in
-place. It had passed ``lock`` and was still running when this record was
-written; its verdict is not yet known.
+README after ``af61dd8``, ran ``signoff run signoff/puku_rng_eco1.toml
+--release --out build/signoff/release11`` once, with the release bars and
+the locked files in place. It ended SIGNOFF PASS after 3,860 s, and its
+report is marked as a release. Its figures equal those of the ECO's whole run
+of section 8 but for the bench's simulation time (32.0 s). The following
+lines are from its summary.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 300 s
+   PASS  frozen       6 of 6 items passed, 554 s
+   PASS  equiv        6 of 6 items passed, 2120 s
+   PASS  bench        20 of 20 items passed, 2385 s
+   PASS  coverage     3 of 3 items passed, 2604 s
+   PASS  rtl          7 of 7 items passed, 2607 s
+   PASS  drc          3 of 3 items passed, 2623 s
+   PASS  lvs          12 of 12 items passed, 2717 s
+   PASS  routing      6 of 6 items passed, 2901 s
+   PASS  mutants      2 of 2 items passed, 3130 s
+   PASS  gatesim      24 of 24 items passed, 3501 s
+   PASS  ir           2 of 2 items passed, 3860 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS puku_rng_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+The sign-off command thus passes the ECO layout of commit ``ba76cfb`` with the
+release bars. Release 1.1 is still not signed off as a whole, because its
+hand-off views miss the project's view check (section 9), which stays listed
+in ``signoff/pending``. Once that item is closed, commit ``ba76cfb`` is the
+layout that release 1.1 would name, unless the fix changes the layout.

@@ -33,8 +33,10 @@ touched nets (run 09 in `runs/`).
   locked files, so `lock` was not applicable in those two runs; it passed
   when run alone on the same checkout.
 - Release run: `signoff run signoff/puku_rng_eco1.toml --release` on the
-  same checkout at commit `ba76cfb` was running when this README was
-  written, and its verdict is not yet known (run 09, section 10).
+  same checkout at commit `ba76cfb`, with the locked files in place, ended
+  **SIGNOFF PASS** with the release bars (31 passed, run 09, section 10).
+  Release 1.1 is still not signed off, because its views miss the project's
+  view check below.
 - Open: `make views-check` fails on the views of the ECO layout at
   `scan_in[16]` to `scan_in[19]`. Their Liberty models ask up to 75.5 ps more
   setup and 61.5 ps less hold than the routed netlist with its SPEF at the
@@ -105,7 +107,7 @@ uncertainty, in both modes at the slow, typical and fast corners.
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, 4 not applicable | `make signoff`, run 08 |
 | Release | SIGNOFF PASS with `--release` | **SIGNOFF PASS** at commit `27824a7`: release 1.0 | `signoff run --release`, run 08 |
 | Sign-off, release 1.1 (ECO) | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, 4 not applicable (`lock` passed alone on the same checkout) | `make signoff` on a clean clone of `af61dd8`, run 09 |
-| Release 1.1 | SIGNOFF PASS with `--release`, nothing pending | running, verdict not yet known | `signoff run signoff/puku_rng_eco1.toml --release`, run 09 |
+| Release 1.1 | SIGNOFF PASS with `--release`, nothing pending | **SIGNOFF PASS** at commit `ba76cfb`; release 1.1 not signed off while the views miss their check | `signoff run signoff/puku_rng_eco1.toml --release`, run 09 |
 | ECO changes | goals: 4 cells added, 0 removed, 12 nets rerouted | 4 added, 0 removed, 0 resized, 0 moved, 12 nets rerouted; ports, pins, pin order, outline, clock tree and placement unchanged | sign-off `frozen`, `goals`, run 09 |
 | Hand-off views of release 1.1 | `make views-check` passes | **fails** on `scan_in[16]` to `scan_in[19]`: up to 75.5 ps setup and 61.5 ps hold off the layout, limit 20 ps; every other check passes | `make views-check` on the views of the ECO layout, run 09 |
 | Setup, every clock (`core_clk` 125 MHz) | no negative slack | +0.209 ns worst, `func` at the slow corner (ECO +0.209 ns, 0.1 ps less) | sign-off `slack` |
