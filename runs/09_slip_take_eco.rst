@@ -292,9 +292,9 @@ requirement.
 10 Release run
 --------------
 
-The same checkout, moved to commit ``ba76cfb``, which changes only the
-README after ``af61dd8``, ran ``signoff run signoff/puku_rng_eco1.toml
---release --out build/signoff/release11`` once, with the release bars and
+The same checkout, moved to commit ``ba76cfb``, which changes only
+documents, this record and the README after ``af61dd8``, ran ``signoff run
+signoff/puku_rng_eco1.toml --release --out build/signoff/release11`` once, with the release bars and
 the locked files in place. It ended SIGNOFF PASS after 3,860 s, and its
 report is marked as a release. Its figures equal those of the ECO's whole run
 of section 8 but for the bench's simulation time (32.0 s). The following
