@@ -27,7 +27,7 @@ eco-sources: $(ECO_SOURCE)/design.json
 
 # The final stage's fill step of the variant reads its routed database under
 # the name 5_route, so the release database is copied in under that name.
-$(ECO_ROUTED)/puku_rng.def: $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.sdc eco/slip_take.tcl eco/config.mk \
+$(ECO_ROUTED)/puku_rng.def: $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.sdc $(wildcard eco/*.tcl) eco/config.mk \
   flow/config.mk flow/post_final.tcl
 	rm -rf $(ECO_RESULTS) $(ECO_ROUTED)
 	mkdir -p $(ECO_RESULTS) $(ECO_ROUTED)

@@ -25,13 +25,15 @@ gds   = "$gds"
 [frozen]
 start  = "$start"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "functional ECO on the routed database of release 1.0: one gate a channel in free sites"
+reason = "release 1.1 ECO on the routed database of release 1.0: one gate a channel and one buffer at each lane chain's scan input, in free sites"
 
-# One gate a channel, no cell of the release taken out, and three nets a
-# channel routed again: the take, the write strobe and the gated take.
+# One gate a channel and one buffer at each of scan_in[16] to scan_in[19], no
+# cell of the release taken out. Three nets a channel are routed again (the
+# take, the write strobe and the gated take) and two a scan input (pin to
+# buffer, buffer to port buffer).
 [[goal]]
 figure = "cells_added"
-max    = 4
+max    = 8
 
 [[goal]]
 figure = "cells_removed"
@@ -39,7 +41,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 12
+max    = 20
 
 [[mode]]
 name = "func"
