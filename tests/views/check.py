@@ -42,11 +42,12 @@ EPSILON = 0.001
 TOLERANCE_NS = 0.020
 
 # Compared port groups of each mode: name, port pattern and direction. The scan
-# ports are compared in shift, the mode in which the tester drives them.
-FUNC_GROUPS = (("ta_phase", "ta_phase*", "output"), ("ahb", "ahb_*", "input"), ("lane", "lane*", "input"))
+# outputs are compared in shift alone, because functional mode holds them low.
+FUNC_GROUPS = (("ta_phase", "ta_phase*", "output"), ("ahb", "ahb_*", "input"), ("lane", "lane*", "input"),
+               ("scan_in", "scan_in*", "input"))
 PORT_GROUPS = {
     "func":  FUNC_GROUPS,
-    "shift": FUNC_GROUPS + (("scan_in", "scan_in*", "input"), ("scan_out", "scan_out*", "output")),
+    "shift": FUNC_GROUPS + (("scan_out", "scan_out*", "output"),),
 }
 SAMPLES = {
     "func":  (("ta_phase[0]", "late"), ("ta_phase[95]", "early"), ("ahb_haddr[2]", "setup"),
