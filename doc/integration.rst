@@ -299,33 +299,32 @@ alone in OpenSTA and must write the same constraints as the project's own
 file. Each Liberty model is read back with its library name and pins, and
 compared in OpenSTA with the routed netlist and SPEF under the project's
 constraints of its mode, within 20 ps: the clock-to-output of every
-``ta_phase`` bit and the setup and hold of every AHB and lane input (504
-figures a corner) in both modes, and in mode ``shift`` also the setup and
-hold of every ``scan_in`` and the clock-to-output of every ``scan_out`` (84
-figures more). ``make views-check-faults`` plants 13 faults (a TopMetal2
+``ta_phase`` bit and the setup and hold of every AHB, lane and scan input
+(544 figures a corner) in both modes, and in mode ``shift`` also the
+clock-to-output of every ``scan_out`` (42 figures more). ``make views-check-faults`` plants 13 faults (a TopMetal2
 shape, a moved pin, two clock pins given as signals and a signal pin given as
 a clock, an empty SRAM cell, four changed arcs, a missing model and two
 swapped models) and fails unless each is caught.
 
-The check fails on the views of release 1.1 at ``scan_in[16]`` to
-``scan_in[19]``, the scan inputs of the lane chains. Their port buffers stand
-in the lane fences, about 2.5 mm from the pins, so each pin carries up to
-0.25 pF of wire. A Liberty model gives that wire as a lumped pin capacitance,
-and the chip's driver is then timed into it without the wire's resistance.
-At the slow corner the models ask up to 75.5 ps more setup and up to 61.5 ps
-less hold than the routed netlist with its SPEF (the views of the ECO layout,
-``make views views-check``, with the ``sg13g2_buf_4`` driver of the project's
-constraints). An exploratory comparison of the models of mode ``func`` gave the same
-gap on those pins, which the check compares in mode ``shift`` only.
-The chip should time these four pins from the Verilog and SPEF views, or add
-65 ps to their hold requirement. The item is listed as open.
+The port buffers of ``scan_in[16]`` to ``scan_in[19]``, the scan inputs of
+the lane chains, stand in the lane fences, about 2.5 mm from their pins. In
+the first views of the ECO layout each of these pins therefore carried 0.18
+to 0.25 pF of wire, which a Liberty model can give only as a lumped pin
+capacitance, without the wire's resistance. Those models asked up to 75.5 ps
+more setup and 61.5 ps less hold than the routed netlist with its SPEF at
+the slow corner, and the check failed on them. Release 1.1 therefore places
+an ``sg13g2_buf_4`` beside each of the four pins, 23 to 30 µm away, which
+drives the long wire from inside the block. Their pin capacitance is now 6.7
+to 9.0 fF, and the check passes on every figure, with the four pins within
+4.6 ps of the layout at each corner and in both modes (run 10).
 
 Changes from release 1.0
 ------------------------
 
 Release 1.0 is commit ``27824a7``. Release 1.1 corrects one fault at the
-ports, marks the clock pins in the LEF and adds timing models of mode
-``shift``. It changes nothing else that the chip sees. The following table
+ports, buffers four scan inputs at their pins, marks the clock pins in the
+LEF and adds timing models of mode ``shift``. It changes nothing else that
+the chip sees. The following table
 compares the two releases.
 
 =========================== =========================================== ===========================================
@@ -340,7 +339,10 @@ Register map, reset values  as in Ports and registers                   unchange
 Scan chains, clock trees    as in section 11.7 and Floorplan and        unchanged, because no register is added
                             clocking
 Cells                       as placed in run 07                         one gate more in each channel, placed in
-                                                                        free sites beside its slip logic
+                                                                        free sites beside its slip logic, and a
+                                                                        buffer beside each of ``scan_in[16..19]``
+Capacitance of              0.18 to 0.25 pF, mostly wire to the port    6.7 to 9.0 fF
+``scan_in[16..19]``         buffers in the lane fences
 Clock pins in the LEF       ``USE SIGNAL``                              ``USE CLOCK``
 Liberty models              mode ``func`` at slow, typical and fast     modes ``func`` and ``shift`` at slow,
                                                                         typical and fast

@@ -289,6 +289,9 @@ cannot move in an ECO that freezes the placement, so the item stays listed in
 four pins from the netlist and SPEF or to add 65 ps to their hold
 requirement.
 
+Run 10 later placed a buffer beside each of these pins in the same ECO
+stage, and the check then passed.
+
 10 Release run
 --------------
 
