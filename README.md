@@ -18,32 +18,25 @@ starts at `doc/integration.rst`.
 
 ## State
 
-**Release 1.1 is not signed off.** It corrects a fault of release 1.0: a
+**Release 1.1 is not signed off yet.** It corrects a fault of release 1.0: a
 `SLIP_CHIP` write whose strobe met the take of the pending slip made that slip
 twice (ports chapter, errata). The correction is a functional ECO on the
 routed database of release 1.0: the RTL change is a patch in `eco/`, and
-`make eco` adds one gate a channel in free sites and routes only the 12
-touched nets (run 09 in `runs/`).
+`make eco` adds one gate a channel in free sites, a buffer beside each of
+`scan_in[16]` to `scan_in[19]`, and routes only the 20 touched nets (runs 09
+and 10 in `runs/`).
 
-- A clean clone of commit `af61dd8` ran `make signoff` alone. The flow
-  rebuilt release 1.0's routed DEF byte for byte. The whole sign-off of
-  `signoff/puku_rng.toml` and then that of `signoff/puku_rng_eco1.toml`
-  each ended **SIGNOFF PASS** (run 09, section 8), and the project's
-  measurements passed on both layouts. That checkout did not lie beside the
-  locked files, so `lock` was not applicable in those two runs; it passed
-  when run alone on the same checkout.
-- Release run: `signoff run signoff/puku_rng_eco1.toml --release` on the
-  same checkout at commit `ba76cfb`, with the locked files in place, ended
-  **SIGNOFF PASS** with the release bars (31 passed, run 09, section 10).
-  Release 1.1 is still not signed off, because its views miss the project's
-  view check below.
-- Open: `make views-check` fails on the views of the ECO layout at
-  `scan_in[16]` to `scan_in[19]`. Their Liberty models ask up to 75.5 ps more
-  setup and 61.5 ps less hold than the routed netlist with its SPEF at the
-  slow corner (limit 20 ps), because their port buffers stand about 2.5 mm
-  from the pins in the lane fences of the frozen layout. The item is listed
-  in `signoff/pending`, so `make signoff` stops at its last step. The
-  integration notes tell the chip how to time those four pins.
+- The buffers close the one item that run 09 left open. The port buffers of
+  those four pins stand in the lane fences, up to 2.5 mm away, and their
+  Liberty models missed the view check by up to 75.5 ps. With a buffer 23 to
+  30 um from each pin, `make views-check` passes every item, with those
+  pins within 4.6 ps of the layout, now in both modes (run 10, section 4).
+  Sign-off's `frozen`, `goals`, `slack`, `electrical` and `routing` checks
+  pass on that layout (run 10, sections 3 and 5).
+- The whole sign-off of both configurations from a clean checkout and the
+  release run have not yet been run on the layout with the buffers. Those of
+  run 09 (commit `af61dd8`, release run at `ba76cfb`) ended SIGNOFF PASS on
+  the layout without them.
 - Bench tests of the new outcome (slip writes from 4 cycles before the take
   to 4 after it, two slips written while stopped, a bins high half read after
   a reset) are patches in `eco/`. They pass on the patched RTL and fail at
@@ -85,8 +78,9 @@ Closed:
   ports chapter (`doc/interface.rst`) and the two measured results
   (`doc/measurements.rst`) describe the layout of run 07.
 
-Open: the view check of `scan_in[16]` to `scan_in[19]` above, the one row
-of the pending list (`signoff/pending`). The weaknesses below remain.
+Open: the whole sign-off and the release run of release 1.1 on the layout
+with the scan input buffers. The pending list (`signoff/pending`) is empty.
+The weaknesses below remain.
 
 ## Targets and results
 
@@ -108,8 +102,8 @@ uncertainty, in both modes at the slow, typical and fast corners.
 | Release | SIGNOFF PASS with `--release` | **SIGNOFF PASS** at commit `27824a7`: release 1.0 | `signoff run --release`, run 08 |
 | Sign-off, release 1.1 (ECO) | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, 4 not applicable (`lock` passed alone on the same checkout) | `make signoff` on a clean clone of `af61dd8`, run 09 |
 | Release 1.1 | SIGNOFF PASS with `--release`, nothing pending | **SIGNOFF PASS** at commit `ba76cfb`; release 1.1 not signed off while the views miss their check | `signoff run signoff/puku_rng_eco1.toml --release`, run 09 |
-| ECO changes | goals: 4 cells added, 0 removed, 12 nets rerouted | 4 added, 0 removed, 0 resized, 0 moved, 12 nets rerouted; ports, pins, pin order, outline, clock tree and placement unchanged | sign-off `frozen`, `goals`, run 09 |
-| Hand-off views of release 1.1 | `make views-check` passes | **fails** on `scan_in[16]` to `scan_in[19]`: up to 75.5 ps setup and 61.5 ps hold off the layout, limit 20 ps; every other check passes | `make views-check` on the views of the ECO layout, run 09 |
+| ECO changes | goals: 8 cells added, 0 removed, 20 nets rerouted | 8 added, 0 removed, 0 resized, 0 moved, 20 nets rerouted; ports, pins, pin order, outline, clock tree and placement unchanged | sign-off `frozen`, `goals`, run 10 |
+| Hand-off views of release 1.1 | `make views-check` passes | passes, 81 of 81 items; `scan_in[16]` to `scan_in[19]` within 4.6 ps of the layout (75.5 ps before their buffers, run 09) | `make views-check` on the views of the ECO layout, run 10 |
 | Setup, every clock (`core_clk` 125 MHz) | no negative slack | +0.209 ns worst, `func` at the slow corner (ECO +0.209 ns, 0.1 ps less) | sign-off `slack` |
 | Hold, every clock | no negative slack | +0.042 ns worst, `func` at the fast corner (ECO the same) | sign-off `slack` |
 | Outline | at most 5,260,000 um2 (goal), about 2:1 | 3,228.48 x 1,625.40 um, 5,247,571 um2, 1.99:1 | sign-off `goals` |
@@ -150,9 +144,8 @@ These are known and not closed. Each is described where it is cited.
   in its time.
 - The project's own measurements (clock trees, Gray buses, latency on the
   routed netlist) were made at the slow corner in mode `func` only.
-- The Liberty models of `scan_in[16]` to `scan_in[19]` miss the view check
-  (State above). One SPEF and one set of extraction rules serve every
-  corner, as in sign-off (`doc/integration.rst`).
+- One SPEF and one set of extraction rules serve every corner in the views,
+  as in sign-off (`doc/integration.rst`).
 - The top-level bench runs the workload for 16,000 samples, and lane drift is
   tested in one direction at a time.
 
