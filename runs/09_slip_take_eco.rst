@@ -258,7 +258,7 @@ section 7.
 (``make views VIEWS_SOURCE=build/eco/routed``) and ran ``make views-check``
 on them. The LEF gives ``USE CLOCK`` on exactly ``core_clk``, ``hclk`` and
 ``rclk0`` to ``rclk3``, and the check read the six shift models back with
-their library names. 75 items passed and 3 failed, so ``make signoff``
+their library names. 72 items passed and 3 failed, so ``make signoff``
 ended with an error at this, its last step. The following lines are from its
 log.
 

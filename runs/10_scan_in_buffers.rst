@@ -74,8 +74,8 @@ nets_rerouted    12       12       20       20
 4 View check
 ------------
 
-``make views views-check`` on the new ECO layout passed every item (78 of
-78). The following table gives the model less layout figures of the four
+``make views views-check`` on the new ECO layout passed every item (75 of
+75). The following table gives the model less layout figures of the four
 pins in mode ``shift``, from ``build/views/check/model_shift_*.tsv`` and
 ``reference_shift_*.tsv``, with run 09's.
 
@@ -101,8 +101,10 @@ The check compared the scan inputs in mode ``shift`` alone. From commit
 ``b3f5172`` it compares them in mode ``func`` as well (42 figures a corner).
 On the views of run 09 it then fails six items, the ``scan_in`` groups of
 both modes at each corner, with the same +75.5 ps at ``scan_in[16]`` in
-``func`` as in ``shift``. On the views of this layout it passes all 81 items,
-the scan inputs within 4.6 ps in both modes.
+``func`` as in ``shift``. On the views of this layout it passes all 78 items,
+the scan inputs within 4.6 ps in both modes. Run 09's record first gave 75
+items passed and 3 failed for its views, counting three lines of the views
+build as items, and now gives the check's own 72 passed and 3 failed.
 
 5 Timing
 --------
@@ -129,3 +131,81 @@ register, now 0.13 ps slower. Its start and end registers stand at x =
 nets do not run beside it. The cause was not traced. The scan inputs of the lane chains time in mode
 ``shift`` against ``rclk0`` to ``rclk3`` (33.323 ns), where the buffer's
 delay is far inside the budget of 40% of the period.
+
+6 Whole sign-off from a clean checkout
+--------------------------------------
+
+A clean clone of commit ``23d66f7``, beside the locked files, ran ``make
+signoff`` alone. The flow rebuilt release 1.0's routed DEF byte for byte
+(MD5 ``2890c158191a4025858f257a37047e68``), and ``make eco`` gave the ECO
+DEF of section 2 byte for byte (MD5 ``06a277d9830b112f6dd261f229f55f6d``).
+The whole sign-off of ``signoff/puku_rng.toml`` ended SIGNOFF PASS after
+4,649 s, and that of ``signoff/puku_rng_eco1.toml`` after 6,487 s, with
+``lock`` passed in both. DRC ended last in each. ``make signoff`` then ran
+the measurements on both layouts and the views with their check, and ended
+with exit status 0. The following lines are from the summary of the ECO run.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 480 s
+   PASS  rtl          7 of 7 items passed, 2198 s
+   PASS  bench        20 of 20 items passed, 2475 s
+   PASS  routing      6 of 6 items passed, 2581 s
+   PASS  coverage     3 of 3 items passed, 2596 s
+   PASS  lvs          12 of 12 items passed, 3011 s
+   PASS  mutants      2 of 2 items passed, 3535 s
+   PASS  gatesim      24 of 24 items passed, 3600 s
+   PASS  ir           2 of 2 items passed, 3950 s
+   PASS  drc          3 of 3 items passed, 6487 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS puku_rng_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+The release 1.0 run ended ``SIGNOFF PASS puku_rng: 30 passed; not
+applicable: frozen, rebuilt, levels, faults``. The following table gives the
+figures of both runs.
+
+============================== ===================== =====================
+Figure                         Release 1.0           ECO
+============================== ===================== =====================
+Setup slack, ``func``, slow    +0.209169 ns          +0.208941 ns
+Setup slack, ``func``, typical +2.276113 ns          +2.275724 ns
+Hold slack, ``func``, fast     +0.041662 ns          +0.041664 ns
+Setup, hold, ``shift``         +3.890 ns, +0.042 ns  +3.890 ns, +0.042 ns
+Cells added, removed           n/a                   8, 0 (goals 8, 0)
+Cells resized, moved           n/a                   0, 0
+Nets rerouted                  n/a                   20 (goal 20)
+Placed cells                   136,561               136,569
+Wire length                    7,167,210 µm          7,167,464 µm
+Power, bench workload, typical 38.4546 mW            38.4549 mW
+Static drop                    0.063% VDD            0.063% VDD
+Synthesized cells              113,082               113,569
+Coverage, lines and branches   98.69%, 96.84%        98.69%, 96.84%
+Mutants, draw 1                30 of 30, 16 of 20    30 of 30, 16 of 20
+DRC violations                 0                     0
+============================== ===================== =====================
+
+The mutant draw of the ECO run left the four survivors of run 09, section 7.
+
+7 Latencies and layout figures
+------------------------------
+
+``make eco-measure`` in the same ``make signoff`` gave every figure of
+release 1.0 again on the ECO layout: the release latency over 20 resets on
+the routed netlist 9.425 to 10.340 cycles (spread 0.915), 3 register stages
+from the NCO to the ``ta_*`` pins on every channel, core clock insertion and
+skew 2.142 ns and 0.451 ns, lane clocks at most 1.084 ns and 0.213 ns, Gray
+bus delay and skew 0.398 ns and 0.079 ns, utilization 61.91% (57.39%
+without the clock tree and repair cells), 32 outputs known after reset, and
+21 scan chains passing. The four buffers add 58 µm2 of cells, which leaves
+the utilization at 61.91% to two decimals.
+
+8 Views
+-------
+
+The views of the ECO layout, built in the same ``make signoff``, passed
+``make views-check`` with the check of commit ``b3f5172`` (78 of 78 items),
+because the clone had moved to that commit for the release run below before
+its last step. The scan inputs were within 4.6 ps of the layout in both
+modes.

@@ -40,5 +40,5 @@ No. Run                            Commit    Stage    WNS (ns)  TNS (ns)  Hold  
 07  outline at the goal            bbe9cc5   final    +0.209    0         +0.042   0 real   n/a   5.25 mm2, 62%
 08  release 1.0                    27824a7   final    +0.209    0         +0.042   0 real   0     5.25 mm2, 62%
 09  slip take ECO on run 08        af61dd8   ECO      +0.209    0         +0.042   n/a      0     5.25 mm2, 62%
-10  scan input buffers on run 08   e99d151   ECO      +0.209    0         +0.042   n/a      n/a   5.25 mm2, 62%
+10  scan input buffers on run 08   23d66f7   ECO      +0.209    0         +0.042   n/a      0     5.25 mm2, 62%
 === ============================== ========= ======== ========= ========= ======== ======== ===== ==============

@@ -103,7 +103,7 @@ uncertainty, in both modes at the slow, typical and fast corners.
 | Sign-off, release 1.1 (ECO) | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, 4 not applicable (`lock` passed alone on the same checkout) | `make signoff` on a clean clone of `af61dd8`, run 09 |
 | Release 1.1 | SIGNOFF PASS with `--release`, nothing pending | **SIGNOFF PASS** at commit `ba76cfb`; release 1.1 not signed off while the views miss their check | `signoff run signoff/puku_rng_eco1.toml --release`, run 09 |
 | ECO changes | goals: 8 cells added, 0 removed, 20 nets rerouted | 8 added, 0 removed, 0 resized, 0 moved, 20 nets rerouted; ports, pins, pin order, outline, clock tree and placement unchanged | sign-off `frozen`, `goals`, run 10 |
-| Hand-off views of release 1.1 | `make views-check` passes | passes, 81 of 81 items; `scan_in[16]` to `scan_in[19]` within 4.6 ps of the layout (75.5 ps before their buffers, run 09) | `make views-check` on the views of the ECO layout, run 10 |
+| Hand-off views of release 1.1 | `make views-check` passes | passes, 78 of 78 items; `scan_in[16]` to `scan_in[19]` within 4.6 ps of the layout (75.5 ps before their buffers, run 09) | `make views-check` on the views of the ECO layout, run 10 |
 | Setup, every clock (`core_clk` 125 MHz) | no negative slack | +0.209 ns worst, `func` at the slow corner (ECO +0.209 ns, 0.1 ps less) | sign-off `slack` |
 | Hold, every clock | no negative slack | +0.042 ns worst, `func` at the fast corner (ECO the same) | sign-off `slack` |
 | Outline | at most 5,260,000 um2 (goal), about 2:1 | 3,228.48 x 1,625.40 um, 5,247,571 um2, 1.99:1 | sign-off `goals` |
