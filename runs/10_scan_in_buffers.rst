@@ -209,3 +209,33 @@ The views of the ECO layout, built in the same ``make signoff``, passed
 because the clone had moved to that commit for the release run below before
 its last step. The scan inputs were within 4.6 ps of the layout in both
 modes.
+
+9 Release run
+-------------
+
+The same checkout, moved to commit ``642c7f0``, which after ``23d66f7``
+changes the view check, the sign-off record, documents and this record, ran
+``signoff run signoff/puku_rng_eco1.toml --release --out
+build/signoff/release11b`` once, with the release bars and the locked files
+in place. It ended SIGNOFF PASS after 3,467 s, and its report is marked as a
+release. Its slack equals that of the whole run of section 6. The following
+lines are from its summary.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  slack        36 of 36 items passed, 282 s
+   PASS  frozen       6 of 6 items passed, 554 s
+   PASS  bench        20 of 20 items passed, 2265 s
+   PASS  lvs          12 of 12 items passed, 2328 s
+   PASS  drc          3 of 3 items passed, 2470 s
+   PASS  routing      6 of 6 items passed, 2622 s
+   PASS  rtl          7 of 7 items passed, 2793 s
+   PASS  mutants      2 of 2 items passed, 3006 s
+   PASS  gatesim      24 of 24 items passed, 3467 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS puku_rng_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+This release run replaces that of run 09, section 10, which was made on the
+layout without the scan input buffers.

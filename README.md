@@ -18,25 +18,30 @@ starts at `doc/integration.rst`.
 
 ## State
 
-**Release 1.1 is not signed off yet.** It corrects a fault of release 1.0: a
-`SLIP_CHIP` write whose strobe met the take of the pending slip made that slip
-twice (ports chapter, errata). The correction is a functional ECO on the
-routed database of release 1.0: the RTL change is a patch in `eco/`, and
-`make eco` adds one gate a channel in free sites, a buffer beside each of
-`scan_in[16]` to `scan_in[19]`, and routes only the 20 touched nets (runs 09
-and 10 in `runs/`).
+**Release 1.1 is commit `642c7f0`, signed off.** It corrects a fault of
+release 1.0: a `SLIP_CHIP` write whose strobe met the take of the pending
+slip made that slip twice (ports chapter, errata). The correction is a
+functional ECO on the routed database of release 1.0: the RTL change is a
+patch in `eco/`, and `make eco` adds one gate a channel in free sites, a
+buffer beside each of `scan_in[16]` to `scan_in[19]`, and routes only the 20
+touched nets (runs 09 and 10 in `runs/`).
 
-- The buffers close the one item that run 09 left open. The port buffers of
+- A clean clone of commit `23d66f7`, beside the locked files, ran `make
+  signoff` alone. The flow rebuilt release 1.0's routed DEF byte for byte,
+  and the whole sign-off of `signoff/puku_rng.toml` and then that of
+  `signoff/puku_rng_eco1.toml` each ended **SIGNOFF PASS**, `lock`
+  included. The project's measurements passed on both layouts, and the views
+  of the ECO layout passed their check, 78 of 78 items (run 10, sections 6
+  to 8).
+- Release run: `signoff run signoff/puku_rng_eco1.toml --release` on the same
+  checkout at commit `642c7f0` ended **SIGNOFF PASS** with the release
+  bars, 31 passed, after 3,467 s (run 10, section 9). Nothing is
+  pending.
+- The buffers close the item that run 09 left open. The port buffers of
   those four pins stand in the lane fences, up to 2.5 mm away, and their
   Liberty models missed the view check by up to 75.5 ps. With a buffer 23 to
-  30 um from each pin, `make views-check` passes every item, with those
-  pins within 4.6 ps of the layout, now in both modes (run 10, section 4).
-  Sign-off's `frozen`, `goals`, `slack`, `electrical` and `routing` checks
-  pass on that layout (run 10, sections 3 and 5).
-- The whole sign-off of both configurations from a clean checkout and the
-  release run have not yet been run on the layout with the buffers. Those of
-  run 09 (commit `af61dd8`, release run at `ba76cfb`) ended SIGNOFF PASS on
-  the layout without them.
+  30 um from each pin, the four pins are within 4.6 ps of the layout, in
+  both modes, which the check now compares.
 - Bench tests of the new outcome (slip writes from 4 cycles before the take
   to 4 after it, two slips written while stopped, a bins high half read after
   a reset) are patches in `eco/`. They pass on the patched RTL and fail at
@@ -44,11 +49,11 @@ and 10 in `runs/`).
 - The ECO keeps every figure of release 1.0 that the chip calibrates or
   times: ports, pins, outline, placement and clock trees are unchanged
   (`frozen`), and the release latency over 20 resets, the NCO-to-pin stages,
-  the clock trees, Gray buses and utilization are equal (run 09, section 6).
+  the clock trees, Gray buses and utilization are equal (run 10, section 7).
 
 Release 1.0 stays as it was built: `make final` from this checkout rebuilds
 its routed DEF byte for byte (MD5 `2890c158191a4025858f257a37047e68`, as in
-run 08 and in the clean clone of `af61dd8`, run 09).
+run 08 and in the clean clones of `af61dd8` and `23d66f7`, runs 09 and 10).
 
 **Release 1.0 is commit `27824a7`.** The whole sign-off of commit `368d488`
 from a clean checkout (`make signoff`) ends **SIGNOFF PASS**, and
@@ -78,16 +83,15 @@ Closed:
   ports chapter (`doc/interface.rst`) and the two measured results
   (`doc/measurements.rst`) describe the layout of run 07.
 
-Open: the whole sign-off and the release run of release 1.1 on the layout
-with the scan input buffers. The pending list (`signoff/pending`) is empty.
-The weaknesses below remain.
+Open: nothing is pending (`signoff/pending` is empty). The weaknesses below
+remain.
 
 ## Targets and results
 
 The figures below come from the whole sign-off run of commit `368d488`
 from a clean checkout (run 08 in `runs/`), and from the project's own
 measurements on that layout, unless a row says otherwise. The rows of
-release 1.1 come from the clean clone of commit `af61dd8` (run 09), whose
+release 1.1 come from the clean clone of commit `23d66f7` (run 10), whose
 release 1.0 run gave the same figures as run 08 but for the bench's
 simulation time; where the ECO layout's figure differs it is given in the
 row. That commit's
@@ -100,11 +104,11 @@ uncertainty, in both modes at the slow, typical and fast corners.
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, 4 not applicable | `make signoff`, run 08 |
 | Release | SIGNOFF PASS with `--release` | **SIGNOFF PASS** at commit `27824a7`: release 1.0 | `signoff run --release`, run 08 |
-| Sign-off, release 1.1 (ECO) | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, 4 not applicable (`lock` passed alone on the same checkout) | `make signoff` on a clean clone of `af61dd8`, run 09 |
-| Release 1.1 | SIGNOFF PASS with `--release`, nothing pending | **SIGNOFF PASS** at commit `ba76cfb`; release 1.1 not signed off while the views miss their check | `signoff run signoff/puku_rng_eco1.toml --release`, run 09 |
+| Sign-off, release 1.1 (ECO) | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks passed, 3 not applicable | `make signoff` on a clean clone of `23d66f7`, run 10 |
+| Release 1.1 | SIGNOFF PASS with `--release`, nothing pending | **SIGNOFF PASS** at commit `642c7f0`: release 1.1 | `signoff run signoff/puku_rng_eco1.toml --release`, run 10 |
 | ECO changes | goals: 8 cells added, 0 removed, 20 nets rerouted | 8 added, 0 removed, 0 resized, 0 moved, 20 nets rerouted; ports, pins, pin order, outline, clock tree and placement unchanged | sign-off `frozen`, `goals`, run 10 |
 | Hand-off views of release 1.1 | `make views-check` passes | passes, 78 of 78 items; `scan_in[16]` to `scan_in[19]` within 4.6 ps of the layout (75.5 ps before their buffers, run 09) | `make views-check` on the views of the ECO layout, run 10 |
-| Setup, every clock (`core_clk` 125 MHz) | no negative slack | +0.209 ns worst, `func` at the slow corner (ECO +0.209 ns, 0.1 ps less) | sign-off `slack` |
+| Setup, every clock (`core_clk` 125 MHz) | no negative slack | +0.209 ns worst, `func` at the slow corner (ECO +0.209 ns, 0.2 ps less) | sign-off `slack` |
 | Hold, every clock | no negative slack | +0.042 ns worst, `func` at the fast corner (ECO the same) | sign-off `slack` |
 | Outline | at most 5,260,000 um2 (goal), about 2:1 | 3,228.48 x 1,625.40 um, 5,247,571 um2, 1.99:1 | sign-off `goals` |
 | Utilization | at most 62% | 61.91% (57.39% without the clock tree and repair cells) | `tests/utilization`, sign-off |
@@ -121,7 +125,7 @@ uncertainty, in both modes at the slow, typical and fast corners.
 | Mutants caught | 85% of 30, 70% of 20 in control | draw 1: 100% (30 of 30) and 80% (16 of 20); draw 2: 86.7% and 90% | sign-off `mutants` (draw 2 with `--seed 2` on commit `a00a4f5`) |
 | DRC, LVS, antennas, routing | clean | clean (862 rules, 0 opens, 0 shorts, 0 antenna nets, 0 router violations) | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | Bench | every run passes, at most 12 runs | 12 of 12 runs, 20 of 20 items, 25.4 s and 31.4 s of simulation in the whole runs of a00a4f5 and 368d488 (at most 40 s) | sign-off `bench` |
-| CI | well inside 180 minutes | 10 of 10 steps in 29 minutes (clean clone of `a00a4f5`) and 35 minutes (clean clone of `5ac6ab3`) | `make ci` |
+| CI | well inside 180 minutes | passed in 24 and 31 minutes (landings of `83d44e5` and `088319f`) | `make ci` |
 
 ## Open weaknesses
 
@@ -163,8 +167,8 @@ stage of release 1.1 on the layout that it routed, with that layout's
 `routing` and `slack` checks; and the equivalence of the routed netlist and of
 the ECO netlist with their RTL. The function checks and the ECO layout's
 checks run beside the other steps. The last line counts the steps passed and
-failed. The landing of commit `83d44e5` passed CI in 1,443 s (24 minutes) on
-a clean clone.
+failed. The landings of commits `83d44e5` and `088319f` passed CI in 1,443 s
+(24 minutes) and 1,846 s (31 minutes) on a clean clone, with the same steps.
 
 | Target | What it does |
 |---|---|
