@@ -125,7 +125,7 @@ uncertainty, in both modes at the slow, typical and fast corners.
 | Mutants caught | 85% of 30, 70% of 20 in control | draw 1: 100% (30 of 30) and 80% (16 of 20); draw 2: 86.7% and 90% | sign-off `mutants` (draw 2 with `--seed 2` on commit `a00a4f5`) |
 | DRC, LVS, antennas, routing | clean | clean (862 rules, 0 opens, 0 shorts, 0 antenna nets, 0 router violations) | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | Bench | every run passes, at most 12 runs | 12 of 12 runs, 20 of 20 items, 25.4 s and 31.4 s of simulation in the whole runs of a00a4f5 and 368d488 (at most 40 s) | sign-off `bench` |
-| CI | well inside 180 minutes | passed in 24 and 31 minutes (landings of `83d44e5` and `088319f`) | `make ci` |
+| CI | well inside 180 minutes | passed in 24, 31 and 22 minutes (landings of `83d44e5`, `088319f` and `4f387dc`) | `make ci` |
 
 ## Open weaknesses
 
@@ -167,8 +167,15 @@ stage of release 1.1 on the layout that it routed, with that layout's
 `routing` and `slack` checks; and the equivalence of the routed netlist and of
 the ECO netlist with their RTL. The function checks and the ECO layout's
 checks run beside the other steps. The last line counts the steps passed and
-failed. The landings of commits `83d44e5` and `088319f` passed CI in 1,443 s
-(24 minutes) and 1,846 s (31 minutes) on a clean clone, with the same steps.
+failed. The landings of commits `83d44e5`, `088319f` and `4f387dc` passed CI
+in 1,443 s (24 minutes), 1,846 s (31 minutes) and 1,323 s (22 minutes) on a
+clean clone, with the same steps. CI keeps no output of a run that passed, so
+its step times are not known. `.ci/run` on a clean clone of `4f387dc` on the
+build machine took 1,281 s (21 minutes). Its longest steps were the
+function checks (19.5 minutes) and the ECO layout's routing and slack
+(14.5 minutes), which run beside the others, and the layout checks (12.4
+minutes). The serial steps took 21.3 minutes in all. The spread of the CI
+times was not traced.
 
 | Target | What it does |
 |---|---|
