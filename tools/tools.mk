@@ -19,10 +19,6 @@ PLACED_DEF    = $(FLOW_BUILD)/placed.def
 ORFS_RESULTS  = $(ORFS_WORK)/results/ihp-sg13g2/puku_rng/base
 ROUTED_DIR    = $(FLOW_BUILD)/routed
 
-ECO_BUILD     ?= build/eco
-ECO_SOURCE     = $(ECO_BUILD)/src
-ECO_SYNTH_DIR  = $(ECO_BUILD)/synth
-ECO_NETLIST    = $(ECO_SYNTH_DIR)/puku_rng.v
 
 # The netlist and SDC are handed over as the flow's own synthesis results, so
 # that make takes them as done and starts at the floorplan.
@@ -35,18 +31,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(FLOW_THREADS) \
        -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-# The ECO's final stage runs in a flow variant of its own, on a copy of the
-# release database.
-ORFS_ECO = $(MAKE) -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(abspath eco/config.mk) \
-           WORK_HOME=$(ORFS_WORK) \
-           FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
-           FLOW_VARIANT=eco1 \
-           SDC_FILE=$(abspath $(FLOW_SDC)) \
-           OPENROAD_EXE=$(LAYOUT_TOOL) \
-           NUM_CORES=$(FLOW_THREADS)
-
-.PHONY: synth eco-synth floorplan place cts route final flow-clean
+.PHONY: synth floorplan place cts route final flow-clean
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -64,18 +49,6 @@ $(NETLIST): $(RTL_FILE_LIST) $(shell cat $(RTL_FILE_LIST) 2>/dev/null) tools/syn
 	cat $(SYNTH_DIR)/results.txt $(SYNTH_DIR)/unit_cells.txt
 
 synth: $(NETLIST)
-
-# The patched sources of the ECO are synthesized only for the equivalence of
-# the ECO netlist, never placed.
-$(ECO_NETLIST): $(ECO_SOURCE)/design.json $(wildcard $(ECO_SOURCE)/rtl/*.sv) tools/synth.tcl $(SDC_FILES)
-	mkdir -p $(ECO_SYNTH_DIR)
-	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< \
-	  > $(ECO_SYNTH_DIR)/files.txt
-	$(SYNTH_TOOL) tools/synth.tcl $(ECO_SYNTH_DIR) $(ECO_SYNTH_DIR)/files.txt $(FLOW_SDC) $(FLOW_THREADS) \
-	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (grep -E "ERROR|Error" $(ECO_SYNTH_DIR)/synth.log; false)
-	cat $(ECO_SYNTH_DIR)/results.txt
-
-eco-synth: $(ECO_NETLIST)
 
 # ------------------------------------------------------------------------------
 # Floorplan and placement
