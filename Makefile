@@ -9,7 +9,6 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 include flow/views.mk
-include eco/eco.mk
 
 .PHONY: all lint model unit bench function early layout-checks measure feed-points feed-points-check readme-picture ci signoff clean
 
@@ -90,23 +89,19 @@ readme-picture: placed-picture routed-picture
 	convert $(PLACED_PICTURE) -resize 900x -colors 32 doc/images/puku_rng_placed.png
 	convert $(ROUTED_PICTURE) -resize 900x -colors 32 doc/images/puku_rng_routed.png
 
-# From a clean checkout: release 1.0 to GDS with every sign-off check and the
-# project's own measurements, then the ECO on its database with the same, then
-# the hand-off views of the ECO layout and their check.
+# From a clean checkout: the layout to GDS with every sign-off check and the
+# project's own measurements, then the hand-off views and their check.
 signoff: final feed-points-check
 	signoff run $(CONFIG) --out build/signoff/puku_rng
 	$(MAKE) measure
-	$(MAKE) eco
-	signoff run $(ECO_CONFIG) --out build/signoff/puku_rng_eco1
-	$(MAKE) eco-measure
-	$(MAKE) views views-check VIEWS_SOURCE=$(ECO_ROUTED)
+	$(MAKE) views views-check
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
 # The sign-off's function checks need only the sources, so they run beside
-# the flow, and so do the ECO layout's checks beside the release layout's.
+# the flow.
 ci:
 	python3 tests/ci_steps.py \
 	  "reference models=$(MAKE) model" \
@@ -117,11 +112,8 @@ ci:
 	  "floorplan and scan targets=$(MAKE) floorplan-check" \
 	  "floorplan check fails on planted faults=$(MAKE) floorplan-check-faults" \
 	  "flow through detailed routing to GDS=$(MAKE) final" \
-	  "ECO stage on the routed layout=$(MAKE) eco" \
-	  "ECO layout routing and slack=&$(MAKE) -o final -o eco eco-checks" \
 	  "layout checks=$(MAKE) layout-checks" \
-	  "equivalence of the routed netlist=$(MAKE) equiv" \
-	  "equivalence of the ECO netlist=$(MAKE) -o final -o eco eco-equiv"
+	  "equivalence of the routed netlist=$(MAKE) equiv"
 
 clean:
 	rm -rf build/checks build/flow

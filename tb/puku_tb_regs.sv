@@ -62,6 +62,7 @@ package puku_tb_regs;
   localparam int STATUS_STATE     = 1;
   localparam int STATUS_COASTING  = 3;
   localparam int STATUS_PRESENT   = 4;
+  localparam int STATUS_PENDING   = 5;
   localparam int STATUS_DUMP      = 16;
 
   localparam int STATE_SEARCH     = 0;
