@@ -1,8 +1,9 @@
 # ==============================================================================
-# synth.tcl  Synthesis of the tracker with gatesyn
+# synth.tcl  Synthesis of one level with gatesyn
 # ==============================================================================
 
-lassign $argv out_dir file_list sdc_file threads
+# The top reads the hardened channel as a cell, from its Liberty and LEF.
+lassign $argv out_dir file_list sdc_file threads top block_libs block_lefs
 
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -22,10 +23,16 @@ read_liberty $cell_lib
 foreach macro $macros {
   read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
+foreach lib $block_libs {
+  read_liberty $lib
+}
 
 read_lef $tech_lef $cell_lef
 foreach macro $macros {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+foreach lef $block_lefs {
+  read_lef $lef
 }
 
 # Scan flops are swapped in after the floorplan. The rest are the bus keeper,
@@ -56,7 +63,7 @@ foreach line [split [read $list_file] "\n"] {
 }
 close $list_file
 
-read_rtl -top puku_rng {*}$sources
+read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # A gate whose enable is constant would be dropped otherwise.
@@ -71,4 +78,4 @@ report_results > $out_dir/results.txt
 report_results
 report_cell_usage -flat > $out_dir/cell_usage.txt
 report_checks -path_count 20 > $out_dir/paths.txt
-write_netlist $out_dir/puku_rng.v
+write_netlist $out_dir/$top.v

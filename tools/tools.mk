@@ -43,7 +43,7 @@ $(SYNTH_DIR)/files.txt: design.json
 
 $(NETLIST): $(RTL_FILE_LIST) $(shell cat $(RTL_FILE_LIST) 2>/dev/null) tools/synth.tcl $(SDC_FILES)
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILE_LIST) $(FLOW_SDC) $(FLOW_THREADS) \
+	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILE_LIST) $(FLOW_SDC) $(FLOW_THREADS) puku_rng "" "" \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (grep -E "ERROR|Error" $(SYNTH_DIR)/synth.log; false)
 	python3 flow/unit_cells.py $@ --json $(SYNTH_DIR)/unit_cells.json > $(SYNTH_DIR)/unit_cells.txt
 	cat $(SYNTH_DIR)/results.txt $(SYNTH_DIR)/unit_cells.txt
