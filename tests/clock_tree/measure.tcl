@@ -2,14 +2,15 @@
 # measure.tcl  Clock arrival at every register and macro clock pin
 # ==============================================================================
 
-source [file join [file dirname [info script]] .. gray_bus load_layout.tcl]
+source [file join [file dirname [info script]] .. flat_timing load.tcl]
 
 # ------------------------------------------------------------------------------
 # Sinks of each clock
 # ------------------------------------------------------------------------------
 
 # all_registers counts the SRAMs' A_CLK pins with the flip-flops and leaves the
-# clock gates out, which are part of the tree.
+# clock gates out, which are part of the tree. The channels are linked flat, so
+# their flip-flops are sinks of core_clk like the top's.
 foreach sink_clock [all_clocks] {
   set clock_name [get_name $sink_clock]
   puts $table [join [list clock $clock_name] \t]

@@ -7,12 +7,14 @@ import argparse
 import collections
 import json
 import os
+import re
 import sys
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "gray_bus"))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flat_timing"))
 import layout
 
-SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "measure.tcl")
+SCRIPT = os.path.join("tests", "clock_tree", "measure.tcl")
+CHANNEL = re.compile(r"^(g_channel\[\d+\]\.u_channel)/")
 
 # Insertion and skew limits in ns; hclk has none and is reported.
 LIMITS = {
@@ -29,8 +31,13 @@ LIMITS = {
 # Judging
 # ------------------------------------------------------------------------------
 
-def judge(rows):
-    rows, unannotated = layout.split_annotation(rows)
+def level(pin):
+    match = CHANNEL.match(pin)
+    return match.group(1) if match else "top"
+
+
+def judge(rows, paths):
+    rows, channels, unannotated = layout.split_rows(rows)
     clocks = []
     sinks = collections.defaultdict(list)
     registers = []
@@ -70,6 +77,26 @@ def judge(rows):
         lines.append((clock, len(pins), macros, insertion, skew, limit, result))
         notes.append(f"{clock}: latest {late[0]} {late[1]:.3f} ns, earliest {early[0]} {early[1]:.3f} ns")
 
+    # Every copy of the channel must show the same number of core_clk sinks.
+    places = collections.Counter(level(pin) for pin, _ in sinks.get("core_clk", []))
+    copies = {place: count for place, count in places.items() if place != "top"}
+    problems = layout.check_channels(channels, paths)
+    if problems or set(copies) != set(channels) or len(set(copies.values())) > 1:
+        failures.add("channels")
+        notes.extend(problems)
+        notes.append("core_clk sinks by channel: " + ", ".join(f"{place} {count}" for place, count in sorted(copies.items())))
+    notes.append(f"core_clk sinks: {places.get('top', 0)} at the top, "
+                 f"{sum(copies.values())} in {len(copies)} channels")
+    for clock in sinks:
+        latest = collections.defaultdict(lambda: (None, -1.0))
+        for pin, arrival in sinks[clock]:
+            if arrival > latest[level(pin)][1]:
+                latest[level(pin)] = (pin, arrival)
+        if len(latest) > 1:
+            early = {place: min(arrival for pin, arrival in sinks[clock] if level(pin) == place) for place in latest}
+            for place in sorted(latest):
+                notes.append(f"{clock} at {place}: {early[place]:.3f} to {latest[place][1]:.3f} ns")
+
     counts = collections.Counter(pin for pins in sinks.values() for pin, _ in pins)
     unclocked = [pin for pin in registers if pin not in counts]
     shared = [pin for pin, count in counts.items() if count > 1]
@@ -103,11 +130,12 @@ def report(lines, failures, notes, path):
     print("\n".join(text))
 
 
-def run(args, def_file, spef, out):
-    rows, spef = layout.measure(SCRIPT, args, def_file, spef, out, os.path.join(out, "clock_sinks.tsv"))
-    lines, failures, notes = judge(rows)
+def run(args, paths, out):
+    rows = layout.measure(SCRIPT, args, paths, os.path.join(out, "clock_sinks.tsv"))
+    lines, failures, notes = judge(rows, paths)
+    notes = [f"{key:<16} {value}" for key, value in sorted(paths.items()) if value] + notes
     report(lines, failures, notes, os.path.join(out, "clock_tree.txt"))
-    return failures, spef
+    return failures
 
 
 # ------------------------------------------------------------------------------
@@ -120,20 +148,19 @@ def main():
     args = parser.parse_args()
 
     try:
-        failures, spef = run(args, args.def_file, args.spef, args.out)
+        os.chdir(layout.ROOT)
+        paths = layout.inputs(args)
+        failures = run(args, paths, args.out)
         if not args.faults:
             sys.exit(1 if failures else 0)
 
         faults = json.load(open(args.faults))
-        args.spef = spef
         planted_out = os.path.join(args.out, "planted")
         os.makedirs(planted_out, exist_ok=True)
-        def_file, planted_spef = layout.plant(faults, args, planted_out)
-        planted, _ = run(args, def_file, planted_spef, planted_out)
+        planted = run(args, layout.plant(faults, paths, planted_out), planted_out)
         sys.exit(0 if layout.check_faults(faults, failures, planted) else 1)
     except (layout.MeasureError, OSError, ValueError) as error:
-        layout.fail(str(error))
-
+        layout.fail("CLOCK TREE", str(error))
 
 if __name__ == "__main__":
     main()

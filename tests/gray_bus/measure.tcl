@@ -2,7 +2,7 @@
 # measure.tcl  Delay and arrival of every Gray pointer bit
 # ==============================================================================
 
-source [file join [file dirname [info script]] load_layout.tcl]
+source [file join [file dirname [info script]] .. flat_timing load.tcl]
 
 # The lane clocks share no period with core_clk, which every cross-clock path reports.
 suppress_message STA 1010
@@ -39,8 +39,10 @@ foreach {bus register stage} $buses {
       continue
     }
 
-    # Data path only: arrival at D less the clock arrival at the launching pin,
-    # which is what set_max_delay -ignore_clock_latency bounds.
+    # Data path only: arrival at D less the launching clock's latency as the
+    # path counts it, which is what set_max_delay -ignore_clock_latency bounds.
+    # The tree's own arrival at the launching pin is written beside it for the
+    # skew.
     set launch [get_pins -of_objects $cell -filter "is_register_clock == 1"]
     foreach capture [dict get $captures $lane,$bit] {
       set data [get_pins -of_objects $capture -filter "lib_pin_name == D"]
@@ -48,16 +50,13 @@ foreach {bus register stage} $buses {
       if {[llength $path] != 1} {
         continue
       }
-      set data_arrival [get_property [lindex [get_property $path points] end] arrival]
+      set data_arrival [sta::time_sta_ui [$path data_arrival_time]]
+      set start_arrival [sta::time_sta_ui [$path source_clk_latency]]
       set clock_arrival [get_property $launch arrival_max_rise]
-      puts $table [join [list path $bus $lane $bit $clock_arrival $data_arrival] \t]
+      puts $table [join [list path $bus $lane $bit $clock_arrival $start_arrival $data_arrival] \t]
     }
   }
 }
-
-# ------------------------------------------------------------------------------
-# End mark
-# ------------------------------------------------------------------------------
 
 puts $table end
 close $table

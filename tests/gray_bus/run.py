@@ -10,10 +10,10 @@ import math
 import os
 import sys
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flat_timing"))
 import layout
 
-SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "measure.tcl")
+SCRIPT = os.path.join("tests", "gray_bus", "measure.tcl")
 DELAY_LIMIT = 6.0
 SKEW_LIMIT = 1.0
 BUSES = (("write", "wr"), ("read", "rd"))
@@ -25,7 +25,7 @@ BUSES = (("write", "wr"), ("read", "rd"))
 
 def judge(rows, lanes, bits):
     """Return one line per bus, the set of failure labels and notes."""
-    rows, unannotated = layout.split_annotation(rows)
+    rows, _, unannotated = layout.split_rows(rows)
     sources = collections.defaultdict(list)
     captures = collections.defaultdict(list)
     paths = collections.defaultdict(list)
@@ -39,9 +39,12 @@ def judge(rows, lanes, bits):
         elif kind == "capture":
             captures[key].append(row[4])
         else:
+            if len(row) != 7:
+                raise layout.MeasureError(f"unreadable row {row}")
             clock = layout.number(row[4], f"{key} launch clock arrival")
-            arrival = layout.number(row[5], f"{key} data arrival")
-            paths[key].append((arrival - clock, arrival))
+            start = layout.number(row[5], f"{key} path start")
+            arrival = layout.number(row[6], f"{key} data arrival")
+            paths[key].append((arrival - start, clock + arrival - start))
 
     lines = []
     bit_lines = []
@@ -107,11 +110,12 @@ def report(lines, bit_lines, failures, notes, path):
     print("\n".join(text))
 
 
-def run(args, def_file, spef, out, lanes, bits):
-    rows, spef = layout.measure(SCRIPT, args, def_file, spef, out, os.path.join(out, "gray_bus.tsv"))
+def run(args, paths, out, lanes, bits):
+    rows = layout.measure(SCRIPT, args, paths, os.path.join(out, "gray_bus.tsv"))
     lines, bit_lines, failures, notes = judge(rows, lanes, bits)
+    notes = [f"{key:<16} {value}" for key, value in sorted(paths.items()) if value] + notes
     report(lines, bit_lines, failures, notes, os.path.join(out, "gray_bus.txt"))
-    return failures, spef
+    return failures
 
 
 # ------------------------------------------------------------------------------
@@ -124,24 +128,23 @@ def main():
     args = parser.parse_args()
 
     try:
+        os.chdir(layout.ROOT)
         lanes = layout.rtl_constant(os.path.join(layout.ROOT, "rtl", "puku_pkg.sv"), "LANES")
         depth = layout.rtl_constant(os.path.join(layout.ROOT, "rtl", "puku_lane_rx.sv"), "DEPTH")
         # A pointer has one bit more than the buffer address.
         bits = depth.bit_length()
-        failures, spef = run(args, args.def_file, args.spef, args.out, lanes, bits)
+        paths = layout.inputs(args)
+        failures = run(args, paths, args.out, lanes, bits)
         if not args.faults:
             sys.exit(1 if failures else 0)
 
         faults = json.load(open(args.faults))
-        args.spef = spef
         planted_out = os.path.join(args.out, "planted")
         os.makedirs(planted_out, exist_ok=True)
-        def_file, planted_spef = layout.plant(faults, args, planted_out)
-        planted, _ = run(args, def_file, planted_spef, planted_out, lanes, bits)
+        planted = run(args, layout.plant(faults, paths, planted_out), planted_out, lanes, bits)
         sys.exit(0 if layout.check_faults(faults, failures, planted) else 1)
     except (layout.MeasureError, OSError, ValueError) as error:
-        layout.fail(str(error))
-
+        layout.fail("GRAY BUS", str(error))
 
 if __name__ == "__main__":
     main()

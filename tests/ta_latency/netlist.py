@@ -170,6 +170,119 @@ def read_netlist(path, cells):
 
 
 # ------------------------------------------------------------------------------
+# Two levels made flat
+# ------------------------------------------------------------------------------
+
+BLOCK = "puku_channel"
+STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+DECLARATION = re.compile(r"^\s*(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|\w+)\s*;", re.M)
+SLICE = re.compile(r"^(\\\S+|\w+)\s*\[(\d+):(\d+)\]$")
+CONSTANT = re.compile(r"^\d*'[bh][01xz]+$")
+
+
+def widths(text):
+    found = {}
+    for kind, high, low, name in DECLARATION.findall(text):
+        found[clean(name)] = (kind, int(high), int(low)) if high else (kind, None, None)
+    return found
+
+
+def expand(expression, declared):
+    """Bits of a connection, most significant first; None for an open or constant bit."""
+    expression = expression.strip()
+    if not expression:
+        return []
+    if expression.startswith("{"):
+        return [bit for item in expression[1:-1].split(",") for bit in expand(item, declared)]
+    if CONSTANT.match(expression):
+        return [None] * len(expression.split("'")[1][1:])
+    match = SLICE.match(expression)
+    if match:
+        name, high, low = clean(match.group(1)), int(match.group(2)), int(match.group(3))
+        step = -1 if high >= low else 1
+        return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+    name = clean(expression)
+    kind, high, low = declared.get(name, (None, None, None))
+    if high is None:
+        return [name]
+    step = -1 if high >= low else 1
+    return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+
+
+def module_text(text, name):
+    match = re.search(r"^module\s+%s\s*\(" % name, text, re.M)
+    if not match:
+        raise NetlistError(f"no module {name}")
+    return text[match.start():text.index("endmodule", match.start())]
+
+
+def flatten(top_text, block_text, separator="."):
+    """The top with each copy of the block replaced by the block's cells, their
+    names prefixed with the copy's and its inner nets renamed alike."""
+    block = module_text(block_text, BLOCK)
+    header_end = block.index(");")
+    ports = {name: span for name, span in widths(block).items() if span[0] in ("input", "output", "inout")}
+    statements = [match for match in STATEMENT.finditer(block[header_end + 2:])
+                  if match.group(1) not in ("input", "output", "inout", "wire", "assign", "module")]
+    assigns = ASSIGN.findall(block)
+    declared = widths(top_text)
+
+    pieces = []
+    copies = []
+    cursor = 0
+    for match in STATEMENT.finditer(top_text):
+        if match.group(1) != BLOCK:
+            continue
+        copy = clean(match.group(2))
+        copies.append(copy)
+        outside = {}
+        for pin, expression in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", match.group(3)):
+            kind, high, low = ports.get(pin, (None, None, None))
+            if kind is None:
+                raise NetlistError(f"{copy} connects {pin}, which {BLOCK} lacks")
+            bits = expand(expression, declared)
+            names = [pin] if high is None else [f"{pin}[{bit}]" for bit in
+                                                 range(high, low - 1, -1) if high >= low]
+            if bits and len(bits) != len(names):
+                raise NetlistError(f"{copy} pin {pin}: {len(bits)} bits for {len(names)}")
+            for name, net in zip(names, bits):
+                if net is not None:
+                    outside[name] = net
+
+        def rename(net):
+            net = clean(net)
+            if net in outside:
+                return outside[net]
+            if CONSTANT.match(net):
+                return net
+            return f"{copy}{separator}{net}"
+
+        def connection(found):
+            pin, expression = found.group(1), found.group(2).strip()
+            if not expression:
+                return found.group(0)
+            bits = expand(expression, {})
+            if expression.startswith("{"):
+                inner = " , ".join(escaped(rename(bit)) if bit else "1'b0" for bit in bits)
+                return f".{pin}({{ {inner} }})"
+            return f".{pin}({escaped(rename(expression))})"
+
+        cells = []
+        for statement in statements:
+            body = re.sub(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|[^()]*?)\s*\)", connection, statement.group(3))
+            cells.append(f" {statement.group(1)} {escaped(copy + separator + clean(statement.group(2)))}({body});")
+        for target, source in assigns:
+            cells.append(f" assign {escaped(rename(target))} = {escaped(rename(source))};")
+        pieces.append(top_text[cursor:match.start()])
+        pieces.append("\n".join(cells) + "\n")
+        cursor = match.end()
+    pieces.append(top_text[cursor:])
+    if not copies:
+        raise NetlistError(f"the top holds no {BLOCK}")
+    return "".join(pieces), copies
+
+
+# ------------------------------------------------------------------------------
 # Planted edits
 # ------------------------------------------------------------------------------
 

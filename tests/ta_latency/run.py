@@ -14,8 +14,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist as gates
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-NETLIST = os.path.join(ROOT, "build", "flow", "routed", "puku_rng.v")
+NETLIST = os.path.join("build", "flow", "routed", "puku_rng.v")
+CHANNEL_NETLIST = os.path.join("build", "channel", "routed", "puku_channel.v")
 STAGE_LIMIT = 5
+STAGES = 3
 PHASE_BITS = 24
 GROUPS = ("ta_phase", "ta_chip", "ta_lock")
 
@@ -261,6 +263,9 @@ def judge(result, bits, channels):
             if high > STAGE_LIMIT:
                 failures.add(f"{group}:limit")
                 verdict.append("limit")
+            if (low, high) != (STAGES, STAGES):
+                failures.add(f"{group}:count")
+                verdict.append("count")
             if low != high:
                 failures.add(f"{group}:spread")
                 verdict.append("spread")
@@ -279,7 +284,7 @@ def judge(result, bits, channels):
 
 def report(rows, per_group, failures, notes, counts, path):
     text = [f"{'Channel':>7}  {'Port':<9} {'Bits':>4} {'Fewest':>6} {'Most':>5}  {'From':<42} Result",
-            f"{'':>7}  {'':<9} {'':>4} {'':>6} {'<= ' + str(STAGE_LIMIT):>5}"]
+            f"{'':>7}  {'':<9} {'':>4} {'= ' + str(STAGES):>6} {'= ' + str(STAGES):>5}"]
     for channel, group, count, low, high, sources, verdict in rows:
         low = "-" if low is None else low
         high = "-" if high is None else high
@@ -354,13 +359,16 @@ def fail(message):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", default=NETLIST, help="final netlist of the layout")
+    parser.add_argument("--netlist", default=NETLIST, help="routed netlist of the top")
+    parser.add_argument("--channel-netlist", default=CHANNEL_NETLIST,
+                        help="routed netlist of the channel; empty for a flat netlist")
     parser.add_argument("--liberty", action="append", help="Liberty for pin directions (repeat)")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "measure", "ta_latency"))
     parser.add_argument("--faults", help="plant these faults in copies; each must be caught")
     args = parser.parse_args()
 
     try:
+        os.chdir(ROOT)
         package = open(os.path.join(ROOT, "rtl", "puku_pkg.sv")).read()
         match = re.search(r"localparam\s+int\s+CHANNELS\s*=\s*(\d+)\s*;", package)
         if not match:
@@ -369,8 +377,16 @@ def main():
         cells = gates.read_liberty(args.liberty or gates.default_liberty())
         if not os.path.isfile(args.netlist):
             fail(f"missing netlist {args.netlist}")
+        text = open(args.netlist).read()
         print(f"netlist {args.netlist}, {channels} channels")
-        failures, netlist = measure(open(args.netlist).read(), cells, channels, args.out)
+        if args.channel_netlist:
+            if not os.path.isfile(args.channel_netlist):
+                fail(f"missing netlist {args.channel_netlist}")
+            text, copies = gates.flatten(text, open(args.channel_netlist).read())
+            print(f"channel netlist {args.channel_netlist}, {len(copies)} copies made flat")
+            if len(copies) != channels:
+                fail(f"{len(copies)} copies of the channel in the top, {channels} expected")
+        failures, netlist = measure(text, cells, channels, args.out)
         if not args.faults:
             sys.exit(1 if failures else 0)
         faults = json.load(open(args.faults))

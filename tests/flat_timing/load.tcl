@@ -1,55 +1,56 @@
 # ==============================================================================
-# load_layout.tcl  Routed layout and parasitics at the slow corner
+# load.tcl  Both levels linked flat, with parasitics of one corner
 # ==============================================================================
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 
 # ------------------------------------------------------------------------------
-# Views
+# Libraries of the corner
 # ------------------------------------------------------------------------------
 
-# The routed DEF names the via rules of the technology LEF that the layout was
-# made with, so that file comes from the caller.
-read_lef $::env(TECH_LEF)
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_liberty $kit/sg13g2_stdcell/lib/$::env(CELL_CORNER).lib
 foreach sram $srams {
-  read_lef $kit/sg13g2_sram/lef/$sram.lef
-}
-
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach sram $srams {
-  read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+  read_liberty $kit/sg13g2_sram/lib/${sram}_$::env(SRAM_CORNER).lib
 }
 
 # ------------------------------------------------------------------------------
-# Layout and constraints
+# Netlists
 # ------------------------------------------------------------------------------
 
-read_def $::env(LAYOUT_DEF)
+# The channel's netlist takes the place of its timing model, so every copy is
+# timed through its own cells.
+read_verilog $::env(TOP_NETLIST)
+if {$::env(CHANNEL_NETLIST) ne ""} {
+  read_verilog $::env(CHANNEL_NETLIST)
+}
+link_design puku_rng
+
+set channels [get_cells -quiet -hierarchical -filter "ref_name == puku_channel"]
+
+# ------------------------------------------------------------------------------
+# Constraints and parasitics
+# ------------------------------------------------------------------------------
 
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
+write_sdc -no_timestamp $::env(SDC_AS_READ)
 
-# ------------------------------------------------------------------------------
-# Parasitics
-# ------------------------------------------------------------------------------
-
-# The SDC is read first because a load set after the SPEF is timed wrongly.
-# Parasitics that extract_parasitics leaves in the database do not reach the
-# timer, so they are written out and read back.
-if {$::env(LAYOUT_SPEF) eq ""} {
-  extract_parasitics -ext_model_file $::env(RC_RULES)
-  write_spef $::env(EXTRACTED_SPEF)
-  set ::env(LAYOUT_SPEF) $::env(EXTRACTED_SPEF)
+# The SDC comes first because a load set after the SPEF is timed wrongly.
+read_spef $::env(TOP_SPEF)
+foreach channel $channels {
+  read_spef -path [get_full_name $channel] $::env(CHANNEL_SPEF)
 }
-read_spef $::env(LAYOUT_SPEF)
 
 # ------------------------------------------------------------------------------
-# Annotation
+# Table and annotation
 # ------------------------------------------------------------------------------
 
 set table [open $::env(MEASURE_TABLE) w]
+
+foreach channel $channels {
+  puts $table [join [list channel [get_full_name $channel]] \t]
+}
 
 sta::with_output_to_variable annotation {
   report_parasitic_annotation -report_unannotated
