@@ -5,6 +5,7 @@
 
 import argparse
 import collections
+import json
 import os
 import re
 import sys
@@ -15,7 +16,10 @@ SRAMS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist",
          "RM_IHPSG13_1P_256x48_c2_bm_bist"]
 LEFS = [os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")] + [
     os.path.join(KIT, "sg13g2_sram", "lef", f"{name}.lef") for name in SRAMS]
-DEF = os.path.join(ROOT, "build", "flow", "routed", "puku_rng.def")
+TOP_DEF = os.path.join("build", "flow", "routed", "puku_rng.def")
+CHANNEL_DEF = os.path.join("build", "channel", "routed", "puku_channel.def")
+BLOCK = "puku_channel"
+COPIES = 8
 UTILIZATION_TARGET = 62.0
 EXCLUDED = ("CORE SPACER", "CORE WELLTAP")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
@@ -90,7 +94,7 @@ def is_buffer(macro):
 def read_def(path):
     if not os.path.isfile(path):
         raise MeasureError(f"missing DEF {path}")
-    layout = {"dbu": None, "die": None, "rows": [], "components": [], "clock_pins": set()}
+    layout = {"dbu": None, "die": None, "rows": [], "components": [], "blocks": [], "clock_pins": set()}
     section = None
     statement = []
     pins = []
@@ -123,6 +127,9 @@ def read_def(path):
                                if word in ("PLACED", "FIXED", "COVER")), None)
                 source = statement[statement.index("SOURCE") + 1] if "SOURCE" in statement else "NETLIST"
                 layout["components"].append((statement[1], statement[2], source, placed is not None))
+                if statement[2] == BLOCK and placed is not None:
+                    place = (statement[placed + 2], statement[placed + 3], statement[placed + 5])
+                    layout["blocks"].append((statement[1], statement[2], source, True, place))
             statement = []
         else:
             # Only the connections and the USE of a net are read, not its wires.
@@ -165,7 +172,7 @@ def core_box(layout, sites):
 # Areas
 # ------------------------------------------------------------------------------
 
-def measure(layout, masters, sites):
+def measure(layout, masters):
     areas = collections.Counter()
     counts = collections.Counter()
     unknown = collections.Counter()
@@ -175,6 +182,10 @@ def measure(layout, masters, sites):
         driving[name].add(pin)
 
     for name, master_name, source, placed in layout["components"]:
+        if master_name == BLOCK:
+            areas["channel"] += 0.0
+            counts["channel"] += 1
+            continue
         master = masters.get(master_name)
         if master is None:
             unknown[master_name] += 1
@@ -200,60 +211,179 @@ def measure(layout, masters, sites):
     return areas, counts
 
 
-def report(path, def_file, core, areas, counts):
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+def die_size(layout):
+    x0, y0, x1, y1 = (value / layout["dbu"] for value in layout["die"])
+    return x1 - x0, y1 - y0
+
+
+def channel_outlines(layout, size):
+    """Outlines of the channel copies in the top, from their placement and orientation."""
+    outlines = []
+    dbu = layout["dbu"]
+    for name, master, _, _, place in layout["blocks"]:
+        x, y, orientation = float(place[0]) / dbu, float(place[1]) / dbu, place[2]
+        width, height = size if orientation in ("N", "S", "FN", "FS") else size[::-1]
+        outlines.append((name, (x, y, x + width, y + height)))
+    return outlines
+
+
+def overlap(box, clip):
+    width = min(box[2], clip[2]) - max(box[0], clip[0])
+    height = min(box[3], clip[3]) - max(box[1], clip[1])
+    return max(width, 0.0) * max(height, 0.0)
+
+
+# ------------------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------------------
+
+def level_rows(label, core, areas, counts):
     cells = areas["logic"] + areas["clock tree"] + areas["repair"]
-    rows = [
-        ("Standard cells, all",                        counts["logic"] + counts["clock tree"] + counts["repair"], cells),
-        ("Clock tree buffers",                         counts["clock tree"], areas["clock tree"]),
-        ("Repair buffers and delay cells",             counts["repair"], areas["repair"]),
-        ("Standard cells without tree and repair",     counts["logic"], areas["logic"]),
-        ("Macros",                                     counts["macro"], areas["macro"]),
-        ("Fill cells, not counted",                    counts["fill"], areas["fill"]),
-    ]
-    text = [f"layout {def_file}",
-            f"core {core[0]:.2f} {core[1]:.2f} {core[2]:.2f} {core[3]:.2f} um, "
-            f"{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {core_area / 1e6:.4f} mm2",
-            "",
-            f"{'Group':<42} {'Cells':>8} {'Area (um2)':>13} {'Of core':>8}"]
-    for label, count, area in rows:
-        text.append(f"{label:<42} {count:>8} {area:>13.1f} {100 * area / core_area:>7.2f}%")
-    used = cells + areas["macro"]
+    return [
+        (f"{label}: standard cells, all", counts["logic"] + counts["clock tree"] + counts["repair"], cells),
+        (f"{label}: clock tree buffers", counts["clock tree"], areas["clock tree"]),
+        (f"{label}: repair buffers and delay cells", counts["repair"], areas["repair"]),
+        (f"{label}: SRAM macros", counts["macro"], areas["macro"]),
+        (f"{label}: fill cells, not counted", counts["fill"], areas["fill"]),
+    ], cells + areas["macro"]
+
+
+def measure_levels(top_def, channel_def, masters, sites):
+    channel = read_def(channel_def)
+    channel_core = core_box(channel, sites)
+    channel_areas, channel_counts = measure(channel, masters)
+    if channel_counts["channel"]:
+        raise MeasureError(f"{channel_def} holds a copy of {BLOCK}")
+    size = die_size(channel)
+
+    top = read_def(top_def)
+    top_core = core_box(top, sites)
+    top_areas, top_counts = measure(top, masters)
+    outlines = channel_outlines(top, size)
+    if len(outlines) != COPIES:
+        raise MeasureError(f"{top_def} places {len(outlines)} copies of {BLOCK}, {COPIES} expected")
+
+    area = lambda box: (box[2] - box[0]) * (box[3] - box[1])
+    covered = sum(overlap(box, top_core) for _, box in outlines)
+    own_core = area(top_core) - covered
+    channel_rows, channel_used = level_rows("channel", channel_core, channel_areas, channel_counts)
+    top_rows, top_used = level_rows("top", top_core, top_areas, top_counts)
+    flat_used = top_used + COPIES * channel_used
+
+    figures = {
+        "channel": (channel_used, area(channel_core), UTILIZATION_TARGET),
+        "top": (top_used, own_core, None),
+        "flat": (flat_used, area(top_core), UTILIZATION_TARGET),
+    }
+    return {"figures": figures, "rows": channel_rows + top_rows, "channel_core": channel_core,
+            "top_core": top_core, "outlines": outlines, "size": size,
+            "cells": {"channel": channel_areas, "top": top_areas}}
+
+
+def report(path, sources, result):
+    text = [f"{name:<12} {value}" for name, value in sources]
+    core = result["channel_core"]
+    text.append(f"channel core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, outline "
+                f"{result['size'][0]:.2f} x {result['size'][1]:.2f} um")
+    core = result["top_core"]
+    text.append(f"top core     {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
+                f"{len(result['outlines'])} channel outlines")
     text.append("")
-    text.append(f"FIGURE core_area_um2 {core_area:.1f}")
-    text.append(f"FIGURE cell_area_um2 {cells:.1f}")
-    text.append(f"FIGURE cell_area_no_tree_repair_um2 {areas['logic']:.1f}")
-    text.append(f"FIGURE clock_tree_area_um2 {areas['clock tree']:.1f}")
-    text.append(f"FIGURE repair_area_um2 {areas['repair']:.1f}")
-    text.append(f"FIGURE macro_area_um2 {areas['macro']:.1f}")
-    text.append(f"FIGURE utilization_pct {100 * used / core_area:.2f}")
-    text.append(f"FIGURE utilization_no_tree_repair_pct {100 * (areas['logic'] + areas['macro']) / core_area:.2f}")
-    verdict = "PASS" if 100 * used / core_area <= UTILIZATION_TARGET else \
-        f"FAIL {100 * used / core_area:.2f}% above {UTILIZATION_TARGET:.0f}%"
-    text.append(f"UTILIZATION {verdict}")
+    text.append(f"{'Group':<44} {'Cells':>8} {'Area (um2)':>13}")
+    for label, count, area in result["rows"]:
+        text.append(f"{label:<44} {count:>8} {area:>13.1f}")
+    text.append("")
+    text.append(f"{'Level':<8} {'Used (um2)':>13} {'Core (um2)':>13} {'Utilization':>12} {'Limit':>6}  Result")
+    failures = set()
+    descriptions = {
+        "channel": "channel cells and SRAM over the channel core",
+        "top": "top cells and SRAMs over the top core less the channel outlines",
+        "flat": "all cells and SRAMs, each channel by its contents, over the top core",
+    }
+    for level, (used, core_area, limit) in result["figures"].items():
+        percent = 100 * used / core_area
+        verdict = "reported"
+        if limit is not None:
+            verdict = "pass" if percent <= limit else "FAIL"
+            if percent > limit:
+                failures.add(level)
+        text.append(f"{level:<8} {used:>13.1f} {core_area:>13.1f} {percent:>11.2f}% "
+                    f"{'' if limit is None else format(limit, '.0f') + '%':>6}  {verdict}")
+    text.extend(f"{level:<8} {description}" for level, description in descriptions.items())
+    text.append("")
+    for level, (used, core_area, _) in result["figures"].items():
+        text.append(f"FIGURE utilization_{level}_pct {100 * used / core_area:.2f}")
+    text.append("UTILIZATION " + ("PASS" if not failures else "FAIL " + " ".join(sorted(failures))))
     open(path, "w").write("\n".join(text) + "\n")
     print("\n".join(text))
-    return verdict == "PASS"
+    return failures
+
+
+# ------------------------------------------------------------------------------
+# Planted faults
+# ------------------------------------------------------------------------------
+
+def overfill(source, target, fault, masters, sites):
+    """Copy the channel's DEF with cells added until its utilization reaches the fault's figure."""
+    layout = read_def(source)
+    core = core_box(layout, sites)
+    areas, _ = measure(layout, masters)
+    used = areas["logic"] + areas["clock tree"] + areas["repair"] + areas["macro"]
+    width, height = masters[fault["master"]]["size"]
+    wanted = fault["percent"] / 100 * (core[2] - core[0]) * (core[3] - core[1])
+    count = max(0, int((wanted - used) / (width * height)) + 1)
+    x, y = int(core[0] * layout["dbu"]), int(core[1] * layout["dbu"])
+    added = [f"    - planted_fill_{index} {fault['master']} + PLACED ( {x} {y} ) N ;\n" for index in range(count)]
+    with open(target, "w") as output:
+        for line in open(source):
+            words = line.split()
+            if words[:1] == ["COMPONENTS"] and len(words) >= 2:
+                line = f"COMPONENTS {int(words[1]) + count} ;\n"
+            elif words[:2] == ["END", "COMPONENTS"]:
+                output.writelines(added)
+            output.write(line)
+    print(f"planted: {count} cells {fault['master']} added to the channel")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", default=DEF, help="routed DEF")
+    parser.add_argument("--top-def", default=TOP_DEF, help="routed DEF of the top")
+    parser.add_argument("--channel-def", default=CHANNEL_DEF, help="routed DEF of the channel")
     parser.add_argument("--lef", action="append", help="cell and macro LEF (repeat); the kit's by default")
-    parser.add_argument("--out", default=os.path.join(ROOT, "build", "measure", "utilization"))
+    parser.add_argument("--out", default=os.path.join("build", "measure", "utilization"))
+    parser.add_argument("--faults", help="plant these faults in copies; each must be caught")
     args = parser.parse_args()
 
     try:
+        os.chdir(ROOT)
         masters, sites = read_lefs(args.lef or LEFS)
-        layout = read_def(args.def_file)
-        core = core_box(layout, sites)
-        areas, counts = measure(layout, masters, sites)
         os.makedirs(args.out, exist_ok=True)
-        passed = report(os.path.join(args.out, "utilization.txt"), args.def_file, core, areas, counts)
-    except (MeasureError, OSError, ValueError, IndexError) as error:
+        sources = [("top DEF", args.top_def), ("channel DEF", args.channel_def)]
+        result = measure_levels(args.top_def, args.channel_def, masters, sites)
+        failures = report(os.path.join(args.out, "utilization.txt"), sources, result)
+        if not args.faults:
+            sys.exit(1 if failures else 0)
+
+        caught = 0
+        faults = json.load(open(args.faults))
+        for index, fault in enumerate(faults):
+            if fault["kind"] != "overfill_channel":
+                raise MeasureError(f"unknown fault kind {fault['kind']}")
+            folder = os.path.join(args.out, f"planted_{index}")
+            os.makedirs(folder, exist_ok=True)
+            planted = os.path.join(folder, "planted_channel.def")
+            overfill(args.channel_def, planted, fault, masters, sites)
+            found = report(os.path.join(folder, "utilization.txt"), [("top DEF", args.top_def),
+                           ("channel DEF", planted)], measure_levels(args.top_def, planted, masters, sites))
+            label = fault["caught_by"]
+            ok = label not in failures and label in found
+            caught += ok
+            print(f"{'caught' if ok else 'MISSED'}  {fault['kind']} to {fault['percent']}% by {label}")
+        print(f"faults caught: {caught} of {len(faults)}")
+        sys.exit(0 if caught == len(faults) else 1)
+    except (MeasureError, OSError, ValueError, IndexError, KeyError) as error:
         print(f"UTILIZATION FAIL {error}")
         sys.exit(2)
-    sys.exit(0 if passed else 1)
 
 
 if __name__ == "__main__":
