@@ -24,20 +24,23 @@ def fail(message):
 
 def main():
     parser = argparse.ArgumentParser(description="Check that no control output is unknown after reset.")
-    parser.add_argument("--netlist", help="netlist (.v), database (.odb) or DEF in place of the RTL")
+    parser.add_argument("--netlist", help="netlist (.v), database (.odb) or DEF of the top in place of the RTL")
+    parser.add_argument("--channel-netlist", help="netlist of the channel, with --netlist")
     parser.add_argument("--skip-reset", choices=RESETS, default="none",
                         help="plant a fault: never assert this reset")
     parser.add_argument("--run-us", type=float, default=20.0,
                         help="traffic after the host accesses, in microseconds")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cases", help="run every planted fault of this file and expect each caught")
-    parser.add_argument("--out", default="build/testscripts/four_state")
+    parser.add_argument("--out", default="build/measure/four_state")
     args = parser.parse_args()
 
     if args.cases:
         options = ["--run-us", str(args.run_us), "--seed", str(args.seed)]
         if args.netlist:
             options += ["--netlist", args.netlist]
+        if args.channel_netlist:
+            options += ["--channel-netlist", args.channel_netlist]
         return run_cases(args.cases, options, args.out)
 
     design = json.load(open("design.json"))
@@ -52,6 +55,11 @@ def main():
             fail(f"missing {args.netlist}")
         sources = ["rtl/puku_pkg.sv", write_netlist(args.netlist, args.out)]
         print(f"design {args.netlist}")
+        if args.channel_netlist:
+            if not os.path.exists(args.channel_netlist):
+                fail(f"missing {args.channel_netlist}")
+            sources.append(args.channel_netlist)
+            print(f"channel {args.channel_netlist}")
     else:
         sources = design["files"]
         print("design RTL")

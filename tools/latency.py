@@ -18,6 +18,8 @@ sys.path.insert(0, os.path.join(ROOT, "tests", "ta_latency"))
 import netlist as gates
 
 NETLIST = os.path.join("build", "flow", "routed", "puku_rng.v")
+CHANNEL_NETLIST = os.path.join("build", "channel", "routed", "puku_channel.v")
+CHANNEL_DESIGN = os.path.join("designs", "puku_channel.json")
 RUN = "+test=latency"
 TIME_LIMIT_S = 900
 
@@ -44,7 +46,11 @@ def figure(lines, name):
 
 def main():
     parser = argparse.ArgumentParser(description="Release latency over 20 resets on a netlist.")
-    parser.add_argument("--netlist", default=NETLIST, help="netlist (.v), database (.odb) or DEF")
+    parser.add_argument("--netlist", default=NETLIST, help="netlist (.v), database (.odb) or DEF of the top")
+    parser.add_argument("--channel-netlist", default=CHANNEL_NETLIST,
+                        help="netlist of the channel; empty for a single level")
+    parser.add_argument("--channel-rtl", action="store_true",
+                        help="simulate the channel from its RTL in place of its netlist")
     parser.add_argument("--delay-register", metavar="REGISTER",
                         help="plant a fault: make this register a two-stage delay in a copy")
     parser.add_argument("--cases", help="run every planted fault of this file and expect each caught")
@@ -52,7 +58,8 @@ def main():
     args = parser.parse_args()
 
     if args.cases:
-        return run_cases(args.cases, ["--netlist", args.netlist], args.out)
+        options = ["--netlist", args.netlist, "--channel-netlist", args.channel_netlist]
+        return run_cases(args.cases, options + (["--channel-rtl"] if args.channel_rtl else []), args.out)
 
     design = json.load(open("design.json"))
     bench = design["bench"]
@@ -64,11 +71,21 @@ def main():
     rounds = int(bench_constant("tb/puku_tb_pkg.sv", "LATENCY_ROUNDS"))
     spread_limit = bench_constant("tb/puku_tb_regs.sv", "LATENCY_SPREAD_CYCLES")
     latency_limit = bench_constant("tb/puku_tb_regs.sv", "LATENCY_LIMIT_CYCLES")
-    for path in [args.netlist, "rtl/puku_pkg.sv"] + MODELS + bench["files"]:
+    # The channel's RTL stands in for its netlist only when asked.
+    channel = []
+    if args.channel_rtl:
+        if not os.path.exists(CHANNEL_DESIGN):
+            fail(f"missing {CHANNEL_DESIGN}")
+        channel = [name for name in json.load(open(CHANNEL_DESIGN))["files"] if not name.endswith("puku_pkg.sv")]
+    elif args.channel_netlist:
+        channel = [args.channel_netlist]
+    for path in [args.netlist, "rtl/puku_pkg.sv"] + channel + MODELS + bench["files"]:
         if not os.path.exists(path):
             fail(f"missing {path}")
     os.makedirs(args.out, exist_ok=True)
     print(f"design {args.netlist}")
+    for name in channel:
+        print(f"channel {name}")
 
     # Netlist
     netlist = write_netlist(args.netlist, args.out)
@@ -92,7 +109,7 @@ def main():
             defines = dict(item.split("=", 1) if "=" in item else (item, "1") for item in defines)
         for name, value in defines.items():
             out.write(f"+define+{name}={value}\n")
-        for name in ["rtl/puku_pkg.sv", netlist] + MODELS + bench["files"]:
+        for name in ["rtl/puku_pkg.sv", netlist] + channel + MODELS + bench["files"]:
             out.write(os.path.abspath(name) + "\n")
 
     # Run

@@ -11,6 +11,10 @@ import subprocess
 import sys
 import time
 
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+sys.path.insert(0, os.path.join(ROOT, "tests", "ta_latency"))
+import netlist as gates
+
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 SRAMS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist",
          "RM_IHPSG13_1P_256x48_c2_bm_bist"]
@@ -23,9 +27,11 @@ LEFS = [f"{KIT}/sg13g2_stdcell/lef/sg13g2_tech.lef",
         f"{KIT}/sg13g2_stdcell/lef/sg13g2_stdcell.lef"] + [
     f"{KIT}/sg13g2_sram/lef/{name}.lef" for name in SRAMS]
 
-# Latest stage first
-STAGES = ["6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb"]
-TIME_LIMIT_S = 600
+TIME_LIMIT_S = 1200
+CHANNEL_CHAINS = 2
+CORE_CHAINS = 16
+MODE_PORTS = {"scan_en", "test_mode"}
+INSIDE = re.compile(r"^g_channel\[\d+\]\.u_channel\.")
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
@@ -39,18 +45,6 @@ def fail(message):
 # ------------------------------------------------------------------------------
 # Netlist
 # ------------------------------------------------------------------------------
-
-def default_design(flow_build):
-    results = os.path.join(flow_build, "orfs", "results", "ihp-sg13g2", "puku_rng", "base")
-    # A later stage left from an earlier placement is passed over.
-    placed = os.path.join(results, "3_place.odb")
-    if not os.path.exists(placed):
-        fail(f"no placed database in {results}")
-    for stage in STAGES:
-        path = os.path.join(results, stage)
-        if os.path.exists(path) and os.path.getmtime(path) >= os.path.getmtime(placed):
-            return path
-
 
 def write_netlist(design, out):
     netlist = os.path.join(out, "netlist.v")
@@ -110,6 +104,87 @@ def read_chains(report):
 def port_width(text, name):
     match = re.search(rf"^\s*output\s+\[(\d+):0\]\s+{name}\s*;", text, re.M)
     return int(match.group(1)) + 1 if match else 0
+
+
+def reaches_port(netlist, cells, net, ports, depth=0):
+    """True when a net is a port of the set or is driven from one through buffers."""
+    net, drivers = resolve(netlist, net)
+    if net in ports:
+        return True
+    if depth > 24 or len(drivers) != 1:
+        return False
+    instance, _ = drivers[0]
+    master, pins, _ = netlist.instances[instance]
+    cell = cells[master]
+    if cell.sequential or len(cell.inputs) != 1:
+        return False
+    return any(reaches_port(netlist, cells, item, ports, depth + 1)
+               for pin in cell.inputs for item in pins.get(pin, []))
+
+
+def resolve(netlist, net):
+    seen = set()
+    while net in netlist.aliases and net not in seen:
+        seen.add(net)
+        net = netlist.aliases[net]
+    return net, netlist.drivers.get(net, [])
+
+
+def trace_chain(netlist, cells, chain):
+    """Flops from scan_in[chain] to scan_out[chain], followed backwards through
+    each flop's scan input, in the netlist made flat."""
+    net = f"scan_out[{chain}]"
+    flops = []
+    for _ in range(100000):
+        net, drivers = resolve(netlist, net)
+        if net == f"scan_in[{chain}]":
+            return flops[::-1]
+        if net in netlist.inputs:
+            raise gates.NetlistError(f"chain {chain} starts at {net}")
+        if len(drivers) != 1:
+            raise gates.NetlistError(f"chain {chain}: net {net} has {len(drivers)} drivers")
+        instance, _ = drivers[0]
+        master, pins, _ = netlist.instances[instance]
+        cell = cells[master]
+        if cell.sequential and not cell.clock_gate and not cell.memory:
+            if "SCD" not in pins:
+                raise gates.NetlistError(f"chain {chain} passes {instance} ({master}), which has no scan input")
+            flops.append(instance)
+            net = pins["SCD"][0]
+            continue
+        inputs = [item for pin in sorted(cell.inputs) for item in pins.get(pin, [])]
+        candidates = [item for item in inputs if not reaches_port(netlist, cells, item, MODE_PORTS)]
+        if cell.sequential or len(candidates) != 1:
+            raise gates.NetlistError(f"chain {chain}: cannot follow the scan path through {instance} ({master})")
+        net = candidates[0]
+    raise gates.NetlistError(f"chain {chain} does not end")
+
+
+def traced_lengths(text, channel_text, width):
+    cells = gates.read_liberty(gates.default_liberty())
+    if channel_text:
+        text, _ = gates.flatten(text, channel_text)
+    netlist = gates.Netlist(text, cells)
+    return {chain: trace_chain(netlist, cells, chain) for chain in range(width)}
+
+
+def check_report(chains, channel_chains, traced):
+    """Each chain's length in the reports must be the one that the netlist holds."""
+    problems = []
+    for chain, entry in sorted(chains.items()):
+        length = len(traced[chain])
+        allowed = {entry["length"]}
+        if channel_chains and chain < CORE_CHAINS:
+            allowed.add(entry["length"] + channel_chains[chain % CHANNEL_CHAINS]["length"])
+        if length not in allowed:
+            problems.append(f"chain {chain}: the reports give {sorted(allowed)}, the netlist holds {length} flops")
+        inside = sum(1 for flop in traced[chain] if INSIDE.match(flop))
+        if channel_chains and chain < CORE_CHAINS and inside != channel_chains[chain % CHANNEL_CHAINS]["length"]:
+            problems.append(f"chain {chain}: {inside} flops in a channel, the channel's chain "
+                            f"{chain % CHANNEL_CHAINS} has {channel_chains[chain % CHANNEL_CHAINS]['length']}")
+        if channel_chains and traced[chain] and (INSIDE.match(traced[chain][0]) or INSIDE.match(traced[chain][-1])):
+            problems.append(f"chain {chain} begins or ends inside a channel")
+    return problems
 
 
 # ------------------------------------------------------------------------------
@@ -184,48 +259,74 @@ def run_cases(cases, options, out):
 
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain.")
-    parser.add_argument("--flow-build", default="build/flow",
-                        help="flow build folder that holds the databases and scan report")
-    parser.add_argument("--design", help="netlist (.v), database (.odb) or DEF to simulate")
-    parser.add_argument("--chains", help="scan chain report of the flow")
+    parser.add_argument("--design", default="build/flow/routed/puku_rng.v",
+                        help="netlist (.v), database (.odb) or DEF of the top")
+    parser.add_argument("--chains", default="build/flow/reports/scan_chains.txt",
+                        help="scan chain report of the top")
+    parser.add_argument("--channel-netlist", default="build/channel/routed/puku_channel.v",
+                        help="netlist of the channel; empty for a single level")
+    parser.add_argument("--channel-chains", default="build/channel/reports/scan_chains.txt",
+                        help="scan chain report of the channel")
     parser.add_argument("--skip-flop", type=int, metavar="CHAIN",
-                        help="plant a fault: drop one flop from this chain in a copy of the netlist")
+                        help="plant a fault: drop one flop from this top chain in a copy of the netlist")
+    parser.add_argument("--skip-channel-flop", type=int, metavar="CHAIN",
+                        help="plant a fault: drop one flop from this channel chain in a copy of its netlist")
     parser.add_argument("--cases", help="run every planted fault of this file and expect each caught")
-    parser.add_argument("--out", default="build/testscripts/scan_shift")
+    parser.add_argument("--out", default="build/measure/scan_shift")
     args = parser.parse_args()
 
     if args.cases:
-        options = ["--flow-build", args.flow_build]
-        for name in ("design", "chains"):
-            if getattr(args, name):
-                options += [f"--{name}", getattr(args, name)]
+        options = []
+        for name in ("design", "chains", "channel_netlist", "channel_chains"):
+            options += [f"--{name.replace('_', '-')}", getattr(args, name)]
         return run_cases(args.cases, options, args.out)
 
-    design = args.design or default_design(args.flow_build)
-    report = args.chains or os.path.join(args.flow_build, "reports", "scan_chains.txt")
-    for path in (design, report, "rtl/puku_pkg.sv", *MODELS):
+    inputs = [args.design, args.chains, "rtl/puku_pkg.sv", *MODELS]
+    if args.channel_netlist:
+        inputs += [args.channel_netlist, args.channel_chains]
+    for path in inputs:
         if not os.path.exists(path):
             fail(f"missing {path}")
     os.makedirs(args.out, exist_ok=True)
-    print(f"design {design}")
-    print(f"chains {report}")
+    print(f"design {args.design}")
+    print(f"chains {args.chains}")
+    if args.channel_netlist:
+        print(f"channel {args.channel_netlist}")
+        print(f"channel chains {args.channel_chains}")
 
-    # Netlist and chains
-    netlist = write_netlist(design, args.out)
+    # Netlists and chains
+    netlist = write_netlist(args.design, args.out)
     text = open(netlist).read()
-    chains = read_chains(report)
+    channel_text = open(args.channel_netlist).read() if args.channel_netlist else ""
+    chains = read_chains(args.chains)
+    channel_chains = read_chains(args.channel_chains) if args.channel_netlist else {}
     width = port_width(text, "scan_out")
     if not chains:
-        fail(f"no chains in {report}")
+        fail(f"no chains in {args.chains}")
     if width == 0:
         fail("the netlist has no scan_out port")
     if set(chains) != set(range(width)):
         fail(f"the report lists chains {sorted(chains)}, the netlist has {width} scan outputs")
+    if args.channel_netlist and set(channel_chains) != set(range(CHANNEL_CHAINS)):
+        fail(f"the channel's report lists chains {sorted(channel_chains)}, {CHANNEL_CHAINS} expected")
     instances = read_instances(text)
     for chain, entry in sorted(chains.items()):
         for end in ("first", "last"):
             if entry[end] not in instances:
                 fail(f"chain {chain}: {entry[end]} of the report is not in the netlist")
+
+    # The lengths come from the netlists as built, followed through every
+    # channel copy, and must agree with both reports.
+    try:
+        traced = traced_lengths(text, channel_text, width)
+    except gates.NetlistError as error:
+        fail(str(error))
+    problems = check_report(chains, channel_chains, traced)
+    for problem in problems:
+        print(problem)
+    if problems:
+        fail(f"{len(problems)} chains differ from their reports")
+    lengths = {chain: len(flops) for chain, flops in traced.items()}
 
     if args.skip_flop is not None:
         if args.skip_flop not in chains:
@@ -234,19 +335,29 @@ def main():
         netlist = os.path.join(args.out, "netlist_fault.v")
         with open(netlist, "w") as target:
             target.write(text)
+    channel_netlist = args.channel_netlist
+    if args.skip_channel_flop is not None:
+        if args.skip_channel_flop not in channel_chains:
+            fail(f"no channel chain {args.skip_channel_flop}")
+        channel_text = skip_flop(channel_text, read_instances(channel_text), args.skip_channel_flop,
+                                 channel_chains[args.skip_channel_flop]["last"])
+        channel_netlist = os.path.join(args.out, "channel_fault.v")
+        with open(channel_netlist, "w") as target:
+            target.write(channel_text)
 
     # File list
     files = os.path.join(args.out, "files.f")
     with open(files, "w") as out:
         out.write("+define+FUNCTIONAL\n")
-        for name in ["rtl/puku_pkg.sv", netlist] + MODELS + ["tests/scan_shift/scan_shift_tb.sv"]:
+        sources = ["rtl/puku_pkg.sv", netlist] + ([channel_netlist] if channel_netlist else [])
+        for name in sources + MODELS + ["tests/scan_shift/scan_shift_tb.sv"]:
             out.write(os.path.abspath(name) + "\n")
 
     # Run
-    lengths = [f"+length{chain}={entry['length']}" for chain, entry in sorted(chains.items())]
+    plusargs = [f"+length{chain}={length}" for chain, length in sorted(lengths.items())]
     log = os.path.join(args.out, "scan_shift.log")
     command = ["poppy", "sim", "-f", files, "--top", "scan_shift_tb", "--timescale", "1ns/1ps",
-               "-nospecify", "--threads", "2", "--seed", "1"] + lengths
+               "-nospecify", "--threads", "2", "--seed", "1"] + plusargs
     start = time.time()
     try:
         with open(log, "w") as output:
@@ -269,7 +380,11 @@ def main():
         fail(f"{width - len(passed & set(range(width)))} of {width} chains")
     if passed != set(range(width)):
         fail(f"chains {sorted(set(range(width)) - passed)} not shown passing")
-    print(f"SCAN SHIFT PASS {width} chains, longest {max(entry['length'] for entry in chains.values())}")
+    inside = sum(1 for flops in traced.values() for flop in flops if INSIDE.match(flop))
+    print(f"FIGURE scan_chains {width}")
+    print(f"FIGURE scan_longest_chain {max(lengths.values())}")
+    print(f"SCAN SHIFT PASS {width} chains, longest {max(lengths.values())}, "
+          f"{inside} of {sum(lengths.values())} flops inside channels")
     return 0
 
 
