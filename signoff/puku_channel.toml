@@ -1,0 +1,77 @@
+# ==============================================================================
+# puku_channel.toml  Sign-off configuration of the hardened channel
+# ==============================================================================
+
+include = "signoff/puku_channel.limits.toml"
+design  = "designs/puku_channel.json"
+
+# Flow results, which a run can point elsewhere with -D
+[vars]
+synth  = "build/channel/synth/puku_channel.v"
+layout = "build/channel/routed/puku_channel.def"
+gds    = "build/channel/routed/puku_channel.gds"
+
+[files]
+synth = "$synth"
+def   = "$layout"
+gds   = "$gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/puku_channel_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/puku_channel_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# The top drives every input with its own register or buffer tree and takes
+# every output into a register, so the budgets count from the mean clock
+# arrival in both modes.
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name      = ["in_*", "reg_*", "irq", "tap_*", "ta_*"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name     = ["core_rst_n", "scan_en"]
+input_ns = [0.0, 3.0]
+
+# The top's flip-flops on either side of a channel chain take 40% of the
+# period each.
+[[timing.port]]
+name      = ["scan_in*"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name       = ["scan_out*"]
+output_pct = [0, 40]
+
+# ------------------------------------------------------------------------------
+# Memory
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the two chains stitched after placement"
