@@ -4,7 +4,6 @@
     "rtl/puku_pkg.sv",
     "rtl/puku_acq.sv",
     "rtl/puku_acq_bank.sv",
-    "rtl/puku_acq_select.sv",
     "rtl/puku_ahb.sv",
     "rtl/puku_chan_aid.sv",
     "rtl/puku_chan_corr.sv",
@@ -26,6 +25,7 @@
     "rtl/puku_reg_bridge.sv",
     "rtl/puku_reg_bus.sv",
     "rtl/puku_reg_slice.sv",
+    "rtl/puku_reset_branch.sv",
     "rtl/puku_reset_sync.sv",
     "rtl/puku_router.sv",
     "rtl/puku_sram_256x32.sv",
@@ -33,6 +33,7 @@
     "rtl/puku_sram_512x64.sv",
     "rtl/puku_sync.sv",
     "rtl/puku_ta_out.sv",
+    "rtl/puku_tap_select.sv",
     "rtl/puku_rng.sv"
   ],
   "inc": [],
