@@ -158,11 +158,16 @@ $(CHANNEL_VIEW_WORK)/puku_channel_model.sdc: $(CHANNEL_SDC_FILES) flow/channel/v
 $(CHANNEL_VIEW_LIBS): $(CHANNEL_VIEW_DIR)/puku_channel_%.lib: $(CHANNEL_VIEW_WORK)/puku_channel_model.sdc \
   flow/channel/views_model.tcl $(CHANNEL_VIEW_LOAD) $(CHANNEL_ROUTED)/puku_channel.spef
 	VIEWS_CORNER=$* VIEWS_MODEL_SDC=$(abspath $<) VIEWS_SPEF=$(abspath $(CHANNEL_ROUTED)/puku_channel.spef) \
-	  VIEWS_LIBERTY=$(abspath $@) $(CHANNEL_VIEW_RUN) flow/channel/views_model.tcl \
+	  VIEWS_LIBERTY=$(abspath $@) VIEWS_INSERTION=$(abspath $(CHANNEL_VIEW_WORK)/insertion_$*.txt) \
+	  $(CHANNEL_VIEW_RUN) flow/channel/views_model.tcl \
 	  > $(CHANNEL_VIEW_WORK)/model_$*.log 2>&1 || (tail -20 $(CHANNEL_VIEW_WORK)/model_$*.log; false)
 	grep -E "WARNING|ERROR" $(CHANNEL_VIEW_WORK)/model_$*.log || true
 
+# The clock insertion that each view was written with, for the top's tree
 channel-views: $(CHANNEL_VIEW_DIR)/puku_channel.lef $(CHANNEL_VIEW_LIBS)
+	mkdir -p $(CHANNEL_BUILD)/reports
+	cat $(foreach corner,slow typ fast,$(CHANNEL_VIEW_WORK)/insertion_$(corner).txt) > $(CHANNEL_BUILD)/reports/clock_insertion.txt
+	cat $(CHANNEL_BUILD)/reports/clock_insertion.txt
 	ls -l $^
 
 channel-clean:
