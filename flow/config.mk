@@ -17,16 +17,25 @@ export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/puku_rng.v
 export SDC_FILE           ?= $(PROJECT_DIR)/constraints/puku_rng_func.sdc
 export CONSTRAINTS_SDC     = $(SDC_FILE)
 
+# The channel's GDS carries its own history SRAM, so only the engines' SRAMs
+# are merged from the kit.
 SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist \
-              RM_IHPSG13_1P_256x32_c2_bm_bist \
+SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist \
               RM_IHPSG13_1P_256x48_c2_bm_bist
 
-export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
-export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
-export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
-export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
-export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CHANNEL_VIEWS ?= $(PROJECT_DIR)/build/channel/views
+CHANNEL_GDS         ?= $(PROJECT_DIR)/build/channel/routed/puku_channel.gds
+export CHANNEL_SCAN_REPORT = $(PROJECT_DIR)/build/channel/reports/scan_chains.txt
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
+                              $(CHANNEL_VIEWS)/puku_channel.lef
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds) $(CHANNEL_GDS)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
+                              $(CHANNEL_VIEWS)/puku_channel_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
+                              $(CHANNEL_VIEWS)/puku_channel_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) \
+                              $(CHANNEL_VIEWS)/puku_channel_typ.lib
 
 export CORNERS = slow fast
 
@@ -49,7 +58,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 # Synthesis leaves its buffer trees for placement to build anew.
 export REMOVE_ABC_BUFFERS = 1
 
-# The macro step keeps cells this far off the placed SRAMs, as the keep-outs do.
+# The macro step keeps cells this far off the placed macros, as the keep-outs do.
 export MACRO_PLACE_HALO   = 20 20
 
 # ------------------------------------------------------------------------------

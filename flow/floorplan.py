@@ -1,22 +1,23 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# floorplan.py  Outline, macro places, pin windows and regions
+# floorplan.py  Outline, channel rows, band, pins and fences of the top
 # ==============================================================================
 
 import argparse
+import collections
 import json
 import math
 import os
 import re
 import sys
 
-from unit_cells import attribute, read_netlist
+from unit_cells import CONNECTION, INSTANCE, attribute, read_netlist
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 CELL_LIB = os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")
 SRAM_LEF = os.path.join(KIT, "sg13g2_sram", "lef", "{}.lef")
 
-HISTORY = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+CHANNEL = "puku_channel"
 REPLICA = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 BINS = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
@@ -29,25 +30,33 @@ ROW_HEIGHT = 3.78
 DIE_MARGIN_X = 5.28
 DIE_MARGIN_Y = 7.56
 HALO = 20.0
-UTILIZATION = 0.62
-ASPECT = 2.0
+ROW_GAP = 20.0
 
 # Clock tree, port buffers and repair add this share to the scan netlist's
-# area without the synthesis buffers. Run 05 measured 11.1% (2,117,158 to
-# 2,351,279 um2) and run 07 11.35% (2,123,934 to 2,365,045 um2).
+# area without the synthesis buffers (release 1.1, runs 05 and 07).
 GROWTH = 0.115
+UTILIZATION = 0.62
 
 # South pins stand two Metal2 tracks apart, the edge pins four Metal3 tracks.
 SOUTH_PITCH = 0.96
 SIDE_PITCH = 1.68
 WINDOW_MIN = 130.0
 
-# Each lane receiver is fenced into its quarter of the west band, so that its
-# clock tree and Gray pointers stay short. The fence is as deep as the lane's
-# cells need at the core's utilization, with the same growth. Synthesis names
-# only the registers after their unit, so the gates that feed them are given
-# to the unit by the cells that they drive.
+# Crossing nets may take this share of the band's adjusted tracks. The
+# adjustments are those of global routing, and the SRAM straps on Metal5 take
+# 2.42 um of every 20 um over an SRAM.
+CROSSING_SHARE = 0.70
+HORIZONTAL = {"Metal3": (0.42, 0.40), "Metal5": (0.42, 0.15)}
+STRAP_LOSS = 2.42 / 20.0
+
+PORT_INTERFACE = {"in": "sample spines", "reg": "register bus", "irq": "register bus",
+                  "tap": "tap buses", "ta": "turnaround"}
+RELAXATION_ROUNDS = 30
+
 LANE_UNIT = "g_lane[{}].u_lane_rx"
+CHANNEL_UNIT = "g_channel[{}].u_channel"
+BRANCH_UNIT = "g_channel_reset[{}].u_branch"
+BRANCH_BOX = 30.0
 
 SCAN_TWIN = {
     "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
@@ -55,7 +64,6 @@ SCAN_TWIN = {
     "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
     "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
 }
-
 
 # West to east in the window, buses from bit 0
 SOUTH_PATTERNS = [
@@ -69,6 +77,10 @@ def snap(value, grid):
     return round(math.ceil(value / grid - 1e-9) * grid, 3)
 
 
+def snap_near(value, grid):
+    return round(round(value / grid) * grid, 3)
+
+
 def package_value(text, name):
     match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", text)
     if not match:
@@ -76,10 +88,22 @@ def package_value(text, name):
     return int(match.group(1))
 
 
-def macro_size(master):
-    text = open(SRAM_LEF.format(master)).read()
-    match = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text)
-    return float(match.group(1)), float(match.group(2))
+def read_lef(path, master):
+    """Size and signal pin centres of one macro of a LEF file."""
+    text = open(path).read()
+    body = re.search(rf"MACRO\s+{master}\b(.*?)\bEND\s+{master}\b", text, re.S)
+    if not body:
+        raise SystemExit(f"{path} holds no macro {master}")
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body.group(1))
+    pins = {}
+    for name, pin in re.findall(r"PIN\s+(\S+)(.*?)END\s+\1\b", body.group(1), re.S):
+        if re.search(r"USE\s+(POWER|GROUND)", pin):
+            continue
+        rect = re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin)
+        if rect:
+            x0, y0, x1, y1 = (float(v) for v in rect.groups())
+            pins[name] = ((x0 + x1) / 2, (y0 + y1) / 2)
+    return float(size.group(1)), float(size.group(2)), pins
 
 
 def cell_areas():
@@ -90,24 +114,22 @@ def cell_areas():
     return areas
 
 
-def netlist_area(path, areas, members=None):
-    text = open(path).read()
-    body = text[text.index(";", text.index("module ")):]
-    cells = flops = 0
+def netlist_area(cells, areas, members=None):
+    count = flops = 0
     area = scan_area = 0.0
-    for master, name in re.findall(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\(", body, re.M):
+    for master, name, _ in cells:
         if members is not None and name not in members:
             continue
 
         # The flow takes out synthesis buffers before placement builds its own.
-        if master.startswith("sg13g2_buf_"):
+        if not master.startswith("sg13g2_") or master.startswith("sg13g2_buf_"):
             continue
-        cells += 1
+        count += 1
         area += areas[master]
         if master in SCAN_TWIN:
             flops += 1
             scan_area += areas[SCAN_TWIN[master]] - areas[master]
-    return cells, flops, area, scan_area
+    return count, flops, area, scan_area
 
 
 def tcl_list(items):
@@ -118,8 +140,10 @@ def tcl_data(plan):
     rows = [
         ("core", plan["core"]),
         ("halo", plan["halo"]),
+        ("band", plan["band"]),
         ("core_chains", plan["core_chains"]),
         ("lanes", plan["lanes"]),
+        ("channels", plan["channels"]),
         ("macros", [[m["role"], m["unit"], m["master"], m["x"], m["y"], m["orient"]] for m in plan["macros"]]),
         ("blockages", plan["blockages"]),
         ("pins", [[p["group"], p["edge"], p["layer"], p["start"], p["end"], p["pitch"], p["count"], p["patterns"]]
@@ -131,11 +155,92 @@ def tcl_data(plan):
     return "\n".join(lines) + "\n"
 
 
+# ------------------------------------------------------------------------------
+# Nets that cross the band at a vertical cut
+# ------------------------------------------------------------------------------
+
+def channel_port_nets(path):
+    """Interface of every net that meets a channel port."""
+    text = open(path).read()
+    interfaces = {}
+    for master, _, pins in INSTANCE.findall(text):
+        if master != CHANNEL:
+            continue
+        for pin, nets in CONNECTION.findall(pins):
+            for net in re.findall(r"\\\S+|[\w\[\]$.]+", nets):
+                interfaces[net.strip()] = PORT_INTERFACE.get(pin.split("_")[0], "other")
+    return interfaces
+
+
+def crossing_nets(cells, loads, owners, port_nets, unit_x, cuts):
+    """Nets with ends on both sides of each cut, by interface."""
+    ends = collections.defaultdict(set)
+    for index, (_, _, outputs) in enumerate(cells):
+        for net in outputs:
+            ends[net].add(index)
+    for net, indices in loads.items():
+        ends[net].update(indices)
+
+    # Named cells stand at their unit's place. Each gate is then drawn to the
+    # middle of its neighbours a number of times, clock, reset and scan
+    # enable nets left out, so that a chain of gates spreads between its ends.
+    places = [unit_x(name.lstrip("\\")) if not name.lstrip("\\").startswith("_") else None
+              for _, name, _ in cells]
+    gates = [i for i, x in enumerate(places) if x is None]
+    x = [p if p is not None else unit_x(owner) for p, (owner, _) in zip(places, owners)]
+    nets_of = collections.defaultdict(list)
+    usable = [sorted(indices) for indices in ends.values() if 1 < len(indices) <= 64]
+    for number, indices in enumerate(usable):
+        for index in indices:
+            nets_of[index].append(number)
+    for _ in range(RELAXATION_ROUNDS):
+        centres = [sum(x[i] for i in indices) / len(indices) for indices in usable]
+        for index in gates:
+            if nets_of[index]:
+                x[index] = sum(centres[n] for n in nets_of[index]) / len(nets_of[index])
+
+    # A net of the engine whose pair the cut passes stays beside the pair.
+    counts = {name: collections.Counter() for name in cuts}
+    for net, indices in ends.items():
+        kinds = {interface_of(cells[i][1].lstrip("\\"), owners[i][0]) for i in indices}
+        kinds.discard("other")
+        kind = port_nets.get(net) or (sorted(kinds)[0] if kinds else "other")
+        units = {owners[i][0] for i in indices}
+        for name, (cut, local) in cuts.items():
+            if local and all(unit.startswith(local) for unit in units):
+                continue
+            if len({x[i] < cut for i in indices}) == 2:
+                counts[name][kind] += 1
+    return counts
+
+
+def interface_of(name, owner):
+    unit = owner if name.startswith("_") else name
+    if "u_tap_select" in unit:
+        return "tap buses"
+    if unit.startswith("u_router"):
+        return "sample spines"
+    if unit.startswith("u_ta_out"):
+        return "turnaround"
+    if unit.startswith(("u_reg", "g_slice")):
+        return "register bus"
+    return "other"
+
+
+def band_tracks(height, blocked):
+    """Adjusted horizontal tracks of a band height, of which blocked um lie over SRAMs."""
+    open_tracks = sum((1 - adjust) / pitch for pitch, adjust in HORIZONTAL.values())
+    pitch, adjust = HORIZONTAL["Metal5"]
+    over_sram = (1 - adjust) * (1 - STRAP_LOSS) / pitch
+    return (height - blocked) * open_tracks + blocked * over_sram
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--channel-lef", required=True)
     parser.add_argument("--package", default="rtl/puku_pkg.sv")
-    parser.add_argument("--out", required=True, help="folder for floorplan.json and floorplan.mk")
+    parser.add_argument("--out", required=True, help="folder for floorplan.json, floorplan.tcl and floorplan.mk")
     args = parser.parse_args()
 
     package = open(args.package).read()
@@ -145,119 +250,156 @@ def main():
     core_chains = package_value(package, "CORE_CHAINS")
     scan_chains = core_chains + lanes + 1
 
-    history_w, history_h = macro_size(HISTORY)
-    replica_w, replica_h = macro_size(REPLICA)
-    bins_w, bins_h = macro_size(BINS)
-    macro_area = channels * history_w * history_h + engines * (replica_w * replica_h + bins_w * bins_h)
+    channel_w, channel_h, channel_pins = read_lef(args.channel_lef, CHANNEL)
+    replica_w, replica_h, _ = read_lef(SRAM_LEF.format(REPLICA), REPLICA)
+    bins_w, bins_h, _ = read_lef(SRAM_LEF.format(BINS), BINS)
+    sram_area = engines * (replica_w * replica_h + bins_w * bins_h)
 
     # --------------------------------------------------------------------------
-    # Cell area from the netlist
+    # Top cell area from the netlist, without the channels
     # --------------------------------------------------------------------------
 
-    cells, flops, synth_area, scan_area = netlist_area(args.netlist, cell_areas())
+    cells, loads = read_netlist(args.netlist)
+    areas = cell_areas()
+    count, flops, synth_area, scan_area = netlist_area(cells, areas)
     cell_area = (synth_area + scan_area) * (1 + GROWTH)
+    owners = attribute(cells, loads)
 
-    netlist_cells, loads = read_netlist(args.netlist)
-    owners = attribute(netlist_cells, loads)
     lane_members = []
     for lane in range(lanes):
         unit = LANE_UNIT.format(lane)
-        lane_members.append({name for (_, name, _), (owner, _) in zip(netlist_cells, owners) if owner == unit})
-    _, _, lane_synth_area, lane_scan_area = netlist_area(args.netlist, cell_areas(), lane_members[0])
+        lane_members.append({name for (_, name, _), (owner, _) in zip(cells, owners) if owner == unit})
+    _, _, lane_synth_area, lane_scan_area = netlist_area(cells, areas, lane_members[0])
     lane_area = (lane_synth_area + lane_scan_area) * (1 + GROWTH)
-    core_area = (cell_area + macro_area) / UTILIZATION
 
     # --------------------------------------------------------------------------
-    # Width from the SRAM row and the south window
+    # Width from the channel rows and the south window
     # --------------------------------------------------------------------------
 
+    per_row = channels // 2
     south_pins = 2 * scan_chains + 6 + 3 + 2 + 3 + 16 + 32 + 3 + 32
     pin_span = max(WINDOW_MIN, south_pins * SOUTH_PITCH)
     window = snap(pin_span + 2 * HALO, SITE_WIDTH)
-
-    # The window stands on the centreline. Each half of a row holds its SRAMs
-    # spread evenly, the one nearest the window flush with it, and at least one
-    # keep-out apart.
-    per_row = (channels + 1) // 2
-    half_count = (per_row + 1) // 2
-    row_width = window + 2 * half_count * (history_w + HALO)
-
-    # A core that needs more area than the row gives keeps 2:1 by wider gaps.
-    width = max(row_width, math.sqrt(ASPECT * core_area))
-    core_w = snap(width, SITE_WIDTH)
-    core_h = snap(core_area / core_w, ROW_HEIGHT)
-    band_min = 2 * (history_h + HALO) + max(replica_h, bins_h) + 4 * HALO
-    if core_h < band_min:
-        core_h = snap(band_min, ROW_HEIGHT)
-
+    row_gap = snap(ROW_GAP, SITE_WIDTH)
+    half = per_row // 2
+    core_w = round(per_row * channel_w + (per_row - 2) * row_gap + window, 3)
     x0 = DIE_MARGIN_X
+    columns = [round(x0 + c * (channel_w + row_gap), 3) for c in range(half)]
+    window_left = round(columns[-1] + channel_w, 3)
+    window_right = round(window_left + window, 3)
+    columns += [round(window_right + c * (channel_w + row_gap), 3) for c in range(per_row - half)]
+    centre_x = round((window_left + window_right) / 2, 3)
+
+    # --------------------------------------------------------------------------
+    # Band height: engine pair, east pins and crossing nets
+    # --------------------------------------------------------------------------
+
+    pair_height = bins_h + replica_h + 4 * HALO
+    band_for_pair = pair_height + 2 * HALO
+    east_pins = channels * (channel_pin_count(channel_pins, "ta_"))
+    band_for_pins = east_pins * SIDE_PITCH + 2 * HALO
+
+    core_x1 = round(x0 + core_w, 3)
+    clearance = window / 2 + HALO
+
+    # Each engine's pair stands in the middle of its half of the band, east of
+    # the lane fences and clear of the centreline, so both move with the band.
+    def lane_fence(band):
+        height = (band - 2 * HALO) / lanes
+        return height, snap(lane_area / (UTILIZATION * height), SITE_WIDTH)
+
+    def pair_places(band):
+        _, depth = lane_fence(band)
+        halves = [(x0 + depth, centre_x - clearance), (centre_x + clearance, core_x1)]
+        return [snap((west + east) / 2 - bins_w / 2, SITE_WIDTH) for west, east in halves[:engines]]
+
+    # Unit places for the count: lanes, deskew and router at the west end, the
+    # engines at their pairs, stage 1 of the tap select at its column, the
+    # turnaround registers at the east edge, the rest on the centreline.
+    def unit_places(band):
+        lane_x = x0 + lane_fence(band)[1] / 2
+        pair_x = [x + bins_w / 2 for x in pair_places(band)]
+
+        def unit_x(unit):
+            match = re.match(r"g_channel(?:_reset)?\[(\d+)\]", unit)
+            if match:
+                return columns[int(match.group(1)) % per_row] + channel_w / 2
+            match = re.match(r"g_(?:acq|engine_reset)\[(\d+)\]", unit)
+            if match:
+                column = re.search(r"g_column\[(\d+)\]", unit)
+                if column:
+                    return columns[int(column.group(1))] + channel_w / 2
+                return pair_x[int(match.group(1))]
+            if unit.startswith(("g_lane", "u_deskew", "u_router")):
+                return lane_x
+            if unit.startswith("u_ta_out"):
+                return core_x1 - 20.0
+            return centre_x
+        return unit_x, pair_x
+
+    port_nets = channel_port_nets(args.netlist)
+    band = snap(max(band_for_pair, band_for_pins), 2 * ROW_HEIGHT)
+    for _ in range(4):
+        unit_x, pair_x = unit_places(band)
+        cuts = {"centreline": (centre_x, None)}
+        for engine in range(engines):
+            cuts[f"engine {engine} pair"] = (pair_x[engine], f"g_acq[{engine}]")
+        crossings = crossing_nets(cells, loads, owners, port_nets, unit_x, cuts)
+        band_for_cut = {}
+        for name, counts in crossings.items():
+            blocked = 0.0 if cuts[name][1] is None else bins_h + replica_h
+            height = blocked
+            while CROSSING_SHARE * band_tracks(height, blocked) < sum(counts.values()):
+                height += ROW_HEIGHT
+            band_for_cut[name] = (height, blocked)
+        worst_cut = max(band_for_cut, key=lambda name: band_for_cut[name][0])
+        worst_nets = sum(crossings[worst_cut].values())
+        band_for_nets, sram_blocked = band_for_cut[worst_cut]
+        settled = snap(max(band_for_pair, band_for_pins, band_for_nets), 2 * ROW_HEIGHT)
+        if settled == band:
+            break
+        band = settled
+
+    core_h = round(2 * channel_h + band, 3)
     y0 = DIE_MARGIN_Y
     die = [0.0, 0.0, round(core_w + 2 * DIE_MARGIN_X, 3), round(core_h + 2 * DIE_MARGIN_Y, 3)]
-    core = [x0, y0, round(x0 + core_w, 3), round(y0 + core_h, 3)]
+    core = [x0, y0, core_x1, round(y0 + core_h, 3)]
+    band_low = round(y0 + channel_h, 3)
+    band_high = round(band_low + band, 3)
 
     # --------------------------------------------------------------------------
-    # History SRAMs, north row R0 and south row MX, pins facing the core
+    # Channels, north row R0 and south row MX, pins facing the band
     # --------------------------------------------------------------------------
-
-    centre_x = round(x0 + core_w / 2, 3)
-    window_left = snap(centre_x - window / 2, SITE_WIDTH)
-    window_right = round(window_left + window, 3)
-    def half_row(count, west):
-        half_width = window_left - core[0] if west else core[2] - window_right
-        spacing = (half_width - count * history_w) / count
-        places = []
-        for i in range(count):
-            if west:
-                places.append(window_left - history_w - i * (history_w + spacing))
-            else:
-                places.append(window_right + i * (history_w + spacing))
-        return sorted(round(round(x / SITE_WIDTH) * SITE_WIDTH, 3) for x in places)
-
-    def row(count):
-        west = (count + 1) // 2
-        return half_row(west, True) + half_row(count - west, False)
-
-    rows = {"north": row(per_row), "south": row(channels - per_row)}
-    gap = round((window_left - core[0] - half_count * history_w) / half_count, 3)
 
     macros = []
-    north_y = round(core[3] - history_h, 3)
-    south_y = core[1]
     for channel in range(channels):
         north = channel < per_row
-        column = channel if north else channel - per_row
         macros.append({
-            "role": "history", "unit": f"g_channel[{channel}]", "master": HISTORY,
-            "x": rows["north" if north else "south"][column], "y": north_y if north else south_y,
+            "role": "channel", "unit": f"g_channel[{channel}]", "master": CHANNEL,
+            "x": columns[channel % per_row], "y": band_high if north else y0,
             "orient": "R0" if north else "MX", "pins": "south" if north else "north",
-            "width": history_w, "height": history_h,
+            "width": channel_w, "height": channel_h,
         })
 
-    # The lane fences fill the west end of the band between the SRAM rows.
-    band_low = south_y + history_h + HALO
-    band_high = north_y - HALO
-    lane_height = (band_high - band_low) / lanes
-    lane_depth = snap(lane_area / (UTILIZATION * lane_height), SITE_WIDTH)
-
     # --------------------------------------------------------------------------
-    # Engine SRAMs in the centre band, one stacked pair in each half
+    # Lane fences at the west end of the band, lane 0 northmost
     # --------------------------------------------------------------------------
 
-    # The SRAMs block Metal1 to Metal4, so side by side a pair shut 1,033 um of
-    # the band to north-south routes, and the channels' buses to the engines
-    # overflowed in the gaps left. Stacked, a pair is 596 um wide. It stands in
-    # the middle of its half of the band east of the lane fences, the bins
-    # below with their pins facing south and the replica above facing north.
-    centre_y = (core[1] + core[3]) / 2
-    stack_height = bins_h + 2 * HALO + replica_h
-    bins_y = snap(centre_y - stack_height / 2, ROW_HEIGHT / 2)
+    fence_low = band_low + HALO
+    fence_high = band_high - HALO
+    lane_height, lane_depth = lane_fence(band)
+
+    # --------------------------------------------------------------------------
+    # Engine pairs, stacked in the band, clear of the centreline
+    # --------------------------------------------------------------------------
+
+    # The SRAMs block Metal1 to Metal4, so each pair stands stacked (596 um
+    # wide, not 1,033 side by side), the bins below facing south and the
+    # replica above facing north, in the middle of its half of the band.
+    band_centre = (band_low + band_high) / 2
+    bins_y = snap(band_centre - (bins_h + 2 * HALO + replica_h) / 2, ROW_HEIGHT / 2)
     replica_y = snap(bins_y + bins_h + 2 * HALO, ROW_HEIGHT / 2)
-    clearance = window / 2 + HALO
-    halves = [(core[0] + lane_depth, centre_x - clearance),
-              (centre_x + clearance, core[2])]
-    for engine in range(engines):
-        west, east = halves[engine % 2]
-        bins_x = snap((west + east) / 2 - bins_w / 2, SITE_WIDTH)
+    for engine, bins_x in enumerate(pair_places(band)):
         macros.append({
             "role": "replica", "unit": f"g_acq[{engine}]", "master": REPLICA,
             "x": snap(bins_x + (bins_w - replica_w) / 2, SITE_WIDTH), "y": replica_y, "orient": "MX",
@@ -270,27 +412,26 @@ def main():
         })
 
     # --------------------------------------------------------------------------
-    # Pin windows, listed north to south on the sides and west to east below
+    # Pin windows, north to south on the sides and west to east below
     # --------------------------------------------------------------------------
 
     pins = []
-
     for lane in range(lanes):
-        top = band_high - lane * lane_height
+        top = fence_high - lane * lane_height
         patterns = [f"rclk{lane}", f"lrst{lane}_n", f"lane{lane}_mark", f"lane{lane}_i[*]", f"lane{lane}_q[*]"]
         pins.append({"group": f"lane{lane}", "edge": "west", "layer": "Metal3", "pitch": SIDE_PITCH,
                      "start": round(top - lane_height, 3), "end": round(top, 3),
                      "count": 3 + 2 * 12, "patterns": patterns})
 
-    half = (band_high - band_low) / 2
+    half_band = (fence_high - fence_low) / 2
+    ta_bits = channel_pin_count(channel_pins, "ta_phase")
     for channel in range(channels):
         north = channel < per_row
-        count = per_row if north else channels - per_row
-        slot = channel if north else channel - per_row
-        height = half / count
-        top = (band_high if north else band_low + half) - slot * height
+        slot = channel % per_row
+        height = half_band / per_row
+        top = (fence_high if north else fence_low + half_band) - slot * height
         patterns = [f"ta_lock[{channel}]", f"ta_chip[{channel}]"]
-        patterns += [f"ta_phase[{24 * channel + b}]" for b in range(23, -1, -1)]
+        patterns += [f"ta_phase[{ta_bits * channel + b}]" for b in range(ta_bits - 1, -1, -1)]
         pins.append({"group": f"ta{channel}", "edge": "east", "layer": "Metal3", "pitch": SIDE_PITCH,
                      "start": round(top - height, 3), "end": round(top, 3),
                      "count": len(patterns), "patterns": patterns})
@@ -308,40 +449,59 @@ def main():
         box = [macro["x"] - HALO, macro["y"] - HALO, macro["x"] + macro["width"] + HALO, macro["y"] + macro["height"] + HALO]
         blockages.append([round(max(box[0], core[0]), 3), round(max(box[1], core[1]), 3),
                           round(min(box[2], core[2]), 3), round(min(box[3], core[3]), 3)])
-    for y, places in ((north_y, rows["north"]), (south_y, rows["south"])):
-        for left, right in zip(places, places[1:]):
-            if left + history_w < window_left + 1 and right > window_right - 1:
-                continue
-            blockages.append([round(left + history_w, 3), round(y, 3), right, round(y + history_h, 3)])
+    for y in (y0, band_high):
+        for left, right in zip(columns, columns[1:]):
+            if right - left - channel_w < window - 1:
+                blockages.append([round(left + channel_w, 3), round(y, 3), right, round(y + channel_h, 3)])
 
     # --------------------------------------------------------------------------
-    # Lane fences at the west pins, lane 0 northmost
+    # Fences: lane receivers and the channels' reset branches
     # --------------------------------------------------------------------------
 
     regions = []
     for lane in range(lanes):
-        top = band_high - lane * lane_height
+        top = fence_high - lane * lane_height
         regions.append({"name": f"lane{lane}", "unit": LANE_UNIT.format(lane),
                         "box": [core[0], round(top - lane_height, 3), round(core[0] + lane_depth, 3), round(top, 3)],
                         "gates": sorted(name for name in lane_members[lane] if name.startswith("_"))})
 
+    # Each branch register stands in the band in front of its channel's reset
+    # pin, so that the released reset runs one short wire into the channel,
+    # or just east of the lane fences where these lie in front of the pin.
+    reset_x = channel_pins["core_rst_n"][0]
+    for channel in range(channels):
+        north = channel < per_row
+        x = snap_near(max(columns[channel % per_row] + reset_x - BRANCH_BOX / 2, x0 + lane_depth), SITE_WIDTH)
+        y = snap_near(fence_high - BRANCH_BOX if north else fence_low, ROW_HEIGHT)
+        regions.append({"name": f"reset{channel}", "unit": BRANCH_UNIT.format(channel),
+                        "box": [x, y, round(x + BRANCH_BOX, 3), round(y + BRANCH_BOX, 3)], "gates": []})
+
+    # --------------------------------------------------------------------------
+    # Plan and derivation
+    # --------------------------------------------------------------------------
+
+    channel_area = channels * (channel_w + 2 * HALO) * (channel_h + 2 * HALO)
+    top_core = core_w * core_h - channel_area
     placed_cell_area = synth_area + scan_area
     plan = {
         "channels": channels, "lanes": lanes, "engines": engines,
         "core_chains": core_chains, "scan_chains": scan_chains,
-        "die": die, "core": core, "halo": HALO,
-        "window": {"left": round(window_left, 3), "right": round(window_right, 3), "width": round(window_right - window_left, 3),
+        "die": die, "core": core, "halo": HALO, "centre_x": centre_x,
+        "lefs": {CHANNEL: os.path.abspath(args.channel_lef), REPLICA: SRAM_LEF.format(REPLICA),
+                 BINS: SRAM_LEF.format(BINS)},
+        "window": {"left": window_left, "right": window_right, "width": round(window_right - window_left, 3),
                    "pins_from": round(window_left + HALO, 3), "pins_to": round(window_right - HALO, 3)},
-        "centre_x": centre_x,
-        "band": [round(band_low, 3), round(band_high, 3)],
+        "band": [band_low, band_high],
         "macros": macros, "blockages": blockages, "pins": pins, "regions": regions,
         "sizing": {
-            "cells": cells, "flops": flops, "synth_area_um2": round(synth_area), "scan_area_um2": round(scan_area),
-            "growth": GROWTH, "cell_area_um2": round(cell_area), "macro_area_um2": round(macro_area),
-            "utilization": UTILIZATION,
-            "placed_utilization": round((placed_cell_area + macro_area) / (core_w * core_h), 3),
-            "core_area_um2": round(core_w * core_h), "row_width_um": round(row_width, 3),
-            "row_gap_um": gap,
+            "cells": count, "flops": flops, "synth_area_um2": round(synth_area), "scan_area_um2": round(scan_area),
+            "growth": GROWTH, "cell_area_um2": round(cell_area), "sram_area_um2": round(sram_area),
+            "top_core_um2": round(top_core),
+            "placed_utilization": round((placed_cell_area + sram_area) / top_core, 3),
+            "routed_utilization": round((cell_area + sram_area) / top_core, 3),
+            "band_um": band, "band_for_pair_um": round(band_for_pair, 1), "band_for_pins_um": round(band_for_pins, 1),
+            "band_for_nets_um": round(band_for_nets, 1), "crossing_cut": worst_cut,
+            "crossing_nets": {name: dict(counts) for name, counts in crossings.items()},
             "lane_area_um2": round(lane_area), "lane_depth_um": lane_depth,
             "aspect": round(die[2] / die[3], 3),
         },
@@ -356,15 +516,39 @@ def main():
         handle.write(f"export DIE_AREA  = {' '.join(f'{v:.3f}' for v in die)}\n")
         handle.write(f"export CORE_AREA = {' '.join(f'{v:.3f}' for v in core)}\n")
 
-    sizing = plan["sizing"]
-    print(f"outline {die[2]:.1f} x {die[3]:.1f} um ({die[2] * die[3] / 1e6:.2f} mm2, {sizing['aspect']}:1), "
-          f"core {core_w:.1f} x {core_h:.1f} um")
-    print(f"cells {cells}, flops {flops}, synthesized {synth_area / 1e6:.3f} mm2, scan {scan_area / 1e6:.3f} mm2, "
-          f"macros {macro_area / 1e6:.3f} mm2")
-    print(f"south window {plan['window']['width']:.1f} um for {south_pins} pins, "
-          f"utilization at placement {sizing['placed_utilization'] * 100:.1f}%")
-    print(f"lane fences {lane_depth:.2f} x {lane_height:.1f} um for {lane_area:.0f} um2 of lane cells each")
+    table = [
+        ("Channel outline (LEF)", f"{channel_w:.2f} x {channel_h:.2f} um"),
+        ("Stacked pair, keep-outs and escapes", f"{replica_h:.2f} + {bins_h:.2f} + 4 x {HALO:.0f} = {pair_height:.1f} um"),
+        ("Band for the pair", f"{pair_height:.1f} + 2 x {HALO:.0f} = {band_for_pair:.1f} um"),
+        ("East pins", f"{east_pins} x {SIDE_PITCH} + 2 x {HALO:.0f} = {band_for_pins:.1f} um"),
+    ]
+    for name, counts in crossings.items():
+        detail = ", ".join(f"{kind} {n}" for kind, n in sorted(counts.items()))
+        table.append((f"Crossing nets, {name}", f"{sum(counts.values())} ({detail})"))
+    table += [
+        ("Band for the nets", f"{worst_nets} nets at {CROSSING_SHARE:.0%} of the tracks at the {worst_cut}"
+                              f" = {band_for_nets:.1f} um"),
+        ("Band", f"{band:.2f} um, {band_tracks(band, sram_blocked):.0f} tracks at the {worst_cut}"),
+        ("South window", f"{south_pins} pins x {SOUTH_PITCH} + 2 x {HALO:.0f} = {window:.2f} um"),
+        ("Core", f"{per_row} x {channel_w:.2f} + {per_row - 2} x {row_gap:.2f} + {window:.2f} = {core_w:.2f} um"
+                 f" by 2 x {channel_h:.2f} + {band:.2f} = {core_h:.2f} um"),
+        ("Die", f"{die[2]:.2f} x {die[3]:.2f} um ({die[2] * die[3] / 1e6:.2f} mm2, {die[2] / die[3]:.2f}:1)"),
+        ("Top cells (no buffers), flops", f"{count}, {flops}"),
+        ("Top cell area with scan, growth", f"{placed_cell_area / 1e6:.3f} mm2, {cell_area / 1e6:.3f} mm2"),
+        ("Top core less channels and halos", f"{top_core / 1e6:.3f} mm2, utilization {plan['sizing']['placed_utilization']:.1%}"
+                                             f" placed, {plan['sizing']['routed_utilization']:.1%} with growth"),
+        ("Lane fences", f"{lane_depth:.2f} x {lane_height:.1f} um for {lane_area:.0f} um2 each"),
+    ]
+    width = max(len(label) for label, _ in table)
+    print(f"{'Quantity':<{width}}  Value")
+    print(f"{'-' * width}  {'-' * 60}")
+    for label, value in table:
+        print(f"{label:<{width}}  {value}")
     return 0
+
+
+def channel_pin_count(pins, prefix):
+    return sum(1 for name in pins if name.startswith(prefix))
 
 
 if __name__ == "__main__":

@@ -1,12 +1,12 @@
 # ==============================================================================
-# macros.tcl  SRAM places, keep-outs and lane fences
+# macros.tcl  Channel and SRAM places, keep-outs and fences
 # ==============================================================================
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
-# SRAMs, found by master and the unit that holds them
+# Channels and SRAMs, found by master and the unit that holds them
 # ------------------------------------------------------------------------------
 
 foreach entry $::floorplan(macros) {
@@ -19,7 +19,7 @@ foreach entry $::floorplan(macros) {
     }
   }
   if {[llength $found] != 1} {
-    utl::error FLW 901 "$role SRAM of $unit: found [llength $found] instances of $master"
+    utl::error FLW 901 "$role macro of $unit: found [llength $found] instances of $master"
   }
   set inst [lindex $found 0]
   $inst setOrient $orient
@@ -30,7 +30,7 @@ foreach entry $::floorplan(macros) {
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && ![$inst isFixed]} {
-    utl::error FLW 902 "SRAM [$inst getName] has no place in the floorplan"
+    utl::error FLW 902 "macro [$inst getName] has no place in the floorplan"
   }
 }
 
@@ -45,8 +45,26 @@ foreach box $::floorplan(blockages) {
 }
 
 # ------------------------------------------------------------------------------
-# Lane fences
+# Lane fences and reset branches
 # ------------------------------------------------------------------------------
+
+# The reset branch of a channel ends in a test multiplexer that synthesis
+# names freely. It is found as the driver of the channel's reset pin.
+proc branch_gates {channel} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string map {\\ {}} [$inst getName]] ne "g_channel\[$channel\].u_channel"} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm core_rst_n] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+        lappend gates [[$iterm getInst] getName]
+      }
+    }
+  }
+  return $gates
+}
 
 foreach entry $::floorplan(regions) {
   lassign $entry name unit box
@@ -68,7 +86,11 @@ foreach entry $::floorplan(regions) {
   # Gates named by synthesis, which go to the unit whose registers they feed.
   # Buffers among them may have been taken out again before this step.
   set gates 0
-  foreach gate $::floorplan(gates,$name) {
+  set named $::floorplan(gates,$name)
+  if {[regexp {^reset(\d+)$} $name -> channel]} {
+    lappend named {*}[branch_gates $channel]
+  }
+  foreach gate $named {
     set inst [$block findInst $gate]
     if {$inst ne "NULL"} {
       $region addInst $inst

@@ -28,6 +28,15 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # ------------------------------------------------------------------------------
+# Channel grids
+# ------------------------------------------------------------------------------
+
+# A channel's grid ends in Metal5 straps, which are its supply pins. The core
+# grid's TopMetal1 straps cross every channel and join those straps by vias.
+define_pdn_grid -name channel -macro -cells puku_channel
+add_pdn_connect -grid channel -layers {Metal5 TopMetal1}
+
+# ------------------------------------------------------------------------------
 # SRAM grids
 # ------------------------------------------------------------------------------
 
@@ -35,7 +44,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # straps cross them and reach the TopMetal1 straps above. VDDARRAY! starts
 # 45.5 um from the pin edge, so the 20 um pitch crosses it at least three times.
 define_pdn_grid -name sram -macro -grid_over_boundary \
-  -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+  -cells {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 
 add_pdn_stripe -grid sram -layer Metal5 -width 2.00 -pitch 20.00 -offset 5.00
 

@@ -101,28 +101,88 @@ dict for {name inst} $by_name {
 }
 
 # ------------------------------------------------------------------------------
-# Chains, core_clk split into equal parts of one serpentine
+# Channel chains
 # ------------------------------------------------------------------------------
 
+# Lengths of the channels' own chains, from the channel flow's report
+proc channel_chain_lengths {} {
+  set lengths {}
+  if {![info exists ::env(CHANNEL_SCAN_REPORT)] || ![file exists $::env(CHANNEL_SCAN_REPORT)]} {
+    return $lengths
+  }
+  set report [open $::env(CHANNEL_SCAN_REPORT) r]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^\s*(\d+)\s+\S+\s+(\d+)\s} $line -> chain flops]} {
+      dict set lengths $chain $flops
+    }
+  }
+  close $report
+  return $lengths
+}
+
+set channel_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "puku_channel" &&
+      [regexp {^g_channel\[(\d+)\]\.u_channel$} [string map {\\ {}} [$inst getName]] -> channel]} {
+    dict set channel_insts $channel $inst
+  }
+}
+set channel_chains [expr {$::floorplan(core_chains) / [dict size $channel_insts]}]
+set channel_lengths [channel_chain_lengths]
+
+# ------------------------------------------------------------------------------
+# Core chains, each through one channel chain
+# ------------------------------------------------------------------------------
+
+# The core flops are ordered along vertical strips that alternate in
+# direction, west to east, and cut into one part per core chain. Part p serves
+# a chain of the channel column that it lies below or above, so the columns
+# take their chains in the order below. The first half of a part leads into
+# the channel and the second half leads out of it.
+set strip_width 40.0
+set per_row [expr {[dict size $channel_insts] / 2}]
+set column_chains {}
+for {set column 0} {$column < $per_row} {incr column} {
+  foreach channel [list $column [expr {$column + $per_row}]] {
+    for {set j 0} {$j < $channel_chains} {incr j} {
+      lappend column_chains [expr {$channel * $channel_chains + $j}]
+    }
+  }
+}
+
 set chains {}
+set through {}
 dict for {root group} $units {
-  # lsort is stable, so the row sort keeps the serpentine order inside each row.
-  set ordered [lsort -integer -index 1 $group]
-  set ordered [lsort -integer -index 0 $ordered]
   if {$root eq "core_clk"} {
+    set strips {}
+    foreach unit $group {
+      lassign $unit row key members
+      lassign [[lindex $members 0] getLocation] x y
+      set strip [expr {int($x / ($strip_width * $dbu))}]
+      lappend strips [list $strip [expr {$strip % 2 ? -$y : $y}] $members]
+    }
+    set ordered [lsort -integer -index 1 $strips]
+    set ordered [lsort -integer -index 0 $ordered]
     set total 0
     foreach unit $ordered {
       incr total [llength [lindex $unit 2]]
     }
-    set parts $::floorplan(core_chains)
-    set chain 0
+    set parts [llength $column_chains]
+    set part 0
     set count 0
+    set segments {}
     foreach unit $ordered {
-      if {$count >= ($chain + 1) * $total / double($parts)} {
-        incr chain
+      if {$count >= ($part + 1) * $total / double($parts)} {
+        incr part
       }
-      dict lappend chains $chain {*}[lindex $unit 2]
+      dict lappend segments $part {*}[lindex $unit 2]
       incr count [llength [lindex $unit 2]]
+    }
+    dict for {part flops} $segments {
+      set chain [lindex $column_chains $part]
+      set split [expr {[llength $flops] / 2}]
+      dict set chains $chain [lrange $flops 0 [expr {$split - 1}]]
+      dict set through $chain [list [lrange $flops $split end]]
     }
   } else {
     if {[regexp {^rclk(\d+)$} $root -> lane]} {
@@ -132,6 +192,8 @@ dict for {root group} $units {
     } else {
       utl::error FLW 922 "flops on $root belong to no chain"
     }
+    set ordered [lsort -integer -index 1 $group]
+    set ordered [lsort -integer -index 0 $ordered]
     foreach unit $ordered {
       dict lappend chains $chain {*}[lindex $unit 2]
     }
@@ -139,26 +201,69 @@ dict for {root group} $units {
 }
 
 # ------------------------------------------------------------------------------
-# Stitch, scan_in through every SCD to scan_out
+# Stitch, scan_in through every SCD and channel segment to scan_out
 # ------------------------------------------------------------------------------
 
 set db          [ord::get_db]
 set scan_enable [port_net scan_en in]
 
+# A flop's Q net, made where the flop drives nothing
+proc flop_output {flop} {
+  set q [$flop findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_link_[$flop getName]"]
+    $q connect $net
+  }
+  return $net
+}
+
 file mkdir [file dirname $::env(SCAN_REPORT)]
 set report [open $::env(SCAN_REPORT) w]
-puts $report [format "%-6s %-9s %6s  %s" chain clock flops "first ... last"]
+puts $report [format "%-6s %-9s %6s  %s" chain clock flops "first ... last, channel segment"]
+set ties {}
 foreach chain [lsort -integer [dict keys $chains]] {
   set flops [dict get $chains $chain]
   set net [port_net "scan_in\[$chain\]" in]
   foreach flop $flops {
     [$flop findITerm SCD] connect $net
-    set q [$flop findITerm Q]
-    set net [$q getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "scan_link_[$flop getName]"]
-      $q connect $net
+    set net [flop_output $flop]
+  }
+  set length [llength $flops]
+  set segment ""
+
+  # The channel's scan input was tied low in the RTL and its output left open.
+  if {[dict exists $through $chain]} {
+    set channel [expr {$chain / $channel_chains}]
+    set index   [expr {$chain % $channel_chains}]
+    set inst    [dict get $channel_insts $channel]
+    set scan_in [$inst findITerm "scan_in\[$index\]"]
+    set tie     [$scan_in getNet]
+    if {$tie ne "NULL"} {
+      $scan_in disconnect
+      lappend ties $tie
     }
+    $scan_in connect $net
+    set scan_out [$inst findITerm "scan_out\[$index\]"]
+    set net [$scan_out getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_link_channel_$chain"]
+      $scan_out connect $net
+    }
+    set tail [lindex [dict get $through $chain] 0]
+    foreach flop $tail {
+      [$flop findITerm SCD] connect $net
+      set net [flop_output $flop]
+    }
+    set flops [concat $flops $tail]
+    set inner "?"
+    if {[dict exists $channel_lengths $index]} {
+      set inner [dict get $channel_lengths $index]
+      incr length $inner
+    }
+    set length [expr {$length + [llength $tail]}]
+    set segment [format ", g_channel\[%d\].u_channel scan_in\[%d\] ... scan_out\[%d\] (%s flops)" \
+      $channel $index $index $inner]
   }
 
   # Functional mode holds each scan output low, as the RTL ties it, so a chain
@@ -176,19 +281,26 @@ foreach chain [lsort -integer [dict keys $chains]] {
   set tie [$sink getNet]
   $sink disconnect
   $sink connect $gated
-  if {$tie ne "NULL" && [llength [$tie getITerms]] == 1 && [llength [$tie getBTerms]] == 0} {
-    set tie_cell [[lindex [$tie getITerms] 0] getInst]
-    odb::dbInst_destroy $tie_cell
-    odb::dbNet_destroy $tie
+  if {$tie ne "NULL"} {
+    lappend ties $tie
   }
 
   set first [lindex $flops 0]
   set root  [clock_root [[$first findITerm CLK] getNet]]
-  puts $report [format "%-6d %-9s %6d  %s ... %s" $chain $root [llength $flops] [$first getName] [$last getName]]
-  if {[llength $flops] > 2000} {
-    utl::warn FLW 923 "chain $chain holds [llength $flops] flops"
+  puts $report [format "%-6d %-9s %6d  %s ... %s%s" $chain $root $length [$first getName] [$last getName] $segment]
+  if {[string is integer $length] && $length > 2000} {
+    utl::warn FLW 923 "chain $chain holds $length flops"
   }
 }
 close $report
+
+# Tie cells left without loads go.
+foreach tie [lsort -unique $ties] {
+  if {[llength [$tie getITerms]] == 1 && [llength [$tie getBTerms]] == 0} {
+    set tie_cell [[lindex [$tie getITerms] 0] getInst]
+    odb::dbInst_destroy $tie_cell
+    odb::dbNet_destroy $tie
+  }
+}
 global_connect
 puts "stitched [dict size $chains] scan chains, see $::env(SCAN_REPORT)"

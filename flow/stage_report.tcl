@@ -25,6 +25,51 @@ proc group_slack {group delay corners} {
   return [list [format "%.3f" $worst] $total $failing]
 }
 
+# Insertion of the channel's own tree, the largest figure of its Liberty view
+proc channel_insertion {} {
+  set lib $::env(CHANNEL_VIEWS)/puku_channel_slow.lib
+  set text [read [set handle [open $lib r]]]
+  close $handle
+  if {![regexp {timing_type\s*:\s*"?max_clock_tree_path"?\s*;(.*?)\}\s*\}} $text -> arc]} {
+    utl::error FLW 961 "$lib gives no insertion for the channel's clock pin"
+  }
+  regexp {values\s*\(([^)]*)\)} $arc -> values
+  set largest 0.0
+  foreach value [regexp -all -inline {[-0-9.eE+]+} $values] {
+    set largest [expr {max($largest, $value)}]
+  }
+  return $largest
+}
+
+# Clock arrivals at the sinks of one clock: the top's registers and SRAMs,
+# and for the core clock also the channels' clock pins, alone and with the
+# channel's own insertion, which is what the flat layout sees at its flops.
+proc sink_groups {clock} {
+  set groups {}
+  set insertion ""
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      continue
+    }
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "puku_channel"} {
+      if {$insertion eq ""} {
+        set insertion [channel_insertion]
+      }
+      dict lappend groups "$clock channel pins" $arrival
+      dict lappend groups "$clock channel flops" [expr {$arrival + $insertion}]
+      dict lappend groups "$clock flat" [expr {$arrival + $insertion}]
+    } else {
+      dict lappend groups "$clock top" $arrival
+      dict lappend groups "$clock flat" $arrival
+    }
+  }
+  if {$insertion eq "" && [dict exists $groups "$clock top"]} {
+    set groups [dict create $clock [dict get $groups "$clock top"]]
+  }
+  return $groups
+}
+
 # Setup at the slow corner and hold at both corners per clock, then the
 # latest and earliest clock arrival at the registers of each clock (slow
 # corner, late arrivals with the derate, SRAM clock pins included).
@@ -49,30 +94,20 @@ proc stage_report {stage} {
   }
 
   puts $summary ""
-  puts $summary [format "%-12s %7s %9s %9s %9s" clock sinks latest earliest skew]
+  puts $summary [format "%-22s %7s %9s %9s %9s" clock sinks latest earliest skew]
   foreach clock $clocks {
-    set latest ""
-    set earliest ""
-    set sinks 0
-    foreach pin [all_registers -rise_clock [get_clocks $clock] -clock_pins] {
-      set arrival [get_property $pin arrival_max_rise]
-      if {![string is double -strict $arrival]} {
-        continue
-      }
-      incr sinks
-      if {$latest eq "" || $arrival > $latest} {
-        set latest $arrival
-      }
-      if {$earliest eq "" || $arrival < $earliest} {
-        set earliest $arrival
-      }
+    set groups [sink_groups $clock]
+    if {[dict size $groups] == 0} {
+      puts $summary [format "%-22s %7d %9s %9s %9s" $clock 0 none none none]
     }
-    if {$sinks == 0} {
-      puts $summary [format "%-12s %7d %9s %9s %9s" $clock 0 none none none]
-      continue
+    foreach group [lsort [dict keys $groups]] {
+      set arrivals [dict get $groups $group]
+      set arrivals [lsort -real $arrivals]
+      set latest   [lindex $arrivals end]
+      set earliest [lindex $arrivals 0]
+      puts $summary [format "%-22s %7d %9.3f %9.3f %9.3f" $group [llength $arrivals] $latest $earliest \
+        [expr {$latest - $earliest}]]
     }
-    puts $summary [format "%-12s %7d %9.3f %9.3f %9.3f" $clock $sinks $latest $earliest \
-      [expr {$latest - $earliest}]]
   }
   close $summary
 

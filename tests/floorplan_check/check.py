@@ -13,12 +13,13 @@ import sys
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 CELL_LEF = os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")
-SRAM_LEF = os.path.join(KIT, "sg13g2_sram", "lef", "{}.lef")
+CHANNEL = "puku_channel"
 
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 SUPPLY_LAYERS = SIGNAL_LAYERS + ("TopMetal1",)
 UTILIZATION_TARGET = 62.0
 UTILIZATION_BELOW_ESTIMATE = 2.0
+BRANCH_UNIT = re.compile(r"^g_channel_reset\[\d+\]\.u_branch$")
 ASPECT_RANGE = (1.8, 2.2)
 WINDOW_MIN = 130.0
 CHAIN_MAX = 2000
@@ -126,7 +127,7 @@ def plant(layout, masters, faults):
     components = layout["components"]
 
     def macro_of(unit):
-        return next(n for n in sorted(components) if n.startswith(unit + ".") and components[n]["master"].startswith("RM_"))
+        return next(n for n in sorted(components) if n.startswith(unit + ".") and is_macro(components[n]["master"]))
 
     for fault in faults:
         kind = fault["kind"]
@@ -149,12 +150,33 @@ def plant(layout, masters, faults):
                 if (flop, "SCD") in ends:
                     ends.remove((flop, "SCD"))
                     break
+        elif kind == "skip_channel":
+            channel = f"g_channel[{fault['channel']}].u_channel"
+            pin = f"scan_in[{fault['chain']}]"
+            inner = net_of_end(layout, (channel, f"scan_out[{fault['chain']}]"))
+            for ends in layout["nets"].values():
+                if (channel, pin) in ends:
+                    ends.remove((channel, pin))
+                    ends.extend(e for e in layout["nets"][inner] if e != (channel, f"scan_out[{fault['chain']}]"))
+                    break
+            layout["nets"][inner] = [(channel, f"scan_out[{fault['chain']}]")]
+        elif kind == "move_cell":
+            name = next(n for n in sorted(components) if n.startswith(fault["unit"] + "."))
+            components[name]["x"], components[name]["y"] = fault["x"] * dbu, fault["y"] * dbu
         elif kind == "ungate_output":
             gate = f"scan_out_gate_{fault['chain']}"
             for ends in layout["nets"].values():
                 if (gate, "B") in ends:
                     ends.remove((gate, "B"))
                     break
+
+
+def net_of_end(layout, end):
+    return next(net for net, ends in layout["nets"].items() if end in ends)
+
+
+def is_macro(master):
+    return master.startswith("RM_IHPSG13") or master == CHANNEL
 
 
 # ------------------------------------------------------------------------------
@@ -185,25 +207,22 @@ def check_outline(report, layout, plan):
 
 
 def check_utilization(report, layout, masters, plan):
-    dbu = layout["dbu"]
-    core = plan["core"]
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
     area = 0.0
     for cell in layout["components"].values():
         master = masters.get(cell["master"])
-        if master and not cell["master"].startswith("sg13g2_fill"):
+        if master and cell["master"] != CHANNEL and not cell["master"].startswith("sg13g2_fill"):
             area += master["size"][0] * master["size"][1]
-    percent = 100 * area / core_area
+    percent = 100 * area / plan["sizing"]["top_core_um2"]
     least = 100 * plan["sizing"]["placed_utilization"] - UTILIZATION_BELOW_ESTIMATE
     report.check(least <= percent <= UTILIZATION_TARGET, "utilization",
-                 f"{percent:.1f}% of the core (from {least:.1f}% to {UTILIZATION_TARGET:.0f}%)")
+                 f"{percent:.1f}% of the core less the channels (from {least:.1f}% to {UTILIZATION_TARGET:.0f}%)")
     return percent
 
 
 def macro_boxes(layout, masters):
     boxes = {}
     for name, cell in layout["components"].items():
-        if cell["master"].startswith("RM_IHPSG13"):
+        if is_macro(cell["master"]):
             width, height = masters[cell["master"]]["size"]
             boxes[name] = (cell["x"] / layout["dbu"], cell["y"] / layout["dbu"], width, height)
     return boxes
@@ -226,7 +245,7 @@ def check_macros(report, layout, masters, plan):
         pins_low = pin_y < height / 2
         pins_face = ("south" if pins_low else "north") if orient == "R0" else ("north" if pins_low else "south")
         inside = core[0] - 1e-3 <= x and x + width <= core[2] + 1e-3 and core[1] - 1e-3 <= y <= core[3] - height + 1e-3
-        if entry["role"] == "history":
+        if entry["role"] == "channel":
             wanted = "south" if y + height / 2 > centre_y else "north"
         else:
             wanted = entry["pins"]
@@ -248,7 +267,7 @@ def check_keepouts(report, layout, masters, plan):
     dbu = layout["dbu"]
     offenders = []
     for name, cell in layout["components"].items():
-        if cell["master"].startswith("RM_IHPSG13") or cell["x"] is None:
+        if is_macro(cell["master"]) or cell["x"] is None:
             continue
         width, height = masters[cell["master"]]["size"]
         x, y = cell["x"] / dbu, cell["y"] / dbu
@@ -258,7 +277,7 @@ def check_keepouts(report, layout, masters, plan):
                 offenders.append(f"{name} in the keep-out of {macro}")
                 break
     report.check(not offenders, "keep-out",
-                 f"{len(offenders)} cells within {halo:.0f} um of an SRAM" + (f", first {offenders[0]}" if offenders else ""))
+                 f"{len(offenders)} cells within {halo:.0f} um of a macro" + (f", first {offenders[0]}" if offenders else ""))
 
 
 def check_fences(report, layout, masters, plan):
@@ -319,7 +338,18 @@ def check_layers(report, layout, config):
     report.check(supply_pins == {"TopMetal1"}, "layers", f"supply pins on {' '.join(sorted(supply_pins))}")
 
 
-def check_chains(report, layout, masters, plan):
+def read_channel_chains(path):
+    """Flops in each of the channel's own chains, from its flow's report."""
+    lengths = {}
+    if path and os.path.exists(path):
+        for line in open(path):
+            fields = line.split()
+            if len(fields) > 2 and fields[0].isdigit() and fields[2].isdigit():
+                lengths[int(fields[0])] = int(fields[2])
+    return lengths
+
+
+def check_chains(report, layout, masters, plan, channel_lengths):
     nets = layout["nets"]
     components = layout["components"]
     net_of = {}
@@ -357,11 +387,12 @@ def check_chains(report, layout, masters, plan):
     plain = [n for n, c in components.items() if re.match(r"sg13g2_df", c["master"])]
     report.check(not plain, "chains", f"{len(scan_flops)} scan flops, {len(plain)} flops without scan")
 
+    # A link ends on a flop's scan input or on a channel's scan input.
     loads = collections.defaultdict(list)
     for net, ends in nets.items():
         for instance, pin in ends:
-            if pin == "SCD":
-                loads[net].append(instance)
+            if pin == "SCD" or (pin.startswith("scan_in[") and components.get(instance, {}).get("master") == CHANNEL):
+                loads[net].append((instance, pin))
 
     # Repair may buffer a link deep inside a wide net's tree, so a link is
     # followed through buffers.
@@ -412,7 +443,11 @@ def check_chains(report, layout, masters, plan):
             if instance != "PIN" and pin == "A" and components[instance]["master"].startswith("sg13g2_buf"):
                 pending.append(net_of.get((instance, "X")))
     domains = plan["core_chains"] * ["core_clk"] + [f"rclk{n}" for n in range(plan["lanes"])] + ["hclk"]
+    per_channel = plan["core_chains"] // plan["channels"]
+    report.check(len(channel_lengths) == per_channel, "chains",
+                 f"{len(channel_lengths)} channel chains of {per_channel} known from the channel's report")
     seen = set()
+    used_segments = set()
     for chain, domain in enumerate(domains):
         net = past_buffers(net_of.get(("PIN", f"scan_in[{chain}]")), True)
         out_net = past_buffers(net_of.get(("PIN", f"scan_out[{chain}]")), False)
@@ -425,21 +460,42 @@ def check_chains(report, layout, masters, plan):
         if gated:
             out_net = net_of.get((gates[0], "A"))
         order = []
+        segments = []
         while net and not reaches(net, out_net) and len(order) <= len(scan_flops):
-            nexts = [i for i in scan_loads(net) if i not in seen]
+            nexts = [end for end in scan_loads(net) if end[0] not in seen and end not in used_segments]
             if len(nexts) != 1:
                 break
-            order.append(nexts[0])
-            seen.add(nexts[0])
-            net = net_of.get((nexts[0], "Q"))
+            instance, pin = nexts[0]
+            if pin == "SCD":
+                order.append(instance)
+                seen.add(instance)
+                net = net_of.get((instance, "Q"))
+            else:
+                segments.append(nexts[0])
+                used_segments.add(nexts[0])
+                net = net_of.get((instance, pin.replace("scan_in", "scan_out")))
         complete = bool(order) and reaches(net, out_net)
         roots = collections.Counter(clock_root(flop) for flop in order)
         last = order[-1] if order else ""
         first_stage = re.search(r"\.stage1(\[|\$|$)", last) is not None
-        ok = complete and gated and set(roots) == {domain} and len(order) <= CHAIN_MAX and not first_stage
-        report.check(ok, "chains", f"chain {chain}: {len(order)} flops on {', '.join(str(r) for r in roots) or 'none'}"
+
+        # Core chain k passes channel k / 2, its chain k % 2, between top flops.
+        if chain < plan["core_chains"]:
+            wanted = [(f"g_channel[{chain // per_channel}].u_channel", f"scan_in[{chain % per_channel}]")]
+        else:
+            wanted = []
+        through = segments == wanted
+        inner = sum(channel_lengths.get(int(pin[8:-1]), 0) for _, pin in segments)
+        length = len(order) + inner
+        ok = (complete and gated and through and set(roots) == {domain} and length <= CHAIN_MAX
+              and not first_stage)
+        report.check(ok, "chains", f"chain {chain}: {len(order)} top flops"
+                     + (f" and {inner} in {' '.join(i + ' ' + p for i, p in segments)}" if segments else "")
+                     + f" on {', '.join(str(r) for r in roots) or 'none'}"
                      + ("" if complete else ", broken before scan_out") + ("" if gated else ", scan_out not gated by scan_en")
-                     + (", ends on a first stage" if first_stage else ""))
+                     + ("" if through else ", not through its channel chain")
+                     + (", ends on a first stage" if first_stage else "")
+                     + (f", {length} flops in all" if length > CHAIN_MAX else ""))
     report.check(seen == scan_flops, "chains", f"{len(scan_flops - seen)} scan flops on no chain")
 
 
@@ -447,7 +503,7 @@ def check_chains(report, layout, masters, plan):
 # Main
 # ------------------------------------------------------------------------------
 
-def run_checks(layout, masters, plan, config, quiet=False):
+def run_checks(layout, masters, plan, config, channel_lengths, quiet=False):
     report = Report(quiet)
     check_outline(report, layout, plan)
     check_utilization(report, layout, masters, plan)
@@ -456,7 +512,7 @@ def run_checks(layout, masters, plan, config, quiet=False):
     check_fences(report, layout, masters, plan)
     check_pins(report, layout, plan)
     check_layers(report, layout, config)
-    check_chains(report, layout, masters, plan)
+    check_chains(report, layout, masters, plan, channel_lengths)
     return sorted(set(report.failures))
 
 
@@ -465,26 +521,29 @@ def main():
     parser.add_argument("--def", dest="def_file", default="build/flow/placed.def")
     parser.add_argument("--plan", default="build/flow/floorplan/floorplan.json", help="floorplan.json of the run")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--channel-chains", default="build/channel/reports/scan_chains.txt",
+                        help="the channel flow's scan chain report")
     parser.add_argument("--faults", help="plant these faults; each must turn its passing check into a failing one")
     args = parser.parse_args()
 
     plan = json.load(open(args.plan))
     masters = read_lef(CELL_LEF, {})
     for master in {m["master"] for m in plan["macros"]}:
-        read_lef(SRAM_LEF.format(master), masters)
+        read_lef(plan["lefs"][master], masters)
     config = open(args.config).read()
+    channel_lengths = read_channel_chains(args.channel_chains)
 
     if not args.faults:
-        failed = run_checks(read_def(args.def_file), masters, plan, config)
+        failed = run_checks(read_def(args.def_file), masters, plan, config, channel_lengths)
         print(f"failed checks: {' '.join(failed)}" if failed else "floorplan and scan targets met")
         return 1 if failed else 0
 
     # A fault counts as caught only where its check passes on the layout as placed.
     faults = json.load(open(args.faults))
-    clean = run_checks(read_def(args.def_file), masters, plan, config, quiet=True)
+    clean = run_checks(read_def(args.def_file), masters, plan, config, channel_lengths, quiet=True)
     layout = read_def(args.def_file)
     plant(layout, masters, faults)
-    planted = run_checks(layout, masters, plan, config)
+    planted = run_checks(layout, masters, plan, config, channel_lengths)
     caught = missed = 0
     for fault in faults:
         label = fault["caught_by"]
