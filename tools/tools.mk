@@ -5,11 +5,18 @@
 SYNTH_TOOL    ?= gatesyn
 LAYOUT_TOOL   ?= /usr/local/bin/laypnr
 FLOW_HOME     ?= /opt/orfs/flow
-FLOW_THREADS  ?= 8
+FLOW_THREADS  ?= 4
 FLOW_BUILD    ?= build/flow
 FLOW_SDC      ?= constraints/puku_rng_func.sdc
 RTL_FILE_LIST ?= $(FLOW_BUILD)/synth/files.txt
-SDC_FILES      = $(wildcard $(dir $(FLOW_SDC))*.sdc)
+SDC_FILES      = $(wildcard $(dir $(FLOW_SDC))puku_rng_*.sdc)
+
+# The channel is read as a cell from the views of its own flow.
+CHANNEL_VIEWS ?= build/channel/views
+CHANNEL_GDS   ?= build/channel/routed/puku_channel.gds
+CHANNEL_LEF    = $(CHANNEL_VIEWS)/puku_channel.lef
+CHANNEL_LIB    = $(CHANNEL_VIEWS)/puku_channel_slow.lib
+STANDIN_DIR    = $(FLOW_BUILD)/standin
 
 SYNTH_DIR     = $(FLOW_BUILD)/synth
 NETLIST       = $(SYNTH_DIR)/puku_rng.v
@@ -29,21 +36,30 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
        SDC_FILE=$(abspath $(FLOW_SDC)) \
        OPENROAD_EXE=$(LAYOUT_TOOL) \
        NUM_CORES=$(FLOW_THREADS) \
+       CHANNEL_VIEWS=$(abspath $(CHANNEL_VIEWS)) \
+       CHANNEL_GDS=$(abspath $(CHANNEL_GDS)) \
        -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final flow-clean
+.PHONY: synth floorplan place cts route final flow-clean channel-standin
 
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
-$(SYNTH_DIR)/files.txt: design.json
-	mkdir -p $(SYNTH_DIR)
-	python3 flow/rtl_files.py > $@
+# Views of a channel for the top to start on before the channel's own flow
+# has written them (make channel-standin CHANNEL_VIEWS=build/flow/standin).
+channel-standin:
+	python3 flow/standin.py --out $(STANDIN_DIR)
 
-$(NETLIST): $(RTL_FILE_LIST) $(shell cat $(RTL_FILE_LIST) 2>/dev/null) tools/synth.tcl $(SDC_FILES)
+$(SYNTH_DIR)/files.txt: design.json flow/rtl_files.py
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILE_LIST) $(FLOW_SDC) $(FLOW_THREADS) puku_rng "" "" \
+	python3 flow/rtl_files.py --block puku_channel > $@
+
+$(NETLIST): $(RTL_FILE_LIST) $(shell cat $(RTL_FILE_LIST) 2>/dev/null) tools/synth.tcl $(SDC_FILES) \
+            $(CHANNEL_LIB) $(CHANNEL_LEF)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILE_LIST) $(FLOW_SDC) $(FLOW_THREADS) puku_rng \
+	  $(CHANNEL_LIB) $(CHANNEL_LEF) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (grep -E "ERROR|Error" $(SYNTH_DIR)/synth.log; false)
 	python3 flow/unit_cells.py $@ --json $(SYNTH_DIR)/unit_cells.json > $(SYNTH_DIR)/unit_cells.txt
 	cat $(SYNTH_DIR)/results.txt $(SYNTH_DIR)/unit_cells.txt
@@ -54,8 +70,11 @@ synth: $(NETLIST)
 # Floorplan and placement
 # ------------------------------------------------------------------------------
 
-$(FLOORPLAN_DIR)/floorplan.tcl: $(NETLIST) flow/floorplan.py rtl/puku_pkg.sv
-	python3 flow/floorplan.py --netlist $(NETLIST) --out $(FLOORPLAN_DIR)
+$(FLOORPLAN_DIR)/floorplan.tcl: $(NETLIST) $(CHANNEL_LEF) flow/floorplan.py rtl/puku_pkg.sv
+	mkdir -p $(FLOORPLAN_DIR)
+	python3 flow/floorplan.py --netlist $(NETLIST) --channel-lef $(CHANNEL_LEF) --out $(FLOORPLAN_DIR) \
+	  > $(FLOORPLAN_DIR)/derivation.txt
+	cat $(FLOORPLAN_DIR)/derivation.txt
 
 # The stage database is made from the netlist, which the flow's own rules take
 # as done, so a new netlist must remove it.
