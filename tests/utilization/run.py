@@ -255,6 +255,12 @@ def measure_levels(top_def, channel_def, masters, sites):
     if channel_counts["channel"]:
         raise MeasureError(f"{channel_def} holds a copy of {BLOCK}")
     size = die_size(channel)
+    area = lambda box: (box[2] - box[0]) * (box[3] - box[1])
+    channel_rows, channel_used = level_rows("channel", channel_core, channel_areas, channel_counts)
+    if not top_def:
+        return {"figures": {"channel": (channel_used, area(channel_core), UTILIZATION_TARGET)},
+                "rows": channel_rows, "channel_core": channel_core, "top_core": None, "outlines": [],
+                "size": size}
 
     top = read_def(top_def)
     top_core = core_box(top, sites)
@@ -263,10 +269,8 @@ def measure_levels(top_def, channel_def, masters, sites):
     if len(outlines) != COPIES:
         raise MeasureError(f"{top_def} places {len(outlines)} copies of {BLOCK}, {COPIES} expected")
 
-    area = lambda box: (box[2] - box[0]) * (box[3] - box[1])
     covered = sum(overlap(box, top_core) for _, box in outlines)
     own_core = area(top_core) - covered
-    channel_rows, channel_used = level_rows("channel", channel_core, channel_areas, channel_counts)
     top_rows, top_used = level_rows("top", top_core, top_areas, top_counts)
     flat_used = top_used + COPIES * channel_used
 
@@ -276,8 +280,7 @@ def measure_levels(top_def, channel_def, masters, sites):
         "flat": (flat_used, area(top_core), UTILIZATION_TARGET),
     }
     return {"figures": figures, "rows": channel_rows + top_rows, "channel_core": channel_core,
-            "top_core": top_core, "outlines": outlines, "size": size,
-            "cells": {"channel": channel_areas, "top": top_areas}}
+            "top_core": top_core, "outlines": outlines, "size": size}
 
 
 def report(path, sources, result):
@@ -286,8 +289,9 @@ def report(path, sources, result):
     text.append(f"channel core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, outline "
                 f"{result['size'][0]:.2f} x {result['size'][1]:.2f} um")
     core = result["top_core"]
-    text.append(f"top core     {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
-                f"{len(result['outlines'])} channel outlines")
+    if core:
+        text.append(f"top core     {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
+                    f"{len(result['outlines'])} channel outlines")
     text.append("")
     text.append(f"{'Group':<44} {'Cells':>8} {'Area (um2)':>13}")
     for label, count, area in result["rows"]:
@@ -301,6 +305,8 @@ def report(path, sources, result):
         "flat": "all cells and SRAMs, each channel by its contents, over the top core",
     }
     for level, (used, core_area, limit) in result["figures"].items():
+        if core_area <= 0:
+            raise MeasureError(f"the {level} core has no area")
         percent = 100 * used / core_area
         verdict = "reported"
         if limit is not None:
@@ -309,7 +315,8 @@ def report(path, sources, result):
                 failures.add(level)
         text.append(f"{level:<8} {used:>13.1f} {core_area:>13.1f} {percent:>11.2f}% "
                     f"{'' if limit is None else format(limit, '.0f') + '%':>6}  {verdict}")
-    text.extend(f"{level:<8} {description}" for level, description in descriptions.items())
+    text.extend(f"{level:<8} {description}" for level, description in descriptions.items()
+                if level in result["figures"])
     text.append("")
     for level, (used, core_area, _) in result["figures"].items():
         text.append(f"FIGURE utilization_{level}_pct {100 * used / core_area:.2f}")
@@ -358,7 +365,7 @@ def main():
         os.chdir(ROOT)
         masters, sites = read_lefs(args.lef or LEFS)
         os.makedirs(args.out, exist_ok=True)
-        sources = [("top DEF", args.top_def), ("channel DEF", args.channel_def)]
+        sources = [("top DEF", args.top_def), ("channel DEF", args.channel_def)][0 if args.top_def else 1:]
         result = measure_levels(args.top_def, args.channel_def, masters, sites)
         failures = report(os.path.join(args.out, "utilization.txt"), sources, result)
         if not args.faults:

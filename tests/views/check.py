@@ -176,10 +176,10 @@ def overlap_area(first, second):
 # LEF abstract
 # ------------------------------------------------------------------------------
 
-def read_abstract(lef, out):
+def read_abstract(lef, out, cell="puku_rng"):
     table = os.path.join(out, "lef.tsv")
     session("openroad", os.path.join(HERE, "lef.tcl"),
-            {"TECH_LEF": TECH_LEF, "BLOCK_LEF": os.path.abspath(lef), "CHECK_TABLE": table},
+            {"TECH_LEF": TECH_LEF, "BLOCK_LEF": os.path.abspath(lef), "CHECK_TABLE": table, "CHECK_CELL": cell},
             os.path.join(out, "lef.log"))
     view = {"size": None, "pins": {}, "obstructions": []}
     for row in read_table(table):
@@ -445,16 +445,16 @@ def block_end(text, start):
                 return index
 
 
-def liberty_ports(text):
-    """Ports of the cell puku_rng: name, direction and bus range."""
+def liberty_ports(text, name="puku_rng"):
+    """Ports of one cell: name, direction and bus range."""
     types = {}
     for match in re.finditer(r'type\s*\(\s*"?(\w+)"?\s*\)\s*\{([^}]*)\}', text):
         body = match.group(2)
         types[match.group(1)] = (int(re.search(r"bit_from\s*:\s*(\d+)", body).group(1)),
                                  int(re.search(r"bit_to\s*:\s*(\d+)", body).group(1)))
-    cell = re.search(r'cell\s*\(\s*"?puku_rng"?\s*\)\s*\{', text)
+    cell = re.search(r'cell\s*\(\s*"?' + name + r'"?\s*\)\s*\{', text)
     if not cell:
-        raise CheckError("the Liberty has no cell puku_rng")
+        raise CheckError(f"the Liberty has no cell {name}")
     end = block_end(text, cell.start())
     index = cell.end()
     ports = []
@@ -476,11 +476,11 @@ def liberty_ports(text):
     return ports, pins
 
 
-def write_wrapper(ports, path):
+def write_wrapper(ports, path, cell="puku_rng"):
     lines = ["module views_top (" + ", ".join(name for name, _, _ in ports) + ");"]
     for name, direction, span in ports:
         lines.append(f"  {direction}{f' [{span[0]}:{span[1]}]' if span else ''} {name};")
-    lines.append("  puku_rng u_block (" + ", ".join(f".{name}({name})" for name, _, _ in ports) + ");")
+    lines.append(f"  {cell} u_block (" + ", ".join(f".{name}({name})" for name, _, _ in ports) + ");")
     lines.append("endmodule")
     open(path, "w").write("\n".join(lines) + "\n")
 
@@ -598,7 +598,7 @@ def start_sessions(paths, out, threads, masters):
         outputs = " ".join(pattern for _, pattern, direction in PORT_GROUPS[mode] if direction == "output")
         for corner in CORNERS:
             name = f"reference_{mode}_{corner}"
-            jobs[name] = ("sta", os.path.join(HERE, "reference.tcl"), {
+            jobs[name] = ("sta", os.path.join(HERE, "reference.tcl"), {"CHECK_TOP": "puku_rng",
                 "CHECK_LIBERTY": " ".join(corner_libraries(corner, masters)),
                 "CHECK_NETLIST": os.path.abspath(paths["netlist"]), "CHECK_SPEF": os.path.abspath(paths["spef"]),
                 "CHECK_SDC": os.path.join(CONSTRAINTS, f"puku_rng_{mode}.sdc"),
@@ -606,7 +606,7 @@ def start_sessions(paths, out, threads, masters):
                 "CHECK_ANNOTATION": os.path.join(out, f"annotation_{mode}_{corner}.txt"),
                 "CHECK_TABLE": os.path.join(out, f"{name}.tsv")}, os.path.join(out, f"{name}.log"))
         for origin, sdc in (("project", os.path.join(CONSTRAINTS, f"puku_rng_{mode}.sdc")), ("view", paths[f"sdc:{mode}"])):
-            jobs[f"sdc_{mode}_{origin}"] = ("sta", os.path.join(HERE, "sdc.tcl"), {
+            jobs[f"sdc_{mode}_{origin}"] = ("sta", os.path.join(HERE, "sdc.tcl"), {"CHECK_TOP": "puku_rng",
                 "CHECK_LIBERTY": " ".join(corner_libraries("slow", masters)),
                 "CHECK_NETLIST": os.path.abspath(paths["netlist"]), "CHECK_SDC": os.path.abspath(sdc),
                 "CHECK_WRITTEN": os.path.join(out, f"sdc_{mode}_{origin}.sdc")}, os.path.join(out, f"sdc_{mode}_{origin}.log"))

@@ -8,13 +8,13 @@ read_lef $::env(BLOCK_LEF)
 set table [open $::env(CHECK_TABLE) w]
 set master ""
 foreach lib [[ord::get_db] getLibs] {
-  set found [$lib findMaster puku_rng]
+  set found [$lib findMaster $::env(CHECK_CELL)]
   if {$found ne "NULL"} {
     set master $found
   }
 }
 if {$master eq ""} {
-  puts $table "missing\tpuku_rng"
+  puts $table "missing\t$::env(CHECK_CELL)"
   puts $table end
   close $table
   exit

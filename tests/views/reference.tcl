@@ -8,7 +8,7 @@ foreach library $::env(CHECK_LIBERTY) {
   read_liberty $library
 }
 read_verilog $::env(CHECK_NETLIST)
-link_design puku_rng
+link_design $::env(CHECK_TOP)
 
 # The constraints are the project's own, read where they stand. A load set
 # after the parasitics is timed wrongly, so they are read once more.

@@ -6,7 +6,7 @@ foreach library $::env(CHECK_LIBERTY) {
   read_liberty $library
 }
 read_verilog $::env(CHECK_NETLIST)
-link_design puku_rng
+link_design $::env(CHECK_TOP)
 
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
