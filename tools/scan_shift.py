@@ -86,12 +86,26 @@ def read_instances(text):
 # Chains
 # ------------------------------------------------------------------------------
 
+CHANNEL_CHAIN = re.compile(r"^chain\s+(\d+)\s+scan_in\[(\d+)\]\s+->\s+scan_out\[(\d+)\]\s+(\d+)\s+flops")
+
+
 def read_chains(report):
+    """Chains of a report, in the top's table form or the channel's listing form."""
     chains = {}
+    listing = None
     with open(report) as lines:
         for line in lines:
-            fields = line.split()
-            if len(fields) >= 6 and fields[0].isdigit() and fields[4] == "...":
+            fields = line.replace(",", " ").split()
+            match = CHANNEL_CHAIN.match(line)
+            if match:
+                listing = chains[int(match.group(1))] = {"clock": "core_clk", "length": int(match.group(4)),
+                                                         "first": None, "last": None}
+            elif listing is not None and len(fields) == 2 and fields[0].isdigit():
+                name = fields[1].replace("\\", "")
+                listing["first"] = listing["first"] or name
+                listing["last"] = name
+            elif len(fields) >= 6 and fields[0].isdigit() and fields[4] == "...":
+                listing = None
                 chains[int(fields[0])] = {
                     "clock": fields[1],
                     "length": int(fields[2]),
