@@ -11,10 +11,11 @@ Ports and registers
 Ports
 -----
 
-The block has the following ports. Widths follow ``CHANNELS`` (4 in this
-release), and every bus is little-endian. Lane data are timed against their
-own ``rclkN`` at the pin. Every other budget counts from the mean arrival of
-the clock at the registers.
+The block has the following ports. Widths follow ``CHANNELS``, which is 8 in
+this release, and every bus is little-endian. Lane data are timed against
+their own ``rclkN`` at the pin. Every other budget counts from the mean
+arrival of the clock at the registers. Every cycle count that this
+specification gives at the ports is that of release 1.1.
 
 ==================== ===== ====== ================ =========================================
 Port                 Dir   Width  Clock            Function
@@ -24,9 +25,9 @@ Port                 Dir   Width  Clock            Function
 ``laneN_i``          in    12     ``rclkN``        in-phase sample, two's complement
 ``laneN_q``          in    12     ``rclkN``        quadrature sample, two's complement
 ``laneN_mark``       in    1      ``rclkN``        frame marker, high on the marker sample
-``ta_phase``         out   24 x C ``core_clk``     downlink phase word of channel n at [24n+23:24n]
-``ta_chip``          out   C      ``core_clk``     regenerated range chip of channel n
-``ta_lock``          out   C      ``core_clk``     lock state of channel n
+``ta_phase``         out   192    ``core_clk``     downlink phase word of channel n at [24n+23:24n]
+``ta_chip``          out   8      ``core_clk``     regenerated range chip of channel n
+``ta_lock``          out   8      ``core_clk``     lock state of channel n
 ``ahb_hsel``         in    1      ``hclk``         AHB-Lite slave select
 ``ahb_haddr``        in    16     ``hclk``         byte address
 ``ahb_htrans``       in    2      ``hclk``         transfer type
@@ -55,21 +56,26 @@ Address map
 -----------
 
 Software reaches every register and memory through the AHB-Lite port. The
-following table gives the windows. An address outside every window, or in the
-window of a channel at or above ``CHANNELS``, is answered with an ERROR
-response.
+following table gives the windows at eight channels. An address outside every
+window is answered with an ERROR response.
 
 ====================== ====================== =========================================
 Start                  End                    Contents
 ====================== ====================== =========================================
-``0x0000 + n*0x1000``  ``0x0FFF + n*0x1000``  history memory of channel n, entry e at 8e
+``0x0000 + n*0x1000``  ``0x0FFF + n*0x1000``  history memory of channel n (0 to 7),
+                                              entry e at 8e, 0x0000 to 0x7FFF in all
 ``0xA000 + n*0x400``   ``0xA3FF + n*0x400``   replica table of engine n
 ``0xA800 + n*0x800``   ``0xAFFF + n*0x800``   bins of engine n, entry e at 8e
 ``0xC000``             ``0xC0FF``             global registers
 ``0xC100``             ``0xC1FF``             deskew and lane registers
 ``0xC200 + n*0x100``   ``0xC2FF + n*0x100``   registers of acquisition engine n
-``0xD000 + n*0x100``   ``0xD0FF + n*0x100``   registers of channel n
+``0xD000 + n*0x100``   ``0xD0FF + n*0x100``   registers of channel n (0 to 7),
+                                              0xD000 to 0xD7FF in all
 ====================== ====================== =========================================
+
+The register bus decodes the channel and selects it with its own ``reg_sel``.
+Inside the channel, address bit 15 tells the register window (1) from the
+history window (0).
 
 A memory entry wider than 32 bits is read low half first. That read loads a
 holding register with the whole entry, and the read of the high half returns
@@ -281,12 +287,14 @@ meets an update.
        second slip after it. Release 1.0 differs in the cycle of a take
        (section 2.9)
    * - ``SLIP_FRAC`` while ``STATUS.SLIP_PENDING`` is 1
-     - used by a slip whose take falls in the cycle of the write's strobe or
-       later, and otherwise by the next slip. A ``SLIP_FRAC`` write does not
-       hold off a take, so a slip taken between a ``SLIP_FRAC`` write and the
-       ``SLIP_CHIP`` write after it is made with the new fraction and the
-       earlier chip count, and the ``SLIP_CHIP`` write then makes a second
-       slip
+     - only the ``SLIP_FRAC`` register changes. A slip takes its fraction
+       from ``SLIP_FRAC`` in the cycle of the strobe of the ``SLIP_CHIP``
+       write that requests it and keeps it, so a pending slip is made with
+       the fraction that stood at its ``SLIP_CHIP`` write. A ``SLIP_FRAC``
+       write, a take and then a ``SLIP_CHIP`` write therefore make the pending
+       slip exactly as it was written, and then a second slip with the new
+       chip count and the new fraction. Releases 1.0 and 1.1 differ (section
+       2.9)
    * - ``CARR_INIT``, ``CODE_INIT``, ``TA_RATIO``
      - no effect on the running channel, taken at the next start
 
@@ -330,7 +338,7 @@ while each reset is asserted and in the first cycle after it ends.
 
 While ``core_rst_n`` is asserted no access reaches the core, whatever the
 other resets do. The resets and their minimum lengths are given in Design,
-section 1.4, and the bridge's part in Host interface, section 7.6.
+section 1.5, and the bridge's part in Host interface, section 7.6.
 
 Errata
 ------
@@ -362,3 +370,14 @@ with the way to avoid each on that release and the release that corrects it.
        offset that is still pending, wait for that read and write the
        difference as a second slip
      - 1.1, as section 2.8.4 gives
+   * - 1.0, 1.1
+     - a ``SLIP_FRAC`` write to a running channel while a slip is pending,
+       followed by a ``SLIP_CHIP`` write
+     - the pending slip takes the fraction that stands in the cycle after its
+       take, not the one of its own ``SLIP_CHIP`` write. When the take falls
+       between the two writes, that slip is made with the earlier chip count
+       and the new fraction, and the ``SLIP_CHIP`` write then makes a second
+       slip with the new chip count and fraction
+     - write ``SLIP_FRAC`` and ``SLIP_CHIP`` to a running channel only after
+       ``STATUS.SLIP_PENDING`` reads 0
+     - 2.0, as section 2.8.4 gives

@@ -96,8 +96,10 @@ after the set and repeats the reads if it changed.
 Writes to a running channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A register write lands in the cycle after ``reg_sel``. What it does to a
-running channel depends on the register, as the following table gives.
+A register write lands in the cycle after its strobe at the channel's
+registers, which follows ``reg_sel`` at the channel's pins by one cycle. What
+it does to a running channel depends on the register, as the following table
+gives.
 
 ================= ========================================================================
 Register          Effect of a write while ``STATUS.RUNNING`` is 1
@@ -115,9 +117,9 @@ Register          Effect of a write while ``STATUS.RUNNING`` is 1
 ``LOCK_COUNT``    takes effect at the next loop update
 ``CODE_CFG``      takes effect at the next sample
 ``COAST_CFG``     as the coast predictor specifies
-``SLIP_FRAC``     makes no slip of its own. A slip takes the fraction that stands in the cycle
-                  after its take.
-``SLIP_CHIP``     makes the slip pending, in place of a pending slip that has not been
+``SLIP_FRAC``     only changes the register. A slip that is already pending keeps its fraction.
+``SLIP_CHIP``     makes the slip pending with the fraction that ``SLIP_FRAC`` holds in the
+                  cycle of the write's strobe, in place of a pending slip that has not been
                   taken. The slip is taken by the first processed sample after the
                   write's strobe, as the channel section gives.
 ``IRQ_EN``        takes effect in the next cycle
@@ -127,4 +129,4 @@ Register          Effect of a write while ``STATUS.RUNNING`` is 1
 A write while the channel is stopped only changes the register, except that a
 ``CTRL`` write with ENABLE = 1 starts it and a ``SLIP_CHIP`` write makes a slip
 pending. The first processed sample after the start applies the slip of the
-last such write.
+last such write, with the fraction that stood at that write.

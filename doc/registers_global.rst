@@ -25,9 +25,10 @@ Registers of channel *n*        0xD000 + *n* x 0x100                 channel *n*
 ==============================  ===================================  ======================================
 
 Every other address gets an ERROR response from the register bus, and no unit
-sees the transfer. At 4 channels these are 0x4000 to 0x9FFF, 0xB800 to
-0xCFFF except the global, deskew and engine register windows, and 0xD400 to
-0xFFFF. Within a unit's windows the unit decides what each offset holds, and
+sees the transfer. At 8 channels these are 0x8000 to 0x9FFF, 0xB800 to
+0xCFFF except the global, deskew and engine register windows, and 0xD800 to
+0xFFFF. The register bus selects the unit, a channel included, with its own
+``reg_sel``. Within a unit's windows the unit decides what each offset holds, and
 an offset that holds no register reads 0 and ignores writes.
 
 The register bus strobes the unit and waits for its acknowledge. A unit must
@@ -42,15 +43,14 @@ Registers
 
 The following table lists the global registers. Offsets are from 0xC000.
 Offsets that hold no register read 0 and ignore writes. Unit *u* is numbered
-as in the address map, so the interrupt bits of the deskew unit and the
-engines move with ``CHANNELS``.
+as in the address map, so at 8 channels bits 0 to 7 belong to the channels,
+bit 8 to the deskew unit and bits 9 and 10 to the engines.
 
 ======  ==============  ======  ===========  ====================================================
 Offset  Name            Access  Reset        Fields
 ======  ==============  ======  ===========  ====================================================
-0x00    ``ID``          RO      0x50524204   [31:16] design code 0x5052, [15:12] ``LANES``,
+0x00    ``ID``          RO      0x50524208   [31:16] design code 0x5052, [15:12] ``LANES``,
                                              [11:8] ``ENGINES``, [7:0] ``CHANNELS``
-                                             (reset value at 4 channels)
 0x04    ``IRQ_STATUS``  RO      0            [*u*] interrupt level of unit *u*, for *u* up to
                                              ``CHANNELS`` + 2
 0x08    ``IRQ_ENABLE``  RW      0            [*u*] unit *u* drives ``irq``, other bits read 0
