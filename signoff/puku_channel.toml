@@ -67,6 +67,20 @@ output_pct = [0, 40]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["in_word[24]", "in_word[49]", "in_word[74]", "in_word[99]"]
+reason = "bit 24 of each lane word is the frame marker, which the deskew unit at the top uses; a channel tracks the I and Q samples alone"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[12]", "reg_addr[13]", "reg_addr[14]"]
+reason = "the top selects the channel by reg_sel, and inside it reg_addr[15] chooses registers or history and reg_addr[11:0] the offset"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
