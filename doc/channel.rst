@@ -11,14 +11,15 @@ Tracking channel
 Design
 ------
 
-A tracking channel (``puku_channel``, parameter ``INDEX``) follows the carrier
-and the range code of one lane. It contains the carrier NCO with its wipe-off,
+A tracking channel (``puku_channel``) follows the carrier and the range code
+of one lane. It contains the carrier NCO with its wipe-off,
 six correlators (early, prompt and late in I and Q), the loop update with the
 second-order carrier PLL, the carrier-aided DLL and the lock detector, the
 downlink phase accumulator and its registers. It also contains one range code
 generator (``puku_code_gen``) and one coast predictor with its history memory
 (``puku_coast``), which the section on the code generator and coast predictor
-specifies.
+specifies. The channel is a hardened level of its own, placed eight times at
+the top (Design, section 1.2).
 
 Software selects the lane in ``CTRL.LANE``. The channel takes one sample for
 every sample strobe and never stalls. While the lane is present the strobes are
@@ -38,26 +39,62 @@ minus infinity, and ``x mod 2^n`` is the value in 0 to 2^n - 1.
 Ports
 -----
 
-The channel has the following ports.
+The channel has the following ports. Every input except ``core_clk``,
+``core_rst_n`` and ``scan_en`` enters a register beside its pin, and every
+output leaves from a register, which the table names.
 
-=================== ===== ====== ==================================================
-Port                Dir   Width  Function
-=================== ===== ====== ==================================================
-``clk``             in    1      ``core_clk``
-``rst_n``           in    1      ``core_reset_n``, asynchronous clear
-``scan_en``         in    1      test enable of every clock gate
-``in_word``         in    4x25   words of the four lanes from the router
-``in_strobe``       in    4      one-cycle release strobe of each lane
-``in_present``      in    4      lane is in the aligned group
-``reg_*``, ``irq``  --    --     unit register port, covering both windows
-``tap_strobe``      out   1      one cycle per processed sample
-``tap_i``           out   12     carrier-wiped prompt-path I, valid with ``tap_strobe``
-``tap_q``           out   12     carrier-wiped prompt-path Q, valid with ``tap_strobe``
-``tap_code``        out   25     code generator state of the sample, valid with ``tap_strobe``
-``ta_phase``        out   24     downlink phase, cycles x 2^24
-``ta_chip``         out   1      regenerated range chip
-``ta_lock``         out   1      lock state of the last applied update
-=================== ===== ====== ==================================================
+=================== ===== ====== ======================== ==============================================
+Port                Dir   Width  Register at the pin      Function
+=================== ===== ====== ======================== ==============================================
+``core_clk``        in    1                               core clock
+``core_rst_n``      in    1                               core reset from the top's reset branch
+                                                          register, asynchronous clear
+``scan_en``         in    1                               scan enable and test enable of every clock gate
+``scan_in``         in    2      first flop of the chain  scan inputs of chains 0 and 1
+``scan_out``        out   2      last flop of the chain   scan outputs, held low by ``scan_en`` = 0
+``in_word``         in    4x25   ``bus_word_q``           words of the four lanes from the router spine
+``in_strobe``       in    4      ``bus_strobe_q``         one-cycle release strobe of each lane
+``in_present``      in    4      ``bus_present_q``        lane is in the aligned group
+``reg_sel``         in    1      ``u_reg_slice``          channel selected by the register bus
+``reg_write``       in    1      ``u_reg_slice``          write
+``reg_addr``        in    16     ``u_reg_slice``          byte address, bit 15 selects the register window
+``reg_wdata``       in    32     ``u_reg_slice``          write data
+``reg_ack``         out   1      ``u_reg_slice``          one-cycle acknowledge
+``reg_rdata``       out   32     ``u_reg_slice``          read data, valid with ``reg_ack``
+``irq``             out   1      ``u_reg_slice``          interrupt level
+``tap_strobe``      out   1      sample stage 6           one cycle per processed sample
+``tap_i``           out   12     wipe-off output          carrier-wiped prompt-path I, valid with
+                                                          ``tap_strobe``
+``tap_q``           out   12     wipe-off output          carrier-wiped prompt-path Q, valid with
+                                                          ``tap_strobe``
+``tap_code``        out   25     code hold register       code generator state of the sample, valid
+                                                          with ``tap_strobe``
+``ta_phase``        out   24     channel output register  downlink phase, cycles x 2^24
+``ta_chip``         out   1      channel output register  regenerated range chip
+``ta_lock``         out   1      channel output register  lock state of the last applied update
+=================== ===== ====== ======================== ==============================================
+
+The second stage of the sample broadcast and the register slice of release
+1.1 stand inside the channel as its input registers, so the top's router keeps
+only the stage of each spine (Lanes, deskew and sample router, section 3.8).
+A lane's strobe at the output of ``bus_strobe_q`` is called its bus strobe
+below. It follows ``in_strobe`` at the pins by one cycle and is the strobe
+that release 1.1 had at the channel input, so every cycle count of this
+chapter is that of release 1.1.
+
+A register access reaches the channel's registers one cycle after ``reg_sel``
+at the pins, and ``reg_ack`` leaves the pins one cycle after the registers
+acknowledge, so an access still takes two cycles more than the unit's own
+acknowledge. The top selects the channel with ``reg_sel``. Inside, address bit
+15 selects the register window (``0xD000`` window) when 1 and the history
+memory when 0, so the channel needs neither its own number nor a parameter,
+and every copy is the same netlist. Its budgets at the pins are given in
+Timing constraints, section 8.4.
+
+The channel's flip-flops form two scan chains of about 1,700 flip-flops each,
+stitched by the layout flow. The RTL ties ``scan_out`` to 0. At the top, core
+chain k (0 to 15) passes through chain k mod 2 of channel k / 2 (rounded
+down), and begins and ends on top flip-flops.
 
 Carrier NCO and wipe-off
 ------------------------
@@ -113,7 +150,7 @@ lock detector's decision, the new rates and the new downlink step in a fixed
 number of cycles. The results take effect after sample d + 32, where d is the
 dump sample, so sample d + 32 still steps with the old rates and sample d + 33
 is the first with the new ones. The loop update starts 8 cycles after the
-``in_strobe`` of the dump sample and takes 71 cycles, and 32 sample slots are
+bus strobe of the dump sample and takes 71 cycles, and 32 sample slots are
 never shorter than 128 cycles. It reads the gain, enable and lock registers and
 ``CODE_AID`` in its first cycle, so a write that lands later takes effect at
 the next update.
@@ -302,8 +339,8 @@ code generator with chip 0 and fraction 0, restarts the coast predictor, and
 runs one update with Ic = R' = ``CARR_INIT`` and Id = ``CODE_INIT``, so that C'
 = Ac + ``CODE_INIT``. ``STATUS.RUNNING`` is set when that update ends, 71
 cycles after the cycle in which the write is acknowledged. The first processed
-sample is the first whose ``in_strobe`` reaches the channel 70 or more cycles
-after the acknowledge cycle. The start sends no ``upd_valid``.
+sample is the first whose bus strobe comes 70 or more cycles after the
+acknowledge cycle. The start sends no ``upd_valid``.
 
 A write that clears ``ENABLE`` stops the channel from the next cycle. Strobes
 are ignored, an update in progress is dropped, the state is SEARCH, and every
@@ -321,7 +358,9 @@ cycle of a ``SLIP_CHIP`` write's strobe. The pending slip is therefore taken
 once, by the first processed sample k whose S0 falls in the acknowledge cycle
 of the last write or later, while no earlier slip is in progress, and it is
 made with the last chip count written. Its fraction is ``SLIP_FRAC`` as it
-stands in the cycle after the take. The code generator is loaded in the cycle
+stood in the cycle of that write's strobe. The channel holds that fraction
+with the slip, so a later ``SLIP_FRAC`` write changes only the register and
+reaches the next slip that a ``SLIP_CHIP`` write requests. The code generator is loaded in the cycle
 after S0 of sample k + 1, and sample k + 2 then has the code phase that it
 would have had plus the offset, the fraction carrying into the chip index and
 the chip index taken modulo 1,009,470. The slip takes effect between two
@@ -329,25 +368,28 @@ samples, so no sample is lost or doubled, and ``EVENTS.SLIP`` is set with the
 load. ``STATUS.SLIP_PENDING`` is 1 from the write until the load.
 
 A ``SLIP_CHIP`` write whose strobe comes after the take makes a second slip,
-which the first processed sample after the load of the first one takes.
+with the fraction that stands at that write, which the first processed sample
+after the load of the first one takes.
 Because software cannot see the take, a write while ``STATUS.SLIP_PENDING`` is
 1 can give one slip or two.
 
 Software normally starts the channel with ``PLL_EN`` and ``DLL_EN`` clear, lets
-an engine search it, writes the slip and then sets ``PLL_EN`` and ``DLL_EN``.
+an engine search it, writes ``SLIP_FRAC`` and then ``SLIP_CHIP``, and then sets
+``PLL_EN`` and ``DLL_EN``.
 
 Latencies
 ---------
 
 The following table gives the fixed cycle counts. Cycle 0 is the cycle in which
-``in_strobe`` of the selected lane is high at the channel input, and S0 is the
-cycle in which the sample is stepped. For a substitute strobe the cycle counts
+the bus strobe of the selected lane is high, and S0 is the cycle in which the
+sample is stepped. For a substitute strobe the cycle counts
 from S0 hold, with S0 the cycle of the coast predictor's ``sample_strobe``.
 
 ========================================================== ======
 Event                                                      Cycle
 ========================================================== ======
-``in_strobe`` at the channel input                         0
+``in_strobe`` at the channel's pins                        -1
+bus strobe at the input register output                    0
 S0, carrier and code steps, downlink step                  1
 ``ta_phase`` and ``ta_chip`` change at the channel         3
 ``ta_phase`` changes at the east pins                      4
@@ -356,17 +398,18 @@ dump sample's sums in ``CORR_*``                           8
 ``upd_valid`` and new rates, in sample d + 32              3
 ========================================================== ======
 
-``ta_phase`` at the channel output changes exactly 3 cycles after the
-``in_strobe`` of every processed sample and in no other cycle, apart from the
-clear at a start. The last row counts from the ``in_strobe`` of sample d + 32.
+``ta_phase`` at the channel output changes exactly 3 cycles after the bus
+strobe of every processed sample and in no other cycle, apart from the clear
+at a start. The last row counts from the bus strobe of sample d + 32.
 ``tap_strobe`` is high exactly once per processed sample.
 
 Registers
 ---------
 
 The channel's registers are listed in the chapter on ports and registers. The
-register window answers in the cycle after ``reg_sel``. The history window is
-passed to the coast predictor, which gives its own acknowledge.
+register window answers in the cycle after its strobe at the channel's
+registers, and ``reg_ack`` leaves the pins one cycle later. The history window
+is passed to the coast predictor, which gives its own acknowledge.
 
 Checks
 ------
@@ -380,13 +423,15 @@ Case                         Rule
 ============================ =======================================================================
 Downlink at an NCO wrap (S1) V G + H = NUM x unwrapped carrier phase mod (V 2^24) after every sample,
                              and ``ta_phase`` shows no step at a wrap of ``CARR_PHASE``
-NCO to pin (R9)              ``ta_phase`` at the pins changes 4 cycles after ``in_strobe``, equal for
+NCO to pin (R9)              ``ta_phase`` at the pins changes 4 cycles after the bus strobe, equal for
                              every channel, and matches the model on every sample
 Hand-over (R13)              after a slip of the measured offset the prompt code matches the signal,
                              and the lock detector reaches LOCKED
 Slip write at a take         a ``SLIP_CHIP`` write whose strobe falls in the S0 of a sample that would
                              take a pending slip moves the take to the next processed sample, and
                              the code phase moves once, by the last offset written
+Slip fraction                a ``SLIP_FRAC`` write while a slip is pending leaves that slip's fraction
+                             as it stood at its ``SLIP_CHIP`` write
 Coast entries (R14)          ``upd_locked`` is 1 only for LOOP updates in LOCKED
 Wide registers (R15)         ``CODE_PHASE_HI`` returns the chip index of the sample at which
                              ``CODE_PHASE_LO`` was read

@@ -250,9 +250,10 @@ the outcome of each command that meets a search.
 Channel control during an update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A loop update starts 8 cycles after the ``in_strobe`` of the dump sample and
+A loop update starts 8 cycles after the bus strobe of the dump sample and
 takes its settings in that first cycle. Its new rates go live 3 cycles after
-the ``in_strobe`` of sample d + 32 (Tracking channel, sections 4.5 and 4.10).
+the bus strobe of sample d + 32 (Tracking channel, sections 4.2, 4.5 and
+4.10).
 The following table gives the outcome of each write to a running channel that
 meets an update.
 
