@@ -20,7 +20,9 @@ together in the next core cycle, and records for each lane how long its
 marker waited. From then on every word of a lane is released exactly that
 many core cycles after it became visible, so each lane keeps the pin-to-release latency that the
 alignment gave it, at its own rate. The sample router (``puku_router``)
-broadcasts the released words to every channel through two register stages.
+broadcasts the released words to every channel through two register stages,
+the first in the router at the top and the second at the input of each
+channel.
 
 The following table gives the sizes that the sections below derive.
 
@@ -214,8 +216,10 @@ Total to ``rel_strobe``                                   76.6 to 92.0  9.6 to 1
 ========================================================  ============  ============
 
 A first stage that resolves to the old value adds one cycle, which gives at
-most 12.5 cycles. The router adds 2 cycles, so the channel inputs see the
-marker 11.6 to 14.5 cycles after pin valid, within the limit of 24. For one
+most 12.5 cycles. The router adds 2 cycles, so the input registers of the
+channels show the marker 11.6 to 14.5 cycles after pin valid, within the
+limit of 24. The release latency is decided at the top, and release 2.0 does
+not change it. For one
 set of clock phases and delays the latency falls in a window of one core
 cycle plus the metastability aperture, over every reset.
 
@@ -246,21 +250,27 @@ Sample router
 -------------
 
 The router copies the 108-bit release bus (four words, four strobes and four
-present bits) into one stage-1 register per spine and then into one stage-2
-register per channel. The north spine serves channels 0 to CHANNELS/2 - 1 and
-the south spine the rest. A ``rel_strobe`` in core cycle t gives the same
-lane's ``ch_strobe`` in cycle t + 2 at every channel, with ``ch_word`` and
-``ch_present`` of the same release. Each word register loads only with its
-strobe and holds its word until the lane's next strobe. The stage registers
-are named by spine and by channel so that the floorplan can place them.
+present bits) into one register per spine. The north spine feeds channels 0
+to 3 and the south spine channels 4 to 7. The second stage is the input
+register of each channel, inside the channel beside its pins (Tracking
+channel, section 4.2), so every channel's input register is the same number of
+stages from the release. A ``rel_strobe`` in core cycle t gives the same
+lane's strobe at the output of every channel's input register in cycle t + 2,
+with the word and present bit of the same release. This is the latency of
+release 1.1, whose router held both stages. Each word register loads only with
+its strobe and holds its word until the lane's next strobe. The following
+table gives the stages.
 
-===========================================  =====  ====================
-Register                                     Stage  Placed
-===========================================  =====  ====================
-``g_spine[0].stage1_word_q`` and siblings    1      north spine, middle
-``g_spine[1].stage1_word_q`` and siblings    1      south spine, middle
-``g_channel[N].stage2_word_q`` and siblings  2      at channel N's input
-===========================================  =====  ====================
+================================================ ===== =============================
+Register                                         Stage Feeds
+================================================ ===== =============================
+``u_router.g_spine[0].stage1_word_q`` and        1     input registers of channels
+siblings                                               0 to 3
+``u_router.g_spine[1].stage1_word_q`` and        1     input registers of channels
+siblings                                               4 to 7
+``g_channel[N].u_channel.bus_word_q`` and        2     lane select of channel N
+siblings
+================================================ ===== =============================
 
 Resets
 ------
@@ -375,13 +385,16 @@ resets         40 ns lane resets at 16 phases of the core clock, 8 ns core
                both resets together, lane clocks within 100 ppm
 =============  ================================================================
 
-Every run passed with seeds 1 to 5, and the model matched every cycle of
-every trace. Every run also passed in a four-state simulation with seed 2,
+On the RTL of release 1.1, whose router held both stages, every run passed
+with seeds 1 to 5, and the model matched every cycle of every trace. Every run also passed in a four-state simulation with seed 2,
 with no unknown value on any deskew port after the first reset. The resets
 run passed from 12 random start states of the lane receivers, the
 deskew and the router, and from a start of all ones. The testbench judges
 nothing before the first core reset has acted. The runs take about 22 s
-together, so they stay outside the sign-off bench.
+together, so they stay outside the sign-off bench. The unit testbench still
+takes the router of release 1.1 with its outputs for every channel, and has
+not been run on the router of release 2.0. The top-level bench covers the
+router and the channels' input registers together (Verification).
 
 Size
 ----
@@ -400,7 +413,8 @@ Unit                Instances  Cells  Flip-flops  Clock gates
 Total                          6,907  3,271       128
 ==================  =========  =====  ==========  ============
 
-The router figures are for 4 channels. The deskew holds most of its
+The router figures are those of release 1.1 at 4 channels, with the stage of
+every channel, which release 2.0 moves into the channels. The deskew holds most of its
 flip-flops in the four 45-bit arrival histories (180), the release registers
 (100) and the counters.
 
