@@ -22,9 +22,34 @@ LEFS = [f"{KIT}/sg13g2_stdcell/lef/sg13g2_tech.lef",
         f"{KIT}/sg13g2_stdcell/lef/sg13g2_stdcell.lef"] + [
     f"{KIT}/sg13g2_sram/lef/{name}.lef" for name in SRAMS]
 
-CLOCKS = ["core_clk", "rclk0", "rclk1", "rclk2", "rclk3", "hclk"]
 SCAN_OUTPUTS = ["scan_out"]
 SCAN_ENABLE = "scan_en"
+BLOCK = "puku_channel"
+
+# Each level: design file, clocks, constraints for the hints, and the views of a
+# hardened block that its synthesis reads
+LEVELS = {
+    "top": {
+        "design": "design.json",
+        "clocks": ["core_clk", "rclk0", "rclk1", "rclk2", "rclk3", "hclk"],
+        "sdc": "constraints/puku_rng_func.sdc",
+        "routed": "build/flow/routed/puku_rng.v",
+        "flow_build": "build/flow",
+        "block_libs": ["build/channel/views/puku_channel_slow.lib"],
+        "block_lefs": ["build/channel/views/puku_channel.lef"],
+        "boxes": [BLOCK],
+    },
+    "channel": {
+        "design": "designs/puku_channel.json",
+        "clocks": ["core_clk"],
+        "sdc": "constraints/puku_channel_func.sdc",
+        "routed": "build/channel/routed/puku_channel.v",
+        "flow_build": "build/channel",
+        "block_libs": [],
+        "block_lefs": [],
+        "boxes": [],
+    },
+}
 
 # Flow order; the last stage that is current is taken
 STAGES = ["2_floorplan.odb", "3_place.odb", "4_cts.odb", "5_route.odb", "6_final.odb"]
@@ -62,8 +87,8 @@ def quoted(items):
 # Netlist
 # ------------------------------------------------------------------------------
 
-def latest_stage(flow_build):
-    results = os.path.join(flow_build, "orfs", "results", "ihp-sg13g2", "puku_rng", "base")
+def latest_stage(flow_build, top):
+    results = os.path.join(flow_build, "orfs", "results", "ihp-sg13g2", top, "base")
     netlist = os.path.join(results, "1_2_yosys.v")
     if not os.path.exists(netlist):
         fail(f"no synthesized netlist in {results}")
@@ -123,6 +148,19 @@ def remove_outputs(text, names):
     return text
 
 
+def tie_block_scan_inputs(text):
+    """Tie the scan inputs of every hardened block low, as the RTL does."""
+    count = 0
+
+    def tie(match):
+        nonlocal count
+        count += 1
+        return re.sub(r"\.scan_in\s*\(\s*(\{[^{}]*\}|[^()]*?)\s*\)", ".scan_in(2'b00)", match.group(0))
+
+    text = re.sub(r"^\s*%s\s+(\\\S+|\w+)\s*\(.*?\);" % BLOCK, tie, text, flags=re.S | re.M)
+    return text, count
+
+
 # ------------------------------------------------------------------------------
 # Planted fault
 # ------------------------------------------------------------------------------
@@ -179,7 +217,7 @@ def plant_fault(text, wanted):
 # Reference and hints
 # ------------------------------------------------------------------------------
 
-def synthesize_stages(files, sdc, work, threads):
+def synthesize_stages(files, sdc, work, threads, top, level):
     """Rerun the flow's own synthesis script with its inner stages kept."""
     folder = os.path.join(work, "synth")
     os.makedirs(folder, exist_ok=True)
@@ -191,18 +229,20 @@ def synthesize_stages(files, sdc, work, threads):
     with open(wrapper, "w") as tcl:
         tcl.write("rename synthesize flow_synthesize\n")
         tcl.write(f"proc synthesize {{args}} {{ flow_synthesize {{*}}$args -stages {stages} }}\n")
-        tcl.write(f"set argv [list {folder} {file_list} {sdc} {threads}]\n")
+        libs = " ".join(os.path.abspath(path) for path in level["block_libs"])
+        lefs = " ".join(os.path.abspath(path) for path in level["block_lefs"])
+        tcl.write(f"set argv [list {folder} {file_list} {sdc} {threads} {top} {{{libs}}} {{{lefs}}}]\n")
         tcl.write(f"source {os.path.join(ROOT, 'tools', 'synth.tcl')}\n")
     log = os.path.join(folder, "synth.log")
     code, seconds, memory = run(["gatesyn", wrapper], log, cwd=ROOT)
-    netlist = os.path.join(folder, "puku_rng.v")
+    netlist = os.path.join(folder, f"{top}.v")
     if code != 0 or not os.path.isdir(stages):
         fail(f"synthesis for the hints ended with exit {code}, see {log}")
     print(f"hints: synthesis {seconds:.0f} s, {memory:.2f} GB peak")
     return netlist
 
 
-def write_reference(top, files, work, threads):
+def write_reference(top, files, work, threads, boxes):
     reference = os.path.join(work, "in", "ref.v")
     findings = os.path.join(work, "ref.findings")
     command = ["gatesyn", "ref", "--top", top, "-o", reference, "--findings", findings,
@@ -211,6 +251,8 @@ def write_reference(top, files, work, threads):
         command += ["--lib", lib]
     for name in SCAN_OUTPUTS:
         command += ["--remove-port", name]
+    for name in boxes:
+        command += ["--blackbox", name]
     log = os.path.join(work, "ref.log")
     code, _, _ = run(command + files, log, cwd=ROOT)
     if code != 0 or not os.path.exists(reference):
@@ -228,7 +270,7 @@ def write_reference(top, files, work, threads):
 # Check
 # ------------------------------------------------------------------------------
 
-def write_job(work, top, threads, budget):
+def write_job(work, top, threads, budget, clocks):
     boxes = "in/ref.v.boxes"
     lines = [
         "input_paths:",
@@ -240,8 +282,8 @@ def write_job(work, top, threads, budget):
         "mode: replace",
         "golden_x: free",
         "coarse_cells: true",
-        f"clock: {quoted(CLOCKS)}",
-        "control_rule: off",
+        f"clock: {quoted(clocks)}",
+        "control_rule: off" if len(clocks) > 1 else "control_rule: on",
         f"constants: {{{SCAN_ENABLE}: 0}}",
         "hints: ['in/stages']",
         f"threads: {threads}",
@@ -255,23 +297,49 @@ def write_job(work, top, threads, budget):
     return job
 
 
+def run_cases(args):
+    """Check a faulted copy for each case of the level; each must be shown not equal."""
+    cases = [case for case in json.load(open(args.cases)) if case["level"] == args.level]
+    if not cases:
+        fail(f"no case of level {args.level} in {args.cases}")
+    missed = 0
+    for case in cases:
+        command = [sys.executable, os.path.abspath(__file__), "--level", args.level,
+                   "--plant-fault", case.get("instance", ""), "--out", os.path.join(args.out or "build/equiv", case["name"]),
+                   "--threads", str(args.threads), "--budget", str(args.budget)]
+        if args.netlist:
+            command += ["--netlist", args.netlist]
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        caught = result.returncode != 0 and re.search(case["caught_by"], result.stdout)
+        planted = [line for line in result.stdout.splitlines() if line.startswith(("planted", "verdict"))]
+        print(f"CASE {case['name']}: {'caught' if caught else 'MISSED'} ({'; '.join(planted) or 'no verdict'})")
+        missed += not caught
+    print(f"{len(cases) - missed} passed, {missed} failed")
+    return 1 if missed else 0
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Prove the flow's last netlist equal to the RTL.")
-    parser.add_argument("--netlist", help="netlist (.v), database (.odb) or DEF to check")
-    parser.add_argument("--flow-build",
-                        help="flow build folder whose latest stage is checked")
+    parser = argparse.ArgumentParser(description="Prove a level's last netlist equal to its RTL.")
+    parser.add_argument("--level", choices=sorted(LEVELS), default="top")
+    parser.add_argument("--netlist", help="netlist (.v), database (.odb) or DEF to check; the routed one by default")
+    parser.add_argument("--flow-build", help="flow build folder whose latest stage is checked")
     parser.add_argument("--sdc")
-    parser.add_argument("--design", help="design file that names the RTL (default design.json)")
+    parser.add_argument("--design", help="design file that names the RTL")
     parser.add_argument("--plant-fault", nargs="?", const="", metavar="INSTANCE",
                         help="swap an AND gate on a data path for an OR gate in the copy checked")
     parser.add_argument("--out")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=1800, help="wall-clock budget in seconds")
+    parser.add_argument("--cases", help="run the planted faults of this level in this file and expect each caught")
     args = parser.parse_args()
+    level = LEVELS[args.level]
+
+    if args.cases:
+        return run_cases(args)
 
     # Paths given are taken from the caller's folder, defaults from the checkout
-    for name, default in (("netlist", None), ("flow_build", "build/flow"), ("design", "design.json"),
-                          ("sdc", "constraints/puku_rng_func.sdc"), ("out", "build/equiv/check")):
+    for name, default in (("netlist", None), ("flow_build", None), ("design", level["design"]),
+                          ("sdc", level["sdc"]), ("out", f"build/equiv/{args.level}")):
         value = getattr(args, name)
         setattr(args, name, os.path.abspath(value) if value else default)
     os.chdir(ROOT)
@@ -279,7 +347,7 @@ def main():
         fail(f"missing {args.design}")
     design = json.load(open(args.design))
     top, files = design["top"], design["files"]
-    for path in files + [args.sdc] + LIBERTY:
+    for path in files + [args.sdc] + LIBERTY + level["block_libs"] + level["block_lefs"]:
         if not os.path.exists(path):
             fail(f"missing {path}")
 
@@ -289,26 +357,39 @@ def main():
     os.makedirs(os.path.join(work, "in"))
 
     # Netlist under check
-    source = args.netlist or latest_stage(args.flow_build)
+    if args.netlist:
+        source = args.netlist
+    elif args.flow_build:
+        source = latest_stage(args.flow_build, top)
+    else:
+        source = level["routed"]
     if not os.path.exists(source):
         fail(f"missing {source}")
-    print(f"netlist {source}")
+    print(f"level {args.level}, netlist {source}")
     text = open(write_netlist(source, work)).read()
     text = remove_outputs(text, SCAN_OUTPUTS)
+    if level["boxes"]:
+        # The top stitches its chains through the channels' scan inputs after
+        # synthesis. The channel reads them only in shift, so they are tied low
+        # as in the RTL and the box pins are compared in functional mode.
+        text, count = tie_block_scan_inputs(text)
+        print(f"{count} copies of {BLOCK} are black boxes, their scan inputs tied low")
+        if count == 0:
+            fail(f"the netlist holds no {BLOCK}")
     if args.plant_fault is not None:
         text = plant_fault(text, args.plant_fault)
     with open(os.path.join(work, "in", "net.v"), "w") as out:
         out.write(text)
 
     # Reference and hints
-    hinted = synthesize_stages(files, args.sdc, work, args.threads)
-    flow_netlist = os.path.join(args.flow_build, "synth", "puku_rng.v")
+    hinted = synthesize_stages(files, args.sdc, work, args.threads, top, level)
+    flow_netlist = os.path.join(os.path.dirname(os.path.dirname(level["routed"])), "synth", f"{top}.v")
     if os.path.exists(flow_netlist) and open(flow_netlist).read() != open(hinted).read():
         print(f"note: the hints come from a synthesis that differs from {flow_netlist}")
-    write_reference(top, files, work, args.threads)
+    write_reference(top, files, work, args.threads, level["boxes"])
 
     # Proof
-    job = write_job(work, top, args.threads, args.budget)
+    job = write_job(work, top, args.threads, args.budget, level["clocks"])
     log = os.path.join(work, "eqcheck.out")
     code, seconds, memory = run(["eqcheck", "--config", job], log, cwd=work)
     verdict = [line.split("Verdict: ", 1)[1].strip() for line in open(log) if "Verdict: " in line]
@@ -319,8 +400,8 @@ def main():
         for line in open(log):
             if "Found difference for" in line or "suspect:" in line:
                 print(line.split("] ", 3)[-1].rstrip())
-        fail(f"{os.path.basename(source)} ({figures})")
-    print(f"EQUIVALENCE PASS {os.path.basename(source)} ({figures})")
+        fail(f"{args.level} {os.path.basename(source)}, exit {code} ({figures})")
+    print(f"EQUIVALENCE PASS {args.level} {os.path.basename(source)} ({figures})")
     return 0
 
 
