@@ -32,7 +32,7 @@ SCAN_LAYOUT = --design $(TOP_LAYOUT).v --chains $(TOP_CHAINS) \
 MEASURE_CHECKS = flat-timing clock-tree gray-bus latency ta-latency utilization scan-shift four-state
 
 .PHONY: measure measure-channel measure-faults $(addprefix measure-,$(MEASURE_CHECKS)) \
-        measure-views measure-views-faults equiv equiv-channel equiv-top
+        measure-views measure-views-faults equiv equiv-channel equiv-top equiv-faults
 
 measure-flat-timing:
 	python3 tests/flat_timing/run.py $(FLAT_LAYOUT) --out $(MEASURE_DIR)/flat_timing
@@ -137,3 +137,15 @@ equiv:
 	$(MAKE) --no-print-directory equiv-top || failed="$$failed top"; \
 	if [ -n "$$failed" ]; then echo "EQUIVALENCE FAIL$$failed"; exit 1; fi; \
 	echo "EQUIVALENCE PASS channel and top"
+
+# A gate swapped in a copy of each level's netlist must be found.
+equiv-faults:
+	@failed=""; \
+	for level in channel top; do \
+	  python3 tools/equiv.py --level $$level --netlist $$(if [ $$level = top ]; then echo $(TOP_LAYOUT).v; \
+	    else echo $(CHANNEL_LAYOUT).v; fi) --cases tests/cases/equiv_faults.json \
+	    --out $(MEASURE_FAULTS)/equiv_$$level --threads $(MEASURE_THREADS) --budget $(EQUIV_BUDGET) \
+	    || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "EQUIVALENCE FAULTS FAIL$$failed"; exit 1; fi; \
+	echo "EQUIVALENCE FAULTS PASS"

@@ -100,9 +100,11 @@ def judge(rows, paths):
     counts = collections.Counter(pin for pins in sinks.values() for pin, _ in pins)
     unclocked = [pin for pin in registers if pin not in counts]
     shared = [pin for pin, count in counts.items() if count > 1]
-    if unclocked:
-        failures.add("unclocked")
-        notes.append(f"{len(unclocked)} register clock pins reached by no clock, first {unclocked[:3]}")
+    for place in ("top", "channel"):
+        found = [pin for pin in unclocked if (level(pin) == "top") == (place == "top")]
+        if found:
+            failures.add(f"unclocked:{place}")
+            notes.append(f"{len(found)} register clock pins at the {place} reached by no clock, first {found[:3]}")
     if shared:
         failures.add("shared")
         notes.append(f"{len(shared)} register clock pins reached by more than one clock, first {shared[:3]}")
