@@ -27,6 +27,23 @@ foreach clock {core_clk hclk rclk0 rclk1 rclk2 rclk3} {
 }
 
 # ------------------------------------------------------------------------------
+# Channel clock pins
+# ------------------------------------------------------------------------------
+
+# The channel's timing view counts from its clock pin, and the built tree
+# reaches that pin earlier than the top's own registers by the channel's own
+# insertion (1.11 ns mean at the slow corner). Until the tree is built the pins
+# are given that lead as ideal latency, so that paths into and out of the
+# channels are timed as the built tree will time them. A layout read back
+# with its tree drops that latency again.
+set channel_clocks [get_pins -of_objects [get_cells -filter "ref_name == puku_channel" *] -filter "name == core_clk"]
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_clock_latency -1.11 $channel_clocks
+} else {
+  unset_clock_latency $channel_clocks
+}
+
+# ------------------------------------------------------------------------------
 # Turnaround, east edge
 # ------------------------------------------------------------------------------
 
@@ -162,10 +179,11 @@ set_false_path -hold \
 # Memories
 # ------------------------------------------------------------------------------
 
-# Every SRAM read takes two core cycles. The enables are asserted in the first
-# cycle only and the address is held for both, so the outputs are captured in
-# the second. An assertion in each SRAM wrapper checks that no enable follows
-# a read in the next cycle.
+# Every SRAM read of the engines takes two core cycles. The enables are
+# asserted in the first cycle only and the address is held for both, so the
+# outputs are captured in the second. An assertion in each SRAM wrapper checks
+# that no enable follows a read in the next cycle. The history SRAMs and their
+# multicycle paths lie inside the channels.
 set srams [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*" *]
 set_multicycle_path 2 -setup -from $srams
 set_multicycle_path 1 -hold  -from $srams

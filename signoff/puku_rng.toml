@@ -7,9 +7,11 @@ design  = "design.json"
 
 # Flow results, which a run can point elsewhere with -D
 [vars]
-synth  = "build/flow/synth/puku_rng.v"
-layout = "build/flow/routed/puku_rng.def"
-gds    = "build/flow/routed/puku_rng.gds"
+synth         = "build/flow/synth/puku_rng.v"
+layout        = "build/flow/routed/puku_rng.def"
+gds           = "build/flow/routed/puku_rng.gds"
+channel_views = "build/channel/views"
+channel_gds   = "build/channel/routed/puku_channel.gds"
 
 [files]
 synth = "$synth"
@@ -73,8 +75,16 @@ name       = ["scan_out*"]
 output_pct = [0, 40]
 
 # ------------------------------------------------------------------------------
-# Memories
+# Channels and memories
 # ------------------------------------------------------------------------------
+
+# The channel is hardened once and placed eight times. Its history SRAM is
+# listed too, because the channel's GDS holds it.
+[[macro]]
+name = "puku_channel"
+lef  = "$channel_views/puku_channel.lef"
+gds  = "$channel_gds"
+lib  = { slow = "$channel_views/puku_channel_slow.lib", typical = "$channel_views/puku_channel_typ.lib", fast = "$channel_views/puku_channel_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -93,7 +103,7 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after placement"
+reason = "scan flip-flops are swapped in after the floorplan, and the chains are stitched through the channels' own chains after placement"
 
 # ------------------------------------------------------------------------------
 # Structure
