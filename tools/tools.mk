@@ -5,7 +5,7 @@
 SYNTH_TOOL    ?= gatesyn
 LAYOUT_TOOL   ?= /usr/local/bin/laypnr
 FLOW_HOME     ?= /opt/orfs/flow
-FLOW_THREADS  ?= 4
+FLOW_THREADS  ?= 8
 FLOW_BUILD    ?= build/flow
 FLOW_SDC      ?= constraints/puku_rng_func.sdc
 RTL_FILE_LIST ?= $(FLOW_BUILD)/synth/files.txt
