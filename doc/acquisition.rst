@@ -37,36 +37,56 @@ Search     77     616    77
 ========== ====== ====== ====== ======== ============
 
 The replica column is the first replica table entry of the component. The
-engine contains the channel select, the replica table (``puku_sram_256x32``),
-8 pairs of saturating accumulators, the bins memory (``puku_sram_256x48``),
-the peak search with one result register per component, and its registers.
+engine contains the replica table (``puku_sram_256x32``), 8 pairs of
+saturating accumulators, the bins memory (``puku_sram_256x48``), the peak
+search with one result register per component, and its registers. Its
+channel select (``puku_tap_select``) stands beside the channels at the top.
 
 Ports
 -----
 
-The engine has the following ports. ``C`` is ``CHANNELS``.
+The engine has the following ports.
 
 =================== ===== ======== ===============================================
 Port                Dir   Width    Function
 =================== ===== ======== ===============================================
 ``clk``             in    1        ``core_clk``
-``rst_n``           in    1        ``core_reset_n``, asynchronous clear
+``rst_n``           in    1        the engine's reset branch, asynchronous clear
 ``scan_en``         in    1        test enable of the clock gates
-``tap_strobe``      in    C        one cycle per processed sample of channel n
-``tap_i``           in    C x 12   carrier-wiped prompt-path I of channel n
-``tap_q``           in    C x 12   carrier-wiped prompt-path Q of channel n
-``tap_code``        in    C x 25   code generator state of channel n at the sample
-``reg_*``, ``irq``  --    --       register port, covers the replica, bins and register windows
+``tap_channel``     out   4        ``CONFIG.CHANNEL``, to the tap select
+``tap_next``        in    1        stage 1 strobe of the tap select, one cycle
+                                   ahead of ``tap_strobe``
+``tap_strobe``      in    1        one cycle per processed sample of the selected
+                                   channel
+``tap_i``           in    12       carrier-wiped prompt-path I of that sample
+``tap_q``           in    12       carrier-wiped prompt-path Q of that sample
+``tap_code``        in    25       code generator state of the channel at the sample
+``reg_*``, ``irq``  --    --       register port, covers the replica, bins and
+                                   register windows
 =================== ===== ======== ===============================================
 
 Channel select
 --------------
 
-``CONFIG.CHANNEL`` selects the channel. The taps pass a select of fixed depth:
-the first register stage picks one channel of each group of four, and the
-second picks the group. A sample of the selected channel therefore reaches the
-engine 2 cycles after its ``tap_strobe``, whatever the channel number. A value
-of ``CONFIG.CHANNEL`` at or above ``CHANNELS`` selects no channel, and a search
+``CONFIG.CHANNEL`` selects the channel. Each engine has its own tap select
+(``g_acq[e].u_tap_select``), which stands beside the channels, so one tap bus
+per engine runs along the band instead of the taps of all eight channels. The
+select has two register stages at a fixed depth.
+
+=========== ============================== ========================================
+Stage       Registers                      Contents
+=========== ============================== ========================================
+1           one per column c (0 to 3),     the tap of channel c or c + 4, whichever
+            between north channel c and    is selected, or zero when the selected
+            south channel c + 4            channel is in another column
+2           one, at the engine             OR of the four columns
+=========== ============================== ========================================
+
+A sample of the selected channel therefore reaches the engine 2 cycles after
+its ``tap_strobe`` leaves the channel, whatever the channel number, as in
+release 1.1. The engine takes the stage 1 strobe (``tap_next``) one cycle
+ahead, so that it can keep the replica slot of that sample clear of the host.
+A value of ``CONFIG.CHANNEL`` of 8 or more selects no channel, and a search
 on it runs until it is aborted.
 
 Taps are at least 4 cycles apart, and the engine relies on that spacing. The
@@ -232,12 +252,13 @@ Timing of one sample
 --------------------
 
 The following table gives the fixed cycle counts of one sample. Cycle 0 is the
-cycle in which ``tap_strobe`` of the selected channel is high at the engine.
+cycle in which ``tap_strobe`` of the selected channel is high at the channel's
+pin, two cycles before the tap select presents it to the engine.
 
 =================================================== ==========
 Event                                               Cycle
 =================================================== ==========
-``tap_strobe`` at the engine                        0
+``tap_strobe`` at the channel                       0
 sample taken, replica entry requested               2
 ``A_MEN`` and ``A_REN`` of the replica macro high   3
 replica data captured beside the macro              end of 5
@@ -354,7 +375,10 @@ aborts a search, and drives a wrapper with a request in the cycle after a read
 to show that the wrapper's assertion fires. The following table gives the
 runs. The first three passed on the RTL in two-state and four-state simulation
 and on the synthesized netlist in four-state simulation, the last on the RTL in
-two-state simulation.
+two-state simulation. These results are those of release 1.1, whose engine
+held the channel select. The unit testbench still drives that engine's
+ports and has not been run on the engine and tap select of release 2.0,
+which the top-level bench covers (Verification).
 
 ================ ================================================== ==========
 Run              Contents                                           Result
