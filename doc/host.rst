@@ -197,6 +197,22 @@ acknowledge arrives. The first transfer after the release therefore gets
 ERROR, or OKAY with wait states, and software polls a global register until
 it reads OKAY.
 
+The synchronized core reset (``core_reset_n``) clears the register bus, the
+core side of the bridge, the lane receivers' core side, the deskew unit and
+the router directly. Each channel and each engine, with its tap select and
+register slice, is reached through a reset branch register of its own
+(``puku_reset_branch``), placed near its loads. The branch register is cleared
+with ``core_reset_n`` and loads 1 on every core edge, so its output is asserted
+with its source and released one core cycle later. The release then travels
+across the die as a register-to-register path, which timing checks for
+recovery and removal at every flip-flop that it clears. In ``test_mode`` each
+branch passes its input directly, as the reset synchronizers pass their pins.
+
+The channels and engines therefore leave reset one core cycle after the
+register bus. No register access can reach them earlier, because the first
+request after the release reaches the register bus no sooner than 84 ns after
+it (section 7.6.3), and the register bus strobes a unit 2 cycles after that.
+
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
@@ -224,7 +240,11 @@ Reset           Condition                                                       
 ==============  ==============================================================  ======  ===================
 
 The 160 ns of ``hresetn`` are 8 ``hclk`` cycles. The 80 ns figure is the part
-of the core reset's minimum length that the bridge needs. The reload also
+of the core reset's minimum length that the bridge needs. The reset branches
+of the channels and engines add nothing to it, because they are asserted with
+their source without a clock edge and hold their units in reset one cycle
+longer than the register bus. The 3 ns estimate covers the bridge, which no
+branch feeds. The reload also
 comes early enough for the first request that the ``hclk`` side launches
 after the release. That request reaches the core
 no sooner than 3 *T*\ :sub:`h` + 3 *T*\ :sub:`c` (84 ns) after the release,
