@@ -73,7 +73,8 @@ measure:
 # ------------------------------------------------------------------------------
 
 measure-views:
-	$(or $(PYTHON_EXE),python3) tests/views/channel.py --out $(MEASURE_DIR)/views --threads $(MEASURE_THREADS)
+	$(or $(PYTHON_EXE),python3) tests/views/channel.py --out $(MEASURE_DIR)/views --threads $(MEASURE_THREADS) \
+	  --timer "$(MEASURE_TIMER)"
 
 measure-channel:
 	@failed=""; \
@@ -93,7 +94,7 @@ MEASURE_FAULTS = $(MEASURE_DIR)/faults
 
 measure-views-faults:
 	$(or $(PYTHON_EXE),python3) tests/views/channel.py --out $(MEASURE_FAULTS)/views --threads $(MEASURE_THREADS) \
-	  --faults tests/cases/channel_views_faults.json
+	  --timer "$(MEASURE_TIMER)" --faults tests/cases/channel_views_faults.json
 
 measure-faults:
 	@failed=""; \

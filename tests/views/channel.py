@@ -356,8 +356,10 @@ def main():
     parser.add_argument("--routed", default=os.path.join("build", "channel", "routed"))
     parser.add_argument("--out", default=os.path.join("build", "measure", "views"))
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--timer", help="timer that takes OpenROAD's commands, in place of the open tools")
     parser.add_argument("--faults", help="plant these faults in copies; each must be caught")
     args = parser.parse_args()
+    check.TIMER = args.timer
 
     try:
         os.chdir(check.ROOT)

@@ -104,9 +104,16 @@ def views_paths(views):
 # Tool sessions
 # ------------------------------------------------------------------------------
 
+# A timer that takes OpenROAD's commands can run every session in place of
+# the two open tools.
+TIMER = None
+
+
 def session(tool, script, environment, log):
     command = {"openroad": ["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1", script],
                "sta": ["sta", "-no_splash", "-exit", script]}[tool]
+    if TIMER:
+        command = TIMER.split() + ["-exit", "-no_init", "-no_splash", "-threads", "1", script]
     with open(log, "w") as stream:
         result = subprocess.run(command, env=dict(os.environ, **environment), stdout=stream,
                                 stderr=subprocess.STDOUT, timeout=SESSION_SECONDS)
