@@ -382,7 +382,16 @@ def main():
         out.write(text)
 
     # Reference and hints
-    hinted = synthesize_stages(files, args.sdc, work, args.threads, top, level)
+    # Synthesis of the top reads the channel as a cell, so its RTL stays out of
+    # the hints and stays in the reference, where it is a black box.
+    hint_files = files
+    if level["boxes"]:
+        listing = subprocess.run([sys.executable, "flow/rtl_files.py"] + [f"--block={name}" for name in level["boxes"]],
+                                 stdout=subprocess.PIPE, text=True)
+        hint_files = listing.stdout.split()
+        if listing.returncode != 0 or not hint_files:
+            fail("no file list for the top without its blocks")
+    hinted = synthesize_stages(hint_files, args.sdc, work, args.threads, top, level)
     flow_netlist = os.path.join(os.path.dirname(os.path.dirname(level["routed"])), "synth", f"{top}.v")
     if os.path.exists(flow_netlist) and open(flow_netlist).read() != open(hinted).read():
         print(f"note: the hints come from a synthesis that differs from {flow_netlist}")
