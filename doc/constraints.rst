@@ -11,25 +11,39 @@ Timing constraints
 Design
 ------
 
-The block is timed in two modes, each with its own SDC file. Both files
-define the six clocks of their mode, hold the mode pins by case analysis and
-then read one shared file that holds the port budgets, the crossings and the
-memory paths. The same files serve synthesis, placement and sign-off.
+Each level is timed in two modes, each with its own SDC file. Every mode file
+defines the clocks of its mode, holds the mode pins by case analysis and then
+reads the level's common file, which holds the port budgets, the crossings and
+the memory paths. The same files serve synthesis, placement and sign-off of
+their level. The following table gives the files by level and mode.
 
-=================================== ===================================================
-File                                Contents
-=================================== ===================================================
-``constraints/puku_rng_func.sdc``   functional clocks, mode pins, lane inputs
-``constraints/puku_rng_shift.sdc``  shift clocks, mode pins, lane inputs
-``constraints/puku_rng_common.sdc`` derates, drivers, loads, budgets, crossings, SRAMs
-=================================== ===================================================
+======= ======================================== ====================================================
+Level   File                                     Contents
+======= ======================================== ====================================================
+channel ``constraints/puku_channel_func.sdc``    ``core_clk`` at 8 ns, ``scan_en`` held at 0 or free
+channel ``constraints/puku_channel_shift.sdc``   ``core_clk`` at 40 ns, ``scan_en`` and
+                                                 ``core_rst_n`` held at 1
+channel ``constraints/puku_channel_common.sdc``  derates, drivers, loads, port budgets, scan ports,
+                                                 reset and scan enable, history SRAM
+top     ``constraints/puku_rng_func.sdc``        functional clocks, mode pins, lane inputs
+top     ``constraints/puku_rng_shift.sdc``       shift clocks, mode pins, lane inputs
+top     ``constraints/puku_rng_common.sdc``      derates, drivers, loads, channel clock pins,
+                                                 budgets, crossings, engine SRAMs
+======= ======================================== ====================================================
+
+The top sees each channel as a macro through the channel's timing model, one
+Liberty view per corner that holds in both modes. The project's flat timing
+script applies the top's files to the top netlist with the channel netlists
+and parasitics in place, so every path across the boundary is also timed
+without the model.
 
 Every clock is asynchronous to every other in both modes. No clock groups
 and no clock-to-clock false paths are used. Each path between clocks is
 named by its source registers and its first synchronizer stage, and is
 bounded by ``set_max_delay 6.0 -ignore_clock_latency`` with
 ``set_false_path -hold``. Any other path between clocks is therefore timed as
-an ordinary path and fails, which is how a missing crossing shows.
+an ordinary path and fails, which is how a missing crossing shows. The channel
+has one clock and no crossing.
 
 Clocks and modes
 ----------------
@@ -50,23 +64,26 @@ is that of 30 MHz at +300 ppm, the fastest that a lane can run. Cell and net
 delays carry a derate of 0.95 early and 1.05 late. The three SRAM macros have
 slow, typical and fast views, so no further derate applies to them.
 
-The mode pins are held by case analysis as the following table gives.
+The channel has ``core_clk`` alone, with the periods and uncertainties of the
+table. The mode pins are held by case analysis as the following table gives.
 
-=============================== ======== =========================================
-Pin                             Func     Shift
-=============================== ======== =========================================
-``scan_en``                     0        1
-``test_mode``                   0        1
-``core_rst_n``, ``lrstN_n``     free     1, held inactive by the tester
-``hresetn``                     free     1, held inactive by the tester
-=============================== ======== =========================================
+======= =============================== ======== =========================================
+Level   Pin                             Func     Shift
+======= =============================== ======== =========================================
+top     ``scan_en``                     0        1
+top     ``test_mode``                   0        1
+top     ``core_rst_n``, ``lrstN_n``     free     1, held inactive by the tester
+top     ``hresetn``                     free     1, held inactive by the tester
+channel ``scan_en``                     0        1
+channel ``core_rst_n``                  free     1, held inactive by the tester
+======= =============================== ======== =========================================
 
 In shift every flip-flop takes its scan input, every clock gate is open and
 every reset synchronizer passes its pin. The resets must stay inactive for
 the whole shift, because each reset pin then reaches its flip-flops directly.
 
-Ports
------
+Ports of the top
+----------------
 
 Every input, clocks included, is driven by an ``sg13g2_buf_4``, and every
 output drives 10 fF. The load is the input of an ``sg13g2_buf_4`` (3.5 fF)
@@ -117,6 +134,14 @@ Scan chains 0 to 15 run on ``core_clk``, chains 16 to 19 on ``rclk0`` to
 ``rclk3`` and chain 20 on ``hclk``. The tester takes 40% of the shift period
 on each side of the block, 16 ns at 25 MHz, for its own skew and the board.
 
+The channel's timing model counts from its clock pin. The built tree reaches
+that pin earlier than the top's own registers by the channel's own insertion
+delay, 1.11 ns on average at the slow corner in the channel's routed tree.
+Until the top's tree is built, the eight channel clock pins are therefore
+given an ideal latency of -1.11 ns, so that paths into and out of the channels
+are timed as the built tree will time them. Once the tree is built that
+latency is dropped and the propagated clock counts.
+
 ``scan_en`` changes only between shift and capture, and the tester changes it
 at least one shift period (40 ns) before the next clock edge. The block must
 carry it from the pin to every scan multiplexer and clock gate within 6.0 ns,
@@ -125,15 +150,49 @@ modes hold ``scan_en`` by case analysis, so this bound is timed where the
 flow leaves it free, as for an asynchronous input without a hold check.
 ``test_mode`` is static during a test and has no budget.
 
+Ports of the channel
+--------------------
+
+Every channel input enters a register beside its pin and every output leaves
+from one, so each path across the boundary runs from a register on one side
+to a register on the other. The channel's budgets divide the 8 ns cycle at the
+pin: 5.0 ns belong to the top and the rest, less the uncertainty, to the
+channel. All of them count from the mean arrival of ``core_clk`` at the
+channel's registers, and they stand in the channel's sign-off configuration as
+the specification's port budgets of that level. Every input is driven by an
+``sg13g2_buf_4`` and every output drives 10 fF, as at the top.
+
+=========================================== =========== ============ ========== ===========
+Ports                                       Input, ns   Output, ns   Modes      Inside, ns
+=========================================== =========== ============ ========== ===========
+``in_*``, ``reg_sel``, ``reg_write``,       0 to 5.0                 both       2.76
+``reg_addr``, ``reg_wdata``
+``reg_ack``, ``reg_rdata``, ``irq``,                    0 to 5.0     both       2.76
+``tap_*``, ``ta_*``
+``core_rst_n``                              0 to 3.0                 func       4.76
+``scan_en``                                 0 to 3.0                 where free 4.76
+``scan_in``                                 0 to 40%                 both       22.8 shift
+``scan_out``                                            0 to 40%     both       22.8 shift
+=========================================== =========== ============ ========== ===========
+
+The last column is the time left inside the channel at 8 ns (40 ns in shift)
+before clock-to-output, setup time and derate. ``core_rst_n`` comes from the
+top's reset branch register for the channel and is released in step with
+``core_clk``, so its recovery and removal are timed, and the rest of the cycle
+is left to the reset tree inside the channel. The channel's chains pass
+between top flip-flops, which take 40% of the period on each side.
+
 Resets
 ------
 
-``core_rst_n`` and ``lrstN_n`` are asynchronous. They reach only reset
+``core_rst_n`` and ``lrstN_n`` are asynchronous at the top's pins. They reach only reset
 synchronizers and the first stage of ``puku_sync`` chains, and every path
 from them is bounded to 6.0 ns from the pin with its hold check dropped. The
 bound holds the wire from the pin to each synchronizer below one core period,
 so the domains that a reset clears start to clear within 6.0 ns of each
-other.
+other. The synchronized core reset and the reset branches behind it are core
+registers, so their paths to the flip-flops that they clear are ordinary
+recovery and removal paths without an exception.
 
 ``hresetn`` is released in step with ``hclk`` and clears the AHB slave
 directly. It is therefore timed as an AHB input, 0 to 9.0 ns from the mean
@@ -195,6 +254,8 @@ Memories
 
 Every SRAM read takes two core cycles, so a multicycle path of 2 for setup
 and 1 for hold is set from every SRAM macro, found by its master name. The
+channel's file sets it on the history SRAM and the top's file on the four
+engine SRAMs. The
 512x64 macro's clock-to-output is 6.4 to 6.7 ns at the slow corner and that
 of the 256x32 and 256x48 macros 5.1 to 5.6 ns. A single cycle would leave
 8.0 - 1.05 x 6.7 - 0.24 = 0.7 ns for setup, wire and skew, which the
@@ -206,17 +267,23 @@ follows a read in the next cycle.
 Use in the flow
 ---------------
 
-The flow reads ``puku_rng_func.sdc`` with ``::flow_scan_free`` set to 1,
-which leaves ``scan_en`` free, so the shift paths get hold repair at the
-functional clocks and ``scan_en`` gets a buffer tree within its 6.0 ns
-bound. After the clock tree it sets ``::clock_tree_built`` to 1 and reads the
-file again, so that the port budgets take the reference pin nearest the mean
-clock arrival. The file must also be read again after the scan flip-flops are
-swapped in, because the exceptions name the registers that the swap
-replaces. Synthesis must be allowed to read the sign-off
-command's SDC library folder, which the common constraints file sources.
+The flow of each level reads its ``_func.sdc`` with ``::flow_scan_free`` set
+to 1, which leaves ``scan_en`` free, so the shift paths get hold repair at the
+functional clocks and ``scan_en`` gets a buffer tree within its bound. After
+the clock tree it sets ``::clock_tree_built`` to 1 and reads the file again,
+so that the port budgets take the reference pin nearest the mean clock
+arrival and the top drops the ideal latency of the channel clock pins. The
+file must also be read again after the scan flip-flops are swapped in, because
+the exceptions name the registers that the swap replaces. Synthesis must be
+allowed to read the sign-off command's SDC library folder, which the common
+constraints files source.
+
+The channel's timing views are written from its functional file without its
+``set_driving_cell`` line, with ``scan_en`` free and the tree built, so that
+one view per corner holds in both modes and the top's own drivers take the
+place of the port driver.
 
 Every file here can be checked before routing by the early run of the
-sign-off command on the placed design, which reads both modes at every
-corner. Slack, clock latencies and the reference pins are judged only by the
-whole run on the routed design.
+sign-off command on the placed design of its level, which reads both modes at
+every corner. Slack, clock latencies and the reference pins are judged only by
+the whole run on the routed design.
