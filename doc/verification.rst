@@ -19,6 +19,12 @@ specification chapters and not from the RTL. Each run is selected with
 ``BENCH FAIL`` otherwise. A watchdog ends a run that is still going after 2 ms
 of simulated time.
 
+The bench runs at eight channels (``CHANNELS`` = 8) and checks every channel
+in every run. The channel level has no testbench of its own. It is tested
+where it stands, through the top's ports, and the sign-off of the channel
+level runs the top's bench and takes the channel's power from the workload's
+activity of the instance ``dut.g_channel[0].u_channel``.
+
 The testbench is made of the following files.
 
 =========================== =====================================================
@@ -74,8 +80,9 @@ took. The bench therefore stops each lane clock once for 3 samples, away from
 its markers. The channel on that lane then shows one interval of more than 8.5
 cycles between updates, and counting updates from that gap ties every update
 of the channel to one lane sample. The release of a word is the ``ta_phase``
-change at the pins less the fixed latency of 6 core cycles (2 in the router
-and 4 from the channel input to the pins). Its latency is counted from the
+change at the pins less the fixed latency of 6 core cycles (2 from the
+release to the output of the channel's input register and 4 from there to
+the pins). Its latency is counted from the
 instant at which the word is valid at the pin.
 
 At the end of a latency measurement every lane clock stops. Once the buffers
@@ -104,8 +111,8 @@ substitute strobe while its latency is measured.
 Channels against the model
 --------------------------
 
-The model run compares four channels, one on each lane, with
-``puku_model.channel`` sample by sample. The lane data are noise-free and are
+The model run compares channels with ``puku_model.channel`` sample by
+sample. The lane data are noise-free and are
 computed by the same arithmetic in the generator and in the lane source, so
 the model sees exactly the samples of the RTL. Each lane carries zero input
 until a sample number that the generator fixes. A pause of 3 samples ties the
@@ -152,10 +159,11 @@ Compared                ``ta_phase``, ``ta_chip`` and ``ta_lock`` in blocks of 3
 
 In the model run, ``ta_chip`` is not compared on the samples that passed
 while a slip was written to a running channel, because the sample that takes
-the slip is not known closer than that. The run needs ``CHANNELS`` at most
-``LANES``. The registers run of release 1.1 (section Slip writes around the
-take) times its writes against the take to the cycle and compares
-``ta_chip`` on every sample.
+the slip is not known closer than that. In release 1.1 the run compared four
+channels, one on each lane, and needed ``CHANNELS`` at most ``LANES``. How it
+covers eight channels is given with the run lengths (section 10.9). The
+registers run (section Slip writes around the take) times its writes against
+the take to the cycle and compares ``ta_chip`` on every sample.
 
 
 Turnaround pins
@@ -222,7 +230,7 @@ The ``registers`` run exercises every unit through its registers.
   phase 0 the wipe-off gives i' = floor((1023 I + 13 Q + 512) / 1024) and
   q' = floor((1023 Q - 13 I + 512) / 1024), and every bin must hold N r i'
   and N r q' for a dwell of N samples (64 to 127) and a replica value r of
-  +1, +3, -1 or -3. Four searches on each engine cover the four channels and
+  +1, +3, -1 or -3. Four searches on each engine cover the eight channels and
   single and triple values of both signs, with the result register, the signs
   and ``STATUS``. The replica entries are rewritten with new data for every
   search and read back.
@@ -293,7 +301,7 @@ listed below.
 ============================== ===================================================== ===========
 Run                            Drives and checks                                     Covers
 ============================== ===================================================== ===========
-``+test=workload +seed=1``     four channels on four lanes for 16,000 samples,       R1, R9, S1,
+``+test=workload +seed=1``     every channel, on the four lanes, for 16,000 samples, R1, R9, S1,
                                lane 0 at -300 ppm and lanes 1 to 3 at +300 ppm,      S2
                                carrier and code on every lane, closed loops.
                                Prints ``update_pct``, ``release_interval_cycles``
@@ -344,10 +352,10 @@ Run                            Drives and checks                                
                                ``hresetn`` at 160 ns during a search of
                                one-sample dwells, each followed by six reads,
                                a write and a read of ``SCRATCH``
-``+test=track +seed=8``        four channels on lane 0 with closed loops: same       R9, S1
+``+test=track +seed=8``        every channel on lane 0 with closed loops: same       R9, S1
                                update cycles, lock, downlink rate equal to the
                                ratio times the lane carrier, no step at NCO wraps
-``+test=coast +seed=9``        four channels on lane 0, ramp tracked under lock,     R14, S3
+``+test=coast +seed=9``        every channel on lane 0, ramp tracked under lock,     R14, S3
                                no saturated difference in the slope window, rates
                                rebuilt from the history against the rates read,
                                phase residuals 0. Signal removed for 12 updates,
@@ -356,14 +364,16 @@ Run                            Drives and checks                                
                                clock stopped for 800 cycles: substitute updates at
                                the lane's rate, downlink steps continue, lane
                                returns. ``ta_lock`` low once LOST
-``+test=model +seed=10``       four channels compared with the reference model       R9, S1
+``+test=model +seed=10``       channels compared with the reference model            R9, S1
                                sample by sample
 ``+test=registers +seed=11``   every register, interrupt, history memory and present S4, R15
                                flag of every unit, core reset with the lane clocks
                                stopped, restarts cleared, a lane 10% fast,
                                acquisition bins of constant words in single and
                                triple mode, prompt sums of every channel on
-                               every lane and the lock level at abs(IP)
+                               every lane and the lock level at abs(IP), slip
+                               writes around the take and ``SLIP_FRAC`` writes
+                               while a slip is pending
 ``+test=coast +seeds=1,6,7``   the coast run once for each seed after a core         R14, S3
                                reset, the random numbers started again from the
                                seed
@@ -374,8 +384,44 @@ next cycle. The runs ``acquire`` and ``memories`` read the replica table, the
 bins and the history back to back over AHB while the units use the same
 memories, so a failed assertion fails those runs.
 
-Results
--------
+Runs at eight channels
+----------------------
+
+The twelve runs took 28.8 s of CPU time together at four channels, and the
+channels are 80% of the RTL, which gives about 52 s at eight channels against
+the 40 s of the bench settings (design review, R21). A trial of the bench at
+eight channels therefore comes before the RTL freeze of release 2.0, and the
+runs are shortened so that all twelve take about 32 s together. The following
+table gives the length of each run at eight channels and what the shorter run
+leaves out against release 1.1.
+
+============== ======================== ======================== ========== ==================
+Run            Release 1.1 length       Length at 8 channels     CPU time   Left out
+============== ======================== ======================== ========== ==================
+workload       16,000 samples           pending                  pending    pending
+latency        20 resets                pending                  pending    pending
+resets                                  pending                  pending    pending
+minreset                                pending                  pending    pending
+lanes                                   pending                  pending    pending
+acquire        search C1 to C6          pending                  pending    pending
+memories                                pending                  pending    pending
+track          2,500 samples            pending                  pending    pending
+coast                                   pending                  pending    pending
+model          11,227 to 11,232 samples pending                  pending    pending
+               a channel
+registers                               pending                  pending    pending
+coast seeds    3 seeds                  pending                  pending    pending
+Total          28.8 s                   about 32 s               pending
+============== ======================== ======================== ========== ==================
+
+.. note::
+
+   Pending. The lengths at eight channels, their CPU times in the sign-off
+   bench check and what each shorter run leaves out are entered from the
+   trial bench at eight channels.
+
+Results of release 1.1
+----------------------
 
 The following results come from the sign-off command's bench check
 (``signoff run signoff/puku_rng.toml --only bench -j 4``, Verilator 5.046, the
@@ -646,50 +692,64 @@ section states that a ``CTRL`` write that stops or starts a channel clears
 found are settled there. The bench still judges only rises of ``ta_lock``
 against ``ta_phase``.
 
-Slip writes around the take (release 1.1)
-------------------------------------------
+Slip writes around the take
+---------------------------
 
 Release 1.1 corrects a ``SLIP_CHIP`` write whose strobe lands in the step in
-which a sample takes the pending slip (channel section, slip). The bench of
-release 1.1 is the bench of release 1.0 with ``eco/02_bench_slip.patch``,
-and its model with ``eco/03_model_slip.patch``; ``make eco-sources`` applies
-both to the copy in ``build/eco/src``. The cases run at the end of
+which a sample takes the pending slip, and release 2.0 a ``SLIP_FRAC`` write
+while a slip is pending (Ports and registers, section 2.9). In release 1.1
+these cases were a patch of the release 1.0 bench, applied by the ECO's
+build. In release 2.0 they stand in the bench itself and run at the end of
 ``+test=registers +seed=11``, with no new run and no new option.
 
-- All four channels run on one lane at a code rate of 1/4096 chip a sample,
+- Every channel runs on one lane at a code rate of 1/4096 chip a sample,
   so each slip shows on ``ta_chip`` in the sample that it reaches. A trial
   writes a first ``SLIP_CHIP`` into a pause of the lane and a second one at
   a chosen distance from the step that takes the first. The clocks repeat
   every 200 ns, so the lane phase at the pause, the hclk edges to the first
   write and the idle cycles before the second fix the distance exactly.
 - On channel 0 the trials meet every distance from 4 cycles before the take
-  to 4 after it, and a write 7 or more cycles before it. Channels 1 to 3
+  to 4 after it, and a write 7 or more cycles before it. The other channels
   repeat distances -1 to 1.
 - Each trial compares ``ta_chip`` on the 17 samples from the sample before
   the pause to the 16th after it, and the code phase read after them, with
   the model, which makes the pending slip
   once with the offset written last unless a write meets the take.
+- On every channel a ``SLIP_FRAC`` write lands 2 to 4 cycles before the take
+  of a pending slip, and a ``SLIP_CHIP`` write follows after the take. The
+  new fraction is chosen so that a slip made with it and one made with the
+  pending slip's own fraction differ on ``ta_chip``. The model makes the
+  pending slip with the fraction of its own ``SLIP_CHIP`` write and the
+  second slip with the new fraction, and ``ta_chip`` around both slips and
+  the code phase read after them are compared with it.
 - Two slips written to a stopped channel: the second replaces the first,
   and the first sample after the start takes it.
 - After a core reset at its minimum length, a bins high half read before any
   low half read returns the Q sum of the entry that the last low half read
   loaded into the holding register, as the ports chapter states.
 
-On the release 1.1 RTL all twelve runs pass. On the release 1.0 RTL with the
-same bench the registers run fails at distance 0 on every channel and passes
-at every other distance; the failing lines are in the ECO's run record
-(Run 09, section Bench tests).
+On the release 1.1 RTL all twelve runs of the release 1.1 bench passed. On
+the release 1.0 RTL with the same bench the registers run failed at distance
+0 on every channel and passed at every other distance. The failing lines are
+in the ECO's run record (Run 09, section Bench tests).
+
+.. note::
+
+   Pending. The result of the registers run at eight channels, with the
+   ``SLIP_FRAC`` trials on every channel, and the same trials on the
+   release 1.1 RTL, which they must fail, are entered from the trial bench
+   at eight channels.
 
 Not covered
 -----------
 
-The statement of work asks for R1 over more than 30,000 samples. The
-workload runs 16,000, which is enough for the lanes at +300 and -300 ppm to
+The following holds for the bench of release 1.1, and the run lengths at
+eight channels add what section 10.9 lists. The statement of work asks for R1
+over more than 30,000 samples. The workload runs 16,000, which is enough for the lanes at +300 and -300 ppm to
 part by more than W, to keep the runs within 40 s. The unit testbench of the
 lanes runs 32,000 samples. The workload sees drift in one direction only
 (lanes 1 to 3 ahead of the reference), because no lane can be slower than a
 reference at -300 ppm. No run saturates an acquisition sum below the negative
 limit, and no run enters ``test_mode``. Scan shift and the four-state reset
-check are separate scripts. No run writes ``SLIP_FRAC`` while a slip is
-pending, so the outcome that the ports chapter states for a ``SLIP_FRAC``
-write that meets a take is not simulated.
+check are separate scripts. A ``SLIP_FRAC`` write is simulated only before
+the take of a pending slip, not in the cycle of the take or after it.
