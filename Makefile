@@ -2,15 +2,19 @@
 # Makefile  Build, test and sign-off targets of the tracker
 # ==============================================================================
 
-SHELL  := /bin/bash
-CONFIG := signoff/puku_rng.toml
+SHELL          := /bin/bash
+CONFIG         := signoff/puku_rng.toml
+CHANNEL_CONFIG := signoff/puku_channel.toml
 
+include tools/channel.mk
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 include flow/views.mk
+include tests/measure.mk
 
-.PHONY: all lint model unit bench function early layout-checks measure feed-points feed-points-check readme-picture ci signoff clean
+.PHONY: all lint model unit bench function early channel-early layout-checks channel-layout-checks \
+        feed-points feed-points-check readme-picture ci signoff clean
 
 all: place
 
@@ -39,8 +43,14 @@ bench:
 # Sign-off checks
 # ------------------------------------------------------------------------------
 
+# The channel is tested where it stands, by the top's bench, so only its
+# design file is checked at its own level here.
 function:
+	signoff run $(CHANNEL_CONFIG) --only design --out build/checks/function_channel
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 12 --out build/checks/function
+
+channel-early: channel-place
+	signoff run $(CHANNEL_CONFIG) --early $(CHANNEL_BUILD)/placed.def --out build/checks/channel_early
 
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/checks/early
@@ -50,26 +60,17 @@ floorplan-check floorplan-check-faults placed-picture: place
 # The routed layout's macros, grid, wires and slack. A miss fails unless
 # signoff/pending lists it. The constraints are checked by the early run, on
 # the same SDC.
+channel-layout-checks: channel-final
+	signoff run $(CHANNEL_CONFIG) --only placement,macros,grid,routing,slack -j 8 --out build/checks/channel_layout
+
 layout-checks: final feed-points-check
 	signoff run $(CONFIG) --only placement,macros,grid,routing,slack -j 12 --out build/checks/layout
 
 # ------------------------------------------------------------------------------
-# Own measurements on the routed layout
+# Feed points and pictures
 # ------------------------------------------------------------------------------
 
-ROUTED  = build/flow/routed
-MEASURE = build/measure
-
-measure: final
-	python3 tools/four_state.py --netlist $(ROUTED)/puku_rng.v --out $(MEASURE)/four_state
-	python3 tools/scan_shift.py --design $(ROUTED)/puku_rng.v --chains build/flow/reports/scan_chains.txt \
-	  --out $(MEASURE)/scan_shift
-	python3 tests/gray_bus/run.py --def $(ROUTED)/puku_rng.def --spef $(ROUTED)/puku_rng.spef --out $(MEASURE)/gray_bus
-	python3 tests/clock_tree/run.py --def $(ROUTED)/puku_rng.def --spef $(ROUTED)/puku_rng.spef --out $(MEASURE)/clock_tree
-	python3 tools/annotation.py --def $(ROUTED)/puku_rng.def --out $(MEASURE)/annotation
-	python3 tools/latency.py --cases tests/cases/latency_faults.json
-	python3 tests/ta_latency/run.py --faults tests/cases/ta_latency_faults.json
-	python3 tests/utilization/run.py
+ROUTED = build/flow/routed
 
 # The chip's feed points follow the block's TopMetal1 straps. Sign-off reads
 # the committed copy, which must be the one that the routed layout gives.
@@ -89,11 +90,13 @@ readme-picture: placed-picture routed-picture
 	convert $(PLACED_PICTURE) -resize 900x -colors 32 doc/images/puku_rng_placed.png
 	convert $(ROUTED_PICTURE) -resize 900x -colors 32 doc/images/puku_rng_routed.png
 
-# From a clean checkout: the layout to GDS with every sign-off check and the
-# project's own measurements, then the hand-off views and their check.
-signoff: final feed-points-check
+# From a clean checkout: each level to GDS with every sign-off check, the
+# channel first and the top on its views, then the project's own measurements
+# of the assembled layout and the hand-off views with their check.
+signoff: channel-final channel-views final feed-points-check
+	signoff run $(CHANNEL_CONFIG) --out build/signoff/puku_channel
 	signoff run $(CONFIG) --out build/signoff/puku_rng
-	$(MAKE) measure
+	$(MAKE) measure-channel measure
 	$(MAKE) views views-check
 
 # ------------------------------------------------------------------------------
@@ -107,13 +110,19 @@ ci:
 	  "reference models=$(MAKE) model" \
 	  "unit testbenches=$(MAKE) unit" \
 	  "lock, design, bench, coverage and mutants=&$(MAKE) function" \
-	  "flow through placement=$(MAKE) place" \
-	  "early constraints=$(MAKE) early" \
+	  "channel flow through placement=$(MAKE) channel-place" \
+	  "channel early constraints=$(MAKE) channel-early" \
+	  "channel flow through detailed routing to GDS=$(MAKE) channel-final" \
+	  "channel views=$(MAKE) channel-views" \
+	  "channel layout checks=&$(MAKE) -o channel-final channel-layout-checks" \
+	  "equivalence of the routed channel=&$(MAKE) -o channel-final equiv-channel" \
+	  "top flow through placement=$(MAKE) place" \
+	  "top early constraints=$(MAKE) early" \
 	  "floorplan and scan targets=$(MAKE) floorplan-check" \
 	  "floorplan check fails on planted faults=$(MAKE) floorplan-check-faults" \
-	  "flow through detailed routing to GDS=$(MAKE) final" \
-	  "layout checks=$(MAKE) layout-checks" \
-	  "equivalence of the routed netlist=$(MAKE) equiv"
+	  "top flow through detailed routing to GDS=$(MAKE) final" \
+	  "top layout checks=$(MAKE) layout-checks" \
+	  "equivalence of the routed top=$(MAKE) -o final equiv-top"
 
 clean:
-	rm -rf build/checks build/flow
+	rm -rf build/checks build/flow build/channel
