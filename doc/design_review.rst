@@ -11,8 +11,8 @@ Design review
 Findings on the plan
 --------------------
 
-The plan was reviewed against the statement of work by working concrete cases
-through it. The following table keeps each finding with its failing case, its
+The plan of release 1.0 was reviewed against the statement of work by working
+concrete cases through it. The following table keeps each finding with its failing case, its
 severity, the fix that the plan now carries and the test or run that covers
 it.
 
@@ -224,3 +224,152 @@ plan as it then stood, and the design was changed at the cause.
        delays, and only its path to the core-domain synchronizer is a
        bounded crossing.
      - recovery and removal checks of the sign-off timing in mode func
+
+Findings on the release 1.2 plan, withdrawn
+-------------------------------------------
+
+The plan of release 1.2 would have shrunk the channel by sharing its
+arithmetic, at four channels and with every cycle count of release 1.1. It was
+reviewed before any work and withdrawn, because release 2.0 comes first. The
+following findings stand for a later recovery of the channel's area, and no
+test or run covers them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - A1
+     - The discriminators, both lock tests and the history entry are computed
+       side by side in cycles 8 to 10 after the dump's strobe, so
+       ``STATUS.STATE`` changes at cycle 11 and ``irq`` at 12. On one shared
+       adder ``STATE`` shows at cycle 18 at the earliest, and a start needs at
+       least 97 cycles against the 71-cycle start update.
+     - serious
+     - Share only work that has slack, scheduled cycle by cycle in the plan.
+     - none, plan withdrawn
+   * - A2
+     - Flip-flops are about 59% of the channel's cell area. Its 3,214 scan
+       flip-flops and 67 clock gates take 0.206 mm2, so a channel of 12,000
+       cells with its flip-flops kept is 0.29 mm2, and an outline scaled by
+       cell count came out 72% full.
+     - serious
+     - Split the channel's area into flip-flops and logic by unit, plan the
+       recovery in both, and derive the outline from what stays.
+     - none, plan withdrawn
+   * - A3
+     - The bench already holds the twelve runs allowed, a locked pending list
+       can only be narrowed, and the first mutant draw of release 1.0 on new
+       control logic caught 11 of 20.
+     - serious
+     - Keep one bench file open for tests of the new sequencing, and check
+       multicycle paths with RTL assertions.
+     - none, plan withdrawn
+   * - A4
+     - A smaller die moves every pin, the south window and the 85 TopMetal1
+       straps that the integration notes fix.
+     - moderate
+     - Declare a new abstract and new integration notes.
+     - none, plan withdrawn
+   * - A5
+     - The predictor's widest path has +0.07 ns at synthesis, and a mux4 and
+       a mux2 on each operand cost 0.6 to 0.8 ns at the slow corner.
+     - moderate
+     - Synthesize the shared datapath alone at 8 ns with the uncertainty and
+       derate first.
+     - none, plan withdrawn
+
+Findings on the release 2.0 plan
+--------------------------------
+
+The plan of release 2.0, eight channels on a hardened channel level, was
+reviewed against the statement of work and the specification of release 1.1.
+The following table keeps each finding and each lesser point with its failing
+case, its severity, the fix that the plan and this specification now carry,
+and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R18
+     - An outline of 4.3 x 2.15 mm with two rows of 930 um channels leaves a
+       275 um centre band. A stacked acquisition pair is 277.6 um tall, about
+       318 um with keep-outs and Metal2 pin escapes, and 208 east pins at
+       1.68 um span 349 um.
+     - serious
+     - The band's height is derived from the pair, the east pins and the nets
+       that cross it, about 450 um, and the channels of about 1.08 x 0.86 mm
+       give a die near 4.5 x 2.2 mm (Floorplan and clocking, section 9.3).
+     - the top floorplan script's derivation table, and the congestion of the
+       first global route in its run record
+   * - R19
+     - At the centreline about a thousand nets cross the band (400 tap nets,
+       216 spine nets, 104 turnaround nets, 224 register bus nets and about 20
+       others) against about 948 usable tracks in 275 um, and beside a pair
+       only Metal5 is free.
+     - serious
+     - Each engine's tap is selected beside the channels, so one tap bus per
+       engine runs along the band. The register slices move into the
+       channels. The band is sized so that crossing nets use at most 70% of
+       its tracks.
+     - the floorplan script's crossing count in its derivation table, and the
+       first global route's congestion at the band in its run record
+   * - R20
+     - Eight channel outlines of 0.93 mm2 counted as macros, with the engines'
+       SRAMs and the top's cells, over a 9.16 mm2 core read 92% against the
+       62% of the statement of work.
+     - moderate
+     - Utilization is stated for each level, and the flat figure counts a
+       channel by its contents, as the project's utilization script does.
+     - the utilization script on the assembled layout, seen to fail once on
+       its planted over-full channel
+   * - R21
+     - The twelve runs take 28.8 s at four channels, and channels are 80% of
+       the RTL, which gives about 52 s at eight against the bench's 40 s.
+     - moderate
+     - A trial bench at eight channels before the RTL freeze, with run
+       lengths that keep the total near 32 s, and what that leaves out listed
+       (Verification, section 10.9).
+     - the sign-off bench check's time at eight channels
+   * - R22
+     - ``reg_sel``, ``reg_addr`` and ``reg_wdata`` pass a window compare and a
+       40-way read case, ``reg_ack`` is an OR gate and ``reg_rdata`` a 2:1
+       multiplexer. A register added each way at the boundary makes every
+       channel access two cycles longer than the specification allows.
+     - moderate
+     - The register slice moves into the channel and is its port register in
+       both directions (Tracking channel, section 4.2).
+     - the bench's ``registers`` run, and the channel level's port budgets at
+       sign-off
+   * - L1
+     - Top scan ports would time against the channels' early clock pins.
+     - low
+     - Each channel's chains are joined into top chains that begin and end
+       on top flip-flops.
+     - the scan shift simulation through every chain, and sign-off timing in
+       mode ``shift``
+   * - L2
+     - A macro takes one Liberty view per corner, so separate views of the
+       channel for each mode cannot both be used at the top.
+     - low
+     - One view per corner, valid in both modes with ``scan_en`` free.
+     - the view check of the channel's model against its layout in both
+       modes
+   * - L3
+     - The NCO-to-pin count could gain a fourth stage at the boundary for
+       some channels.
+     - low
+     - The count stays 3 register stages for every channel: the NCO and the
+       channel output register in the channel and the pin register at the
+       east edge.
+     - the NCO-to-pin script on the assembled layout
