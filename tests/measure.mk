@@ -6,10 +6,10 @@ MEASURE_DIR     = build/measure
 MEASURE_THREADS ?= 2
 MEASURE_TIMER   ?= $(LAYOUT_TOOL)
 
-TOP_LAYOUT      = build/flow/routed/puku_rng
-CHANNEL_LAYOUT  = build/channel/routed/puku_channel
-TOP_CHAINS      = build/flow/reports/scan_chains.txt
-CHANNEL_CHAINS  = build/channel/reports/scan_chains.txt
+TOP_LAYOUT      ?= build/flow/routed/puku_rng
+CHANNEL_LAYOUT  ?= build/channel/routed/puku_channel
+TOP_CHAINS      ?= build/flow/reports/scan_chains.txt
+CHANNEL_CHAINS  ?= build/channel/reports/scan_chains.txt
 
 # Sign-off folders of each level whose parasitics/CORNER.spef replace the
 # routed SPEF at that corner; empty takes the routed SPEF at every corner.

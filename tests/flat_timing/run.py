@@ -30,9 +30,12 @@ def judge(mode, corner, rows, paths, sdc_read):
         if row[0] == "summary" and len(row) == 5:
             summary[row[1]] = (layout.number(row[2], f"{row[1]} slack"), layout.number(row[3], f"{row[1]} total"),
                                int(row[4]))
-        elif row[0] in ("worst", "boundary") and len(row) == 7:
-            target = worst if row[0] == "worst" else boundary
-            target[row[1]].append((layout.number(row[2], f"slack to {row[5]}"), row[3], row[4], row[5], row[6]))
+        elif row[0] in ("worst", "boundary") and len(row) == 8:
+            path = (layout.number(row[3], f"slack to {row[6]}"), row[4], row[5], row[6], row[7])
+            if row[0] == "worst":
+                worst[row[1]].append(path)
+            else:
+                boundary[(row[1], row[2])].append(path)
         else:
             raise layout.MeasureError(f"unreadable row {row}")
 
@@ -48,10 +51,14 @@ def judge(mode, corner, rows, paths, sdc_read):
     if problems:
         failures.add("channels")
         notes.extend(problems)
-    if len(boundary["setup"]) != len(found) or len(boundary["hold"]) != len(found):
+    # The worst path through each copy's pins, one for each side
+    crossing_paths = {side: [min(boundary[(side, channel)]) for channel in found if boundary[(side, channel)]]
+                      for side in ("setup", "hold")}
+    missing = [f"{side} {channel}" for side in ("setup", "hold") for channel in found if not boundary[(side, channel)]]
+    if missing:
         failures.add(f"{label}:boundary")
-        notes.append(f"{label}: {len(boundary['setup'])} setup and {len(boundary['hold'])} hold paths through "
-                     f"the pins of {len(found)} channels")
+        notes.append(f"{label}: no path through the pins of {', '.join(missing)}")
+    boundary = crossing_paths
     if unannotated:
         failures.add("annotation")
         notes.append(f"{label}: {len(unannotated)} loaded nets without parasitics, first {unannotated[:3]}")
@@ -114,19 +121,22 @@ def run(args, runs, paths_of, out):
         paths["sdc"] = layout.SDC[mode]
         if not os.path.isfile(paths["sdc"]):
             raise layout.MeasureError(f"missing input {paths['sdc']}")
-        sources.extend((f"{key} ({corner})" if key.endswith("spef") else key, value)
-                       for key, value in sorted(paths.items()) if value)
+        for key, value in sorted(paths.items()):
+            name = f"{key} ({corner})" if key.endswith("spef") else f"{key} ({mode})" if key == "sdc" else key
+            if value and (name, value) not in sources:
+                sources.append((name, value))
         table = os.path.join(out, f"{mode}_{corner}.tsv")
         rows = layout.measure(SCRIPT, args, paths, table, corner, {"PATH_COUNT": str(PATH_COUNT)})
         results[(mode, corner)], found, found_notes = judge(mode, corner, rows, paths,
                                                             os.path.splitext(table)[0] + ".sdc")
         failures |= found
         notes.extend(found_notes)
-    unique = []
-    for item in sources:
-        if item not in unique:
-            unique.append(item)
-    report(results, failures, notes, unique, out)
+        if not any(line.startswith(f"{mode} constraints:") for line in notes):
+            derates, uncertainty = layout.sdc_settings(os.path.splitext(table)[0] + ".sdc")
+            notes.append(f"{mode} constraints: derate early {derates.get(('early', 'cell_delay'))} late "
+                         f"{derates.get(('late', 'cell_delay'))}; uncertainty " + ", ".join(
+                             f"{clock} {side[1:] if side else 'both'} {value}" for side, value, clock in uncertainty))
+    report(results, failures, notes, sorted(sources), out)
     return failures
 
 

@@ -16,12 +16,12 @@ proc level_of {pin} {
   return top
 }
 
-proc write_paths {kind side paths} {
+proc write_paths {kind side through paths} {
   global table
   foreach path $paths {
     set start [get_property $path startpoint]
     set end   [get_property $path endpoint]
-    puts $table [join [list $kind $side [get_property $path slack] \
+    puts $table [join [list $kind $side $through [get_property $path slack] \
       [get_full_name $start] [level_of $start] [get_full_name $end] [level_of $end]] \t]
   }
 }
@@ -36,7 +36,7 @@ foreach {side delay} {setup max hold min} {
   set failing [llength [find_timing_paths -path_delay $delay -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 0]]
   puts $table [join [list summary $side $worst $total $failing] \t]
-  write_paths worst $side [find_timing_paths -path_delay $delay -group_path_count $path_count \
+  write_paths worst $side all [find_timing_paths -path_delay $delay -group_path_count $path_count \
     -endpoint_path_count 1 -sort_by_slack]
 }
 
@@ -47,7 +47,7 @@ foreach {side delay} {setup max hold min} {
 foreach channel $channels {
   set boundary [get_pins -of_objects $channel]
   foreach {side delay} {setup max hold min} {
-    write_paths boundary $side [find_timing_paths -through $boundary -path_delay $delay \
+    write_paths boundary $side [get_full_name $channel] [find_timing_paths -through $boundary -path_delay $delay \
       -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
   }
 }
