@@ -11,21 +11,22 @@ Integration notes
 Block view
 ----------
 
-PUKU-RNG is delivered as one hardened block, ``puku_rng``, with ``CHANNELS``
-set to 4. The chip places it with its long side west to east. The lanes and
-their recovered clocks enter at the west edge, the turnaround outputs leave at
-the east edge, and the AHB-Lite port, the core and fabric clocks, the resets
-and the test pins sit in one window at the centre of the south edge. The block
-uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its supply grid.
-TopMetal2 belongs to the chip, and nothing of the block is drawn on it.
+PUKU-RNG is delivered as one hardened block, ``puku_rng``, with eight
+tracking channels. Inside, the channel is a hardened block of its own, placed
+eight times, but the chip sees one block with one abstract, one GDS and one
+timing model per corner and mode. The chip places it with its long side west to
+east. The lanes and their recovered clocks enter at the west edge, the
+turnaround outputs leave at the east edge, and the AHB-Lite port, the core and
+fabric clocks, the resets and the test pins sit in one window at the centre of
+the south edge. The block uses Metal1 to Metal5 for signals and Metal5 and
+TopMetal1 for its supply grid. TopMetal2 belongs to the chip, and nothing of
+the block is drawn on it.
 
-Release 1.1 is a functional ECO on the routed layout of release 1.0, which is
-the layout of run 07 (commit ``bbe9cc5``). The ECO adds one gate to each
-channel and keeps the outline, pins, placement and clock trees of release 1.0.
-Unless a section says otherwise, the figures below come from the layout of
-run 07, which the run records describe. The outline, pin, supply strap and
-scan figures hold for both releases. The measured figures (static drop,
-latencies) are those of release 1.0.
+Release 2.0 is in progress. Its outline, pin positions, supply straps, scan
+chain lengths and measured figures come from its first full pass through the
+flow, and the places for them are marked pending below. Every figure that the
+chip needs from the specification (clocks, resets, port budgets, latencies) is
+final.
 
 Clocks
 ------
@@ -61,7 +62,7 @@ arrival of its clock at the registers.
 Resets
 ------
 
-Each clock domain has its own active-low reset, and Design, section 1.4 gives
+Each clock domain has its own active-low reset, and Design, section 1.5 gives
 what each does alone. The resets need no order among themselves and may
 overlap. Each is asserted asynchronously. ``hresetn`` must be released in step
 with ``hclk``, as AHB-Lite requires, while ``core_rst_n`` and ``lrstN_n`` may
@@ -69,8 +70,9 @@ be released at any time. ``core_clk`` and ``hclk`` must run throughout every
 reset, because the minimum lengths count their edges. A lane clock may be
 stopped, because the lane's write side is cleared without an ``rclkN`` edge.
 
-The minimum lengths are those of Design, section 1.4, which the following
-table quotes together with the sections that derive them.
+The minimum lengths are those of Design, section 1.5, which the following
+table quotes together with the sections that derive them. They are those of
+release 1.1.
 
 ================ ========== ====================================================
 Reset            Minimum    Derived in
@@ -95,14 +97,15 @@ At power-up the chip brings the block into operation as follows.
 Outline and pins
 ----------------
 
-The outline is a rectangle with its origin at the south-west corner. The
-following table gives its sizes.
+The outline is a rectangle with its origin at the south-west corner. The plan
+puts it near 4.5 x 2.2 mm (Floorplan and clocking, section 9.3). The following
+table gives its sizes.
 
 =================================== ===========================================
 Quantity                            Value
 =================================== ===========================================
-Die                                 3,228.48 x 1,625.40 µm (5.248 mm², 1.986:1)
-Core (rows)                         from (5.28, 7.56) to (3,223.20, 1,617.84) µm
+Die                                 pending, first full pass
+Core (rows)                         pending, first full pass
 Margin, west and east               5.28 µm, pins and their access only
 Margin, north and south             7.56 µm, pins and their access only
 =================================== ===========================================
@@ -110,27 +113,30 @@ Margin, north and south             7.56 µm, pins and their access only
 Every signal pin is a rectangle at the die edge, 1.0 µm deep and 0.2 µm wide,
 with its centre 0.5 µm inside the outline. The following table gives the pins
 by group, with the span of their centres along the edge. The order of the pins
-within each group is that of Floorplan and clocking, section 9.4.
+within each group is that of Floorplan and clocking, section 9.5.
 
 =============== ======= ======== ======= ====== ====================================
 Group           Edge    Layer    Pitch   Pins   Pin centres
 =============== ======= ======== ======= ====== ====================================
-Lane 0          west    Metal3   1.68 µm 27     y = 1,236.06 to 1,279.74 µm
-Lane 1          west    Metal3   1.68 µm 27     y = 939.12 to 982.80 µm
-Lane 2          west    Metal3   1.68 µm 27     y = 642.60 to 686.28 µm
-Lane 3          west    Metal3   1.68 µm 27     y = 345.66 to 389.34 µm
-Channel 0       east    Metal3   1.68 µm 26     y = 1,236.90 to 1,278.90 µm
-Channel 1       east    Metal3   1.68 µm 26     y = 939.96 to 981.96 µm
-Channel 2       east    Metal3   1.68 µm 26     y = 643.44 to 685.44 µm
-Channel 3       east    Metal3   1.68 µm 26     y = 346.50 to 388.50 µm
-South window    south   Metal2   0.96 µm 139    x = 1,548.00 to 1,680.48 µm
+Lane 0 to 3     west    Metal3   1.68 µm 27     pending, one quarter of the band
+                                                each, lane 0 northmost
+Channel 0 to 3  east    Metal3   1.68 µm 26     pending, upper half of the band,
+                                                channel 0 northmost
+Channel 4 to 7  east    Metal3   1.68 µm 26     pending, lower half of the band,
+                                                channel 4 northmost
+South window    south   Metal2   0.96 µm 139    pending, between channels 5 and 6
 =============== ======= ======== ======= ====== ====================================
+
+.. note::
+
+   Pending. The outline and the pin centres are entered from the layout of the
+   first full pass of release 2.0.
 
 A lane group holds ``rclkN``, ``lrstN_n``, ``laneN_mark``, ``laneN_i`` and
 ``laneN_q``. A channel group holds that channel's ``ta_lock``, ``ta_chip`` and
-24 bits of ``ta_phase``. The south window holds the scan and test pins, the
-resets, ``core_clk``, ``hclk``, the AHB-Lite port and ``irq``. The north edge
-carries no pin.
+24 bits of ``ta_phase``, so the east edge carries 208 pins. The south window
+holds the scan and test pins, the resets, ``core_clk``, ``hclk``, the AHB-Lite
+port and ``irq``. The north edge carries no pin.
 
 Supplies
 --------
@@ -138,34 +144,40 @@ Supplies
 The block has one supply pair, ``VDD`` and ``VSS``, at the core voltage
 (1.20 V nominal, 1.08 V at the slow corner). The supply pins are the block's
 TopMetal1 straps, which run north to south over the whole height of the
-outline, the two nets alternating. The SRAMs' array supply (``VDDARRAY!``) is
-joined to ``VDD`` inside the block. The following table gives the straps.
+outline, channels included, the two nets alternating. Inside, each TopMetal1
+strap joins the Metal5 straps of every channel that it crosses, and the SRAMs'
+array supply (``VDDARRAY!``) is joined to ``VDD``. The following table gives
+the straps.
 
 ======= ========== ========= ========= ======================== ========
 Net     Layer      Width     Pitch     First strap centre (x)   Straps
 ======= ========== ========= ========= ======================== ========
-``VSS`` TopMetal1  2.20 µm   75.6 µm   18.88 µm                 43
-``VDD`` TopMetal1  2.20 µm   75.6 µm   56.68 µm                 42
+``VSS`` TopMetal1  2.20 µm   75.6 µm   pending                  pending
+``VDD`` TopMetal1  2.20 µm   75.6 µm   pending                  pending
 ======= ========== ========= ========= ======================== ========
 
 The chip reaches the straps from its own TopMetal2 straps, which run west to
 east, with a via array at every crossing of straps of the same net. The
-block's static drop was computed with a feed point at each such crossing for
+block's static drop is computed with a feed point at each such crossing for
 the chip grid of the following table. A chip grid that is coarser than this,
 or that crosses fewer block straps, must be checked again.
 
 ============== ========= ========= ================================== ============
 Net            Layer     Pitch     First strap above the south edge   Feed points
 ============== ========= ========= ================================== ============
-``VDD``        TopMetal2 150 µm    37.5 µm                            462
-``VSS``        TopMetal2 150 µm    112.5 µm                           473
+``VDD``        TopMetal2 150 µm    37.5 µm                            pending
+``VSS``        TopMetal2 150 µm    112.5 µm                           pending
 ============== ========= ========= ================================== ============
 
-The block's limit is 3% static drop on each rail, from these feed points. On
-the layout of run 07, sign-off (run 08) measured a worst drop of 0.760 mV
-(0.063%) on ``VDD`` and 0.673 mV (0.056%) on ``VSS`` at 38.4 mW, the bench
-workload at the typical corner. The chip's own grid drop adds to the
-block's, so the chip budget must leave the block its 3%.
+The block's limit is 3% static drop on each rail, from these feed points,
+shared as 1.0% inside each channel and 2.0% at the top, because the drops of
+the two levels add. The chip's own grid drop adds to the block's, so the chip
+budget must leave the block its 3%.
+
+.. note::
+
+   Pending. The strap and feed point counts and the measured drop of each
+   level are entered from the first full pass and its sign-off run.
 
 Keep-outs
 ---------
@@ -187,81 +199,76 @@ Scan
 
 The block has full scan. In mode ``shift`` the tester holds ``scan_en`` and
 ``test_mode`` high, every reset inactive, and runs all six clocks at 25 MHz.
-Every reset synchronizer then passes its pin and every clock gate is open.
-The tester takes 40% of the shift period on each side of the block (Timing
-constraints, section 8.3). The following table gives the chains as the scan
-stitch of the placement reports them.
+Every reset synchronizer and reset branch then passes its pin and every clock
+gate is open. The tester takes 40% of the shift period on each side of the
+block (Timing constraints, section 8.3). The ports are those of release 1.1.
+Each core chain passes through one chain of one channel and begins and ends
+on flip-flops of the top. The following table gives the chains.
 
 =========== ========================== ============== ==========================
 Chains      Ports                      Clock          Flip-flops each
 =========== ========================== ============== ==========================
-0 to 15     ``scan_in[0..15]``,        ``core_clk``   1,110, or 1,111 on chains
-            ``scan_out[0..15]``                       0, 5 and 10
-16 to 19    ``scan_in[16..19]``,       ``rclk0`` to   425
+0 to 15     ``scan_in[0..15]``,        ``core_clk``   pending, at most 2,100
+            ``scan_out[0..15]``
+16 to 19    ``scan_in[16..19]``,       ``rclk0`` to   pending
             ``scan_out[16..19]``       ``rclk3``
-20          ``scan_in[20]``,           ``hclk``       115
+20          ``scan_in[20]``,           ``hclk``       pending
             ``scan_out[20]``
 =========== ========================== ============== ==========================
 
-The 21 chains hold all 19,578 flip-flops. A load of the longest chain takes
-1,111 shift cycles, 44.44 µs at 25 MHz. Each chain ends on its ``scan_out``
-through an AND gate with ``scan_en``, so every ``scan_out`` is low in mode
-``func``.
+Each chain ends on its ``scan_out`` through an AND gate with ``scan_en``, so
+every ``scan_out`` is low in mode ``func``. A load of the longest chain takes
+as many shift cycles as the chain has flip-flops, at most 84 µs at 25 MHz.
 
 Ranging calibration
 -------------------
 
 The ranging delay is calibrated on the ground, so two latencies are fixed in
-the RTL and do not move after hand-off. The following table gives each with
-the limit and count of the specification and the measured figures.
+the RTL and do not move after hand-off. Release 2.0 keeps both as release 1.1
+has them. The following table gives each with the limit and count of the
+specification and the measured figures.
 
-============= ========================================== ======================================
-Item          Release latency                            NCO to pin
-============= ========================================== ======================================
-Path          latest lane's marker valid at its pin      carrier NCO phase register to the
-              to the aligned release (``rel_strobe``)    ``ta_*`` pin register
-Limit         at most 24 core cycles, repeating          at most 5 register stages, equal for
-              within one cycle                           every channel
-Specified     9.6 to 12.5 core cycles (Lanes, deskew     3 register stages (Tracking channel,
-              and sample router, section 3.7)            section 4.7)
-Measured      9.425 to 10.340 core cycles over 20        3 stages on every channel and every
-              core resets                                port group
-Spread        0.915 core cycle (0.916 from the capturing none, every channel equal
-              lane clock edge)
-Runs          bench run ``latency`` (seed 2) on the      ``tests/ta_latency/run.py`` on the
-              RTL of commit ``bbe9cc5``, and             routed netlist of run 07
-              ``tools/latency.py`` on the routed
-              netlist of run 07
-============= ========================================== ======================================
+================== ========================================= ======================================
+Item               Release latency                           NCO to pin
+================== ========================================= ======================================
+Path               latest lane's marker valid at its pin     carrier NCO phase register to the
+                   to the aligned release (``rel_strobe``)   ``ta_*`` pin register
+Limit              at most 24 core cycles, repeating         at most 5 register stages, equal for
+                   within one cycle                          every channel
+Specified          9.6 to 12.5 core cycles (Lanes, deskew    3 register stages (Tracking channel,
+                   and sample router, section 3.7)           section 4.7)
+Release 1.0        9.425 to 10.340 core cycles over 20       3 stages on every channel
+                   core resets, spread 0.915 core cycle
+Release 2.0        pending, bench run ``latency`` and        pending, the NCO-to-pin script on the
+                   ``tools/latency.py`` on the assembled     assembled netlists
+                   netlists
+================== ========================================= ======================================
 
-Both release latency runs give the same figures. They simulate without cell
-or wire delay, so they leave out the lane tree insertion and the Gray bus
-delay, which on run 07 are at most 1.084 ns and 0.398 ns (Floorplan and
-clocking, section 9.9). These move the one-cycle window by at most 1.5 ns
-(0.19 core cycle) and do not widen it. Every other lane's latency is that of
+Both release latency runs simulate without cell or wire delay, so they leave
+out the lane tree insertion and the Gray bus delay. These move the one-cycle
+window by their sum and do not widen it. Every other lane's latency is that of
 the latest lane plus its own skew to the latest lane at the pins.
 
-After its release a sample reaches the east pins 6 core cycles later, 2 in
-the sample router and 4 from the channel input to the ``ta_phase`` pins
-(Tracking channel, section 4.10). The whole path from a marker valid at its
-lane pin to the ``ta_phase`` change that it causes is therefore 15.425 to
-16.340 core cycles in the same runs. From one core reset or realignment to
-the next the latency falls anywhere within its one-cycle window, because the
-synchronizers sample the lane clocks at a random phase. The calibration must
-allow for that cycle.
+After its release a sample reaches the east pins 6 core cycles later, 2 to
+the output of the channels' input registers and 4 from there to the
+``ta_phase`` pins (Tracking channel, section 4.10). From one core reset or
+realignment to the next the latency falls anywhere within its one-cycle
+window, because the synchronizers sample the lane clocks at a random phase.
+The calibration must allow for that cycle.
 
 Hand-off views
 --------------
 
-The hand-off views of release 1.1 are built from the ECO layout, and
-``make views`` writes them to ``build/views/``. The views are never committed.
-The following table lists them.
+``make views`` writes the hand-off views to ``build/views/``, and they are
+never committed. The chip receives the views of the whole block, with the
+channels inside it. The following table lists them as release 1.1 delivers
+them.
 
 =================================== ================================================ ==========================================
 File                                Contents                                         Corners and modes
 =================================== ================================================ ==========================================
-``gds/puku_rng.gds``                merged layout of the cells, fillers and SRAMs,   one
-                                    each SRAM checked for its full content
+``gds/puku_rng.gds``                merged layout of the cells, fillers, channels    one
+                                    and SRAMs
 ``lef/puku_rng.lef``                outline, signal pins on their edges and layers,  one
                                     ``USE CLOCK`` on the six clock pins,
                                     Metal1 to Metal5 blocked over the outline,
@@ -271,93 +278,60 @@ File                                Contents                                    
                                     ``func``, each corner written in a session of    25 °C), fast (1.32 V, -40 °C), with the
                                     its own                                          SRAMs' own fast view at -55 °C
 ``lib/puku_rng_shift_CORNER.lib``   timing model of the routed block in mode         slow, typical and fast, as in mode
-                                    ``shift``, each corner written in a session of   ``func``
-                                    its own
+                                    ``shift``                                        ``func``
 ``verilog/puku_rng.v``,             Verilog of the routed block without and with     one
 ``verilog/puku_rng.pg.v``           supply pins, fill cells left out
 ``spef/puku_rng.spef``              parasitics of the routed block                   one rule set for every corner
 ``sdc/puku_rng_{func,shift}.sdc``   each mode's constraints in one file              ``func`` and ``shift``
 =================================== ================================================ ==========================================
 
-The kit holds one calibrated extraction rule set, and the sign-off command's
-timing uses it at every corner too, so one SPEF serves the slow, typical and
-fast corners. The delay arcs of the Liberty models leave out the block's 5%
-derate, which the chip applies, and the setup and hold arcs include it. Each
-SDC copy counts its port budgets from a named register clock pin near the
-mean clock arrival, as the project's own constraints do, and is self-contained.
-The clock pins are ``core_clk``, ``rclk0`` to ``rclk3`` and ``hclk``. The
-models of mode ``shift`` are written one corner to a session, as those of
-mode ``func`` are, because a session that holds several corners takes the
-slow corner's clock-to-output into the others.
+.. note::
 
-``make views-check`` reads every view back. The LEF is read in OpenROAD and
-checked for its outline, the count, edge, layer and use of every pin group
-(``USE CLOCK`` on exactly the six clock pins), the obstructions and the
-absence of TopMetal2. The GDS is read in KLayout, with its top cell, its
-outline against the LEF and the content of every SRAM. Each SDC copy is read
-alone in OpenSTA and must write the same constraints as the project's own
-file. Each Liberty model is read back with its library name and pins, and
-compared in OpenSTA with the routed netlist and SPEF under the project's
-constraints of its mode, within 20 ps: the clock-to-output of every
-``ta_phase`` bit and the setup and hold of every AHB, lane and scan input
-(544 figures a corner) in both modes, and in mode ``shift`` also the
-clock-to-output of every ``scan_out`` (42 figures more). ``make views-check-faults`` plants 13 faults (a TopMetal2
-shape, a moved pin, two clock pins given as signals and a signal pin given as
-a clock, an empty SRAM cell, four changed arcs, a missing model and two
-swapped models) and fails unless each is caught.
+   Pending. At two levels the top's netlist instantiates ``puku_channel``
+   eight times. How the channel's netlist and parasitics are delivered beside
+   the top's, and the read-back check of the views, are entered with the
+   first full pass.
 
-The port buffers of ``scan_in[16]`` to ``scan_in[19]``, the scan inputs of
-the lane chains, stand in the lane fences, about 2.5 mm from their pins. In
-the first views of the ECO layout each of these pins therefore carried 0.18
-to 0.25 pF of wire, which a Liberty model can give only as a lumped pin
-capacitance, without the wire's resistance. Those models asked up to 75.5 ps
-more setup and 61.5 ps less hold than the routed netlist with its SPEF at
-the slow corner, and the check failed on them. Release 1.1 therefore places
-an ``sg13g2_buf_4`` beside each of the four pins, 23 to 30 µm away, which
-drives the long wire from inside the block. Their pin capacitance is now 6.7
-to 9.0 fF, and the check passes on every figure, with the four pins within
-4.6 ps of the layout at each corner and in both modes (run 10).
+The kit holds one calibrated extraction rule set, so one SPEF serves the
+slow, typical and fast corners. The delay arcs of the Liberty models leave out
+the block's 5% derate, which the chip applies, and the setup and hold arcs
+include it. Each SDC copy counts its port budgets from a named register clock
+pin near the mean clock arrival, as the project's own constraints do, and is
+self-contained.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-Release 1.0 is commit ``27824a7``. Release 1.1 corrects one fault at the
-ports, buffers four scan inputs at their pins, marks the clock pins in the
-LEF and adds timing models of mode ``shift``. It changes nothing else that
-the chip sees. The following table
-compares the two releases.
+Release 1.1 is commit ``642c7f0``, and its own edition of this specification
+gives its changes from release 1.0. Release 2.0 carries eight channels and
+changes the following for the chip.
 
 =========================== =========================================== ===========================================
-Item                        Release 1.0                                 Release 1.1
+Item                        Release 1.1                                 Release 2.0
 =========================== =========================================== ===========================================
-``SLIP_CHIP`` write in the  the slip is made with the new offset, and   the write replaces the slip, which is taken
-cycle in which a sample     the new offset is applied again (Ports and  once, at the first step after the write,
-takes a pending slip        registers, section 2.9)                     with the last offset written
-Ports, pins, outline        as in section 11.4                          unchanged
-Port timing budgets         as in Timing constraints, section 8.3       unchanged
-Register map, reset values  as in Ports and registers                   unchanged
-Scan chains, clock trees    as in section 11.7 and Floorplan and        unchanged, because no register is added
-                            clocking
-Cells                       as placed in run 07                         one gate more in each channel, placed in
-                                                                        free sites beside its slip logic, and a
-                                                                        buffer beside each of ``scan_in[16..19]``
-Capacitance of              0.18 to 0.25 pF, mostly wire to the port    6.7 to 9.0 fF
-``scan_in[16..19]``         buffers in the lane fences
-Clock pins in the LEF       ``USE SIGNAL``                              ``USE CLOCK``
-Liberty models              mode ``func`` at slow, typical and fast     modes ``func`` and ``shift`` at slow,
-                                                                        typical and fast
+Channels, SRAMs             4 channels, 8 SRAMs                         8 channels, 12 SRAMs
+Levels                      one flat level                              hardened channel placed 8 times in the top
+Outline                     3,228.48 x 1,625.40 µm (5.248 mm²)          pending, near 4.5 x 2.2 mm
+Turnaround ports            ``ta_phase[95:0]``, ``ta_chip[3:0]``,       ``ta_phase[191:0]``, ``ta_chip[7:0]``,
+                            ``ta_lock[3:0]``, 104 east pins             ``ta_lock[7:0]``, 208 east pins
+Other ports                 as in Ports and registers                   unchanged
+Pin positions               as in its integration notes                 pending, from the layout
+TopMetal1 straps            85, over the block                          pending, over the block and every channel
+Static drop limit           3% per rail in one level                    1.0% in each channel and 2.0% at the top
+Register map                history 0x0000 to 0x3FFF, channel           history 0x0000 to 0x7FFF, channel
+                            registers 0xD000 to 0xD3FF, ``ID``          registers 0xD000 to 0xD7FF, ``ID``
+                            0x50524204                                  0x50524208
+``SLIP_FRAC`` write while   changes the fraction of the pending slip    changes only the register, and the pending
+a slip is pending           until its take                              slip keeps the fraction of its own
+                                                                        ``SLIP_CHIP`` write
+Scan chains                 21, ports as in Ports and registers         21, same ports, each core chain through
+                                                                        one channel chain
+Latencies, reset lengths,   as in this specification                    unchanged
+port budgets
 =========================== =========================================== ===========================================
 
-Software sees the slip change only when it writes ``SLIP_CHIP`` while
-``STATUS.SLIP_PENDING`` is 1. Software that follows the avoidance of the
-erratum runs on release 1.1 unchanged and gets the same slips.
-
-The released sources stay as they are, so ``make final`` on them rebuilds the
-routed database of release 1.0 byte for byte (DEF MD5
-``2890c158191a4025858f257a37047e68`` in run 08). Release 1.1 is an ECO stage
-on that database. Its RTL change is a patch that is applied to a copy of the
-released sources, and ``make eco`` builds the ECO layout in
-``build/eco/routed/`` from the routed layout of release 1.0. ``make signoff``
-builds both layouts and signs both off, each with its own configuration under
-the same limits. The sign-off of release 1.1 also holds the ECO layout to the
-ports, pins, pin order, outline, clock trees and placement of release 1.0.
+Software that writes ``SLIP_FRAC`` and then ``SLIP_CHIP`` (Tracking channel,
+section 4.9), and writes them to a running channel only while
+``STATUS.SLIP_PENDING`` reads 0, as the errata ask for release 1.1, gets the
+same slips on both releases. A ``SLIP_FRAC`` write while a slip is pending no
+longer reaches that slip (Ports and registers, section 2.9).
