@@ -169,8 +169,8 @@ Utilization is stated for each level. The channel's cells and SRAM fill 62% of
 its core. The top's own cells and SRAMs are counted against its core less the
 channel outlines and their keep-outs, and are as dense as the band's routing
 allows, up to 62%. The flat figure counts every cell and SRAM of the block, each channel
-by its contents, over the top's core, and is reported against the
-requirement's 62% (Layout measurements).
+by its contents, over the top's core, and is held to the requirement's 62%
+(Project scripts).
 
 Macro places
 ------------
