@@ -24,9 +24,8 @@ the block is drawn on it.
 
 Release 2.0 is in progress. Its outline, pin positions, supply straps, scan
 chain lengths and measured figures come from its first full pass through the
-flow, and the places for them are marked pending below. Every figure that the
-chip needs from the specification (clocks, resets, port budgets, latencies) is
-final.
+flow, and the places for them are marked pending below. The clocks, resets,
+port budgets and latencies are those of release 1.1.
 
 Clocks
 ------
