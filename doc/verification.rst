@@ -19,8 +19,8 @@ specification chapters and not from the RTL. Each run is selected with
 ``BENCH FAIL`` otherwise. A watchdog ends a run that is still going after 2 ms
 of simulated time.
 
-The bench runs at eight channels (``CHANNELS`` = 8) and checks every channel
-in every run. The channel level has no testbench of its own. It is tested
+The bench runs at eight channels (``CHANNELS`` = 8) and checks every
+channel. The channel level has no testbench of its own. It is tested
 where it stands, through the top's ports, and the sign-off of the channel
 level runs the top's bench and takes the channel's power from the workload's
 activity of the instance ``dut.g_channel[0].u_channel``.
