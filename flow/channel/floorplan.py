@@ -27,8 +27,8 @@ DIE_MARGIN_Y = 7.56
 HALO = 20.0
 UTILIZATION = 0.62
 
-# Width to height of the plan's channel (1.08 x 0.86 mm). Four channels side
-# by side and two rows over the 450 um centre band give the top its 2:1.
+# Width to height of the channel. Four channels side by side, and two rows of
+# them over the 450 um centre band, give the top its 2:1 outline.
 ASPECT = 1.25
 
 # Clock tree, port buffers and repair add this share to the scan netlist's
