@@ -171,7 +171,11 @@ def main():
             corner = fault["corner"]
             planted = layout.plant([fault], layout.inputs(args, corner), folder)
             found = run(args, [(fault["mode"], corner)], lambda _: dict(planted), folder)
-            caught += layout.check_faults([fault], failures, found)
+            label = fault["caught_by"]
+            ok = label not in failures and label in found
+            caught += ok
+            print(f"{'caught' if ok else 'MISSED'}  {fault['kind']} {fault.get('level', 'top')} {fault['cell']} "
+                  f"by {label}" + (", which fails without the fault too" if label in failures else ""))
         print(f"faults caught: {caught} of {len(faults)}")
         sys.exit(0 if caught == len(faults) else 1)
     except (layout.MeasureError, OSError, ValueError, KeyError) as error:
