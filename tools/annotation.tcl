@@ -10,9 +10,15 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach sram $srams {
   read_lef $kit/sg13g2_sram/lef/$sram.lef
 }
+foreach lef $::env(BLOCK_LEFS) {
+  read_lef $lef
+}
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach sram $srams {
   read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+}
+foreach lib $::env(BLOCK_LIBS) {
+  read_liberty $lib
 }
 
 read_def $::env(LAYOUT_DEF)
