@@ -21,6 +21,8 @@ FLAT_LAYOUT = --top-netlist $(TOP_LAYOUT).v --top-spef $(TOP_LAYOUT).spef \
               $(if $(TOP_PARASITICS),--top-parasitics $(TOP_PARASITICS)) \
               $(if $(CHANNEL_PARASITICS),--channel-parasitics $(CHANNEL_PARASITICS)) \
               --threads $(MEASURE_THREADS) --timer "$(MEASURE_TIMER)"
+CHANNEL_VIEWS = build/channel/views
+BLOCK_VIEWS = --block-lef $(CHANNEL_VIEWS)/puku_channel.lef --block-lib $(CHANNEL_VIEWS)/puku_channel_slow.lib
 NETLISTS    = --netlist $(TOP_LAYOUT).v --channel-netlist $(CHANNEL_LAYOUT).v
 SCAN_LAYOUT = --design $(TOP_LAYOUT).v --chains $(TOP_CHAINS) \
               --channel-netlist $(CHANNEL_LAYOUT).v --channel-chains $(CHANNEL_CHAINS)
@@ -29,7 +31,7 @@ SCAN_LAYOUT = --design $(TOP_LAYOUT).v --chains $(TOP_CHAINS) \
 # Checks of the assembled layout
 # ------------------------------------------------------------------------------
 
-MEASURE_CHECKS = flat-timing clock-tree gray-bus latency ta-latency utilization scan-shift four-state
+MEASURE_CHECKS = flat-timing clock-tree gray-bus annotation latency ta-latency utilization scan-shift four-state
 
 .PHONY: measure measure-channel measure-faults $(addprefix measure-,$(MEASURE_CHECKS)) \
         measure-views measure-views-faults equiv equiv-channel equiv-top equiv-faults
@@ -42,6 +44,13 @@ measure-clock-tree:
 
 measure-gray-bus:
 	python3 tests/gray_bus/run.py $(FLAT_LAYOUT) --out $(MEASURE_DIR)/gray_bus
+
+# Every routed net of both levels must extract whole.
+measure-annotation:
+	python3 tools/annotation.py --level channel --def $(CHANNEL_LAYOUT).def --out $(MEASURE_DIR)/annotation/channel \
+	  --threads $(MEASURE_THREADS)
+	python3 tools/annotation.py --level top --def $(TOP_LAYOUT).def $(BLOCK_VIEWS) --out $(MEASURE_DIR)/annotation/top \
+	  --threads $(MEASURE_THREADS)
 
 measure-latency:
 	python3 tools/latency.py $(NETLISTS) --out $(MEASURE_DIR)/latency
@@ -104,6 +113,10 @@ measure-faults:
 	  --faults tests/cases/clock_tree_faults.json || failed="$$failed clock-tree"; \
 	python3 tests/gray_bus/run.py $(FLAT_LAYOUT) --out $(MEASURE_FAULTS)/gray_bus \
 	  --faults tests/cases/gray_bus_faults.json || failed="$$failed gray-bus"; \
+	python3 tools/annotation.py --level channel --def $(CHANNEL_LAYOUT).def --out $(MEASURE_FAULTS)/annotation_channel \
+	  --threads $(MEASURE_THREADS) --cases tests/cases/annotation_faults.json || failed="$$failed annotation"; \
+	python3 tools/annotation.py --level top --def $(TOP_LAYOUT).def $(BLOCK_VIEWS) --out $(MEASURE_FAULTS)/annotation_top \
+	  --threads $(MEASURE_THREADS) --cases tests/cases/annotation_faults.json || failed="$$failed annotation"; \
 	python3 tools/latency.py $(NETLISTS) --out $(MEASURE_FAULTS)/latency \
 	  --cases tests/cases/latency_faults.json || failed="$$failed latency"; \
 	python3 tests/ta_latency/run.py $(NETLISTS) --out $(MEASURE_FAULTS)/ta_latency \
