@@ -30,6 +30,9 @@ CORNERS = {
 }
 MODES = ("func", "shift")
 
+# Hardened blocks that the top links by their Liberty views, and where they stand
+BLOCKS = {"puku_channel": os.path.join("build", "channel", "views")}
+
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYER = "TopMetal2"
@@ -142,9 +145,15 @@ def read_table(path):
 
 
 def corner_libraries(corner, masters):
+    """Cell library first, then each SRAM's and each hardened block's view of the corner."""
     cells, macros = CORNERS[corner]
-    return [os.path.join(PLATFORM, "lib", f"{cells}.lib")] + \
-        [os.path.join(SRAM_DIR, "lib", f"{master}_{macros}.lib") for master in sorted(masters)]
+    libraries = [os.path.join(PLATFORM, "lib", f"{cells}.lib")]
+    for master in sorted(masters):
+        if master in BLOCKS:
+            libraries.append(os.path.join(ROOT, BLOCKS[master], f"{master}_{corner}.lib"))
+        else:
+            libraries.append(os.path.join(SRAM_DIR, "lib", f"{master}_{macros}.lib"))
+    return libraries
 
 
 # ------------------------------------------------------------------------------
@@ -682,7 +691,7 @@ def check_models(report, paths, out, references, surroundings_files, lef_pins, m
 def run_checks(paths, plan, out, threads):
     report = Report()
     _, instances = read_netlist(paths["netlist"])
-    masters = {master for master, _ in instances.values() if master.startswith("RM_IHPSG13_")}
+    masters = {master for master, _ in instances.values() if master.startswith("RM_IHPSG13_") or master in BLOCKS}
     logs = start_sessions(paths, out, threads, masters)
     clocks = constraint_clocks(out)
 
