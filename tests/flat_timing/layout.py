@@ -71,6 +71,33 @@ def inputs(args, corner=None):
     return paths
 
 
+EXCEPTION = re.compile(r"^\s*(set_multicycle_path|set_false_path|set_max_delay|set_min_delay)\b")
+ASSIGNMENT = re.compile(r"^\s*set\s+(\w+)\s+\[get_cells\b")
+SOURCED = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\]\s+(\S+)\]")
+
+
+def channel_exceptions(mode, target):
+    """The exceptions that the channel's constraints set on its own cells, in a
+    file that the timer sources once inside each copy. Those that name ports
+    are the top's to set, and are left out."""
+    lines = []
+    pending = [os.path.join("constraints", f"puku_channel_{mode}.sdc")]
+    while pending:
+        path = pending.pop(0)
+        if not os.path.isfile(path):
+            raise MeasureError(f"missing input {path}")
+        for line in open(path):
+            sourced = SOURCED.match(line)
+            if sourced:
+                pending.append(os.path.join(os.path.dirname(path), sourced.group(1)))
+            elif ASSIGNMENT.match(line) or (EXCEPTION.match(line) and "get_ports" not in line):
+                lines.append(line.strip())
+    used = {match.group(1) for line in lines if EXCEPTION.match(line) for match in re.finditer(r"\$(\w+)", line)}
+    kept = [line for line in lines if EXCEPTION.match(line) or ASSIGNMENT.match(line).group(1) in used]
+    open(target, "w").write("\n".join(kept) + "\n")
+    return kept
+
+
 def rtl_constant(path, name):
     match = re.search(r"localparam\s+int\s+" + name + r"\s*=\s*(\d+)\s*;", open(path).read())
     if not match:
@@ -88,6 +115,10 @@ def measure(script, args, paths, table, corner=None, environment=None):
     os.makedirs(os.path.dirname(table), exist_ok=True)
     stem = os.path.splitext(table)[0]
     cells, srams = CORNERS[corner]
+    if paths["channel_netlist"]:
+        mode = "shift" if paths["sdc"].endswith("_shift.sdc") else "func"
+        paths = dict(paths, channel_exceptions=stem + "_channel.sdc")
+        channel_exceptions(mode, paths["channel_exceptions"])
     session = dict(os.environ, **(environment or {}),
                    CELL_CORNER=cells,
                    SRAM_CORNER=srams,
@@ -96,6 +127,7 @@ def measure(script, args, paths, table, corner=None, environment=None):
                    CHANNEL_NETLIST=os.path.abspath(paths["channel_netlist"]) if paths["channel_netlist"] else "",
                    CHANNEL_SPEF=os.path.abspath(paths["channel_spef"]) if paths["channel_spef"] else "",
                    LAYOUT_SDC=os.path.abspath(paths["sdc"]),
+                   CHANNEL_EXCEPTIONS=os.path.abspath(paths.get("channel_exceptions", "")) if paths.get("channel_exceptions") else "",
                    SDC_AS_READ=os.path.abspath(stem + ".sdc"),
                    MEASURE_TABLE=os.path.abspath(table))
     if os.path.exists(table):

@@ -34,6 +34,15 @@ set channels [get_cells -quiet -hierarchical -filter "ref_name == puku_channel"]
 
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
+
+# The channel's own exceptions hold inside every copy, as its sign-off read them.
+if {$::env(CHANNEL_EXCEPTIONS) ne ""} {
+  foreach channel $channels {
+    current_instance [get_full_name $channel]
+    source $::env(CHANNEL_EXCEPTIONS)
+    current_instance
+  }
+}
 write_sdc -no_timestamp $::env(SDC_AS_READ)
 
 # The SDC comes first because a load set after the SPEF is timed wrongly.
