@@ -25,7 +25,9 @@ SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist \
 
 export CHANNEL_VIEWS ?= $(PROJECT_DIR)/build/channel/views
 CHANNEL_GDS         ?= $(PROJECT_DIR)/build/channel/routed/puku_channel.gds
-export CHANNEL_SCAN_REPORT = $(PROJECT_DIR)/build/channel/reports/scan_chains.txt
+CHANNEL_REPORTS     ?= $(PROJECT_DIR)/build/channel/reports
+export CHANNEL_SCAN_REPORT  = $(CHANNEL_REPORTS)/scan_chains.txt
+export CHANNEL_CLOCK_REPORT = $(CHANNEL_REPORTS)/clock_insertion.txt
 
 export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
                               $(CHANNEL_VIEWS)/puku_channel.lef

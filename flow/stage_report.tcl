@@ -25,25 +25,37 @@ proc group_slack {group delay corners} {
   return [list [format "%.3f" $worst] $total $failing]
 }
 
-# Insertion of the channel's own tree, the largest figure of its Liberty view
+# Earliest and latest insertion of the channel's own tree at the slow corner,
+# from the channel flow's report, or else the largest figure of its view
 proc channel_insertion {} {
+  set report $::env(CHANNEL_CLOCK_REPORT)
+  if {[file exists $report]} {
+    set handle [open $report r]
+    set text [read $handle]
+    close $handle
+    if {[regexp -line {^slow\s.*earliest\s+([0-9.]+)\s+ns\s+latest\s+([0-9.]+)\s+ns} $text -> earliest latest]} {
+      return [list $earliest $latest]
+    }
+  }
   set lib $::env(CHANNEL_VIEWS)/puku_channel_slow.lib
-  set text [read [set handle [open $lib r]]]
+  set handle [open $lib r]
+  set text [read $handle]
   close $handle
   if {![regexp {timing_type\s*:\s*"?max_clock_tree_path"?\s*;(.*?)\}\s*\}} $text -> arc]} {
-    utl::error FLW 961 "$lib gives no insertion for the channel's clock pin"
+    utl::error FLW 961 "neither $report nor $lib gives the channel's insertion"
   }
   regexp {values\s*\(([^)]*)\)} $arc -> values
   set largest 0.0
   foreach value [regexp -all -inline {[-0-9.eE+]+} $values] {
     set largest [expr {max($largest, $value)}]
   }
-  return $largest
+  utl::warn FLW 962 "no clock report of the channel, its view's largest insertion $largest ns is taken"
+  return [list $largest $largest]
 }
 
 # Clock arrivals at the sinks of one clock: the top's registers and SRAMs,
-# and for the core clock also the channels' clock pins, alone and with the
-# channel's own insertion, which is what the flat layout sees at its flops.
+# and for the core clock also the channels' clock pins, and the earliest and
+# latest flops behind them, which the flat layout sees.
 proc sink_groups {clock} {
   set groups {}
   set insertion ""
@@ -57,8 +69,10 @@ proc sink_groups {clock} {
         set insertion [channel_insertion]
       }
       dict lappend groups "$clock channel pins" $arrival
-      dict lappend groups "$clock channel flops" [expr {$arrival + $insertion}]
-      dict lappend groups "$clock flat" [expr {$arrival + $insertion}]
+      foreach delay $insertion {
+        dict lappend groups "$clock channel flops" [expr {$arrival + $delay}]
+        dict lappend groups "$clock flat" [expr {$arrival + $delay}]
+      }
     } else {
       dict lappend groups "$clock top" $arrival
       dict lappend groups "$clock flat" $arrival
