@@ -14,6 +14,7 @@ SDC_FILES      = $(wildcard $(dir $(FLOW_SDC))puku_rng_*.sdc)
 # The channel is read as a cell from the views of its own flow.
 CHANNEL_VIEWS ?= build/channel/views
 CHANNEL_GDS   ?= build/channel/routed/puku_channel.gds
+CHANNEL_REPORTS ?= build/channel/reports
 CHANNEL_LEF    = $(CHANNEL_VIEWS)/puku_channel.lef
 CHANNEL_LIB    = $(CHANNEL_VIEWS)/puku_channel_slow.lib
 STANDIN_DIR    = $(FLOW_BUILD)/standin
@@ -38,6 +39,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(FLOW_THREADS) \
        CHANNEL_VIEWS=$(abspath $(CHANNEL_VIEWS)) \
        CHANNEL_GDS=$(abspath $(CHANNEL_GDS)) \
+       CHANNEL_REPORTS=$(abspath $(CHANNEL_REPORTS)) \
        -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts route final flow-clean channel-standin
