@@ -66,6 +66,14 @@ output_pct = [0, 40]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The channel is tested where it stands, in the top's bench, whose engines
+# hold these SRAMs.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
 # ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
