@@ -58,6 +58,10 @@ def judge(mode, corner, rows, paths, sdc_read):
     if missing:
         failures.add(f"{label}:boundary")
         notes.append(f"{label}: no path through the pins of {', '.join(missing)}")
+    for side in ("setup", "hold"):
+        for channel in found:
+            if boundary[(side, channel)] and min(boundary[(side, channel)])[0] < 0:
+                failures.add(f"{label}:{side}:{channel}")
     boundary = crossing_paths
     if unannotated:
         failures.add("annotation")
