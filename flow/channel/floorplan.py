@@ -47,9 +47,8 @@ SCAN_TWIN = {
 # Pins
 # ------------------------------------------------------------------------------
 
-# Every pin is on the south edge, which faces the top's centre band. West to
-# east, so that the sample bus meets the router spine, the turnaround heads for
-# the east pins, and the clock stays near the centre of every channel.
+# Every pin is on the south edge, which faces the top's centre band.
+# West to east, the sample bus meets the router and the turnaround heads east, with the clock at the centre.
 PIN_GROUPS = [
     ("sample", ["in_word[*]", "in_strobe[*]", "in_present[*]"]),
     ("register", ["reg_sel", "reg_write", "reg_addr[*]", "reg_wdata[*]", "reg_ack", "reg_rdata[*]", "irq"]),
