@@ -41,7 +41,7 @@ CHANNEL_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 # Each stamp holds the checksums of one stage's inputs and is rewritten only
 # when they change, so a file that is touched but not changed reruns nothing.
-CHANNEL_RTL_FILES        = $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHANNEL_DESIGN)'))['files']))")
+CHANNEL_RTL_FILES       := $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHANNEL_DESIGN)'))['files']))")
 CHANNEL_SYNTH_INPUTS     = $(CHANNEL_DESIGN) $(CHANNEL_RTL_FILES) \
                            tools/synth.tcl $(CHANNEL_SDC_FILES)
 CHANNEL_FLOORPLAN_INPUTS = flow/channel/post_floorplan.tcl flow/channel/pins.tcl flow/scan_swap.tcl \
