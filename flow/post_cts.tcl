@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] stage_report.tcl]
 source [file join [file dirname [info script]] region_buffers.tcl]
+source [file join [file dirname [info script]] channel_clocks.tcl]
 
 set block [ord::get_db_block]
 
@@ -130,6 +131,7 @@ foreach port {core_clk hclk rclk0 rclk1 rclk2 rclk3} {
   }
   puts "clock root $port split into $groups groups of at most $size loads"
 }
+centre_channel_clocks
 detailed_placement
 
 # ------------------------------------------------------------------------------

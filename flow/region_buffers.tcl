@@ -10,9 +10,19 @@
 proc join_region_buffers {} {
   set block [ord::get_db_block]
 
+  # A port's own buffer stays at its pin, so that the port's wire stays short.
   set candidates {}
   foreach inst [$block getInsts] {
-    if {[$inst getRegion] eq "NULL" && [regexp {^sg13g2_(buf|dlygate|inv)_} [[$inst getMaster] getName]]} {
+    if {[$inst getRegion] ne "NULL" || ![regexp {^sg13g2_(buf|dlygate|inv)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set at_port 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
+        set at_port 1
+      }
+    }
+    if {!$at_port} {
       lappend candidates $inst
     }
   }
