@@ -120,15 +120,14 @@ channel-route: channel-cts
 
 # The final stage extracts the layout, writes its DEF, netlist and SPEF, and
 # KLayout merges the GDS. Copies go where the top, sign-off and the
-# measurements read them.
+# measurements read them, and keep their time while their content stays.
 channel-final: channel-route
 	$(CHANNEL_ORFS) finish
 	mkdir -p $(CHANNEL_ROUTED)
-	cp $(CHANNEL_RESULTS)/6_final.def  $(CHANNEL_ROUTED)/puku_channel.def
-	cp $(CHANNEL_RESULTS)/6_final.v    $(CHANNEL_ROUTED)/puku_channel.v
-	cp $(CHANNEL_RESULTS)/6_final.spef $(CHANNEL_ROUTED)/puku_channel.spef
-	cp $(CHANNEL_RESULTS)/6_final.sdc  $(CHANNEL_ROUTED)/puku_channel.sdc
-	cp $(CHANNEL_RESULTS)/6_final.gds  $(CHANNEL_ROUTED)/puku_channel.gds
+	for kind in def v spef sdc gds; do \
+	  cmp -s $(CHANNEL_RESULTS)/6_final.$$kind $(CHANNEL_ROUTED)/puku_channel.$$kind || \
+	    cp $(CHANNEL_RESULTS)/6_final.$$kind $(CHANNEL_ROUTED)/puku_channel.$$kind; \
+	done
 
 # ------------------------------------------------------------------------------
 # Views for the top
