@@ -146,6 +146,7 @@ class Channel:
         self.slip_pending = False
         self.slip_armed = False
         self.slip_held = False
+        self.slip_fraction = 0
         self.slip_offset = (0, 0)
         self.deferred = []
         self.holding_chip = 0
@@ -204,6 +205,7 @@ class Channel:
         if offset == SLIP_CHIP:
             value %= CODE_LENGTH
             self.slip_pending = True
+            self.slip_fraction = self.regs[SLIP_FRAC]
         was_enabled = self.regs[CTRL] & 1
         self.regs[offset] = value
         if offset == CTRL:
@@ -358,7 +360,7 @@ class Channel:
         elif self.slip_pending and not self.slip_held:
             self.slip_pending = False
             self.slip_armed = True
-            self.slip_offset = (self.regs[SLIP_CHIP], self.regs[SLIP_FRAC])
+            self.slip_offset = (self.regs[SLIP_CHIP], self.slip_fraction)
         self.slip_held = False
 
         # Period and dump
@@ -532,9 +534,10 @@ def _signal(count, carr_rate, code_rate, chip_offset, amplitude, seed):
     return np.clip(samples_i, -2048, 2047), np.clip(samples_q, -2048, 2047)
 
 
-def _slip_phases(first, second, second_before, meets_step=False, count=16):
+def _slip_phases(first, second, second_before, meets_step=False, count=16, fraction_at=None):
     """Code phases of samples 1 to count with a slip of the first chips written
-    before sample 5 and one of the second chips before sample second_before."""
+    before sample 5 and one of the second chips before sample second_before.
+    With fraction_at, SLIP_FRAC changes to 3/32 chip before that sample."""
     channel = Channel()
     channel.write(CODE_INIT, 1 << 20)
     channel.write(SLIP_FRAC, 1 << 27)
@@ -543,6 +546,8 @@ def _slip_phases(first, second, second_before, meets_step=False, count=16):
     for sample in range(1, count + 1):
         if sample == 5:
             channel.write(SLIP_CHIP, first)
+        if sample == fraction_at:
+            channel.write(SLIP_FRAC, 3 << 27)
         if sample == second_before:
             channel.write(SLIP_CHIP, second, meets_step=meets_step)
         channel.sample(0, 0)
@@ -558,9 +563,10 @@ def _slip_selftest():
         phases = []
         for sample in range(1, count + 1):
             phase = (sample - 1) << 20
-            for start, chips in loads:
+            for load in loads:
+                start, chips, fraction = (load + (1 << 27,))[:3]
                 if sample >= start:
-                    phase += (chips << 32) + (1 << 27)
+                    phase += (chips << 32) + fraction
             phases.append(phase % span)
         return phases
 
@@ -575,6 +581,12 @@ def _slip_selftest():
     assert _slip_phases(first, second, 6) == expected([(7, first), (9, second)])
     assert _slip_phases(first, second, 6, meets_step=True) == expected([(7, first), (9, second)])
     assert _slip_phases(first, second, 7, meets_step=True) == expected([(7, first), (10, second)])
+
+    # A pending slip keeps the fraction of its SLIP_CHIP write, and a
+    # SLIP_FRAC write alone makes no slip
+    assert _slip_phases(first, second, 6, fraction_at=5) == expected([(7, first), (9, second, 3 << 27)])
+    assert _slip_phases(first, second, 20, fraction_at=5) == expected([(7, first)])
+    assert _slip_phases(first, second, 5, fraction_at=5) == expected([(7, second, 3 << 27)])
 
 
 def _selftest():
