@@ -46,23 +46,49 @@ module acq_tb;
   logic [31:0]                             reg_rdata;
   logic                                    irq;
 
+  // Tap select beside the channels, as the top places it for each engine
+  logic [3:0]               sel_channel;
+  logic                     sel_next;
+  logic                     sel_strobe;
+  logic [SAMPLE_BITS-1:0]   sel_i;
+  logic [SAMPLE_BITS-1:0]   sel_q;
+  logic [TAP_CODE_BITS-1:0] sel_code;
+
+  puku_tap_select u_tap_select (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (1'b0),
+    .channel     (sel_channel),
+    .tap_strobe  (tap_strobe),
+    .tap_i       (tap_i),
+    .tap_q       (tap_q),
+    .tap_code    (tap_code),
+    .next_strobe (sel_next),
+    .sel_strobe  (sel_strobe),
+    .sel_i       (sel_i),
+    .sel_q       (sel_q),
+    .sel_code    (sel_code)
+  );
+
   puku_acq #(
     .INDEX (INDEX)
   ) dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (1'b0),
-    .tap_strobe (tap_strobe),
-    .tap_i      (tap_i),
-    .tap_q      (tap_q),
-    .tap_code   (tap_code),
-    .reg_sel    (reg_sel),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .reg_ack    (reg_ack),
-    .reg_rdata  (reg_rdata),
-    .irq        (irq)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (1'b0),
+    .tap_channel (sel_channel),
+    .tap_next    (sel_next),
+    .tap_strobe  (sel_strobe),
+    .tap_i       (sel_i),
+    .tap_q       (sel_q),
+    .tap_code    (sel_code),
+    .reg_sel     (reg_sel),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .irq         (irq)
   );
 
   // ---------------------------------------------------------------------------
@@ -359,7 +385,7 @@ module acq_tb;
   initial begin
     logic [31:0] unused;
     if (!$value$plusargs("vectors=%s", folder)) begin
-      folder = "build/acq/vectors/search";
+      folder = "build/unit/acq/vectors/search";
     end
     if (!$value$plusargs("test=%s", test)) begin
       test = "search";

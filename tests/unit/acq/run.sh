@@ -5,7 +5,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
-build=build/acq/unit
+build=build/unit/acq
 mkdir -p "$build"
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 memories=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -21,7 +21,7 @@ sources=(
   rtl/puku_clock_gate.sv
   rtl/puku_sram_256x32.sv
   rtl/puku_sram_256x48.sv
-  rtl/puku_acq_select.sv
+  rtl/puku_tap_select.sv
   rtl/puku_acq_bank.sv
   rtl/puku_acq.sv
 )

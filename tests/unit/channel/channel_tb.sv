@@ -7,7 +7,7 @@ module channel_tb;
   import puku_pkg::*;
 
   localparam int LANE        = 2;
-  localparam int INDEX       = 3;
+  localparam int WINDOW      = 3;
   localparam int MAX_SAMPLES = 16384;
   localparam int START_DELAY = 71;
 
@@ -38,12 +38,14 @@ module channel_tb;
   logic                            ta_chip;
   logic                            ta_lock;
 
-  puku_channel #(
-    .INDEX (INDEX)
-  ) dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
+  logic [CHANNEL_CHAINS-1:0] scan_out;
+
+  puku_channel dut (
+    .core_clk   (clk),
+    .core_rst_n (rst_n),
     .scan_en    (1'b0),
+    .scan_in    ('0),
+    .scan_out   (scan_out),
     .in_word    (in_word),
     .in_strobe  (in_strobe),
     .in_present (in_present),
@@ -76,7 +78,7 @@ module channel_tb;
 
   initial begin
     if (!$value$plusargs("vectors=%s", folder)) begin
-      folder = "build/channel/unit";
+      folder = "build/unit/channel";
     end
     $readmemh({folder, "/samples.hex"}, samples);
     $readmemh({folder, "/actions.hex"}, actions);
@@ -101,6 +103,14 @@ module channel_tb;
     cycle <= cycle + 1;
   end
 
+  // The start delay counts from the acknowledge of the channel's own
+  // registers, which the port register returns one cycle later.
+  always @(negedge clk) begin
+    if (dut.unit_ack === 1'b1) begin
+      ack_cycle = cycle;
+    end
+  end
+
   task automatic access(input logic write, input logic [15:0] address,
                         input logic [31:0] data, output logic [31:0] value);
     reg_sel   = 1'b1;
@@ -112,13 +122,14 @@ module channel_tb;
     while (!reg_ack) begin
       @(negedge clk);
     end
-    value     = reg_rdata;
-    ack_cycle = cycle;
+    value = reg_rdata;
     @(negedge clk);
   endtask
 
+  // The top selects the channel and passes the whole address, so these are
+  // the addresses of channel WINDOW.
   function automatic logic [15:0] window(input logic [15:0] offset);
-    return 16'hD000 + 16'(INDEX * 256) + offset;
+    return 16'hD000 + 16'(WINDOW * 256) + offset;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -126,7 +137,8 @@ module channel_tb;
   // ---------------------------------------------------------------------------
 
   // Every processed sample is checked at its step plus 2 (turnaround) and
-  // plus 6 (tap); the phase word may change in no other cycle.
+  // plus 6 (tap); the phase word may change in no other cycle. A lane
+  // strobe reaches the step through the port register and the lane select.
   int          steps = 0;
   int          ta_checked = 0;
   int          tap_checked = 0;
@@ -144,8 +156,8 @@ module channel_tb;
         $display("ERROR sample %0d real flag %0b, vector %0b", steps, dut.sample_real, expected[99]);
         errors++;
       end
-      if (dut.sample_real && real_strobe_cycle != cycle - 1) begin
-        $display("ERROR sample %0d step not one cycle after in_strobe", steps);
+      if (dut.sample_real && real_strobe_cycle != cycle - 2) begin
+        $display("ERROR sample %0d step not two cycles after in_strobe", steps);
         errors++;
       end
       steps++;

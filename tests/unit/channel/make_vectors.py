@@ -26,7 +26,9 @@ CODE_OFFSET = 200000
 CHIP_OFFSET = 3
 AMPLITUDE = 600
 LANE = 2
-INDEX = 3
+
+# Addresses of channel 3, which the top passes to the channel unchanged
+WINDOW = 3
 
 CONFIG = [
     (model.INT_LEN, 128),
@@ -163,13 +165,13 @@ def main(argv=None):
         value = channel.read(address)
         if address == model.STATUS:
             value &= ~(1 << 4)
-        expected.append((0xD000 + INDEX * 0x100 + address, value))
+        expected.append((0xD000 + WINDOW * 0x100 + address, value))
 
     # History entries through the same register port
     for entry in (0, 1, channel.coast.wr_ptr - 1):
         word = channel.coast.entries[entry]
-        expected.append((INDEX * 0x1000 + 8 * entry, word & 0xFFFFFFFF))
-        expected.append((INDEX * 0x1000 + 8 * entry + 4, word >> 32))
+        expected.append((WINDOW * 0x1000 + 8 * entry, word & 0xFFFFFFFF))
+        expected.append((WINDOW * 0x1000 + 8 * entry + 4, word >> 32))
     write_pairs(os.path.join(args.folder, "final.hex"), expected)
 
     states = [row[4]["ta_lock"] for row in rows]

@@ -5,7 +5,7 @@
 
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/channel/unit
+out=$root/build/unit/channel
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 python3 "$root/tests/unit/channel/make_vectors.py" "$out" "$@"
@@ -14,6 +14,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   --top-module channel_tb -Mdir "$out/obj" -o channel_tb \
   "$root/rtl/puku_pkg.sv" \
   "$root/rtl/puku_clock_gate.sv" \
+  "$root/rtl/puku_reg_slice.sv" \
   "$root/rtl/puku_sram_512x64.sv" \
   "$root/rtl/puku_code_gen.sv" \
   "$root/rtl/puku_coast.sv" \

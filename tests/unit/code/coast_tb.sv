@@ -85,7 +85,7 @@ module coast_tb;
     int           status_index;
 
     if (!$value$plusargs("vectors=%s", vector_dir)) begin
-      vector_dir = "build/code";
+      vector_dir = "build/unit/code";
     end
     $readmemh({vector_dir, "/coast_in.hex"}, stimulus);
     $readmemh({vector_dir, "/coast_out.hex"}, expected);

@@ -53,7 +53,7 @@ module code_gen_tb;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vector_dir)) begin
-      vector_dir = "build/code";
+      vector_dir = "build/unit/code";
     end
     $readmemh({vector_dir, "/code_gen_in.hex"}, stimulus);
     $readmemh({vector_dir, "/code_gen_out.hex"}, expected);

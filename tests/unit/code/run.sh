@@ -5,7 +5,7 @@
 
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=${OUT:-$root/build/code/unit}
+out=${OUT:-$root/build/unit/code}
 rtl=${RTL:-$root/rtl}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out"

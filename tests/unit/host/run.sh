@@ -6,7 +6,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="${BUILD_DIR:-$root/build/host/unit}"
+build="${BUILD_DIR:-$root/build/unit/host}"
 cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 
 mkdir -p "$build"

@@ -151,21 +151,43 @@ module lanes_tb;
     .irq           (irq)
   );
 
+  logic [SPINES-1:0][LANES-1:0][WORD_BITS-1:0]   spine_word;
+  logic [SPINES-1:0][LANES-1:0]                  spine_strobe;
+  logic [SPINES-1:0][LANES-1:0]                  spine_present;
   logic [CHANNELS-1:0][LANES-1:0][WORD_BITS-1:0] ch_word;
   logic [CHANNELS-1:0][LANES-1:0]                ch_strobe;
   logic [CHANNELS-1:0][LANES-1:0]                ch_present;
 
   puku_router u_router (
-    .clk         (core_clk),
-    .rst_n       (core_reset_n),
-    .scan_en     (scan_en),
-    .rel_word    (rel_word),
-    .rel_strobe  (rel_strobe),
-    .rel_present (rel_present),
-    .ch_word     (ch_word),
-    .ch_strobe   (ch_strobe),
-    .ch_present  (ch_present)
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
+    .rel_word      (rel_word),
+    .rel_strobe    (rel_strobe),
+    .rel_present   (rel_present),
+    .spine_word    (spine_word),
+    .spine_strobe  (spine_strobe),
+    .spine_present (spine_present)
   );
+
+  // The second stage of the broadcast is the input register of each
+  // channel, which stands here in place of the channels. North channels
+  // take spine 0 and south channels spine 1.
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      ch_word    <= '0;
+      ch_strobe  <= '0;
+      ch_present <= '0;
+    end else begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        ch_strobe[channel]  <= spine_strobe[channel / ROW_CHANNELS];
+        ch_present[channel] <= spine_present[channel / ROW_CHANNELS];
+        for (int lane = 0; lane < LANES; lane++)
+          if (spine_strobe[channel / ROW_CHANNELS][lane])
+            ch_word[channel][lane] <= spine_word[channel / ROW_CHANNELS][lane];
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Register access
