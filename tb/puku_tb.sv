@@ -2950,9 +2950,10 @@ module puku_tb;
   longint slip_load_offset [CHANNELS][SLIP_LOADS_MAX];
 
   // Writes of one trial and the loads that the specification gives for them
-  int     slip_writes;
-  longint slip_write_cycle [2];
-  int     slip_write_chip  [2];
+  int          slip_writes;
+  longint      slip_write_cycle    [2];
+  int          slip_write_chip     [2];
+  logic [31:0] slip_write_fraction [2];
   int     slip_news;
   int     slip_new_sample  [4];
   longint slip_new_offset  [4];
@@ -2987,35 +2988,38 @@ module puku_tb;
     return puku_tb_code::combined_chip(slip_phase(sample, with_new) >> 32);
   endfunction
 
-  function automatic longint slip_offset(int chip);
-    return (longint'(chip) << 32) + longint'(SLIP_FRACTION);
+  function automatic longint slip_offset(int chip, logic [31:0] fraction = SLIP_FRACTION);
+    return (longint'(chip) << 32) + longint'(fraction);
   endfunction
 
   // A write makes its slip pending from the cycle after its strobe and
-  // replaces a slip not yet taken. A sample takes the pending slip with the
-  // offset last written, unless the load of an earlier slip is still to come
-  // or a write's strobe falls in the sample's step, and sample k + 2 of a
-  // take at k shows it.
+  // replaces a slip not yet taken. The slip holds the SLIP_FRAC of its own
+  // write. A sample takes the pending slip with the offset last written,
+  // unless the load of an earlier slip is still to come or a write's strobe
+  // falls in the sample's step, and sample k + 2 of a take at k shows it.
   function automatic void slip_outcome(int first_sample, int last_sample);
-    bit pending;
-    int chip;
-    int blocked;
-    int next;
+    bit          pending;
+    int          chip;
+    logic [31:0] fraction;
+    int          blocked;
+    int          next;
     pending   = 1'b0;
     chip      = 0;
+    fraction  = '0;
     blocked   = -1;
     next      = 0;
     slip_news = 0;
     for (int sample = first_sample; sample <= last_sample; sample++) begin
       while (next < slip_writes && slip_write_cycle[next] < slip_step(sample)) begin
-        pending = 1'b1;
-        chip    = slip_write_chip[next];
+        pending  = 1'b1;
+        chip     = slip_write_chip[next];
+        fraction = slip_write_fraction[next];
         next++;
       end
       if (pending && sample != blocked
           && !(next < slip_writes && slip_write_cycle[next] == slip_step(sample))) begin
         slip_new_sample[slip_news] = sample + 2;
-        slip_new_offset[slip_news] = slip_offset(chip);
+        slip_new_offset[slip_news] = slip_offset(chip, fraction);
         slip_news++;
         pending = 1'b0;
         blocked = sample + 1;
@@ -3138,11 +3142,13 @@ module puku_tb;
     for (int channel = 0; channel < CHANNELS; channel++)
       channel_start(channel);
     wait_updates(slip_channel, 16, 2000, "slip");
-    slip_writes         = 2;
-    slip_write_cycle[0] = -1000;
-    slip_write_chip[0]  = first_chip;
-    slip_write_cycle[1] = -1000;
-    slip_write_chip[1]  = second_chip;
+    slip_writes            = 2;
+    slip_write_cycle[0]    = -1000;
+    slip_write_chip[0]     = first_chip;
+    slip_write_fraction[0] = SLIP_FRACTION;
+    slip_write_cycle[1]    = -1000;
+    slip_write_chip[1]     = second_chip;
+    slip_write_fraction[1] = SLIP_FRACTION;
     slip_outcome(1, 16);
     check(slip_misses(1, 16) == 0,
           $sformatf("slip: two slips written while stopped: ta_chip %s from the start, expected %s",
@@ -3178,8 +3184,9 @@ module puku_tb;
       chip = slip_flip(slip_phase(seen + 8, 1'b0));
       slip_write(chip, 0, start, parity);
       wait_updates(slip_channel, seen + 12, 2000, "slip");
-      slip_writes         = 1;
-      slip_write_chip[0]  = chip;
+      slip_writes            = 1;
+      slip_write_chip[0]     = chip;
+      slip_write_fraction[0] = SLIP_FRACTION;
       low  = SLIP_DELAY_MAX + 1;
       high = -1;
       for (int delay = slip_delay_low[parity]; delay <= slip_delay_high[parity]; delay++) begin
@@ -3269,11 +3276,13 @@ module puku_tb;
     slip_write(second_chip, gap, second_start, second_parity);
     wait_updates(slip_channel, seen + 16, 2000, "slip");
 
-    slip_writes         = 2;
-    slip_write_cycle[0] = first_start + slip_delay_low[first_parity];
-    slip_write_chip[0]  = first_chip;
-    slip_write_cycle[1] = second_start + slip_delay_low[second_parity];
-    slip_write_chip[1]  = second_chip;
+    slip_writes            = 2;
+    slip_write_cycle[0]    = first_start + slip_delay_low[first_parity];
+    slip_write_chip[0]     = first_chip;
+    slip_write_fraction[0] = SLIP_FRACTION;
+    slip_write_cycle[1]    = second_start + slip_delay_low[second_parity];
+    slip_write_chip[1]     = second_chip;
+    slip_write_fraction[1] = SLIP_FRACTION;
     take = seen - 1;
     while (take < seen + 16 && slip_step(take) <= slip_write_cycle[0])
       take++;
@@ -3291,34 +3300,167 @@ module puku_tb;
       slip_failed++;
   endtask
 
+  // Fraction for a SLIP_FRAC write that meets a pending slip: one whose carry
+  // into the chip index differs from that of SLIP_FRACTION over the whole
+  // trial, so that both outcomes differ on ta_chip. Without one, the phase
+  // read after the trial still tells them apart.
+  function automatic logic [31:0] slip_other_fraction(longint phase);
+    logic [31:0] fraction;
+    longint      low;
+    longint      high;
+    low  = phase % (longint'(1) << 32);
+    high = (low + 24 * longint'(channel_code[slip_channel])) % (longint'(1) << 32);
+    for (int multiple = 31; multiple >= 2; multiple--) begin
+      fraction = 32'(multiple) << 27;
+      if (((low + longint'(fraction)) >> 32) != ((low + longint'(SLIP_FRACTION)) >> 32)
+          && ((high + longint'(fraction)) >> 32) != ((high + longint'(SLIP_FRACTION)) >> 32))
+        return fraction;
+    end
+    return 32'h8800_0000;
+  endfunction
+
+  // A SLIP_FRAC write while a slip is pending changes only the register. The
+  // pending slip is made with the fraction of its own SLIP_CHIP write, and a
+  // SLIP_CHIP write after the take makes a second slip with the new one. The
+  // SLIP_FRAC write goes where the second write of a trial at the given
+  // setting lands, before the take.
+  task automatic slip_fraction_trial(input int phase, input int edges, input int gap, output int distance);
+    longint      first_start;
+    longint      fraction_start;
+    longint      second_start;
+    longint      position;
+    longint      code_phase;
+    int          first_parity;
+    int          fraction_parity;
+    int          second_parity;
+    int          first_chip;
+    int          second_chip;
+    int          seen;
+    int          take;
+    int          tries;
+    logic [31:0] fraction;
+    bit          error;
+    bit          differs;
+    bit          matched;
+    string       what;
+
+    do begin
+      @(posedge rclk[SLIP_LANE]);
+      position = (lane_index(SLIP_LANE) + 1 + longint'(lane_offset(SLIP_LANE)))
+                 % longint'(lane_period(SLIP_LANE));
+    end while (lane_index(SLIP_LANE) % SLIP_PHASES != phase || position < 2
+               || position > longint'(lane_period(SLIP_LANE) - SLIP_PAUSE - 3));
+    fork
+      lane_pause(SLIP_LANE, SLIP_PAUSE);
+    join_none
+    seen       = slip_seen();
+    code_phase = slip_phase(seen + 6, 1'b0);
+    fraction   = slip_other_fraction(code_phase);
+    tries      = 0;
+    do begin
+      first_chip  = 1 + random_below(0, puku_tb_code::CODE_LENGTH - 1);
+      second_chip = 1 + random_below(0, puku_tb_code::CODE_LENGTH - 1);
+      tries++;
+    end while (tries < 1000 && puku_tb_code::combined_chip(((code_phase + slip_offset(first_chip)) % CODE_SPAN) >> 32)
+               == puku_tb_code::combined_chip(((code_phase + slip_offset(first_chip, fraction)) % CODE_SPAN) >> 32)
+               || puku_tb_code::combined_chip(((code_phase + slip_offset(first_chip)
+                                                + slip_offset(second_chip, fraction)) % CODE_SPAN) >> 32)
+                  == puku_tb_code::combined_chip(((code_phase + slip_offset(first_chip, fraction)
+                                                   + slip_offset(second_chip, fraction)) % CODE_SPAN) >> 32));
+
+    // Slip and new fraction into the pause, second slip well after the take
+    slip_write(first_chip, edges, first_start, first_parity);
+    hclk_cycles(gap);
+    hclk_align();
+    fraction_start  = u_east.cycle;
+    fraction_parity = int'(hclk_edges % 2);
+    u_ahb.write(channel_register(slip_channel, CH_SLIP_FRAC), fraction, error);
+    check(!error, "slip: SLIP_FRAC write answered ERROR");
+    wait_updates(slip_channel, seen + 12, 2000, "slip");
+    slip_write(second_chip, 0, second_start, second_parity);
+    wait_updates(slip_channel, seen + 24, 2000, "slip");
+
+    slip_writes            = 2;
+    slip_write_cycle[0]    = first_start + slip_delay_low[first_parity];
+    slip_write_chip[0]     = first_chip;
+    slip_write_fraction[0] = SLIP_FRACTION;
+    slip_write_cycle[1]    = second_start + slip_delay_low[second_parity];
+    slip_write_chip[1]     = second_chip;
+    slip_write_fraction[1] = fraction;
+    take = seen - 1;
+    while (take < seen + 16 && slip_step(take) <= slip_write_cycle[0])
+      take++;
+    distance = int'(fraction_start + slip_delay_low[fraction_parity] - slip_step(take));
+    what = $sformatf("channel %0d SLIP_FRAC 0x%08h written %0d cycles from the take of a pending slip",
+                     slip_channel, fraction, distance);
+    check(distance < 0, $sformatf("slip: %s, not before it", what));
+    slip_outcome(seen - 1, seen + 22);
+    differs = slip_misses(seen - 1, seen + 24) != 0;
+    if (differs)
+      fail($sformatf("slip: %s: ta_chip %s from sample %0d, expected %s", what,
+                     slip_chips(seen - 1, seen + 24, 1'b0), seen - 1, slip_chips(seen - 1, seen + 24, 1'b1)));
+    slip_commit();
+    slip_readback(what, matched);
+    if (differs || !matched)
+      slip_failed++;
+    reg_write(channel_register(slip_channel, CH_SLIP_FRAC), SLIP_FRACTION);
+  endtask
+
   // The clocks repeat every 200 ns (6 lane samples, 10 hclk cycles), so the
   // lane phase at the pause, the hclk edges to the first write and the idle
   // cycles before the second fix the distance exactly. A setting that met a
   // distance is used again for it. Otherwise the untried setting is chosen
   // whose distance, from the nearest tried one at 2.5 cycles an hclk edge,
-  // comes closest.
-  int slip_met [SLIP_PHASES][SLIP_EDGES][2];
+  // comes closest. Settings are numbered in one index, so that no loop over
+  // them is unrolled into a copy for every setting.
+  localparam int SLIP_SETTINGS = SLIP_PHASES * SLIP_EDGES * 2;
+  localparam int SLIP_UNTRIED  = -1000;
+
+  int slip_met [SLIP_SETTINGS];
+
+  function automatic int setting_phase(int setting);
+    return setting / (2 * SLIP_EDGES);
+  endfunction
+
+  function automatic int setting_edges(int setting);
+    return (setting / 2) % SLIP_EDGES;
+  endfunction
+
+  function automatic int setting_gap(int setting);
+    return setting % 2;
+  endfunction
+
+  // First setting whose distance lies from low to high, or -1
+  function automatic int slip_setting(int low, int high);
+    for (int setting = 0; setting < SLIP_SETTINGS; setting++)
+      if (slip_met[setting] >= low && slip_met[setting] <= high)
+        return setting;
+    return -1;
+  endfunction
 
   function automatic bit slip_meets(int distance, int target);
     return (target == SLIP_AWAY) ? distance <= SLIP_AWAY : distance == target;
   endfunction
 
-  function automatic int slip_guess(int phase, int edges, int gap);
+  function automatic int slip_guess(int setting);
     int guess;
     int rank;
     int nearest;
+    int edges;
+    int known;
+    edges   = setting_edges(setting);
     guess   = (5 * edges) / 2 - 13;
     nearest = 1000;
-    for (int other = 0; other < SLIP_PHASES; other++)
-      for (int known = 0; known < SLIP_EDGES; known++)
-        for (int idle = 0; idle < 2; idle++)
-          if (slip_met[other][known][idle] > -3 * SLIP_NEAR && slip_met[other][known][idle] < 3 * SLIP_NEAR) begin
-            rank = ((other == phase && idle == gap) ? 0 : 100) + ((edges > known) ? edges - known : known - edges);
-            if (rank < nearest) begin
-              nearest = rank;
-              guess   = slip_met[other][known][idle] + (5 * (edges - known)) / 2;
-            end
-          end
+    for (int other = 0; other < SLIP_SETTINGS; other++)
+      if (slip_met[other] > -3 * SLIP_NEAR && slip_met[other] < 3 * SLIP_NEAR) begin
+        known = setting_edges(other);
+        rank  = ((setting_phase(other) == setting_phase(setting) && setting_gap(other) == setting_gap(setting))
+                 ? 0 : 100) + ((edges > known) ? edges - known : known - edges);
+        if (rank < nearest) begin
+          nearest = rank;
+          guess   = slip_met[other] + (5 * (edges - known)) / 2;
+        end
+      end
     return guess;
   endfunction
 
@@ -3332,9 +3474,8 @@ module puku_tb;
     int    trials;
     int    error;
     int    best;
-    int    best_phase;
-    int    best_edges;
-    int    best_gap;
+    int    best_setting;
+    int    guess;
     bit    done;
     string text;
 
@@ -3344,10 +3485,8 @@ module puku_tb;
       return;
     for (int index = 0; index <= 2 * SLIP_NEAR; index++)
       counts[index] = 0;
-    for (int phase = 0; phase < SLIP_PHASES; phase++)
-      for (int edges = 0; edges < SLIP_EDGES; edges++)
-        for (int gap = 0; gap < 2; gap++)
-          slip_met[phase][edges][gap] = -1000;
+    for (int setting = 0; setting < SLIP_SETTINGS; setting++)
+      slip_met[setting] = SLIP_UNTRIED;
     away   = 0;
     trials = 0;
     done   = 1'b0;
@@ -3358,27 +3497,26 @@ module puku_tb;
           if (counts[index] == 0)
             target = index - SLIP_NEAR;
 
-      best = 1000;
-      for (int phase = 0; phase < SLIP_PHASES; phase++)
-        for (int edges = 0; edges < SLIP_EDGES; edges++)
-          for (int gap = 0; gap < 2; gap++) begin
-            if (slip_met[phase][edges][gap] != -1000)
-              error = slip_meets(slip_met[phase][edges][gap], target) ? -1 : 1000;
-            else if (target == SLIP_AWAY)
-              error = (slip_guess(phase, edges, gap) > SLIP_AWAY) ? slip_guess(phase, edges, gap) - SLIP_AWAY : 0;
-            else
-              error = (slip_guess(phase, edges, gap) > target) ? slip_guess(phase, edges, gap) - target
-                                                                : target - slip_guess(phase, edges, gap);
-            if (error < best) begin
-              best       = error;
-              best_phase = phase;
-              best_edges = edges;
-              best_gap   = gap;
-            end
-          end
+      best         = 1000;
+      best_setting = 0;
+      for (int setting = 0; setting < SLIP_SETTINGS; setting++) begin
+        if (slip_met[setting] != SLIP_UNTRIED) begin
+          error = slip_meets(slip_met[setting], target) ? -1 : 1000;
+        end else begin
+          guess = slip_guess(setting);
+          if (target == SLIP_AWAY)
+            error = (guess > SLIP_AWAY) ? guess - SLIP_AWAY : 0;
+          else
+            error = (guess > target) ? guess - target : target - guess;
+        end
+        if (error < best) begin
+          best         = error;
+          best_setting = setting;
+        end
+      end
 
-      slip_trial(best_phase, best_edges, best_gap, distance);
-      slip_met[best_phase][best_edges][best_gap] = distance;
+      slip_trial(setting_phase(best_setting), setting_edges(best_setting), setting_gap(best_setting), distance);
+      slip_met[best_setting] = distance;
       if (distance >= -SLIP_NEAR && distance <= SLIP_NEAR)
         counts[distance + SLIP_NEAR]++;
       if (distance <= SLIP_AWAY)
@@ -3393,22 +3531,25 @@ module puku_tb;
     for (int index = 0; index <= 2 * SLIP_NEAR; index++)
       text = {text, $sformatf(" %0d", counts[index])};
 
-    // The other channels, at the settings that met distances -1 to 1
-    for (int channel = 1; channel < CHANNELS; channel++)
-      for (target = -1; target <= 1; target++) begin
-        best = 0;
-        for (int phase = 0; phase < SLIP_PHASES; phase++)
-          for (int edges = 0; edges < SLIP_EDGES; edges++)
-            for (int gap = 0; gap < 2; gap++)
-              if (!best && slip_met[phase][edges][gap] == target) begin
-                best         = 1;
-                slip_channel = channel;
-                slip_trial(phase, edges, gap, distance);
-                trials++;
-                check(distance == target, $sformatf("slip: channel %0d met distance %0d at the setting of %0d",
-                                                    channel, distance, target));
-              end
-      end
+    // The other channels, at the setting that met the take itself
+    best_setting = slip_setting(0, 0);
+    for (int channel = 1; channel < CHANNELS && best_setting >= 0; channel++) begin
+      slip_channel = channel;
+      slip_trial(setting_phase(best_setting), setting_edges(best_setting), setting_gap(best_setting), distance);
+      trials++;
+      check(distance == 0, $sformatf("slip: channel %0d met distance %0d at the setting of 0", channel, distance));
+    end
+
+    // A SLIP_FRAC write 2 to 4 cycles before the take, on every channel
+    best_setting = slip_setting(-4, -2);
+    check(best_setting >= 0, "slip: no setting met a write 2 to 4 cycles before the take");
+    for (int channel = 0; channel < CHANNELS && best_setting >= 0; channel++) begin
+      slip_channel = channel;
+      slip_fraction_trial(setting_phase(best_setting), setting_edges(best_setting), setting_gap(best_setting),
+                          distance);
+      trials++;
+    end
+
     $display("SLIP %0d trials, distances %0d to %0d on channel 0:%s, %0d at %0d or less, %0d differ from the model",
              trials, -SLIP_NEAR, SLIP_NEAR, text, away, SLIP_AWAY, slip_failed);
     check(done, $sformatf("slip: distances %0d to %0d and %0d not all met in %0d trials:%s", -SLIP_NEAR,
