@@ -1693,16 +1693,16 @@ module puku_tb;
     wait_core_ready("stopped at start");
     wait_grouped(4'b1101, "stopped at start");
     u_east.clear();
-    for (int channel = 0; channel < LANES; channel++)
-      if (channel != 1) begin
-        channel_setup(channel, channel, 0.011 + 0.007 * channel, 0.0625, 880, 749, 1'b0);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (channel % LANES != 1) begin
+        channel_setup(channel, channel % LANES, 0.011 + 0.007 * channel, 0.0625, 880, 749, 1'b0);
         channel_start(channel);
       end
     lane_samples(24);
     u_east.clear();
     lane_samples(32);
-    for (int channel = 0; channel < LANES; channel++)
-      if (channel != 1)
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (channel % LANES != 1)
         check(u_east.changes[channel] >= 30,
               $sformatf("stopped at start: channel %0d made %0d updates in 32 samples",
                         channel, u_east.changes[channel]));
@@ -1962,8 +1962,7 @@ module puku_tb;
     power_on(0.0, 1'b0, 0);
 
     // Identification, empty offsets and addresses outside every window
-    reg_expect(global_register(GL_ID), '1,
-               {GL_ID_CODE, 4'(LANES), 4'(ENGINES), 8'(CHANNELS)}, "ID");
+    reg_expect(global_register(GL_ID), '1, GL_ID_VALUE, "ID");
     reg_expect(global_register('hFC), '1, '0, "empty global offset");
     reg_expect(deskew_register('hFC), '1, '0, "empty deskew offset");
     reg_expect(acq_register(1, 'hFC), '1, '0, "empty engine offset");
@@ -2117,8 +2116,11 @@ module puku_tb;
     carrier = TRACK_CARRIER;
     power_on(0.0, 1'b0, 0);
     lane_signal(0, 0, 600.0, carrier, 0.0, 0.0, 0.0, 20.0);
-    for (int channel = 0; channel < CHANNELS; channel++)
+    for (int channel = 0; channel < CHANNELS; channel++) begin
       channel_setup(channel, 0, carrier + TRACK_ERROR, 0.0, 880, 749, 1'b1);
+      reg_write(channel_register(channel, CH_LOCK_COUNT), TRACK_LOCK_COUNT);
+      reg_write(channel_register(channel, CH_LOCK_LEVEL), 32'(TRACK_LOCK_LEVEL));
+    end
     traffic_start("track");
     lane_samples(TRACK_SAMPLES);
     last = u_east.changes[0];
@@ -2778,7 +2780,8 @@ module puku_tb;
 
   // Constant words against a constant replica: every bin of C1 holds the
   // dwell length times the replica value times the tap. Dwells of at most
-  // 127 samples keep every sum below the limit.
+  // 127 samples keep every sum below the limit. Between them the engines
+  // search every channel once, each engine in both rows.
   localparam int CONSTANT_ROUNDS = 4;
 
   int lane_i_value [LANES];
@@ -2822,7 +2825,7 @@ module puku_tb;
     end
 
     for (int engine = 0; engine < ENGINES; engine++) begin
-      channel[engine] = (round + 2 * engine + 1) % CHANNELS;
+      channel[engine] = round + (CHANNELS / 2) * ((round + engine) % 2);
       dwell[engine]   = 64 + random_below(0, 64);
       reg_write(acq_register(engine, AQ_CONFIG), 32'h0000_0100 | 32'(channel[engine]));
       reg_write(acq_register(engine, AQ_DWELL), 32'(dwell[engine]));
@@ -3570,7 +3573,7 @@ module puku_tb;
     logic [31:0] high;
     longint      released;
 
-    active = LANES;
+    active = CHANNELS;
     power_on(300.0, 1'b0, 0);
 
     // Histories, and every setting written and read back
@@ -3673,7 +3676,7 @@ module puku_tb;
       lane_constant(lane, lane_i_value[lane], lane_q_value[lane]);
     end
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      channel_setup(channel, channel, 0.0, 0.0, 880, 749, 1'b0);
+      channel_setup(channel, channel % LANES, 0.0, 0.0, 880, 749, 1'b0);
       reg_write(channel_register(channel, CH_LOCK_COUNT), 32'h0000_FF01);
       channel_start(channel);
     end

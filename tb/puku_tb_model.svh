@@ -163,24 +163,24 @@
   // sample lane_edge and captured sample lane_edge - 1. The edge time comes
   // from the lane's own grid, because a wait on an indexed clock bit in
   // threads that run at once is not reliable in every simulator.
-  task automatic model_edge(input int channel, input longint lane_edge, input string what);
+  task automatic model_edge(input int lane, input longint lane_edge, input string what);
     real edge_ns;
-    edge_ns = lane_planned_ns(channel, lane_edge) - LANE_VALID_NS;
+    edge_ns = lane_planned_ns(lane, lane_edge) - LANE_VALID_NS;
     if (edge_ns + 1.0 <= $realtime) begin
-      fail($sformatf("model: lane %0d passed edge %0d before %s", channel, lane_edge, what));
+      fail($sformatf("model: lane %0d passed edge %0d before %s", lane, lane_edge, what));
       return;
     end
     #(edge_ns + 1.0 - $realtime);
-    check(lane_index(channel) == lane_edge,
-          $sformatf("model: lane %0d is at edge %0d, expected %0d, for %s", channel, lane_index(channel),
+    check(lane_index(lane) == lane_edge,
+          $sformatf("model: lane %0d is at edge %0d, expected %0d, for %s", lane, lane_index(lane),
                     lane_edge, what));
   endtask
 
   task automatic model_signal(input int channel, input int sample, input real amplitude);
     longint launch;
     launch = model_launch(channel, sample);
-    model_edge(channel, launch - 1, $sformatf("the signal change at sample %0d", sample));
-    lane_signal(channel, launch - longint'(sample - model_signal_on), amplitude, model_carrier,
+    model_edge(channel % LANES, launch - 1, $sformatf("the signal change at sample %0d", sample));
+    lane_signal(channel % LANES, launch - longint'(sample - model_signal_on), amplitude, model_carrier,
                 model_accel, model_chip_phase, model_chip_rate, 0.0);
   endtask
 
@@ -190,23 +190,25 @@
   task automatic model_anchor(input int channel, input int first, input int last);
     longint marker;
     longint lane_edge;
+    int     lane;
+    lane = channel % LANES;
     model_wait(channel, first, "lane pause");
     while (model_pausing)
       @(posedge core_clk);
     model_pausing = 1'b1;
-    lane_edge = lane_index(channel) + 1;
-    while ((lane_edge + 1 + longint'(lane_offset(channel))) % longint'(lane_period(channel)) < 2
-           || (lane_edge + 1 + longint'(lane_offset(channel))) % longint'(lane_period(channel))
-              > longint'(lane_period(channel) - PAUSE_SAMPLES - 3))
+    lane_edge = lane_index(lane) + 1;
+    while ((lane_edge + 1 + longint'(lane_offset(lane))) % longint'(lane_period(lane)) < 2
+           || (lane_edge + 1 + longint'(lane_offset(lane))) % longint'(lane_period(lane))
+              > longint'(lane_period(lane) - PAUSE_SAMPLES - 3))
       lane_edge++;
-    model_edge(channel, lane_edge, "the lane pause");
-    lane_pause(channel, PAUSE_SAMPLES);
+    model_edge(lane, lane_edge, "the lane pause");
+    lane_pause(lane, PAUSE_SAMPLES);
     model_pausing = 1'b0;
     core_cycles(100);
-    find_gap(channel, channel, "model");
+    find_gap(channel, lane, "model");
     model_gap[channel]  = gap_change[channel];
-    model_last[channel] = anchor_last[channel];
-    model_next[channel] = anchor_next[channel];
+    model_last[channel] = anchor_last[lane];
+    model_next[channel] = anchor_next[lane];
     check(gap_change[channel] >= first && gap_change[channel] <= last,
           $sformatf("model: channel %0d lane pause fell on sample %0d, outside %0d to %0d", channel,
                     gap_change[channel], first, last));
@@ -228,10 +230,10 @@
   task automatic model_lane_stop(input int channel, input int sample);
     longint lane_edge;
     lane_edge = model_launch(channel, sample - 1) + 1;
-    model_edge(channel, lane_edge, "the lane stop");
-    lane_run(channel, 1'b0);
-    check(!g_lane_marker(channel, lane_edge),
-          $sformatf("model: lane %0d stopped with a marker at its pins", channel));
+    model_edge(channel % LANES, lane_edge, "the lane stop");
+    lane_run(channel % LANES, 1'b0);
+    check(!g_lane_marker(channel % LANES, lane_edge),
+          $sformatf("model: lane %0d stopped with a marker at its pins", channel % LANES));
   endtask
 
   // The lane restarts two samples before a marker, with which it rejoins
@@ -241,8 +243,8 @@
     real    wake_ns;
     longint lane_edge;
     model_wait(channel, first - 4, "lane restart");
-    epoch_ns  = lane_planned_ns(channel, 0) - LANE_VALID_NS;
-    period_ns = lane_period_ns(channel);
+    epoch_ns  = lane_planned_ns(channel % LANES, 0) - LANE_VALID_NS;
+    period_ns = lane_period_ns(channel % LANES);
     lane_edge = longint'($ceil(($realtime - epoch_ns) / period_ns + 1.0e-9));
     lane_edge = lane_edge + ((longint'(MARKER_PERIOD - 2) - lane_edge) % MARKER_PERIOD + MARKER_PERIOD)
                             % MARKER_PERIOD;
@@ -252,7 +254,7 @@
       wake_ns += real'(MARKER_PERIOD) * period_ns;
     end
     #(wake_ns - $realtime);
-    lane_run(channel, 1'b1);
+    lane_run(channel % LANES, 1'b1);
     model_rejoin[channel]       = lane_edge + 2;
     model_rejoin_first[channel] = first;
     model_rejoin_last[channel]  = last;
@@ -265,10 +267,10 @@
   int model_reads   [CHANNELS];
   int model_stopped = 0;
 
-  // Operations after the stop wait for every channel to stop, so that their
-  // accesses never hold up a window of a channel still running.
+  // Operations after the stop wait for every compared channel to stop, so
+  // that their accesses never hold up a window of a channel still running.
   task automatic model_after_stop();
-    while (model_stopped < CHANNELS)
+    while (model_stopped < LANES)
       @(posedge hclk);
   endtask
 
@@ -453,7 +455,7 @@
     model_rejoin[channel] = -1;
     model_broken[channel] = 1'b0;
     model_reads[channel]  = 0;
-    #(real'(channel) * MODEL_STAGGER_NS);
+    #(real'(channel % LANES) * MODEL_STAGGER_NS);
     for (int op = 0; op < model_op_count && !model_broken[channel]; op++) begin
       word   = model_ops[MODEL_HEADER + MODEL_OP_WORDS * op];
       kind   = int'(word[31:24]);
@@ -466,11 +468,11 @@
       case (kind)
         OP_SETUP: begin
           if (offset == CH_CTRL)
-            model_write(channel, channel_register(channel, offset), value | 32'(channel << CTRL_LANE));
+            model_write(channel, channel_register(channel, offset), value | 32'((channel % LANES) << CTRL_LANE));
         end
         OP_WRITE, OP_STOP: begin
           if (offset == CH_CTRL)
-            value |= 32'(channel << CTRL_LANE);
+            value |= 32'((channel % LANES) << CTRL_LANE);
           model_wait(channel, first, $sformatf("write of 0x%02h", offset));
           first_seen = u_east.changes[channel];
           model_write(channel, channel_register(channel, offset), value);
@@ -488,7 +490,7 @@
         end
         OP_READ: begin
           if (offset == CH_CTRL)
-            value |= 32'(channel << CTRL_LANE);
+            value |= 32'((channel % LANES) << CTRL_LANE);
           model_read_check(channel, offset, first, last, value);
         end
         OP_READ_PHASE:   model_phase_check(channel, first, last, int'(value), int'(extra));
@@ -514,16 +516,19 @@
 
   int model_done = 0;
 
-  // The model runs one channel on each lane, because each channel's lane
-  // signal is switched on and off at that channel's own sample numbers.
+  // One channel on each lane is compared, from the north and south rows in
+  // turn, because a lane's signal follows the sample numbers of one channel.
+  function automatic int model_channel_of(int lane);
+    return lane + (lane % 2) * (CHANNELS / 2);
+  endfunction
+
   task automatic run_model();
+    int channel;
     active = CHANNELS;
-    check(CHANNELS <= LANES,
-          $sformatf("model: %0d channels but one lane each for only %0d", CHANNELS, LANES));
     model_load();
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      model_want[channel]     = 1'b0;
-      model_deadline[channel] = 1 << 30;
+    for (int other = 0; other < CHANNELS; other++) begin
+      model_want[other]     = 1'b0;
+      model_deadline[other] = 1 << 30;
     end
     power_on(0.0, 1'b0, 0);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -531,22 +536,24 @@
       lane_signal(lane, 0, 0.0, model_carrier, model_accel, model_chip_phase, model_chip_rate, 0.0);
     end
     wait_grouped(4'hF, "model");
-    for (int channel = 0; channel < CHANNELS; channel++)
+    for (int lane = 0; lane < LANES; lane++) begin
+      channel = model_channel_of(lane);
       for (int op = 0; op < model_op_count; op++)
         if (model_ops[MODEL_HEADER + MODEL_OP_WORDS * op][31:24] == 8'(OP_SETUP)
             && model_ops[MODEL_HEADER + MODEL_OP_WORDS * op][15:0] != 16'(CH_CTRL))
           model_write(channel,
                       channel_register(channel, int'(model_ops[MODEL_HEADER + MODEL_OP_WORDS * op][15:0])),
                       model_ops[MODEL_HEADER + MODEL_OP_WORDS * op + 3]);
+    end
     u_east.clear();
-    for (int channel = 0; channel < CHANNELS; channel++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       fork
-        automatic int index = channel;
+        automatic int index = model_channel_of(lane);
         begin
           model_channel(index);
           model_done++;
         end
       join_none
     end
-    wait (model_done == CHANNELS);
+    wait (model_done == LANES);
   endtask

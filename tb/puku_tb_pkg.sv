@@ -47,6 +47,13 @@ package puku_tb_pkg;
   localparam int  TRACK_SAMPLES       = 2500;
   localparam real TRACK_STEP_LIMIT    = 4000.0;
 
+  // Lock at half the locked IP, confirmed over 4 periods, lost after 4 and
+  // back to SEARCH after 2 periods of coasting. With the reset values one
+  // bad period in the pull-in drops a channel into LOST, where it coasts
+  // for good on a slope learned while it pulled in.
+  localparam int          TRACK_LOCK_LEVEL = 19200;
+  localparam logic [31:0] TRACK_LOCK_COUNT = 32'h0002_0404;
+
   // Loop shifts for 64-sample periods at amplitude 600. Carrier KP 2 and KI 6
   // give a damping near 0.7 and lock from any start phase within about 500
   // samples, where KP 6 and KI 11 may still be pulling in after 2,500.

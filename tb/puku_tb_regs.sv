@@ -87,7 +87,7 @@ package puku_tb_regs;
   localparam int GL_SCRATCH       = 'h0C;
   localparam int GL_BUS_STATUS    = 'h10;
 
-  localparam logic [15:0] GL_ID_CODE  = 16'h5052;
+  localparam logic [31:0] GL_ID_VALUE = 32'h5052_4208;
 
   // ===========================================================================
   // Deskew registers
