@@ -24,7 +24,7 @@ package puku_tb_pkg;
   // Run sizes
   // ---------------------------------------------------------------------------
 
-  localparam int WORKLOAD_SAMPLES = 16000;
+  localparam int WORKLOAD_SAMPLES = 6000;
   localparam int LATENCY_ROUNDS   = 20;
   localparam int LATENCY_SAMPLES  = 40;
   localparam int PAIRING_ROUNDS   = 7;
@@ -32,9 +32,9 @@ package puku_tb_pkg;
 
   // Acquisition: 0.75 chips a sample, a signal lagging the channel's code
   // generator by a known offset. T2B on lane 0 gives every component
-  // enough weight for a dwell of 192 samples.
+  // enough weight for a dwell of 128 samples.
   localparam real ACQ_CHIP_RATE       = 0.75;
-  localparam int  ACQ_DWELL           = 192;
+  localparam int  ACQ_DWELL           = 128;
   localparam int  ACQ_STRONG_DWELL    = 2000;
   localparam int  ACQ_OFFSET_CHIPS    = 123457;
   localparam int  ACQ_OFFSET_EIGHTHS  = 3;

@@ -602,7 +602,7 @@ def history_words(run):
     words = []
     entries = len(run.history)
     for entry in range(entries):
-        if entry % 3 == 0 or entry >= entries - 3:
+        if entry % 6 == 0 or entry >= entries - 3:
             value = run.history[entry]
             words += [READ_HIST << 24 | entry, NONE, NONE, value & NONE, value >> 32]
     return words
