@@ -114,7 +114,7 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_grt.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
 # Hold into the SRAMs is repaired once more on the extracted routed layout.
@@ -136,7 +136,7 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/post_final.tcl
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOORPLAN_DATA) $(POST_FLOORPLAN_TCL) $(MAKE_TRACKS) \
-  $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_swap.tcl
+  $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/channel_diodes.tcl
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(POST_IO_PLACEMENT_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
@@ -144,7 +144,6 @@ $(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(FLOW_DIR)/region_buffers.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/stage_report.tcl $(FLOW_DIR)/region_buffers.tcl \
   $(FLOW_DIR)/channel_clocks.tcl
-$(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/stage_report.tcl \
-  $(FLOW_DIR)/channel_diodes.tcl $(FLOW_DIR)/route_layers.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/stage_report.tcl
 $(STAGE_RESULTS)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(POST_FINAL_REPORT_TCL)

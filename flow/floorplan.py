@@ -444,11 +444,30 @@ def main():
     # Keep-outs: a halo round every macro and the gaps inside each row
     # --------------------------------------------------------------------------
 
+    # The second row in front of a channel's pin edge holds the fixed diodes
+    # at its input pins, so the keep-out is laid in four pieces round it. The
+    # diode script blocks the gaps between the diodes. The first row stays
+    # empty, because a cell there would pull its Metal1 rail onto the
+    # channel's edge.
     blockages = []
+    row = ROW_HEIGHT
     for macro in macros:
-        box = [macro["x"] - HALO, macro["y"] - HALO, macro["x"] + macro["width"] + HALO, macro["y"] + macro["height"] + HALO]
-        blockages.append([round(max(box[0], core[0]), 3), round(max(box[1], core[1]), 3),
-                          round(min(box[2], core[2]), 3), round(min(box[3], core[3]), 3)])
+        x0_, y0_ = macro["x"], macro["y"]
+        x1_, y1_ = x0_ + macro["width"], y0_ + macro["height"]
+        boxes = [[x0_ - HALO, y0_ - HALO, x1_ + HALO, y1_ + HALO]]
+        if macro["role"] == "channel" and macro["pins"] == "south":
+            boxes = [[x0_ - HALO, y0_ - HALO, x1_ + HALO, y0_ - 2 * row],
+                     [x0_, y0_ - row, x1_, y0_],
+                     [x0_ - HALO, y0_ - 2 * row, x0_, y1_ + HALO],
+                     [x1_, y0_ - 2 * row, x1_ + HALO, y1_ + HALO]]
+        elif macro["role"] == "channel":
+            boxes = [[x0_ - HALO, y1_ + 2 * row, x1_ + HALO, y1_ + HALO],
+                     [x0_, y1_, x1_, y1_ + row],
+                     [x0_ - HALO, y0_ - HALO, x0_, y1_ + 2 * row],
+                     [x1_, y0_ - HALO, x1_ + HALO, y1_ + 2 * row]]
+        for box in boxes:
+            blockages.append([round(max(box[0], core[0]), 3), round(max(box[1], core[1]), 3),
+                              round(min(box[2], core[2]), 3), round(min(box[3], core[3]), 3)])
     for y in (y0, band_high):
         for left, right in zip(columns, columns[1:]):
             if right - left - channel_w < window - 1:

@@ -13,4 +13,5 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 read_sdc $::env(CONSTRAINTS_SDC)
 
 source [file join [file dirname [info script]] macros.tcl]
+source [file join [file dirname [info script]] channel_diodes.tcl]
 source [file join [file dirname [info script]] pins.tcl]

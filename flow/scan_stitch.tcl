@@ -248,6 +248,30 @@ foreach chain [lsort -integer [dict keys $chains]] {
       lappend ties $tie
     }
     $scan_in connect $net
+
+    # The floorplan put a diode in front of the pin while it was tied low,
+    # so the nearest diode on the tie net moves to the chain's net.
+    lassign [$scan_in getAvgXY] found pin_x pin_y
+    set nearest ""
+    set distance ""
+    if {$tie ne "NULL"} {
+      foreach iterm [$tie getITerms] {
+        set cell [$iterm getInst]
+        if {[[$cell getMaster] getName] ne "sg13g2_antennanp"} {
+          continue
+        }
+        lassign [$cell getLocation] x y
+        set far [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $far < $distance} {
+          set nearest $iterm
+          set distance $far
+        }
+      }
+    }
+    if {$nearest ne ""} {
+      $nearest disconnect
+      $nearest connect $net
+    }
     set scan_out [$inst findITerm "scan_out\[$index\]"]
     set net [$scan_out getNet]
     if {$net eq "NULL"} {

@@ -269,7 +269,8 @@ def check_keepouts(report, layout, masters, plan):
     dbu = layout["dbu"]
     offenders = []
     for name, cell in layout["components"].items():
-        if is_macro(cell["master"]) or cell["x"] is None:
+        # The diodes at the channels' input pins stand in the keep-out on purpose.
+        if is_macro(cell["master"]) or cell["x"] is None or cell["master"] == "sg13g2_antennanp":
             continue
         width, height = masters[cell["master"]]["size"]
         x, y = cell["x"] / dbu, cell["y"] / dbu
