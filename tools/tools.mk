@@ -119,12 +119,3 @@ final: route
 
 flow-clean:
 	rm -rf $(ORFS_WORK) $(FLOORPLAN_DIR) $(SYNTH_DIR)
-
-# ------------------------------------------------------------------------------
-# Equivalence
-# ------------------------------------------------------------------------------
-
-.PHONY: equiv
-
-equiv:
-	python3 tools/equiv.py --flow-build $(FLOW_BUILD)
