@@ -32,6 +32,8 @@ def main():
     files = os.path.join(build, "files.f")
     with open(files, "w") as out:
         out.write("+define+FUNCTIONAL\n")
+        for folder in design.get("inc", []) + bench.get("inc", []):
+            out.write("+incdir+" + folder + "\n")
         for name in design["files"] + SRAM_MODELS + CELL_MODELS + bench["files"]:
             out.write(name + "\n")
 
