@@ -1580,6 +1580,7 @@ module puku_tb;
   endtask
 
   task automatic run_lanes();
+    longint      first;
     string       what;
     longint      marker;
     real         early_ns;
@@ -1706,6 +1707,37 @@ module puku_tb;
           $sformatf("stopped at start: STATE 0x%08h, expected lane 1 live and held out", data));
     reg_write(deskew_register(DK_COMMAND), 32'h1);
     wait_grouped(4'hF, "realign");
+
+    // Drift at ten times the specified offsets, lane 0 at -3,000 ppm and the
+    // others at +3,000 ppm, so that the markers part by more than W within
+    // 1,500 samples of the alignment. A workload long enough for that at
+    // +/-300 ppm would take 15,000 samples.
+    core_rst_n = 1'b0;
+    first = fresh_index();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_run(lane, 1'b0);
+      lane_clock(lane, (lane == 0) ? -DRIFT_PPM : DRIFT_PPM, $realtime + RESET_HOLD_NS + random_real(0, 0.0, 5.0),
+                 first);
+      lane_frames(lane, MARKER_PERIOD, 0);
+    end
+    #(RESET_HOLD_NS);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_run(lane, 1'b1);
+    core_rst_n = 1'b1;
+    wait_core_ready("drift");
+    wait_grouped(4'hF, "drift");
+    lane_samples(DRIFT_CLEAR_SAMPLES);
+    reg_read(deskew_register(DK_EVENTS), events);
+    check(events[DK_DRIFT +: LANES] == '0,
+          $sformatf("drift: DRIFT bits %b after %0d samples, before the lanes part by W", events[DK_DRIFT +: LANES],
+                    DRIFT_CLEAR_SAMPLES));
+    lane_samples(DRIFT_SET_SAMPLES - DRIFT_CLEAR_SAMPLES);
+    reg_read(deskew_register(DK_EVENTS), events);
+    check(events[DK_OVERFLOW +: LANES] == '0 && events[DK_DROPPED +: LANES] == '0,
+          $sformatf("drift: lanes overflowed or dropped, EVENTS 0x%08h", events));
+    check(events[DK_DRIFT +: LANES] == 4'b1110,
+          $sformatf("drift: DRIFT bits %b after %0d samples, expected lanes 1 to 3 against lane 0",
+                    events[DK_DRIFT +: LANES], DRIFT_SET_SAMPLES));
   endtask
 
   // ---------------------------------------------------------------------------

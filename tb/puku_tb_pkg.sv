@@ -30,6 +30,11 @@ package puku_tb_pkg;
   localparam int PAIRING_ROUNDS   = 7;
   localparam int STOP_SAMPLES     = 100;
 
+  // Lanes 6,000 ppm apart part by one release in 167 samples
+  localparam real DRIFT_PPM           = 3000.0;
+  localparam int  DRIFT_CLEAR_SAMPLES = 1000;
+  localparam int  DRIFT_SET_SAMPLES   = 2000;
+
   // Acquisition: 0.75 chips a sample, a signal lagging the channel's code
   // generator by a known offset. T2B on lane 0 gives every component
   // enough weight for a dwell of 128 samples.
