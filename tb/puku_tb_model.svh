@@ -9,12 +9,13 @@
   localparam int  MODEL_HEADER     = 16;
   localparam int  MODEL_OP_WORDS   = 5;
   localparam int  MODEL_PIN_WORDS  = 4;
-  localparam int  MODEL_OPS_MAX    = 4096;
-  localparam int  MODEL_PINS_MAX   = 8192;
-  localparam int  MODEL_ROWS_MAX   = 4096;
+  localparam int  MODEL_OPS_MAX    = 16384;
+  localparam int  MODEL_PINS_MAX   = 32768;
+  localparam int  MODEL_ROWS_MAX   = 16384;
+  localparam int  MODEL_FOLLOWERS  = 16;
   localparam int  MODEL_BLOCK      = 32;
   localparam int  MODEL_ROW_MARGIN = 8;
-  localparam real MODEL_STAGGER_NS = 2917.0;
+  localparam real MODEL_STAGGER_NS = 3333.0;
   localparam int  MODEL_SLIPS_MAX  = 64;
   localparam int  MODEL_NONE       = -1;
 
@@ -37,6 +38,9 @@
 
   int  model_op_count;
   int  model_blocks;
+  int  model_followers;
+  int  model_first_offset;
+  int  model_follower_record [MODEL_FOLLOWERS];
   int  model_signal_on;
   bit  model_two_weight;
   real model_carrier;
@@ -58,7 +62,39 @@
     model_accel      = $bitstoreal({model_ops[6], model_ops[7]});
     model_chip_phase = $bitstoreal({model_ops[8], model_ops[9]});
     model_chip_rate  = $bitstoreal({model_ops[10], model_ops[11]});
+
+    // Follower schedules, one for each offset from the first channel
+    model_followers    = int'(model_ops[13]);
+    model_first_offset = int'(model_ops[14]);
+    check(model_followers <= MODEL_FOLLOWERS, $sformatf("model: %0d follower schedules", model_followers));
+    model_follower_record[0] = MODEL_HEADER + MODEL_OP_WORDS * model_op_count;
+    for (int follower = 1; follower < model_followers && follower < MODEL_FOLLOWERS; follower++)
+      model_follower_record[follower] = model_follower_record[follower - 1] + MODEL_OP_WORDS
+                                        * (1 + int'(model_ops[model_follower_record[follower - 1]]));
   endtask
+
+  // Schedule of each channel: first operation word, operations, pin blocks
+  // and first pin block
+  int model_base        [CHANNELS];
+  int model_operations  [CHANNELS];
+  int model_block_count [CHANNELS];
+  int model_pin_base    [CHANNELS];
+
+  function automatic void model_schedule(int channel, int offset);
+    int record;
+    if (offset < 0) begin
+      model_base[channel]        = MODEL_HEADER;
+      model_operations[channel]  = model_op_count;
+      model_block_count[channel] = model_blocks;
+      model_pin_base[channel]    = 0;
+      return;
+    end
+    record = model_follower_record[offset - model_first_offset];
+    model_base[channel]        = record + MODEL_OP_WORDS;
+    model_operations[channel]  = int'(model_ops[record]);
+    model_block_count[channel] = int'(model_ops[record + 1]);
+    model_pin_base[channel]    = int'(model_ops[record + 2]);
+  endfunction
 
   // ===========================================================================
   // Shared register port
@@ -270,7 +306,7 @@
   // Operations after the stop wait for every compared channel to stop, so
   // that their accesses never hold up a window of a channel still running.
   task automatic model_after_stop();
-    while (model_stopped < LANES)
+    while (model_stopped < CHANNELS)
       @(posedge hclk);
   endtask
 
@@ -399,12 +435,14 @@
     logic [31:0] compare;
     int          sample;
     int          misses;
+    int          base;
 
-    check(u_east.changes[channel] >= MODEL_BLOCK * model_blocks,
+    base = MODEL_PIN_WORDS * model_pin_base[channel];
+    check(u_east.changes[channel] >= MODEL_BLOCK * model_block_count[channel],
           $sformatf("model: channel %0d processed %0d samples, the model compares %0d", channel,
-                    u_east.changes[channel], MODEL_BLOCK * model_blocks));
+                    u_east.changes[channel], MODEL_BLOCK * model_block_count[channel]));
     misses = 0;
-    for (int block = 0; block < model_blocks; block++) begin
+    for (int block = 0; block < model_block_count[channel]; block++) begin
       total = '0;
       for (int bit_index = 0; bit_index < MODEL_BLOCK; bit_index++) begin
         sample              = MODEL_BLOCK * block + bit_index;
@@ -414,29 +452,75 @@
         compare[bit_index]  = !model_slipping(channel, sample);
       end
       checks++;
-      if (32'(u_east.phase_of(channel, MODEL_BLOCK * block)) !== model_pins[MODEL_PIN_WORDS * block]
-          || total !== model_pins[MODEL_PIN_WORDS * block + 1]
-          || locks !== model_pins[MODEL_PIN_WORDS * block + 3]
-          || (chips & compare) !== (model_pins[MODEL_PIN_WORDS * block + 2] & compare)) begin
+      if (32'(u_east.phase_of(channel, MODEL_BLOCK * block)) !== model_pins[base + MODEL_PIN_WORDS * block]
+          || total !== model_pins[base + MODEL_PIN_WORDS * block + 1]
+          || locks !== model_pins[base + MODEL_PIN_WORDS * block + 3]
+          || (chips & compare) !== (model_pins[base + MODEL_PIN_WORDS * block + 2] & compare)) begin
         misses++;
         if (misses <= 4)
           fail({$sformatf("model: channel %0d samples %0d to %0d: ta_phase 0x%06h sum 0x%08h chips 0x%08h",
                           channel, MODEL_BLOCK * block, MODEL_BLOCK * block + MODEL_BLOCK - 1,
                           u_east.phase_of(channel, MODEL_BLOCK * block), total, chips & compare),
                 $sformatf(" lock 0x%08h, model 0x%06h 0x%08h 0x%08h 0x%08h", locks,
-                          model_pins[MODEL_PIN_WORDS * block], model_pins[MODEL_PIN_WORDS * block + 1],
-                          model_pins[MODEL_PIN_WORDS * block + 2] & compare,
-                          model_pins[MODEL_PIN_WORDS * block + 3])});
+                          model_pins[base + MODEL_PIN_WORDS * block], model_pins[base + MODEL_PIN_WORDS * block + 1],
+                          model_pins[base + MODEL_PIN_WORDS * block + 2] & compare,
+                          model_pins[base + MODEL_PIN_WORDS * block + 3])});
       end
     end
     if (misses > 4)
       fail($sformatf("model: channel %0d pins differ from the model in %0d of %0d blocks", channel, misses,
-                     model_blocks));
+                     model_block_count[channel]));
   endtask
 
   // ===========================================================================
   // One channel
   // ===========================================================================
+
+  // The first channel of a lane starts both channels of the lane with two
+  // CTRL writes back to back. The second takes its first sample a few
+  // samples later, and that offset chooses its schedule, in which every
+  // lane event comes that many samples earlier. It drives no lane itself.
+  bit model_started [LANES];
+
+  task automatic model_start_pair(input int channel, input logic [31:0] value);
+    int follower;
+    follower = channel + CHANNELS / 2;
+    model_bus_get(channel);
+    hclk_align();
+    u_ahb.clear();
+    u_ahb.add(1'b1, channel_register(channel, CH_CTRL), value);
+    u_ahb.add(1'b1, channel_register(follower, CH_CTRL), value);
+    u_ahb.run();
+    model_bus_put();
+    check(!u_ahb.queue_error[0] && !u_ahb.queue_error[1],
+          $sformatf("model: start of channels %0d and %0d answered ERROR", channel, follower));
+    model_started[channel] = 1'b1;
+  endtask
+
+  task automatic model_follow(input int channel);
+    int leader;
+    int offset;
+    int waited;
+    leader = channel - CHANNELS / 2;
+    wait (model_started[leader]);
+    waited = 0;
+    while (u_east.changes[channel] < 1 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    offset = -1;
+    for (int change = 0; change < u_east.changes[leader] && offset < 0; change++)
+      if (u_east.time_of(leader, change) == u_east.time_of(channel, 0))
+        offset = change;
+    if (offset < model_first_offset || offset >= model_first_offset + model_followers
+        || model_ops[model_follower_record[offset - model_first_offset]] == '0) begin
+      fail($sformatf("model: channel %0d started %0d samples after channel %0d, which no schedule covers",
+                     channel, offset, leader));
+      model_broken[channel] = 1'b1;
+      return;
+    end
+    model_schedule(channel, offset);
+  endtask
 
   task automatic model_channel(input int channel);
     logic [31:0] word;
@@ -447,28 +531,43 @@
     logic [31:0] value;
     logic [31:0] extra;
     bit          stopped;
+    bit          follower;
     int          first_seen;
+    int          base;
 
     stopped               = 1'b0;
+    follower              = channel >= CHANNELS / 2;
     model_slips[channel]  = 0;
     model_margin[channel] = 1 << 30;
     model_rejoin[channel] = -1;
     model_broken[channel] = 1'b0;
     model_reads[channel]  = 0;
-    #(real'(channel % LANES) * MODEL_STAGGER_NS);
-    for (int op = 0; op < model_op_count && !model_broken[channel]; op++) begin
-      word   = model_ops[MODEL_HEADER + MODEL_OP_WORDS * op];
+    model_schedule(channel, -1);
+    if (follower)
+      model_follow(channel);
+    else
+      #(real'(channel) * MODEL_STAGGER_NS);
+    base = model_base[channel];
+    for (int op = 0; op < model_operations[channel] && !model_broken[channel]; op++) begin
+      word   = model_ops[base + MODEL_OP_WORDS * op];
       kind   = int'(word[31:24]);
       offset = int'(word[15:0]);
-      first  = int'(model_ops[MODEL_HEADER + MODEL_OP_WORDS * op + 1]);
-      last   = int'(model_ops[MODEL_HEADER + MODEL_OP_WORDS * op + 2]);
-      value  = model_ops[MODEL_HEADER + MODEL_OP_WORDS * op + 3];
-      extra  = model_ops[MODEL_HEADER + MODEL_OP_WORDS * op + 4];
+      first  = int'(model_ops[base + MODEL_OP_WORDS * op + 1]);
+      last   = int'(model_ops[base + MODEL_OP_WORDS * op + 2]);
+      value  = model_ops[base + MODEL_OP_WORDS * op + 3];
+      extra  = model_ops[base + MODEL_OP_WORDS * op + 4];
       model_deadline[channel] = (first == MODEL_NONE) ? (1 << 30) : last;
+      if (follower && kind inside {OP_SETUP, OP_SIGNAL, OP_LANE_STOP, OP_LANE_RESTART, OP_ANCHOR})
+        continue;
+
+      // A follower reads its registers only after the stop, so that the
+      // pairs do not crowd the windows of the register port.
+      if (follower && kind inside {OP_READ, OP_READ_PHASE, OP_READ_IRQ} && first != MODEL_NONE)
+        continue;
       case (kind)
         OP_SETUP: begin
           if (offset == CH_CTRL)
-            model_write(channel, channel_register(channel, offset), value | 32'((channel % LANES) << CTRL_LANE));
+            model_start_pair(channel, value | 32'((channel % LANES) << CTRL_LANE));
         end
         OP_WRITE, OP_STOP: begin
           if (offset == CH_CTRL)
@@ -506,7 +605,7 @@
     if (!stopped)
       model_stopped++;
     $display("MODEL channel %0d: %0d samples, %0d pin blocks and %0d register reads compared%s", channel,
-             u_east.changes[channel], model_blocks, model_reads[channel],
+             u_east.changes[channel], model_block_count[channel], model_reads[channel],
              $sformatf(", least window margin %0d samples (%s)", model_margin[channel], model_tightest[channel]));
   endtask
 
@@ -516,44 +615,38 @@
 
   int model_done = 0;
 
-  // One channel on each lane is compared, from the north and south rows in
-  // turn, because a lane's signal follows the sample numbers of one channel.
-  function automatic int model_channel_of(int lane);
-    return lane + (lane % 2) * (CHANNELS / 2);
-  endfunction
-
+  // Channels 0 to 3 lead on lanes 0 to 3, and channels 4 to 7 follow them
   task automatic run_model();
-    int channel;
     active = CHANNELS;
     model_load();
-    for (int other = 0; other < CHANNELS; other++) begin
-      model_want[other]     = 1'b0;
-      model_deadline[other] = 1 << 30;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      model_want[channel]     = 1'b0;
+      model_deadline[channel] = 1 << 30;
     end
+    for (int lane = 0; lane < LANES; lane++)
+      model_started[lane] = 1'b0;
     power_on(0.0, 1'b0, 0);
     for (int lane = 0; lane < LANES; lane++) begin
       lane_code(lane, model_two_weight);
       lane_signal(lane, 0, 0.0, model_carrier, model_accel, model_chip_phase, model_chip_rate, 0.0);
     end
     wait_grouped(4'hF, "model");
-    for (int lane = 0; lane < LANES; lane++) begin
-      channel = model_channel_of(lane);
+    for (int channel = 0; channel < CHANNELS; channel++)
       for (int op = 0; op < model_op_count; op++)
         if (model_ops[MODEL_HEADER + MODEL_OP_WORDS * op][31:24] == 8'(OP_SETUP)
             && model_ops[MODEL_HEADER + MODEL_OP_WORDS * op][15:0] != 16'(CH_CTRL))
           model_write(channel,
                       channel_register(channel, int'(model_ops[MODEL_HEADER + MODEL_OP_WORDS * op][15:0])),
                       model_ops[MODEL_HEADER + MODEL_OP_WORDS * op + 3]);
-    end
     u_east.clear();
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
       fork
-        automatic int index = model_channel_of(lane);
+        automatic int index = channel;
         begin
           model_channel(index);
           model_done++;
         end
       join_none
     end
-    wait (model_done == LANES);
+    wait (model_done == CHANNELS);
   endtask

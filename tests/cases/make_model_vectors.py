@@ -101,7 +101,8 @@ HANDOVER_ERROR = 0.09
 # load reduction (component, hexadecimal digit and value) is met with both
 # levels of each bit of the sum of the lower digits' residues.
 SLIP_COUNT = 48
-SLIP_SPACING = 60
+SLIP_SPACING = 80
+SLIP_WINDOW = 56
 SLIP_FIRST = 380
 REDUCED_LENGTHS = (7, 11, 15, 19, 23)
 SUM_BITS = 7
@@ -208,7 +209,7 @@ class Plan:
     def write(self, period, offset, value, first=8, last=60):
         self.add(WRITE, offset, self.window(period, first, last), value)
 
-    def set_length(self, period, value, last=60):
+    def set_length(self, period, value, last=80):
         """INT_LEN write in the given period, which sets the next one."""
         self.write(period, chan.INT_LEN, value, last=last)
         self.length_of(period)
@@ -252,7 +253,7 @@ def build_plan(tune):
     plan.add(WRITE, chan.SLIP_FRAC, (300, 378), 0)
     for index, chips in enumerate(tune["slips"]):
         first = SLIP_FIRST + SLIP_SPACING * index
-        plan.add(WRITE, chan.SLIP_CHIP, (first, first + 40), chips)
+        plan.add(WRITE, chan.SLIP_CHIP, (first, first + SLIP_WINDOW), chips)
     burst = SLIP_FIRST + SLIP_SPACING * len(tune["slips"])
     plan.add(READ_PHASE, 0, (burst + 10, burst + 90))
 
@@ -310,7 +311,7 @@ def build_plan(tune):
     # substitute strobes run, it returns and is paused to find its samples
     plan.set_length(on + 39, LONG_LEN)
     outage = plan.start(on + 40)
-    plan.set_length(on + 40, INT_LEN, 30)
+    plan.set_length(on + 40, INT_LEN, 36)
     plan.signal(outage + 40, 0)
     plan.add(LANE_STOP, 0, (outage + 60, outage + 60))
     plan.add(READ, chan.STATUS, (outage + 90, outage + 140))
@@ -356,8 +357,9 @@ def build_plan(tune):
 class Run:
     """The plan on the model, with every access at one end of its window."""
 
-    def __init__(self, plan, signal_on, late=False, until=None):
+    def __init__(self, plan, signal_on, late=False, until=None, follower=False):
         self.plan = plan
+        self.follower = follower
         self.signal_on = signal_on
         self.late = late
         self.until = until
@@ -374,6 +376,19 @@ class Run:
         self.values = {}
         self.history = []
 
+        # A follower does not drive the lane, so the lane's events come at
+        # their samples whatever its own accesses do.
+        self.signals = []
+        if follower:
+            for kind, _, first, last, value, _ in plan.ops:
+                if kind == SIGNAL:
+                    self.signals.append((first, value))
+                elif kind == LANE_STOP:
+                    self.stop_at = first
+                elif kind == LANE_RESTART:
+                    self.return_at = last if late else first
+            self.signals.sort()
+
     def present(self):
         if self.stop_at is None or self.samples < self.stop_at:
             return True
@@ -388,6 +403,8 @@ class Run:
         return value
 
     def step(self):
+        while self.signals and self.signals[0][0] <= self.samples:
+            self.amplitude = self.signals.pop(0)[1]
         real = self.present()
         sample_i, sample_q = (lane_sample(self.samples - self.signal_on, self.amplitude)
                               if real else (0, 0))
@@ -416,6 +433,8 @@ class Run:
         for index, (kind, offset, first, last, value, _) in enumerate(self.plan.ops):
             if kind == SETUP:
                 self.channel.write(offset, value)
+                continue
+            if self.follower and kind in LANE_EVENTS:
                 continue
             if first is None:
                 target = position
@@ -547,7 +566,7 @@ def check_plan(plan, early, late):
         if kind == WRITE and offset == chan.SLIP_CHIP:
             masked.update(range(first - 2, last + 6))
         if kind == ANCHOR:
-            for sample in range(first - 2, last + 8):
+            for sample in range(max(first - 2, 0), last + 8):
                 assert early.inputs[sample][1:] == (0, 0), ("signal in a pause", sample)
         if kind in (READ, READ_IRQ) and first is not None and offset not in chan.CONTROL_MASKS:
             latest = max([d[0] for d in early.dumps if d[0] < first] or [-100])
@@ -580,7 +599,7 @@ def write_hex(path, words, what):
     path.write_text("\n".join(lines) + "\n")
 
 
-def op_words(plan, early):
+def op_words(plan, early, row_base=0):
     words = []
     rows = []
     for index, (kind, offset, first, last, value, extra) in enumerate(plan.ops):
@@ -588,7 +607,7 @@ def op_words(plan, early):
             value = early.values[index]
             extra = NONE
         elif kind == READ_PHASE:
-            value = len(rows)
+            value = row_base + len(rows)
             extra = first - ROW_MARGIN
             rows += early.rows[first - ROW_MARGIN:last + ROW_MARGIN + 1]
         words += [kind << 24 | offset,
@@ -633,6 +652,49 @@ def summary(tune, plan, run):
     print("samples", len(run.pins), "history entries", len(run.history))
 
 
+# -----------------------------------------------------------------------------
+# Second channel on a lane
+# -----------------------------------------------------------------------------
+
+# The second channel on a lane starts a few samples after the first, so it
+# meets every lane event that many samples earlier in its own count. One
+# schedule is written for each offset that the bench can measure.
+FOLLOWER_OFFSETS = range(2, 13)
+LANE_EVENTS = (SIGNAL, LANE_STOP, LANE_RESTART, ANCHOR)
+
+
+def follower_plan(plan, offset):
+    shifted = Plan()
+    for kind, register, first, last, value, extra in plan.ops:
+        if kind in LANE_EVENTS:
+            first, last = first - offset, last - offset
+        shifted.ops.append([kind, register, first, last, value, extra])
+
+    def order(op):
+        if op[0] == SETUP:
+            return -1
+        return op[2] if op[2] is not None else 1 << 40
+    shifted.ops.sort(key=order)
+    return shifted
+
+
+def schedule(plan, signal_on, row_base, follower=False):
+    """Operation, pin and phase words of one schedule, or None where an
+    access would give different results across its window."""
+    try:
+        early = Run(plan, signal_on, follower=follower).run()
+        late = Run(plan, signal_on, late=True, follower=follower).run()
+        count = check_plan(plan, early, late)
+    except AssertionError as fault:
+        if not follower:
+            raise
+        print("no follower schedule:", fault)
+        return None
+    ops, rows = op_words(plan, early, row_base)
+    ops += history_words(early)
+    return ops, pin_words(early, count), rows, count // BLOCK
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
@@ -641,27 +703,39 @@ def main(argv=None):
 
     tune = calibrate()
     plan, signal_on, _ = build_plan(tune)
-    early = Run(plan, signal_on).run()
-    late = Run(plan, signal_on, late=True).run()
-    count = check_plan(plan, early, late)
+    ops, pins, rows, blocks = schedule(plan, signal_on, 0)
 
-    ops, rows = op_words(plan, early)
-    ops += history_words(early)
-    blocks = count // BLOCK
+    # Each follower schedule is a record (operations, blocks, first block)
+    # and its operations, after the first channel's
+    followers = []
+    for offset in FOLLOWER_OFFSETS:
+        result = schedule(follower_plan(plan, offset), signal_on - offset, len(rows), follower=True)
+        if result is None:
+            followers += [0, 0, 0, 0, 0]
+            print("offset %d: no schedule" % offset)
+            continue
+        more_ops, more_pins, more_rows, more_blocks = result
+        followers += [len(more_ops) // 5, more_blocks, len(pins) // 4, 0, 0] + more_ops
+        pins += more_pins
+        rows += more_rows
+
     header = [len(ops) // 5, blocks, signal_on, CODE_SELECT]
     for value in (CARRIER_RATE, CARRIER_ACCEL, CHIP_PHASE, CHIP_RATE):
         header += real_words(value)
-    header += [len(rows)] + [0] * (HEADER - len(header) - 1)
+    header += [len(rows), len(FOLLOWER_OFFSETS), FOLLOWER_OFFSETS[0]]
+    header += [0] * (HEADER - len(header))
     out = Path(args.out)
-    write_hex(out / "model_ops.hex", header + ops,
-              "header of %d words, then 5 words per channel operation" % HEADER)
-    write_hex(out / "model_pins.hex", pin_words(early, count),
+    write_hex(out / "model_ops.hex", header + ops + followers,
+              "header of %d words, 5 words per channel operation, then each follower's record and operations"
+              % HEADER)
+    write_hex(out / "model_pins.hex", pins,
               "4 words per block of %d samples at the ta_* pins" % BLOCK)
     write_hex(out / "model_phases.hex", [word for row in rows for word in row],
               "4 words per sample around each phase read")
-    print("%d operations, %d pin blocks, %d phase rows" % (len(ops) // 5, blocks, len(rows)))
+    print("%d operations, %d pin blocks, %d phase rows, %d words in all" % (
+        len(ops) // 5, blocks, len(rows), len(header + ops + followers)))
     if args.summary:
-        summary(tune, plan, early)
+        summary(tune, plan, Run(plan, signal_on).run())
     return 0
 
 
