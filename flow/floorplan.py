@@ -42,10 +42,13 @@ SOUTH_PITCH = 0.96
 SIDE_PITCH = 1.68
 WINDOW_MIN = 130.0
 
-# Crossing nets may take this share of the band's adjusted tracks. The
+# Crossing nets may take at most 70% of the band's adjusted tracks. The count
+# of crossing nets is a model, and on the RTL with registered tap decodes the
+# router found 732 nets to pass beside an engine pair where the model counted
+# 634, so the band is sized for 60% to keep the real count within 70%. The
 # adjustments are those of global routing, and the SRAM straps on Metal5 take
 # 2.42 um of every 20 um over an SRAM.
-CROSSING_SHARE = 0.70
+CROSSING_SHARE = 0.60
 HORIZONTAL = {"Metal3": (0.42, 0.40), "Metal5": (0.42, 0.15)}
 STRAP_LOSS = 2.42 / 20.0
 
@@ -56,6 +59,11 @@ RELAXATION_ROUNDS = 30
 LANE_UNIT = "g_lane[{}].u_lane_rx"
 CHANNEL_UNIT = "g_channel[{}].u_channel"
 BRANCH_UNIT = "g_channel_reset[{}].u_branch"
+ENGINE_BRANCH = "g_engine_reset[{}].u_branch"
+WEST_BRANCH = "u_west_reset"
+BUS_BRANCH = "u_bus_reset"
+EAST_BRANCH = "u_east_reset"
+SYNC_UNIT = "u_core_reset"
 BRANCH_BOX = 30.0
 
 SCAN_TWIN = {
@@ -330,9 +338,9 @@ def main():
                 if column:
                     return columns[int(column.group(1))] + channel_w / 2
                 return pair_x[int(match.group(1))]
-            if unit.startswith(("g_lane", "u_deskew", "u_router")):
+            if unit.startswith(("g_lane", "u_deskew", "u_router", "u_west_reset")):
                 return lane_x
-            if unit.startswith("u_ta_out"):
+            if unit.startswith(("u_ta_out", "u_east_reset")):
                 return core_x1 - 20.0
             return centre_x
         return unit_x, pair_x
@@ -474,7 +482,7 @@ def main():
                 blockages.append([round(left + channel_w, 3), round(y, 3), right, round(y + channel_h, 3)])
 
     # --------------------------------------------------------------------------
-    # Fences: lane receivers and the channels' reset branches
+    # Fences: lane receivers, reset synchronizer and reset branches
     # --------------------------------------------------------------------------
 
     regions = []
@@ -487,13 +495,36 @@ def main():
     # Each branch register stands in the band in front of its channel's reset
     # pin, so that the released reset runs one short wire into the channel,
     # or just east of the lane fences where these lie in front of the pin.
+    def reset_box(name, unit, x, y):
+        x = snap_near(x, SITE_WIDTH)
+        y = snap_near(y, ROW_HEIGHT)
+        regions.append({"name": name, "unit": unit,
+                        "box": [x, y, round(x + BRANCH_BOX, 3), round(y + BRANCH_BOX, 3)], "gates": []})
+
     reset_x = channel_pins["core_rst_n"][0]
     for channel in range(channels):
         north = channel < per_row
-        x = snap_near(max(columns[channel % per_row] + reset_x - BRANCH_BOX / 2, x0 + lane_depth), SITE_WIDTH)
-        y = snap_near(fence_high - BRANCH_BOX if north else fence_low, ROW_HEIGHT)
-        regions.append({"name": f"reset{channel}", "unit": BRANCH_UNIT.format(channel),
-                        "box": [x, y, round(x + BRANCH_BOX, 3), round(y + BRANCH_BOX, 3)], "gates": []})
+        reset_box(f"reset{channel}", BRANCH_UNIT.format(channel),
+                  max(columns[channel % per_row] + reset_x - BRANCH_BOX / 2, x0 + lane_depth),
+                  fence_high - BRANCH_BOX if north else fence_low)
+
+    # The synchronizer stands at the top of the south window, so its output
+    # reaches every branch in the band as a star. The other branches stand at
+    # their loads: the engines on the side of their pair that faces the
+    # centreline, the lane read sides with deskew and router just east of the
+    # lane fences, the bridge and register bus beside the synchronizer, and
+    # the turnaround registers at the east edge.
+    middle_y = band_centre - BRANCH_BOX / 2
+    reset_box("reset_sync", SYNC_UNIT, centre_x - BRANCH_BOX - 2.0, band_low - BRANCH_BOX)
+    reset_box("reset_bus", BUS_BRANCH, centre_x + 2.0, band_low - BRANCH_BOX)
+    reset_box("reset_west", WEST_BRANCH, x0 + lane_depth, middle_y)
+    reset_box("reset_east", EAST_BRANCH, core_x1 - 2 * HALO - BRANCH_BOX, middle_y)
+    for engine, bins_x in enumerate(pair_places(band)):
+        if bins_x + bins_w / 2 < centre_x:
+            x = bins_x + bins_w + HALO
+        else:
+            x = bins_x - HALO - BRANCH_BOX
+        reset_box(f"reset_engine{engine}", ENGINE_BRANCH.format(engine), x, middle_y)
 
     # --------------------------------------------------------------------------
     # Plan and derivation

@@ -45,25 +45,31 @@ foreach box $::floorplan(blockages) {
 }
 
 # ------------------------------------------------------------------------------
-# Lane fences and reset branches
+# Lane fences, reset synchronizer and reset branches
 # ------------------------------------------------------------------------------
 
-# The reset branch of a channel ends in a test multiplexer that synthesis
-# names freely. It is found as the driver of the channel's reset pin.
-proc branch_gates {channel} {
+# A reset synchronizer or branch ends in a test multiplexer that synthesis
+# names freely. It is found as a gate on the output of the unit's flops.
+proc reset_gates {unit} {
   set block [ord::get_db_block]
   set gates {}
   foreach inst [$block getInsts] {
-    if {[string map {\\ {}} [$inst getName]] ne "g_channel\[$channel\].u_channel"} {
+    if {[string first "$unit." [string map {\\ {}} [$inst getName]]] != 0 || ![[$inst getMaster] isSequential]} {
       continue
     }
-    foreach iterm [[[$inst findITerm core_rst_n] getNet] getITerms] {
-      if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
-        lappend gates [[$iterm getInst] getName]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set other [$load getInst]
+        if {[$load isInputSignal] && ![[$other getMaster] isSequential] && ![[$other getMaster] isBlock]} {
+          lappend gates [$other getName]
+        }
       }
     }
   }
-  return $gates
+  return [lsort -unique $gates]
 }
 
 foreach entry $::floorplan(regions) {
@@ -87,8 +93,8 @@ foreach entry $::floorplan(regions) {
   # Buffers among them may have been taken out again before this step.
   set gates 0
   set named $::floorplan(gates,$name)
-  if {[regexp {^reset(\d+)$} $name -> channel]} {
-    lappend named {*}[branch_gates $channel]
+  if {[string match "reset*" $name]} {
+    lappend named {*}[reset_gates $unit]
   }
   foreach gate $named {
     set inst [$block findInst $gate]
