@@ -16,6 +16,12 @@ set_timing_derate -late  -cell_delay -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# The library allows 2.5 ns of slew, which a small gate reaches on a long
+# wire across the band while repair still reads the net as legal. Above
+# 0.75 ns the next stage loses more delay than a buffer costs, so repair is
+# held to that and drives every long net through real buffers.
+set_max_transition 0.75 [current_design]
+
 # ------------------------------------------------------------------------------
 # Clock arrivals
 # ------------------------------------------------------------------------------

@@ -6,19 +6,24 @@
 # the channel's view, which is its latest flop, so the channel's flops end up
 # at the early side of the top's own sinks. Delay cells before each pin move
 # the middle of the channel's flops to the middle of the top's sinks, so the
-# flat spread is the larger of the two levels' own spreads.
-proc centre_channel_clocks {} {
+# flat spread is the larger of the two levels' own spreads. The flat spread
+# also grows by the spread of the eight pins, so the pins are held together
+# too: whole cells first, then each cell sized to the one that brings its pin
+# nearest the target.
+proc centre_channel_clocks {estimate} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set delay_cell sg13g2_buf_2
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
   set most_cells 8
+  set step 0.1
 
   lassign [channel_insertion] earliest latest
   set channel_middle [expr {($earliest + $latest) / 2.0}]
 
   # The ideal lead that the constraints gave the pins before the tree goes.
   unset_clock_latency [get_pins -of_objects [get_cells -filter "ref_name == puku_channel" *] -filter "name == core_clk"]
-  estimate_parasitics -placement
+  estimate_parasitics $estimate
   set channel_pins {}
   set top {}
   foreach pin [all_registers -rise_clock [get_clocks core_clk] -clock_pins] {
@@ -34,32 +39,82 @@ proc centre_channel_clocks {} {
   puts [format "top sinks %.3f to %.3f ns, channel flops %.3f to %.3f ns behind their pin, pin target %.3f ns" \
     [lindex $top 0] [lindex $top end] $earliest $latest $target]
 
-  # Small buffers go in one at a time, each right before the pin, so the step
-  # stays near 0.1 ns, until the next one would overshoot by more than it gains.
-  set added {}
+  set arrivals {}
   foreach name $channel_pins {
     set pin   [get_pins $name]
     set start [get_property $pin arrival_max_rise]
-    set step  0.0
-    for {set count 0} {$count < $most_cells} {incr count} {
+
+    # Whole cells, each right before the pin
+    for {set round 0} {$round < $most_cells} {incr round} {
       set arrival [get_property $pin arrival_max_rise]
-      if {$target - $arrival < $step / 2.0 || $target - $arrival <= 0.0} {
+      set cells [pin_delay_cells $pin]
+      if {$arrival < $target - $step / 2.0 && [llength $cells] < $most_cells} {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        lassign [[$inst findITerm core_clk] getAvgXY] found x y
+        set cell [insert_buffer -load_pins [list $pin] -buffer_cell $delay_cell \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name channel_clock_delay -net_name channel_clock_delay]
+        set_dont_touch $cell
+      } elseif {$arrival > $target + $step / 2.0 && [llength $cells] > 0} {
+        # remove_buffers without an instance would take out every buffer.
+        set cell [get_cells [[lindex $cells 0] getName]]
+        if {[llength $cell] != 1} {
+          utl::error FLW 963 "delay cell [[lindex $cells 0] getName] not found"
+        }
+        unset_dont_touch $cell
+        remove_buffers $cell
+      } else {
         break
       }
-      set inst [get_cells -of_objects $pin]
-      set iterm [[$block findInst [get_full_name $inst]] findITerm core_clk]
-      lassign [$iterm getAvgXY] found x y
-      set cell [insert_buffer -load_pins [list $pin] -buffer_cell $delay_cell \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name channel_clock_delay -net_name channel_clock_delay]
-      lappend added [get_full_name $cell]
-      estimate_parasitics -placement
-      set step [expr {[get_property $pin arrival_max_rise] - $arrival}]
+      estimate_parasitics $estimate
+      set step [expr {max(0.05, abs([get_property $pin arrival_max_rise] - $arrival))}]
     }
-    puts [format "%s %.3f -> %.3f ns, %d delay cells" $name $start [get_property $pin arrival_max_rise] $count]
+
+    # Sizes, nearest the pin first
+    foreach inst [pin_delay_cells $pin] {
+      set cell [get_cells [$inst getName]]
+      unset_dont_touch $cell
+      set best [[$inst getMaster] getName]
+      set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+      foreach size $sizes {
+        replace_cell $cell $size
+        estimate_parasitics $estimate
+        set trial [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+        if {$trial < $error - 0.001} {
+          set best $size
+          set error $trial
+        }
+      }
+      replace_cell $cell $best
+      set_dont_touch $cell
+    }
+    estimate_parasitics $estimate
+    set arrival [get_property $pin arrival_max_rise]
+    lappend arrivals $arrival
+    puts [format "%s %.3f -> %.3f ns, %d delay cells" $name $start $arrival [llength [pin_delay_cells $pin]]]
   }
-  if {[llength $added] > 0} {
-    set_dont_touch $added
+  set arrivals [lsort -real $arrivals]
+  puts [format "channel clock pins %.3f to %.3f ns against %.3f ns" [lindex $arrivals 0] [lindex $arrivals end] $target]
+}
+
+# The delay cells of one channel clock pin, from the pin back up the tree
+proc pin_delay_cells {pin} {
+  set block [ord::get_db_block]
+  set inst  [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set net   [[$inst findITerm core_clk] getNet]
+  set cells {}
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match "channel_clock_delay*" [$driver getName]]} {
+      break
+    }
+    lappend cells $driver
+    set net [[$driver findITerm A] getNet]
   }
-  return [llength $added]
+  return $cells
 }

@@ -82,7 +82,7 @@ export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export POST_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_RESIZE_TCL          = $(FLOW_DIR)/mode_trees.tcl
+export PRE_RESIZE_TCL          = $(FLOW_DIR)/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL    = $(FLOW_DIR)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/report_placed.tcl
 export SCAN_REPORT             = $(FLOW_BUILD)/reports/scan_chains.txt
@@ -112,6 +112,10 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 # Routing
 # ------------------------------------------------------------------------------
 
+# The engines' SRAM outputs allow 64 fF, which two of them passed by 6% at
+# sign-off's slow extraction, so repair keeps 10% of every load limit in hand.
+export CAP_MARGIN            = 10
+
 export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_layers.tcl
@@ -140,10 +144,13 @@ $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOORPLAN_DATA) $(POST_FLOORPLAN_TCL) $(MA
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(POST_IO_PLACEMENT_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
-$(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
-$(STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(FLOW_DIR)/region_buffers.tcl
+$(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL) $(FLOW_DIR)/mode_trees.tcl \
+  $(FLOW_DIR)/reset_star.tcl $(FLOW_DIR)/channel_outputs.tcl $(FLOW_DIR)/corner_rc.tcl
+$(STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(FLOW_DIR)/region_buffers.tcl \
+  $(FLOW_DIR)/corner_rc.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/stage_report.tcl $(FLOW_DIR)/region_buffers.tcl \
-  $(FLOW_DIR)/channel_clocks.tcl
-$(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/stage_report.tcl
+  $(FLOW_DIR)/channel_clocks.tcl $(FLOW_DIR)/top_clocks.tcl $(FLOW_DIR)/corner_rc.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/stage_report.tcl \
+  $(FLOW_DIR)/corner_rc.tcl
 $(STAGE_RESULTS)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(POST_FINAL_REPORT_TCL)

@@ -5,6 +5,8 @@
 source [file join [file dirname [info script]] stage_report.tcl]
 source [file join [file dirname [info script]] region_buffers.tcl]
 source [file join [file dirname [info script]] channel_clocks.tcl]
+source [file join [file dirname [info script]] top_clocks.tcl]
+source [file join [file dirname [info script]] corner_rc.tcl]
 
 set block [ord::get_db_block]
 
@@ -131,7 +133,7 @@ foreach port {core_clk hclk rclk0 rclk1 rclk2 rclk3} {
   }
   puts "clock root $port split into $groups groups of at most $size loads"
 }
-centre_channel_clocks
+raise_early_sinks 0.40
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -154,6 +156,12 @@ repair_timing_helper
 join_region_buffers
 detailed_placement
 buffer_bare_ports
+
+# Repair and legalization move the channel clock pins by up to 0.1 ns, so
+# the pins are centred after them. The hold that this costs is repaired on
+# the global routes.
+centre_channel_clocks -placement
+detailed_placement
 estimate_parasitics -placement
 
 stage_report cts

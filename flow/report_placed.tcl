@@ -5,6 +5,9 @@
 set report_dir $::env(PLACED_REPORT_DIR)
 file mkdir $report_dir
 
+source [file join [file dirname [info script]] corner_rc.tcl]
+estimate_parasitics -placement
+
 # ------------------------------------------------------------------------------
 # Setup slack per clock at the slow corner
 # ------------------------------------------------------------------------------

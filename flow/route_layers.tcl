@@ -28,28 +28,40 @@ if {$centre eq ""} {
 
 set_net_routing -layers Metal4 [get_nets [[[$centre findITerm A] getNet] getName]]
 
+# The walk goes on through the clock gates, so that the nets below a gate
+# that drive buffers only are held too. One such net, across 930 um of the
+# band to a column of the tap select, took a detour on the lower layers that
+# made its registers 0.4 ns later than the rest of the top.
 set spread_nets {}
 set pending [list [[$centre findITerm X] getNet]]
 while {[llength $pending] > 0} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
   set drivers_of_buffers 1
-  set next {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    set inst [$iterm getInst]
-    if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "sg13g2_buf_*" $master]} {
+      lappend pending [[$inst findITerm X] getNet]
+    } elseif {[string match "*gcp*" $master] && [[$iterm getMTerm] getName] eq "CLK"} {
       set drivers_of_buffers 0
-      break
+      lappend pending [[$inst findITerm GCLK] getNet]
+    } else {
+      set drivers_of_buffers 0
     }
-    lappend next [[$inst findITerm X] getNet]
   }
   if {$drivers_of_buffers} {
     lappend spread_nets [$net getName]
-    lappend pending {*}$next
   }
 }
 set_net_routing -layers Metal4-Metal5 [get_nets $spread_nets]
-puts "held [llength $spread_nets] core clock spread nets to Metal4 and Metal5"
+puts "held [llength $spread_nets] core clock nets that drive buffers only to Metal4 and Metal5"
+
+# ------------------------------------------------------------------------------
+# Wire estimates for repair
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] corner_rc.tcl]

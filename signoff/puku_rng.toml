@@ -31,6 +31,13 @@ name = "shift"
 sdc  = ["constraints/puku_rng_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Slew limit of the constraints
+# ------------------------------------------------------------------------------
+
+[timing]
+max_slew_ns = 0.75
+
+# ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
 
