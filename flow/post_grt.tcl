@@ -21,9 +21,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_helper
 
-# Repair left some small buffers on long nets of the scan_en tree, which
-# sign-off read at 1.56 ns. Each buffer of the trees whose output slew is
-# over 0.6 ns is made larger, a size at a time.
+# Repaired to the limit on these estimates, the scan_en tree still read up to
+# 0.94 ns at sign-off's slow corner. Each buffer or inverter of the trees
+# whose output slew is over 0.4 ns is made larger, a size at a time.
 proc mode_tree_drivers {ports} {
   set drivers {}
   set pending {}
@@ -35,7 +35,7 @@ proc mode_tree_drivers {ports} {
     set pending [lrange $pending 1 end]
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $pin]
-      if {[string match "sg13g2_buf_*" [get_property $cell ref_name]]} {
+      if {[regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
         lappend drivers $cell
         lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
       }
@@ -44,16 +44,17 @@ proc mode_tree_drivers {ports} {
   return $drivers
 }
 
-set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
+            sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16}
 set larger [dict create {*}$larger]
 set resized 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -global_routing
   set changed 0
   foreach cell [mode_tree_drivers {scan_en test_mode}] {
     set output [get_pins -of_objects $cell -filter "direction == output"]
     set master [get_property $cell ref_name]
-    if {[get_property $output slew_max] > 0.6 && [dict exists $larger $master] && ![[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]} {
+    if {[get_property $output slew_max] > 0.4 && [dict exists $larger $master] && ![[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]} {
       replace_cell $cell [dict get $larger $master]
       incr changed
     }
