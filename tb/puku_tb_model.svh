@@ -502,7 +502,11 @@
     int offset;
     int waited;
     leader = channel - CHANNELS / 2;
-    wait (model_started[leader]);
+
+    // A wait on an expression with a local is avoided, because the
+    // simulator of sign-off then shares that local between the threads.
+    while (!model_started[channel - CHANNELS / 2])
+      @(posedge core_clk);
     waited = 0;
     while (u_east.changes[channel] < 1 && waited < 2000) begin
       @(posedge core_clk);
