@@ -150,7 +150,7 @@ $(STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_T
   $(FLOW_DIR)/corner_rc.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/stage_report.tcl $(FLOW_DIR)/region_buffers.tcl \
   $(FLOW_DIR)/channel_clocks.tcl $(FLOW_DIR)/top_clocks.tcl $(FLOW_DIR)/corner_rc.tcl
-$(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/stage_report.tcl \
+$(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(PROJECT_DIR)/tools/net_layers.tcl $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/stage_report.tcl \
   $(FLOW_DIR)/corner_rc.tcl
 $(STAGE_RESULTS)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(POST_FINAL_REPORT_TCL)

@@ -26,7 +26,9 @@ if {$centre eq ""} {
   utl::error FLW 951 "no centre buffer of the core clock trunk"
 }
 
-set_net_routing -layers Metal4 [get_nets [[[$centre findITerm A] getNet] getName]]
+source [file join [file dirname [info script]] .. tools net_layers.tcl]
+
+hold_net_layers Metal4 [[[$centre findITerm A] getNet] getName]
 
 # The walk goes on through the clock gates, so that the nets below a gate
 # that drive buffers only are held too. One such net, across 930 um of the
@@ -57,7 +59,7 @@ while {[llength $pending] > 0} {
     lappend spread_nets [$net getName]
   }
 }
-set_net_routing -layers Metal4-Metal5 [get_nets $spread_nets]
+hold_net_layers Metal4-Metal5 $spread_nets
 puts "held [llength $spread_nets] core clock nets that drive buffers only to Metal4 and Metal5"
 
 # ------------------------------------------------------------------------------
