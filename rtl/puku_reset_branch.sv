@@ -21,7 +21,9 @@ module puku_reset_branch (
     end
   end
 
+  // The source is ANDed in, so that the assertion reaches the unit as soon
+  // as the source falls, even where the branch register was already clear.
   // Scan controls every reset from its pin.
-  assign rst_n = test_mode ? rst_in_n : stage;
+  assign rst_n = test_mode ? rst_in_n : (stage && rst_in_n);
 
 endmodule
