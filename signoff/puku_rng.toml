@@ -106,8 +106,10 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 # Scan
 # ------------------------------------------------------------------------------
 
+# The channels' scan inputs are tied low in the RTL and joined to the top's
+# chains after placement; with scan_en low no channel reads them.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "puku_channel/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan, and the chains are stitched through the channels' own chains after placement"
