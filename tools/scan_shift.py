@@ -125,7 +125,7 @@ def reaches_port(netlist, cells, net, ports, depth=0):
     net, drivers = resolve(netlist, net)
     if net in ports:
         return True
-    if depth > 24 or len(drivers) != 1:
+    if depth > 256 or len(drivers) != 1:
         return False
     instance, _ = drivers[0]
     master, pins, _ = netlist.instances[instance]
