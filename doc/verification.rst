@@ -389,36 +389,58 @@ Runs at eight channels
 
 The twelve runs took 28.8 s of CPU time together at four channels, and the
 channels are 80% of the RTL, which gives about 52 s at eight channels against
-the 40 s of the bench settings (design review, R21). A trial of the bench at
-eight channels therefore comes before the RTL freeze of release 2.0, and the
-runs are shortened so that all twelve take about 32 s together. The following
-table gives the length of each run at eight channels and what the shorter run
-leaves out against release 1.1.
+the 40 s of the bench settings (design review, R21). A trial of the bench of
+release 1.1 at eight channels found three runs failing on the bench itself
+(``registers``, ``track`` and ``model``), and with those fixed and no run
+shortened the twelve runs took 54 s (527,000 core cycles). The runs were then
+shortened. The following table gives each run in the sign-off bench check on
+the RTL of commit ``448e800``, in core cycles, which are steadier than the CPU
+times under load.
 
-============== ======================== ======================== ========== ==================
-Run            Release 1.1 length       Length at 8 channels     CPU time   Left out
-============== ======================== ======================== ========== ==================
-workload       16,000 samples           pending                  pending    pending
-latency        20 resets                pending                  pending    pending
-resets                                  pending                  pending    pending
-minreset                                pending                  pending    pending
-lanes                                   pending                  pending    pending
-acquire        search C1 to C6          pending                  pending    pending
-memories                                pending                  pending    pending
-track          2,500 samples            pending                  pending    pending
-coast                                   pending                  pending    pending
-model          11,227 to 11,232 samples pending                  pending    pending
-               a channel
-registers                               pending                  pending    pending
-coast seeds    3 seeds                  pending                  pending    pending
-Total          28.8 s                   about 32 s               pending
-============== ======================== ======================== ========== ==================
+============== ============== ========== =========== =========
+Run            Trial, cycles  Cycles     CPU time    Verdict
+============== ============== ========== =========== =========
+workload       69,116         27,406     2.70 s      pass
+latency        32,861         32,866     2.87 s      pass
+resets         6,535          6,535      0.58 s      pass
+minreset       15,850         15,860     1.47 s      pass
+lanes          17,287         26,312     2.28 s      pass
+acquire        68,914         48,344     4.36 s      pass
+memories       24,766         24,466     2.11 s      pass
+track          12,586         12,974     1.19 s      pass
+coast          20,591         20,591     1.77 s      pass
+model          no verdict     73,898     6.67 s      pass
+registers      118,156        73,156     6.48 s      pass
+coast seeds    57,354         57,354     5.09 s      pass
+Total                         419,800    37.6 s
+============== ============== ========== =========== =========
 
-.. note::
+The shorter runs leave out the following against release 1.1.
 
-   Pending. The lengths at eight channels, their CPU times in the sign-off
-   bench check and what each shorter run leaves out are entered from the
-   trial bench at eight channels.
+* The workload runs 6,000 samples instead of 16,000, so its lanes at +300 and
+  -300 ppm part by only 3.6 samples and DRIFT is checked to stay clear. DRIFT
+  is checked to rise in the lanes run with lanes at -3,000 and +3,000 ppm,
+  outside the specified range, and at +/-300 ppm only by the lanes unit
+  testbench over 32,000 samples.
+* The acquisition search dwells 128 samples instead of 192. It still finds
+  the offset exactly on the noise-free signal, but shows no margin, since a
+  dwell of 96 samples fails.
+* The prompt sums run each channel on two of the four lanes, PRESENT is
+  checked on two channels of each lane, and the four constant-word searches
+  of each engine together select each channel once.
+* The complemented settings and the full status read after the stopped-clock
+  reset cover channels 0 and 4 only. Channels 1 to 7 repeat the slip write at
+  the take alone, not at distances -1 and 1.
+* In the model run, channels 4 to 7 follow channels 0 to 3 on the same lanes
+  and read their registers only after the stop, and every sixth history entry
+  is read back instead of every third. Its least window margin is 2 samples
+  (channel 6).
+* The latency, resets, minreset and lanes runs start one channel on each
+  lane, channels 0 to 3.
+
+The total of 37.6 s is under the 40 s of the bench settings but above the
+32 s that was aimed at. Under the load of a continuous integration run the
+same runs took 43 s, which the sign-off command notes without failing.
 
 Results of release 1.1
 ----------------------
@@ -733,20 +755,24 @@ the release 1.0 RTL with the same bench the registers run failed at distance
 0 on every channel and passed at every other distance. The failing lines are
 in the ECO's run record (Run 09, section Bench tests).
 
-.. note::
+At eight channels the registers run passes on the RTL of commits
+``adc4b03`` and ``448e800``. The same bench on the RTL of release 1.1 fails
+the ``SLIP_FRAC`` trials on every channel (8 of 35 slip trials of channel 0
+differ from the model), for example:
 
-   Pending. The result of the registers run at eight channels, with the
-   ``SLIP_FRAC`` trials on every channel, and the same trials on the
-   release 1.1 RTL, which they must fail, are entered from the trial bench
-   at eight channels.
+.. code-block:: text
+
+   ERROR 568909.0 ns slip: channel 0 SLIP_FRAC 0xf8000000 written -2 cycles from the take of a
+         pending slip: ta_chip 00000000001111111111000000 from sample 1505, expected
+         00000000000000000000111111
 
 Not covered
 -----------
 
 The following holds for the bench of release 1.1, and the run lengths at
 eight channels add what section 10.9 lists. The statement of work asks for R1
-over more than 30,000 samples. The workload runs 16,000, which is enough for the lanes at +300 and -300 ppm to
-part by more than W, to keep the runs within 40 s. The unit testbench of the
+over more than 30,000 samples. The workload runs 6,000 at eight channels, and
+the lanes unit testbench covers the 30,000. The unit testbench of the
 lanes runs 32,000 samples. The workload sees drift in one direction only
 (lanes 1 to 3 ahead of the reference), because no lane can be slower than a
 reference at -300 ppm. No run saturates an acquisition sum below the negative
