@@ -213,19 +213,23 @@ channels. In one level they come to about 8 x 21,684 + 25,326 = 199,000 cells,
 with the rest of the block as synthesized at 8 channels (commit ``bf30596``).
 That is above the 150,000 cells that one level of the sign-off command fits at
 130 nm, so the channel is hardened as a level of its own. The following table
-gives the estimate of each level. The channel gains its register slice, the
-second stage of the sample bus and the held slip fraction, and the top loses
-the channels' slices and router stages and gains the tap selects and reset
-branches.
+gives the estimate of each level against its first synthesis. The channel
+gains its register slice, the second stage of the sample bus and the held
+slip fraction, and the top loses the channels' slices and router stages and
+gains the tap selects and reset branches. Cells are counted without synthesis
+buffers.
 
 ======== ========= ========================= ===================== ==================
 Level    Copies    Cells, estimated          Cells, synthesized    Sign-off limit
 ======== ========= ========================= ===================== ==================
-channel  8         21,800                    pending, first        44,000
-                                             synthesis of 2.0
-top      1         26,000 without channels   pending, first        52,000
-                                             synthesis of 2.0
+channel  8         21,800                    22,512, 3,451         44,000
+                                             flip-flops (run 11)
+top      1         26,000 without channels   21,623, 6,328         52,000
+                                             flip-flops (run 12)
 ======== ========= ========================= ===================== ==================
+
+With its buffers and SRAM the channel synthesizes to 23,191 cells. The top's
+RTL of commit ``96bd110`` synthesizes to 21,576 cells and 6,347 flip-flops.
 
 The block holds 12 SRAM macros: 8 history, 2 replica and 2 bins, with
 1.44 mm2 of macro area.
