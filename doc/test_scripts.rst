@@ -17,7 +17,8 @@ layout: the top's routed netlist, DEF and parasitics with the channel's beside
 them, so that every channel copy is seen as the layout holds it. Timing scripts
 read both levels' netlists and SPEF into one timer session, and simulations run
 the top's netlist with the channel's netlist in place of each copy. The
-methods and the figures of release 1.1 are given in Layout measurements.
+methods of the timing checks and the figures of release 2.0 are given in
+Layout measurements.
 
 The following table gives the checks and their make targets. The scripts that
 call a tool by name stand in ``tools/``, the others in ``tests/``.
@@ -160,30 +161,39 @@ Results
 -------
 
 The following table gives the result of each check on the assembled layout
-of the first full pass of release 2.0. The figures of release 1.1 are given
-in Layout measurements, section 13.10.
+of the first full pass of release 2.0, the top of commit ``96bd110`` with the
+channel of run 11, measured by ``make measure`` and ``make measure-channel``
+with sign-off's parasitics of both levels. The figures of release 1.1 are
+compared in Layout measurements, section 13.9.
 
 ================== ============ ==================================================
 Check              Result       Figures
 ================== ============ ==================================================
-Flat timing        pending      worst setup and hold of each mode and corner
-Clock trees        pending      ``core_clk`` insertion and skew over every core
-                                sink, each lane clock, ``hclk``
-Gray buses         pending      largest delay and skew
-Release latency    pending      least and most latency, spread
-NCO to pin         pending      stages on every channel
-Utilization        pending      channel, top and whole block
-Scan shift         pending      21 of 21 chains, lengths
-Four-state         pending      watched outputs known
-Channel views      pending      figures compared at each corner and mode
-Equivalence        pending      channel and top
-Planted faults     pending      faults caught of those planted
+Flat timing        pass         setup +0.140 ns and hold +0.292 ns in ``func`` at
+                                the slow corner, +2.756 ns and +0.101 ns at the
+                                fast corner, and in ``shift`` +3.672 ns and
+                                +0.292 ns slow, +5.119 ns and +0.101 ns fast
+Clock trees        miss         ``core_clk`` 2.828 ns of insertion and 0.611 ns
+                                of skew over 32,152 sinks (limit 0.6 ns), lane
+                                clocks 1.442 to 1.707 ns and 0.282 to 0.422 ns,
+                                ``hclk`` 0.838 ns and 0.019 ns
+Gray buses         pass         at most 0.388 ns of delay and 0.040 ns of skew
+Release latency    pass         9.425 to 10.244 core cycles over 20 resets,
+                                spread 0.819 cycle
+NCO to pin         pass         3 stages on every bit of every channel
+Utilization        pass         channel 61.23%, top 39.82%, whole block 54.90%
+Scan shift         pass         21 of 21 chains, the longest 2,009 flip-flops,
+                                27,608 of the 33,955 flip-flops inside channels
+Four-state         pass         40 watched outputs known
+Channel views      pass         84 of 84 items, every figure within 6.5 ps of
+                                the layout and none more optimistic
+Equivalence        pass         channel and top
+Planted faults     not run      not run on this layout
 ================== ============ ==================================================
 
-.. note::
-
-   Pending. Each result is entered from the run record of the first full pass
-   of release 2.0, with whatever failed or could not run.
+The scan shift check first failed at chain 2, because the script stopped
+following the buffer path from ``scan_en`` to a channel pin after 24 cells
+where repair had left 31. It passed once the limit was raised to 256 cells.
 
 The simulations run without cell delays, so shift timing and hold in shift
 are left to timing sign-off, and the scan shift run exercises no capture
