@@ -1,43 +1,38 @@
 name,figure,value
-puku_rng,bench_cycles,68526
-puku_rng,bench_latency_edge_spread_cycles,0.9156
-puku_rng,bench_latency_max_cycles,10.34
+puku_channel,bench_cycles,27406
+puku_channel,bench_latency_edge_spread_cycles,0.8209
+puku_channel,bench_latency_max_cycles,10.2436
+puku_channel,bench_latency_min_cycles,9.425
+puku_channel,bench_latency_spread_cycles,0.8186
+puku_channel,bench_release_interval_cycles,4.168
+puku_channel,bench_update_pct,100
+puku_channel,cell_area_um2,443940
+puku_channel,core_area_um2,970223
+puku_channel,die_area_um2,996340
+puku_channel,hold_slack_ns,0.124125
+puku_channel,period_ns,8
+puku_channel,power_mw,6.01405
+puku_channel,setup_slack_ns,0.436512
+puku_channel,synth_cells,23190
+puku_channel,wire_length_um,1.32636e+06
+puku_rng,bench_cycles,27406
+puku_rng,bench_latency_edge_spread_cycles,0.8209
+puku_rng,bench_latency_max_cycles,10.2436
 puku_rng,bench_latency_min_cycles,9.425
-puku_rng,bench_latency_spread_cycles,0.915
+puku_rng,bench_latency_spread_cycles,0.8186
 puku_rng,bench_release_interval_cycles,4.168
 puku_rng,bench_update_pct,100
-puku_rng,cell_area_um2,2.36706e+06
-puku_rng,core_area_um2,5.18175e+06
-puku_rng,die_area_um2,5.24757e+06
-puku_rng,excepted_endpoints,2666
+puku_rng,cell_area_um2,754161
+puku_rng,core_area_um2,1.04693e+07
+puku_rng,die_area_um2,1.05637e+07
+puku_rng,excepted_endpoints,1668
 puku_rng,exceptions,29
-puku_rng,hold_slack_ns,0.041662
+puku_rng,hold_slack_ns,0.124351
 puku_rng,max_delays_ns,6
 puku_rng,multicycles,3
 puku_rng,period_ns,8
-puku_rng,power_mw,38.4546
-puku_rng,setup_slack_ns,0.209169
-puku_rng,synth_cells,113082
-puku_rng,timed_endpoints,96077
-puku_rng,wire_length_um,7.16721e+06
-puku_rng_eco1,bench_cycles,68526
-puku_rng_eco1,bench_latency_edge_spread_cycles,0.9156
-puku_rng_eco1,bench_latency_max_cycles,10.34
-puku_rng_eco1,bench_latency_min_cycles,9.425
-puku_rng_eco1,bench_latency_spread_cycles,0.915
-puku_rng_eco1,bench_release_interval_cycles,4.168
-puku_rng_eco1,bench_update_pct,100
-puku_rng_eco1,cell_area_um2,2.36716e+06
-puku_rng_eco1,core_area_um2,5.18175e+06
-puku_rng_eco1,die_area_um2,5.24757e+06
-puku_rng_eco1,excepted_endpoints,2666
-puku_rng_eco1,exceptions,29
-puku_rng_eco1,hold_slack_ns,0.041664
-puku_rng_eco1,max_delays_ns,6
-puku_rng_eco1,multicycles,3
-puku_rng_eco1,period_ns,8
-puku_rng_eco1,power_mw,38.4549
-puku_rng_eco1,setup_slack_ns,0.208941
-puku_rng_eco1,synth_cells,113569
-puku_rng_eco1,timed_endpoints,96077
-puku_rng_eco1,wire_length_um,7.16746e+06
+puku_rng,power_mw,67.7944
+puku_rng,setup_slack_ns,0.520364
+puku_rng,synth_cells,22506
+puku_rng,timed_endpoints,31455
+puku_rng,wire_length_um,4.70736e+06
