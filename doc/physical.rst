@@ -84,25 +84,24 @@ turnaround      ``ta_lock``, ``ta_chip``, ``ta_phase``                    heads 
 =============== ========================================================= ==========================
 
 The following table gives the channel's derivation, with the plan's estimate
-beside it.
+beside it. The last column comes from the channel's derivation table and the
+routed layout of run 11, which run 13 took through the whole sign-off
+unchanged.
 
 =================================== ========================= ==================================
-Quantity                            Estimate                  First full pass of release 2.0
+Quantity                            Estimate                  Run 11
 =================================== ========================= ==================================
-Cells, flip-flops (synthesized)     21,800, about 3,400       pending
-:math:`A_{synth} + A_{scan}`        0.38 mm², 0.20 mm² of it  pending
-                                    in scan flip-flops
+Cells, flip-flops (synthesized)     21,800, about 3,400       22,512 without synthesis
+                                                              buffers, 3,451 flip-flops
+:math:`A_{synth} + A_{scan}`        0.38 mm², 0.20 mm² of it  0.405 mm² (0.354 mm²
+                                    in scan flip-flops        synthesized, 0.051 mm² added
+                                                              by the scan twins)
 :math:`A_{SRAM}`                    0.150 mm²                 0.150 mm²
-:math:`A_{core}`                    0.93 mm²                  pending
-Core                                about 1,080 x 860 µm      pending
-Die                                                           pending
-Utilization, placed and routed      62% after routing         pending
+:math:`A_{core}`                    0.93 mm²                  0.970 mm²
+Core                                about 1,080 x 860 µm      1,101.60 x 880.74 µm
+Die                                                           1,112.16 x 895.86 µm
+Utilization, placed and routed      62% after routing         59.3% placed, 61.2% routed
 =================================== ========================= ==================================
-
-.. note::
-
-   Pending. The last column is entered from the channel's derivation table
-   and the run record of the first full pass of release 2.0.
 
 Top outline and centre band
 ---------------------------
@@ -130,36 +129,49 @@ The height is two channel outlines and the centre band, whose height
   keep-out at each end, 208 x 1.68 + 40 = 389.4 µm.
 * The nets that cross the band from north to south. At the centreline and
   beside each engine pair the script counts the nets of the netlist that cross
-  that line, by interface, and the band must hold them in at most 70% of its
+  that line, by interface, and the band must hold them in at most 60% of its
   adjusted horizontal tracks. Beside a pair only Metal5 is free, less the
   SRAM straps.
 
+The plan allowed 70% of the tracks. At 70% the script counted 634 nets beside
+engine 1's pair and gave a band of 393 µm, but the router found 732 nets
+crossing there, and global routing failed. The router's count was 15% above
+the script's, so the band is sized at 60%, which keeps such a count within
+70% of the tracks.
+
 The script settles the band by placing the units for the count again at each
 new height, and rounds it up to two rows. The plan estimated about 450 µm,
-set by the crossing nets. The following table gives the derivation.
+set by the crossing nets. The following table gives the derivation. The last
+column comes from the top floorplan's derivation table of the first full pass
+at commit ``96bd110`` and from its routed layout (run 12).
 
 =================================== ========================= ==================================
-Quantity                            Estimate                  First full pass of release 2.0
+Quantity                            Estimate                  First full pass, ``96bd110``
 =================================== ========================= ==================================
-Channel outline (LEF)               1,080 x 860 µm            pending
+Channel outline (LEF)               1,080 x 860 µm            1,112.16 x 895.86 µm
 Band for the pair                   357.6 µm                  357.6 µm
 Band for the east pins              389.4 µm                  389.4 µm
-Crossing nets at the worst cut      about 1,000 before the    pending
-                                    tap selects
-Band for the nets, at 70%           about 450 µm              pending
-Band                                about 450 µm              pending
-Core                                                          pending
-Die                                 about 4.5 x 2.2 mm        pending
-                                    (9.9 mm², 2:1)
-Top cells (no buffers), flip-flops  26,000                    pending
-Top utilization, placed and routed  at most 62%               pending
+Crossing nets at the worst cut      about 1,000 before the    938 at the centreline, 634
+                                    tap selects               beside engine 1's pair
+Band for the nets, at 60%           about 450 µm, at 70%      453.6 µm, set by the
+                                                              centreline
+Band                                about 450 µm              453.60 µm, 1,566 tracks at
+                                                              the centreline
+Core                                                          4,662.72 x 2,245.32 µm
+Die                                 about 4.5 x 2.2 mm        4,673.28 x 2,260.44 µm
+                                    (9.9 mm², 2:1)            (10.56 mm², 2.07:1)
+Top cells (no buffers), flip-flops  26,000                    21,576, 6,347 flip-flops
+Top utilization, placed and routed  at most 62%               43.3% placed, 46.8% with growth
+                                                              (over the core less the channels
+                                                              and their keep-outs), 39.8%
+                                                              routed (over the core less the
+                                                              channel outlines)
 =================================== ========================= ==================================
 
-.. note::
-
-   Pending. The last column is entered from the top floorplan's derivation
-   table and the run record of the first full pass of release 2.0, with the
-   congestion of its first global route at the band.
+Global routing of that layout left its overflow in the strips above and below
+the engine pairs, where the SRAM pin escapes, the channel pins and the buses
+that pass the pair meet, and detailed routing cleared it with no violation
+(section 9.10).
 
 The outline is above the 5 mm² estimate of the statement of work, because the
 channel is 1.8 times its estimate. It replaces that estimate, and the outline
@@ -267,17 +279,20 @@ the chip's feed points, 3% per rail together. The following table gives the
 figures.
 
 =========== ========================= =============== ==================================
-Level       Limit                     Feeds           First full pass of release 2.0
+Level       Limit                     Feeds           Static drop
 =========== ========================= =============== ==================================
-channel     1.0% on each rail         Metal5 pins     pending
-top         2.0% on each rail         chip feed       pending
-                                      points
+channel     1.0% on each rail         Metal5 pins     0.051% on ``VDD``, 0.047% on
+                                                      ``VSS`` (run 13)
+top         2.0% on each rail         chip feed       0.057% on ``VDD``, 0.070% on
+                                      points          ``VSS`` (whole sign-off run at
+                                                      ``96bd110``)
 =========== ========================= =============== ==================================
 
-.. note::
-
-   Pending. The static drop of each level is entered from the sign-off run of
-   the first full pass of release 2.0.
+The channel's drop is computed with ideal supplies at its 21 ``VDD`` and 22
+``VSS`` pin shapes on Metal5, and the top's at the 915 ``VDD`` and 930 ``VSS``
+feed points of the integration notes. The drop of each level rests on the
+power of the workload run at the typical corner, without glitch power, so it
+is an estimate.
 
 Scan
 ----
@@ -299,22 +314,22 @@ chain begins and ends on top flip-flops and no scan port times against a
 channel's early clock pin. The top's flip-flops of a core chain lie in the
 band below or above the channel column that the chain passes through. The two
 stages of each synchronizer stay next to each other, first stage first, and
-no chain ends on a first stage. The following table gives the chains.
+no chain ends on a first stage. The following table gives the chains, with
+their lengths from the chain reports of the channel in run 11 and of the top
+in the first full pass at commit ``96bd110``.
 
 =========== ==================== ======================== ==================================
-Chains      Ports                Clock                    Flip-flops each, first full pass
+Chains      Ports                Clock                    Flip-flops each
 =========== ==================== ======================== ==================================
-channel 0,1 ``scan_in[0..1]``    ``core_clk``             pending (about 1,700)
-0 to 15     ``scan_in[0..15]``   ``core_clk``             pending (at most 2,100, channel
-                                                          chain included)
-16 to 19    ``scan_in[16..19]``  ``rclk0`` to ``rclk3``   pending
-20          ``scan_in[20]``      ``hclk``                 pending
+channel 0,1 ``scan_in[0..1]``    ``core_clk``             1,725 and 1,726
+0 to 15     ``scan_in[0..15]``   ``core_clk``             2,008 or 2,009 (limit 2,100),
+                                                          the channel chain included
+16 to 19    ``scan_in[16..19]``  ``rclk0`` to ``rclk3``   425
+20          ``scan_in[20]``      ``hclk``                 115
 =========== ==================== ======================== ==================================
 
-.. note::
-
-   Pending. The chain lengths are entered from the scan chain reports of both
-   levels in the first full pass of release 2.0.
+Of the 33,955 flip-flops on the chains, 27,608 lie inside the channels and
+6,347 at the top.
 
 Clock trees
 -----------
@@ -331,25 +346,32 @@ the slow corner. The top tree delivers the eight channel pins that much
 earlier than its own registers, so the channels' flip-flops and the top's see
 the clock together. The insertion limit of 3.0 ns and the skew limit of 0.6 ns
 hold over every core sink, the channels' included, measured flat. The
-following table gives the budget.
+following table gives the budget and the figures of the first full pass at
+commit ``96bd110``, at the slow corner with the late derate. The flat figures
+come from ``make measure-clock-tree`` with sign-off's parasitics of both
+levels (Layout measurements).
 
 =============================== ======================= ==================================
-Stage                           Budget (ns)             First full pass of release 2.0
+Stage                           Budget (ns)             Measured (ns)
 =============================== ======================= ==================================
-Port buffer and trunk           0.5                     pending
-Channel tree, pin to flip-flop  about 1.2, 1.11 mean    pending
-                                in the channel's first
-                                routed tree
-Top tree to a channel pin       3.0 less the channel    pending
-                                tree, about 1.8
-Latest core sink, flat          3.0 limit               pending
-Skew over every core sink       0.6 limit               pending
+Port buffer and trunk           0.5                     not measured
+Channel tree, pin to flip-flop  about 1.2, 1.11 mean    0.763 to 1.223, 1.107 mean, with
+                                in the channel's first  the flow's extraction (run 11),
+                                routed tree             1.285 latest with sign-off's
+                                                        (run 13)
+Top tree to a channel pin       3.0 less the channel    1.238 to 1.331 with the flow's
+                                tree, about 1.8         extraction, not measured with
+                                                        sign-off's
+Latest core sink, flat          3.0 limit               2.828, in channel 5
+Skew over every core sink       0.6 limit               0.611, a miss
 =============================== ======================= ==================================
 
-.. note::
-
-   Pending. The flat insertion and skew are entered from the project's clock
-   tree script on the assembled layout of the first full pass.
+The skew misses its limit by 0.011 ns. The 32,152 core sinks, the 12 SRAM
+clock pins included, arrive from 2.217 ns (the replica SRAM of engine 0) to
+2.828 ns (a register of channel 5). The top's own sinks arrive from 2.217 to
+2.692 ns and the channels' from 2.384 to 2.828 ns, so the channels' sinks
+sit at the late side. The lane trees reach 1.442 to 1.707 ns of insertion and
+0.282 to 0.422 ns of skew, and the ``hclk`` tree 0.838 ns and 0.019 ns.
 
 The builder's leaves drive at most 8 pins, the library's fanout limit, and its
 skew bound is 0.3 ns. It may use buffers only, and every clock gate drives
@@ -360,6 +382,26 @@ window. The tree step reads the constraints again with propagated clocks and
 ``scan_en`` free, and repairs setup and hold at both corners with a hold
 margin of 0.15 ns. The lane inputs are timed against their clock pin, so
 their hold is met by delay cells.
+
+Core reset
+----------
+
+The core reset synchronizer (``u_core_reset``) stands in a 30 µm fence at the
+top of the south window. It drives only the reset branch registers, each in a
+30 µm fence at its own loads: the channel branches in front of each channel's
+``core_rst_n`` pin, the engine branches beside their pairs, the west branch
+at the lane fences, the bus branch beside the synchronizer and the east
+branch at the turnaround registers. Every branch register has its test
+multiplexer in its fence.
+
+The synchronizer's net is built before placement repair as a root buffer and
+two spokes on each side, all ``sg13g2_buf_16``, and is held so that repair
+does not rebuild it. To the farthest branch (``g_channel_reset[2]``) the
+reset passes 3 buffers and the test multiplexer, and arrives 1.25 ns after
+the clock pin of the synchronizer, with sign-off's slow parasitics on the
+layout of commit ``96bd110``. On the first layout of run 12 the synchronizer's
+net also fed about 6,000 top flip-flops, and repair had built it as a chain of
+about 50 buffers, 6.5 ns long.
 
 Routing
 -------
@@ -372,24 +414,38 @@ of hold at the fast corner with at least 1.0 ns of setup to spare, and the
 router completes the touched nets again. Filler cells close the rows, and
 KLayout merges the GDS of the top with the channel's GDS and the SRAMs'.
 
-The following table gives the stages of each level, with setup at the slow
-corner and hold the worst of both corners.
+The following table gives the flow's own figures by stage, with setup at the
+slow corner and hold the worst of both corners, for the channel of run 11 and
+the top of the first full pass at commit ``96bd110`` (run 12). The overflow is
+that of global routing, in tracks over the adjusted capacity.
 
-======= ============= ============== =========== ============ ==================
-Level   Stage         ``core_clk``   Hold (ns)   Overflow     DRC after
-                      setup (ns)                              detailed routing
-======= ============= ============== =========== ============ ==================
-channel placement     pending        n/a         n/a          n/a
-channel final         pending        pending     pending      pending
-top     placement     pending        n/a         n/a          n/a
-top     global route  pending        pending     pending      n/a
-top     final         pending        pending     pending      pending
-======= ============= ============== =========== ============ ==================
+======= ============= ============== =========== ===================== ==================
+Level   Stage         ``core_clk``   Hold (ns)   Overflow              DRC after
+                      setup (ns)                                       detailed routing
+======= ============= ============== =========== ===================== ==================
+channel placement     +0.615         n/a         n/a                   n/a
+channel final         +0.503         +0.122      2 tracks on 2 edges   0
+top     placement     +0.316         n/a         n/a                   n/a
+top     global route  +0.003         +0.101      6,265 tracks on 3,846 n/a
+                                                 edges, 590 short
+top     final         +0.584         +0.120      cleared by the router 0
+======= ============= ============== =========== ===================== ==================
 
-.. note::
+Sign-off reads the routed layouts with heavier parasitics (capacitance times
+1.12 at the slow corner). It gives the channel +0.437 ns of setup and
++0.124 ns of hold (run 13), and the top +0.520 ns and +0.124 ns with every
+channel read as its Liberty view, which makes the top's figures estimates
+across the channel pins. The flat timing of both netlists is given in Layout
+measurements. At the top, 14 pins exceed the slew limit of 0.75 ns at the
+slow corner (worst 0.828 ns at a repair buffer's input), a miss that the
+flow's estimate of the wires did not show.
 
-   Pending. The stage figures are entered from the run record of the first
-   full pass of release 2.0.
+Sign-off's DRC and LVS pass on the channel (run 13), with the history SRAM as
+a black box and density not checked. On the top, with the channels and the
+engine SRAMs as black boxes, LVS passes and DRC fails on one rule: 1,248
+NWell spaces or notches below 0.62 µm (rule NW.b), 624 along each edge of the
+band in the first rows in front of a channel row (y = 909 and 1,349 µm). Both
+come from the top's whole sign-off run at commit ``96bd110``.
 
 Floorplan check
 ---------------
