@@ -22,10 +22,11 @@ the south edge. The block uses Metal1 to Metal5 for signals and Metal5 and
 TopMetal1 for its supply grid. TopMetal2 belongs to the chip, and nothing of
 the block is drawn on it.
 
-Release 2.0 is in progress. Its outline, pin positions, supply straps, scan
-chain lengths and measured figures come from its first full pass through the
-flow, and the places for them are marked pending below. The clocks, resets,
-port budgets and latencies are those of release 1.1.
+Release 2.0 is in progress and not signed off. Its outline, pin positions,
+supply straps, scan chain lengths and measured figures below come from its
+first full pass through the flow, the top's layout of commit ``96bd110``
+(run 12) on the channel's layout of run 11. The clocks, resets, port budgets
+and latencies are those of release 1.1.
 
 Clocks
 ------
@@ -103,8 +104,8 @@ table gives its sizes.
 =================================== ===========================================
 Quantity                            Value
 =================================== ===========================================
-Die                                 pending, first full pass
-Core (rows)                         pending, first full pass
+Die                                 4,673.28 x 2,260.44 µm (10.56 mm²)
+Core (rows)                         4,662.72 x 2,245.32 µm, from (5.28, 7.56) µm
 Margin, west and east               5.28 µm, pins and their access only
 Margin, north and south             7.56 µm, pins and their access only
 =================================== ===========================================
@@ -115,21 +116,25 @@ by group, with the span of their centres along the edge. The order of the pins
 within each group is that of Floorplan and clocking, section 9.5.
 
 =============== ======= ======== ======= ====== ====================================
-Group           Edge    Layer    Pitch   Pins   Pin centres
+Group           Edge    Layer    Pitch   Pins   Pin centres (µm)
 =============== ======= ======== ======= ====== ====================================
-Lane 0 to 3     west    Metal3   1.68 µm 27     pending, one quarter of the band
-                                                each, lane 0 northmost
-Channel 0 to 3  east    Metal3   1.68 µm 26     pending, upper half of the band,
-                                                channel 0 northmost
-Channel 4 to 7  east    Metal3   1.68 µm 26     pending, lower half of the band,
-                                                channel 4 northmost
-South window    south   Metal2   0.96 µm 139    pending, between channels 5 and 6
+Lane 0          west    Metal3   1.68 µm 27     y = 1,263.36 to 1,307.04
+Lane 1          west    Metal3   1.68 µm 27     y = 1,160.04 to 1,203.72
+Lane 2          west    Metal3   1.68 µm 27     y = 1,056.72 to 1,100.40
+Lane 3          west    Metal3   1.68 µm 27     y = 953.40 to 997.08
+Channel 0       east    Metal3   1.68 µm 26     y = 1,290.24 to 1,332.24
+Channel 1       east    Metal3   1.68 µm 26     y = 1,238.58 to 1,280.58
+Channel 2       east    Metal3   1.68 µm 26     y = 1,186.92 to 1,228.92
+Channel 3       east    Metal3   1.68 µm 26     y = 1,135.26 to 1,177.26
+Channel 4       east    Metal3   1.68 µm 26     y = 1,083.18 to 1,125.18
+Channel 5       east    Metal3   1.68 µm 26     y = 1,031.52 to 1,073.52
+Channel 6       east    Metal3   1.68 µm 26     y = 979.86 to 1,021.86
+Channel 7       east    Metal3   1.68 µm 26     y = 928.20 to 970.20
+South window    south   Metal2   0.96 µm 139    x = 2,270.40 to 2,402.88
 =============== ======= ======== ======= ====== ====================================
 
-.. note::
-
-   Pending. The outline and the pin centres are entered from the layout of the
-   first full pass of release 2.0.
+The west pins are centred at x = 0.50 µm, the east pins at x = 4,672.78 µm and
+the south pins at y = 0.50 µm.
 
 A lane group holds ``rclkN``, ``lrstN_n``, ``laneN_mark``, ``laneN_i`` and
 ``laneN_q``. A channel group holds that channel's ``ta_lock``, ``ta_chip`` and
@@ -151,9 +156,15 @@ the straps.
 ======= ========== ========= ========= ======================== ========
 Net     Layer      Width     Pitch     First strap centre (x)   Straps
 ======= ========== ========= ========= ======================== ========
-``VSS`` TopMetal1  2.20 µm   75.6 µm   pending                  pending
-``VDD`` TopMetal1  2.20 µm   75.6 µm   pending                  pending
+``VSS`` TopMetal1  2.20 µm   75.6 µm   18.88 µm                 62
+``VDD`` TopMetal1  2.20 µm   75.6 µm   56.68 µm                 61
 ======= ========== ========= ========= ======================== ========
+
+Each of these straps runs over the whole height of the core. One more strap
+of each net stands in the 20 µm gaps between channels 0 and 1 and between
+channels 4 and 5, and another in the gaps between channels 2 and 3 and
+between channels 6 and 7. These cover the two channel rows but not the centre
+band, and the static drop is computed without feed points on them.
 
 The chip reaches the straps from its own TopMetal2 straps, which run west to
 east, with a via array at every crossing of straps of the same net. The
@@ -164,8 +175,8 @@ or that crosses fewer block straps, must be checked again.
 ============== ========= ========= ================================== ============
 Net            Layer     Pitch     First strap above the south edge   Feed points
 ============== ========= ========= ================================== ============
-``VDD``        TopMetal2 150 µm    37.5 µm                            pending
-``VSS``        TopMetal2 150 µm    112.5 µm                           pending
+``VDD``        TopMetal2 150 µm    37.5 µm                            915
+``VSS``        TopMetal2 150 µm    112.5 µm                           930
 ============== ========= ========= ================================== ============
 
 The block's limit is 3% static drop on each rail, from these feed points,
@@ -173,10 +184,21 @@ shared as 1.0% inside each channel and 2.0% at the top, because the drops of
 the two levels add. The chip's own grid drop adds to the block's, so the chip
 budget must leave the block its 3%.
 
-.. note::
+The following table gives the static drop of each level against its share,
+from run 13 for the channel and from the top's whole sign-off run at commit
+``96bd110``.
 
-   Pending. The strap and feed point counts and the measured drop of each
-   level are entered from the first full pass and its sign-off run.
+=========== ========== ====================== ==============================
+Level       Limit      ``VDD``                ``VSS``
+=========== ========== ====================== ==============================
+channel     1.0%       0.051%                 0.047%
+top         2.0%       0.057%                 0.070%
+=========== ========== ====================== ==============================
+
+The top's run gives the block 67.8 mW on the workload, of which 48.1 mW are
+the eight channels, each counted with the 6.0 mW of its own run. The power and
+both drops rest on the activity of the workload run at the typical corner,
+without glitch power, so they are estimates.
 
 Keep-outs
 ---------
@@ -207,17 +229,18 @@ on flip-flops of the top. The following table gives the chains.
 =========== ========================== ============== ==========================
 Chains      Ports                      Clock          Flip-flops each
 =========== ========================== ============== ==========================
-0 to 15     ``scan_in[0..15]``,        ``core_clk``   pending, at most 2,100
+0 to 15     ``scan_in[0..15]``,        ``core_clk``   2,008 or 2,009
             ``scan_out[0..15]``
-16 to 19    ``scan_in[16..19]``,       ``rclk0`` to   pending
+16 to 19    ``scan_in[16..19]``,       ``rclk0`` to   425
             ``scan_out[16..19]``       ``rclk3``
-20          ``scan_in[20]``,           ``hclk``       pending
+20          ``scan_in[20]``,           ``hclk``       115
             ``scan_out[20]``
 =========== ========================== ============== ==========================
 
 Each chain ends on its ``scan_out`` through an AND gate with ``scan_en``, so
 every ``scan_out`` is low in mode ``func``. A load of the longest chain takes
-as many shift cycles as the chain has flip-flops, at most 84 µs at 25 MHz.
+as many shift cycles as the chain has flip-flops, 2,009 cycles or 80.4 µs at
+25 MHz.
 
 Ranging calibration
 -------------------
@@ -238,15 +261,17 @@ Specified          9.6 to 12.5 core cycles (Lanes, deskew    3 register stages (
                    and sample router, section 3.7)           section 4.7)
 Release 1.0        9.425 to 10.340 core cycles over 20       3 stages on every channel
                    core resets, spread 0.915 core cycle
-Release 2.0        pending, bench run ``latency`` and        pending, the NCO-to-pin script on the
-                   ``tools/latency.py`` on the assembled     assembled netlists
-                   netlists
+Release 2.0        9.425 to 10.244 core cycles over 20       3 stages on every channel
+                   core resets, spread 0.819 core cycle
 ================== ========================================= ======================================
 
-Both release latency runs simulate without cell or wire delay, so they leave
-out the lane tree insertion and the Gray bus delay. These move the one-cycle
-window by their sum and do not widen it. Every other lane's latency is that of
-the latest lane plus its own skew to the latest lane at the pins.
+The figures of release 2.0 come from the routed netlists of both levels of
+the first full pass at commit ``96bd110`` (Layout measurements). Both release
+latency runs simulate without cell or wire delay, so they leave out the lane
+tree insertion and the Gray bus delay. These move the one-cycle window by
+their sum, at most 1.707 ns and 0.388 ns on the layout of release 2.0, and do
+not widen it. Every other lane's latency is that of the latest lane plus its
+own skew to the latest lane at the pins.
 
 After its release a sample reaches the east pins 6 core cycles later, 2 to
 the output of the channels' input registers and 4 from there to the
@@ -284,12 +309,12 @@ File                                Contents                                    
 ``sdc/puku_rng_{func,shift}.sdc``   each mode's constraints in one file              ``func`` and ``shift``
 =================================== ================================================ ==========================================
 
-.. note::
-
-   Pending. At two levels the top's netlist instantiates ``puku_channel``
-   eight times. How the channel's netlist and parasitics are delivered beside
-   the top's, and the read-back check of the views, are entered with the
-   first full pass.
+The views of release 2.0 have not been written yet, so their read-back
+check has not run. At two levels the top's netlist instantiates
+``puku_channel`` eight times, and the channel's netlist and parasitics must be
+delivered beside the top's. The final stage already merges the channel's GDS
+into the top's. The channel's own abstract and Liberty views, which the top
+reads, pass their check against the channel's layout (Layout measurements).
 
 The kit holds one calibrated extraction rule set, so one SPEF serves the
 slow, typical and fast corners. The delay arcs of the Liberty models leave out
@@ -310,12 +335,12 @@ Item                        Release 1.1                                 Release 
 =========================== =========================================== ===========================================
 Channels, SRAMs             4 channels, 8 SRAMs                         8 channels, 12 SRAMs
 Levels                      one flat level                              hardened channel placed 8 times in the top
-Outline                     3,228.48 x 1,625.40 µm (5.248 mm²)          pending, near 4.5 x 2.2 mm
+Outline                     3,228.48 x 1,625.40 µm (5.248 mm²)          4,673.28 x 2,260.44 µm (10.56 mm²)
 Turnaround ports            ``ta_phase[95:0]``, ``ta_chip[3:0]``,       ``ta_phase[191:0]``, ``ta_chip[7:0]``,
                             ``ta_lock[3:0]``, 104 east pins             ``ta_lock[7:0]``, 208 east pins
 Other ports                 as in Ports and registers                   unchanged
-Pin positions               as in its integration notes                 pending, from the layout
-TopMetal1 straps            85, over the block                          pending, over the block and every channel
+Pin positions               as in its integration notes                 as in section 11.4
+TopMetal1 straps            85, over the block                          123, over the block and every channel
 Static drop limit           3% per rail in one level                    1.0% in each channel and 2.0% at the top
 Register map                history 0x0000 to 0x3FFF, channel           history 0x0000 to 0x7FFF, channel
                             registers 0xD000 to 0xD3FF, ``ID``          registers 0xD000 to 0xD7FF, ``ID``
