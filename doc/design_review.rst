@@ -310,8 +310,8 @@ and the test or run that covers it.
      - The band's height is derived from the pair, the east pins and the nets
        that cross it, about 450 um, and the channels of about 1.08 x 0.86 mm
        give a die near 4.5 x 2.2 mm (Floorplan and clocking, section 9.3).
-     - the top floorplan script's derivation table, and the congestion of the
-       first global route in its run record
+     - the top floorplan script's derivation table and the global route's
+       congestion (run 12)
    * - R19
      - At the centreline about a thousand nets cross the band (400 tap nets,
        216 spine nets, 104 turnaround nets, 224 register bus nets and about 20
@@ -321,9 +321,11 @@ and the test or run that covers it.
      - Each engine's tap is selected beside the channels, so one tap bus per
        engine runs along the band. The register slices move into the
        channels. The band is sized so that crossing nets use at most 70% of
-       its tracks.
+       its tracks. The script sizes it at 60% of its tracks by its own count,
+       because the router counted 732 nets beside an engine pair where the
+       script counted 634, and global routing failed at 393 um.
      - the floorplan script's crossing count in its derivation table, and the
-       first global route's congestion at the band in its run record
+       global route's congestion at the band (run 12)
    * - R20
      - Eight channel outlines of 0.93 mm2 counted as macros, with the engines'
        SRAMs and the top's cells, over a 9.16 mm2 core read 92% against the
