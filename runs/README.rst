@@ -11,20 +11,32 @@ the worst setup slack of ``core_clk`` at the slow corner with ideal clocks,
 unless the record says otherwise. From run 05 on it is sign-off's slack on the
 routed layout, with hold at the fast corner.
 
-RTL freeze is declared at commit ``b96cb46``, with the RTL unchanged since
-commit ``1063636``. Run 05 gives the areas at the freeze: 2,351,279 µm2 of
-standard cells, 841,086 µm2 of SRAMs, and at 62% an outline of
-3,229 x 1,627 µm. The outline of runs 05 and 06 (3,286.1 x 1,655.6 µm) was
-larger because the floorplan script added 15% to the cell area for the clock
-tree and repair where 11% was measured, and not, as their records said,
-because the history SRAM row and the south window set its width. Run 07
-brings the outline to 3,228.5 x 1,625.4 µm. The RTL changed once after the
-freeze, at commit ``37805c8``, because the coast run failed on the 16-bit
-rate differences of the history entries.
+Runs 01 to 10 are releases 1.0 and 1.1, one flat level of four channels.
+Their RTL freeze was declared at commit ``b96cb46``. Run 05 gave the areas at
+that freeze: 2,351,279 µm2 of standard cells, 841,086 µm2 of SRAMs, and at 62%
+an outline of 3,229 x 1,627 µm, which run 07 reached (3,228.5 x 1,625.4 µm).
 
-The overflow column is real overflow (edges without a free track). Run 05
-also had 1,012 tracks over the adjusted capacity on 511 edges, and run 07 has
-5 tracks on 5 edges (run 07 record).
+Runs 11 to 13 are release 2.0, eight channels on a hardened channel level.
+Each row of release 2.0 gives the top's figures, except run 11, which is the
+channel's. The RTL freeze of release 2.0 is declared at commit ``96bd110``,
+after the RTL changes that the first full pass called for (the reset tree and
+the registered column decode of ``448e800``, and the reset branch of
+``96bd110``). The areas at the freeze follow.
+
+============ ================================ ============== ================================
+Level        Cells (no buffers) and area       SRAMs          Outline
+============ ================================ ============== ================================
+Channel      22,512 cells, 354,277 µm2         150,102 µm2    core 1,101.60 x 880.74 µm at
+             synthesized, 451,349 µm2 with                    62%, die 1,112.16 x 895.86 µm
+             scan flops and 11.5% growth
+Top          21,576 cells, 0.557 mm2 with      240,677 µm2    die 4,673.28 x 2,260.44 µm
+             scan flops, 0.622 mm2 with                       (10.56 mm2), band 453.6 µm set
+             growth                                           by routing, not by area
+============ ================================ ============== ================================
+
+The overflow column is real overflow (edges without a free track), except in
+the rows of run 12, which give the tracks over the adjusted capacity after the
+last global route of the flow, cleared by detailed routing.
 
 === ============================== ========= ======== ========= ========= ======== ======== ===== ==============
 No. Run                            Commit    Stage    WNS (ns)  TNS (ns)  Hold     Overflow DRC   Area
@@ -41,4 +53,8 @@ No. Run                            Commit    Stage    WNS (ns)  TNS (ns)  Hold  
 08  release 1.0                    27824a7   final    +0.209    0         +0.042   0 real   0     5.25 mm2, 62%
 09  slip take ECO on run 08        af61dd8   ECO      +0.209    0         +0.042   n/a      0     5.25 mm2, 62%
 10  scan input buffers on run 08   23d66f7   ECO      +0.209    0         +0.042   n/a      0     5.25 mm2, 62%
+11  channel, first layout         adc4b03   final    +0.437    0         +0.124   0 real   0     1.00 mm2, 61%
+12  top, first full pass           3f6529d   final    -0.319    n/a       +0.052   5,972    0     10.53 mm2
+12  top, reset tree and slew limit 96bd110   final    +0.520    0         +0.124   6,265    0     10.56 mm2
+13  whole sign-off, both levels    96bd110   final    +0.520    0         +0.124   n/a      1,248 10.56 mm2
 === ============================== ========= ======== ========= ========= ======== ======== ===== ==============
