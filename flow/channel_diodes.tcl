@@ -24,6 +24,8 @@ proc row_at {block y} {
   return ""
 }
 
+set gap_fill [[ord::get_db] findMaster sg13g2_fill_1]
+set fill_count 0
 set count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "puku_channel"} {
@@ -57,7 +59,21 @@ foreach inst [$block getInsts] {
     set origin [[$row getBBox] xMin]
     set place [expr {$origin + int(($x - $diode_width / 2 - $origin) / $site_width) * $site_width}]
     set place [expr {max($place, $last_end)}]
-    if {$place > $last_end} {
+
+    # A diode's NWell reaches past its outline, so a gap of one or two sites
+    # between diodes leaves an NWell notch under 0.62 um (rule NW.b). Such a
+    # gap gets fill cells, whose NWell joins the two, and a wider one stays
+    # blocked.
+    set gap [expr {$place - $last_end}]
+    if {$gap > 0 && $gap < 3 * $site_width} {
+      for {set fill_x $last_end} {$fill_x < $place} {incr fill_x $site_width} {
+        set fill [odb::dbInst_create $block $gap_fill "channel_diode_fill_$fill_count"]
+        $fill setOrient [$row getOrient]
+        $fill setLocation $fill_x $row_y
+        $fill setPlacementStatus FIRM
+        incr fill_count
+      }
+    } elseif {$gap > 0} {
       odb::dbBlockage_create $block $last_end $row_y $place [expr {$row_y + [$diode getHeight]}]
     }
     set last_end [expr {$place + $diode_width}]
@@ -76,4 +92,4 @@ foreach inst [$block getInsts] {
   }
 }
 
-puts "placed $count antenna diodes at the channels' input pins"
+puts "placed $count antenna diodes at the channels' input pins, with $fill_count fill cells between them"
