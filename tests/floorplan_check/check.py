@@ -269,8 +269,11 @@ def check_keepouts(report, layout, masters, plan):
     dbu = layout["dbu"]
     offenders = []
     for name, cell in layout["components"].items():
-        # The diodes at the channels' input pins stand in the keep-out on purpose.
+        # The diodes at the channels' input pins stand in the keep-out on
+        # purpose, and so do the fill cells that join their NWells.
         if is_macro(cell["master"]) or cell["x"] is None or cell["master"] == "sg13g2_antennanp":
+            continue
+        if name.startswith("channel_diode_fill_") and cell["master"] == "sg13g2_fill_1":
             continue
         width, height = masters[cell["master"]]["size"]
         x, y = cell["x"] / dbu, cell["y"] / dbu
