@@ -61,8 +61,12 @@ Causes and what followed
 * ``drc`` found 1,248 NWell notches of 0.48 µm between the antenna diodes in
   front of the channels' input pins, which stand two sites apart on a pin
   pitch of 2.4 µm, and a diode's NWell reaches past its outline. Gaps under
-  three sites now get fill cells, whose NWell joins the diodes. The check on
-  that layout is recorded in the pending list until it has run.
+  three sites now get fill cells, whose NWell joins the diodes (commit
+  ``f5a3578``). On that layout the kit's wells deck, which holds the rule,
+  found no marker. A ``--only drc`` run there was stopped after it, because
+  without the channel's report beside it the check looked inside the channels
+  and their kit SRAMs, so its other decks could not be compared with this
+  run. The whole DRC check remains to be run on that layout.
 * ``electrical`` found 14 pins over the top's own 0.75 ns slew limit, which
   the flow reads below it with its own estimates. They stay open.
 * ``levels`` needs the channel's run to pass. The channel's ``gatesim`` runs

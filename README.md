@@ -59,8 +59,8 @@ Open (each stands in `signoff/pending` with its figure and cause):
 - 14 pins of the top exceed its 0.75 ns slew limit (worst 0.828 ns).
 - DRC of the top found 1,248 NWell notches between the antenna diodes in
   front of the channels' pins (run 13). Commit `f5a3578` fills those gaps;
-  the wells deck, which holds this rule, found no marker on that layout, and the
-  whole DRC check on it has not ended yet.
+  the wells deck, which holds this rule, found no marker on that layout. The
+  whole DRC check has not been run on it.
 - The channel level's gate simulation, which runs the top as RTL, leaves the
   turnaround pins set at the first core reset from two random starts; the
   top's gate simulation of its netlists passes. The cause is not found, so
