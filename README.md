@@ -83,7 +83,7 @@ with extracted parasitics, the 5% derate and the locked uncertainty.
 | Outline | goal at RTL freeze | channel 1,112.16 x 895.86 um, die 4,673.28 x 2,260.44 um (10.56 mm2, 2.07:1) | runs 11 and 12 |
 | Setup, every clock, both modes | no negative slack | channel +0.437 ns, top +0.520 ns, flat +0.140 ns | sign-off `slack`, `make measure-flat-timing` |
 | Hold | no negative slack | channel +0.124 ns, top +0.124 ns, flat +0.101 ns | as above |
-| Utilization | 62% | channel 61.23%, flat 54.90% (top alone 39.82%) | `make measure-utilization` |
+| Utilization | 62% of the outline | **miss**: flat 54.90% (channel 61.23% of its own core, top alone 39.82%) | `make measure-utilization` |
 | Core clock insertion and skew, flat | 3.0 ns and 0.6 ns | 2.828 ns and **0.611 ns** | `make measure-clock-tree` |
 | Lane clock insertion and skew | 2.7 ns and 0.5 ns | 1.707 ns and 0.422 ns at most | `make measure-clock-tree` |
 | Gray pointer bus delay and skew | 6.0 ns and 1.0 ns | 0.388 ns and 0.040 ns at most | `make measure-gray-bus` |
