@@ -288,6 +288,10 @@ Findings on the release 2.0 plan
 
 The plan of release 2.0, eight channels on a hardened channel level, was
 reviewed against the statement of work and the specification of release 1.1.
+Its outline was reviewed again after the first full pass, which placed
+10.56 mm2 at 54.90% flat utilization. The utilization script had passed that
+layout because it tested the specification's 62% as a ceiling, where 62% is
+the density of the outline. Rows R23 to R27 hold the findings on the outline.
 The following table keeps each finding and each lesser point with its failing
 case, its severity, the fix that the plan and this specification now carry,
 and the test or run that covers it.
@@ -353,6 +357,62 @@ and the test or run that covers it.
        both directions (Tracking channel, section 4.2).
      - the bench's ``registers`` run, and the channel level's port budgets at
        sign-off
+   * - R23
+     - The router counted 1.155 times as many crossing nets as the floorplan
+       script beside an engine pair (732 against 634). At the centreline that
+       gives about 1,083 nets, which at 70% of the tracks need 1,547 tracks,
+       or 448 um at 3.452 tracks per um. A band of 400 um holds 1,381 tracks
+       and would be 78% used, and beside a pair 732 nets would meet about 930
+       tracks (79%), close to the 393 um layout whose global route failed.
+     - serious
+     - The band is sized from the router's own crossing counts at both cuts,
+       the centreline and beside an engine pair, on a trial global route. It
+       stays 453.6 um unless the crossing nets fall, and the channels'
+       density closes the rest of the gap to the outline goal (Floorplan and
+       clocking, section 9.3).
+     - the trial global route's congestion at both cuts (run 15) and the
+       floorplan script's derivation table
+   * - R24
+     - The routed top holds 994,935 um2 (754,258 um2 of cells and 240,677 um2
+       of SRAMs, 42,037 cells routed from 21,576 synthesized), where 11.5% of
+       growth gave 862,677 um2. The flat contents are then 5.747 mm2 and need
+       an outline of 9.358 mm2 at 62%. A goal of 9.24 mm2 would need 62.8%
+       flat, so a layout at 62.0% would pass the utilization script and fail
+       the locked goal.
+     - serious
+     - The top's outline goal is 9,360,000 um2, from the routed contents of
+       the first full pass.
+     - the utilization script and sign-off's ``goals`` check on the same
+       layout
+   * - R25
+     - Eight channels of 996,340 um2 each (their contents at 62%), a 453.6 um
+       band and a 130 um window give about 10.2 mm2. The goal of 9.36 mm2
+       needs a channel of about 1,035 x 849 um, with its contents at 69.7% of
+       its core.
+     - serious
+     - The channel's locked goal stays a ceiling at its own 62% outline
+       (997,000 um2). Its core is derived at the density that the top's goal
+       needs, with the history SRAM still along the outer edge and the 275
+       pins on the band edge (Floorplan and clocking, section 9.2).
+     - the channel's placement and global route at that density, with
+       overflow, setup in both modes and the history SRAM's pin escapes
+       (run 14)
+   * - R26
+     - A window of 110 um must hold 139 pins at 0.48 um and 40 um of
+       keep-outs, 106.7 um in all, which is below the specification's
+       minimum of 130 um. The floorplan check holds the south pins to Metal2,
+       so CI would fail.
+     - minor
+     - The window stays at least 130 um wide, at a cost of 0.04 mm2. A change
+       of the pin layer would enter the check together with its derivation.
+     - the floorplan check
+   * - R27
+     - The plan's figure for a channel at 66% was optimistic. 594,042 um2 at
+       66% gives a channel of 1,063 x 871 um and a die of about 9.8 mm2 at
+       about 59% flat, where the plan gave 9.5 mm2 at 61%.
+     - minor
+     - The plan gives the corrected figure.
+     - none, a figure of the plan
    * - L1
      - Top scan ports would time against the channels' early clock pins.
      - low
