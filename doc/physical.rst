@@ -473,3 +473,61 @@ chains          every flop a scan flop, each chain whole from ``scan_in`` to
                 ``scan_out``, one clock each, in port order, through its channel
                 chain, at most 2,100 flops, not ending on a first synchronizer stage
 =============== =====================================================================
+
+Utilization
+-----------
+
+Utilization is counted on the routed DEF of each level. The used area is the
+LEF area of every placed standard cell and SRAM, clock tree, repair buffers
+and antenna diodes included. Filler and decap cells (class ``CORE SPACER``)
+and tap cells are not counted. The core is the box that the placement rows
+span. A channel counts at the top by its contents, never by its outline, so
+the figures of the two levels can be compared and added.
+
+The following table gives the three figures and the limit that each is held
+to.
+
+======= =============================== ================================ ===========
+Level   Used area                       Over                             Limit
+======= =============================== ================================ ===========
+channel channel cells and history SRAM  the channel's core               at most 70%
+top     top cells and engine SRAMs      the top's core less the eight    at most 45%
+                                        channel outlines
+flat    top contents and eight times    the top's core                   at least
+        the channel's contents                                           61.53%
+======= =============================== ================================ ===========
+
+The flat figure is the specification's 62%. The outline is built of whole
+placement rows (3.78 µm) and sites (0.48 µm), so an outline can hold 62% of
+its exact area and still read lower once rounded. The floor is 62% less the
+largest such rounding, which is derived below for the outline goal's core of
+4,306 x 2,153 µm (9,270,818 µm²).
+
+================================================ ============ ============
+Rounding                                         Width (µm)   Height (µm)
+================================================ ============ ============
+Channel core up to one site and one row, four    1.92         7.56
+channels in a row, two rows
+Two 20 µm gaps between channels on the site      0.32
+grid (20.16 µm each)
+South window up to one site                      0.48
+Centre band up to two rows                                    7.56
+Total                                            2.72         15.12
+================================================ ============ ============
+
+The channel's die margins (5.28 and 7.56 µm) are whole sites and rows, so
+they add no rounding. The core grows by at most 4,306 x 15.12 + 2,153 x 2.72 +
+2.72 x 15.12 = 71,004 µm², or 0.77%. An outline that holds 62% of its exact
+area then reads 62% x 9,270,818 / 9,341,822 = 61.53%, which is the floor, a
+tolerance of 0.47 points.
+
+The ceilings are the densities at which each level's routing is judged. The
+outline goal leaves each channel a slot of about 1,035 x 849 µm, which holds
+the channel's routed contents at about 70% of its core. The channel's
+placement and global route are judged at that density, so 70% is its
+ceiling. With eight such outlines the goal's core keeps 2,241,098 µm² for the
+top, which its routed contents of the first full pass (994,935 µm²) fill to
+44.4%. The centre band keeps its 453.6 µm and its contents, and the rise from
+the 39.8% of the first full pass comes from the empty north gap and the wider
+window, which leave the outline. The top's ceiling is that figure rounded up
+to 45%.

@@ -20,7 +20,17 @@ TOP_DEF = os.path.join("build", "flow", "routed", "puku_rng.def")
 CHANNEL_DEF = os.path.join("build", "channel", "routed", "puku_channel.def")
 BLOCK = "puku_channel"
 COPIES = 8
+
+# The specification's 62% is the density of the outline, and the outline is
+# built of whole rows and sites, so the flat figure is held to 62% less that
+# rounding (Floorplan and clocking, section 9.12).
 UTILIZATION_TARGET = 62.0
+ROUNDING_POINTS = 0.47
+FLAT_FLOOR = UTILIZATION_TARGET - ROUNDING_POINTS
+
+# Ceilings of each level's own figure (Floorplan and clocking, section 9.12)
+CHANNEL_CEILING = 70.0  # density of the channel slot at which its placement and global route are judged
+TOP_CEILING = 45.0      # top contents outside the channels at the outline goal, with the band kept at 453.6 um
 EXCLUDED = ("CORE SPACER", "CORE WELLTAP")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
@@ -257,10 +267,10 @@ def measure_levels(top_def, channel_def, masters, sites):
     size = die_size(channel)
     area = lambda box: (box[2] - box[0]) * (box[3] - box[1])
     channel_rows, channel_used = level_rows("channel", channel_core, channel_areas, channel_counts)
+    channel_figure = (channel_used, area(channel_core), ("<=", CHANNEL_CEILING))
     if not top_def:
-        return {"figures": {"channel": (channel_used, area(channel_core), UTILIZATION_TARGET)},
-                "rows": channel_rows, "channel_core": channel_core, "top_core": None, "outlines": [],
-                "size": size}
+        return {"figures": {"channel": channel_figure}, "rows": channel_rows, "channel_core": channel_core,
+                "top_core": None, "outlines": [], "size": size}
 
     top = read_def(top_def)
     top_core = core_box(top, sites)
@@ -275,12 +285,17 @@ def measure_levels(top_def, channel_def, masters, sites):
     flat_used = top_used + COPIES * channel_used
 
     figures = {
-        "channel": (channel_used, area(channel_core), UTILIZATION_TARGET),
-        "top": (top_used, own_core, None),
-        "flat": (flat_used, area(top_core), UTILIZATION_TARGET),
+        "channel": channel_figure,
+        "top": (top_used, own_core, ("<=", TOP_CEILING)),
+        "flat": (flat_used, area(top_core), (">=", FLAT_FLOOR)),
     }
     return {"figures": figures, "rows": channel_rows + top_rows, "channel_core": channel_core,
             "top_core": top_core, "outlines": outlines, "size": size}
+
+
+def percent(figure):
+    used, core_area, _ = figure
+    return 100 * used / core_area
 
 
 def report(path, sources, result):
@@ -297,29 +312,29 @@ def report(path, sources, result):
     for label, count, area in result["rows"]:
         text.append(f"{label:<44} {count:>8} {area:>13.1f}")
     text.append("")
-    text.append(f"{'Level':<8} {'Used (um2)':>13} {'Core (um2)':>13} {'Utilization':>12} {'Limit':>6}  Result")
+    text.append(f"{'Level':<8} {'Used (um2)':>13} {'Core (um2)':>13} {'Utilization':>12} {'Limit':>9}  Result")
     failures = set()
     descriptions = {
-        "channel": "channel cells and SRAM over the channel core",
-        "top": "top cells and SRAMs over the top core less the channel outlines",
-        "flat": "all cells and SRAMs, each channel by its contents, over the top core",
+        "channel": "channel cells and SRAM over the channel core, at most its routing ceiling",
+        "top": "top cells and SRAMs over the top core less the channel outlines, at most its routing ceiling",
+        "flat": f"all cells and SRAMs, each channel by its contents, over the top core, at least "
+                f"{UTILIZATION_TARGET:.0f}% less {ROUNDING_POINTS:.2f} points of outline rounding",
     }
-    for level, (used, core_area, limit) in result["figures"].items():
-        if core_area <= 0:
+    for level, figure in result["figures"].items():
+        if figure[1] <= 0:
             raise MeasureError(f"the {level} core has no area")
-        percent = 100 * used / core_area
-        verdict = "reported"
-        if limit is not None:
-            verdict = "pass" if percent <= limit else "FAIL"
-            if percent > limit:
-                failures.add(level)
-        text.append(f"{level:<8} {used:>13.1f} {core_area:>13.1f} {percent:>11.2f}% "
-                    f"{'' if limit is None else format(limit, '.0f') + '%':>6}  {verdict}")
+        value = percent(figure)
+        sense, limit = figure[2]
+        passed = value <= limit if sense == "<=" else value >= limit
+        if not passed:
+            failures.add(level)
+        text.append(f"{level:<8} {figure[0]:>13.1f} {figure[1]:>13.1f} {value:>11.2f}% "
+                    f"{sense + ' ' + format(limit, '.2f') + '%':>9}  {'pass' if passed else 'FAIL'}")
     text.extend(f"{level:<8} {description}" for level, description in descriptions.items()
                 if level in result["figures"])
     text.append("")
-    for level, (used, core_area, _) in result["figures"].items():
-        text.append(f"FIGURE utilization_{level}_pct {100 * used / core_area:.2f}")
+    for level, figure in result["figures"].items():
+        text.append(f"FIGURE utilization_{level}_pct {percent(figure):.2f}")
     text.append("UTILIZATION " + ("PASS" if not failures else "FAIL " + " ".join(sorted(failures))))
     open(path, "w").write("\n".join(text) + "\n")
     print("\n".join(text))
@@ -330,26 +345,111 @@ def report(path, sources, result):
 # Planted faults
 # ------------------------------------------------------------------------------
 
-def overfill(source, target, fault, masters, sites):
-    """Copy the channel's DEF with cells added until its utilization reaches the fault's figure."""
-    layout = read_def(source)
-    core = core_box(layout, sites)
-    areas, _ = measure(layout, masters)
-    used = areas["logic"] + areas["clock tree"] + areas["repair"] + areas["macro"]
-    width, height = masters[fault["master"]]["size"]
-    wanted = fault["percent"] / 100 * (core[2] - core[0]) * (core[3] - core[1])
-    count = max(0, int((wanted - used) / (width * height)) + 1)
-    x, y = int(core[0] * layout["dbu"]), int(core[1] * layout["dbu"])
-    added = [f"    - planted_fill_{index} {fault['master']} + PLACED ( {x} {y} ) N ;\n" for index in range(count)]
+def copy_def(source, target, added=(), rows=(), die=None):
+    """Copy a DEF with components and rows added and the die's east edge moved."""
     with open(target, "w") as output:
         for line in open(source):
             words = line.split()
             if words[:1] == ["COMPONENTS"] and len(words) >= 2:
-                line = f"COMPONENTS {int(words[1]) + count} ;\n"
+                line = f"COMPONENTS {int(words[1]) + len(added)} ;\n"
             elif words[:2] == ["END", "COMPONENTS"]:
                 output.writelines(added)
+            elif words[:1] == ["DIEAREA"] and die is not None:
+                line = f"DIEAREA ( {words[2]} {words[3]} ) ( {die} {words[7]} ) ;\n"
+            elif words[:1] == ["ROW"] and rows:
+                output.writelines(rows)
+                rows = ()
             output.write(line)
-    print(f"planted: {count} cells {fault['master']} added to the channel")
+
+
+def overfill(source, target, fault, masters, sites, level):
+    """Add cells to a copy of one level's DEF until the fault's figure is reached:
+    the channel's own utilization, or the flat one for the top."""
+    layout = read_def(source)
+    core = core_box(layout, sites)
+    width, height = masters[fault["master"]]["size"]
+    if level == "channel":
+        areas, _ = measure(layout, masters)
+        used = areas["logic"] + areas["clock tree"] + areas["repair"] + areas["macro"]
+        wanted = fault["percent"] / 100 * (core[2] - core[0]) * (core[3] - core[1])
+    else:
+        used, core_area, _ = fault["figures"]["flat"]
+        wanted = fault["percent"] / 100 * core_area
+    count = max(0, int((wanted - used) / (width * height)) + 1)
+    x, y = int(core[0] * layout["dbu"]), int(core[1] * layout["dbu"])
+    added = [f"    - planted_fill_{index} {fault['master']} + PLACED ( {x} {y} ) N ;\n" for index in range(count)]
+    copy_def(source, target, added=added)
+    print(f"planted: {count} cells {fault['master']} added to the {level}")
+
+
+def widen(source, target, fault, sites):
+    """Copy the top's DEF with its die and core wider by whole channel pitches at the east edge."""
+    layout = read_def(source)
+    dbu = layout["dbu"]
+    columns = sorted({int(place[0]) for _, _, _, _, place in layout["blocks"]})
+    steps = [right - left for left, right in zip(columns, columns[1:]) if right > left]
+    if not steps:
+        raise MeasureError(f"{source} has no two channels side by side to give the pitch")
+    pitch = min(steps) * fault["pitches"]
+    core = core_box(layout, sites)
+    right = int(round(core[2] * dbu))
+    rows = {}
+    for row in layout["rows"]:
+        rows.setdefault(int(row[4]), (row[2], row[5]))
+    site_width = int(round(sites[next(iter(rows.values()))[0]][0] * dbu))
+    if pitch % site_width:
+        raise MeasureError(f"channel pitch {pitch / dbu} um is not a whole number of sites")
+    added = [f"ROW ROW_planted_{index} {site} {right} {y} {orientation} DO {pitch // site_width} BY 1 "
+             f"STEP {site_width} 0 ;\n" for index, (y, (site, orientation)) in enumerate(sorted(rows.items()))]
+    copy_def(source, target, rows=added, die=int(layout["die"][2]) + pitch)
+    print(f"planted: die and core {pitch / dbu:.2f} um wider, {len(added)} rows added")
+    return pitch / dbu
+
+
+def plant(fault, args, masters, sites, folder, clean):
+    """Write the planted copy of one fault and return the DEFs to measure and the flat figure expected."""
+    top_def, channel_def = args.top_def, args.channel_def
+    expected = None
+    if fault["kind"] == "overfill_channel":
+        channel_def = os.path.join(folder, "planted_channel.def")
+        overfill(args.channel_def, channel_def, fault, masters, sites, "channel")
+    elif fault["kind"] == "overfill_top":
+        top_def = os.path.join(folder, "planted_top.def")
+        overfill(args.top_def, top_def, dict(fault, figures=clean["figures"]), masters, sites, "top")
+    elif fault["kind"] == "widen_outline":
+        top_def = os.path.join(folder, "planted_top.def")
+        added = widen(args.top_def, top_def, fault, sites)
+        used, core_area, _ = clean["figures"]["flat"]
+        core = clean["top_core"]
+        expected = 100 * used / (core_area + added * (core[3] - core[1]))
+    else:
+        raise MeasureError(f"unknown fault kind {fault['kind']}")
+    return top_def, channel_def, expected
+
+
+def check_faults(faults, args, masters, sites, clean, clean_failures):
+    """A fault is caught when its level fails on the planted copy and every level that it names as
+    passing passes there. An outline fault must also move the flat figure exactly as far as the
+    added area does, because the layout as built may fail the floor already."""
+    caught = 0
+    for index, fault in enumerate(faults):
+        folder = os.path.join(args.out, f"planted_{index}")
+        os.makedirs(folder, exist_ok=True)
+        top_def, channel_def, expected = plant(fault, args, masters, sites, folder, clean)
+        result = measure_levels(top_def, channel_def, masters, sites)
+        found = report(os.path.join(folder, "utilization.txt"), [("top DEF", top_def), ("channel DEF", channel_def)],
+                       result)
+        label = fault["caught_by"]
+        problems = [] if label in found else [f"{label} passes"]
+        problems += [f"{level} fails" for level in fault.get("passes", []) if level in found]
+        if expected is not None and abs(percent(result["figures"]["flat"]) - expected) > 0.01:
+            problems.append(f"flat reads {percent(result['figures']['flat']):.2f}%, {expected:.2f}% expected")
+        note = f", which fails without the fault too" if label in clean_failures and not problems else ""
+        caught += not problems
+        print(f"{'caught' if not problems else 'MISSED'}  {fault['name']} by {label}{note}"
+              + (f" ({'; '.join(problems)})" if problems else ""))
+    print(f"faults caught: {caught} of {len(faults)}")
+    return caught == len(faults)
 
 
 def main():
@@ -370,24 +470,10 @@ def main():
         failures = report(os.path.join(args.out, "utilization.txt"), sources, result)
         if not args.faults:
             sys.exit(1 if failures else 0)
-
-        caught = 0
+        if not args.top_def:
+            raise MeasureError("planted faults need the top's DEF")
         faults = json.load(open(args.faults))
-        for index, fault in enumerate(faults):
-            if fault["kind"] != "overfill_channel":
-                raise MeasureError(f"unknown fault kind {fault['kind']}")
-            folder = os.path.join(args.out, f"planted_{index}")
-            os.makedirs(folder, exist_ok=True)
-            planted = os.path.join(folder, "planted_channel.def")
-            overfill(args.channel_def, planted, fault, masters, sites)
-            found = report(os.path.join(folder, "utilization.txt"), [("top DEF", args.top_def),
-                           ("channel DEF", planted)], measure_levels(args.top_def, planted, masters, sites))
-            label = fault["caught_by"]
-            ok = label not in failures and label in found
-            caught += ok
-            print(f"{'caught' if ok else 'MISSED'}  {fault['kind']} to {fault['percent']}% by {label}")
-        print(f"faults caught: {caught} of {len(faults)}")
-        sys.exit(0 if caught == len(faults) else 1)
+        sys.exit(0 if check_faults(faults, args, masters, sites, result, failures) else 1)
     except (MeasureError, OSError, ValueError, IndexError, KeyError) as error:
         print(f"UTILIZATION FAIL {error}")
         sys.exit(2)
