@@ -96,10 +96,13 @@ slot that its unit leaves free, and the unit always wins.
 Where requests meet
 -------------------
 
-Requests meet when the host reads or writes a register in the cycle in which
-the unit's own logic changes it, when both want one SRAM, and when a command
-or a reset arrives while a unit is busy. This section gives the outcome of
-every such case, or states that the order is free.
+Requests meet when the host reads or writes a register or a memory in the
+cycle in which the unit's own logic uses it, when a command arrives while a
+unit is busy, when both engines take the tap of one channel, and when a reset
+arrives in mid-traffic. Two host transfers never meet, because the slave
+performs them one at a time in the order of their address phases (Host
+interface, section 7.3). This section gives the outcome of every such case, or
+states that the order is free.
 
 A unit takes a register request in one core cycle, which is the cycle of its
 strobe at a channel or at the deskew unit and the cycle after it at an
@@ -124,11 +127,17 @@ change, and the outcome when they do so in one cycle.
      - Outcome
    * - ``EVENTS`` of a channel or of the deskew unit, ``EVENT`` of an engine
      - an event and a write of 1 to the same bit in one cycle
-     - the bit stays set
+     - the bit stays set, and so does the unit's interrupt level
    * - ``BUS_STATUS.TIMEOUT``
      - a time-out and a clearing write
      - cannot meet, because the register bus handles one transfer at a time,
        and the time-out would win
+   * - register bus time-out
+     - a unit acknowledges after its transfer has timed out
+     - the acknowledge is ignored while no request is waiting. If the next
+       request to the same unit is already waiting, the late acknowledge ends
+       it with OKAY and the late read data. Every unit answers within 64
+       cycles, so only a faulty unit can cause this
    * - ``COMMAND.REALIGN`` of the deskew unit
      - a group found in the request cycle
      - the realign wins and the markers of that group are not released
@@ -142,6 +151,11 @@ change, and the outcome when they do so in one cycle.
        predictor
      - the update's entry is written and its references taken, and then the
        run is forgotten
+   * - ``CTRL`` of a channel
+     - a write with ``RESTART`` = 1
+     - the write also sets ``ENABLE``, ``LANE``, ``PLL_EN``, ``DLL_EN`` and
+       ``AID_EN`` from its data, so software writes them with their
+       current values. With ``ENABLE`` = 0 the channel stops
    * - ``SLIP_CHIP`` of a channel
      - a write while ``STATUS.SLIP_PENDING`` is 1
      - given in the section on channel control below
@@ -149,12 +163,29 @@ change, and the outcome when they do so in one cycle.
      - a write while ``STATUS.BUSY`` is 1
      - the write is ignored
 
-The counters (``COUNTS`` and ``RELEASESn`` of the deskew unit, and
-``STATUS.DUMP_COUNT``, ``COAST_ELAPSED`` and ``COAST_STATUS.RUN_LENGTH`` of a
-channel) are read only, so only their own unit changes them. A channel start
-clears ``DUMP_COUNT``. The wide values that are read in two words
-(``CODE_PHASE_LO`` and ``CODE_PHASE_HI``, and the memory entries below) are
-taken whole in the cycle of the low word's read.
+Every counter is read only, so only its own unit changes it. A read in the
+cycle of a change returns the count before it. The following table gives each
+counter with what it does at its limit and what clears it besides a core
+reset.
+
+================================  =====  ====================  ==========================================
+Counter                           Bits   At its limit          Also cleared by
+================================  =====  ====================  ==========================================
+``STATUS.DUMP_COUNT``             16     wraps to 0            a channel start
+``COAST_ELAPSED``                 16     holds at 65,535       a confirmed update, a start or ``RESTART``
+``COAST_STATUS.RUN_LENGTH``       9      holds at 511          a start or ``RESTART``, and a new run
+                                                               starts again at 1
+``COAST_STATUS.WR_PTR``           9      wraps to 0            nothing else
+``COUNTS.ALIGNMENTS``             8      wraps to 0            nothing else
+``COUNTS.RESTARTS``               8      wraps to 0            nothing else
+``RELEASESn.RELEASES``            16     wraps to 0            nothing else
+``RELEASESn.REJOINS``             8      wraps to 0            nothing else
+================================  =====  ====================  ==========================================
+
+The wide values that are read in two words (``CODE_PHASE_LO`` and
+``CODE_PHASE_HI``, and the memory entries below) are taken whole in the cycle
+of the low word's read. Each channel and each engine has its own holding
+registers, so reads of other units between the two words change nothing.
 
 Memories that both sides use
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -188,6 +219,18 @@ every host access that meets the unit's use of the same memory.
        update that arrives while the host write waits for its slot is written
        first, and the host's entry then stays until the channel next writes
        that entry
+   * - History
+     - ``HIST_HI`` write of the entry that an update reads, the one that
+       leaves the slope window
+     - the predictor reads the entry as it stands when the update arrives. A
+       host write that is still waiting for its slot is made after that read
+   * - History
+     - ``HIST_HI`` write of an entry inside the slope window (the last S
+       confirmed entries) while a run of confirmed updates goes on
+     - the entry is removed from the slope sums as the host wrote it, not as
+       it was added, so ``PRED_CARR`` and ``PRED_CODE`` carry the difference
+       until the run ends, the span changes, or the channel is started or
+       restarted
    * - History
      - ``HIST_LO`` read between a ``HIST_LO`` write and a ``HIST_HI`` write
      - the held low word is kept, because writes and reads have a holding
@@ -233,19 +276,20 @@ the outcome of each command that meets a search.
    * - ``COMMAND.START`` taken in the cycle in which the search ends
      - ignored, because ``BUSY`` clears only at the end of that cycle.
        Software starts again once it reads ``BUSY`` at 0
+   * - ``COMMAND.START`` with ``CONFIG.COMPONENTS`` = 0
+     - no search. ``STATUS.DONE`` and the results are cleared and
+       ``EVENT.DONE`` is set at once
    * - ``COMMAND.START`` and ``ABORT`` in one write
-     - an abort
+     - an abort while ``BUSY`` is 1, and nothing while the engine is idle
    * - ``COMMAND.ABORT`` while idle
      - nothing
+   * - ``COMMAND.ABORT`` during the 8 bins writes at the end of a dwell
+     - the writes stop. Entries written before the abort hold the new sums
+       and the others keep their old ones
    * - ``COMMAND.ABORT`` taken in the cycle in which a component ends
-     - too late for that component. Its result and ``STATUS.DONE`` bit stand,
-       and after the last component the search ends as without the abort,
+     - too late for that component. Its result and ``STATUS.DONE`` bit stand.
+       If it is the last component, the search ends as without the abort,
        with ``EVENT.DONE`` set
-   * - ``COMMAND.START`` on a channel at or above ``CHANNELS``
-     - the search runs until it is aborted
-   * - both engines set to one channel
-     - each takes every sample of that channel and searches on its own
-       settings, in either order
 
 Channel control during an update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -255,7 +299,7 @@ takes its settings in that first cycle. Its new rates go live 3 cycles after
 the bus strobe of sample d + 32 (Tracking channel, sections 4.2, 4.5 and
 4.10).
 The following table gives the outcome of each write to a running channel that
-meets an update.
+meets an update or a slip.
 
 .. list-table::
    :header-rows: 1
@@ -273,6 +317,12 @@ meets an update.
        whose rates go live in the cycle in which the write lands takes effect
        and is passed to the coast predictor. Every later step of an update in
        progress is dropped
+   * - ``CTRL`` with ``ENABLE`` = 0 while a slip is pending
+     - a slip that a sample has taken but that has not been loaded into the
+       code generator by the cycle in which the write lands is dropped, with
+       ``STATUS.SLIP_PENDING`` at 0 and no ``EVENTS.SLIP``. A slip that no
+       sample has taken stays pending and is taken by the first processed
+       sample after the next start
    * - ``CTRL`` with ``ENABLE`` = 1
      - no restart, and ``LANE`` waits for the next start
    * - ``INT_LEN``
@@ -288,23 +338,122 @@ meets an update.
        second slip after it. Release 1.0 differs in the cycle of a take
        (section 2.9)
    * - ``SLIP_FRAC`` while ``STATUS.SLIP_PENDING`` is 1
-     - only the ``SLIP_FRAC`` register changes. A slip takes its fraction
-       from ``SLIP_FRAC`` in the cycle of the strobe of the ``SLIP_CHIP``
-       write that requests it and keeps it, so a pending slip is made with
-       the fraction that stood at its ``SLIP_CHIP`` write. A ``SLIP_FRAC``
-       write, a take and then a ``SLIP_CHIP`` write therefore make the pending
-       slip exactly as it was written, and then a second slip with the new
-       chip count and the new fraction. Releases 1.0 and 1.1 differ (section
-       2.9)
+     - the register reads the new value from the cycle in which the write
+       lands, and nothing else changes. The pending slip keeps the fraction
+       that ``SLIP_FRAC`` held in the cycle of the strobe of its own
+       ``SLIP_CHIP`` write, so the code phase and ``ta_chip`` move by that
+       slip exactly as it was written. The new fraction is used by the next
+       ``SLIP_CHIP`` write. If that write comes before the take, it replaces
+       the pending slip and one slip is made with the new chip count and the
+       new fraction. If it comes after the take, the pending slip is made as
+       written and a second slip follows with the new chip count and the new
+       fraction. Releases 1.0 and 1.1 differ (section 2.9)
    * - ``CARR_INIT``, ``CODE_INIT``, ``TA_RATIO``
      - no effect on the running channel, taken at the next start
+
+``STATUS.SLIP_PENDING`` reads 1 from the cycle in which a ``SLIP_CHIP`` write
+lands until the slip is loaded into the code generator. It falls in the cycle
+in which ``EVENTS.SLIP`` is set, so a read that finds it at 0 after a write
+always finds the event set, unless software has cleared it.
+
+Acquisition taps
+~~~~~~~~~~~~~~~~
+
+Every engine has its own tap select, and a channel's tap is an output of the
+channel only. The following table gives the outcome where a search meets the
+work of the channel that it selects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - both engines set to one channel
+     - each engine takes every tap sample of that channel in the same cycle
+       and searches on its own settings. Neither engine affects the other or
+       the channel
+   * - ``COMMAND.START`` while the selected channel is in the middle of an
+       integration period, a dump or a loop update
+     - the channel's periods, dumps and updates go on unchanged. The search
+       starts with the tap given in Acquisition engines, section 6.8, and its
+       dwells are not aligned with the channel's periods
+   * - selected channel stopped (``CTRL.ENABLE`` = 0), or stopped during a
+       search
+     - the channel gives no tap, so the dwell in progress waits and goes on
+       with the first tap after the channel starts again. A start reloads
+       the channel's code generator, so a search that spans a stop and a
+       start gives no valid result
+   * - selected channel whose lane is missing
+     - the substitute samples reach the engine as zero samples and count in
+       the dwell, and the result has no meaning
+   * - slip of the selected channel during a search
+     - the engine places each sample by the code generator's phase at that
+       sample. A slip moves that phase, so the result of a component that
+       spans the slip has no meaning
+   * - ``CONFIG.CHANNEL`` of 8 or more
+     - no channel is selected, and the search runs until it is aborted
+
+Lanes and release
+~~~~~~~~~~~~~~~~~
+
+The core copies of the lane resets and of ``hresetn`` change in step with
+``core_clk``, so a release is never cut in half. The following table gives
+the outcome where a lane's reset or state meets the release of the group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - ``lrstN_n`` of a lane in the group while it releases
+     - the lane releases no word from the cycle in which its core copy is
+       asserted, and the words released before are whole. The lane leaves
+       the group with ``DROPPED`` set and ``rel_present`` low, and the
+       channels on that lane read ``STATUS.PRESENT`` at 0 and coast. The
+       other lanes keep their latency
+   * - the reset lane is the reference lane (the lowest-numbered lane in the
+       group)
+     - drift is compared with the lowest-numbered lane still in the group,
+       from its next marker. The change of reference sets no ``DRIFT``
+   * - the reset lane is the last lane in the group
+     - the group ends, every recorded wait is cleared and a new alignment
+       starts
+   * - ``lrstN_n`` or an overflow of a lane whose marker waits, in the cycle
+       in which the group forms
+     - the lane records its wait, but its marker is not released with the
+       group and ``DROPPED`` is not set. The lane later rejoins at its
+       recorded wait as a dropped lane does
+   * - ``CONTROL`` write that sets an enable while a group runs
+     - the lane is held out until the next alignment, once it is live
+   * - ``COMMAND.REALIGN`` while a lane is in reset
+     - the group ends for every lane and every recorded wait is cleared. The
+       new alignment does not wait for a lane that is not live, so a lane
+       that leaves reset after the group has formed is held out until the
+       next alignment
+
+Interrupts
+~~~~~~~~~~
+
+An interrupt is cleared at the unit that raised it. An event that meets the
+write that clears its bit keeps the bit set, as the first table of this
+section gives, and ``irq`` stays high. When a write clears the last enabled
+event, ``irq`` falls before that write's data phase ends. The core's interrupt line
+changes no later than the acknowledge of the write, and it crosses to
+``hclk`` through three stages where the acknowledge passes four and a reply
+cycle. A read of ``IRQ_STATUS`` that follows the
+clearing write shows the unit's bit at 0. A write to the global
+``IRQ_ENABLE`` acts on ``irq`` as Host interface, section 7.7 gives.
 
 Accesses around the resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 No port accepts a transfer while the logic behind it is in reset, and memory
-contents survive every reset. The following table gives what an access does
-while each reset is asserted and in the first cycle after it ends.
+contents survive every reset. Every core unit, each of the eight channels
+included, leaves the core reset in the same core cycle through its own reset
+branch register. The following table gives what an access does while each
+reset is asserted and in the first cycle after it ends.
 
 .. list-table::
    :header-rows: 1
