@@ -163,6 +163,12 @@ change, and the outcome when they do so in one cycle.
      - a write while ``STATUS.BUSY`` is 1
      - the write is ignored
 
+A channel's loop update writes only read-only registers (rates, integrators,
+phases, discriminators, correlations and the coast predictor's outputs), so a
+host write never meets it on one register. A setting that the host writes
+meets an update only through the cycle in which the update takes it, as the
+section on channel control below gives.
+
 Every counter is read only, so only its own unit changes it. A read in the
 cycle of a change returns the count before it. The following table gives each
 counter with what it does at its limit and what clears it besides a core
