@@ -36,7 +36,7 @@ def level(pin):
     return match.group(1) if match else "top"
 
 
-def judge(rows, paths):
+def judge(rows, paths, corner):
     rows, channels, unannotated = layout.split_rows(rows)
     clocks = []
     sinks = collections.defaultdict(list)
@@ -58,7 +58,7 @@ def judge(rows, paths):
         limit = LIMITS.get(clock)
         pins = sinks.get(clock, [])
         if clock not in clocks or not pins:
-            failures.add(f"{clock}:missing")
+            failures.add(f"{corner}:{clock}:missing")
             lines.append((clock, len(pins), 0, None, None, limit, "FAIL no clock or no sinks"))
             continue
         early = min(pins, key=lambda pin: pin[1])
@@ -68,10 +68,10 @@ def judge(rows, paths):
         macros = sum(1 for pin in pins if pin[0].endswith("/A_CLK"))
         verdict = []
         if limit and insertion > limit[0]:
-            failures.add(f"{clock}:insertion")
+            failures.add(f"{corner}:{clock}:insertion")
             verdict.append("insertion")
         if limit and skew > limit[1]:
-            failures.add(f"{clock}:skew")
+            failures.add(f"{corner}:{clock}:skew")
             verdict.append("skew")
         result = "FAIL " + " and ".join(verdict) if verdict else ("pass" if limit else "reported")
         lines.append((clock, len(pins), macros, insertion, skew, limit, result))
@@ -82,20 +82,11 @@ def judge(rows, paths):
     copies = {place: count for place, count in places.items() if place != "top"}
     problems = layout.check_channels(channels, paths)
     if problems or set(copies) != set(channels) or len(set(copies.values())) > 1:
-        failures.add("channels")
+        failures.add(f"{corner}:channels")
         notes.extend(problems)
         notes.append("core_clk sinks by channel: " + ", ".join(f"{place} {count}" for place, count in sorted(copies.items())))
     notes.append(f"core_clk sinks: {places.get('top', 0)} at the top, "
                  f"{sum(copies.values())} in {len(copies)} channels")
-    for clock in sinks:
-        latest = collections.defaultdict(lambda: (None, -1.0))
-        for pin, arrival in sinks[clock]:
-            if arrival > latest[level(pin)][1]:
-                latest[level(pin)] = (pin, arrival)
-        if len(latest) > 1:
-            early = {place: min(arrival for pin, arrival in sinks[clock] if level(pin) == place) for place in latest}
-            for place in sorted(latest):
-                notes.append(f"{clock} at {place}: {early[place]:.3f} to {latest[place][1]:.3f} ns")
 
     counts = collections.Counter(pin for pins in sinks.values() for pin, _ in pins)
     unclocked = [pin for pin in registers if pin not in counts]
@@ -103,40 +94,84 @@ def judge(rows, paths):
     for place in ("top", "channel"):
         found = [pin for pin in unclocked if (level(pin) == "top") == (place == "top")]
         if found:
-            failures.add(f"unclocked:{place}")
+            failures.add(f"{corner}:unclocked:{place}")
             notes.append(f"{len(found)} register clock pins at the {place} reached by no clock, first {found[:3]}")
     if shared:
-        failures.add("shared")
+        failures.add(f"{corner}:shared")
         notes.append(f"{len(shared)} register clock pins reached by more than one clock, first {shared[:3]}")
     if unannotated:
-        failures.add("annotation")
+        failures.add(f"{corner}:annotation")
         notes.append(f"{len(unannotated)} loaded nets without parasitics, first {unannotated[:3]}")
     if not registers:
         raise layout.MeasureError("no register clock pins listed")
-    return lines, failures, notes
+    return lines, failures, notes, spread(sinks.get("core_clk", []))
 
 
-def report(lines, failures, notes, path):
-    text = [f"{'Clock':<9} {'Sinks':>6} {'Macros':>6} {'Insertion (ns)':>15} {'Limit':>6} {'Skew (ns)':>10} {'Limit':>6}  Result"]
+def spread(pins):
+    """Earliest, mean and latest core_clk arrival at each channel copy and at the top's own sinks."""
+    arrivals = collections.defaultdict(list)
+    for pin, arrival in pins:
+        arrivals[level(pin)].append(arrival)
+    return [(place, len(values), min(values), sum(values) / len(values), max(values))
+            for place, values in sorted(arrivals.items(), key=lambda item: (item[0] == "top", item[0]))]
+
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+def corner_report(corner, lines, notes, places):
+    text = [f"{corner.capitalize()} corner", "",
+            f"{'Clock':<9} {'Sinks':>6} {'Macros':>6} {'Insertion (ns)':>15} {'Limit':>6} {'Skew (ns)':>10} {'Limit':>6}  Result"]
     for clock, count, macros, insertion, skew, limit, result in lines:
         measured = f"{insertion:>15.3f} {limit[0] if limit else '':>6} {skew:>10.3f} {limit[1] if limit else '':>6}" \
             if insertion is not None else f"{'':>15} {'':>6} {'':>10} {'':>6}"
         text.append(f"{clock:<9} {count:>6} {macros:>6} {measured}  {result}")
+    text.append("")
+    text.append(f"core_clk arrival at each channel and at the top's own sinks, {corner} corner (ns)")
+    text.append(f"{'Sinks of':<24} {'Count':>6} {'Earliest':>9} {'Mean':>9} {'Latest':>9} {'Spread':>9}")
+    for place, count, early, mean, late in places:
+        text.append(f"{place:<24} {count:>6} {early:>9.3f} {mean:>9.3f} {late:>9.3f} {late - early:>9.3f}")
+    channels = [row for row in places if row[0] != "top"]
+    if channels:
+        means = [row[3] for row in channels]
+        text.append(f"{'channel means':<24} {'':>6} {min(means):>9.3f} {sum(means) / len(means):>9.3f} "
+                    f"{max(means):>9.3f} {max(means) - min(means):>9.3f}")
+    text.append("")
     text.extend(notes)
+    text.append("")
+    return text
+
+
+def figures(corner, lines, places):
+    text = []
     for clock, _, _, insertion, skew, _, _ in lines:
         if insertion is not None:
-            text.append(f"FIGURE clock_insertion_{clock}_ns {insertion:.3f}")
-            text.append(f"FIGURE clock_skew_{clock}_ns {skew:.3f}")
+            text.append(f"FIGURE clock_insertion_{clock}_{corner}_ns {insertion:.3f}")
+            text.append(f"FIGURE clock_skew_{clock}_{corner}_ns {skew:.3f}")
+    spreads = [late - early for place, _, early, _, late in places if place != "top"]
+    if spreads:
+        text.append(f"FIGURE clock_channel_spread_{corner}_ns {max(spreads):.3f}")
+    return text
+
+
+def run(args, corners, paths_of, out):
+    """One timer session for each corner, each with that corner's libraries and parasitics."""
+    text = []
+    tail = []
+    failures = set()
+    for corner in corners:
+        paths = paths_of(corner)
+        rows = layout.measure(SCRIPT, args, paths, os.path.join(out, f"clock_sinks_{corner}.tsv"), corner)
+        lines, found, notes, places = judge(rows, paths, corner)
+        notes = [f"{key:<16} {value}" for key, value in sorted(paths.items()) if value] + notes
+        text += corner_report(corner, lines, notes, places)
+        tail += figures(corner, lines, places)
+        failures |= found
+    text += tail
     text.append("CLOCK TREE " + ("PASS" if not failures else "FAIL " + " ".join(sorted(failures))))
-    open(path, "w").write("\n".join(text) + "\n")
+    open(os.path.join(out, "clock_tree.txt"), "w").write("\n".join(text) + "\n")
     print("\n".join(text))
-
-
-def run(args, paths, out):
-    rows = layout.measure(SCRIPT, args, paths, os.path.join(out, "clock_sinks.tsv"))
-    lines, failures, notes = judge(rows, paths)
-    notes = [f"{key:<16} {value}" for key, value in sorted(paths.items()) if value] + notes
-    report(lines, failures, notes, os.path.join(out, "clock_tree.txt"))
     return failures
 
 
@@ -147,22 +182,33 @@ def run(args, paths, out):
 def main():
     parser = argparse.ArgumentParser()
     layout.add_arguments(parser, "clock_tree")
+    parser.add_argument("--corners", default="slow,fast")
     args = parser.parse_args()
 
     try:
         os.chdir(layout.ROOT)
-        paths = layout.inputs(args)
-        failures = run(args, paths, args.out)
+        corners = args.corners.split(",")
+        for corner in corners:
+            if corner not in layout.CORNERS:
+                raise layout.MeasureError(f"unknown corner {corner}")
+        clean_paths = {corner: layout.inputs(args, corner) for corner in corners}
+        failures = run(args, corners, lambda corner: dict(clean_paths[corner]), args.out)
         if not args.faults:
             sys.exit(1 if failures else 0)
 
+        # Faults are planted at each corner that one of them names, in one copy per corner.
         faults = json.load(open(args.faults))
-        planted_out = os.path.join(args.out, "planted")
-        os.makedirs(planted_out, exist_ok=True)
-        planted = run(args, layout.plant(faults, paths, planted_out), planted_out)
+        planted = set()
+        for corner in sorted({fault.get("corner", "slow") for fault in faults}):
+            folder = os.path.join(args.out, f"planted_{corner}")
+            os.makedirs(folder, exist_ok=True)
+            mine = [fault for fault in faults if fault.get("corner", "slow") == corner]
+            copy = layout.plant(mine, clean_paths.get(corner) or layout.inputs(args, corner), folder)
+            planted |= run(args, [corner], lambda _: dict(copy), folder)
         sys.exit(0 if layout.check_faults(faults, failures, planted) else 1)
     except (layout.MeasureError, OSError, ValueError) as error:
         layout.fail("CLOCK TREE", str(error))
+
 
 if __name__ == "__main__":
     main()
