@@ -61,9 +61,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/grid_check.tcl
 # Placement
 # ------------------------------------------------------------------------------
 
+# The floorplan script sets PLACE_DENSITY from the rows that the SRAM leaves.
 # The stock pin placer runs again before global placement, so the windows are
 # laid again after it.
-export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_IO_PLACEMENT_TCL  = $(CHANNEL_DIR)/pins.tcl
@@ -79,12 +79,14 @@ export CHANNEL_STATUS         = $(CHANNEL_BUILD)/STATUS.txt
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The leaves drive at most 8 pins, the library's fanout limit, and the skew
-# bound keeps the builder from spending skew on timing. The builder is held
-# to buffers, because it once put an inverter straight after a clock gate.
-export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 8 -max_skew 0.3 \
-                                -repair_clock_nets \
-                                -buf_list "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16"
+# The leaves drive at most 8 pins, the library's fanout limit. A sg13g2_buf_16
+# at the root shortened the tree by about 0.14 ns. The builder is held to
+# buffers, because it once put an inverter straight after a clock gate. Its
+# own bound on skew comes from the tool's make include.
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets \
+                                -root_buf sg13g2_buf_16 \
+                                -buf_list "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
+                                $(CTS_BUILDER_ARGS)
 export HOLD_SLACK_MARGIN      = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(CHANNEL_DIR)/post_cts.tcl

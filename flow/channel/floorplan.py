@@ -25,16 +25,26 @@ ROW_HEIGHT = 3.78
 DIE_MARGIN_X = 5.28
 DIE_MARGIN_Y = 7.56
 HALO = 20.0
-UTILIZATION = 0.62
 
-# Width to height of the channel. Four channels side by side, and two rows of
-# them over the 450 um centre band, give the top its 2:1 outline.
-ASPECT = 1.25
+# Cells and SRAM over the core after routing. The top's outline goal of
+# 9.36 mm2 leaves each channel a slot of about 1,035 x 849 um, which holds the
+# channel's routed contents at about 70% and not at the specification's 62%.
+DENSITY = 0.70
+
+# Width to height of that slot's core (1,024.4 x 833.9 um inside the die
+# margins), so that four channels, the pin window and the gaps span the top's
+# width and two rows with the centre band its height.
+ASPECT = 1.23
 
 # Clock tree, port buffers and repair add this share to the scan netlist's
-# area without the synthesis buffers. The flat block of release 1.1 grew by
-# 11.1% (run 05) and 11.35% (run 07) from the scan netlist to routing.
-GROWTH = 0.115
+# area without the synthesis buffers. The channel grew by 10.8% from its scan
+# netlist (404,797 um2) to routing (448,393 um2) with the tree of run 14,
+# whose tighter skew costs about 4,000 um2 of clock buffers.
+GROWTH = 0.108
+
+# Global placement aims this far above the placed cells' share of the rows
+# outside the SRAM keep-out, which leaves room for the tree and repair.
+PLACE_MARGIN = 0.07
 
 SCAN_TWIN = {
     "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
@@ -176,7 +186,7 @@ def main():
     scan_netlist_area = sizes["area"] + sizes["scan_area"]
     growth_area = scan_netlist_area * GROWTH
     cell_area = scan_netlist_area + growth_area
-    core_area = (cell_area + sram_area) / UTILIZATION
+    core_area = (cell_area + sram_area) / DENSITY
 
     # --------------------------------------------------------------------------
     # Outline
@@ -196,6 +206,9 @@ def main():
     sram = {"master": HISTORY, "x": sram_x, "y": sram_y, "orient": "R0", "width": sram_w, "height": sram_h}
     halo_box = [round(max(sram_x - HALO, core[0]), 3), round(max(sram_y - HALO, core[1]), 3),
                 round(min(sram_x + sram_w + HALO, core[2]), 3), core[3]]
+    free_area = core_w * core_h - (halo_box[2] - halo_box[0]) * (halo_box[3] - halo_box[1])
+    free_share = scan_netlist_area / free_area
+    place_density = math.ceil((free_share + PLACE_MARGIN) * 100 - 1e-9) / 100
 
     # --------------------------------------------------------------------------
     # Pin windows along the south edge
@@ -245,10 +258,11 @@ def main():
             "cells": sizes["cells"], "flops": sizes["flops"], "clock_gates": sizes["clock_gates"],
             "synthesis_buffers": sizes["buffers"], "synth_area_um2": round(sizes["area"]),
             "scan_area_um2": round(sizes["scan_area"]), "growth": GROWTH, "growth_area_um2": round(growth_area),
-            "cell_area_um2": round(cell_area), "sram_area_um2": round(sram_area), "utilization": UTILIZATION,
+            "cell_area_um2": round(cell_area), "sram_area_um2": round(sram_area), "density": DENSITY,
             "core_area_um2": round(core_w * core_h), "aspect": ASPECT,
             "placed_utilization": round((scan_netlist_area + sram_area) / (core_w * core_h), 4),
             "final_utilization": round((cell_area + sram_area) / (core_w * core_h), 4),
+            "free_area_um2": round(free_area), "place_density": place_density,
         },
     }
 
@@ -270,7 +284,8 @@ def main():
     write_if_changed(os.path.join(args.out, "floorplan.mk"),
                      f"export DIE_AREA  = {' '.join(f'{v:.3f}' for v in die)}\n"
                      f"export CORE_AREA = {' '.join(f'{v:.3f}' for v in core)}\n"
-                     f"export CHANNEL_STRAP_OFFSET = {strap_offset:.3f}\n")
+                     f"export CHANNEL_STRAP_OFFSET = {strap_offset:.3f}\n"
+                     f"export PLACE_DENSITY = {place_density:.2f}\n")
 
     # --------------------------------------------------------------------------
     # Derivation table
@@ -286,11 +301,15 @@ def main():
         f"{'Clock tree, port buffers, repair':<44}{growth_area:>16,.0f}  um2, {GROWTH:.1%} of the scan netlist",
         f"{'Cell area, expected after routing':<44}{cell_area:>16,.0f}  um2",
         f"{'History SRAM':<44}{sram_area:>16,.0f}  um2, {sram_w} x {sram_h} um",
-        f"{'Core area at {:.0%}'.format(UTILIZATION):<44}{core_area:>16,.0f}  um2",
-        f"{'Core, width x height':<44}{f'{core_w:.2f} x {core_h:.2f}':>16}  um, {ASPECT}:1, rows of {ROW_HEIGHT} um",
+        f"{'Core area at {:.0%}'.format(DENSITY):<44}{core_area:>16,.0f}  um2, density of the top's channel slot",
+        f"{'Core width':<44}{core_w:>16.2f}  um, from the area at {ASPECT}:1, at least SRAM and halos "
+        f"({sram_w + 2 * HALO:.2f} um)",
+        f"{'Core height':<44}{core_h:>16.2f}  um, area over width, whole rows of {ROW_HEIGHT} um",
         f"{'Die, width x height':<44}{f'{die[2]:.2f} x {die[3]:.2f}':>16}  um, margins {DIE_MARGIN_X} and {DIE_MARGIN_Y} um",
         f"{'Utilization at placement':<44}{plan['sizing']['placed_utilization']:>16.1%}  scan netlist and SRAM",
         f"{'Utilization expected after routing':<44}{plan['sizing']['final_utilization']:>16.1%}  cells and SRAM",
+        f"{'Rows outside the SRAM keep-out':<44}{free_area:>16,.0f}  um2, scan netlist at {free_share:.1%}",
+        f"{'Placement density':<44}{place_density:>16.2f}  {PLACE_MARGIN:.0%} above the scan netlist's share",
         f"{'SRAM place, R0':<44}{f'{sram_x:.2f}, {sram_y:.2f}':>16}  um, north edge, pins south",
         f"{'Pins on the south edge':<44}{len(ports):>16}  {PIN_LAYER}",
     ]
