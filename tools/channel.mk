@@ -21,6 +21,11 @@ CHANNEL_VIEW_DIR  = $(CHANNEL_BUILD)/views
 CHANNEL_STAMPS    = $(CHANNEL_BUILD)/stamps
 CHANNEL_SDC_FILES = $(wildcard constraints/puku_channel_*.sdc)
 
+# The tree builder spends skew on timing unless -max_skew bounds it, and at
+# 0.3 ns it clocked the SRAM 0.25 ns before the flops. At 0.10 ns the flops
+# and the SRAM clock pin lie within about 0.15 ns at the slow corner.
+CHANNEL_CTS_BOUNDS ?= -max_skew 0.10
+
 # The netlist and SDC are handed over as the flow's own synthesis results, so
 # that make takes them as done and starts at the floorplan.
 CHANNEL_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -29,11 +34,12 @@ CHANNEL_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
                CHANNEL_BUILD=$(abspath $(CHANNEL_BUILD)) \
                SDC_FILE=$(abspath $(CHANNEL_SDC)) \
                OPENROAD_EXE=$(LAYOUT_TOOL) \
+               CTS_BUILDER_ARGS="$(CHANNEL_CTS_BOUNDS)" \
                NUM_CORES=$(CHANNEL_THREADS) \
                -o $(CHANNEL_RESULTS)/1_2_yosys.v -o $(CHANNEL_RESULTS)/1_2_yosys.sdc
 
-.PHONY: channel-synth channel-floorplan channel-place channel-cts channel-route channel-final channel-views \
-        channel-clean
+.PHONY: channel-synth channel-floorplan channel-place channel-cts channel-grt channel-route channel-final \
+        channel-views channel-clean
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -50,7 +56,7 @@ CHANNEL_PDN_INPUTS       = flow/channel/pdn.tcl flow/grid_check.tcl
 CHANNEL_PINS_INPUTS      = flow/channel/pins.tcl
 CHANNEL_PLACE_INPUTS     = flow/channel/scan_stitch.tcl flow/channel/scan_enable_tree.tcl \
                            flow/channel/report_placed.tcl flow/channel/stage_report.tcl
-CHANNEL_CTS_INPUTS       = flow/channel/post_cts.tcl flow/channel/stage_report.tcl
+CHANNEL_CTS_INPUTS       = flow/channel/post_cts.tcl flow/channel/stage_report.tcl tools/channel.mk
 CHANNEL_ROUTE_INPUTS     = flow/channel/route_layers.tcl flow/channel/post_grt.tcl flow/channel/stage_report.tcl
 CHANNEL_FINAL_INPUTS     = flow/channel/post_final.tcl flow/channel/stage_report.tcl
 
@@ -115,6 +121,16 @@ channel-place: channel-floorplan
 channel-cts: channel-place
 	$(CHANNEL_ORFS) cts
 
+# Global route alone, with setup and hold of each mode on its wires, to judge
+# a floorplan before detailed routing
+channel-grt: channel-cts
+	$(CHANNEL_ORFS) $(CHANNEL_RESULTS)/5_1_grt.odb
+	for mode in func shift; do \
+	  $(CHANNEL_ORFS) CHANNEL_MODE=$$mode RUN_SCRIPT=$(abspath flow/channel/grt_modes.tcl) RUN_LOG_NAME_STEM=grt_$$mode \
+	    run > $(CHANNEL_BUILD)/grt_$$mode.log 2>&1 || (tail -20 $(CHANNEL_BUILD)/grt_$$mode.log; false); \
+	done
+	cat $(CHANNEL_BUILD)/reports/grt_func.txt $(CHANNEL_BUILD)/reports/grt_shift.txt
+
 channel-route: channel-cts
 	$(CHANNEL_ORFS) route
 
@@ -153,17 +169,29 @@ $(CHANNEL_VIEW_DIR)/puku_channel.lef: $(CHANNEL_VIEW_WORK)/puku_channel.raw.lef 
 $(CHANNEL_VIEW_WORK)/puku_channel_model.sdc: $(CHANNEL_SDC_FILES) flow/channel/views_sdc.py
 	python3 flow/channel/views_sdc.py --sdc $(CHANNEL_SDC) --out $@
 
-# One session for each corner, each with only that corner's libraries.
+# One extraction of the routed layout with the kit's nominal rules, and a
+# copy of it for each corner
+CHANNEL_SPEFS = $(foreach corner,slow typ fast,$(CHANNEL_ROUTED)/puku_channel_$(corner).spef)
+
+$(CHANNEL_SPEFS) &: flow/channel/views_extract.tcl $(CHANNEL_VIEW_LOAD)
+	mkdir -p $(CHANNEL_VIEW_WORK) $(CHANNEL_ROUTED)
+	VIEWS_NOMINAL_SPEF=$(abspath $(CHANNEL_VIEW_WORK)/puku_channel_nominal.spef) \
+	  VIEWS_SPEF_DIR=$(abspath $(CHANNEL_ROUTED)) \
+	  $(CHANNEL_VIEW_RUN) flow/channel/views_extract.tcl > $(CHANNEL_VIEW_WORK)/extract.log 2>&1 \
+	  || (tail -20 $(CHANNEL_VIEW_WORK)/extract.log; false)
+
+# One session for each corner, each with only that corner's libraries and
+# parasitics.
 $(CHANNEL_VIEW_LIBS): $(CHANNEL_VIEW_DIR)/puku_channel_%.lib: $(CHANNEL_VIEW_WORK)/puku_channel_model.sdc \
-  flow/channel/views_model.tcl $(CHANNEL_VIEW_LOAD) $(CHANNEL_ROUTED)/puku_channel.spef
-	VIEWS_CORNER=$* VIEWS_MODEL_SDC=$(abspath $<) VIEWS_SPEF=$(abspath $(CHANNEL_ROUTED)/puku_channel.spef) \
+  flow/channel/views_model.tcl $(CHANNEL_VIEW_LOAD) $(CHANNEL_ROUTED)/puku_channel_%.spef
+	VIEWS_CORNER=$* VIEWS_MODEL_SDC=$(abspath $<) VIEWS_SPEF=$(abspath $(CHANNEL_ROUTED)/puku_channel_$*.spef) \
 	  VIEWS_LIBERTY=$(abspath $@) VIEWS_INSERTION=$(abspath $(CHANNEL_VIEW_WORK)/insertion_$*.txt) \
 	  $(CHANNEL_VIEW_RUN) flow/channel/views_model.tcl \
 	  > $(CHANNEL_VIEW_WORK)/model_$*.log 2>&1 || (tail -20 $(CHANNEL_VIEW_WORK)/model_$*.log; false)
 	grep -E "WARNING|ERROR" $(CHANNEL_VIEW_WORK)/model_$*.log || true
 
 # The clock insertion that each view was written with, for the top's tree
-channel-views: $(CHANNEL_VIEW_DIR)/puku_channel.lef $(CHANNEL_VIEW_LIBS)
+channel-views: $(CHANNEL_VIEW_DIR)/puku_channel.lef $(CHANNEL_VIEW_LIBS) $(CHANNEL_SPEFS)
 	mkdir -p $(CHANNEL_BUILD)/reports
 	cat $(foreach corner,slow typ fast,$(CHANNEL_VIEW_WORK)/insertion_$(corner).txt) > $(CHANNEL_BUILD)/reports/clock_insertion.txt
 	cat $(CHANNEL_BUILD)/reports/clock_insertion.txt
