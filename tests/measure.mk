@@ -12,7 +12,8 @@ TOP_CHAINS      ?= build/flow/reports/scan_chains.txt
 CHANNEL_CHAINS  ?= build/channel/reports/scan_chains.txt
 
 # Sign-off folders of each level whose parasitics/CORNER.spef replace the
-# routed SPEF at that corner; empty takes the routed SPEF at every corner.
+# routed SPEF at that corner. Empty takes the flow's own SPEF of the corner
+# beside the routed one (puku_channel_slow.spef), or else the routed SPEF.
 TOP_PARASITICS     ?=
 CHANNEL_PARASITICS ?=
 

@@ -47,9 +47,11 @@ def add_arguments(parser, out, corner="slow"):
 # ------------------------------------------------------------------------------
 
 def corner_spef(routed, folder, corner):
-    """Sign-off's extraction of the corner where a folder is given, else the flow's."""
+    """Sign-off's extraction of the corner where a folder is given, else the flow's own
+    extraction of that corner beside the routed SPEF, else the routed SPEF."""
     if not folder:
-        return routed
+        beside = f"{os.path.splitext(routed)[0]}_{corner}.spef"
+        return beside if os.path.isfile(beside) else routed
     found = glob.glob(os.path.join(folder, "parasitics", CORNERS[corner][1].split("_")[0] + "_*.spef"))
     if len(found) != 1:
         raise MeasureError(f"{folder}/parasitics holds {len(found)} SPEF files of the {corner} corner")
