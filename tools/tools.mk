@@ -42,7 +42,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
        CHANNEL_REPORTS=$(abspath $(CHANNEL_REPORTS)) \
        -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final flow-clean channel-standin
+.PHONY: synth floorplan place cts grt route final flow-clean channel-standin
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -50,8 +50,14 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 # Views of a channel for the top to start on before the channel's own flow
 # has written them (make channel-standin CHANNEL_VIEWS=build/flow/standin).
+# With STANDIN_OUTLINE (width and height in um) the published views are
+# resized to that outline, pins and timing kept.
+STANDIN_OUTLINE ?=
+STANDIN_FROM    ?= build/channel/views
+
 channel-standin:
-	python3 flow/standin.py --out $(STANDIN_DIR)
+	python3 flow/standin.py --out $(STANDIN_DIR) \
+	  $(if $(STANDIN_OUTLINE),--outline $(STANDIN_OUTLINE) --from-views $(STANDIN_FROM))
 
 $(SYNTH_DIR)/files.txt: design.json flow/rtl_files.py
 	mkdir -p $(SYNTH_DIR)
@@ -102,6 +108,10 @@ place: floorplan
 
 cts: place
 	$(ORFS) cts
+
+# Global routing alone, where floorplans are judged
+grt: cts
+	$(ORFS) grt
 
 route: cts
 	$(ORFS) route
