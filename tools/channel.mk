@@ -22,9 +22,9 @@ CHANNEL_STAMPS    = $(CHANNEL_BUILD)/stamps
 CHANNEL_SDC_FILES = $(wildcard constraints/puku_channel_*.sdc)
 
 # The tree builder spends skew on timing unless -max_skew bounds it, and at
-# 0.3 ns it clocked the SRAM 0.25 ns before the flops. At 0.10 ns the flops
-# and the SRAM clock pin lie within about 0.15 ns at the slow corner.
-CHANNEL_CTS_BOUNDS ?= -max_skew 0.10
+# 0.3 ns it clocked the SRAM 0.22 ns before the flops. At 0.08 ns the flops
+# and the SRAM clock pin lie within 0.13 ns at the slow corner after routing.
+CHANNEL_CTS_BOUNDS ?= -max_skew 0.08
 
 # The netlist and SDC are handed over as the flow's own synthesis results, so
 # that make takes them as done and starts at the floorplan.
