@@ -32,32 +32,3 @@ if {![llength $clock_pins]} {
 # is cut back to the supply straps afterwards, so that the chip's vias from
 # TopMetal2 land on pins and not inside an obstruction.
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_RAW_LEF)
-
-# ------------------------------------------------------------------------------
-# Netlists
-# ------------------------------------------------------------------------------
-
-# Fill cells have no signal pin and stay out of both netlists.
-set physical {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  set name [$master getName]
-  if {[dict exists $physical $name] || [info exists signal($name)]} {
-    continue
-  }
-  set signals 0
-  foreach term [$master getMTerms] {
-    if {[$term getSigType] ni {POWER GROUND}} {
-      incr signals
-    }
-  }
-  if {$signals} {
-    set signal($name) 1
-  } else {
-    dict set physical $name 1
-  }
-}
-puts "physical cells left out of the netlists: [lsort [dict keys $physical]]"
-
-write_verilog -remove_cells [dict keys $physical] $::env(VIEWS_NETLIST)
-write_verilog -include_pwr_gnd -remove_cells [dict keys $physical] $::env(VIEWS_PG_NETLIST)

@@ -14,7 +14,9 @@ define_corners slow typ fast
 foreach corner {slow typ fast} {
   read_corner_libraries $corner $corner
 }
-read_spef $source/puku_rng.spef
+foreach corner {slow typ fast} {
+  read_spef -corner $corner $::env(VIEWS_SPEF_DIR)/$::env(VIEWS_CELL)_$corner.spef
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_MODE_SDC)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# views_gds.py  Merged GDS of the block, SRAM content checked
+# views_gds.py  Merged GDS of one level, contents checked
 # ==============================================================================
 
 import argparse
@@ -13,10 +13,11 @@ import sys
 import klayout.db as db
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
-SRAM_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
+SRAM_DIR = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram")
 
-# An SRAM drawn in full has transistors, which an abstract or an empty stub lacks.
+# A cell drawn in full has transistors, which an abstract or an empty stub lacks.
 DEVICE_LAYERS = ("Activ", "GatPoly")
+EPSILON = 0.0005
 
 
 def layer_numbers(names):
@@ -31,9 +32,9 @@ def layer_numbers(names):
     return numbers
 
 
-def lef_sizes():
+def sram_sizes():
     sizes = {}
-    for path in glob.glob(os.path.join(SRAM_LEF, "*.lef")):
+    for path in glob.glob(os.path.join(SRAM_DIR, "lef", "*.lef")):
         name = None
         for line in open(path):
             words = line.split()
@@ -43,6 +44,47 @@ def lef_sizes():
                 sizes[name] = (float(words[1]), float(words[3]))
     return sizes
 
+
+def kit_empty_cells(masters):
+    """Cells that the kit's own SRAM layouts hold without any shape."""
+    empty = set()
+    for master in masters:
+        layout = db.Layout()
+        layout.read(os.path.join(SRAM_DIR, "gds", f"{master}.gds"))
+        empty.update(cell.name for cell in layout.each_cell() if cell.bbox().empty())
+    return empty
+
+
+def def_contents(path):
+    """Die size and the count of each placed master of a DEF."""
+    counts = {}
+    size = None
+    dbu = None
+    in_components = False
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                dbu = float(words[3])
+            elif words[0] == "DIEAREA":
+                x0, y0, x1, y1 = (float(words[index]) / dbu for index in (2, 3, 6, 7))
+                size = (x1 - x0, y1 - y0)
+            elif words[0] == "COMPONENTS":
+                in_components = True
+            elif in_components and words[0] == "-":
+                counts[words[2]] = counts.get(words[2], 0) + 1
+            elif in_components and words[:2] == ["END", "COMPONENTS"]:
+                break
+    if size is None or not counts:
+        raise ValueError(f"{path} has no DIEAREA or no COMPONENTS")
+    return size, counts
+
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
 
 def shape_count(layout, cell, layer_number):
     total = 0
@@ -55,48 +97,93 @@ def shape_count(layout, cell, layer_number):
     return total
 
 
-def check(path, top_name):
-    layout = db.Layout()
-    layout.read(path)
-    tops = [cell.name for cell in layout.top_cells()]
+def instance_counts(layout, cell, memo):
+    """Instances of every cell below this one, through every level."""
+    if cell.cell_index() in memo:
+        return memo[cell.cell_index()]
+    counts = {}
+    for instance in cell.each_inst():
+        child = instance.cell
+        copies = instance.size()
+        counts[child.name] = counts.get(child.name, 0) + copies
+        for name, number in instance_counts(layout, child, memo).items():
+            counts[name] = counts.get(name, 0) + copies * number
+    memo[cell.cell_index()] = counts
+    return counts
+
+
+def check(layout, top_name, level_def, blocks):
     problems = []
+    tops = [cell.name for cell in layout.top_cells()]
     if tops != [top_name]:
-        problems.append(f"top cells {tops}, expected {top_name} alone")
-        return problems
+        return [f"top cells {tops}, expected {top_name} alone"]
     top = layout.cell(top_name)
 
-    placed = {}
-    for instance in top.each_inst():
-        name = instance.cell.name
-        placed[name] = placed.get(name, 0) + instance.size()
-    sizes = lef_sizes()
-    srams = sorted(name for name in placed if name in sizes)
-    if not srams:
-        problems.append("no SRAM cell is placed in the top cell")
+    # Expected contents: the level's own placement, with each block's inside it
+    die, wanted = def_contents(level_def)
+    block_sizes = {}
+    for name, block_def in blocks.items():
+        block_sizes[name], inside = def_contents(block_def)
+        for master, count in inside.items():
+            wanted[master] = wanted.get(master, 0) + wanted.get(name, 0) * count
+
+    box = top.dbbox()
+    ok = abs(box.left) < EPSILON and abs(box.bottom) < EPSILON and \
+        abs(box.right - die[0]) < EPSILON and abs(box.top - die[1]) < EPSILON
+    print(f"{'pass' if ok else 'FAIL'}  {top_name}: box {box}, die 0 0 {die[0]:.3f} {die[1]:.3f}")
+    if not ok:
+        problems.append(f"{top_name} box differs from the die")
+
+    placed = instance_counts(layout, top, {})
+    missing = sorted(master for master in wanted if layout.cell(master) is None)
+    if missing:
+        problems.append(f"{len(missing)} placed masters have no cell: {' '.join(missing[:4])}")
+
+    # SRAMs and hardened blocks must be drawn in full and counted as placed
+    sizes = dict(sram_sizes(), **block_sizes)
     layers = layer_numbers(DEVICE_LAYERS)
-    for name in srams:
+    for name in sorted(master for master in wanted if master in sizes):
         cell = layout.cell(name)
-        box = cell.dbbox()
+        if cell is None:
+            continue
+        cell_box = cell.dbbox()
         width, height = sizes[name]
         counts = {layer: shape_count(layout, cell, number) for layer, number in layers.items()}
-        covers = box.left <= 0.0005 and box.bottom <= 0.0005 and box.right >= width - 0.0005 and box.top >= height - 0.0005
-        verdict = "pass" if covers and all(counts.values()) else "FAIL"
-        print(f"{verdict}  {name}: {placed[name]} placed, box {box}, "
+        covers = cell_box.left <= EPSILON and cell_box.bottom <= EPSILON and \
+            cell_box.right >= width - EPSILON and cell_box.top >= height - EPSILON
+        ok = covers and all(counts.values()) and placed.get(name, 0) == wanted[name]
+        print(f"{'pass' if ok else 'FAIL'}  {name}: {placed.get(name, 0)} of {wanted[name]} placed, box {cell_box}, "
               + ", ".join(f"{count} {layer} shapes" for layer, count in counts.items()))
-        if verdict != "pass":
-            problems.append(f"{name} is empty or smaller than its LEF view")
+        if not ok:
+            problems.append(f"{name} is empty, smaller than its view or placed {placed.get(name, 0)} times")
+
+    # Every cell holds shapes, but those that the kit's SRAM layouts leave empty
+    srams = [name for name in wanted if name in sram_sizes()]
+    allowed = kit_empty_cells(srams)
+    ghosts = sorted(cell.name for cell in layout.each_cell() if cell.is_ghost_cell())
+    empty = sorted(cell.name for cell in layout.each_cell() if cell.bbox().empty() and cell.name not in allowed)
+    print(f"{'pass' if not ghosts and not empty else 'FAIL'}  {layout.cells()} cells, {len(ghosts)} unresolved, "
+          f"{len(empty)} empty beyond the {len(allowed)} that the kit's SRAM layouts leave empty")
+    if ghosts or empty:
+        problems.append(f"unresolved or empty cells: {' '.join((ghosts + empty)[:4])}")
     return problems
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True, help="merged GDS of the flow")
-    parser.add_argument("--top", default="puku_rng")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--def", dest="level_def", required=True, help="routed DEF of the same level")
+    parser.add_argument("--block", action="append", default=[], metavar="CELL=DEF",
+                        help="routed DEF of a hardened block that the level places")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
-        problems = check(args.gds, args.top)
+        blocks = dict(item.split("=", 1) for item in args.block)
+        layout = db.Layout()
+        layout.read(args.gds)
+        problems = check(layout, args.top, args.level_def, blocks)
     except (OSError, RuntimeError, ValueError) as error:
         problems = [str(error)]
     for problem in problems:

@@ -4,6 +4,8 @@
 
 source [file join [file dirname [info script]] views_load.tcl]
 
+# Only this corner is loaded, because with several loaded the model takes the
+# slow corner's clock-to-output into the fast one.
 set corner $::env(VIEWS_CORNER)
 read_corner_libraries $corner
 
@@ -11,7 +13,7 @@ read_corner_libraries $corner
 # timed wrongly. They carry no port driving cell, since the chip's own drivers
 # take its place.
 read_sdc $::env(VIEWS_MODEL_SDC)
-read_spef $source/puku_rng.spef
+read_spef $::env(VIEWS_SPEF_DIR)/puku_rng_$corner.spef
 
 report_checks -path_delay max -group_path_count 1 -digits 3
 report_checks -path_delay min -group_path_count 1 -digits 3
