@@ -40,17 +40,26 @@ SAMPLES = (("in_word[0]", "setup"), ("reg_addr[3]", "hold"), ("scan_in[0]", "set
 PESSIMISTIC = {"setup": max, "hold": max, "late": max, "early": min}
 
 
-def view_paths(views, routed):
+def view_paths(args):
+    """The channel's views and the layout they are compared with. Delivered
+    views (a folder with lef/, lib/, spef/ and sdc/) bring their own netlist,
+    parasitics of each corner and constraint copies."""
+    delivered = os.path.isdir(os.path.join(args.views, "lib"))
+    models = os.path.join(args.views, "lib") if delivered else args.views
     paths = {
-        "lef": os.path.join(views, f"{CELL}.lef"),
-        "netlist": os.path.join(routed, f"{CELL}.v"),
-        "spef": os.path.join(routed, f"{CELL}.spef"),
-        "def": os.path.join(routed, f"{CELL}.def"),
+        "lef": os.path.join(args.views, "lef", f"{CELL}.lef") if delivered else os.path.join(args.views, f"{CELL}.lef"),
+        "netlist": os.path.join(args.views, "verilog", f"{CELL}.v") if delivered
+        else os.path.join(args.routed, f"{CELL}.v"),
+        "def": os.path.join(args.routed, f"{CELL}.def"),
     }
     for corner in CORNERS:
-        paths[f"lib:{corner}"] = os.path.join(views, f"{CELL}_{corner}.lib")
+        paths[f"lib:{corner}"] = os.path.join(models, f"{CELL}_{corner}.lib")
+        paths[f"spef:{corner}"] = os.path.join(args.views, "spef", f"{CELL}_{corner}.spef") if delivered \
+            else os.path.join(args.routed, f"{CELL}.spef")
     for mode in MODES:
         paths[f"sdc:{mode}"] = os.path.join("constraints", f"{CELL}_{mode}.sdc")
+        if delivered:
+            paths[f"copy:{mode}"] = os.path.join(args.views, "sdc", f"{CELL}_{mode}.sdc")
     missing = [path for key, path in paths.items() if not key.startswith("lib:") and not os.path.isfile(path)]
     if missing:
         raise CheckError(f"missing inputs: {' '.join(missing)}")
@@ -77,16 +86,20 @@ def start_sessions(paths, out, threads, masters):
             jobs[name] = ("sta", os.path.join(check.HERE, "reference.tcl"), {
                 "CHECK_TOP": CELL,
                 "CHECK_LIBERTY": " ".join(check.corner_libraries(corner, masters)),
-                "CHECK_NETLIST": os.path.abspath(paths["netlist"]), "CHECK_SPEF": os.path.abspath(paths["spef"]),
+                "CHECK_NETLIST": os.path.abspath(paths["netlist"]),
+                "CHECK_SPEF": os.path.abspath(paths[f"spef:{corner}"]),
                 "CHECK_SDC": os.path.abspath(paths[f"sdc:{mode}"]),
                 "CHECK_INPUTS": inputs, "CHECK_OUTPUTS": outputs,
                 "CHECK_ANNOTATION": os.path.join(out, f"annotation_{mode}_{corner}.txt"),
                 "CHECK_TABLE": os.path.join(out, f"{name}.tsv")}, os.path.join(out, f"{name}.log"))
-        jobs[f"sdc_{mode}"] = ("sta", os.path.join(check.HERE, "sdc.tcl"), {
-            "CHECK_TOP": CELL,
-            "CHECK_LIBERTY": " ".join(check.corner_libraries("slow", masters)),
-            "CHECK_NETLIST": os.path.abspath(paths["netlist"]), "CHECK_SDC": os.path.abspath(paths[f"sdc:{mode}"]),
-            "CHECK_WRITTEN": os.path.join(out, f"sdc_{mode}.sdc")}, os.path.join(out, f"sdc_{mode}.log"))
+        for key, name in ((f"sdc:{mode}", f"sdc_{mode}"), (f"copy:{mode}", f"sdc_{mode}_copy")):
+            if key not in paths:
+                continue
+            jobs[name] = ("sta", os.path.join(check.HERE, "sdc.tcl"), {
+                "CHECK_TOP": CELL,
+                "CHECK_LIBERTY": " ".join(check.corner_libraries("slow", masters)),
+                "CHECK_NETLIST": os.path.abspath(paths["netlist"]), "CHECK_SDC": os.path.abspath(paths[key]),
+                "CHECK_WRITTEN": os.path.join(out, f"{name}.sdc")}, os.path.join(out, f"{name}.log"))
     return check.run_all(jobs, threads)
 
 
@@ -295,8 +308,14 @@ def run_checks(paths, out, threads):
     report = Report()
     _, instances = check.read_netlist(paths["netlist"])
     masters = {master for master, _ in instances.values() if master.startswith("RM_IHPSG13_")}
-    start_sessions(paths, out, threads, masters)
+    logs = start_sessions(paths, out, threads, masters)
     references, ports = layout_figures(report, out)
+
+    # Delivered constraint copies read as the project's own constraints do
+    for mode in MODES:
+        if f"copy:{mode}" in paths:
+            check.check_sdc(report, mode, [os.path.join(out, f"sdc_{mode}{origin}.sdc") for origin in ("", "_copy")],
+                            [logs[f"sdc_{mode}{origin}"] for origin in ("", "_copy")])
     surroundings_file = os.path.join(out, "surroundings.sdc")
     merged_surroundings(out, surroundings_file)
 
@@ -359,14 +378,14 @@ def main():
     parser.add_argument("--timer", help="timer that takes OpenROAD's commands, in place of the open tools")
     parser.add_argument("--faults", help="plant these faults in copies; each must be caught")
     args = parser.parse_args()
-    check.TIMER = args.timer
+    check.TIMER = args.timer or None
 
     try:
         os.chdir(check.ROOT)
         if os.path.isdir(args.out):
             shutil.rmtree(args.out)
         os.makedirs(args.out)
-        paths = view_paths(args.views, args.routed)
+        paths = view_paths(args)
         report, clean = run_checks(paths, args.out, args.threads)
         failed = sorted(report.failures)
         if not args.faults:

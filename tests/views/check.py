@@ -29,14 +29,21 @@ CORNERS = {
     "fast": ("sg13g2_stdcell_fast_1p32V_m40C", "fast_1p32V_m55C"),
 }
 MODES = ("func", "shift")
+LEVELS = ("puku_rng", "puku_channel")
 
-# Hardened blocks that the top links by their Liberty views, and where they stand
-BLOCKS = {"puku_channel": os.path.join("build", "channel", "views")}
+# Capacitance of each corner's parasitics against the typical ones. The
+# resistance is the same at every corner.
+CAPACITANCE = {"slow": 1.12, "typ": 1.00, "fast": 0.88}
+
+# Hardened blocks that the top links by their Liberty views, and where they
+# stand. The check of delivered views points it at their own copies.
+BLOCKS = {"puku_channel": os.path.join(ROOT, "build", "channel", "views")}
 
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYER = "TopMetal2"
 DEVICE_LAYERS = ("Activ", "GatPoly")
+ANTENNA_CELL = "sg13g2_antennanp"
 EDGE_REACH = 1.0
 EPSILON = 0.001
 
@@ -85,18 +92,22 @@ def liberty_name(mode, corner):
 
 
 def views_paths(views):
-    paths = {
-        "gds": os.path.join(views, "gds", "puku_rng.gds"),
-        "lef": os.path.join(views, "lef", "puku_rng.lef"),
-        "netlist": os.path.join(views, "verilog", "puku_rng.v"),
-        "pg": os.path.join(views, "verilog", "puku_rng.pg.v"),
-        "spef": os.path.join(views, "spef", "puku_rng.spef"),
-    }
-    for mode in MODES:
-        paths[f"sdc:{mode}"] = os.path.join(views, "sdc", f"puku_rng_{mode}.sdc")
+    paths = {}
+    for level in LEVELS:
+        prefix = "" if level == "puku_rng" else "channel:"
+        paths[prefix + "gds"] = os.path.join(views, "gds", f"{level}.gds")
+        paths[prefix + "lef"] = os.path.join(views, "lef", f"{level}.lef")
+        paths[prefix + "netlist"] = os.path.join(views, "verilog", f"{level}.v")
+        paths[prefix + "pg"] = os.path.join(views, "verilog", f"{level}.pg.v")
+        for corner in CORNERS:
+            paths[f"{prefix}spef:{corner}"] = os.path.join(views, "spef", f"{level}_{corner}.spef")
+        for mode in MODES:
+            paths[f"{prefix}sdc:{mode}"] = os.path.join(views, "sdc", f"{level}_{mode}.sdc")
     for mode in MODES:
         for corner in CORNERS:
             paths[f"lib:{mode}:{corner}"] = os.path.join(views, "lib", liberty_name(mode, corner))
+    for corner in CORNERS:
+        paths[f"channel:lib:{corner}"] = os.path.join(views, "lib", f"puku_channel_{corner}.lib")
     missing = [path for path in paths.values() if not os.path.isfile(path)]
     if missing:
         raise CheckError(f"missing views: {' '.join(missing)}")
@@ -150,7 +161,7 @@ def corner_libraries(corner, masters):
     libraries = [os.path.join(PLATFORM, "lib", f"{cells}.lib")]
     for master in sorted(masters):
         if master in BLOCKS:
-            libraries.append(os.path.join(ROOT, BLOCKS[master], f"{master}_{corner}.lib"))
+            libraries.append(os.path.join(BLOCKS[master], f"{master}_{corner}.lib"))
         else:
             libraries.append(os.path.join(SRAM_DIR, "lib", f"{master}_{macros}.lib"))
     return libraries
@@ -333,36 +344,130 @@ def shape_count(layout, cell, number):
     return total
 
 
-def check_gds(report, layout, size, plan):
+def instance_counts(cell, memo):
+    """Instances of every cell below this one, through every level."""
+    if cell.cell_index() in memo:
+        return memo[cell.cell_index()]
+    counts = {}
+    for instance in cell.each_inst():
+        copies = instance.size()
+        counts[instance.cell.name] = counts.get(instance.cell.name, 0) + copies
+        for name, number in instance_counts(instance.cell, memo).items():
+            counts[name] = counts.get(name, 0) + copies * number
+    memo[cell.cell_index()] = counts
+    return counts
+
+
+def drawing(layout, cell):
+    """Shapes and instances of one cell, comparable between layouts."""
+    items = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        items.extend((f"{info.layer}/{info.datatype}", str(shape)) for shape in cell.shapes(index).each())
+    items.extend((f"instance {instance.cell.name} x{instance.size()}", str(instance.cplx_trans))
+                 for instance in cell.each_inst())
+    return sorted(items)
+
+
+def is_sram(master):
+    """An SRAM macro of the kit, as opposed to a cell inside one."""
+    return os.path.isfile(os.path.join(SRAM_DIR, "gds", f"{master}.gds"))
+
+
+def library_layouts(masters):
+    """The cell library's GDS and each placed SRAM's, as the kit ships them."""
+    files = [os.path.join(PLATFORM, "gds", "sg13g2_stdcell.gds")] + \
+        [os.path.join(SRAM_DIR, "gds", f"{master}.gds") for master in sorted(masters)]
+    layouts = []
+    for path in files:
+        library = db.Layout()
+        library.read(path)
+        layouts.append((os.path.basename(path), library))
+    return layouts
+
+
+def check_libraries(report, label, layout, libraries):
+    """Every library cell is drawn exactly as its library draws it."""
+    differing = []
+    compared = 0
+    for source, library in libraries:
+        for reference in library.each_cell():
+            cell = layout.cell(reference.name)
+            if cell is None:
+                continue
+            compared += 1
+            if drawing(layout, cell) != drawing(library, reference):
+                differing.append(f"{reference.name} ({source})")
+    report.check(compared > 0 and not differing, label,
+                 f"{compared} library cells compared, {len(differing)} drawn otherwise than in their library"
+                 + (f": {', '.join(differing[:3])}" if differing else ""))
+
+
+def check_gds(report, layout, size, plan, channel_layout, channel_size):
     tops = [cell.name for cell in layout.top_cells()]
     report.check(tops == ["puku_rng"], "gds:top", f"top cells {' '.join(tops)}")
-    if "puku_rng" not in tops:
-        for label in ("gds:bbox", "gds:sram", "gds:topmetal2"):
-            report.check(False, label, "no top cell puku_rng")
-        return
     top = layout.cell("puku_rng")
-
+    if top is None:
+        return
     box = top.dbbox()
     width, height = size
     report.check(abs(box.left) < EPSILON and abs(box.bottom) < EPSILON and abs(box.right - width) < EPSILON
                  and abs(box.top - height) < EPSILON, "gds:bbox",
                  f"box {box.left:.2f} {box.bottom:.2f} {box.right:.2f} {box.top:.2f} um, LEF outline 0 0 {width:.2f} {height:.2f}")
 
-    placed = {}
-    for instance in top.each_inst():
-        placed[instance.cell.name] = placed.get(instance.cell.name, 0) + instance.size()
-    layers = layer_numbers(DEVICE_LAYERS + (CHIP_LAYER,))
+    # Channels and the engines' SRAMs as the floorplan places them, and the
+    # history SRAM inside each channel
+    channel_top = channel_layout.cell("puku_channel")
+    inside = instance_counts(channel_top, {}) if channel_top else {}
     wanted = {}
     for macro in plan["macros"]:
         wanted[macro["master"]] = wanted.get(macro["master"], 0) + 1
+    for master, count in inside.items():
+        if is_sram(master):
+            wanted[master] = wanted.get(master, 0) + wanted.get("puku_channel", 0) * count
+    placed = instance_counts(top, {})
+    layers = layer_numbers(DEVICE_LAYERS + (CHIP_LAYER,))
     for master, count in sorted(wanted.items()):
         cell = layout.cell(master)
         counts = {layer: shape_count(layout, cell, layers[layer]) for layer in DEVICE_LAYERS} if cell else {}
-        report.check(cell is not None and placed.get(master) == count and all(counts.values()), "gds:sram",
+        report.check(cell is not None and placed.get(master) == count and all(counts.values()), "gds:macros",
                      f"{master}: {placed.get(master, 0)} of {count} placed, "
                      + ", ".join(f"{value} {layer} shapes" for layer, value in counts.items()))
-    chip = shape_count(layout, top, layers[CHIP_LAYER])
-    report.check(chip == 0, "gds:topmetal2", f"{chip} shapes on {CHIP_LAYER} (GDS layer {layers[CHIP_LAYER]})")
+    srams = [master for master in wanted if is_sram(master)]
+    libraries = library_layouts(srams)
+
+    # No cell is unresolved or empty, but those that the kit's SRAM layouts
+    # leave empty themselves
+    allowed = {cell.name for source, library in libraries for cell in library.each_cell() if cell.bbox().empty()}
+    for name, checked in (("puku_rng", layout), ("puku_channel", channel_layout)):
+        ghosts = sorted(cell.name for cell in checked.each_cell() if cell.is_ghost_cell())
+        empty = sorted(cell.name for cell in checked.each_cell() if cell.bbox().empty() and cell.name not in allowed)
+        report.check(not ghosts and not empty, "gds:empty",
+                     f"{name}: {checked.cells()} cells, {len(ghosts)} unresolved, {len(empty)} empty"
+                     + (f": {' '.join((ghosts + empty)[:4])}" if ghosts or empty else ""))
+
+    # The channel inside the top is the delivered channel
+    tops = [cell.name for cell in channel_layout.top_cells()]
+    report.check(tops == ["puku_channel"], "gds:channel", f"channel GDS top cells {' '.join(tops)}")
+    if channel_top is not None:
+        box = channel_top.dbbox()
+        report.check(abs(box.left) < EPSILON and abs(box.bottom) < EPSILON and abs(box.right - channel_size[0]) < EPSILON
+                     and abs(box.top - channel_size[1]) < EPSILON, "gds:channel",
+                     f"channel box {box.left:.2f} {box.bottom:.2f} {box.right:.2f} {box.top:.2f} um, "
+                     f"LEF outline 0 0 {channel_size[0]:.2f} {channel_size[1]:.2f}")
+        placed_channel = layout.cell("puku_channel")
+        same = placed_channel is not None and drawing(layout, placed_channel) == drawing(channel_layout, channel_top)
+        report.check(same, "gds:channel", f"the top's puku_channel cell is {'' if same else 'not '}"
+                     "drawn as the delivered channel GDS")
+
+    # The merge joins cells of one name from every GDS that it reads
+    check_libraries(report, "gds:libraries", layout, libraries)
+    check_libraries(report, "gds:libraries", channel_layout, library_layouts(
+        [master for master in inside if is_sram(master)]))
+
+    for name, checked, cell in (("puku_rng", layout, top), ("puku_channel", channel_layout, channel_top)):
+        chip = shape_count(checked, cell, layers[CHIP_LAYER]) if cell else 0
+        report.check(chip == 0, "gds:topmetal2", f"{name}: {chip} shapes on {CHIP_LAYER} (GDS layer {layers[CHIP_LAYER]})")
 
 
 # ------------------------------------------------------------------------------
@@ -381,7 +486,7 @@ def read_netlist(path):
         if line.startswith("module "):
             in_header = True
         if in_header:
-            ports.extend(word.strip("(),; \n") for word in line.replace("module puku_rng", "").split(","))
+            ports.extend(word.strip("(),; \n") for word in re.sub(r"^module\s+\w+", "", line).split(","))
             if ");" in line:
                 in_header = False
             continue
@@ -396,17 +501,67 @@ def read_netlist(path):
     return [port for port in ports if port], instances
 
 
-def check_netlists(report, plain_path, pg_path):
+def check_netlists(report, name, plain_path, pg_path):
     plain_ports, plain = read_netlist(plain_path)
     pg_ports, pg = read_netlist(pg_path)
     report.check(set(pg_ports) - set(plain_ports) == {"VDD", "VSS"}, "netlist:supply",
-                 f"{len(plain_ports)} ports without supplies, {len(pg_ports)} with")
-    same = set(plain) == set(pg) and all(plain[name][0] == pg[name][0] for name in plain)
-    report.check(same and plain, "netlist:cells", f"{len(plain)} cells without supplies, {len(pg)} with")
-    unpowered = [name for name, (_, nets) in pg.items() if nets != {"VDD", "VSS"}]
-    report.check(not unpowered, "netlist:supply", f"{len(unpowered)} cells not tied to both VDD and VSS"
+                 f"{name}: {len(plain_ports)} ports without supplies, {len(pg_ports)} with")
+    same = set(plain) == set(pg) and all(plain[cell][0] == pg[cell][0] for cell in plain)
+    report.check(same and plain, "netlist:cells", f"{name}: {len(plain)} cells without supplies, {len(pg)} with")
+    unpowered = [cell for cell, (_, nets) in pg.items() if nets != {"VDD", "VSS"}]
+    report.check(not unpowered, "netlist:supply", f"{name}: {len(unpowered)} cells not tied to both VDD and VSS"
                  + (f": {' '.join(unpowered[:3])}" if unpowered else ""))
     return {master for master, _ in plain.values() if master.startswith("RM_IHPSG13_")}
+
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+def spef_totals(path):
+    """Nets, total capacitance and total resistance of a SPEF file."""
+    nets = 0
+    capacitance = 0.0
+    resistance = 0.0
+    section = None
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("*C_UNIT") and line.split()[1:] != ["1", "PF"]:
+                raise CheckError(f"{path}: capacitance unit {line.split()[1:]}, expected 1 PF")
+            if line.startswith("*D_NET"):
+                nets += 1
+                capacitance += float(line.split()[2])
+                section = None
+            elif line.startswith("*RES"):
+                section = "*RES"
+            elif line.startswith("*"):
+                section = None
+            elif section == "*RES":
+                words = line.split()
+                if len(words) == 4:
+                    resistance += float(words[3])
+    return nets, capacitance, resistance
+
+
+def check_spef(report, paths, level, prefix):
+    """Each corner holds the nets of the typical one, with its capacitance
+    scaled by the corner's factor and the resistance unchanged."""
+    label = f"spef:corners:{level}"
+    totals = {}
+    for corner in CORNERS:
+        path = paths[f"{prefix}spef:{corner}"]
+        if not os.path.isfile(path):
+            report.check(False, label, f"no {corner} parasitics {path}")
+            return
+        totals[corner] = spef_totals(path)
+    nets, capacitance, resistance = totals["typ"]
+    for corner in CORNERS:
+        count, total, ohms = totals[corner]
+        factor = total / capacitance if capacitance else 0.0
+        ok = count == nets and nets > 0 and abs(factor - CAPACITANCE[corner]) < 0.001 \
+            and abs(ohms - resistance) <= 1e-6 * resistance
+        report.check(ok, label, f"{corner:<4} {count} nets, {total:.3f} pF ({factor:.4f} of typical, "
+                     f"{CAPACITANCE[corner]:.2f} wanted), {ohms / 1e6:.4f} Mohm")
 
 
 # ------------------------------------------------------------------------------
@@ -566,31 +721,41 @@ def figures(rows):
     return found
 
 
+# Setup and latest output figures come from the late paths, hold and earliest
+# output figures from the early ones, and each side is judged on its own.
+SIDES = {"max": ("setup", "late"), "min": ("hold", "early")}
+
+
+def group_labels(mode, corner):
+    return [f"liberty:{mode}:{corner}:{group}:{side}" for group, _, _ in PORT_GROUPS[mode] for side in SIDES]
+
+
 def compare(report, mode, corner, reference, model):
     lines = []
     for group, pattern, _ in PORT_GROUPS[mode]:
-        keys = [key for key in reference if fnmatch.fnmatchcase(key[0], pattern)]
-        worst = 0.0
-        worst_key = None
-        problems = []
-        compared = 0
-        for key in keys:
-            clock, expected = reference[key]
-            got = model.get(key, (None, None))[1]
-            if expected is None and got is None:
-                continue
-            if expected is None or got is None:
-                problems.append(f"{key[0]} {key[1]} only in the {'model' if expected is None else 'layout'}")
-                continue
-            compared += 1
-            if abs(got - expected) >= abs(worst):
-                worst = got - expected
-                worst_key = key
-        ok = compared > 0 and not problems and abs(worst) <= TOLERANCE_NS
-        report.check(ok, f"liberty:{mode}:{corner}:{group}",
-                     f"{compared} figures, worst model - layout {1000 * worst:+.1f} ps"
-                     + (f" ({worst_key[0]} {worst_key[1]})" if worst_key else "")
-                     + f", within {1000 * TOLERANCE_NS:.0f} ps" + (f"; {problems[0]}" if problems else ""))
+        for side, kinds in SIDES.items():
+            keys = [key for key in reference if fnmatch.fnmatchcase(key[0], pattern) and key[1] in kinds]
+            worst = 0.0
+            worst_key = None
+            problems = []
+            compared = 0
+            for key in keys:
+                clock, expected = reference[key]
+                got = model.get(key, (None, None))[1]
+                if expected is None and got is None:
+                    continue
+                if expected is None or got is None:
+                    problems.append(f"{key[0]} {key[1]} only in the {'model' if expected is None else 'layout'}")
+                    continue
+                compared += 1
+                if abs(got - expected) >= abs(worst):
+                    worst = got - expected
+                    worst_key = key
+            ok = compared > 0 and not problems and abs(worst) <= TOLERANCE_NS
+            report.check(ok, f"liberty:{mode}:{corner}:{group}:{side}",
+                         f"{compared} figures, worst model - layout {1000 * worst:+.1f} ps"
+                         + (f" ({worst_key[0]} {worst_key[1]})" if worst_key else "")
+                         + f", within {1000 * TOLERANCE_NS:.0f} ps" + (f"; {problems[0]}" if problems else ""))
     for port, kind in SAMPLES[mode]:
         clock, expected = reference.get((port, kind), (None, None))
         got = model.get((port, kind), (None, None))[1]
@@ -616,7 +781,8 @@ def start_sessions(paths, out, threads, masters):
             name = f"reference_{mode}_{corner}"
             jobs[name] = ("sta", os.path.join(HERE, "reference.tcl"), {"CHECK_TOP": "puku_rng",
                 "CHECK_LIBERTY": " ".join(corner_libraries(corner, masters)),
-                "CHECK_NETLIST": os.path.abspath(paths["netlist"]), "CHECK_SPEF": os.path.abspath(paths["spef"]),
+                "CHECK_NETLIST": os.path.abspath(paths["netlist"]),
+                "CHECK_SPEF": os.path.abspath(paths[f"spef:{corner}"]),
                 "CHECK_SDC": os.path.join(CONSTRAINTS, f"puku_rng_{mode}.sdc"),
                 "CHECK_INPUTS": inputs, "CHECK_OUTPUTS": outputs,
                 "CHECK_ANNOTATION": os.path.join(out, f"annotation_{mode}_{corner}.txt"),
@@ -672,8 +838,7 @@ def check_timing(report, paths, out, logs):
 def check_models(report, paths, out, references, surroundings_files, lef_pins, models=None, ports_dir=None):
     for mode, corner in models or [(mode, corner) for mode in MODES for corner in CORNERS]:
         model = paths[f"lib:{mode}:{corner}"]
-        labels = [f"liberty:{mode}:{corner}:{label}" for label in ("library", "pins")] + \
-            [f"liberty:{mode}:{corner}:{group}" for group, _, _ in PORT_GROUPS[mode]]
+        labels = [f"liberty:{mode}:{corner}:{label}" for label in ("library", "pins")] + group_labels(mode, corner)
         if not os.path.isfile(model):
             for label in labels:
                 report.check(False, label, f"no model {model}")
@@ -688,7 +853,39 @@ def check_models(report, paths, out, references, surroundings_files, lef_pins, m
         compare(report, mode, corner, references[(mode, corner)], figures(rows))
 
 
-def run_checks(paths, plan, out, threads):
+def check_routed(report, paths, sources):
+    """The delivered netlists and typical parasitics against the final stages'
+    own, which sign-off and the measurements read."""
+    for level, prefix in (("puku_rng", ""), ("puku_channel", "channel:")):
+        source = sources[level]
+        # The final stage leaves the antenna diodes out of its netlist, and the
+        # delivered netlists keep them for the chip's LVS.
+        _, delivered = read_netlist(paths[prefix + "netlist"])
+        _, routed = read_netlist(os.path.join(source, f"{level}.v"))
+        extra = {}
+        for name, (master, _) in delivered.items():
+            if name not in routed:
+                extra[master] = extra.get(master, 0) + 1
+        differing = [name for name, (master, _) in routed.items()
+                     if name not in delivered or delivered[name][0] != master]
+        same = not differing and set(extra) <= {ANTENNA_CELL}
+        report.check(same, "netlist:routed", f"{level}: {len(delivered)} cells, {len(routed)} in the final stage's "
+                     f"netlist, {extra.get(ANTENNA_CELL, 0)} antenna diodes besides, "
+                     f"{len(differing) + sum(count for master, count in extra.items() if master != ANTENNA_CELL)} "
+                     "cells differing")
+
+        # The final stage extracts from its database and the views from the
+        # DEF. Their capacitance must agree; their resistance networks are split
+        # differently, so the total resistance is shown and not judged.
+        nets, capacitance, resistance = spef_totals(paths[f"{prefix}spef:typ"])
+        routed_nets, routed_capacitance, routed_resistance = spef_totals(os.path.join(source, f"{level}.spef"))
+        ratio = capacitance / routed_capacitance if routed_capacitance else 0.0
+        report.check(nets == routed_nets and abs(ratio - 1) < 0.01, "spef:routed",
+                     f"{level}: typical {nets} nets, {capacitance:.3f} pF, {resistance / 1e6:.3f} Mohm; final stage "
+                     f"{routed_nets} nets, {routed_capacitance:.3f} pF, {routed_resistance / 1e6:.3f} Mohm")
+
+
+def run_checks(paths, plan, out, threads, sources):
     report = Report()
     _, instances = read_netlist(paths["netlist"])
     masters = {master for master, _ in instances.values() if master.startswith("RM_IHPSG13_") or master in BLOCKS}
@@ -697,16 +894,23 @@ def run_checks(paths, plan, out, threads):
 
     view = read_abstract(paths["lef"], out)
     lef_pins = check_abstract(report, view, plan, clocks)
+    channel_view = read_abstract(paths["channel:lef"], out, "puku_channel")
 
     layout = db.Layout()
     layout.read(paths["gds"])
-    check_gds(report, layout, view["size"], plan)
+    channel_layout = db.Layout()
+    channel_layout.read(paths["channel:gds"])
+    check_gds(report, layout, view["size"], plan, channel_layout, channel_view["size"])
 
-    check_netlists(report, paths["netlist"], paths["pg"])
+    check_netlists(report, "puku_rng", paths["netlist"], paths["pg"])
+    check_netlists(report, "puku_channel", paths["channel:netlist"], paths["channel:pg"])
+    check_spef(report, paths, "puku_rng", "")
+    check_spef(report, paths, "puku_channel", "channel:")
+    check_routed(report, paths, sources)
     references, surroundings_files = check_timing(report, paths, out, logs)
     check_models(report, paths, out, references, surroundings_files, lef_pins)
-    return report, {"out": out, "view": view, "references": references, "clocks": clocks,
-                    "surroundings": surroundings_files, "lef_pins": lef_pins}
+    return report, {"out": out, "view": view, "channel_view": channel_view, "references": references,
+                    "clocks": clocks, "surroundings": surroundings_files, "lef_pins": lef_pins}
 
 
 # ------------------------------------------------------------------------------
@@ -736,14 +940,29 @@ def plant(fault, paths, plan, out, clean):
         planted = os.path.join(out, "planted.lef")
         open(planted, "w").write("\n".join(lines) + "\n")
         check_abstract(report, read_abstract(planted, out), plan, clean["clocks"])
-    elif kind == "gds_empty_cell":
-        layout = db.Layout()
-        layout.read(paths["gds"])
+    elif kind in ("gds_empty_cell", "gds_shape"):
+        layouts = {}
+        for level, key in (("puku_rng", "gds"), ("puku_channel", "channel:gds")):
+            layouts[level] = db.Layout()
+            layouts[level].read(paths[key])
+        layout = layouts[fault.get("level", "puku_rng")]
         cell = layout.cell(fault["cell"])
         if cell is None:
             raise CheckError(f"no cell {fault['cell']} in the GDS")
-        cell.clear()
-        check_gds(report, layout, clean["view"]["size"], plan)
+        if kind == "gds_empty_cell":
+            cell.clear()
+        else:
+            layer = layout.layer(fault["layer"], fault.get("datatype", 0))
+            cell.shapes(layer).insert(db.DBox(*fault["rect"]))
+        check_gds(report, layouts["puku_rng"], clean["view"]["size"], plan, layouts["puku_channel"],
+                  clean["channel_view"]["size"])
+    elif kind == "spef_missing":
+        key = f"{fault.get('prefix', '')}spef:{fault['corner']}"
+        check_spef(report, dict(paths, **{key: os.path.join(out, "absent.spef")}), fault["level"], fault.get("prefix", ""))
+    elif kind == "spef_copy":
+        key = f"{fault.get('prefix', '')}spef:{fault['corner']}"
+        source = paths[f"{fault.get('prefix', '')}spef:{fault['from_corner']}"]
+        check_spef(report, dict(paths, **{key: source}), fault["level"], fault.get("prefix", ""))
     elif kind in ("liberty_arc", "liberty_missing", "liberty_swap"):
         mode, corner = fault["mode"], fault["corner"]
         key = f"lib:{mode}:{corner}"
@@ -773,9 +992,17 @@ def main():
     parser.add_argument("--plan", default=os.path.join(ROOT, "build", "flow", "floorplan", "floorplan.json"),
                         help="floorplan.json of the run")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "views", "check"))
+    parser.add_argument("--source", default=os.path.join(ROOT, "build", "flow", "routed"),
+                        help="the top's final stage output that the views were made from")
+    parser.add_argument("--channel-source", default=os.path.join(ROOT, "build", "channel", "routed"))
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timer", help="timer that takes OpenROAD's commands, in place of the open tools")
     parser.add_argument("--faults", help="plant these faults in copies; each must be caught")
     args = parser.parse_args()
+    global TIMER
+    TIMER = args.timer or None
+    BLOCKS["puku_channel"] = os.path.abspath(os.path.join(args.views, "lib"))
+    sources = {"puku_rng": args.source, "puku_channel": args.channel_source}
 
     try:
         if os.path.isdir(args.out):
@@ -783,7 +1010,7 @@ def main():
         os.makedirs(args.out)
         paths = views_paths(args.views)
         plan = json.load(open(args.plan))
-        report, clean = run_checks(paths, plan, args.out, args.threads)
+        report, clean = run_checks(paths, plan, args.out, args.threads, sources)
         if not args.faults:
             failed = sorted(report.failures)
             print(f"failed checks: {' '.join(failed)}" if failed else "VIEWS PASS")
