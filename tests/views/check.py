@@ -51,14 +51,22 @@ EPSILON = 0.001
 # interpolation and the model's single path per arc each account for a few ps.
 TOLERANCE_NS = 0.020
 
-# Compared port groups of each mode: name, port pattern and direction. The scan
-# outputs are compared in shift alone, because functional mode holds them low.
-FUNC_GROUPS = (("ta_phase", "ta_phase*", "output"), ("ahb", "ahb_*", "input"), ("lane", "lane*", "input"),
-               ("scan_in", "scan_in*", "input"))
-PORT_GROUPS = {
-    "func":  FUNC_GROUPS,
-    "shift": FUNC_GROUPS + (("scan_out", "scan_out*", "output"),),
-}
+# Compared port groups, the same in both modes: name and port patterns. The
+# scan chains are grouped by the clock of their end flops (chains 0 to 15
+# core_clk, 16 to 19 the lane clocks, 20 hclk). Functional mode holds the scan
+# outputs low, so only the inputs of a chain are compared there.
+CORE_CHAINS = tuple(f"{port}[[]{digits}[]]" for port in ("scan_in", "scan_out")
+                    for digits in ("[0-9]", "1[0-5]"))
+LANE_CHAINS = tuple(f"{port}[[]1[6-9][]]" for port in ("scan_in", "scan_out"))
+GROUPS = (
+    ("turnaround",  ("ta_*",)),
+    ("ahb",         ("ahb_*", "irq")),
+    ("lane",        ("lane*",)),
+    ("scan_core",   CORE_CHAINS),
+    ("scan_lane",   LANE_CHAINS),
+    ("scan_fabric", ("scan_in[[]20[]]", "scan_out[[]20[]]")),
+)
+PORT_GROUPS = {"func": GROUPS, "shift": GROUPS}
 SAMPLES = {
     "func":  (("ta_phase[0]", "late"), ("ta_phase[95]", "early"), ("ahb_haddr[2]", "setup"),
               ("ahb_hwrite", "hold"), ("lane0_i[0]", "setup"), ("lane3_mark", "hold")),
@@ -727,14 +735,15 @@ SIDES = {"max": ("setup", "late"), "min": ("hold", "early")}
 
 
 def group_labels(mode, corner):
-    return [f"liberty:{mode}:{corner}:{group}:{side}" for group, _, _ in PORT_GROUPS[mode] for side in SIDES]
+    return [f"liberty:{mode}:{corner}:{group}:{side}" for group, _ in PORT_GROUPS[mode] for side in SIDES]
 
 
 def compare(report, mode, corner, reference, model):
     lines = []
-    for group, pattern, _ in PORT_GROUPS[mode]:
+    for group, patterns in PORT_GROUPS[mode]:
         for side, kinds in SIDES.items():
-            keys = [key for key in reference if fnmatch.fnmatchcase(key[0], pattern) and key[1] in kinds]
+            keys = [key for key in reference if key[1] in kinds
+                    and any(fnmatch.fnmatchcase(key[0], pattern) for pattern in patterns)]
             worst = 0.0
             worst_key = None
             problems = []
@@ -775,8 +784,11 @@ def start_sessions(paths, out, threads, masters):
     each mode at each corner, and each mode's constraints as read."""
     jobs = {}
     for mode in MODES:
-        inputs = " ".join(pattern for _, pattern, direction in PORT_GROUPS[mode] if direction == "input")
-        outputs = " ".join(pattern for _, pattern, direction in PORT_GROUPS[mode] if direction == "output")
+        # The timer's get_ports takes glob patterns, so each group's ports are
+        # given by their name stems and sorted by direction in the session.
+        stems = " ".join(sorted({pattern.split("[")[0] + "*" for _, patterns in PORT_GROUPS[mode]
+                                 for pattern in patterns}))
+        inputs = outputs = stems
         for corner in CORNERS:
             name = f"reference_{mode}_{corner}"
             jobs[name] = ("sta", os.path.join(HERE, "reference.tcl"), {"CHECK_TOP": "puku_rng",
