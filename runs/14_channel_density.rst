@@ -178,8 +178,10 @@ lay 0.062 ns below it.
 4 Sign-off
 ----------
 
-The following checks ran with ``--only`` on floorplan B's routed trial and
-passed.
+The channel was then published from commit ``84e6626`` into the hand-off
+folder. Its DEF and netlist are identical to floorplan B's trial and to a
+build from a clean clone. The following checks ran with ``--only`` on the
+published layout and passed, with the same figures as on the trial.
 
 .. code-block:: text
 
