@@ -148,9 +148,9 @@ libraries and parasitics, from the SDC without ``set_driving_cell`` and with
 ``scan_en`` free. The copies are hand-off files:
 ``build/channel/routed/puku_channel_{slow,typ,fast}.spef``.
 
-The project's view check (``tests/views/channel.py``) reads one SPEF for
-every corner, so it was run three times on floorplan B, each time with one
-corner's copy, and only that corner's rows were taken. The following table
+The project's view check (``tests/views/channel.py``) read one SPEF for
+every corner at this run, so it was run three times on floorplan B, each
+time with one corner's copy, and only that corner's rows were taken. The following table
 gives them. Every group of ports passed, with the model pessimistic by the
 margin shown and never more optimistic than the layout in either mode.
 
