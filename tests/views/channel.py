@@ -233,46 +233,48 @@ def compare(report, corner, references, model, quiet):
     tolerance = check.TOLERANCE_NS
     lines = []
     for group, patterns, _ in GROUPS:
-        keys = sorted({key for mode in MODES for key in references[(mode, corner)] if matches(key[0], patterns)}
-                      | {key for key in model if matches(key[0], patterns)})
-        worst = 0.0
-        worst_key = None
-        problems = []
-        optimistic = {mode: [] for mode in MODES}
-        compared = 0
-        for key in keys:
-            port, kind = key
-            layout = {mode: references[(mode, corner)].get(key, (None, None))[1] for mode in MODES}
-            measured = [value for value in layout.values() if value is not None]
-            got = model.get(key, (None, None))[1]
-            if not measured and got is None:
-                continue
-            if got is None:
-                problems.append(f"{port} {kind} only in the layout")
-                continue
-            if not measured:
-                problems.append(f"{port} {kind} only in the model")
-                continue
-            compared += 1
-            binding = PESSIMISTIC[kind](measured)
-            if abs(got - binding) >= abs(worst):
-                worst = got - binding
-                worst_key = key
-            for mode, value in layout.items():
-                if value is None:
+        for side, kinds in check.SIDES.items():
+            keys = sorted({key for mode in MODES for key in references[(mode, corner)]
+                           if matches(key[0], patterns) and key[1] in kinds}
+                          | {key for key in model if matches(key[0], patterns) and key[1] in kinds})
+            worst = 0.0
+            worst_key = None
+            problems = []
+            optimistic = {mode: [] for mode in MODES}
+            compared = 0
+            for key in keys:
+                port, kind = key
+                layout = {mode: references[(mode, corner)].get(key, (None, None))[1] for mode in MODES}
+                measured = [value for value in layout.values() if value is not None]
+                got = model.get(key, (None, None))[1]
+                if not measured and got is None:
                     continue
-                short = value - got if PESSIMISTIC[kind] is max else got - value
-                if short > tolerance:
-                    optimistic[mode].append(f"{port} {kind} {1000 * short:.1f} ps")
-        ok = compared > 0 and not problems and abs(worst) <= tolerance
-        report.check(ok, f"liberty:{corner}:{group}",
-                     f"{compared} figures, worst model - binding mode {1000 * worst:+.1f} ps"
-                     + (f" ({worst_key[0]} {worst_key[1]})" if worst_key else "")
-                     + f", within {1000 * tolerance:.0f} ps" + (f"; {problems[0]}" if problems else ""))
-        for mode in MODES:
-            report.check(not optimistic[mode], f"liberty:{corner}:{mode}:{group}",
-                         f"{len(optimistic[mode])} figures more optimistic than the layout in {mode}"
-                         + (f", first {optimistic[mode][0]}" if optimistic[mode] else ""))
+                if got is None:
+                    problems.append(f"{port} {kind} only in the layout")
+                    continue
+                if not measured:
+                    problems.append(f"{port} {kind} only in the model")
+                    continue
+                compared += 1
+                binding = PESSIMISTIC[kind](measured)
+                if abs(got - binding) >= abs(worst):
+                    worst = got - binding
+                    worst_key = key
+                for mode, value in layout.items():
+                    if value is None:
+                        continue
+                    short = value - got if PESSIMISTIC[kind] is max else got - value
+                    if short > tolerance:
+                        optimistic[mode].append(f"{port} {kind} {1000 * short:.1f} ps")
+            ok = compared > 0 and not problems and abs(worst) <= tolerance
+            report.check(ok, f"liberty:{corner}:{group}:{side}",
+                         f"{compared} figures, worst model - binding mode {1000 * worst:+.1f} ps"
+                         + (f" ({worst_key[0]} {worst_key[1]})" if worst_key else "")
+                         + f", within {1000 * tolerance:.0f} ps" + (f"; {problems[0]}" if problems else ""))
+            for mode in MODES:
+                report.check(not optimistic[mode], f"liberty:{corner}:{mode}:{group}:{side}",
+                             f"{len(optimistic[mode])} figures more optimistic than the layout in {mode}"
+                             + (f", first {optimistic[mode][0]}" if optimistic[mode] else ""))
     for port, kind in SAMPLES:
         got = model.get((port, kind), (None, None))[1]
         values = [references[(mode, corner)].get((port, kind), (None, None))[1] for mode in MODES]
@@ -290,7 +292,8 @@ def check_models(report, paths, out, references, ports, surroundings_file, lef_p
         if not os.path.isfile(model):
             report.check(False, f"liberty:{corner}:library", f"no model {model}")
             for group, _, _ in GROUPS:
-                report.check(False, f"liberty:{corner}:{group}", f"no model {model}")
+                for side in check.SIDES:
+                    report.check(False, f"liberty:{corner}:{group}:{side}", f"no model {model}")
             continue
         rows, pins, library = model_figures(corner, model, out, ports, surroundings_file)
         wanted = f"{CELL}_{corner}"
