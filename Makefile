@@ -93,11 +93,14 @@ readme-picture: placed-picture routed-picture
 # From a clean checkout: each level to GDS with every sign-off check, the
 # channel first and the top on its views, then the project's own measurements
 # of the assembled layout and the hand-off views with their check.
+# Every step runs even after a failure, so that one pass shows every miss.
 signoff: channel-final channel-views final feed-points-check
-	signoff run $(CHANNEL_CONFIG) --out build/signoff/puku_channel
-	signoff run $(CONFIG) --out build/signoff/puku_rng
-	$(MAKE) measure-channel measure
-	$(MAKE) views views-check
+	status=0; \
+	signoff run $(CHANNEL_CONFIG) --out build/signoff/puku_channel || status=1; \
+	signoff run $(CONFIG) --out build/signoff/puku_rng || status=1; \
+	$(MAKE) -k measure-channel measure || status=1; \
+	$(MAKE) -k views views-check || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration
