@@ -23,7 +23,7 @@ proc centre_channel_clocks {estimate} {
 
   # The ideal lead that the constraints gave the pins before the tree goes.
   unset_clock_latency [get_pins -of_objects [get_cells -filter "ref_name == puku_channel" *] -filter "name == core_clk"]
-  estimate_parasitics $estimate
+  channel_parasitics $estimate
   set channel_pins {}
   set top {}
   foreach pin [all_registers -rise_clock [get_clocks core_clk] -clock_pins] {
@@ -66,7 +66,7 @@ proc centre_channel_clocks {estimate} {
       } else {
         break
       }
-      estimate_parasitics $estimate
+      channel_parasitics $estimate
       set step [expr {max(0.05, abs([get_property $pin arrival_max_rise] - $arrival))}]
     }
 
@@ -78,7 +78,7 @@ proc centre_channel_clocks {estimate} {
       set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
       foreach size $sizes {
         replace_cell $cell $size
-        estimate_parasitics $estimate
+        channel_parasitics $estimate
         set trial [expr {abs([get_property $pin arrival_max_rise] - $target)}]
         if {$trial < $error - 0.001} {
           set best $size
@@ -88,13 +88,33 @@ proc centre_channel_clocks {estimate} {
       replace_cell $cell $best
       set_dont_touch $cell
     }
-    estimate_parasitics $estimate
+    channel_parasitics $estimate
     set arrival [get_property $pin arrival_max_rise]
     lappend arrivals $arrival
     puts [format "%s %.3f -> %.3f ns, %d delay cells" $name $start $arrival [llength [pin_delay_cells $pin]]]
   }
   set arrivals [lsort -real $arrivals]
   puts [format "channel clock pins %.3f to %.3f ns against %.3f ns" [lindex $arrivals 0] [lindex $arrivals end] $target]
+}
+
+# On the routed layout the extracted parasitics stand, and only the few short
+# nets that a change makes go without wire until they are routed again.
+proc channel_parasitics {estimate} {
+  if {$estimate ne "-extracted"} {
+    estimate_parasitics $estimate
+  }
+}
+
+# Nets of each channel clock pin's delay cells, up to the leaf of the tree
+proc channel_clock_nets {} {
+  set nets {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == puku_channel" *] -filter "name == core_clk"] {
+    lappend nets [get_full_name [get_nets -of_objects $pin]]
+    foreach inst [pin_delay_cells $pin] {
+      lappend nets [[[$inst findITerm A] getNet] getName]
+    }
+  }
+  return $nets
 }
 
 # The delay cells of one channel clock pin, from the pin back up the tree

@@ -144,13 +144,14 @@ $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOORPLAN_DATA) $(POST_FLOORPLAN_TCL) $(MA
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(POST_IO_PLACEMENT_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
-$(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL) $(FLOW_DIR)/mode_trees.tcl \
+$(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL) $(FLOW_DIR)/mode_trees.tcl $(FLOW_DIR)/mode_star.tcl \
   $(FLOW_DIR)/reset_star.tcl $(FLOW_DIR)/channel_outputs.tcl $(FLOW_DIR)/corner_rc.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(FLOW_DIR)/region_buffers.tcl \
   $(FLOW_DIR)/corner_rc.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/stage_report.tcl $(FLOW_DIR)/region_buffers.tcl \
   $(FLOW_DIR)/channel_clocks.tcl $(FLOW_DIR)/top_clocks.tcl $(FLOW_DIR)/corner_rc.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(PROJECT_DIR)/tools/net_layers.tcl $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/stage_report.tcl \
-  $(FLOW_DIR)/corner_rc.tcl
-$(STAGE_RESULTS)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)
-$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(POST_FINAL_REPORT_TCL)
+  $(FLOW_DIR)/corner_rc.tcl $(FLOW_DIR)/crossings.tcl
+$(STAGE_RESULTS)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL) $(FLOW_DIR)/corner_spef.tcl $(FLOW_DIR)/channel_clocks.tcl \
+  $(FLOW_DIR)/stage_report.tcl
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(POST_FINAL_REPORT_TCL) $(FLOW_DIR)/corner_spef.tcl

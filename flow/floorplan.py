@@ -4,14 +4,13 @@
 # ==============================================================================
 
 import argparse
-import collections
 import json
 import math
 import os
 import re
 import sys
 
-from unit_cells import CONNECTION, INSTANCE, attribute, read_netlist
+from unit_cells import attribute, read_netlist
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 CELL_LIB = os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")
@@ -37,24 +36,23 @@ ROW_GAP = 20.0
 GROWTH = 0.115
 UTILIZATION = 0.62
 
-# South pins stand two Metal2 tracks apart, the edge pins four Metal3 tracks.
-SOUTH_PITCH = 0.96
+# South pins are spread over the window between the channels' keep-outs, each
+# on a Metal2 track, and the edge pins stand four Metal3 tracks apart. The
+# floorplan check holds the south pins to Metal2.
+SOUTH_TRACK = 0.48
 SIDE_PITCH = 1.68
 WINDOW_MIN = 130.0
 
-# Crossing nets may take at most 70% of the band's adjusted tracks. The count
-# of crossing nets is a model, and on the RTL with registered tap decodes the
-# router found 732 nets to pass beside an engine pair where the model counted
-# 634, so the band is sized for 60% to keep the real count within 70%. The
-# adjustments are those of global routing, and the SRAM straps on Metal5 take
-# 2.42 um of every 20 um over an SRAM.
-CROSSING_SHARE = 0.60
+# Crossing nets may take at most 70% of the band's adjusted horizontal tracks.
+# The counts are the router's, from the guides of a trial global route on
+# the outline of run 15 (flow/crossings.tcl), at the centreline and at the
+# engine pair that more nets pass. A pair blocks Metal1 to Metal4 over its
+# SRAMs' height, and the straps on Metal5 take 2.42 um of every 20 um there.
+# The adjustments are those of global routing.
+CROSSING_SHARE = 0.70
+ROUTER_CROSSINGS = {"centreline": 782, "engine pair": 866}
 HORIZONTAL = {"Metal3": (0.42, 0.40), "Metal5": (0.42, 0.15)}
 STRAP_LOSS = 2.42 / 20.0
-
-PORT_INTERFACE = {"in": "sample spines", "reg": "register bus", "irq": "register bus",
-                  "tap": "tap buses", "ta": "turnaround"}
-RELAXATION_ROUNDS = 30
 
 LANE_UNIT = "g_lane[{}].u_lane_rx"
 CHANNEL_UNIT = "g_channel[{}].u_channel"
@@ -147,6 +145,7 @@ def tcl_list(items):
 def tcl_data(plan):
     rows = [
         ("core", plan["core"]),
+        ("centre_x", plan["centre_x"]),
         ("halo", plan["halo"]),
         ("band", plan["band"]),
         ("core_chains", plan["core_chains"]),
@@ -164,76 +163,8 @@ def tcl_data(plan):
 
 
 # ------------------------------------------------------------------------------
-# Nets that cross the band at a vertical cut
+# Horizontal tracks of the band
 # ------------------------------------------------------------------------------
-
-def channel_port_nets(path):
-    """Interface of every net that meets a channel port."""
-    text = open(path).read()
-    interfaces = {}
-    for master, _, pins in INSTANCE.findall(text):
-        if master != CHANNEL:
-            continue
-        for pin, nets in CONNECTION.findall(pins):
-            for net in re.findall(r"\\\S+|[\w\[\]$.]+", nets):
-                interfaces[net.strip()] = PORT_INTERFACE.get(pin.split("_")[0], "other")
-    return interfaces
-
-
-def crossing_nets(cells, loads, owners, port_nets, unit_x, cuts):
-    """Nets with ends on both sides of each cut, by interface."""
-    ends = collections.defaultdict(set)
-    for index, (_, _, outputs) in enumerate(cells):
-        for net in outputs:
-            ends[net].add(index)
-    for net, indices in loads.items():
-        ends[net].update(indices)
-
-    # Named cells stand at their unit's place. Each gate is then drawn to the
-    # middle of its neighbours a number of times, clock, reset and scan
-    # enable nets left out, so that a chain of gates spreads between its ends.
-    places = [unit_x(name.lstrip("\\")) if not name.lstrip("\\").startswith("_") else None
-              for _, name, _ in cells]
-    gates = [i for i, x in enumerate(places) if x is None]
-    x = [p if p is not None else unit_x(owner) for p, (owner, _) in zip(places, owners)]
-    nets_of = collections.defaultdict(list)
-    usable = [sorted(indices) for indices in ends.values() if 1 < len(indices) <= 64]
-    for number, indices in enumerate(usable):
-        for index in indices:
-            nets_of[index].append(number)
-    for _ in range(RELAXATION_ROUNDS):
-        centres = [sum(x[i] for i in indices) / len(indices) for indices in usable]
-        for index in gates:
-            if nets_of[index]:
-                x[index] = sum(centres[n] for n in nets_of[index]) / len(nets_of[index])
-
-    # A net of the engine whose pair the cut passes stays beside the pair.
-    counts = {name: collections.Counter() for name in cuts}
-    for net, indices in ends.items():
-        kinds = {interface_of(cells[i][1].lstrip("\\"), owners[i][0]) for i in indices}
-        kinds.discard("other")
-        kind = port_nets.get(net) or (sorted(kinds)[0] if kinds else "other")
-        units = {owners[i][0] for i in indices}
-        for name, (cut, local) in cuts.items():
-            if local and all(unit.startswith(local) for unit in units):
-                continue
-            if len({x[i] < cut for i in indices}) == 2:
-                counts[name][kind] += 1
-    return counts
-
-
-def interface_of(name, owner):
-    unit = owner if name.startswith("_") else name
-    if "u_tap_select" in unit:
-        return "tap buses"
-    if unit.startswith("u_router"):
-        return "sample spines"
-    if unit.startswith("u_ta_out"):
-        return "turnaround"
-    if unit.startswith(("u_reg", "g_slice")):
-        return "register bus"
-    return "other"
-
 
 def band_tracks(height, blocked):
     """Adjusted horizontal tracks of a band height, of which blocked um lie over SRAMs."""
@@ -286,8 +217,8 @@ def main():
 
     per_row = channels // 2
     south_pins = 2 * scan_chains + 6 + 3 + 2 + 3 + 16 + 32 + 3 + 32
-    pin_span = max(WINDOW_MIN, south_pins * SOUTH_PITCH)
-    window = snap(pin_span + 2 * HALO, SITE_WIDTH)
+    window = snap(max(WINDOW_MIN, south_pins * SOUTH_TRACK + 2 * HALO), SITE_WIDTH)
+    south_pitch = round((window - 2 * HALO) / south_pins, 4)
     row_gap = snap(ROW_GAP, SITE_WIDTH)
     half = per_row // 2
     core_w = round(per_row * channel_w + (per_row - 2) * row_gap + window, 3)
@@ -302,16 +233,32 @@ def main():
     # Band height: engine pair, east pins and crossing nets
     # --------------------------------------------------------------------------
 
-    pair_height = bins_h + replica_h + 4 * HALO
+    # Each pair stands side by side, both SRAMs with their pins facing south,
+    # so that it blocks Metal1 to Metal4 over one SRAM's height. Stacked, it
+    # blocked 237.6 um, and at the router's count of 866 nets the band would
+    # have needed 474 um.
+    pair_height = max(bins_h, replica_h) + 2 * HALO
+    pair_width = bins_w + 2 * HALO + replica_w
     band_for_pair = pair_height + 2 * HALO
     east_pins = channels * (channel_pin_count(channel_pins, "ta_"))
     band_for_pins = east_pins * SIDE_PITCH + 2 * HALO
+
+    band_for_cut = {}
+    for cut, nets in ROUTER_CROSSINGS.items():
+        blocked = 0.0 if cut == "centreline" else max(bins_h, replica_h)
+        height = blocked
+        while CROSSING_SHARE * band_tracks(height, blocked) < nets:
+            height += ROW_HEIGHT
+        band_for_cut[cut] = (height, blocked)
+    worst_cut = max(band_for_cut, key=lambda cut: band_for_cut[cut][0])
+    band_for_nets = band_for_cut[worst_cut][0]
+    band = snap(max(band_for_pair, band_for_pins, band_for_nets), 2 * ROW_HEIGHT)
 
     core_x1 = round(x0 + core_w, 3)
     clearance = window / 2 + HALO
 
     # Each engine's pair stands in the middle of its half of the band, east of
-    # the lane fences and clear of the centreline, so both move with the band.
+    # the lane fences and clear of the centreline.
     def lane_fence(band):
         height = (band - 2 * HALO) / lanes
         return height, snap(lane_area / (UTILIZATION * height), SITE_WIDTH)
@@ -319,60 +266,16 @@ def main():
     def pair_places(band):
         _, depth = lane_fence(band)
         halves = [(x0 + depth, centre_x - clearance), (centre_x + clearance, core_x1)]
-        return [snap((west + east) / 2 - bins_w / 2, SITE_WIDTH) for west, east in halves[:engines]]
+        return [snap((west + east) / 2 - pair_width / 2, SITE_WIDTH) for west, east in halves[:engines]]
 
-    # Unit places for the count: lanes, deskew and router at the west end, the
-    # engines at their pairs, stage 1 of the tap select at its column, the
-    # turnaround registers at the east edge, the rest on the centreline.
-    def unit_places(band):
-        lane_x = x0 + lane_fence(band)[1] / 2
-        pair_x = [x + bins_w / 2 for x in pair_places(band)]
-
-        def unit_x(unit):
-            match = re.match(r"g_channel(?:_reset)?\[(\d+)\]", unit)
-            if match:
-                return columns[int(match.group(1)) % per_row] + channel_w / 2
-            match = re.match(r"g_(?:acq|engine_reset)\[(\d+)\]", unit)
-            if match:
-                column = re.search(r"g_column\[(\d+)\]", unit)
-                if column:
-                    return columns[int(column.group(1))] + channel_w / 2
-                return pair_x[int(match.group(1))]
-            if unit.startswith(("g_lane", "u_deskew", "u_router", "u_west_reset")):
-                return lane_x
-            if unit.startswith(("u_ta_out", "u_east_reset")):
-                return core_x1 - 20.0
-            return centre_x
-        return unit_x, pair_x
-
-    port_nets = channel_port_nets(args.netlist)
-    band = snap(max(band_for_pair, band_for_pins), 2 * ROW_HEIGHT)
-    for _ in range(4):
-        unit_x, pair_x = unit_places(band)
-        cuts = {"centreline": (centre_x, None)}
-        for engine in range(engines):
-            cuts[f"engine {engine} pair"] = (pair_x[engine], f"g_acq[{engine}]")
-        crossings = crossing_nets(cells, loads, owners, port_nets, unit_x, cuts)
-        band_for_cut = {}
-        for name, counts in crossings.items():
-            blocked = 0.0 if cuts[name][1] is None else bins_h + replica_h
-            height = blocked
-            while CROSSING_SHARE * band_tracks(height, blocked) < sum(counts.values()):
-                height += ROW_HEIGHT
-            band_for_cut[name] = (height, blocked)
-        worst_cut = max(band_for_cut, key=lambda name: band_for_cut[name][0])
-        worst_nets = sum(crossings[worst_cut].values())
-        band_for_nets, sram_blocked = band_for_cut[worst_cut]
-        settled = snap(max(band_for_pair, band_for_pins, band_for_nets), 2 * ROW_HEIGHT)
-        if settled == band:
-            break
-        band = settled
-
-    core_h = round(2 * channel_h + band, 3)
+    # A row takes each channel's whole height, so that the band's edges, where
+    # the channels' pins are, lie on the rows.
+    channel_rows = snap(channel_h, ROW_HEIGHT)
+    core_h = round(2 * channel_rows + band, 3)
     y0 = DIE_MARGIN_Y
     die = [0.0, 0.0, round(core_w + 2 * DIE_MARGIN_X, 3), round(core_h + 2 * DIE_MARGIN_Y, 3)]
     core = [x0, y0, core_x1, round(y0 + core_h, 3)]
-    band_low = round(y0 + channel_h, 3)
+    band_low = round(y0 + channel_rows, 3)
     band_high = round(band_low + band, 3)
 
     # --------------------------------------------------------------------------
@@ -384,7 +287,7 @@ def main():
         north = channel < per_row
         macros.append({
             "role": "channel", "unit": f"g_channel[{channel}]", "master": CHANNEL,
-            "x": columns[channel % per_row], "y": band_high if north else y0,
+            "x": columns[channel % per_row], "y": band_high if north else round(band_low - channel_h, 3),
             "orient": "R0" if north else "MX", "pins": "south" if north else "north",
             "width": channel_w, "height": channel_h,
         })
@@ -398,20 +301,17 @@ def main():
     lane_height, lane_depth = lane_fence(band)
 
     # --------------------------------------------------------------------------
-    # Engine pairs, stacked in the band, clear of the centreline
+    # Engine pairs, side by side in the band, clear of the centreline
     # --------------------------------------------------------------------------
 
-    # The SRAMs block Metal1 to Metal4, so each pair stands stacked (596 um
-    # wide, not 1,033 side by side), the bins below facing south and the
-    # replica above facing north, in the middle of its half of the band.
     band_centre = (band_low + band_high) / 2
-    bins_y = snap(band_centre - (bins_h + 2 * HALO + replica_h) / 2, ROW_HEIGHT / 2)
-    replica_y = snap(bins_y + bins_h + 2 * HALO, ROW_HEIGHT / 2)
+    bins_y = snap(band_centre - bins_h / 2, ROW_HEIGHT / 2)
+    replica_y = snap(band_centre - replica_h / 2, ROW_HEIGHT / 2)
     for engine, bins_x in enumerate(pair_places(band)):
         macros.append({
             "role": "replica", "unit": f"g_acq[{engine}]", "master": REPLICA,
-            "x": snap(bins_x + (bins_w - replica_w) / 2, SITE_WIDTH), "y": replica_y, "orient": "MX",
-            "pins": "north", "width": replica_w, "height": replica_h,
+            "x": snap(bins_x + bins_w + 2 * HALO, SITE_WIDTH), "y": replica_y, "orient": "R0",
+            "pins": "south", "width": replica_w, "height": replica_h,
         })
         macros.append({
             "role": "bins", "unit": f"g_acq[{engine}]", "master": BINS,
@@ -444,7 +344,7 @@ def main():
                      "start": round(top - height, 3), "end": round(top, 3),
                      "count": len(patterns), "patterns": patterns})
 
-    pins.append({"group": "south", "edge": "south", "layer": "Metal2", "pitch": SOUTH_PITCH,
+    pins.append({"group": "south", "edge": "south", "layer": "Metal2", "pitch": south_pitch,
                  "start": round(window_left + HALO, 3), "end": round(window_right - HALO, 3),
                  "count": south_pins, "patterns": SOUTH_PATTERNS})
 
@@ -479,7 +379,7 @@ def main():
     for y in (y0, band_high):
         for left, right in zip(columns, columns[1:]):
             if right - left - channel_w < window - 1:
-                blockages.append([round(left + channel_w, 3), round(y, 3), right, round(y + channel_h, 3)])
+                blockages.append([round(left + channel_w, 3), round(y, 3), right, round(y + channel_rows, 3)])
 
     # --------------------------------------------------------------------------
     # Fences: lane receivers, reset synchronizer and reset branches
@@ -520,8 +420,8 @@ def main():
     reset_box("reset_west", WEST_BRANCH, x0 + lane_depth, middle_y)
     reset_box("reset_east", EAST_BRANCH, core_x1 - 2 * HALO - BRANCH_BOX, middle_y)
     for engine, bins_x in enumerate(pair_places(band)):
-        if bins_x + bins_w / 2 < centre_x:
-            x = bins_x + bins_w + HALO
+        if bins_x + pair_width / 2 < centre_x:
+            x = bins_x + pair_width + HALO
         else:
             x = bins_x - HALO - BRANCH_BOX
         reset_box(f"reset_engine{engine}", ENGINE_BRANCH.format(engine), x, middle_y)
@@ -551,7 +451,7 @@ def main():
             "routed_utilization": round((cell_area + sram_area) / top_core, 3),
             "band_um": band, "band_for_pair_um": round(band_for_pair, 1), "band_for_pins_um": round(band_for_pins, 1),
             "band_for_nets_um": round(band_for_nets, 1), "crossing_cut": worst_cut,
-            "crossing_nets": {name: dict(counts) for name, counts in crossings.items()},
+            "crossing_nets": ROUTER_CROSSINGS,
             "lane_area_um2": round(lane_area), "lane_depth_um": lane_depth,
             "aspect": round(die[2] / die[3], 3),
         },
@@ -568,20 +468,24 @@ def main():
 
     table = [
         ("Channel outline (LEF)", f"{channel_w:.2f} x {channel_h:.2f} um"),
-        ("Stacked pair, keep-outs and escapes", f"{replica_h:.2f} + {bins_h:.2f} + 4 x {HALO:.0f} = {pair_height:.1f} um"),
+        ("Pair side by side, keep-outs", f"{bins_w:.2f} + 2 x {HALO:.0f} + {replica_w:.2f} = {pair_width:.1f} um"
+                                         f" by {max(bins_h, replica_h):.2f} + 2 x {HALO:.0f} = {pair_height:.1f} um"),
         ("Band for the pair", f"{pair_height:.1f} + 2 x {HALO:.0f} = {band_for_pair:.1f} um"),
         ("East pins", f"{east_pins} x {SIDE_PITCH} + 2 x {HALO:.0f} = {band_for_pins:.1f} um"),
     ]
-    for name, counts in crossings.items():
-        detail = ", ".join(f"{kind} {n}" for kind, n in sorted(counts.items()))
-        table.append((f"Crossing nets, {name}", f"{sum(counts.values())} ({detail})"))
+    for cut, nets in ROUTER_CROSSINGS.items():
+        height, blocked = band_for_cut[cut]
+        table.append((f"Router's crossing nets, {cut}",
+                      f"{nets} at {CROSSING_SHARE:.0%} of the tracks, {blocked:.2f} um blocked = {height:.1f} um"))
     table += [
-        ("Band for the nets", f"{worst_nets} nets at {CROSSING_SHARE:.0%} of the tracks at the {worst_cut}"
-                              f" = {band_for_nets:.1f} um"),
-        ("Band", f"{band:.2f} um, {band_tracks(band, sram_blocked):.0f} tracks at the {worst_cut}"),
-        ("South window", f"{south_pins} pins x {SOUTH_PITCH} + 2 x {HALO:.0f} = {window:.2f} um"),
+        ("Band", f"{band:.2f} um; " + ", ".join(
+            f"{cut} {ROUTER_CROSSINGS[cut]} of {band_tracks(band, blocked):.0f} tracks"
+            f" ({ROUTER_CROSSINGS[cut] / band_tracks(band, blocked):.0%})"
+            for cut, (_, blocked) in band_for_cut.items())),
+        ("South window", f"max({WINDOW_MIN:.0f}, {south_pins} pins x {SOUTH_TRACK} + 2 x {HALO:.0f})"
+                         f" = {window:.2f} um, pins {south_pitch:.3f} um apart"),
         ("Core", f"{per_row} x {channel_w:.2f} + {per_row - 2} x {row_gap:.2f} + {window:.2f} = {core_w:.2f} um"
-                 f" by 2 x {channel_h:.2f} + {band:.2f} = {core_h:.2f} um"),
+                 f" by 2 x {channel_rows:.2f} + {band:.2f} = {core_h:.2f} um"),
         ("Die", f"{die[2]:.2f} x {die[3]:.2f} um ({die[2] * die[3] / 1e6:.2f} mm2, {die[2] / die[3]:.2f}:1)"),
         ("Top cells (no buffers), flops", f"{count}, {flops}"),
         ("Top cell area with scan, growth", f"{placed_cell_area / 1e6:.3f} mm2, {cell_area / 1e6:.3f} mm2"),

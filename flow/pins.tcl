@@ -51,12 +51,14 @@ foreach entry $::floorplan(pins) {
     set size {1.0 0.2}
   }
 
+  # A pitch that is no whole number of tracks puts each pin on its nearest one.
   for {set i 0} {$i < $count} {incr i} {
     set name [lindex $names $i]
+    set along [expr {round(($edge eq "south" ? $first + $i * $pitch : $first + $span - $i * $pitch) / $track) * $track}]
     switch $edge {
-      west  { set location [list [expr {[$die xMin] / double($dbu) + 0.5}] [expr {$first + $span - $i * $pitch}]] }
-      east  { set location [list [expr {[$die xMax] / double($dbu) - 0.5}] [expr {$first + $span - $i * $pitch}]] }
-      south { set location [list [expr {$first + $i * $pitch}] [expr {[$die yMin] / double($dbu) + 0.5}]] }
+      west  { set location [list [expr {[$die xMin] / double($dbu) + 0.5}] $along] }
+      east  { set location [list [expr {[$die xMax] / double($dbu) - 0.5}] $along] }
+      south { set location [list $along [expr {[$die yMin] / double($dbu) + 0.5}]] }
     }
     place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary
     incr placed

@@ -76,3 +76,6 @@ repair_antennas -ratio_margin 30
 
 estimate_parasitics -global_routing
 stage_report grt
+
+source [file join [file dirname [info script]] crossings.tcl]
+band_crossings $::env(PLACED_REPORT_DIR)/grt_crossings.txt

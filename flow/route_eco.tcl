@@ -1,5 +1,5 @@
 # ==============================================================================
-# route_eco.tcl  Hold repair on the extracted routed layout
+# route_eco.tcl  Slew and hold repair on the extracted routed layout
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -12,7 +12,64 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 write_spef $spef
-read_spef $spef
+
+source [file join [file dirname [info script]] corner_spef.tcl]
+read_corner_spef $spef
+
+# ------------------------------------------------------------------------------
+# Slew and load
+# ------------------------------------------------------------------------------
+
+# Repair at global routing sees estimates. The wires that detailed routing
+# then lays in the band, and the delay cells of hold repair on those nets,
+# came out up to 0.08 ns over the slew limit at sign-off. Slew and load are
+# repaired once more on the extracted wires, and the cells that this adds or
+# resizes move and are routed again with the delay cells below. The mode
+# ports' case is lifted for this, as at global routing, because sign-off
+# reads the slew of their local trees too.
+global_route -start_incremental
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set mode_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $mode_ports
+set_input_delay 0.0 -clock core_clk $mode_ports
+
+# The channels' held output buffers drive register response nets across the
+# band, and are let go so that repair can size them too.
+set channel_outputs [get_cells -quiet channel_output*]
+if {[llength $channel_outputs] > 0} {
+  unset_dont_touch $channel_outputs
+}
+repair_design_helper
+if {[llength $channel_outputs] > 0} {
+  set_dont_touch $channel_outputs
+}
+unset_input_delay -clock core_clk $mode_ports
+set_case_analysis 0 $mode_ports
+
+# ------------------------------------------------------------------------------
+# Channel clock pins
+# ------------------------------------------------------------------------------
+
+# The pins were centred on the top's sinks on placement estimates, and the
+# extracted layout read the far east channels 0.15 ns later than the rest.
+# They are centred once more on the extracted wires, before hold is repaired.
+source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] channel_clocks.tcl]
+centre_channel_clocks -extracted
+set clock_nets [channel_clock_nets]
+
+# Cells that the repair and the centring added or resized
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  }
+}
+puts "slew, load and clock repair on the extracted layout: [dict size $changed] cells added or resized"
 
 # ------------------------------------------------------------------------------
 # Ends short of the hold margin
@@ -82,18 +139,24 @@ puts "$port_ends port path ends below [format %.2f $port_margin] ns of hold"
 # Delay cells
 # ------------------------------------------------------------------------------
 
-global_route -start_incremental
-
-# Cells of the routed layout stay where they are, so that only new cells move.
+# Cells of the routed layout stay where they are, so that only new and
+# resized cells move.
 set held {}
+set touched {}
+set repaired_nets {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $changed [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend repaired_nets [$iterm getNet]
+      }
+    }
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
 }
 
-set touched {}
 foreach end $ends {
   lassign $end pin delay_cell held_cell
   set net_before [get_full_name [get_nets -of_objects $pin]]
@@ -123,6 +186,12 @@ foreach inst $held {
 }
 
 # Nets whose pins changed lose their wires and are routed again.
+lappend touched {*}$clock_nets
+foreach net [lsort -unique $repaired_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -132,7 +201,7 @@ foreach name [lsort -unique $touched] {
 global_route -end_incremental
 global_connect
 
-if {[llength $ends] > 0} {
+if {[llength $ends] > 0 || [dict size $changed] > 0 || [llength $clock_nets] > 0} {
   detailed_route {*}$::all_args
 }
 puts "hold repair on the routed layout: [llength $ends] delay cells"

@@ -132,3 +132,58 @@ proc stage_report {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_limits.txt
   report_design_area > $report_dir/${stage}_area.txt
 }
+
+# Cells, depth and the worst slew and load of the scan_en and test_mode
+# trees. Both ports are under case analysis in every mode, which leaves their
+# nets without a transition, so the case is lifted and each port gets an
+# input delay while they are read. Only the final stage calls this, since the
+# constraints are not put back.
+proc mode_tree_report {report} {
+  set block [ord::get_db_block]
+  set ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $ports
+  set_input_delay 0.0 -clock core_clk $ports
+
+  set handle [open $report w]
+  puts $handle [format "%-10s %6s %6s %14s %12s %10s %10s" port cells depth "channel pins" "deepest pin" \
+    "slew (ns)" "load (fF)"]
+  foreach port {scan_en test_mode} {
+    set cells 0
+    set depth 0
+    set pins {}
+    set slew 0.0
+    set load 0.0
+    set pending [list [list [[$block findBTerm $port] getNet] 0]]
+    while {[llength $pending] > 0} {
+      lassign [lindex $pending 0] net level
+      set pending [lrange $pending 1 end]
+      set load [expr {max($load, 1000.0 * [get_property [get_nets [$net getName]] capacitance])}]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} $master] && ![string match "_*" [$inst getName]]} {
+          incr cells
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend pending [list [$output getNet] [expr {$level + 1}]]
+            }
+          }
+        } else {
+          set depth [expr {max($depth, $level)}]
+          if {$master eq "puku_channel"} {
+            lappend pins $level
+          }
+        }
+      }
+    }
+    set pins [lsort -integer $pins]
+    puts $handle [format "%-10s %6d %6d %14d %12s %10.3f %10.1f" $port $cells $depth [llength $pins] \
+      [expr {[llength $pins] > 0 ? [lindex $pins end] : "-"}] $slew $load]
+  }
+  close $handle
+}

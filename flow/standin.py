@@ -5,6 +5,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 # ------------------------------------------------------------------------------
@@ -197,16 +198,109 @@ def write_liberty(path, corner):
         handle.write("\n".join(lines))
 
 
+# ------------------------------------------------------------------------------
+# Outline of a published channel, resized
+# ------------------------------------------------------------------------------
+
+def resized_lef(source, path, width, height):
+    """The published abstract at another outline.
+
+    The pin row keeps its order and its distance from the corners, and is
+    squeezed along the edge onto the Metal2 tracks. Straps and obstructions
+    are drawn anew, as write_lef draws them."""
+    text = open(source).read()
+    old_width, old_height = (float(v) for v in re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text).groups())
+    pins = []
+    for name, body in re.findall(r"PIN\s+(\S+)(.*?)END\s+\1\s", text, re.S):
+        if re.search(r"USE\s+(POWER|GROUND)", body):
+            continue
+        rect = re.search(r"LAYER\s+(\S+)\s*;\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", body)
+        direction = re.search(r"DIRECTION\s+(\S+)", body).group(1)
+        use = re.search(r"USE\s+(\S+)", body).group(1)
+        x0, y0, x1, y1 = (float(v) for v in rect.groups()[1:])
+        pins.append(((x0 + x1) / 2, name, direction, use, rect.group(1), x1 - x0, y1 - y0))
+    pins.sort()
+    first, last = pins[0][0], pins[-1][0]
+    margin = first
+    scale = (width - 2 * margin) / (last - first)
+
+    lines = ["VERSION 5.8 ;", "BUSBITCHARS \"[]\" ;", "DIVIDERCHAR \"/\" ;", "",
+             "MACRO puku_channel",
+             "  CLASS BLOCK ;",
+             "  ORIGIN 0 0 ;",
+             f"  SIZE {width:.3f} BY {height:.3f} ;",
+             "  SYMMETRY X ;"]
+    used = set()
+    for x, name, direction, use, layer, pin_width, depth in pins:
+        track = round((margin + (x - first) * scale) / TRACK)
+        while track in used:
+            track += 1
+        used.add(track)
+        centre = track * TRACK
+        lines += [f"  PIN {name}", f"    DIRECTION {direction} ;", f"    USE {use} ;", "    PORT",
+                  f"      LAYER {layer} ;",
+                  f"        RECT {centre - pin_width / 2:.3f} 0.000 {centre + pin_width / 2:.3f} {depth:.3f} ;",
+                  "    END", f"  END {name}"]
+
+    straps = {}
+    for net, offset in STRAP_OFFSET.items():
+        straps[net] = []
+        y = offset
+        while y + STRAP_WIDTH < height:
+            straps[net].append(y)
+            y += STRAP_PITCH
+    for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        lines += [f"  PIN {net}", "    DIRECTION INOUT ;", f"    USE {use} ;", "    PORT", "      LAYER Metal5 ;"]
+        lines += [f"        RECT 0.000 {y:.3f} {width:.3f} {y + STRAP_WIDTH:.3f} ;" for y in straps[net]]
+        lines += ["    END", f"  END {net}"]
+    lines.append("  OBS")
+    for layer in OBSTRUCTED:
+        lines.append(f"    LAYER {layer} ;")
+        if layer == "Metal5":
+            low = 0.0
+            for y in sorted(y for ys in straps.values() for y in ys):
+                lines.append(f"      RECT 0.000 {low:.3f} {width:.3f} {y - 0.5:.3f} ;")
+                low = y + STRAP_WIDTH + 0.5
+            lines.append(f"      RECT 0.000 {low:.3f} {width:.3f} {height:.3f} ;")
+        elif layer == "Metal1":
+            lines.append(f"      RECT 0.000 0.000 {width:.3f} {height:.3f} ;")
+        else:
+            lines.append(f"      RECT 0.000 {PIN_DEPTH + 0.5:.3f} {width:.3f} {height:.3f} ;")
+    lines += ["  END", "END puku_channel", "", "END LIBRARY", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    return len(pins), old_width, old_height
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
+    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="outline in um; the default is the planned channel of write_lef")
+    parser.add_argument("--from-views", help="published views whose pins and Liberty the stand-in keeps")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
-    count, pitch = write_lef(os.path.join(args.out, "puku_channel.lef"))
+    if not args.from_views:
+        count, pitch = write_lef(os.path.join(args.out, "puku_channel.lef"))
+        for corner in CORNERS:
+            write_liberty(os.path.join(args.out, f"puku_channel_{corner}.lib"), corner)
+        print(f"stand-in channel {WIDTH:.0f} x {HEIGHT:.0f} um, {count} pins on {PIN_LAYER} at {pitch} um")
+        return 0
+
+    # The timing views stay the published channel's, with the new area.
+    width, height = args.outline or (WIDTH, HEIGHT)
+    count, old_width, old_height = resized_lef(os.path.join(args.from_views, "puku_channel.lef"),
+                                               os.path.join(args.out, "puku_channel.lef"), width, height)
     for corner in CORNERS:
-        write_liberty(os.path.join(args.out, f"puku_channel_{corner}.lib"), corner)
-    print(f"stand-in channel {WIDTH:.0f} x {HEIGHT:.0f} um, {count} pins on {PIN_LAYER} at {pitch} um")
+        name = f"puku_channel_{corner}.lib"
+        text = open(os.path.join(args.from_views, name)).read()
+        text = re.sub(r"(cell\s*\(\s*\"?puku_channel\"?\s*\)\s*\{\s*area\s*:\s*)[\d.]+",
+                      lambda match: f"{match.group(1)}{width * height:.3f}", text, count=1)
+        with open(os.path.join(args.out, name), "w") as handle:
+            handle.write(text)
+    print(f"stand-in channel {width:.2f} x {height:.2f} um from {old_width:.2f} x {old_height:.2f} um,"
+          f" {count} pins")
     return 0
 
 

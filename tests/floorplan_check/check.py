@@ -7,6 +7,7 @@ import argparse
 import collections
 import fnmatch
 import json
+import math
 import os
 import re
 import sys
@@ -17,11 +18,24 @@ CHANNEL = "puku_channel"
 
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 SUPPLY_LAYERS = SIGNAL_LAYERS + ("TopMetal1",)
-UTILIZATION_TARGET = 62.0
+# The top's own cells and SRAMs over its core less the channels and their
+# keep-outs, at placement. The band of the stand-in trial of run 15 placed at
+# 61.4% and routed with no violation.
+UTILIZATION_CEILING = 66.0
 UTILIZATION_BELOW_ESTIMATE = 2.0
 BRANCH_UNIT = re.compile(r"^g_channel_reset\[\d+\]\.u_branch$")
 ASPECT_RANGE = (1.8, 2.2)
 WINDOW_MIN = 130.0
+
+# The outline is held to what the channel rows and the band need: four
+# channels a row with 20 um between them, the south window at its minimum or
+# at one Metal2 track a pin, and the band of the plan. A site and a row of
+# rounding are allowed, so that an outline one channel pitch wider fails.
+ROW_GAP = 20.16
+SOUTH_PINS_PER_TRACK = 0.48
+WINDOW_HALO = 20.0
+DIE_MARGIN = (5.28, 7.56)
+SITE = (0.48, 3.78)
 # A core chain carries a whole channel chain (1,726 flops) and a sixteenth of
 # the top's core flops (283), so the limit of about 2,000 is read as 2,100.
 CHAIN_MAX = 2100
@@ -165,6 +179,9 @@ def plant(layout, masters, faults):
         elif kind == "move_cell":
             name = next(n for n in sorted(components) if n.startswith(fault["unit"] + "."))
             components[name]["x"], components[name]["y"] = fault["x"] * dbu, fault["y"] * dbu
+        elif kind == "wide_outline":
+            width = masters[CHANNEL]["size"][0]
+            layout["die"][2] += (width + ROW_GAP) * dbu
         elif kind == "ungate_output":
             gate = f"scan_out_gate_{fault['chain']}"
             for ends in layout["nets"].values():
@@ -209,6 +226,20 @@ def check_outline(report, layout, plan):
 
 
 def check_utilization(report, layout, masters, plan):
+    dbu = layout["dbu"]
+    die = [v / dbu for v in layout["die"]]
+    channel_w, channel_h = masters[CHANNEL]["size"]
+    rows = math.ceil(channel_h / SITE[1] - 1e-6) * SITE[1]
+    per_row = plan["channels"] // 2
+    south = next(group["count"] for group in plan["pins"] if group["edge"] == "south")
+    window = max(WINDOW_MIN, south * SOUTH_PINS_PER_TRACK + 2 * WINDOW_HALO)
+    width = per_row * channel_w + (per_row - 2) * ROW_GAP + window + 2 * DIE_MARGIN[0]
+    band = plan["band"][1] - plan["band"][0]
+    height = 2 * rows + band + 2 * DIE_MARGIN[1]
+    ok = die[2] - die[0] <= width + SITE[0] + EPSILON and die[3] - die[1] <= height + SITE[1] + EPSILON
+    report.check(ok, "utilization", f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um against"
+                 f" {width:.2f} x {height:.2f} um from the channel rows, the window and a band of {band:.2f} um")
+
     area = 0.0
     for cell in layout["components"].values():
         master = masters.get(cell["master"])
@@ -216,8 +247,8 @@ def check_utilization(report, layout, masters, plan):
             area += master["size"][0] * master["size"][1]
     percent = 100 * area / plan["sizing"]["top_core_um2"]
     least = 100 * plan["sizing"]["placed_utilization"] - UTILIZATION_BELOW_ESTIMATE
-    report.check(least <= percent <= UTILIZATION_TARGET, "utilization",
-                 f"{percent:.1f}% of the core less the channels (from {least:.1f}% to {UTILIZATION_TARGET:.0f}%)")
+    report.check(least <= percent <= UTILIZATION_CEILING, "utilization",
+                 f"{percent:.1f}% of the core less the channels (from {least:.1f}% to {UTILIZATION_CEILING:.0f}%)")
     return percent
 
 
