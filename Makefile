@@ -94,11 +94,14 @@ readme-picture: placed-picture routed-picture
 # channel first and the top on its views, then the project's own measurements
 # of the assembled layout and the hand-off views with their check.
 # Every step runs even after a failure, so that one pass shows every miss.
+# The measurements read sign-off's own extraction of each level, since the
+# layout tool's extraction gives long nets about half of their resistance.
 signoff: channel-final channel-views final feed-points-check
 	status=0; \
 	signoff run $(CHANNEL_CONFIG) --out build/signoff/puku_channel || status=1; \
 	signoff run $(CONFIG) --out build/signoff/puku_rng || status=1; \
-	$(MAKE) -k measure-channel measure || status=1; \
+	$(MAKE) -k measure-channel measure TOP_PARASITICS=build/signoff/puku_rng \
+	  CHANNEL_PARASITICS=build/signoff/puku_channel || status=1; \
 	$(MAKE) -k views views-check || status=1; \
 	exit $$status
 
