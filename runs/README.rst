@@ -57,4 +57,6 @@ No. Run                            Commit    Stage    WNS (ns)  TNS (ns)  Hold  
 12  top, first full pass           3f6529d   final    -0.319    n/a       +0.052   5,972    0     10.53 mm2
 12  top, reset tree and slew limit 96bd110   final    +0.520    0         +0.124   6,265    0     10.56 mm2
 13  whole sign-off, both levels    96bd110   final    +0.520    0         +0.124   n/a      1,248 10.56 mm2
+14  channel at 70% of its core     84e6626   final    +0.550    0         +0.132   0 real   n/a   0.88 mm2, 70%
+15  top outline, mode trees, slew  a06ebb1   final    +0.578    0         +0.084   0 real   n/a   9.26 mm2
 === ============================== ========= ======== ========= ========= ======== ======== ===== ==============
