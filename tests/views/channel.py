@@ -36,6 +36,8 @@ GROUPS = (
 SAMPLES = (("in_word[0]", "setup"), ("reg_addr[3]", "hold"), ("scan_in[0]", "setup"),
            ("ta_phase[0]", "late"), ("tap_i[0]", "early"), ("scan_out[1]", "late"))
 
+SIGNAL_PIN_LAYER = "Metal2"
+
 # A larger figure is the more pessimistic one, but for the earliest output.
 PESSIMISTIC = {"setup": max, "hold": max, "late": max, "early": min}
 
@@ -187,6 +189,15 @@ def check_abstract(report, view, size, ports):
     report.check(len(edges) == 1 and "inside" not in edges, "lef:pins",
                  "pins on " + ", ".join(f"{edge} ({len(names)})" for edge, names in sorted(edges.items())))
 
+    # The top reaches every signal pin on one layer
+    layers = {}
+    for name, pin in signals.items():
+        for layer, _ in pin["shapes"]:
+            layers.setdefault(layer, set()).add(name)
+    report.check(set(layers) == {SIGNAL_PIN_LAYER}, "lef:pins",
+                 "signal pins on " + ", ".join(f"{layer} ({len(names)})" for layer, names in sorted(layers.items()))
+                 + f", wanted on {SIGNAL_PIN_LAYER}")
+
     report.check(set(supplies) == {"VDD", "VSS"}, "lef:supply", f"supply pins {' '.join(sorted(supplies))}")
     for name, pin in supplies.items():
         layers = {layer for layer, _ in pin["shapes"]}
@@ -334,7 +345,7 @@ def plant(fault, paths, out, clean):
     out = os.path.join(out, "planted")
     os.makedirs(out, exist_ok=True)
     kind = fault["kind"]
-    if kind in ("lef_shape", "lef_move_pin"):
+    if kind in ("lef_shape", "lef_move_pin", "lef_layer"):
         lines = open(paths["lef"]).read().splitlines()
         if kind == "lef_shape":
             at = next(index for index, line in enumerate(lines) if line.strip() == "OBS")
@@ -342,9 +353,11 @@ def plant(fault, paths, out, clean):
                                     "     RECT  " + " ".join(str(v) for v in fault["rect"]) + " ;"]
         else:
             start = next(index for index, line in enumerate(lines) if line.split()[:2] == ["PIN", fault["pin"]])
+            word, text = ("RECT", "        RECT  " + " ".join(str(v) for v in fault.get("rect", []))) \
+                if kind == "lef_move_pin" else ("LAYER", f"        LAYER {fault.get('layer')}")
             for index in range(start, len(lines)):
-                if lines[index].split()[:1] == ["RECT"]:
-                    lines[index] = "        RECT  " + " ".join(str(v) for v in fault["rect"]) + " ;"
+                if lines[index].split()[:1] == [word]:
+                    lines[index] = text + " ;"
                     break
         planted = os.path.join(out, "planted.lef")
         open(planted, "w").write("\n".join(lines) + "\n")

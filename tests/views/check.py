@@ -936,15 +936,16 @@ def plant(fault, paths, plan, out, clean):
     # Planted runs keep their tables and logs apart from the clean run's.
     out = os.path.join(out, "planted")
     os.makedirs(out, exist_ok=True)
-    if kind in ("lef_shape", "lef_move_pin", "lef_use"):
+    if kind in ("lef_shape", "lef_move_pin", "lef_layer", "lef_use"):
         lines = open(paths["lef"]).read().splitlines()
         if kind == "lef_shape":
             at = lines.index("  OBS")
             lines[at + 1:at + 1] = [f"    LAYER {fault['layer']} ;", "     RECT  " + " ".join(str(v) for v in fault["rect"]) + " ;"]
         else:
             start = lines.index(f"  PIN {fault['pin']}")
-            word, text = ("RECT", "        RECT  " + " ".join(str(v) for v in fault.get("rect", []))) \
-                if kind == "lef_move_pin" else ("USE", f"    USE {fault.get('use')}")
+            word, text = {"lef_move_pin": ("RECT", "        RECT  " + " ".join(str(v) for v in fault.get("rect", []))),
+                          "lef_layer": ("LAYER", f"        LAYER {fault.get('layer')}"),
+                          "lef_use": ("USE", f"    USE {fault.get('use')}")}[kind]
             for index in range(start, len(lines)):
                 if lines[index].split()[:1] == [word]:
                     lines[index] = text + " ;"
