@@ -428,9 +428,10 @@ def plant(fault, args, masters, sites, folder, clean):
 
 
 def check_faults(faults, args, masters, sites, clean, clean_failures):
-    """A fault is caught when its level fails on the planted copy and every level that it names as
-    passing passes there. An outline fault must also move the flat figure exactly as far as the
-    added area does, because the layout as built may fail the floor already."""
+    """A fault is caught when its level fails on the planted copy, and not without the fault, and
+    every level that it names as passing passes there. An outline fault may meet a layout that
+    fails the floor already, so it is caught instead when the flat figure moves exactly as far as
+    the added area takes it."""
     caught = 0
     for index, fault in enumerate(faults):
         folder = os.path.join(args.out, f"planted_{index}")
@@ -444,7 +445,9 @@ def check_faults(faults, args, masters, sites, clean, clean_failures):
         problems += [f"{level} fails" for level in fault.get("passes", []) if level in found]
         if expected is not None and abs(percent(result["figures"]["flat"]) - expected) > 0.01:
             problems.append(f"flat reads {percent(result['figures']['flat']):.2f}%, {expected:.2f}% expected")
-        note = f", which fails without the fault too" if label in clean_failures and not problems else ""
+        if expected is None and label in clean_failures:
+            problems.append("fails without the fault too")
+        note = ", which fails without the fault too" if label in clean_failures and not problems else ""
         caught += not problems
         print(f"{'caught' if not problems else 'MISSED'}  {fault['name']} by {label}{note}"
               + (f" ({'; '.join(problems)})" if problems else ""))
