@@ -212,14 +212,26 @@ module puku_tb;
     return ta_phase === '0 && ta_chip === '0 && ta_lock === '0;
   endfunction
 
+  // A fall before the first core edge is judged at that edge alone. From a
+  // random start the reset tree can already be low at time 0, and the
+  // simulator then leaves the pin registers at start values that the held
+  // clear would never let the hardware take, because it applies an
+  // asynchronous clear only on the edge of its reset.
+  bit core_clock_seen = 1'b0;
+
+  always @(posedge core_clk)
+    core_clock_seen = 1'b1;
+
   always @(negedge core_rst_n) begin
     reset_falls++;
-    if (chip_before !== '0 && !$isunknown(chip_before))
-      reset_chip_high++;
     after_core_reset = 1'b1;
-    #0.01;
-    check(pins_clear(), $sformatf("ta_* pins not cleared as core_rst_n fell: ta_chip %b, ta_lock %b",
-                                  ta_chip, ta_lock));
+    if (core_clock_seen) begin
+      if (chip_before !== '0 && !$isunknown(chip_before))
+        reset_chip_high++;
+      #0.01;
+      check(pins_clear(), $sformatf("ta_* pins not cleared as core_rst_n fell: ta_chip %b, ta_lock %b",
+                                    ta_chip, ta_lock));
+    end
   end
 
   always @(posedge core_clk) begin
