@@ -2141,6 +2141,92 @@ module puku_tb;
     step_mean = step_mean / 16777216.0;
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Lock loss after tracking
+  // ---------------------------------------------------------------------------
+
+  // A period is bad once fewer than half its samples carry the signal, since
+  // the lock level is half the locked IP. A dropout of two periods therefore
+  // gives at most three bad periods in a row, one short of LOSE.
+  localparam int LOSS_PERIOD   = INT_LEN_MIN;
+  localparam int LOSS_LOSE     = int'(TRACK_LOCK_COUNT[15:8]);
+  localparam int LOSS_COAST    = int'(TRACK_LOCK_COUNT[31:16]);
+  localparam int LOSS_DROPOUT  = 2 * LOSS_PERIOD;
+  localparam int LOSS_RECOVERY = 2 * LOSS_PERIOD;
+
+  // Channel sample, counted from the start, that takes the first lane 0
+  // sample after a switch of the signal
+  int switch_sample [CHANNELS];
+
+  task automatic switch_signal(input bit on);
+    longint next;
+    @(negedge rclk[0]);
+    next = lane_index(0) + 1;
+    lane_signal(0, 0, on ? 600.0 : 0.0, TRACK_CARRIER, 0.0, 0.0, 0.0, 20.0);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      switch_sample[channel] = int'(next - anchor_next[0]) + gap_change[channel] + 3;
+  endtask
+
+  // First channel sample at or after a given one whose ta_lock is not 1
+  function automatic int lock_fall(int channel, int sample);
+    for (int change = sample - 1; change < u_east.changes[channel]; change++)
+      if (u_east.change_lock[channel][change % CHANGE_DEPTH] !== 1'b1)
+        return change + 1;
+    return -1;
+  endfunction
+
+  // The dump that completes LOSE bad periods decides LOST, and ta_lock falls
+  // with the first sample that steps on that update, 33 samples after the
+  // dump. The first bad period is the one that holds the switch unless fewer
+  // than half of its samples came after it, and within 2 samples of half
+  // either period may be.
+  task automatic check_lock_loss();
+    logic [31:0] events;
+    logic [31:0] status;
+    int          fall;
+    int          carried;
+    int          expected;
+    bit          early;
+    bit          late;
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      find_gap(channel, 0, "lock loss");
+      reg_write(channel_register(channel, CH_EVENTS), 32'((1 << EVENT_LOST) | (1 << EVENT_SEARCH)));
+    end
+
+    switch_signal(1'b0);
+    lane_samples(LOSS_DROPOUT);
+    switch_signal(1'b1);
+    lane_samples(LOSS_RECOVERY);
+    switch_signal(1'b0);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      fall = lock_fall(channel, switch_sample[channel] - LOSS_DROPOUT - LOSS_RECOVERY);
+      check(fall == -1, $sformatf("lock loss: channel %0d ta_lock fell at sample %0d in a dropout of %0d samples",
+                                  channel, fall, LOSS_DROPOUT));
+    end
+
+    lane_samples((LOSS_LOSE + 1) * LOSS_PERIOD + 16);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      carried  = (switch_sample[channel] - 1) % LOSS_PERIOD;
+      expected = switch_sample[channel] - 1 - carried + LOSS_PERIOD * LOSS_LOSE + 33;
+      fall     = lock_fall(channel, switch_sample[channel]);
+      early    = fall == expected && carried <= LOSS_PERIOD / 2 + 2;
+      late     = fall == expected + LOSS_PERIOD && carried >= LOSS_PERIOD / 2 - 2;
+      check(early || late,
+            $sformatf("lock loss: channel %0d ta_lock fell at sample %0d, signal gone from sample %0d, %0d %s",
+                      channel, fall, switch_sample[channel], carried, "into its period"));
+    end
+
+    lane_samples(LOSS_COAST * LOSS_PERIOD);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      reg_read(channel_register(channel, CH_EVENTS), events);
+      reg_read(channel_register(channel, CH_STATUS), status);
+      check(events[EVENT_LOST] && events[EVENT_SEARCH] && status[STATUS_STATE +: 2] == 2'(STATE_SEARCH),
+            $sformatf("lock loss: channel %0d EVENTS 0x%08h STATUS 0x%08h after %0d periods in LOST",
+                      channel, events, status, LOSS_COAST));
+    end
+  endtask
+
   task automatic run_track();
     logic [31:0] rate;
     logic [31:0] step;
@@ -2192,6 +2278,8 @@ module puku_tb;
           $sformatf("track: downlink %0.7f cycles a sample, expected %0.7f", step_mean, carrier * 880.0 / 749.0));
     check(step_departure < TRACK_STEP_LIMIT,
           $sformatf("track: a downlink step departs %0.0f LSB from the mean", step_departure));
+
+    check_lock_loss();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2924,14 +3012,17 @@ module puku_tb;
 
   // Constant words with the NCOs at rate 0: every prompt sum is N i' and N q'
   // with the prompt chip of code index 0, which is +1. An odd N sets the low
-  // bits of the sums. A period is good when abs(IP) reaches LOCK_LEVEL, so a
-  // level one above abs(IP) never locks and a level equal to it does. Each
-  // channel runs on two lanes, and each lane carries four channels a round.
+  // bits of the sums. A period is good when abs(IP) reaches LOCK_LEVEL and
+  // twice abs(QP), so a level one above abs(IP) never locks and a level equal
+  // to it does. Each lane's words give abs(IP) = 2 abs(QP) exactly, which
+  // puts the quadrature bound at its limit too, with QP negative on lanes 1
+  // and 3. Each channel runs on two lanes, and each lane carries four
+  // channels a round.
   localparam int CORR_LENGTH    = 65;
   localparam int CORR_ROTATIONS = 2;
 
-  int correlator_i [LANES] = '{-1000, 1500, -1700, 700};
-  int correlator_q [LANES] = '{0, 100, 50, -30};
+  int correlator_i [LANES] = '{-997, 1501, -1700, 699};
+  int correlator_q [LANES] = '{483, -727, 823, -338};
 
   task automatic check_correlators();
     logic [31:0] data;
@@ -2948,6 +3039,9 @@ module puku_tb;
         lane = (channel + rotation) % LANES;
         expected_i[channel] = longint'(CORR_LENGTH) * wiped(correlator_i[lane], correlator_q[lane], 1'b0);
         expected_q[channel] = longint'(CORR_LENGTH) * wiped(correlator_i[lane], correlator_q[lane], 1'b1);
+        check(absolute(expected_i[channel]) == 2 * absolute(expected_q[channel]),
+              $sformatf("correlators: lane %0d words give IP %0d and QP %0d", lane, expected_i[channel],
+                        expected_q[channel]));
         channel_setup(channel, lane, 0.0, 0.0, 880, 749, 1'b0);
         reg_write(channel_register(channel, CH_INT_LEN), 32'(CORR_LENGTH));
         reg_write(channel_register(channel, CH_LOCK_COUNT), 32'h0000_FF01);
@@ -2970,8 +3064,9 @@ module puku_tb;
       lane_samples(3 * CORR_LENGTH);
       for (int channel = 0; channel < CHANNELS; channel++) begin
         reg_read(channel_register(channel, CH_EVENTS), data);
-        check(data[EVENT_LOCKED], $sformatf("correlators: channel %0d not locked with LOCK_LEVEL abs(IP)",
-                                            channel));
+        check(data[EVENT_LOCKED],
+              $sformatf("correlators: channel %0d not locked with LOCK_LEVEL abs(IP) and abs(IP) = 2 abs(QP)",
+                        channel));
       end
     end
   endtask
