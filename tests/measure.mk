@@ -129,6 +129,7 @@ measure-faults:
 	python3 tools/four_state.py $(NETLISTS) --out $(MEASURE_FAULTS)/four_state \
 	  --cases tests/cases/four_state_faults.json || failed="$$failed four-state"; \
 	$(MAKE) --no-print-directory measure-views-faults || failed="$$failed views"; \
+	$(MAKE) --no-print-directory equiv-faults || failed="$$failed equivalence"; \
 	if [ -n "$$failed" ]; then echo "MEASURE FAULTS FAIL$$failed"; exit 1; fi; \
 	echo "MEASURE FAULTS PASS"
 
