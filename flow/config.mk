@@ -41,6 +41,9 @@ export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_ty
 
 export CORNERS = slow fast
 
+# The platform's wire values, with the via resistance of the technology LEF
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Kept out of repair: the latch clock gates, the bus keeper, the set-reset scan
 # flop and the antenna diode.
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
@@ -139,7 +142,7 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/post_final.tcl
 
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 
-$(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOORPLAN_DATA) $(POST_FLOORPLAN_TCL) $(MAKE_TRACKS) \
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOORPLAN_DATA) $(POST_FLOORPLAN_TCL) $(MAKE_TRACKS) $(LAYER_PARASITICS_FILE) \
   $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/channel_diodes.tcl
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(POST_IO_PLACEMENT_TCL)

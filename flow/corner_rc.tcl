@@ -5,9 +5,9 @@
 # Sign-off extracts the slow corner with 12% more wire capacitance than the
 # nominal rules and the fast corner with 12% less. The platform's estimates
 # are nominal, so repair stopped early on the long band nets at the slow
-# corner. The platform's values are set again for each corner with the
-# capacitance scaled. This serves repair only, and the final extraction stays
-# nominal.
+# corner. The platform's values, with the technology LEF's via resistance,
+# are set again for each corner with the capacitance scaled. This serves
+# repair only, and the final extraction stays nominal.
 proc scaled_rc {command corner scale args} {
   set index [lsearch -exact $args -capacitance]
   if {$index >= 0} {
@@ -22,7 +22,7 @@ rename set_wire_rc nominal_set_wire_rc
 foreach {corner scale} {slow 1.12 fast 0.88} {
   proc set_layer_rc {args} "scaled_rc nominal_set_layer_rc $corner $scale {*}\$args"
   proc set_wire_rc {args} "scaled_rc nominal_set_wire_rc $corner $scale {*}\$args"
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source [file join [file dirname [info script]] layer_rc.tcl]
 }
 rename set_layer_rc {}
 rename set_wire_rc {}
