@@ -10,10 +10,16 @@
 # also grows by the spread of the eight pins, so the pins are held together
 # too: whole cells first, then each cell sized to the one that brings its pin
 # nearest the target.
+#
+# The channel's clock pin loads 76 fF, on which a small delay cell gave 0.27
+# to 0.73 ns of slew at sign-off, and the channel's own tree then added up to
+# 0.17 ns that its view does not show. The cell at the pin is therefore always
+# a sg13g2_buf_8, and the delay cells stand before it.
 proc centre_channel_clocks {estimate} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
-  set delay_cell sg13g2_buf_2
+  set delay_cell  sg13g2_buf_2
+  set driver_cell sg13g2_buf_8
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
   set most_cells 8
   set step 0.1
@@ -44,22 +50,44 @@ proc centre_channel_clocks {estimate} {
     set pin   [get_pins $name]
     set start [get_property $pin arrival_max_rise]
 
-    # Whole cells, each right before the pin
-    for {set round 0} {$round < $most_cells} {incr round} {
+    # Pin driver
+    set cells [pin_delay_cells $pin]
+    if {[llength $cells] == 0} {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      lassign [[$inst findITerm core_clk] getAvgXY] found x y
+      set cell [insert_buffer -load_pins [list $pin] -buffer_cell $driver_cell \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name channel_clock_delay -net_name channel_clock_delay]
+      set_dont_touch $cell
+      channel_parasitics $estimate
+    } elseif {[[[lindex $cells 0] getMaster] getName] ne $driver_cell} {
+      set cell [get_cells [[lindex $cells 0] getName]]
+      unset_dont_touch $cell
+      replace_cell $cell $driver_cell
+      set_dont_touch $cell
+      channel_parasitics $estimate
+    }
+
+    # Whole cells, each before the driver. The extracted layout has no wire on
+    # a net that a new or removed cell makes, and read a pin up to 0.2 ns early
+    # that way, so there the cells are only sized.
+    for {set round 0} {$round < $most_cells && $estimate ne "-extracted"} {incr round} {
       set arrival [get_property $pin arrival_max_rise]
       set cells [pin_delay_cells $pin]
+      set driver [lindex $cells 0]
       if {$arrival < $target - $step / 2.0 && [llength $cells] < $most_cells} {
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        lassign [[$inst findITerm core_clk] getAvgXY] found x y
-        set cell [insert_buffer -load_pins [list $pin] -buffer_cell $delay_cell \
+        lassign [[$driver findITerm A] getAvgXY] found x y
+        set held_driver [get_cells [$driver getName]]
+        unset_dont_touch $held_driver
+        set cell [insert_buffer -load_pins [list [get_pins [$driver getName]/A]] -buffer_cell $delay_cell \
           -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
           -buffer_name channel_clock_delay -net_name channel_clock_delay]
-        set_dont_touch $cell
-      } elseif {$arrival > $target + $step / 2.0 && [llength $cells] > 0} {
+        set_dont_touch [list $cell $held_driver]
+      } elseif {$arrival > $target + $step / 2.0 && [llength $cells] > 1} {
         # remove_buffers without an instance would take out every buffer.
-        set cell [get_cells [[lindex $cells 0] getName]]
+        set cell [get_cells [[lindex $cells 1] getName]]
         if {[llength $cell] != 1} {
-          utl::error FLW 963 "delay cell [[lindex $cells 0] getName] not found"
+          utl::error FLW 963 "delay cell [[lindex $cells 1] getName] not found"
         }
         unset_dont_touch $cell
         remove_buffers $cell
@@ -70,8 +98,8 @@ proc centre_channel_clocks {estimate} {
       set step [expr {max(0.05, abs([get_property $pin arrival_max_rise] - $arrival))}]
     }
 
-    # Sizes, nearest the pin first
-    foreach inst [pin_delay_cells $pin] {
+    # Sizes, nearest the driver first
+    foreach inst [lrange [pin_delay_cells $pin] 1 end] {
       set cell [get_cells [$inst getName]]
       unset_dont_touch $cell
       set best [[$inst getMaster] getName]

@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] top_clocks.tcl]
 source [file join [file dirname [info script]] corner_rc.tcl]
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
 # Tree checks
@@ -132,6 +133,45 @@ foreach port {core_clk hclk rclk0 rclk1 rclk2 rclk3} {
       -buffer_name ${port}_root -net_name ${port}_root
   }
   puts "clock root $port split into $groups groups of at most $size loads"
+}
+
+# ------------------------------------------------------------------------------
+# Clock port buffers
+# ------------------------------------------------------------------------------
+
+# Each lane clock pin drove about 750 um of wire to the root of its tree, with
+# no cell between, and the top's timing model can only lump such a wire into
+# the port's arcs (up to 47 ps off at the slow corner). A clock port with more
+# than one load, or with a load beyond the reach, gets a buffer at its pin, so
+# the port sees one input pin on a short wire.
+set reach [expr {50 * $dbu}]
+set port_buffers {}
+foreach port {core_clk hclk rclk0 rclk1 rclk2 rclk3} {
+  set bterm [$block findBTerm $port]
+  set net   [$bterm getNet]
+  set pin   [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set far 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+      set far 1
+    }
+  }
+  if {[llength [$net getITerms]] == 1 && !$far} {
+    continue
+  }
+  set core [$block getCoreArea]
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - 10 * $dbu) / double($dbu)}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - 10 * $dbu) / double($dbu)}]
+  set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+    -buffer_name ${port}_port -net_name ${port}_pin]
+  lappend port_buffers [get_name $buffer]
+  puts [format "clock port %s buffered at %.1f %.1f um" $port $x $y]
+}
+if {[llength $port_buffers] > 0} {
+  set_dont_touch $port_buffers
 }
 raise_early_sinks 0.40
 detailed_placement
