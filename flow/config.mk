@@ -18,7 +18,7 @@ export SDC_FILE           ?= $(PROJECT_DIR)/constraints/puku_rng_func.sdc
 export CONSTRAINTS_SDC     = $(SDC_FILE)
 
 # The channel's GDS carries its own history SRAM, so only the engines' SRAMs
-# are merged from the kit.
+# are merged from the kit. The merge reads the copies made below.
 SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist \
               RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -31,7 +31,6 @@ export CHANNEL_CLOCK_REPORT = $(CHANNEL_REPORTS)/clock_insertion.txt
 
 export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
                               $(CHANNEL_VIEWS)/puku_channel.lef
-export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds) $(CHANNEL_GDS)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
                               $(CHANNEL_VIEWS)/puku_channel_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
@@ -129,6 +128,26 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
 
 # Decap cells break Metal1 spacing next to some cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ------------------------------------------------------------------------------
+# GDS merge
+# ------------------------------------------------------------------------------
+
+# The merge adds together the shapes of every cell of one name that its files
+# draw. The channel's GDS repeats the standard cells, and the kit's 256x32
+# SRAM draws 66 cells that the 512x64 and 256x48 files name too but draw
+# otherwise. The merge therefore reads copies in which a cell drawn as an
+# earlier file draws it is left empty, and a cell drawn otherwise is renamed.
+# The 256x32 file comes last, because the other two agree with each other.
+MERGE_GDS_DIR = $(FLOW_BUILD)/gds
+MERGE_SOURCES = $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds $(CHANNEL_GDS) \
+                $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+export ADDITIONAL_GDS = $(addprefix $(MERGE_GDS_DIR)/,$(notdir $(MERGE_SOURCES)))
+
+$(ADDITIONAL_GDS) &: $(MERGE_SOURCES) $(FLOW_DIR)/gds_sources.py
+	python3 $(FLOW_DIR)/gds_sources.py --library $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	  --out $(MERGE_GDS_DIR) $(MERGE_SOURCES) > $(MERGE_GDS_DIR).log 2>&1 || (cat $(MERGE_GDS_DIR).log; false)
+	cat $(MERGE_GDS_DIR).log
 
 # ------------------------------------------------------------------------------
 # Final database
