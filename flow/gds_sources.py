@@ -52,7 +52,10 @@ def main():
         layout = db.Layout()
         layout.read(path)
         tops = [cell.name for cell in layout.top_cells()]
-        prefix = "sram" + tops[0].replace("RM_IHPSG13_1P_", "").split("_")[0] + "_"
+        if tops[0].startswith("RM_IHPSG13_1P_"):
+            prefix = "sram" + tops[0].replace("RM_IHPSG13_1P_", "").split("_")[0] + "_"
+        else:
+            prefix = tops[0] + "_"
         emptied = []
         renamed = []
         for index in layout.each_cell_bottom_up():
