@@ -459,8 +459,9 @@ placed layout, each of which must be caught.
 Check           Rule
 =============== =====================================================================
 outline         width over height from 1.8 to 2.2, south window at least 130 µm
-utilization     top cells and SRAMs over the core less the channel outlines, from 2
-                points below the floorplan's estimate at placement up to 62%
+utilization     die no larger than the channel rows, the window and the band; top cells
+                and SRAMs over the core less the channels and their keep-outs, from 2
+                points below the floorplan's estimate at placement up to 66%
 macro           each channel and SRAM at its place and orientation, inside the core,
                 pins facing the band, no overlap
 keep-out        no cell within 20 µm of a channel or SRAM
@@ -491,7 +492,7 @@ to.
 Level   Used area                       Over                             Limit
 ======= =============================== ================================ ===========
 channel channel cells and history SRAM  the channel's core               at most 70%
-top     top cells and engine SRAMs      the top's core less the eight    at most 45%
+top     top cells and engine SRAMs      the top's core less the eight    at most 48%
                                         channel outlines
 flat    top contents and eight times    the top's core                   at least
         the channel's contents                                           61.53%
@@ -527,7 +528,10 @@ the channel's routed contents at about 70% of its core. The channel's
 placement and global route are judged at that density, so 70% is its
 ceiling. With eight such outlines the goal's core keeps 2,241,098 µm² for the
 top, which its routed contents of the first full pass (994,935 µm²) fill to
-44.4%. The centre band keeps its 453.6 µm and its contents, and the rise from
-the 39.8% of the first full pass comes from the empty north gap and the wider
-window, which leave the outline. The top's ceiling is that figure rounded up
-to 45%.
+44.4% with the band kept at 453.6 µm. The band is sized from the router's
+crossing counts (run 15), which give 423.36 µm. With that band, the 130.08 µm
+window and channel slots of 1,035.36 x 849.24 µm, the core is 4,311.84 x
+2,121.84 µm and keeps 2,114,882 µm² outside the slots, which the same
+contents fill to 47.0%. The rise from the 39.8% of the first full pass comes
+from the narrower band, the empty north gap and the wider window, which leave
+the outline. The top's ceiling is 47.0% rounded up to 48%.

@@ -81,10 +81,11 @@ Release latency, latest lane               24 core cycles                    rel
 Release latency spread over 20 resets      one core cycle                    release latency
 NCO to ``ta_*`` pins                       3 register stages on every        NCO to pin
                                            channel, at most 5
-Utilization, channel                       62%                               utilization
-Utilization, whole block                   62%, each channel by its          utilization
-                                           contents
-Utilization, top less the channels         reported                          utilization
+Utilization, channel                       at most 70% of its core           utilization
+Utilization, whole block                   at least 61.53% (62% less the     utilization
+                                           outline's rounding), each
+                                           channel by its contents
+Utilization, top less the channels         at most 48%                       utilization
 Channel view against its layout            no more optimistic in either      channel views
                                            mode, within 20 ps of the
                                            binding one
@@ -181,7 +182,7 @@ Gray buses         pass         at most 0.388 ns of delay and 0.040 ns of skew
 Release latency    pass         9.425 to 10.244 core cycles over 20 resets,
                                 spread 0.819 cycle
 NCO to pin         pass         3 stages on every bit of every channel
-Utilization        pass         channel 61.23%, top 39.82%, whole block 54.90%
+Utilization        miss         channel 61.23%, top 39.82%, whole block 54.90%
 Scan shift         pass         21 of 21 chains, the longest 2,009 flip-flops,
                                 27,608 of the 33,955 flip-flops inside channels
 Four-state         pass         40 watched outputs known

@@ -30,7 +30,7 @@ FLAT_FLOOR = UTILIZATION_TARGET - ROUNDING_POINTS
 
 # Ceilings of each level's own figure (Floorplan and clocking, section 9.12)
 CHANNEL_CEILING = 70.0  # density of the channel slot at which its placement and global route are judged
-TOP_CEILING = 45.0      # top contents outside the channels at the outline goal, with the band kept at 453.6 um
+TOP_CEILING = 48.0      # top contents outside the channel slots at the outline goal, band of 423.36 um from the router
 EXCLUDED = ("CORE SPACER", "CORE WELLTAP")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
