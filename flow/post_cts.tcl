@@ -168,6 +168,16 @@ foreach port {core_clk hclk rclk0 rclk1 rclk2 rclk3} {
   set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
     -buffer_name ${port}_port -net_name ${port}_pin]
   lappend port_buffers [get_name $buffer]
+
+  # The lane pins face their lane's fence, which legalization would push the
+  # buffer out of, back to the tree's root 700 um away.
+  set inst [$block findInst [get_name $buffer]]
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    if {$x * $dbu >= [$box xMin] && $x * $dbu <= [$box xMax] && $y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax]} {
+      $region addInst $inst
+    }
+  }
   puts [format "clock port %s buffered at %.1f %.1f um" $port $x $y]
 }
 if {[llength $port_buffers] > 0} {
