@@ -173,3 +173,139 @@ over the window is open to placement and was not given logic of its own. The
 band stays at the first pass's counts, although the router counted fewer
 nets on this outline, because global routing still ran above the adjusted
 capacity beside the engine pairs.
+
+Second round: extraction, clock pins and GDS merge
+==================================================
+
+The layout of a06ebb1 passed sign-off's slew and load checks only because the
+routed stage read its slow extraction with 3.3 times the resistance, and the
+flat core clock passed at 0.576 ns against 0.6 on sign-off's parasitics. This
+round found why the flow's extraction read low, and rebuilt the top on the
+same floorplan and the published channel of 84e6626. Every run used 6
+threads.
+
+Via resistance
+--------------
+
+The platform's wire values set 2 ohm on each cut of Via1 to Via4 and 0.4 ohm
+on TopVia1, and that value replaces the technology LEF's 20 ohm and 4 ohm in
+the database. Every extraction from the database after that read the vias
+ten times low, which on long band nets with many vias gave a third of the
+resistance. The layout tool now reads ``flow/layer_rc.tcl`` in place of the
+platform's file (``LAYER_PARASITICS_FILE``). It sets the platform's values
+and then each cut layer's resistance from the technology LEF, for the
+estimates as well as for extraction. The factor of 3.3 on the slow copy of
+the routed extraction is dropped, and the capacitance factors of 1.12 and
+0.88 stay.
+
+The following table compares the flow's final extraction with sign-off's
+slow extraction of the same layout (sign-off's capacitance carries its 1.12).
+
+============================ ======================= =======================
+Figure                       Layout of a06ebb1       This round
+============================ ======================= =======================
+Resistance summed, flow      2.600 Mohm              8.753 Mohm
+Resistance summed, sign-off  8.532 Mohm              8.791 Mohm
+Median ratio, nets > 100 ohm 2.148                   1.004
+``_01291_``                  820 / 1,600 ohm         1,587 / 1,597 ohm
+``_00832_``                  830 / 3,191 ohm         1,901 / 1,913 ohm
+Capacitance, sign-off / flow 1.103                   1.103
+============================ ======================= =======================
+
+Channel clock pins
+------------------
+
+On the corrected extraction the first rebuild read the flat core clock worse,
+at 0.787 ns of skew and 3.195 ns of insertion, with channel 4 0.23 ns later
+than the rest. Flat timing on sign-off's parasitics showed a slew of 0.27 to
+0.73 ns at the eight channel clock pins, each driven by one small delay cell
+into the channel's 76 fF pin, and the channel's own tree then took up to
+0.17 ns more than its view gives. The routed stage had also removed a delay
+cell before channel 4, and its extraction had no wire on the net that this
+made.
+
+.. code-block:: text
+
+   g_channel[3].u_channel pin 1.480 slew 0.272
+   g_channel[1].u_channel pin 1.535 slew 0.533
+   g_channel[4].u_channel pin 1.671 slew 0.729
+
+Each channel clock pin is now driven by a ``sg13g2_buf_8`` at the pin, with
+the delay cells before it (``flow/channel_clocks.tcl``), and on the extracted
+layout the cells are only sized. The eight pins then sit within 0.019 ns of
+each other in the flow.
+
+Clock ports
+-----------
+
+Each lane clock pin drove about 700 µm of wire to the root of its tree, so
+the top's Liberty model had to lump that wire into the port's arcs. A clock
+port with more than one load, or a load more than 50 µm away, now gets a
+``sg13g2_buf_8`` at its pin (``rclk0`` to ``rclk3`` and ``hclk``), which joins
+the lane's fence where the pin faces one. ``core_clk`` keeps its own port
+buffer 16 µm from the pin. The top's Liberty model then reads the lane inputs
+and scan chains 16 to 19 within 1 ps of the layout at the slow corner, and
+their scan outputs within 7 ps, where 24 items were 38 to 47 ps off. A first
+build without the fence let legalization move each buffer back beside the
+tree's root, and still left those items 31 to 36 ps off.
+
+GDS merge
+---------
+
+The merge adds together the shapes of all cells of one name. The channel's
+GDS repeats the standard cells, the 512x64 and 256x48 files share 125 cells,
+and the 256x32 file draws 66 cells under names that the other files draw
+otherwise. In the GDS of a06ebb1, 56 of the 60 standard cells used and all
+three SRAMs differed from the kit's drawings. ``flow/gds_sources.py`` now
+writes the copies that the merge reads, in the order 256x48, channel, 256x32.
+A cell drawn as an earlier file draws it is left empty in the copy, and one
+drawn otherwise takes the prefix ``sram256x32_``. On this round's GDS every
+one of the 60 standard cells used and all three SRAM cells match the kit's
+drawings through their whole hierarchy.
+
+Figures
+-------
+
+The following table compares the layout of a06ebb1 with this round's. Timing
+and electrical figures are sign-off's (``--only slack,electrical,clocks``),
+the clock figures are ``make measure-clock-tree`` on sign-off's parasitics of
+each top with the channel's of ``build/checks/lead/channel_para``. All are
+at the slow corner but the one row marked fast.
+
+=============================== ======================= =======================
+Figure                          Layout of a06ebb1       This round
+=============================== ======================= =======================
+Setup, worst                    +0.578 ns               +0.424 ns
+Hold, worst                     +0.084 ns               +0.083 ns
+Slew, worst                     0.740 ns                0.726 ns
+Flat core clock skew            0.576 ns                0.396 ns
+Flat core clock insertion       2.868 ns                2.696 ns
+Channel means, spread           0.184 ns                0.036 ns
+Flat core clock skew, fast      0.277 ns                0.226 ns
+Lane clocks, insertion          (not measured)          1.467 to 1.667 ns
+Lane clocks, skew               (not measured)          0.324 to 0.457 ns
+Views check, lane items         24 over, 38 to 47 ps    0 over, 7 ps at most
+Views check, library cells      386 of 473 differ       68 of 473 differ
+=============================== ======================= =======================
+
+Not run or not met
+------------------
+
+The layout of record was rebuilt from a clean folder and equals the last
+trial in its DEF, netlist and SPEF. Sign-off's slack, electrical, clocks,
+placement, macros, grid, routing, antenna and parasitics checks and the early
+run pass on it, as do the feed points, the floorplan check, the equivalence
+of the routed top and the flat timing of both levels (setup +0.135 ns, hold
++0.070 ns). The views check fails only ``gds:libraries``. It finds each
+library cell by name, and in the merged GDS a name that the 256x32 file
+shares with the other SRAMs belongs to their drawing, so the 68 cells of the
+256x32 file that were renamed or hold renamed cells, the macro itself among
+them, read as drawn otherwise. The comparison through the hierarchy above
+shows all three SRAMs drawn as the kit draws them.
+
+DRC and LVS were started on the layout of record and had not finished when
+this record was written. Power, drop, the bench and a whole sign-off were not
+run. The channel's own flow still reads the platform's via values. On the
+published channel its clock tree reads the same insertion on both
+extractions (1.114 and 1.112 ns mean at the slow corner), but its own slew
+and load repair still sees long nets with too little resistance.
