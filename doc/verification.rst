@@ -172,10 +172,16 @@ Turnaround pins
 Every ``ta_*`` pin of every channel is judged in every run, as follows.
 
 * The pin registers are cleared asynchronously by the core reset. 10 ps after
-  every fall of ``core_rst_n``, and after every core clock edge while it is
-  low, ``ta_phase``, ``ta_chip`` and ``ta_lock`` must all be 0. After the
-  reset, ``ta_phase`` and ``ta_lock`` must still be 0 when the first channel
-  is started.
+  every fall of ``core_rst_n`` once the core clock has run, and after every
+  core clock edge while it is low, ``ta_phase``, ``ta_chip`` and ``ta_lock``
+  must all be 0. After the reset, ``ta_phase`` and ``ta_lock`` must still be
+  0 when the first channel is started.
+* A fall before the first core clock edge is judged at the clock edges only.
+  From a random start the reset tree can be low from time 0, and the
+  simulator applies an asynchronous clear only on an edge of the reset, so
+  the pin registers keep their start values until the first core edge. The
+  hardware cannot hold a 1 under an asserted clear. A copy of the RTL whose
+  pin registers clear synchronously still fails from every start.
 * For a channel with its loops and aiding off, ``ta_phase`` is compared with
   the downlink accumulator on every sample, and ``ta_chip`` with the T4B code
   at chip floor((k - 1) C / 2^32) for sample k, where C is ``CODE_INIT``,
