@@ -303,9 +303,11 @@ shares with the other SRAMs belongs to their drawing, so the 68 cells of the
 them, read as drawn otherwise. The comparison through the hierarchy above
 shows all three SRAMs drawn as the kit draws them.
 
-DRC and LVS were started on the layout of record and had not finished when
-this record was written. Power, drop, the bench and a whole sign-off were not
-run. The channel's own flow still reads the platform's via values. On the
+DRC and LVS ran on the layout of record (``--only drc,lvs``, 30 minutes),
+with the channel and the engines' SRAMs as black boxes. LVS passes 12 of 12
+items. DRC finds no marker on any rule, and fails only because the pending
+row of ``NW.b`` now has nothing under it. Density was not checked. Power,
+drop, the bench and a whole sign-off were not run. The channel's own flow still reads the platform's via values. On the
 published channel its clock tree reads the same insertion on both
 extractions (1.114 and 1.112 ns mean at the slow corner), but its own slew
 and load repair still sees long nets with too little resistance.
