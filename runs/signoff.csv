@@ -6,15 +6,19 @@ puku_channel,bench_latency_min_cycles,9.425
 puku_channel,bench_latency_spread_cycles,0.8186
 puku_channel,bench_release_interval_cycles,4.168
 puku_channel,bench_update_pct,100
-puku_channel,cell_area_um2,443940
-puku_channel,core_area_um2,970223
-puku_channel,die_area_um2,996340
-puku_channel,hold_slack_ns,0.124125
+puku_channel,cell_area_um2,446742
+puku_channel,core_area_um2,856899
+puku_channel,die_area_um2,881390
+puku_channel,excepted_endpoints,256
+puku_channel,exceptions,5
+puku_channel,hold_slack_ns,0.132217
+puku_channel,multicycles,3
 puku_channel,period_ns,8
-puku_channel,power_mw,6.01405
-puku_channel,setup_slack_ns,0.436512
+puku_channel,power_mw,6.1807
+puku_channel,setup_slack_ns,0.550398
 puku_channel,synth_cells,23190
-puku_channel,wire_length_um,1.32636e+06
+puku_channel,timed_endpoints,17691
+puku_channel,wire_length_um,1.27777e+06
 puku_rng,bench_cycles,27406
 puku_rng,bench_latency_edge_spread_cycles,0.8209
 puku_rng,bench_latency_max_cycles,10.2436
