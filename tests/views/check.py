@@ -394,17 +394,43 @@ def library_layouts(masters):
     return layouts
 
 
+def same_flat_drawing(layout, cell, library, reference):
+    """Shapes and labels of two cells through their whole hierarchy, layer by layer."""
+    for index in library.layer_indexes():
+        info = library.get_info(index)
+        found = layout.find_layer(info.layer, info.datatype)
+        wanted = db.Region(reference.begin_shapes_rec(index))
+        drawn = db.Region(cell.begin_shapes_rec(found)) if found is not None else db.Region()
+        if not (wanted ^ drawn).is_empty():
+            return False
+        wanted_labels = sorted(str(text) for text in db.Texts(reference.begin_shapes_rec(index)).each())
+        drawn_labels = sorted(str(text) for text in db.Texts(cell.begin_shapes_rec(found)).each()) \
+            if found is not None else []
+        if wanted_labels != drawn_labels:
+            return False
+    return True
+
+
 def check_libraries(report, label, layout, libraries):
-    """Every library cell is drawn exactly as its library draws it."""
+    """Every library cell is drawn exactly as its library draws it.
+
+    A standard cell is compared by name. An SRAM is compared as its top cell
+    through the whole hierarchy, because the kit's SRAM files give some inner
+    cells one name and different drawings, which the merge renames."""
     differing = []
     compared = 0
     for source, library in libraries:
-        for reference in library.each_cell():
-            cell = layout.cell(reference.name)
+        if source == "sg13g2_stdcell.gds":
+            pairs = [(layout.cell(reference.name), reference) for reference in library.each_cell()]
+            same = lambda cell, reference: drawing(layout, cell) == drawing(library, reference)
+        else:
+            pairs = [(layout.cell(reference.name), reference) for reference in library.top_cells()]
+            same = lambda cell, reference: same_flat_drawing(layout, cell, library, reference)
+        for cell, reference in pairs:
             if cell is None:
                 continue
             compared += 1
-            if drawing(layout, cell) != drawing(library, reference):
+            if not same(cell, reference):
                 differing.append(f"{reference.name} ({source})")
     report.check(compared > 0 and not differing, label,
                  f"{compared} library cells compared, {len(differing)} drawn otherwise than in their library"
