@@ -248,7 +248,7 @@ LOST        not relocked, ``COAST_LIMIT`` > 0 and coast
 =========== ================================================ ================================
 
 ``ta_lock`` shows whether the state was LOCKED when the last update took
-effect, so it changes only with ``ta_phase``, 32 samples after the dump that
+effect, so it changes only with ``ta_phase``, 33 samples after the dump that
 decided it. A ``CTRL`` write that stops or starts the channel clears it in the
 cycle after the write. A lane outage alone does not move the state, because its periods
 are not full. The state is SEARCH after the start and after the channel is

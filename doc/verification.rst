@@ -686,6 +686,63 @@ ignores a load (draw 2, control)   the step of sample k + 1 for a slip, and with
                                    never meets one.
 ================================== =====================================================
 
+Mutants of release 2.0
+----------------------
+
+At eight channels the check draws its mutants from every channel copy. The
+top's whole sign-off run at commit ``96bd110`` (run 13) passed with 29 of 30
+over all modules and 15 of 20 in control logic. Its survivors in control
+logic were the four of the table above that are unreachable, and the lock
+detector's match of ``full && !good`` inverted for ``bad_next`` in channel 4.
+Over all modules, bit 6 of the quadrature magnitude's negation stuck at 1 in
+channel 1 survived. Both now have tests, which the following table gives.
+Each test failed on a copy of the RTL with its mutant switched on in the
+named channel alone, and passed on the RTL (commit ``c5e8b4b``).
+
+=========================================== ===============================================
+Mutant                                      Test
+=========================================== ===============================================
+``bad_next`` match inverted in the lock     ``track``, seed 8: a dropout of two periods
+detector, channel 4                         keeps every channel locked, then a lasting
+                                            loss must make ``ta_lock`` fall exactly 33
+                                            samples after the dump that completes the
+                                            ``LOSE``-th bad period, and ``LOST`` and
+                                            ``SEARCH`` follow after ``COAST_LIMIT``
+bit 6 of the quadrature magnitude stuck at  ``registers``, seed 11: lane words with
+1, channel 1                                abs(IP) exactly 2 abs(QP), with IP negative on
+                                            lanes 0 and 2 and QP on lanes 1 and 3, so the
+                                            lock level test meets both bounds at their
+                                            limit
+=========================================== ===============================================
+
+With these tests the check (``signoff run signoff/puku_rng.toml --only
+mutants -j 3``) caught 30 of 30 over all modules and 16 of 20 in control
+logic. The ``track`` run grew from 104 to 134 us of simulated time, about
+0.4 s of the bench's total.
+
+The channel level's own draw (run 13) passed its bars, and its survivors
+have neither a test nor a written reason yet. The following table lists them
+with what reaching them would take, as read from the RTL. None is proved.
+
+====================================== =================================================
+Mutant (channel level, run 13)         What shows it
+====================================== =================================================
+bit 2 of the quadrature magnitude      lane words that change within a period, since
+stuck at 0                             constant words keep abs(IP) - 2 abs(QP) a
+                                       multiple of at least 64
+``loop_q`` stuck at 1 in               DLL_EN, a code signal and an outage together
+``dll_active``
+``ref_code_phase`` never reset         a read of ``REF_CODE_PHASE`` after a core reset
+                                       on a channel whose value was not 0
+bit 7 of the bad period count stuck    ``LOSE`` of at least 129, so more than 8,256
+at 0                                   samples of loss
+``count_q >= 1`` stuck at 1 in the     not analysed
+loop gain scaler
+``run_length != 511`` stuck at 1       512 confirmed updates, about 32,768 samples
+``!unit_write_q`` stuck at 1 in        a host history access that meets a queued unit
+``issue_host``                         write, not analysed
+====================================== =================================================
+
 Open results
 ------------
 
@@ -784,4 +841,7 @@ lanes runs 32,000 samples. The workload sees drift in one direction only
 reference at -300 ppm. No run saturates an acquisition sum below the negative
 limit, and no run enters ``test_mode``. Scan shift and the four-state reset
 check are separate scripts. A ``SLIP_FRAC`` write is simulated only before
-the take of a pending slip, not in the cycle of the take or after it.
+the take of a pending slip, not in the cycle of the take or after it. The RTL bench starts from zeros. Random start states are simulated
+only in the sign-off command's gate simulations, where the channel level's
+runs found that the power-up fall of ``core_rst_n`` must be judged at the
+clock edges (section 10.5).
