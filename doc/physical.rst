@@ -17,7 +17,7 @@ flows along the long side. The eight channels stand in two rows of four along
 the north and south edges, each with its history SRAM along the outer edge and
 its pins facing the centre band. The centre band holds the lane receivers and
 the deskew unit at its west end, the router spines, the two acquisition
-engines with their SRAMs in stacked pairs, the tap selects, and the
+engines with their SRAM pairs side by side, the tap selects, and the
 turnaround pin registers at its east end. The south row opens a pin window at
 the vertical centreline, between channels 5 and 6, for the AHB, clock, reset
 and test pins. The north row leaves the same gap between channels 1 and 2, and
@@ -48,21 +48,25 @@ of this chapter are taken.
 Channel outline
 ---------------
 
-The channel's core holds its cells and its SRAM at 62% utilization. The cell
-area is the synthesized area without the synthesis buffers, which the flow
-takes out before placement, plus the scan flip-flops' own area over the plain
-ones, plus a growth g for the clock tree, port buffers and repair:
+The channel's core holds its cells and its SRAM at the density d that the
+top's outline goal needs. The cell area is the synthesized area without the
+synthesis buffers, which the flow takes out before placement, plus the scan
+flip-flops' own area over the plain ones, plus a growth g for the clock tree,
+port buffers and repair:
 
 .. math::
 
-   A_{core} = \frac{(1 + g) \cdot (A_{synth} + A_{scan}) + A_{SRAM}}{0.62}
+   A_{core} = \frac{(1 + g) \cdot (A_{synth} + A_{scan}) + A_{SRAM}}{d}
 
-The growth is 11.5%, as measured on the routed flat layouts of release 1.1
-(11.1% in run 05 and 11.35% in run 07). The core is 1.25 times as wide as it
-is tall, so that four channels side by side and two rows over the centre band
-give the die its 2:1, and at least as wide as the SRAM with a 20 µm keep-out
-on each side. The die adds 5.28 µm on the west and east sides and 7.56 µm on
-the north and south sides for pin access.
+The specification's 62% is the density of the whole outline. Eight channels
+are three quarters of it, and the centre band is set by its crossing nets and
+not by its area (section 9.3), so the goal of 9.36 mm² leaves each channel a
+slot of about 1,035 x 849 µm, which holds its routed contents at about 70%.
+So d is 70%. The growth is 10.8%, measured from the scan netlist
+(404,797 µm²) to the routed channel (448,393 µm²) with the clock tree of run
+14. The core has the slot's aspect of 1.23:1 and is at least as wide as the
+SRAM with a 20 µm keep-out on each side. The die adds 5.28 µm on the west and
+east sides and 7.56 µm on the north and south sides for pin access.
 
 The history SRAM (784.48 x 191.34 µm) stands on the north edge of the core,
 centred and unmirrored, with its pins facing south. Every signal pin of the
@@ -84,105 +88,101 @@ turnaround      ``ta_lock``, ``ta_chip``, ``ta_phase``                    heads 
 =============== ========================================================= ==========================
 
 The following table gives the channel's derivation, with the plan's estimate
-beside it. The last column comes from the channel's derivation table and the
-routed layout of run 11, which run 13 took through the whole sign-off
-unchanged.
+beside it. The middle column is the first layout (run 11, at 62%), and the
+last column comes from the channel's derivation table and the routed layout
+of run 14 (commit ``84e6626``).
 
-=================================== ========================= ==================================
-Quantity                            Estimate                  Run 11
-=================================== ========================= ==================================
-Cells, flip-flops (synthesized)     21,800, about 3,400       22,512 without synthesis
-                                                              buffers, 3,451 flip-flops
-:math:`A_{synth} + A_{scan}`        0.38 mm², 0.20 mm² of it  0.405 mm² (0.354 mm²
-                                    in scan flip-flops        synthesized, 0.051 mm² added
-                                                              by the scan twins)
-:math:`A_{SRAM}`                    0.150 mm²                 0.150 mm²
-:math:`A_{core}`                    0.93 mm²                  0.970 mm²
-Core                                about 1,080 x 860 µm      1,101.60 x 880.74 µm
-Die                                                           1,112.16 x 895.86 µm
-Utilization, placed and routed      62% after routing         59.3% placed, 61.2% routed
-=================================== ========================= ==================================
+=================================== ===================== ===================== =====================
+Quantity                            Estimate              Run 11                Run 14
+=================================== ===================== ===================== =====================
+Cells, flip-flops (synthesized)     21,800, about 3,400   22,512 without        22,512, 3,451
+                                                          synthesis buffers,    flip-flops
+                                                          3,451 flip-flops
+:math:`A_{synth} + A_{scan}`        0.38 mm²              0.405 mm²             0.405 mm²
+:math:`A_{SRAM}`                    0.150 mm²             0.150 mm²             0.150 mm²
+Density d, growth g                 62%, 11.5%            62%, 11.5%            70%, 10.8%
+:math:`A_{core}`                    0.93 mm²              0.970 mm²             0.855 mm²
+Core                                about 1,080 x 860 µm  1,101.60 x 880.74 µm  1,025.76 x 835.38 µm
+Die                                                       1,112.16 x 895.86 µm  1,036.32 x 850.50 µm
+Utilization, placed and routed      62% after routing     59.3%, 61.2%          64.8% estimated at
+                                                                                placement, 69.65%
+                                                                                routed
+=================================== ===================== ===================== =====================
+
+Run 14 judged three floorplans at placement and global route: 70% with the
+earlier growth (70.4% routed with the tighter tree), 70% with the measured
+growth, which stands, and 75%, which routed clean at 74.3% and is kept as the
+reserve for the top's outline.
 
 Top outline and centre band
 ---------------------------
 
 The top's width is set by the channel rows and the window. Each row holds
 four channel outlines of width :math:`w_{ch}`, two west and two east of the
-window, with 20 µm between neighbours in each half:
+window, with 20.16 µm (42 sites) between neighbours in each half:
 
 .. math::
 
-   W_{core} = 4 w_{ch} + 2 \cdot 20 + w_{win}
+   W_{core} = 4 w_{ch} + 2 \cdot 20.16 + w_{win}
 
-The window takes the 139 south pins at two Metal2 tracks (0.96 µm) with a
-20 µm keep-out on each side, 139 x 0.96 + 40 = 173.4 µm, or 173.76 µm on the
-site grid, which is more than the 130 µm minimum.
+The window holds the 139 south pins on Metal2 with a 20 µm keep-out on each
+side. At one Metal2 track each (0.48 µm) they need 139 x 0.48 + 40 = 106.7 µm,
+so the window is its 130 µm minimum, 130.08 µm on the site grid, and the pins
+are spread over its 90 µm between the keep-outs, 0.648 µm apart. The north
+row keeps the same columns, and its gap over the window is open to placement.
 
 The height is two channel outlines and the centre band, whose height
 :math:`h_{band}` is the largest of three needs:
 
-* A stacked engine pair: the replica and bins SRAMs (118.78 µm each) with a
-  keep-out above, between and below them for their Metal2 pin escapes,
-  118.78 + 118.78 + 4 x 20 = 317.6 µm, and the keep-outs to the channel rows,
-  357.6 µm in all.
+* An engine pair: the replica and bins SRAMs stand side by side with their
+  pins facing south, 1,053.1 x 158.8 µm with their keep-outs, and the band
+  keeps 20 µm to the channel rows, 198.8 µm in all.
 * The east pins: 8 channels of 26 pins at 1.68 µm (four Metal3 tracks) with a
   keep-out at each end, 208 x 1.68 + 40 = 389.4 µm.
-* The nets that cross the band from north to south. At the centreline and
-  beside each engine pair the script counts the nets of the netlist that cross
-  that line, by interface, and the band must hold them in at most 60% of its
-  adjusted horizontal tracks. Beside a pair only Metal5 is free, less the
-  SRAM straps.
+* The nets that cross the band from north to south, which must use at most
+  70% of its tracks at each cut. The counts are the router's own, taken from
+  the global route guides of the first full pass (``flow/crossings.tcl``): 782
+  nets at the centreline, and 866 beside engine 1's pair, where the SRAMs
+  block Metal1 to Metal4 over 118.78 µm of the band.
 
-The plan allowed 70% of the tracks. At 70% the script counted 634 nets beside
-engine 1's pair and gave a band of 393 µm, but the router found 732 nets
-crossing there, and global routing failed. The router's count was 15% above
-the script's, so the band is sized at 60%, which keeps such a count within
-70% of the tracks.
+The script's own cut model had counted 938 and 634 nets, and a band sized from
+it at 70% failed global routing beside a stacked pair. With the router's 866
+nets beside a stacked pair, which blocked 237.6 µm, the band would have needed
+474 µm and a die of 9.47 mm², so the pairs now stand side by side. The band
+rounds up to whole rows. The following table gives the derivation. The last
+column comes from the top floorplan's derivation table and the routed layout
+of run 15 (commit ``9d13257``).
 
-The script settles the band by placing the units for the count again at each
-new height, and rounds it up to two rows. The plan estimated about 450 µm,
-set by the crossing nets. The following table gives the derivation. The last
-column comes from the top floorplan's derivation table of the first full pass
-at commit ``96bd110`` and from its routed layout (run 12).
+=================================== ===================== ===================== =====================
+Quantity                            Estimate              First full pass       Run 15
+                                                          (``96bd110``)
+=================================== ===================== ===================== =====================
+Channel outline (LEF)               1,080 x 860 µm        1,112.16 x 895.86 µm  1,036.32 x 850.50 µm
+Band for the engine pair            357.6 µm (stacked)    357.6 µm (stacked)    198.8 µm (side by
+                                                                                side)
+Band for the east pins              389.4 µm              389.4 µm              389.4 µm
+Crossing nets                       about 1,000 before    938 and 634 by the    782 and 866 by the
+                                    the tap selects       script's model        router
+Band for the nets                   about 450 µm at 70%   453.6 µm at 60%       417.4 µm at 70%
+Band                                about 450 µm          453.60 µm             423.36 µm
+Window                              at least 130 µm       173.76 µm             130.08 µm
+Core                                                      4,662.72 x            4,315.68 x
+                                                          2,245.32 µm           2,124.36 µm
+Die                                 about 4.5 x 2.2 mm    4,673.28 x            4,326.24 x
+                                                          2,260.44 µm           2,139.48 µm
+                                                          (10.56 mm²)           (9.26 mm², 2.02:1)
+=================================== ===================== ===================== =====================
 
-=================================== ========================= ==================================
-Quantity                            Estimate                  First full pass, ``96bd110``
-=================================== ========================= ==================================
-Channel outline (LEF)               1,080 x 860 µm            1,112.16 x 895.86 µm
-Band for the pair                   357.6 µm                  357.6 µm
-Band for the east pins              389.4 µm                  389.4 µm
-Crossing nets at the worst cut      about 1,000 before the    938 at the centreline, 634
-                                    tap selects               beside engine 1's pair
-Band for the nets, at 60%           about 450 µm, at 70%      453.6 µm, set by the
-                                                              centreline
-Band                                about 450 µm              453.60 µm, 1,566 tracks at
-                                                              the centreline
-Core                                                          4,662.72 x 2,245.32 µm
-Die                                 about 4.5 x 2.2 mm        4,673.28 x 2,260.44 µm
-                                    (9.9 mm², 2:1)            (10.56 mm², 2.07:1)
-Top cells (no buffers), flip-flops  26,000                    21,576, 6,347 flip-flops
-Top utilization, placed and routed  at most 62%               43.3% placed, 46.8% with growth
-                                                              (over the core less the channels
-                                                              and their keep-outs), 39.8%
-                                                              routed (over the core less the
-                                                              channel outlines)
-=================================== ========================= ==================================
+On the layout of run 15 the router counted 819 crossing nets at the
+centreline (56% of 1,462 tracks) and 801 beside engine 1's pair (63% of
+1,263). Global routing left 2,354 tracks over the adjusted capacity, all on
+edges with free tracks, and detailed routing ended with no violation
+(section 9.10). The band was not lowered to these smaller counts, because
+global routing still ran above the adjusted capacity beside the pairs.
 
-Global routing of that layout left its overflow in the strips above and below
-the engine pairs, where the SRAM pin escapes, the channel pins and the buses
-that pass the pair meet, and detailed routing cleared it with no violation
-(section 9.10).
-
-The outline is above the 5 mm² estimate of the statement of work, because the
-channel is 1.8 times its estimate. It replaces that estimate, and the outline
-goal joins the limits at the RTL freeze of release 2.0.
-
-Utilization is stated for each level. The channel's cells and SRAM fill 62% of
-its core. The top's own cells and SRAMs are counted against its core less the
-channel outlines and their keep-outs, and are as dense as the band's routing
-allows, up to 62%. The flat figure counts every cell and SRAM of the block, each channel
-by its contents, over the top's core, and is held to the requirement's 62%
-(Project scripts).
+The outline goal of 9,360,000 µm² comes from 62% of the routed contents of
+the first full pass. The die of run 15 is 9,255,904 µm², 1.1% inside it, and
+the flat utilization is 62.96% (section 9.12).
 
 Macro places
 ------------
@@ -200,8 +200,9 @@ Channel             4       south row, channels 4 to 7     MX           north
 History, 512x64     8       inside each channel, outer     R0 in the    the
                             edge                           channel      channel's
                                                                         core
-Replica, 256x32     2       centre band, top of a pair     MX           north
-Bins, 256x48        2       centre band, foot of a pair    R0           south
+Replica, 256x32     2       centre band, east of its bins  R0           south
+Bins, 256x48        2       centre band, west of its       R0           south
+                            replica
 =================== ======= ============================== ============ ==========
 
 Channels are numbered west to east in each row. Engine 0's pair stands in the
@@ -210,9 +211,14 @@ middle of the band between the lane fences and the centreline's clearance
 east of the centreline and the core's east edge.
 
 The SRAMs block Metal1 to Metal4, so routes that cross the band from north to
-south must pass beside them. In release 1.1 a pair with its two SRAMs side by
-side closed 1,033 µm of the band and drew overflow into the 20 µm gap between
-them (run 05). Stacked, a pair closes 596 µm.
+south must pass beside them or over them on Metal5. In release 1.1 a pair
+with its two SRAMs side by side closed 1,033 µm of the band and drew overflow
+into the 20 µm gap between them (run 05), so release 2.0 first stacked them,
+which closes 596 µm of the band's length but 237.6 µm of its height. The
+router's count beside a stacked pair (866 nets) then needed a 474 µm band
+(section 9.3). Side by side, without a gap, a pair closes 1,013 µm of the
+band's length and only 118.78 µm of its height, and the band holds 70% of
+its tracks at 423.36 µm.
 
 A placement blockage keeps cells 20 µm off every channel and SRAM, and the gaps
 between neighbouring channels in each half of a row are blocked whole. Each
@@ -236,7 +242,7 @@ Channel 0 to 3  east    Metal3   upper half of the band, one slice  1.68 µm    
                                  each                                           ``ta_lock``, ``ta_chip``, then ``ta_phase``
                                                                                 from the top bit
 Channel 4 to 7  east    Metal3   lower half of the band             1.68 µm     as above, channel 4 northmost
-South           south   Metal2   the window less its keep-outs      0.96 µm     west to east: scan in, scan out, ``scan_en``,
+South           south   Metal2   the window less its keep-outs      0.648 µm    west to east: scan in, scan out, ``scan_en``,
                                                                                 ``test_mode``, resets and clocks, AHB
 =============== ======= ======== ================================== =========== ============================================
 
