@@ -216,9 +216,9 @@ with its two SRAMs side by side closed 1,033 µm of the band and drew overflow
 into the 20 µm gap between them (run 05), so release 2.0 first stacked them,
 which closes 596 µm of the band's length but 237.6 µm of its height. The
 router's count beside a stacked pair (866 nets) then needed a 474 µm band
-(section 9.3). Side by side, without a gap, a pair closes 1,013 µm of the
-band's length and only 118.78 µm of its height, and the band holds 70% of
-its tracks at 423.36 µm.
+(section 9.3). Side by side with the keep-outs of both SRAMs between them
+(40 µm), a pair closes 1,053 µm of the band's length and only 118.78 µm of
+its height, and the band holds 70% of its tracks at 423.36 µm.
 
 A placement blockage keeps cells 20 µm off every channel and SRAM, and the gaps
 between neighbouring channels in each half of a row are blocked whole. Each
