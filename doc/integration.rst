@@ -22,11 +22,26 @@ the south edge. The block uses Metal1 to Metal5 for signals and Metal5 and
 TopMetal1 for its supply grid. TopMetal2 belongs to the chip, and nothing of
 the block is drawn on it.
 
-Release 2.0 is in progress and not signed off. Its outline, pin positions,
-supply straps, scan chain lengths and measured figures below come from its
-first full pass through the flow, the top's layout of commit ``96bd110``
-(run 12) on the channel's layout of run 11. The clocks, resets, port budgets
-and latencies are those of release 1.1.
+Release 2.0 is not signed off. The whole sign-off of both levels on the
+layouts below is being run, and this edition gives none of its verdicts. The
+clocks, resets, port budgets and latencies are those of release 1.1. Every
+figure of this chapter comes from one of the runs of the following table, and
+each figure names its run by letter.
+
+===== ========================================================================
+Run   Source
+===== ========================================================================
+L     The routed layout of record of release 2.0: the top of run 15, built
+      from commit ``9d13257``, with the channel of run 14 (commit
+      ``84e6626``) in all eight places. Outline, pins, straps and feed points
+      are read from the top's routed DEF.
+M     ``make measure`` on layout L with sign-off's extraction of both levels
+      (``TOP_PARASITICS`` and ``CHANNEL_PARASITICS``), at project commit
+      ``d82a00d``. The Layout measurements chapter gives its results in full.
+V     ``make views views-check`` on layout L at the same commit.
+D     Sign-off's power and static drop checks alone (``--only power,ir``) on
+      the channel of layout L.
+===== ========================================================================
 
 Clocks
 ------
@@ -53,6 +68,22 @@ of the others. A lane clock may stop. The deskew unit then drops that lane,
 and the channels that track it coast until it returns (Lanes, deskew and
 sample router, section 3.4).
 
+Every clock pin drives one buffer beside the pin, so the chip's clock net
+ends at one cell input. The following table gives the insertion delay and
+skew of each tree inside the block at the slow corner (run M). The core
+clock's figures cover every core sink, the eight channels' included.
+
+============== ======== ================ ======= ============ =======
+Clock          Sinks    Insertion (ns)   Limit   Skew (ns)    Limit
+============== ======== ================ ======= ============ =======
+``core_clk``   32,152   2.696            3.0     0.396        0.6
+``rclk0``      425      1.667            2.7     0.439        0.5
+``rclk1``      425      1.467            2.7     0.324        0.5
+``rclk2``      425      1.603            2.7     0.457        0.5
+``rclk3``      425      1.646            2.7     0.356        0.5
+``hclk``       115      0.672                    0.020
+============== ======== ================ ======= ============ =======
+
 In mode ``shift`` all six clocks run at 25 MHz with ``scan_en`` and
 ``test_mode`` high, as the section on scan gives. The chip must meet the port
 budgets of Timing constraints, section 8.3, outside the block. The lane data
@@ -70,9 +101,12 @@ be released at any time. ``core_clk`` and ``hclk`` must run throughout every
 reset, because the minimum lengths count their edges. A lane clock may be
 stopped, because the lane's write side is cleared without an ``rclkN`` edge.
 
-The minimum lengths are those of Design, section 1.5, which the following
-table quotes together with the sections that derive them. They are those of
-release 1.1.
+Inside the block the synchronized core reset reaches each channel and each
+engine through a reset branch register, so the channels and engines leave
+reset one core cycle after the register bus. The branches add nothing to the
+minimum lengths, because they are asserted with their source without a clock
+edge. The following table gives the minimum lengths, with the sections that
+derive them. They are those of release 1.1.
 
 ================ ========== ====================================================
 Reset            Minimum    Derived in
@@ -97,86 +131,126 @@ At power-up the chip brings the block into operation as follows.
 Outline and pins
 ----------------
 
-The outline is a rectangle with its origin at the south-west corner. The plan
-puts it near 4.5 x 2.2 mm (Floorplan and clocking, section 9.3). The following
-table gives its sizes.
+The outline is a rectangle with its origin at the south-west corner. Its
+width is set by four channel outlines, the gaps between them and the south
+pin window, and its height by two channel outlines and the centre band
+(Floorplan and clocking, section 9.3). The following table gives its sizes
+(run L).
 
 =================================== ===========================================
 Quantity                            Value
 =================================== ===========================================
-Die                                 4,673.28 x 2,260.44 µm (10.56 mm²)
-Core (rows)                         4,662.72 x 2,245.32 µm, from (5.28, 7.56) µm
+Die                                 4,326.24 x 2,139.48 µm (9.256 mm², 2.02:1)
+Core (rows)                         4,315.68 x 2,124.36 µm, from (5.28, 7.56) µm
 Margin, west and east               5.28 µm, pins and their access only
 Margin, north and south             7.56 µm, pins and their access only
+Channel outline                     1,036.32 x 850.50 µm, north row at
+                                    y = 1,281.42 µm, south row at y = 7.56 µm
+Centre band                         423.36 µm high, y = 858.06 to 1,281.42 µm
+South window                        130.08 µm wide, x = 2,098.08 to 2,228.16 µm
 =================================== ===========================================
 
 Every signal pin is a rectangle at the die edge, 1.0 µm deep and 0.2 µm wide,
-with its centre 0.5 µm inside the outline. The following table gives the pins
-by group, with the span of their centres along the edge. The order of the pins
-within each group is that of Floorplan and clocking, section 9.5.
+with its centre 0.5 µm inside the outline. The west pins are centred at
+x = 0.50 µm, the east pins at x = 4,325.74 µm and the south pins at
+y = 0.50 µm. The north edge carries no pin. The following table gives the
+455 signal pins by group, with the span of their centres along the edge (run
+L).
 
-=============== ======= ======== ======= ====== ====================================
-Group           Edge    Layer    Pitch   Pins   Pin centres (µm)
-=============== ======= ======== ======= ====== ====================================
-Lane 0          west    Metal3   1.68 µm 27     y = 1,263.36 to 1,307.04
-Lane 1          west    Metal3   1.68 µm 27     y = 1,160.04 to 1,203.72
-Lane 2          west    Metal3   1.68 µm 27     y = 1,056.72 to 1,100.40
-Lane 3          west    Metal3   1.68 µm 27     y = 953.40 to 997.08
-Channel 0       east    Metal3   1.68 µm 26     y = 1,290.24 to 1,332.24
-Channel 1       east    Metal3   1.68 µm 26     y = 1,238.58 to 1,280.58
-Channel 2       east    Metal3   1.68 µm 26     y = 1,186.92 to 1,228.92
-Channel 3       east    Metal3   1.68 µm 26     y = 1,135.26 to 1,177.26
-Channel 4       east    Metal3   1.68 µm 26     y = 1,083.18 to 1,125.18
-Channel 5       east    Metal3   1.68 µm 26     y = 1,031.52 to 1,073.52
-Channel 6       east    Metal3   1.68 µm 26     y = 979.86 to 1,021.86
-Channel 7       east    Metal3   1.68 µm 26     y = 928.20 to 970.20
-South window    south   Metal2   0.96 µm 139    x = 2,270.40 to 2,402.88
-=============== ======= ======== ======= ====== ====================================
+=============== ======= ======== ========== ====== ====================================
+Group           Edge    Layer    Pitch      Pins   Pin centres (µm)
+=============== ======= ======== ========== ====== ====================================
+Lane 0          west    Metal3   1.68 µm    27     y = 1,191.54 to 1,235.22
+Lane 1          west    Metal3   1.68 µm    27     y = 1,095.78 to 1,139.46
+Lane 2          west    Metal3   1.68 µm    27     y = 1,000.02 to 1,043.70
+Lane 3          west    Metal3   1.68 µm    27     y = 904.26 to 947.94
+Channel 0       east    Metal3   1.68 µm    26     y = 1,216.32 to 1,258.32
+Channel 1       east    Metal3   1.68 µm    26     y = 1,168.44 to 1,210.44
+Channel 2       east    Metal3   1.68 µm    26     y = 1,120.56 to 1,162.56
+Channel 3       east    Metal3   1.68 µm    26     y = 1,072.68 to 1,114.68
+Channel 4       east    Metal3   1.68 µm    26     y = 1,024.80 to 1,066.80
+Channel 5       east    Metal3   1.68 µm    26     y = 976.92 to 1,018.92
+Channel 6       east    Metal3   1.68 µm    26     y = 929.04 to 971.04
+Channel 7       east    Metal3   1.68 µm    26     y = 881.16 to 923.16
+South window    south   Metal2   0.648 µm   139    x = 2,118.24 to 2,207.52
+                                 (mean)
+=============== ======= ======== ========== ====== ====================================
 
-The west pins are centred at x = 0.50 µm, the east pins at x = 4,672.78 µm and
-the south pins at y = 0.50 µm.
+A lane group holds, from north to south, ``rclkN``, ``lrstN_n``,
+``laneN_mark``, then ``laneN_i`` and ``laneN_q``, each from its top bit. A channel
+group holds, from north to south, that channel's ``ta_lock``, ``ta_chip`` and
+its 24 bits of ``ta_phase`` from the top bit, so the east edge carries 208
+pins. The south pins stand on the Metal2 tracks (0.48 µm), one or two tracks
+apart, over the 90 µm that the window leaves between its keep-outs. The
+following table gives their order from west to east.
 
-A lane group holds ``rclkN``, ``lrstN_n``, ``laneN_mark``, ``laneN_i`` and
-``laneN_q``. A channel group holds that channel's ``ta_lock``, ``ta_chip`` and
-24 bits of ``ta_phase``, so the east edge carries 208 pins. The south window
-holds the scan and test pins, the resets, ``core_clk``, ``hclk``, the AHB-Lite
-port and ``irq``. The north edge carries no pin.
+======================================= ====== ==============================
+Ports                                   Pins   Pin centres, x (µm)
+======================================= ====== ==============================
+``scan_in[0..20]``                      21     2,118.24 to 2,131.20
+``scan_out[0..20]``                     21     2,131.68 to 2,144.64
+``scan_en``, ``test_mode``              2      2,145.60, 2,146.08
+``core_rst_n``, ``core_clk``            2      2,146.56, 2,147.52
+``hclk``, ``hresetn``                   2      2,148.00, 2,148.48
+``ahb_hsel``, ``ahb_hwrite``,           8      2,149.44 to 2,153.76
+``ahb_hready``, ``ahb_htrans[1:0]``,
+``ahb_hsize[2:0]``
+``ahb_haddr[15:0]``                     16     2,154.72 to 2,164.32
+``ahb_hwdata[31:0]``                    32     2,164.80 to 2,184.96
+``ahb_hreadyout``, ``ahb_hresp``,       3      2,185.44 to 2,186.88
+``irq``
+``ahb_hrdata[31:0]``                    32     2,187.36 to 2,207.52
+======================================= ====== ==============================
+
+Each bus runs from bit 0 in the west to its top bit in the east.
 
 Supplies
 --------
 
 The block has one supply pair, ``VDD`` and ``VSS``, at the core voltage
 (1.20 V nominal, 1.08 V at the slow corner). The supply pins are the block's
-TopMetal1 straps, which run north to south over the whole height of the
-outline, channels included, the two nets alternating. Inside, each TopMetal1
-strap joins the Metal5 straps of every channel that it crosses, and the SRAMs'
-array supply (``VDDARRAY!``) is joined to ``VDD``. The following table gives
-the straps.
+TopMetal1 straps, which run north to south, the two nets alternating. Inside,
+each TopMetal1 strap joins the Metal5 straps of every channel that it crosses,
+and the SRAMs' array supply (``VDDARRAY!``) is joined to ``VDD``. The
+following table gives the straps that run over the whole height of the core,
+from y = 7.34 to 2,132.14 µm (run L).
 
 ======= ========== ========= ========= ======================== ========
-Net     Layer      Width     Pitch     First strap centre (x)   Straps
+Net     Layer      Width     Pitch     Strap centres, x         Straps
 ======= ========== ========= ========= ======================== ========
-``VSS`` TopMetal1  2.20 µm   75.6 µm   18.88 µm                 62
-``VDD`` TopMetal1  2.20 µm   75.6 µm   56.68 µm                 61
+``VSS`` TopMetal1  2.20 µm   75.6 µm   18.88 to 4,252.48 µm     57
+``VDD`` TopMetal1  2.20 µm   75.6 µm   56.68 to 4,290.28 µm     57
 ======= ========== ========= ========= ======================== ========
 
-Each of these straps runs over the whole height of the core. One more strap
-of each net stands in the 20 µm gaps between channels 0 and 1 and between
-channels 4 and 5, and another in the gaps between channels 2 and 3 and
-between channels 6 and 7. These cover the two channel rows but not the centre
-band, and the static drop is computed without feed points on them.
+The ``VDD`` straps lie half a pitch (37.8 µm) east of the ``VSS`` straps. The
+LEF carries 61 pin shapes on each net, because a few more straps cover only
+part of the height. The following table gives them.
+
+======= ================= ============================= ================================
+Net     Centre, x (µm)    Extent, y (µm)                Place
+======= ================= ============================= ================================
+``VDD`` 1,050.26          7.34 to 866.25 and            gap between channels 4 and 5,
+                          1,273.23 to 2,132.14          and between channels 0 and 1
+``VDD`` 3,277.82          7.34 to 866.25 and            gap between channels 6 and 7,
+                          1,273.23 to 2,132.14          and between channels 2 and 3
+``VSS`` 1,054.82          6.93 to 865.84 and            gap between channels 4 and 5,
+                          1,273.64 to 2,132.55          and between channels 0 and 1
+``VSS`` 1,481.18          1,004.85 to 1,134.63          between the SRAMs of engine 0
+``VSS`` 3,373.58          1,004.85 to 1,134.63          between the SRAMs of engine 1
+======= ================= ============================= ================================
 
 The chip reaches the straps from its own TopMetal2 straps, which run west to
 east, with a via array at every crossing of straps of the same net. The
-block's static drop is computed with a feed point at each such crossing for
-the chip grid of the following table. A chip grid that is coarser than this,
-or that crosses fewer block straps, must be checked again.
+block's static drop is computed with a feed point at each crossing of the
+chip grid of the following table with the full-height straps only, 14 chip
+straps of each net over 57 block straps. A chip grid that is coarser than
+this, or that crosses fewer block straps, must be checked again.
 
 ============== ========= ========= ================================== ============
-Net            Layer     Pitch     First strap above the south edge   Feed points
+Net            Layer     Pitch     Chip straps over the block, y      Feed points
 ============== ========= ========= ================================== ============
-``VDD``        TopMetal2 150 µm    37.5 µm                            915
-``VSS``        TopMetal2 150 µm    112.5 µm                           930
+``VDD``        TopMetal2 150 µm    37.5 to 1,987.5 µm                 798
+``VSS``        TopMetal2 150 µm    112.5 to 2,062.5 µm                798
 ============== ========= ========= ================================== ============
 
 The block's limit is 3% static drop on each rail, from these feed points,
@@ -184,21 +258,25 @@ shared as 1.0% inside each channel and 2.0% at the top, because the drops of
 the two levels add. The chip's own grid drop adds to the block's, so the chip
 budget must leave the block its 3%.
 
-The following table gives the static drop of each level against its share,
-from run 13 for the channel and from the top's whole sign-off run at commit
-``96bd110``.
+The following table gives the static drop of each level against its share.
+The channel's drop is computed with ideal supplies at its 20 ``VDD`` and 21
+``VSS`` pin shapes on Metal5 (run D). No drop has been computed at the top of
+layout L, and the top's row is that of the first full pass (commit
+``96bd110``, 915 and 930 feed points on a wider die), given for scale only.
 
 =========== ========== ====================== ==============================
 Level       Limit      ``VDD``                ``VSS``
 =========== ========== ====================== ==============================
-channel     1.0%       0.051%                 0.047%
-top         2.0%       0.057%                 0.070%
+channel     1.0%       0.064% (0.77 mV)       0.049% (0.59 mV)
+top         2.0%       0.057%, first full     0.070%, first full pass
+                       pass
 =========== ========== ====================== ==============================
 
-The top's run gives the block 67.8 mW on the workload, of which 48.1 mW are
-the eight channels, each counted with the 6.0 mW of its own run. The power and
-both drops rest on the activity of the workload run at the typical corner,
-without glitch power, so they are estimates.
+The top's sign-off record of layout L gives the block 68.1 mW on the
+workload, with each channel counted at 6.01 mW. The channel's own power on
+the same workload is 6.18 mW (run D), so the block's figure reads about
+1.3 mW low. The power and both drops rest on the activity of the workload run
+at the typical corner, without glitch power, so they are estimates.
 
 Keep-outs
 ---------
@@ -206,9 +284,11 @@ Keep-outs
 The layers over the outline are divided between the block and the chip as
 follows.
 
-* Metal1 to TopMetal1 over the whole outline belong to the block. The chip
-  routes no wire over the block on these layers, and its vias from TopMetal2
-  land only on the block's TopMetal1 straps of the same net.
+* Metal1 to TopMetal1 over the whole outline belong to the block. Its
+  abstract blocks Metal1 to Metal5 over the whole outline, and TopMetal1
+  everywhere except on its straps. The chip routes no wire over the block on
+  these layers, and its vias from TopMetal2 land only on the block's TopMetal1
+  straps of the same net.
 * TopMetal2 over the block is the chip's, for its supply straps and any
   routing across the block. Nothing of the block is drawn on it.
 * Each signal pin is reached from outside the outline, on the pin's own layer
@@ -223,24 +303,30 @@ The block has full scan. In mode ``shift`` the tester holds ``scan_en`` and
 Every reset synchronizer and reset branch then passes its pin and every clock
 gate is open. The tester takes 40% of the shift period on each side of the
 block (Timing constraints, section 8.3). The ports are those of release 1.1.
-Each core chain passes through one chain of one channel and begins and ends
-on flip-flops of the top. The following table gives the chains.
+Core chain k passes through chain k mod 2 of channel k / 2 (rounded down),
+and begins and ends on flip-flops of the top. The following table gives the
+chains, with their lengths from the chain reports of both levels (run L),
+which the scan shift check of run M confirms by shifting through every chain.
 
 =========== ========================== ============== ==========================
 Chains      Ports                      Clock          Flip-flops each
 =========== ========================== ============== ==========================
-0 to 15     ``scan_in[0..15]``,        ``core_clk``   2,008 or 2,009
-            ``scan_out[0..15]``
+0 to 15     ``scan_in[0..15]``,        ``core_clk``   2,008 on chains 8, 10, 12
+            ``scan_out[0..15]``                       and 14, 2,009 on the
+                                                      others, of which 1,725 in
+                                                      the channel on an even
+                                                      chain and 1,726 on an odd
+                                                      one
 16 to 19    ``scan_in[16..19]``,       ``rclk0`` to   425
             ``scan_out[16..19]``       ``rclk3``
 20          ``scan_in[20]``,           ``hclk``       115
             ``scan_out[20]``
 =========== ========================== ============== ==========================
 
-Each chain ends on its ``scan_out`` through an AND gate with ``scan_en``, so
-every ``scan_out`` is low in mode ``func``. A load of the longest chain takes
-as many shift cycles as the chain has flip-flops, 2,009 cycles or 80.4 µs at
-25 MHz.
+The 33,955 flip-flops on the chains are 27,608 in the channels and 6,347 at
+the top. Each chain ends on its ``scan_out`` through an AND gate with
+``scan_en``, so every ``scan_out`` is low in mode ``func``. A load of the
+longest chain takes 2,009 shift cycles, or 80.4 µs at 25 MHz.
 
 Ranging calibration
 -------------------
@@ -259,19 +345,20 @@ Limit              at most 24 core cycles, repeating         at most 5 register 
                    within one cycle                          every channel
 Specified          9.6 to 12.5 core cycles (Lanes, deskew    3 register stages (Tracking channel,
                    and sample router, section 3.7)           section 4.7)
-Release 1.0        9.425 to 10.340 core cycles over 20       3 stages on every channel
-                   core resets, spread 0.915 core cycle
-Release 2.0        9.425 to 10.244 core cycles over 20       3 stages on every channel
-                   core resets, spread 0.819 core cycle
+Release 1.1        9.425 to 10.340 core cycles over 20       3 stages on every channel
+(runs 07 and 08)   core resets, spread 0.915 core cycle
+Release 2.0        9.425 to 10.244 core cycles over 20       3 stages on every bit of all 8
+(run M)            core resets, spread 0.819 core cycle      channels
 ================== ========================================= ======================================
 
-The figures of release 2.0 come from the routed netlists of both levels of
-the first full pass at commit ``96bd110`` (Layout measurements). Both release
-latency runs simulate without cell or wire delay, so they leave out the lane
-tree insertion and the Gray bus delay. These move the one-cycle window by
-their sum, at most 1.707 ns and 0.388 ns on the layout of release 2.0, and do
-not widen it. Every other lane's latency is that of the latest lane plus its
-own skew to the latest lane at the pins.
+The release latency of release 2.0 is simulated on the routed netlists of both
+levels, with the lane clocks at random offsets within +/-300 ppm and random
+phases before each reset (Layout measurements, section 13.3). The simulation
+has no cell or wire delay, so it leaves out the lane tree insertion and the
+Gray bus delay. These move the one-cycle window by their sum, at most
+1.667 ns and 0.425 ns on layout L (run M), or 0.26 core cycle, and do not
+widen it. Every other lane's latency is that of the latest lane plus its own
+skew to the latest lane at the pins.
 
 After its release a sample reaches the east pins 6 core cycles later, 2 to
 the output of the channels' input registers and 4 from there to the
@@ -283,45 +370,62 @@ The calibration must allow for that cycle.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views to ``build/views/``, and they are
-never committed. The chip receives the views of the whole block, with the
-channels inside it. The following table lists them as release 1.1 delivers
-them.
+``make views`` writes the hand-off views to ``build/views/`` (``VIEWS_DIR``),
+and they are never committed. The chip receives the views of the whole block
+and, because the top's netlist instantiates ``puku_channel`` eight times, the
+channel's netlist, parasitics, abstract and Liberty views beside them. The
+following table gives each view with the target that writes it and its
+inputs. Every Liberty view is written in a session with only its own corner
+loaded, because with several corners loaded a fast view takes the slow
+delays.
 
-=================================== ================================================ ==========================================
-File                                Contents                                         Corners and modes
-=================================== ================================================ ==========================================
-``gds/puku_rng.gds``                merged layout of the cells, fillers, channels    one
-                                    and SRAMs
-``lef/puku_rng.lef``                outline, signal pins on their edges and layers,  one
-                                    ``USE CLOCK`` on the six clock pins,
-                                    Metal1 to Metal5 blocked over the outline,
-                                    ``VDD`` and ``VSS`` pins on their TopMetal1
-                                    straps, nothing on TopMetal2
-``lib/puku_rng_CORNER.lib``         timing model of the routed block in mode         slow (1.08 V, 125 °C), typical (1.20 V,
-                                    ``func``, each corner written in a session of    25 °C), fast (1.32 V, -40 °C), with the
-                                    its own                                          SRAMs' own fast view at -55 °C
-``lib/puku_rng_shift_CORNER.lib``   timing model of the routed block in mode         slow, typical and fast, as in mode
-                                    ``shift``                                        ``func``
-``verilog/puku_rng.v``,             Verilog of the routed block without and with     one
-``verilog/puku_rng.pg.v``           supply pins, fill cells left out
-``spef/puku_rng.spef``              parasitics of the routed block                   one rule set for every corner
-``sdc/puku_rng_{func,shift}.sdc``   each mode's constraints in one file              ``func`` and ``shift``
-=================================== ================================================ ==========================================
+=================================== ================================================ ==============================================
+File                                Contents                                         Made by, from
+=================================== ================================================ ==============================================
+``gds/puku_rng.gds``                merged layout of the cells, fillers, channels    ``make views``, from the top's final GDS,
+                                    and SRAMs                                        which the final stage merges with the
+                                                                                     channel's GDS and the SRAMs', and both
+                                                                                     routed DEFs
+``gds/puku_channel.gds``            the channel's layout with its SRAM               ``make views``, from the channel's final GDS
+``lef/puku_rng.lef``                outline, signal pins on their edges and layers,  ``make views``, from an abstract session on
+                                    ``USE CLOCK`` on the six clock pins, Metal1 to   the top's routed DEF
+                                    Metal5 blocked, ``VDD`` and ``VSS`` pins on
+                                    their TopMetal1 straps, nothing on TopMetal2
+``lef/puku_channel.lef``            the channel's abstract, 275 pins on its south    ``make channel-views``, copied by
+                                    edge on Metal2, Metal5 supply straps as pins     ``make views``
+``verilog/LEVEL.v``,                Verilog of each level without and with supply    ``make views``, from a session on each
+``verilog/LEVEL.pg.v``              pins, fill cells left out                        level's routed DEF
+``spef/LEVEL_CORNER.spef``          parasitics of each level at slow, typical and    ``make views``, from one extraction of each
+                                    fast                                             routed DEF, capacitance scaled by 1.12,
+                                                                                     1.00 and 0.88 with resistance kept, as
+                                                                                     sign-off's corners
+``sdc/LEVEL_{func,shift}.sdc``      each mode's constraints in one file              ``make views``, from the project's
+                                                                                     constraints of the mode and the
+                                                                                     reference register found in the layout
+``lib/puku_rng_CORNER.lib``         timing model of the routed top in mode           ``make views``, one session for each corner,
+                                    ``func``                                         on that corner's SPEF and the channel's
+                                                                                     Liberty view of the corner
+``lib/puku_rng_shift_CORNER.lib``   timing model of the routed top in mode           ``make views``, as in mode ``func``
+                                    ``shift``
+``lib/puku_channel_CORNER.lib``     the channel's timing model, valid in both        ``make channel-views``, one session for each
+                                    modes (``scan_en`` free)                         corner on the channel's own extraction at
+                                                                                     that corner, copied by ``make views``
+=================================== ================================================ ==============================================
 
-The views of release 2.0 have not been written yet, so their read-back
-check has not run. At two levels the top's netlist instantiates
-``puku_channel`` eight times, and the channel's netlist and parasitics must be
-delivered beside the top's. The final stage already merges the channel's GDS
-into the top's. The channel's own abstract and Liberty views, which the top
-reads, pass their check against the channel's layout (Layout measurements).
+The corners are slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast
+(1.32 V, -40 °C, with the SRAMs' own fast view at -55 °C). LEVEL is
+``puku_rng`` or ``puku_channel``. The delay arcs of the top's Liberty models
+leave out the block's 5% derate, which the chip applies, and the setup and
+hold arcs include it. Each SDC copy counts its port budgets from a named
+register clock pin near the mean clock arrival, as the project's own
+constraints do, and is self-contained.
 
-The kit holds one calibrated extraction rule set, so one SPEF serves the
-slow, typical and fast corners. The delay arcs of the Liberty models leave out
-the block's 5% derate, which the chip applies, and the setup and hold arcs
-include it. Each SDC copy counts its port budgets from a named register clock
-pin near the mean clock arrival, as the project's own constraints do, and is
-self-contained.
+``make views-check`` reads every view back against the layout. On layout L
+(run V) it passes 158 of 158 items at the top and 152 of 152 at the channel.
+The top's Liberty models are within 9.3 ps of the layout at every port in
+both modes and all three corners, and the channel's within 19.2 ps of its
+binding mode and never more optimistic. The merged GDS holds all 8 channels
+and 12 SRAMs, and every library cell in it is drawn as its library draws it.
 
 Changes from release 1.1
 ------------------------
@@ -335,12 +439,14 @@ Item                        Release 1.1                                 Release 
 =========================== =========================================== ===========================================
 Channels, SRAMs             4 channels, 8 SRAMs                         8 channels, 12 SRAMs
 Levels                      one flat level                              hardened channel placed 8 times in the top
-Outline                     3,228.48 x 1,625.40 µm (5.248 mm²)          4,673.28 x 2,260.44 µm (10.56 mm²)
+Outline                     3,228.48 x 1,625.40 µm (5.248 mm²)          4,326.24 x 2,139.48 µm (9.256 mm²)
 Turnaround ports            ``ta_phase[95:0]``, ``ta_chip[3:0]``,       ``ta_phase[191:0]``, ``ta_chip[7:0]``,
                             ``ta_lock[3:0]``, 104 east pins             ``ta_lock[7:0]``, 208 east pins
 Other ports                 as in Ports and registers                   unchanged
-Pin positions               as in its integration notes                 as in section 11.4
-TopMetal1 straps            85, over the block                          123, over the block and every channel
+Pin positions               as in its integration notes                 as in section 11.4, every group moved
+TopMetal1 straps            85, over the block                          114 over the whole height and 8 shorter,
+                                                                        over the block and every channel
+Feed points                 on its own outline                          798 on each rail
 Static drop limit           3% per rail in one level                    1.0% in each channel and 2.0% at the top
 Register map                history 0x0000 to 0x3FFF, channel           history 0x0000 to 0x7FFF, channel
                             registers 0xD000 to 0xD3FF, ``ID``          registers 0xD000 to 0xD7FF, ``ID``
@@ -349,13 +455,16 @@ Register map                history 0x0000 to 0x3FFF, channel           history 
 a slip is pending           until its take                              slip keeps the fraction of its own
                                                                         ``SLIP_CHIP`` write
 Scan chains                 21, ports as in Ports and registers         21, same ports, each core chain through
-                                                                        one channel chain
+                                                                        one channel chain, 2,009 flip-flops at most
+Hand-off views              one SPEF for every corner                   one SPEF per corner and level, and the
+                                                                        channel's views beside the top's
 Latencies, reset lengths,   as in this specification                    unchanged
 port budgets
 =========================== =========================================== ===========================================
 
 Software that writes ``SLIP_FRAC`` and then ``SLIP_CHIP`` (Tracking channel,
 section 4.9), and writes them to a running channel only while
-``STATUS.SLIP_PENDING`` reads 0, as the errata ask for release 1.1, gets the
-same slips on both releases. A ``SLIP_FRAC`` write while a slip is pending no
-longer reaches that slip (Ports and registers, section 2.9).
+``STATUS.SLIP_PENDING`` reads 0, as the errata ask for release 1.1 (Ports and
+registers, section 2.9), gets the same slips on both releases. A
+``SLIP_FRAC`` write while a slip is pending no longer reaches that slip
+(Ports and registers, section 2.8.4).
