@@ -19,19 +19,21 @@ simulation in which the release latency repeats within one core cycle over
 20 resets with the lane clocks at +/-300 ppm and random phases. Both are given
 first, followed by the other measurements.
 
-Every figure of this chapter comes from the layout of the first full pass of
-release 2.0: the top's routed layout of commit ``96bd110`` (run 12) with the
-channel's routed layout of run 11 in place of all eight copies. The following
+Every figure of this chapter comes from the layout of record of release 2.0:
+the top's routed layout of run 15, built from commit ``9d13257``, with the
+channel's routed layout of run 14 (commit ``84e6626``) in place of all eight
+copies. It was measured by ``make measure`` at project commit ``d82a00d``,
+with sign-off's extraction of each level. Release 2.0 is not signed off, and
+the whole sign-off of both levels on this layout is being run. The following
 table gives the inputs.
 
 ================ ==============================================================
 Input            Source
 ================ ==============================================================
-Top              routed netlist and DEF of commit ``96bd110``
-Channel          routed netlist, DEF and views of run 11
-Parasitics       sign-off's extraction at each corner, of the top from its
-                 whole sign-off run at commit ``96bd110`` and of the channel
-                 from run 13
+Top              routed netlist and DEF of run 15 (``9d13257``)
+Channel          routed netlist, DEF and views of run 14 (``84e6626``)
+Parasitics       sign-off's extraction of each level at each corner
+                 (``signoff run --only parasitics`` on each routed layout)
 Constraints      ``constraints/puku_rng_func.sdc`` and
                  ``constraints/puku_rng_shift.sdc``, with every clock
                  propagated
@@ -45,13 +47,13 @@ the two sign-off folders, for example:
 
 .. code-block:: sh
 
-   make measure TOP_PARASITICS=<top sign-off folder> \
+   make measure MEASURE_THREADS=3 TOP_PARASITICS=<top sign-off folder> \
      CHANNEL_PARASITICS=<channel sign-off folder>
-   make measure-channel
 
 Unless a section says otherwise, a timing figure is taken in mode ``func`` at
 the slow corner (1.08 V, 125 °C) from late arrivals, with the 5% late derate
-of the constraints on cells and wires alike.
+of the constraints on cells and wires alike. The fast corner is 1.32 V,
+-40 °C.
 
 Gray pointer buses
 ------------------
@@ -73,27 +75,45 @@ output and the wire, which is what ``set_max_delay -ignore_clock_latency``
 bounds. The skew of a bus is the largest minus the smallest data arrival at its
 five D pins, counted from the launching clock's edge at its port, so the skew
 of the launching tree is included. A bus fails when any bit lacks its pointer
-register, its first stage or a timed path between the two.
+register, its first stage or a timed path between the two. The limits are
+6.0 ns of delay on every bit and 1.0 ns of skew on every bus, at both corners.
 
-The following table gives the delay of every bit and the skew of every bus,
-against 6.0 ns and 1.0 ns. The worst delay is 0.388 ns (``rd0`` bit 3 and
-``rd2`` bit 0) and the worst skew 0.040 ns (``rd2``), and every bus passes.
+The following table gives every bit's delay and every bus's skew at the slow
+corner. The worst delay is 0.425 ns (``rd3`` bit 4) and the worst skew
+0.073 ns (``rd1``), and every bus passes.
 
 ====== ========== ========== ========== ========== ========== ============
 Bus    Bit 0 (ns) Bit 1 (ns) Bit 2 (ns) Bit 3 (ns) Bit 4 (ns) Skew (ns)
 ====== ========== ========== ========== ========== ========== ============
-wr0    0.360      0.374      0.354      0.382      0.364      0.028
-wr1    0.381      0.352      0.354      0.365      0.355      0.029
-wr2    0.349      0.384      0.356      0.355      0.364      0.035
-wr3    0.353      0.348      0.360      0.340      0.346      0.019
-rd0    0.372      0.357      0.359      0.388      0.356      0.032
-rd1    0.356      0.366      0.360      0.362      0.370      0.025
-rd2    0.388      0.347      0.355      0.368      0.380      0.040
-rd3    0.362      0.369      0.358      0.352      0.369      0.035
+wr0    0.357      0.359      0.360      0.370      0.367      0.020
+wr1    0.370      0.363      0.356      0.354      0.355      0.016
+wr2    0.400      0.402      0.357      0.347      0.354      0.048
+wr3    0.386      0.371      0.383      0.347      0.395      0.048
+rd0    0.351      0.391      0.385      0.363      0.391      0.062
+rd1    0.369      0.361      0.354      0.363      0.375      0.073
+rd2    0.356      0.358      0.378      0.384      0.355      0.055
+rd3    0.379      0.381      0.371      0.398      0.425      0.052
 ====== ========== ========== ========== ========== ========== ============
 
-The buses were measured at the slow corner only. The fast corner and mode
-``shift`` were not measured, since the bound is a maximum delay.
+The following table gives the same figures at the fast corner. The worst
+delay is 0.170 ns (``rd3`` bit 4) and the worst skew 0.028 ns (``rd1``), and
+every bus passes.
+
+====== ========== ========== ========== ========== ========== ============
+Bus    Bit 0 (ns) Bit 1 (ns) Bit 2 (ns) Bit 3 (ns) Bit 4 (ns) Skew (ns)
+====== ========== ========== ========== ========== ========== ============
+wr0    0.148      0.149      0.149      0.153      0.151      0.008
+wr1    0.153      0.150      0.148      0.147      0.148      0.005
+wr2    0.163      0.162      0.148      0.145      0.147      0.015
+wr3    0.158      0.153      0.157      0.145      0.161      0.016
+rd0    0.146      0.159      0.157      0.150      0.159      0.017
+rd1    0.152      0.148      0.147      0.150      0.153      0.028
+rd2    0.148      0.148      0.155      0.157      0.147      0.023
+rd3    0.154      0.155      0.152      0.161      0.170      0.016
+====== ========== ========== ========== ========== ========== ============
+
+Mode ``shift`` was not measured, because the bound is a maximum delay and
+the buses take the same paths in both modes.
 
 Release latency
 ---------------
@@ -102,9 +122,9 @@ Release latency
 testbench (``+test=latency +seed=2``) on the routed netlists. The top's
 netlist is simulated with the channel's netlist in place of every copy, in
 four states from an unknown start, with the kit's cell and SRAM models and no
-delays. The testbench, its files, the seed and the core period are those of
-``design.json``, so the run is the one that the testbench makes on the RTL
-with the netlists in place of the RTL.
+delays. The testbench, its files, the seed and the core period (8.000 ns) are
+those of ``design.json``, so the run is the one that the testbench makes on
+the RTL with the netlists in place of the RTL.
 
 The testbench finds the release of every word from the ``ta_phase`` changes at
 the east pins (Verification, Release latency at the pins) and measures the
@@ -147,16 +167,15 @@ Reset Lane 0   Lane 1   Lane 2   Lane 3   Latest From pin     From edge
 
 The latency from the pin runs from 9.425 to 10.244 core cycles, a spread of
 0.819 cycle, against one core cycle and at most 24 cycles. From the capturing
-edge it runs from 7.007 to 7.828 cycles, a spread of 0.821 cycle. The
-testbench's run on the RTL in the bench check of run 13 gives the same
-figures. The run passed 2,266 checks with none failed over 32,866 core
-cycles.
+edge it runs from 7.007 to 7.828 cycles, a spread of 0.821 cycle. The run
+passed 2,265 checks with none failed over 32,866 core cycles. Sign-off's own
+bench on the RTL records the same figures (9.425 to 10.2436 cycles).
 
 The simulation has no cell or wire delay, so the figures hold the pipeline of
 the layout's logic, its scan flip-flops, clock gates and hold buffers
-included, but not the insertion of the lane trees (at most 1.707 ns) and the
-delay of the Gray buses (at most 0.388 ns). These shift the window by at most
-2.1 ns and do not widen it.
+included, but not the insertion of the lane trees (at most 1.667 ns,
+section 13.5) and the delay of the Gray buses (at most 0.425 ns, section
+13.2). These shift the window by at most 2.1 ns and do not widen it.
 
 Flat timing
 -----------
@@ -164,26 +183,29 @@ Flat timing
 ``make measure-flat-timing`` times both levels in one session, with the top's
 netlist and the channel's netlist in place of every copy, each with its own
 parasitics, in both modes at the slow and fast corners. The following table
-gives the worst slack of each mode and corner.
+gives the worst slack of each mode and corner, over all paths and over the
+paths that cross a channel's pins.
 
 ====== ======= ============ ============ ================ ================
 Mode   Corner  Setup (ns)   Hold (ns)    Setup across     Hold across
                                          channel pins     channel pins
 ====== ======= ============ ============ ================ ================
-func   slow    +0.140       +0.292       +0.587           +0.665
-func   fast    +2.756       +0.101       +5.180           +0.227
-shift  slow    +3.672       +0.292       +31.627          +0.665
-shift  fast    +5.119       +0.101       +36.220          +0.227
+func   slow    +0.135       +0.285       +0.686           +0.773
+func   fast    +3.010       +0.070       +5.083           +0.213
+shift  slow    +3.918       +0.286       +31.726          +0.773
+shift  fast    +5.219       +0.100       +36.123          +0.213
 ====== ======= ============ ============ ================ ================
 
-No path fails. The worst setup path lies inside every channel copy, at
-``u_loop.new_code_integ[31]``, against +0.437 ns at the channel level alone
-(run 13). The worst setup path across the channel pins is the register
-response of channel 4 (``u_reg_slice.bus_rdata[29]`` to
-``u_reg_bus.cresp_rdata_q[29]``), and the worst hold path across them runs
-from ``u_reg_bus.unit_sel_q[2]`` into channel 2's register slice. The worst
-hold path at the fast corner lies at the top, at the scan input of
-``g_acq[0].u_acq.bins_hold[39]``.
+No path fails. The worst setup path lies at the top, into engine 1's
+``g_acq[1].u_acq.clipped_late``. Inside every channel copy the worst setup
+path ends at ``u_coast.sum_code_q[33]`` with +0.217 ns, against +0.550 ns at
+the channel level alone in sign-off's record of run 14. The worst setup path
+across the channel pins is the register response of channel 4
+(``u_reg_slice.bus_rdata[16]`` to ``u_reg_bus.cresp_rdata_q[16]``). The worst
+hold path at the fast corner lies at the top, into lane 3's buffer
+(``g_lane[3].u_lane_rx.buffer_q[57]``), and the worst hold path across the
+channel pins runs from a lane receiver into the scan input of channel 0's
+first bus register (``bus_word_q[0]``).
 
 Clock trees
 -----------
@@ -194,33 +216,42 @@ SRAMs included. Clock gates and tree buffers are part of the tree and are not
 sinks. The insertion delay is the latest arrival at any sink, counted from the
 clock port, and the skew is the latest minus the earliest arrival, both late.
 A register clock pin that no clock reaches, or that two clocks reach, fails the
-run. The following table gives each clock.
+run. The following table gives each clock at both corners, against the limits
+of the slow corner.
 
-========== ======== ======= =============== ======= ========== ======= ==========
-Clock      Sinks    SRAMs   Insertion (ns)  Limit   Skew (ns)  Limit   Result
-========== ======== ======= =============== ======= ========== ======= ==========
-core_clk   32,152   12      2.828           3.0     0.611      0.6     skew miss
-rclk0      425      0       1.442           2.7     0.282      0.5     pass
-rclk1      425      0       1.569           2.7     0.393      0.5     pass
-rclk2      425      0       1.573           2.7     0.422      0.5     pass
-rclk3      425      0       1.707           2.7     0.364      0.5     pass
-hclk       115      0       0.838                   0.019              reported
-========== ======== ======= =============== ======= ========== ======= ==========
+========== ======== ======= ============ ============ ======= =========== =========== =======
+Clock      Sinks    SRAMs   Insertion,   Insertion,   Limit   Skew,       Skew,       Limit
+                            slow (ns)    fast (ns)            slow (ns)   fast (ns)
+========== ======== ======= ============ ============ ======= =========== =========== =======
+core_clk   32,152   12      2.696        1.239        3.0     0.396       0.226       0.6
+rclk0      425      0       1.667        0.658        2.7     0.439       0.145       0.5
+rclk1      425      0       1.467        0.587        2.7     0.324       0.103       0.5
+rclk2      425      0       1.603        0.641        2.7     0.457       0.152       0.5
+rclk3      425      0       1.646        0.662        2.7     0.356       0.123       0.5
+hclk       115      0       0.672        0.294                0.020       0.016
+========== ======== ======= ============ ============ ======= =========== =========== =======
 
-The core clock misses its skew limit by 0.011 ns. Of its sinks, 4,536 lie at
-the top and 27,616 in the eight channels. The top's sinks arrive from 2.217 ns
-(the clock pin of engine 0's replica SRAM) to 2.692 ns, and the channels'
-sinks as follows, so the latest sinks are in the channels and the earliest at
-the top.
+Every clock passes. Of the core clock's sinks, 4,536 lie at the top and
+27,616 in the eight channels. The top's sinks arrive from 2.300 ns (the clock
+pin of engine 0's replica SRAM) to 2.696 ns (a register of lane 1's receiver),
+so the earliest and the latest core sink are both at the top. The following
+table gives each channel's sinks at the slow corner.
 
-========== ================== ========== ==================
-Channel    Arrival (ns)       Channel    Arrival (ns)
-========== ================== ========== ==================
-0          2.447 to 2.824     4          2.445 to 2.822
-1          2.421 to 2.798     5          2.450 to 2.828
-2          2.419 to 2.796     6          2.436 to 2.813
-3          2.384 to 2.762     7          2.386 to 2.764
-========== ================== ========== ==================
+========== ================== ========== ==========================
+Channel    Arrival (ns)       Mean (ns)  Spread (ns)
+========== ================== ========== ==========================
+0          2.552 to 2.685     2.626      0.133
+1          2.526 to 2.659     2.600      0.133
+2          2.542 to 2.675     2.616      0.133
+3          2.537 to 2.670     2.612      0.133
+4          2.559 to 2.692     2.633      0.133
+5          2.523 to 2.656     2.597      0.133
+6          2.524 to 2.657     2.598      0.133
+7          2.540 to 2.673     2.614      0.133
+========== ================== ========== ==========================
+
+The channel means lie within 0.036 ns of each other at the slow corner and
+0.059 ns at the fast corner.
 
 NCO to pin register stages
 --------------------------
@@ -243,78 +274,113 @@ Utilization
 -----------
 
 ``make measure-utilization`` counts every placed cell and SRAM by its LEF
-size and leaves out fill cells. The following table gives each level.
+size and leaves out fill cells. The channel is held to its routing ceiling
+of 70%, the top to its ceiling of 48% and the flat figure to the
+specification's 62% less 0.47 points of outline rounding (Floorplan and
+clocking, section 9.12). The following table gives each level.
 
-=========== ============== ============== ============ ======== ======
-Level       Used (µm²)     Core (µm²)     Utilization  Limit    Result
-=========== ============== ============== ============ ======== ======
-channel     594,042.5      970,223.2      61.23%       62%      pass
-top         994,837.6      2,498,581.2    39.82%       reported
-flat        5,747,177.9    10,469,298.5   54.90%       62%      pass
-=========== ============== ============== ============ ======== ======
+=========== ============== ============== ============ ============ ======
+Level       Used (µm²)     Core (µm²)     Utilization  Limit        Result
+=========== ============== ============== ============ ============ ======
+channel     596,844.0      856,899.4      69.65%       at most 70%  pass
+top         1,015,089.9    2,116,936.7    47.95%       at most 48%  pass
+flat        5,789,841.7    9,168,058.0    63.15%       at least     pass
+                                                       61.53%
+=========== ============== ============== ============ ============ ======
 
 The channel counts its cells and SRAM over its own core. The top counts its
 own cells and SRAMs over its core less the eight channel outlines. The flat
 figure counts every cell and SRAM of the block, each channel by its contents,
-over the top's core. The channel holds 26,914 standard cells (679 in the clock
-tree, 3,829 repair buffers and delay cells) and the top 42,037 (1,574 and
-15,254).
+over the top's core. The channel holds 26,867 standard cells (714 in the clock
+tree, 3,744 repair buffers and delay cells) and the top 44,714 (1,506 and
+17,891). The top's figure lies 0.05 points below its ceiling.
 
 Other checks
 ------------
 
 The following table gives the remaining checks of the assembled layout and of
-the channel's views, on the same layout.
+the hand-off views, on the same layout and commit.
 
-================== ====================== ==========================================
-Check              Target                 Result
-================== ====================== ==========================================
-Scan shift         ``measure-scan-shift`` pass, 21 of 21 chains, 2,008 or 2,009
-                                          flip-flops on each core chain, 425 on each
-                                          lane chain, 115 on the ``hclk`` chain,
-                                          4,082 shift cycles at 40 ns
-Four-state         ``measure-four-state`` pass, 40 watched outputs known over 7,031
-                                          samples after the last reset release
-                                          (179 ns)
-Annotation         ``measure-annotation`` pass, no net of either level without
-                                          parasitics or with part of them
-Channel views      ``measure-views``      pass, 84 of 84 items, every Liberty figure
-                                          within 6.5 ps of the layout's binding mode
-                                          and none more optimistic
-Channel            ``measure-channel``    pass, 61.23%
-utilization
-Equivalence        ``equiv-channel``,     pass, the last netlist of each level
-                   ``equiv-top``          against its RTL
-================== ====================== ==========================================
+================== ========================== ==========================================
+Check              Target                     Result
+================== ========================== ==========================================
+Scan shift         ``measure-scan-shift``     pass, 21 of 21 chains, 2,008 or 2,009
+                                              flip-flops on each core chain, 425 on each
+                                              lane chain, 115 on the ``hclk`` chain,
+                                              4,082 shift cycles at 40 ns
+Four-state         ``measure-four-state``     pass, 40 watched outputs known over 7,031
+                                              samples after the last reset release
+                                              (179 ns)
+Annotation         ``measure-annotation``     pass, no net of either level without
+                                              parasitics or with part of them
+Equivalence        ``equiv``                  pass, the routed netlist of each level
+                                              against its RTL
+Views              ``views-check``            pass, 158 of 158 items at the top and 152
+                                              of 152 at the channel
+Channel            ``measure-channel``        fail, utilization passes at 69.65% and
+                                              the channel's views check fails 81
+                                              Liberty items
+================== ========================== ==========================================
 
-The scan shift run was repeated after its trace was extended to follow a mode
-port's buffer path up to 256 cells, because repair had left 31 cells between
-``scan_en`` and a channel's pin and the first run stopped at 24. Sign-off's
-own equivalence check also passes, 6 of 6 on the top's layout of commit
-``96bd110`` and 6 of 6 on the channel in run 13, with ``scan_en`` and the
-channels' scan inputs held low.
+The views check holds the top's Liberty models within 9.3 ps of the layout at
+every port in both modes and all three corners, and the channel's within
+19.2 ps of its binding mode and never more optimistic. Each delivered SPEF is
+one extraction of the routed DEF scaled by 1.12, 1.00 and 0.88 in
+capacitance. At the top that extraction reads 8.753 Mohm of wire resistance,
+as the final stage's does. At the channel it reads 4.518 Mohm where the
+channel flow's final extraction reads 0.953 Mohm, because the channel flow
+still takes the platform's via resistance.
 
-The planted faults of every check (Project scripts) were not run again on
-this layout. The Gray buses and clock trees were measured at the slow corner
-only, and flat timing at the slow and fast corners. The simulations run
-without delays, so shift timing is left to sign-off.
+``make measure-channel`` reads the channel's views from the channel flow and
+times the layout on that final extraction at every corner. Against it the
+channel's Liberty views, which were written on each corner's own
+extraction, differ from the layout by -80.8 to +198.6 ps at the slow corner
+and by -43.0 to +53.0 ps at the fast corner (model less layout), so 81 of its
+items fail. The delivered views of the same channel pass against the
+delivered SPEF of each corner.
+
+``make measure-faults`` planted every check's faults in copies of this
+layout. The following table gives the faults caught.
+
+=================== ========== =====================================================
+Check               Caught     Note
+=================== ========== =====================================================
+Flat timing         1 of 1
+Clock trees         8 of 8
+Gray buses          6 of 6
+Annotation          2 of 2     one cut net at each level
+Release latency     2 of 2     a release delayed on lane 0 and on lane 3
+NCO to pin          3 of 3
+Utilization         3 of 3
+Scan shift          3 of 3     a flip-flop skipped on chains 1, 5 and 20
+Four-state          2 of 2
+Channel views       4 of 8     the other 4 are missed because their item already
+                               fails without the fault, as in ``measure-channel``
+Equivalence         2 of 2     one gate swapped at each level
+=================== ========== =====================================================
+
+The simulations run without delays, so shift timing is left to sign-off.
 
 Comparison with release 1.1
 ---------------------------
 
 The following table compares the main figures with those of the four-channel
-layout of runs 07 and 08, on which release 1.1 was built. Those were measured
-with the flow's own extraction and not with sign-off's.
+layout of runs 07 and 08, on which release 1.1 was built, and with the first
+full pass of release 2.0. Runs 07 and 08 were measured with the flow's own
+extraction, the two columns of release 2.0 with sign-off's.
 
-================================== ======================= =======================
-Figure                             Runs 07 and 08          Release 2.0, ``96bd110``
-================================== ======================= =======================
-Gray bus delay, worst bit          0.398 ns                0.388 ns
-Gray bus skew, worst bus           0.079 ns                0.040 ns
-Release latency from the pin       9.425 to 10.340 cycles  9.425 to 10.244 cycles
-Release latency spread             0.915 cycle             0.819 cycle
-``core_clk`` insertion, skew       2.142 ns, 0.451 ns      2.828 ns, 0.611 ns
-Lane clock insertion, worst        1.084 ns                1.707 ns
-NCO to pin                         3 stages                3 stages
-Utilization, flat                  61.91%                  54.90%
-================================== ======================= =======================
+================================== ======================= ======================= =======================
+Figure                             Runs 07 and 08          First full pass,        Layout of record,
+                                                           ``96bd110``             runs 14 and 15
+================================== ======================= ======================= =======================
+Gray bus delay, worst bit          0.398 ns                0.388 ns                0.425 ns
+Gray bus skew, worst bus           0.079 ns                0.040 ns                0.073 ns
+Release latency from the pin       9.425 to 10.340 cycles  9.425 to 10.244 cycles  9.425 to 10.244 cycles
+Release latency spread             0.915 cycle             0.819 cycle             0.819 cycle
+``core_clk`` insertion, skew       2.142 ns, 0.451 ns      2.828 ns, 0.611 ns      2.696 ns, 0.396 ns
+Lane clock insertion, worst        1.084 ns                1.707 ns                1.667 ns
+Flat setup, hold (func)            not measured            +0.140 ns, +0.101 ns    +0.135 ns, +0.070 ns
+NCO to pin                         3 stages                3 stages                3 stages
+Utilization, flat                  61.91%                  54.90%                  63.15%
+Die                                5.248 mm²               10.56 mm²               9.256 mm²
+================================== ======================= ======================= =======================
