@@ -56,8 +56,11 @@ def view_paths(args):
     }
     for corner in CORNERS:
         paths[f"lib:{corner}"] = os.path.join(models, f"{CELL}_{corner}.lib")
+        # The flow's own extraction of each corner, where it writes one, since
+        # its final SPEF keeps the platform's via resistance.
+        corner_spef = os.path.join(args.routed, f"{CELL}_{corner}.spef")
         paths[f"spef:{corner}"] = os.path.join(args.views, "spef", f"{CELL}_{corner}.spef") if delivered \
-            else os.path.join(args.routed, f"{CELL}.spef")
+            else corner_spef if os.path.isfile(corner_spef) else os.path.join(args.routed, f"{CELL}.spef")
     for mode in MODES:
         paths[f"sdc:{mode}"] = os.path.join("constraints", f"{CELL}_{mode}.sdc")
         if delivered:
