@@ -181,6 +181,13 @@ dict for {root group} $units {
     dict for {part flops} $segments {
       set chain [lindex $column_chains $part]
       set split [expr {[llength $flops] / 2}]
+
+      # A synchronizer's first stage must feed only its second, so the half
+      # that leads into the channel never ends between the two.
+      set last [lindex [split [[lindex $flops [expr {$split - 1}]] getName] "\$"] 0]
+      if {[regsub {\.stage1(\\?\[|$)} $last {.stage2\1} second] && [dict exists $by_name $second]} {
+        incr split
+      }
       dict set chains $chain [lrange $flops 0 [expr {$split - 1}]]
       dict set through $chain [list [lrange $flops $split end]]
     }
