@@ -26,17 +26,17 @@ puku_rng,bench_latency_min_cycles,9.425
 puku_rng,bench_latency_spread_cycles,0.8186
 puku_rng,bench_release_interval_cycles,4.168
 puku_rng,bench_update_pct,100
-puku_rng,cell_area_um2,774413
+puku_rng,cell_area_um2,752504
 puku_rng,core_area_um2,9.16806e+06
 puku_rng,die_area_um2,9.2559e+06
 puku_rng,excepted_endpoints,1668
 puku_rng,exceptions,29
-puku_rng,hold_slack_ns,0.083027
+puku_rng,hold_slack_ns,0.10723
 puku_rng,max_delays_ns,6
 puku_rng,multicycles,3
 puku_rng,period_ns,8
-puku_rng,power_mw,68.0968
-puku_rng,setup_slack_ns,0.424475
+puku_rng,power_mw,67.6179
+puku_rng,setup_slack_ns,0.581154
 puku_rng,synth_cells,22462
 puku_rng,timed_endpoints,31455
-puku_rng,wire_length_um,4.54158e+06
+puku_rng,wire_length_um,4.4796e+06
