@@ -18,88 +18,86 @@ register bus, both acquisition engines with their four SRAMs, the tap selects
 and the turnaround pin registers. The specification is in `doc/` (start at
 `doc/index.rst`), and chip integration starts at `doc/integration.rst`.
 
-![Routed layout of the top](doc/images/puku_rng_routed.png)
+![Routed layout of the top, run 16](doc/images/puku_rng_routed.png)
 
 ## State
 
-**Release 1.1 is the signed-off release** (commit `642c7f0`, four channels
-in one flat level). **Release 2.0 is in progress** and not signed off: both
-levels have reached GDS and a whole sign-off run each, the project's own
-checks have run on the assembled layout, and the RTL freeze of release 2.0 is
-declared at commit `96bd110`. The figures below come from that commit's
-layout unless a row says otherwise: the channel of run 11 (its layout is the
-same at `adc4b03` and `96bd110`) and the top of run 12, the whole sign-off
-runs and own checks of run 13, and the bench, mutant and coverage figures of
-the top's whole run. The layout that the committed scripts build from commit
-`f5a3578` on is that of `96bd110` with 2,496 fill cells between the channels'
-antenna diodes, and its placement, grid, routing, antenna, macro and slack
-checks give the same figures.
+**Release 2.0 passes the whole sign-off at both levels** (run 16): one
+`make signoff` from a clean checkout of commit `19f17e1` gave SIGNOFF PASS
+for `puku_channel` (30 checks passed) and for `puku_rng` (31 passed, the
+`levels` check among them), and the project's own checks of the assembled
+layout and the hand-off views passed, in 80 minutes. The figures below come
+from that run unless a row says otherwise. The release runs of the sign-off
+command (`--release`) and the release record of release 2.0 follow in
+`runs/`; until the record lands, release 1.1 (commit `642c7f0`, four
+channels in one flat level) stays the signed-off release. The RTL freeze of
+release 2.0 is declared at commit `96bd110`, and the RTL has not changed
+since.
 
-Closed in release 2.0:
+Closed in the closure of release 2.0:
 
-- The channel is hardened once, without parameter, with a register at every
-  pin, and placed eight times; its level passes every layout, timing, DRC,
-  LVS, drop, equivalence, bench, coverage and mutant check (run 13).
-- Both levels route with no router violation and meet setup and hold in both
-  modes at every corner at sign-off, and flat across the levels (+0.140 ns
-  setup, +0.101 ns hold).
-- The core reset reaches every channel and engine through branch registers
-  fed by a root and two spokes a side, 3 buffers and 1.25 ns to the farthest
-  branch (about 50 repair buffers and 6.5 ns in the first layout).
-- A `SLIP_FRAC` write no longer changes a pending slip. The bench shows the
-  new outcome on every channel and fails on the release 1.1 RTL.
-- The bench runs at eight channels and checks every channel, twelve runs in
-  37.6 s; what the shorter runs leave out is listed in the verification
-  chapter (R21).
+- The outline is at the specification's 62%: 62.91% flat over a die of
+  4,326.24 x 2,139.48 µm (9,255,904 µm², goal at most 9,360,000). The
+  channel is derived at 70% of its own core (1,036.32 x 850.50 µm), the
+  engine pairs stand side by side, the band is sized from the router's own
+  crossing counts and the south window is at its 130 µm minimum.
+- Flat `core_clk` skew is 0.426 ns at the slow corner and 0.211 ns at the
+  fast one (limit 0.6 ns), with the channel's own flops within 0.133 ns and
+  the top's extraction now reading the technology's via resistance.
+- No pin exceeds the 0.75 ns slew limit; `scan_en` and `test_mode` reach the
+  channels and engines through held trees of `sg13g2_buf_16` spokes.
+- The channel's views come from an extraction at each corner, each written
+  with only that corner loaded; the view check compares every corner and mode.
+- The channel level's gate simulation passes: the bench judged the power-up
+  fall of `core_rst_n` before the reset could act from a random start.
+- The two surviving mutants of run 13 have tests; the top's draw catches
+  30 of 30 over all modules.
+- DRC of the assembled top is clean, and the off-grid Metal1 pin markers
+  that a partial run found inside the channels are the kit's own drawing of
+  the 512x64 SRAM (1,024 a macro), which the channel's run checks as a black
+  box.
 
-Open (each stands in `signoff/pending` with its figure and cause):
+Open (none stands in `signoff/pending`):
 
-- Flat `core_clk` skew is 0.611 ns against 0.6 over 32,152 sinks. The
-  channel's own flops span 0.46 ns.
-- 14 pins of the top exceed its 0.75 ns slew limit (worst 0.828 ns).
-- DRC of the top found 1,248 NWell notches between the antenna diodes in
-  front of the channels' pins (run 13). Commit `f5a3578` fills those gaps;
-  the wells deck, which holds this rule, found no marker on that layout. The
-  whole DRC check has not been run on it.
-- The channel level's gate simulation, which runs the top as RTL, leaves the
-  turnaround pins set at the first core reset from two random starts; the
-  top's gate simulation of its netlists passes. The cause is not found, so
-  the top's `levels` check fails.
-- The top's `rtl` check compared the channels' scan inputs, which the
-  configuration now holds low as `equiv` does; it has not been run again.
-- The hand-off views of release 2.0 are not written yet.
+- The release runs (`signoff run ... --release`) of both levels and the
+  release record.
+- The channel level's seven surviving mutants have no test or written reason
+  (Verification, section 10.12).
+- The bench's twelve runs took 44 s and 59 s inside the whole runs, beside
+  their other checks, against 37.6 s alone and the 32 s aim (R21).
 
 ## Targets and results
 
-The following table gives the targets of release 2.0. Timing is sign-off's,
-with extracted parasitics, the 5% derate and the locked uncertainty.
+The following table gives the targets of release 2.0 against run 16 (commit
+`19f17e1`, `make signoff` from a clean checkout). Timing is sign-off's, with
+extracted parasitics, the 5% derate and the locked uncertainty.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Sign-off, channel | SIGNOFF PASS | SIGNOFF FAIL, 27 passed; `gatesim` and `record` failed | whole run at `1e8b43d`, run 13 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 25 passed; `equiv`, `rtl`, `drc`, `electrical`, `levels` failed | whole run at `96bd110`, run 13 |
-| Cells at first synthesis | about 21,800 (channel), 26,000 (top) | 22,512 and 21,576 without buffers (23,191 and 22,518 with) | runs 11 and 12 |
-| Cells, sign-off limit | 44,000 (channel), 52,000 (top) | 23,190 and 22,506 | sign-off `size` |
-| Outline | goal at RTL freeze | channel 1,112.16 x 895.86 um, die 4,673.28 x 2,260.44 um (10.56 mm2, 2.07:1) | runs 11 and 12 |
-| Setup, every clock, both modes | no negative slack | channel +0.437 ns, top +0.520 ns, flat +0.140 ns | sign-off `slack`, `make measure-flat-timing` |
-| Hold | no negative slack | channel +0.124 ns, top +0.124 ns, flat +0.101 ns | as above |
-| Utilization | 62% of the outline | **miss**: flat 54.90% (channel 61.23% of its own core, top alone 39.82%) | `make measure-utilization` |
-| Core clock insertion and skew, flat | 3.0 ns and 0.6 ns | 2.828 ns and **0.611 ns** | `make measure-clock-tree` |
-| Lane clock insertion and skew | 2.7 ns and 0.5 ns | 1.707 ns and 0.422 ns at most | `make measure-clock-tree` |
-| Gray pointer bus delay and skew | 6.0 ns and 1.0 ns | 0.388 ns and 0.040 ns at most | `make measure-gray-bus` |
+| Sign-off, channel | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed | run 16 |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 31 passed | run 16 |
+| Cells at first synthesis | about 21,800 (channel), 26,000 (top) | 22,512 and 21,513 without buffers | runs 14 and 15 |
+| Outline | goal at most 997,000 µm² (channel), 9,360,000 µm² (top) | 881,390 µm² (1,036.32 x 850.50 µm), 9,255,904 µm² (4,326.24 x 2,139.48 µm, 2.02:1) | sign-off `goals`, run 16 |
+| Utilization | 62% of the outline | flat 62.91% (floor 61.53%), channel 69.65% (at most 70%), top 46.92% (at most 48%) | `make measure-utilization`, run 16 |
+| Setup, every clock, both modes | no negative slack | channel +0.550 ns, top +0.581 ns, flat +0.183 ns | sign-off `slack`, `make measure-flat-timing` |
+| Hold | no negative slack | channel +0.132 ns, top +0.107 ns, flat +0.087 ns | as above |
+| Core clock insertion and skew, flat | 3.0 ns and 0.6 ns | 2.690 ns and 0.426 ns slow, 1.229 ns and 0.211 ns fast | `make measure-clock-tree` |
+| Lane clock insertion and skew | 2.7 ns and 0.5 ns | 1.467 to 1.629 ns and 0.324 to 0.404 ns slow | `make measure-clock-tree` |
+| Gray pointer bus delay and skew | 6.0 ns and 1.0 ns | 0.422 ns and 0.080 ns slow, 0.168 ns and 0.032 ns fast | `make measure-gray-bus` |
 | Latest marker at its pin to release | at most 24 cycles, spread within one | 9.425 to 10.244 cycles over 20 resets on the routed netlists | `make measure-latency` |
-| Carrier NCO to `ta_*` pin | at most 5 stages, equal per channel | 3 on every channel | `make measure-ta-latency` |
-| Static IR drop | 1.0% (channel), 2.0% (top) | 0.051% and 0.047%; 0.057% and 0.070% (estimate, typical-corner activity) | sign-off `ir` |
-| Power | | 67.8 mW on the workload, 6.0 mW a channel (estimate, typical corner) | sign-off `power` |
-| Slew, capacitance, fanout | Liberty and SDC limits | channel clean; top **14 pins** over 0.75 ns | sign-off `electrical` |
-| DRC, LVS, antennas, routing | clean | channel clean; top LVS, antennas, routing clean, **DRC 1,248 NW.b** | sign-off, run 13 |
-| Equivalence | proved | both levels (`make equiv-channel`, `make equiv-top`, sign-off `equiv` after `ebf7bf3`) | CI, run 13 |
-| Mutants | 85% of 30, 70% of 20 | 96.7% (29 of 30), 75% (15 of 20) | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 98.70% and 96.75% | sign-off `coverage` |
-| Bench | every run passes, at most 12, under 40 s | 12 of 12, 20 of 20 items, 37.6 s | sign-off `bench` |
+| Carrier NCO to `ta_*` pin | at most 5 stages, equal per channel | 3 on every bit of every channel | `make measure-ta-latency` |
+| Static IR drop | 1.0% (channel), 2.0% (top) | 0.064% and 0.049%; 0.070% and 0.085% (estimate, typical-corner activity) | sign-off `ir` |
+| Power | | 68.95 mW on the workload, 6.18 mW a channel (estimate, typical corner) | sign-off `power` |
+| Slew, capacitance, fanout | Liberty and SDC limits | clean at both levels (top worst slew below 0.75 ns) | sign-off `electrical` |
+| DRC, LVS, antennas, routing | clean | clean at both levels | sign-off, run 16 |
+| Equivalence | proved | both levels | sign-off `equiv`, `make equiv-channel`, `make equiv-top` |
+| Mutants | 85% of 30, 70% of 20 | top 100% and 80%, channel 90% and 85% | sign-off `mutants` |
+| Coverage | 90% of lines and branches | top 98.70% and 96.75%, channel 98.78% and 96.60% | sign-off `coverage` |
+| Bench | every run passes | 12 of 12 runs, 20 of 20 items | sign-off `bench` |
 | Channel updates per sample, release interval | 100%, at most 4.17 cycles | 100%, 4.168 | bench `workload` |
 | Scan | every chain shifts | 21 chains, longest 2,009 flops | `make measure-scan-shift` |
-| CI | well inside 180 minutes, aim 30 | 16 of 16 steps in 1,401 s (23 minutes) | `.ci/run` on a clean clone of `24c95f5` with an empty HOME |
+| Hand-off views | every view read back | pass at both levels, every corner and mode | `make views views-check` |
+| CI | well inside 180 minutes, aim 30 | 16 of 16 steps in 28.4 minutes | `.ci/run` on a clean clone of `7c40ed3` with an empty HOME, beside a whole sign-off |
 
 ## Open weaknesses
 
@@ -109,18 +107,17 @@ These are known and not closed.
   standard itself (Range code generator, section 6.2).
 - The shorter bench runs leave out what the verification chapter lists
   (R21), and the model run's least window margin is 2 samples.
-- Five control mutants and one over all modules survive release 2.0's draw.
-  Four of the control survivors are those that release 1.1 argued to be
-  unreachable; the bad-period match of the lock detector (channel 4) and bit 6
-  of the quadrature magnitude (channel 1) have no new test yet.
-- The repair of the top leaves long chains of small buffers on some nets
-  (31 cells from `scan_en` to one channel's pin), which the reset star
-  avoids only for the reset.
-- The views of the channel are written with the flow's one extraction at
-  every corner, and sign-off reads the slow corner 0.06 ns later.
-- Gray buses and clock trees were measured at the slow corner only, and the
-  planted faults of the own checks were not run again on the final layout.
-
+- The RTL bench starts from zeros; random start states are simulated only in
+  the sign-off command's gate simulations.
+- Four control mutants of the top survive, which release 1.1 argued to be
+  unreachable, and seven of the channel level survive without test or
+  reason.
+- The channel flow still reads the platform's via resistance (2 ohm a cut)
+  in its repair estimates and final SPEF, while its views and the top flow
+  use the technology's 20 ohm; its timing passes on sign-off's extraction.
+- Gray buses are measured in mode `func` only, and the release latency
+  simulation has no cell or wire delays.
+- DRC is run without the density rules.
 
 ## Building and testing
 
@@ -146,8 +143,9 @@ and failed.
 | `make channel-early`, `make early`, `make channel-layout-checks`, `make layout-checks` | sign-off's early check and layout checks at each level |
 | `make measure`, `make measure-channel`, `make measure-faults` | the project's own checks on the assembled layout, and their planted faults (`tests/measure.mk`) |
 | `make equiv-channel`, `make equiv-top` | equivalence of each level's routed netlist with its RTL |
+| `make views`, `make views-check` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty per corner and mode, netlists with and without supplies, SPEF per corner, SDC per mode), read back and compared with the layouts |
 | `make readme-picture` | the placed and routed pictures of the top |
-| `make signoff` | from a clean checkout: both levels to GDS, the whole sign-off of the channel and then of the top, the measurements and the hand-off views |
+| `make signoff` | from a clean checkout: both levels to GDS, the whole sign-off of the channel and then of the top, the measurements with sign-off's extraction and the hand-off views; every step runs even after a failure |
 
 Releases 1.0 and 1.1 are rebuilt from their own commits: `git checkout
 27824a7` (release 1.0) or `git checkout 642c7f0` (release 1.1), then `make
