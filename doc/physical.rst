@@ -347,40 +347,48 @@ centre of the core. The builder spreads the tree from the centre buffer on
 Metal4 (vertical) and Metal5 (horizontal) to the band, the west edge and the
 eight channel clock pins. No SRAM and no channel blocks the centreline.
 
-Each channel balances its own tree from its ``core_clk`` pin, about 1.1 ns at
-the slow corner. The top tree delivers the eight channel pins that much
-earlier than its own registers, so the channels' flip-flops and the top's see
-the clock together. The insertion limit of 3.0 ns and the skew limit of 0.6 ns
-hold over every core sink, the channels' included, measured flat. The
-following table gives the budget and the figures of the first full pass at
-commit ``96bd110``, at the slow corner with the late derate. The flat figures
-come from ``make measure-clock-tree`` with sign-off's parasitics of both
-levels (Layout measurements).
+Each channel balances its own tree from its ``core_clk`` pin, about 1.15 ns
+at the slow corner, with its SRAM's clock pin among its flops. A
+``sg13g2_buf_16`` drives the channel's tree, and the builder's skew bound in
+the channel is 0.08 ns, which keeps the channel's own flops and SRAM within
+0.133 ns at slow and 0.080 ns at fast (run 14). In the first layout the bound
+was 0.3 ns, and the SRAM hung on a short branch 0.22 ns before the earliest
+flop.
 
-=============================== ======================= ==================================
-Stage                           Budget (ns)             Measured (ns)
-=============================== ======================= ==================================
-Port buffer and trunk           0.5                     not measured
-Channel tree, pin to flip-flop  about 1.2, 1.11 mean    0.763 to 1.223, 1.107 mean, with
-                                in the channel's first  the flow's extraction (run 11),
-                                routed tree             1.285 latest with sign-off's
-                                                        (run 13)
-Top tree to a channel pin       3.0 less the channel    1.238 to 1.331 with the flow's
-                                tree, about 1.8         extraction, not measured with
-                                                        sign-off's
-Latest core sink, flat          3.0 limit               2.828, in channel 5
-Skew over every core sink       0.6 limit               0.611, a miss
-=============================== ======================= ==================================
+The top tree delivers the eight channel pins earlier than its own registers
+by the channel's insertion, so the channels' flip-flops and the top's see the
+clock together. Each channel's clock pin is driven by a ``sg13g2_buf_8``, with
+delay cells before it that centre the channel's flops on the top's sinks, and
+these cells are sized once more on the extracted routed layout. That
+extraction reads the technology's via resistance of 20 ohm a cut, which the
+platform's wire values had set to a tenth, so the flow sees the delays that
+sign-off reads. The insertion limit of 3.0 ns and the skew limit of 0.6 ns
+hold over every core sink, the channels' included, measured flat at the slow
+and the fast corner. The following table gives the budget and the figures of
+the first full pass (commit ``96bd110``) and of run 16, with the late
+derate. The flat figures come from ``make measure-clock-tree`` with
+sign-off's parasitics of both levels (Layout measurements).
 
-The skew misses its limit by 0.011 ns. The 32,152 core sinks, the 12 SRAM
-clock pins included, arrive from 2.217 ns (the replica SRAM of engine 0) to
-2.828 ns (a register of channel 5). The top's own sinks arrive from 2.217 to
-2.692 ns and the channels' from 2.384 to 2.828 ns, so the channels' sinks
-sit at the late side. The lane trees reach 1.442 to 1.707 ns of insertion and
-0.282 to 0.422 ns of skew, and the ``hclk`` tree 0.838 ns and 0.019 ns.
+=============================== =================== ======================= =======================
+Stage                           Budget (ns)         First full pass (ns)    Run 16 (ns)
+=============================== =================== ======================= =======================
+Channel tree, pin to flip-flop  about 1.2           0.763 to 1.223 (flow's  1.084 to 1.212 slow,
+                                                    extraction)             0.477 to 0.551 fast
+Channel means, eight channels   equal               2.692 to 2.758          2.542 to 2.597
+Latest core sink, flat          3.0 limit           2.828                   2.690 slow, 1.229 fast
+Skew over every core sink       0.6 limit           0.611, a miss           0.426 slow, 0.211 fast
+=============================== =================== ======================= =======================
 
-The builder's leaves drive at most 8 pins, the library's fanout limit, and its
-skew bound is 0.3 ns. It may use buffers only, and every clock gate drives
+In run 16 the 32,152 core sinks, the 12 SRAM clock pins included, arrive
+from 2.264 ns (the bins SRAM of engine 1) to 2.690 ns (a lane receiver
+register) at slow. The top's own sinks spread 0.426 ns and the channels'
+flops 0.133 ns within each channel. A ``sg13g2_buf_8`` at each lane clock pin
+and at ``hclk`` lets the pin drive one input on a short wire. The lane trees
+reach 1.467 to 1.629 ns of insertion and 0.324 to 0.404 ns of skew, and the
+``hclk`` tree 0.731 ns and 0.017 ns.
+
+The builder's leaves drive at most 8 pins, the library's fanout limit, and at
+the top its skew bound is 0.3 ns. It may use buffers only, and every clock gate drives
 its registers through buffers. The SRAM clock pins are sinks of the register
 tree. Each lane clock's tree stays in its own fence in the west band, within
 2.7 ns of insertion and 0.5 ns of skew, and the ``hclk`` tree stays at the
@@ -408,6 +416,16 @@ the clock pin of the synchronizer, with sign-off's slow parasitics on the
 layout of commit ``96bd110``. On the first layout of run 12 the synchronizer's
 net also fed about 6,000 top flip-flops, and repair had built it as a chain of
 about 50 buffers, 6.5 ns long.
+
+``scan_en`` and ``test_mode`` are distributed the same way. Each port drives
+a held root at its pin, a hub where the window meets the band and a chain of
+``sg13g2_buf_16`` spokes about 600 µm apart along the band, south of the
+engine pairs. Each spoke drives the next, a tap for the top's own loads on
+either side of the band and a ``sg13g2_buf_4`` in front of each channel pin
+near it (6 spokes, 22 taps, fanout at most 5). Repair builds only the local
+trees below the taps. In run 15 the deepest ``scan_en`` load is 17 cells from
+the pin and the deepest channel pin 6, where repair had left 37 and 31, and
+``test_mode`` is 6 deep.
 
 Routing
 -------

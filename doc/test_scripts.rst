@@ -162,34 +162,39 @@ Results
 -------
 
 The following table gives the result of each check on the assembled layout
-of the first full pass of release 2.0, the top of commit ``96bd110`` with the
-channel of run 11, measured by ``make measure`` and ``make measure-channel``
-with sign-off's parasitics of both levels. The figures of release 1.1 are
-compared in Layout measurements, section 13.9.
+of run 16, the top and channel that ``make signoff`` built from a clean
+checkout of commit ``19f17e1``, measured by ``make measure`` and ``make
+measure-channel`` with sign-off's own extraction of both levels. The figures
+of release 1.1 are compared in Layout measurements, section 13.9.
 
 ================== ============ ==================================================
 Check              Result       Figures
 ================== ============ ==================================================
-Flat timing        pass         setup +0.140 ns and hold +0.292 ns in ``func`` at
-                                the slow corner, +2.756 ns and +0.101 ns at the
-                                fast corner, and in ``shift`` +3.672 ns and
-                                +0.292 ns slow, +5.119 ns and +0.101 ns fast
-Clock trees        miss         ``core_clk`` 2.828 ns of insertion and 0.611 ns
-                                of skew over 32,152 sinks (limit 0.6 ns), lane
-                                clocks 1.442 to 1.707 ns and 0.282 to 0.422 ns,
-                                ``hclk`` 0.838 ns and 0.019 ns
-Gray buses         pass         at most 0.388 ns of delay and 0.040 ns of skew
+Flat timing        pass         setup +0.183 ns and hold +0.250 ns in ``func`` at
+                                the slow corner, +3.064 ns and +0.087 ns at the
+                                fast corner, and in ``shift`` +4.070 ns and
+                                +0.250 ns slow, +5.253 ns and +0.087 ns fast
+Clock trees        pass         ``core_clk`` 2.690 ns of insertion and 0.426 ns
+                                of skew over 32,152 sinks at slow, 1.229 ns and
+                                0.211 ns at fast, lane clocks 1.467 to 1.629 ns
+                                and 0.324 to 0.404 ns, ``hclk`` 0.731 ns and
+                                0.017 ns at slow
+Gray buses         pass         at most 0.422 ns of delay and 0.080 ns of skew at
+                                slow, 0.168 ns and 0.032 ns at fast
 Release latency    pass         9.425 to 10.244 core cycles over 20 resets,
                                 spread 0.819 cycle
 NCO to pin         pass         3 stages on every bit of every channel
-Utilization        miss         channel 61.23%, top 39.82%, whole block 54.90%
+Utilization        pass         channel 69.65%, top 46.92%, whole block 62.91%
 Scan shift         pass         21 of 21 chains, the longest 2,009 flip-flops,
                                 27,608 of the 33,955 flip-flops inside channels
 Four-state         pass         40 watched outputs known
-Channel views      pass         84 of 84 items, every figure within 6.5 ps of
-                                the layout and none more optimistic
+Channel views      pass         every corner and mode against the channel
+                                flow's own extraction of that corner
 Equivalence        pass         channel and top
-Planted faults     not run      not run on this layout
+Planted faults     pass         every check's faults caught on the layout of run
+                                15 (``make measure-faults``); utilization 3 of 3
+                                and the channel views 8 of 8 again on the layout
+                                of run 16
 ================== ============ ==================================================
 
 The scan shift check first failed at chain 2, because the script stopped
