@@ -366,12 +366,14 @@ and the test or run that covers it.
        tracks (79%), close to the 393 um layout whose global route failed.
      - serious
      - The band is sized from the router's own crossing counts at both cuts,
-       the centreline and beside an engine pair, on a trial global route. It
-       stays 453.6 um unless the crossing nets fall, and the channels'
-       density closes the rest of the gap to the outline goal (Floorplan and
-       clocking, section 9.3).
-     - the trial global route's congestion at both cuts (run 15) and the
-       floorplan script's derivation table
+       the centreline and beside an engine pair, at 70% of the tracks. The
+       router's 866 nets beside a stacked pair would have needed 474 um, so
+       each pair's SRAMs now stand side by side and block 118.78 um of the
+       band, which gives 423.36 um. The channels' density closes the rest of
+       the gap to the outline goal (Floorplan and clocking, section 9.3).
+     - the router's counts at both cuts and the global route's congestion
+       (run 15), the floorplan script's derivation table, and detailed
+       routing without violation (run 16)
    * - R24
      - The routed top holds 994,935 um2 (754,258 um2 of cells and 240,677 um2
        of SRAMs, 42,037 cells routed from 21,576 synthesized), where 11.5% of
@@ -383,7 +385,7 @@ and the test or run that covers it.
      - The top's outline goal is 9,360,000 um2, from the routed contents of
        the first full pass.
      - the utilization script and sign-off's ``goals`` check on the same
-       layout
+       layout (run 16: 9,255,904 um2, 62.91% flat)
    * - R25
      - Eight channels of 996,340 um2 each (their contents at 62%), a 453.6 um
        band and a 130 um window give about 10.2 mm2. The goal of 9.36 mm2
