@@ -22,26 +22,30 @@ the south edge. The block uses Metal1 to Metal5 for signals and Metal5 and
 TopMetal1 for its supply grid. TopMetal2 belongs to the chip, and nothing of
 the block is drawn on it.
 
-Release 2.0 is not signed off. The whole sign-off of both levels on the
-layouts below is being run, and this edition gives none of its verdicts. The
-clocks, resets, port budgets and latencies are those of release 1.1. Every
-figure of this chapter comes from one of the runs of the following table, and
-each figure names its run by letter.
+Release 2.0 passed the whole sign-off of both levels in run 16 (commit
+``19f17e1``, ``make signoff`` from a clean checkout). The sign-off command
+gave SIGNOFF PASS for the channel and for the top, and the project's own
+measurements and view checks passed on the same layout. The release runs of
+the sign-off command (``--release``) are recorded in the release record among
+the run records and in the README. The clocks, resets, port budgets and
+latencies are those of release 1.1.
 
-===== ========================================================================
-Run   Source
-===== ========================================================================
-L     The routed layout of record of release 2.0: the top of run 15, built
-      from commit ``9d13257``, with the channel of run 14 (commit
-      ``84e6626``) in all eight places. Outline, pins, straps and feed points
-      are read from the top's routed DEF.
-M     ``make measure`` on layout L with sign-off's extraction of both levels
-      (``TOP_PARASITICS`` and ``CHANNEL_PARASITICS``), at project commit
-      ``d82a00d``. The Layout measurements chapter gives its results in full.
-V     ``make views views-check`` on layout L at the same commit.
-D     Sign-off's power and static drop checks alone (``--only power,ir``) on
-      the channel of layout L.
-===== ========================================================================
+Every figure of this chapter that comes from the layout is taken from run 16.
+The following table gives the steps of that run that the figures come from.
+
+=============== ==============================================================
+Step            Source
+=============== ==============================================================
+Layout          the channel and the top as the run built them from the
+                committed files, with outline, pins, straps and feed points
+                read from the top's routed DEF
+Sign-off        the sign-off command on each level, for static drop and power
+Measurements    ``make measure-channel measure`` with sign-off's extraction of
+                both levels (``TOP_PARASITICS`` and ``CHANNEL_PARASITICS``)
+Views           ``make views views-check``
+=============== ==============================================================
+
+The Layout measurements chapter gives the measurements in full.
 
 Clocks
 ------
@@ -70,18 +74,18 @@ sample router, section 3.4).
 
 Every clock pin drives one buffer beside the pin, so the chip's clock net
 ends at one cell input. The following table gives the insertion delay and
-skew of each tree inside the block at the slow corner (run M). The core
+skew of each tree inside the block at the slow corner. The core
 clock's figures cover every core sink, the eight channels' included.
 
 ============== ======== ================ ======= ============ =======
 Clock          Sinks    Insertion (ns)   Limit   Skew (ns)    Limit
 ============== ======== ================ ======= ============ =======
-``core_clk``   32,152   2.696            3.0     0.396        0.6
-``rclk0``      425      1.667            2.7     0.439        0.5
-``rclk1``      425      1.467            2.7     0.324        0.5
-``rclk2``      425      1.603            2.7     0.457        0.5
-``rclk3``      425      1.646            2.7     0.356        0.5
-``hclk``       115      0.672                    0.020
+``core_clk``   32,152   2.690            3.0     0.426        0.6
+``rclk0``      425      1.570            2.7     0.404        0.5
+``rclk1``      425      1.467            2.7     0.328        0.5
+``rclk2``      425      1.518            2.7     0.324        0.5
+``rclk3``      425      1.629            2.7     0.388        0.5
+``hclk``       115      0.731                    0.017
 ============== ======== ================ ======= ============ =======
 
 In mode ``shift`` all six clocks run at 25 MHz with ``scan_en`` and
@@ -134,8 +138,7 @@ Outline and pins
 The outline is a rectangle with its origin at the south-west corner. Its
 width is set by four channel outlines, the gaps between them and the south
 pin window, and its height by two channel outlines and the centre band
-(Floorplan and clocking, section 9.3). The following table gives its sizes
-(run L).
+(Floorplan and clocking, section 9.3). The following table gives its sizes.
 
 =================================== ===========================================
 Quantity                            Value
@@ -154,8 +157,7 @@ Every signal pin is a rectangle at the die edge, 1.0 µm deep and 0.2 µm wide,
 with its centre 0.5 µm inside the outline. The west pins are centred at
 x = 0.50 µm, the east pins at x = 4,325.74 µm and the south pins at
 y = 0.50 µm. The north edge carries no pin. The following table gives the
-455 signal pins by group, with the span of their centres along the edge (run
-L).
+455 signal pins by group, with the span of their centres along the edge.
 
 =============== ======= ======== ========== ====== ====================================
 Group           Edge    Layer    Pitch      Pins   Pin centres (µm)
@@ -213,7 +215,7 @@ TopMetal1 straps, which run north to south, the two nets alternating. Inside,
 each TopMetal1 strap joins the Metal5 straps of every channel that it crosses,
 and the SRAMs' array supply (``VDDARRAY!``) is joined to ``VDD``. The
 following table gives the straps that run over the whole height of the core,
-from y = 7.34 to 2,132.14 µm (run L).
+from y = 7.34 to 2,132.14 µm.
 
 ======= ========== ========= ========= ======================== ========
 Net     Layer      Width     Pitch     Strap centres, x         Straps
@@ -258,25 +260,22 @@ shared as 1.0% inside each channel and 2.0% at the top, because the drops of
 the two levels add. The chip's own grid drop adds to the block's, so the chip
 budget must leave the block its 3%.
 
-The following table gives the static drop of each level against its share.
-The channel's drop is computed with ideal supplies at its 20 ``VDD`` and 21
-``VSS`` pin shapes on Metal5 (run D). No drop has been computed at the top of
-layout L, and the top's row is that of the first full pass (commit
-``96bd110``, 915 and 930 feed points on a wider die), given for scale only.
+The following table gives the static drop of each level against its share,
+from the whole sign-off of run 16. The channel's drop is computed with ideal
+supplies at its 20 ``VDD`` and 21 ``VSS`` pin shapes on Metal5, and the top's
+with ideal supplies at the 798 feed points of each rail.
 
-=========== ========== ====================== ==============================
+=========== ========== ====================== ======================
 Level       Limit      ``VDD``                ``VSS``
-=========== ========== ====================== ==============================
+=========== ========== ====================== ======================
 channel     1.0%       0.064% (0.77 mV)       0.049% (0.59 mV)
-top         2.0%       0.057%, first full     0.070%, first full pass
-                       pass
-=========== ========== ====================== ==============================
+top         2.0%       0.070% (0.84 mV)       0.085% (1.02 mV)
+=========== ========== ====================== ======================
 
-The top's sign-off record of layout L gives the block 68.1 mW on the
-workload, with each channel counted at 6.01 mW. The channel's own power on
-the same workload is 6.18 mW (run D), so the block's figure reads about
-1.3 mW low. The power and both drops rest on the activity of the workload run
-at the typical corner, without glitch power, so they are estimates.
+The top's sign-off gives the block 68.95 mW on the workload, with each
+channel counted at the 6.18 mW of its own sign-off. The power and both drops
+rest on the activity of the workload run at the typical corner, without
+glitch power, so they are estimates.
 
 Keep-outs
 ---------
@@ -305,8 +304,8 @@ gate is open. The tester takes 40% of the shift period on each side of the
 block (Timing constraints, section 8.3). The ports are those of release 1.1.
 Core chain k passes through chain k mod 2 of channel k / 2 (rounded down),
 and begins and ends on flip-flops of the top. The following table gives the
-chains, with their lengths from the chain reports of both levels (run L),
-which the scan shift check of run M confirms by shifting through every chain.
+chains, with their lengths from the chain reports of both levels, which the
+scan shift check confirms by shifting through every chain.
 
 =========== ========================== ============== ==========================
 Chains      Ports                      Clock          Flip-flops each
@@ -348,7 +347,7 @@ Specified          9.6 to 12.5 core cycles (Lanes, deskew    3 register stages (
 Release 1.1        9.425 to 10.340 core cycles over 20       3 stages on every channel
 (runs 07 and 08)   core resets, spread 0.915 core cycle
 Release 2.0        9.425 to 10.244 core cycles over 20       3 stages on every bit of all 8
-(run M)            core resets, spread 0.819 core cycle      channels
+(run 16)           core resets, spread 0.819 core cycle      channels
 ================== ========================================= ======================================
 
 The release latency of release 2.0 is simulated on the routed netlists of both
@@ -356,8 +355,7 @@ levels, with the lane clocks at random offsets within +/-300 ppm and random
 phases before each reset (Layout measurements, section 13.3). The simulation
 has no cell or wire delay, so it leaves out the lane tree insertion and the
 Gray bus delay. These move the one-cycle window by their sum, at most
-1.667 ns and 0.425 ns on layout L (run M), or 0.26 core cycle, and do not
-widen it. Every other lane's latency is that of the latest lane plus its own
+1.629 ns and 0.422 ns, or 0.26 core cycle, and do not widen it. Every other lane's latency is that of the latest lane plus its own
 skew to the latest lane at the pins.
 
 After its release a sample reaches the east pins 6 core cycles later, 2 to
@@ -420,10 +418,10 @@ hold arcs include it. Each SDC copy counts its port budgets from a named
 register clock pin near the mean clock arrival, as the project's own
 constraints do, and is self-contained.
 
-``make views-check`` reads every view back against the layout. On layout L
-(run V) it passes 158 of 158 items at the top and 152 of 152 at the channel.
-The top's Liberty models are within 9.3 ps of the layout at every port in
-both modes and all three corners, and the channel's within 19.2 ps of its
+``make views-check`` reads every view back against the layout. In run 16 it
+passes 149 of 149 items at the top and 152 of 152 at the channel. The top's
+Liberty models are within 9.0 ps of the layout at every port in both modes
+and all three corners, and the channel's within 19.2 ps of its
 binding mode and never more optimistic. The merged GDS holds all 8 channels
 and 12 SRAMs, and every library cell in it is drawn as its library draws it.
 
