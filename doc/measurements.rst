@@ -19,21 +19,22 @@ simulation in which the release latency repeats within one core cycle over
 20 resets with the lane clocks at +/-300 ppm and random phases. Both are given
 first, followed by the other measurements.
 
-Every figure of this chapter comes from the layout of record of release 2.0:
-the top's routed layout of run 15, built from commit ``9d13257``, with the
-channel's routed layout of run 14 (commit ``84e6626``) in place of all eight
-copies. It was measured by ``make measure`` at project commit ``d82a00d``,
-with sign-off's extraction of each level. Release 2.0 is not signed off, and
-the whole sign-off of both levels on this layout is being run. The following
-table gives the inputs.
+Every figure of this chapter comes from run 16 (commit ``19f17e1``,
+``make signoff`` from a clean checkout), in which release 2.0 passed the
+whole sign-off at both levels. The run built the channel and the top from the
+committed files, signed off each level and then measured the assembled layout
+with ``make measure-channel measure`` on sign-off's extraction of each level.
+The release runs of the sign-off command (``--release``) are recorded in the
+release record among the run records and in the README. The following table
+gives the inputs.
 
 ================ ==============================================================
 Input            Source
 ================ ==============================================================
-Top              routed netlist and DEF of run 15 (``9d13257``)
-Channel          routed netlist, DEF and views of run 14 (``84e6626``)
-Parasitics       sign-off's extraction of each level at each corner
-                 (``signoff run --only parasitics`` on each routed layout)
+Top              routed netlist and DEF of run 16
+Channel          routed netlist, DEF and views of run 16
+Parasitics       sign-off's extraction of each level at each corner, from
+                 the whole sign-off of that level in the same run
 Constraints      ``constraints/puku_rng_func.sdc`` and
                  ``constraints/puku_rng_shift.sdc``, with every clock
                  propagated
@@ -79,37 +80,37 @@ register, its first stage or a timed path between the two. The limits are
 6.0 ns of delay on every bit and 1.0 ns of skew on every bus, at both corners.
 
 The following table gives every bit's delay and every bus's skew at the slow
-corner. The worst delay is 0.425 ns (``rd3`` bit 4) and the worst skew
-0.073 ns (``rd1``), and every bus passes.
+corner. The worst delay is 0.422 ns (``rd3`` bit 4) and the worst skew
+0.080 ns (``rd2``), and every bus passes.
 
 ====== ========== ========== ========== ========== ========== ============
 Bus    Bit 0 (ns) Bit 1 (ns) Bit 2 (ns) Bit 3 (ns) Bit 4 (ns) Skew (ns)
 ====== ========== ========== ========== ========== ========== ============
-wr0    0.357      0.359      0.360      0.370      0.367      0.020
-wr1    0.370      0.363      0.356      0.354      0.355      0.016
-wr2    0.400      0.402      0.357      0.347      0.354      0.048
-wr3    0.386      0.371      0.383      0.347      0.395      0.048
-rd0    0.351      0.391      0.385      0.363      0.391      0.062
-rd1    0.369      0.361      0.354      0.363      0.375      0.073
-rd2    0.356      0.358      0.378      0.384      0.355      0.055
-rd3    0.379      0.381      0.371      0.398      0.425      0.052
+wr0    0.358      0.358      0.357      0.376      0.361      0.020
+wr1    0.398      0.357      0.376      0.359      0.363      0.042
+wr2    0.381      0.375      0.361      0.351      0.363      0.024
+wr3    0.379      0.359      0.385      0.361      0.396      0.037
+rd0    0.358      0.383      0.375      0.367      0.392      0.035
+rd1    0.372      0.366      0.372      0.380      0.366      0.015
+rd2    0.367      0.373      0.393      0.379      0.354      0.080
+rd3    0.383      0.379      0.374      0.391      0.422      0.047
 ====== ========== ========== ========== ========== ========== ============
 
 The following table gives the same figures at the fast corner. The worst
-delay is 0.170 ns (``rd3`` bit 4) and the worst skew 0.028 ns (``rd1``), and
+delay is 0.168 ns (``rd3`` bit 4) and the worst skew 0.032 ns (``rd2``), and
 every bus passes.
 
 ====== ========== ========== ========== ========== ========== ============
 Bus    Bit 0 (ns) Bit 1 (ns) Bit 2 (ns) Bit 3 (ns) Bit 4 (ns) Skew (ns)
 ====== ========== ========== ========== ========== ========== ============
-wr0    0.148      0.149      0.149      0.153      0.151      0.008
-wr1    0.153      0.150      0.148      0.147      0.148      0.005
-wr2    0.163      0.162      0.148      0.145      0.147      0.015
-wr3    0.158      0.153      0.157      0.145      0.161      0.016
-rd0    0.146      0.159      0.157      0.150      0.159      0.017
-rd1    0.152      0.148      0.147      0.150      0.153      0.028
-rd2    0.148      0.148      0.155      0.157      0.147      0.023
-rd3    0.154      0.155      0.152      0.161      0.170      0.016
+wr0    0.148      0.148      0.148      0.154      0.149      0.007
+wr1    0.162      0.148      0.154      0.149      0.150      0.014
+wr2    0.156      0.154      0.149      0.146      0.150      0.008
+wr3    0.156      0.149      0.157      0.150      0.161      0.012
+rd0    0.148      0.155      0.153      0.151      0.159      0.015
+rd1    0.153      0.149      0.152      0.155      0.150      0.006
+rd2    0.151      0.153      0.160      0.155      0.147      0.032
+rd3    0.156      0.155      0.153      0.158      0.168      0.015
 ====== ========== ========== ========== ========== ========== ============
 
 Mode ``shift`` was not measured, because the bound is a maximum delay and
@@ -173,8 +174,8 @@ bench on the RTL records the same figures (9.425 to 10.2436 cycles).
 
 The simulation has no cell or wire delay, so the figures hold the pipeline of
 the layout's logic, its scan flip-flops, clock gates and hold buffers
-included, but not the insertion of the lane trees (at most 1.667 ns,
-section 13.5) and the delay of the Gray buses (at most 0.425 ns, section
+included, but not the insertion of the lane trees (at most 1.629 ns,
+section 13.5) and the delay of the Gray buses (at most 0.422 ns, section
 13.2). These shift the window by at most 2.1 ns and do not widen it.
 
 Flat timing
@@ -190,21 +191,22 @@ paths that cross a channel's pins.
 Mode   Corner  Setup (ns)   Hold (ns)    Setup across     Hold across
                                          channel pins     channel pins
 ====== ======= ============ ============ ================ ================
-func   slow    +0.135       +0.285       +0.686           +0.773
-func   fast    +3.010       +0.070       +5.083           +0.213
-shift  slow    +3.918       +0.286       +31.726          +0.773
-shift  fast    +5.219       +0.100       +36.123          +0.213
+func   slow    +0.183       +0.250       +1.433           +0.786
+func   fast    +3.064       +0.087       +5.233           +0.229
+shift  slow    +4.070       +0.250       +32.473          +0.786
+shift  fast    +5.253       +0.087       +36.273          +0.229
 ====== ======= ============ ============ ================ ================
 
-No path fails. The worst setup path lies at the top, into engine 1's
-``g_acq[1].u_acq.clipped_late``. Inside every channel copy the worst setup
+No path fails. The worst setup path lies at the top, into engine 0's
+``g_acq[0].u_acq.clipped_late``. Inside every channel copy the worst setup
 path ends at ``u_coast.sum_code_q[33]`` with +0.217 ns, against +0.550 ns at
-the channel level alone in sign-off's record of run 14. The worst setup path
+the channel level alone in the channel's sign-off. The worst setup path
 across the channel pins is the register response of channel 4
-(``u_reg_slice.bus_rdata[16]`` to ``u_reg_bus.cresp_rdata_q[16]``). The worst
-hold path at the fast corner lies at the top, into lane 3's buffer
-(``g_lane[3].u_lane_rx.buffer_q[57]``), and the worst hold path across the
-channel pins runs from a lane receiver into the scan input of channel 0's
+(``u_reg_slice.bus_ack`` to ``u_reg_bus.cresp_rdata_q[21]``). The worst hold
+path lies at the top in both modes, into the scan input of lane 3's head
+register (``g_lane[3].u_lane_rx.head_q[17]``). The worst hold path across the
+channel pins runs from engine 1's result register
+(``g_acq[1].u_acq.g_result[1].value[29]``) into the scan input of channel 6's
 first bus register (``bus_word_q[0]``).
 
 Clock trees
@@ -223,35 +225,35 @@ of the slow corner.
 Clock      Sinks    SRAMs   Insertion,   Insertion,   Limit   Skew,       Skew,       Limit
                             slow (ns)    fast (ns)            slow (ns)   fast (ns)
 ========== ======== ======= ============ ============ ======= =========== =========== =======
-core_clk   32,152   12      2.696        1.239        3.0     0.396       0.226       0.6
-rclk0      425      0       1.667        0.658        2.7     0.439       0.145       0.5
-rclk1      425      0       1.467        0.587        2.7     0.324       0.103       0.5
-rclk2      425      0       1.603        0.641        2.7     0.457       0.152       0.5
-rclk3      425      0       1.646        0.662        2.7     0.356       0.123       0.5
-hclk       115      0       0.672        0.294                0.020       0.016
+core_clk   32,152   12      2.690        1.229        3.0     0.426       0.211       0.6
+rclk0      425      0       1.570        0.630        2.7     0.404       0.138       0.5
+rclk1      425      0       1.467        0.595        2.7     0.328       0.105       0.5
+rclk2      425      0       1.518        0.608        2.7     0.324       0.102       0.5
+rclk3      425      0       1.629        0.651        2.7     0.388       0.126       0.5
+hclk       115      0       0.731        0.315                0.017       0.010
 ========== ======== ======= ============ ============ ======= =========== =========== =======
 
 Every clock passes. Of the core clock's sinks, 4,536 lie at the top and
-27,616 in the eight channels. The top's sinks arrive from 2.300 ns (the clock
-pin of engine 0's replica SRAM) to 2.696 ns (a register of lane 1's receiver),
+27,616 in the eight channels. The top's sinks arrive from 2.264 ns (the clock
+pin of engine 1's bins SRAM) to 2.690 ns (a register of lane 0's receiver),
 so the earliest and the latest core sink are both at the top. The following
 table gives each channel's sinks at the slow corner.
 
 ========== ================== ========== ==========================
 Channel    Arrival (ns)       Mean (ns)  Spread (ns)
 ========== ================== ========== ==========================
-0          2.552 to 2.685     2.626      0.133
-1          2.526 to 2.659     2.600      0.133
-2          2.542 to 2.675     2.616      0.133
-3          2.537 to 2.670     2.612      0.133
-4          2.559 to 2.692     2.633      0.133
-5          2.523 to 2.656     2.597      0.133
-6          2.524 to 2.657     2.598      0.133
-7          2.540 to 2.673     2.614      0.133
+0          2.513 to 2.646     2.587      0.133
+1          2.520 to 2.653     2.594      0.133
+2          2.506 to 2.639     2.581      0.133
+3          2.510 to 2.643     2.584      0.133
+4          2.522 to 2.656     2.597      0.133
+5          2.467 to 2.601     2.542      0.133
+6          2.512 to 2.645     2.586      0.133
+7          2.481 to 2.614     2.555      0.133
 ========== ================== ========== ==========================
 
-The channel means lie within 0.036 ns of each other at the slow corner and
-0.059 ns at the fast corner.
+The channel means lie within 0.055 ns of each other at the slow corner and
+0.063 ns at the fast corner.
 
 NCO to pin register stages
 --------------------------
@@ -283,8 +285,8 @@ clocking, section 9.12). The following table gives each level.
 Level       Used (µm²)     Core (µm²)     Utilization  Limit        Result
 =========== ============== ============== ============ ============ ======
 channel     596,844.0      856,899.4      69.65%       at most 70%  pass
-top         1,015,089.9    2,116,936.7    47.95%       at most 48%  pass
-flat        5,789,841.7    9,168,058.0    63.15%       at least     pass
+top         993,181.0      2,116,936.7    46.92%       at most 48%  pass
+flat        5,767,932.8    9,168,058.0    62.91%       at least     pass
                                                        61.53%
 =========== ============== ============== ============ ============ ======
 
@@ -292,14 +294,14 @@ The channel counts its cells and SRAM over its own core. The top counts its
 own cells and SRAMs over its core less the eight channel outlines. The flat
 figure counts every cell and SRAM of the block, each channel by its contents,
 over the top's core. The channel holds 26,867 standard cells (714 in the clock
-tree, 3,744 repair buffers and delay cells) and the top 44,714 (1,506 and
-17,891). The top's figure lies 0.05 points below its ceiling.
+tree, 3,744 repair buffers and delay cells) and the top 41,766 (1,479 and
+14,985). The top's figure lies 1.08 points below its ceiling.
 
 Other checks
 ------------
 
 The following table gives the remaining checks of the assembled layout and of
-the hand-off views, on the same layout and commit.
+the hand-off views in run 16.
 
 ================== ========================== ==========================================
 Check              Target                     Result
@@ -313,34 +315,34 @@ Four-state         ``measure-four-state``     pass, 40 watched outputs known ove
                                               (179 ns)
 Annotation         ``measure-annotation``     pass, no net of either level without
                                               parasitics or with part of them
-Equivalence        ``equiv``                  pass, the routed netlist of each level
-                                              against its RTL
-Views              ``views-check``            pass, 158 of 158 items at the top and 152
+Equivalence        sign-off ``equiv``         pass at each level in the whole sign-off,
+                                              6 of 6 items each
+Views              ``views-check``            pass, 149 of 149 items at the top and 152
                                               of 152 at the channel
-Channel            ``measure-channel``        fail, utilization passes at 69.65% and
-                                              the channel's views check fails 81
-                                              Liberty items
+Channel            ``measure-channel``        pass, 148 of 148 items of the channel's
+                                              views check, utilization 69.65%
 ================== ========================== ==========================================
 
-The views check holds the top's Liberty models within 9.3 ps of the layout at
+The views check holds the top's Liberty models within 9.0 ps of the layout at
 every port in both modes and all three corners, and the channel's within
 19.2 ps of its binding mode and never more optimistic. Each delivered SPEF is
 one extraction of the routed DEF scaled by 1.12, 1.00 and 0.88 in
-capacitance. At the top that extraction reads 8.753 Mohm of wire resistance,
+capacitance. At the top that extraction reads 8.396 Mohm of wire resistance,
 as the final stage's does. At the channel it reads 4.518 Mohm where the
-channel flow's final extraction reads 0.953 Mohm, because the channel flow
-still takes the platform's via resistance.
+channel flow's final SPEF reads 0.953 Mohm, because that file still takes the
+platform's via resistance.
 
 ``make measure-channel`` reads the channel's views from the channel flow and
-times the layout on that final extraction at every corner. Against it the
-channel's Liberty views, which were written on each corner's own
-extraction, differ from the layout by -80.8 to +198.6 ps at the slow corner
-and by -43.0 to +53.0 ps at the fast corner (model less layout), so 81 of its
-items fail. The delivered views of the same channel pass against the
-delivered SPEF of each corner.
+times the layout on the flow's own extraction of each corner, from which the
+views were written, and not on the final SPEF. The channel's Liberty views
+are within 19.2 ps of the binding mode and never more optimistic.
 
-``make measure-faults`` planted every check's faults in copies of this
-layout. The following table gives the faults caught.
+The planted faults were not repeated in run 16. ``make measure-faults``
+planted every check's faults in copies of the layout of run 15 at commit
+``d82a00d``, which has the outline, pins and channel of run 16 but the scan
+stitch before ``6d8c9ab``. The channel views' faults were planted in the same
+channel once the check read the flow's own extraction (``31afb49``). The
+following table gives the faults caught.
 
 =================== ========== =====================================================
 Check               Caught     Note
@@ -354,8 +356,7 @@ NCO to pin          3 of 3
 Utilization         3 of 3
 Scan shift          3 of 3     a flip-flop skipped on chains 1, 5 and 20
 Four-state          2 of 2
-Channel views       4 of 8     the other 4 are missed because their item already
-                               fails without the fault, as in ``measure-channel``
+Channel views       8 of 8
 Equivalence         2 of 2     one gate swapped at each level
 =================== ========== =====================================================
 
@@ -370,17 +371,17 @@ full pass of release 2.0. Runs 07 and 08 were measured with the flow's own
 extraction, the two columns of release 2.0 with sign-off's.
 
 ================================== ======================= ======================= =======================
-Figure                             Runs 07 and 08          First full pass,        Layout of record,
-                                                           ``96bd110``             runs 14 and 15
+Figure                             Runs 07 and 08          First full pass,        Run 16, ``19f17e1``
+                                                           ``96bd110``
 ================================== ======================= ======================= =======================
-Gray bus delay, worst bit          0.398 ns                0.388 ns                0.425 ns
-Gray bus skew, worst bus           0.079 ns                0.040 ns                0.073 ns
+Gray bus delay, worst bit          0.398 ns                0.388 ns                0.422 ns
+Gray bus skew, worst bus           0.079 ns                0.040 ns                0.080 ns
 Release latency from the pin       9.425 to 10.340 cycles  9.425 to 10.244 cycles  9.425 to 10.244 cycles
 Release latency spread             0.915 cycle             0.819 cycle             0.819 cycle
-``core_clk`` insertion, skew       2.142 ns, 0.451 ns      2.828 ns, 0.611 ns      2.696 ns, 0.396 ns
-Lane clock insertion, worst        1.084 ns                1.707 ns                1.667 ns
-Flat setup, hold (func)            not measured            +0.140 ns, +0.101 ns    +0.135 ns, +0.070 ns
+``core_clk`` insertion, skew       2.142 ns, 0.451 ns      2.828 ns, 0.611 ns      2.690 ns, 0.426 ns
+Lane clock insertion, worst        1.084 ns                1.707 ns                1.629 ns
+Flat setup, hold (func)            not measured            +0.140 ns, +0.101 ns    +0.183 ns, +0.087 ns
 NCO to pin                         3 stages                3 stages                3 stages
-Utilization, flat                  61.91%                  54.90%                  63.15%
+Utilization, flat                  61.91%                  54.90%                  62.91%
 Die                                5.248 mm²               10.56 mm²               9.256 mm²
 ================================== ======================= ======================= =======================
