@@ -337,11 +337,9 @@ times the layout on the flow's own extraction of each corner, from which the
 views were written, and not on the final SPEF. The channel's Liberty views
 are within 19.2 ps of the binding mode and never more optimistic.
 
-The planted faults were not repeated in run 16. ``make measure-faults``
-planted every check's faults in copies of the layout of run 15 at commit
-``d82a00d``, which has the outline, pins and channel of run 16 but the scan
-stitch before ``6d8c9ab``. The channel views' faults were planted in the same
-channel once the check read the flow's own extraction (``31afb49``). The
+The planted faults were planted again in copies of the layout of run 16
+(``make measure-faults`` with run 16's sign-off extraction of both levels,
+``MEASURE FAULTS PASS``). The
 following table gives the faults caught.
 
 =================== ========== =====================================================

@@ -192,9 +192,7 @@ Channel views      pass         every corner and mode against the channel
                                 flow's own extraction of that corner
 Equivalence        pass         channel and top
 Planted faults     pass         every check's faults caught on the layout of run
-                                15 (``make measure-faults``); utilization 3 of 3
-                                and the channel views 8 of 8 again on the layout
-                                of run 16
+                                16 (``make measure-faults``)
 ================== ============ ==================================================
 
 The scan shift check first failed at chain 2, because the script stopped
