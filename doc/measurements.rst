@@ -337,10 +337,9 @@ times the layout on the flow's own extraction of each corner, from which the
 views were written, and not on the final SPEF. The channel's Liberty views
 are within 19.2 ps of the binding mode and never more optimistic.
 
-The planted faults were planted again in copies of the layout of run 16
+The faults were planted again in copies of the layout of run 16
 (``make measure-faults`` with run 16's sign-off extraction of both levels,
-``MEASURE FAULTS PASS``). The
-following table gives the faults caught.
+``MEASURE FAULTS PASS``). The following table gives the faults caught.
 
 =================== ========== =====================================================
 Check               Caught     Note
