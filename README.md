@@ -97,7 +97,7 @@ extracted parasitics, the 5% derate and the locked uncertainty.
 | Channel updates per sample, release interval | 100%, at most 4.17 cycles | 100%, 4.168 | bench `workload` |
 | Scan | every chain shifts | 21 chains, longest 2,009 flops | `make measure-scan-shift` |
 | Hand-off views | every view read back | pass at both levels, every corner and mode | `make views views-check` |
-| CI | well inside 180 minutes, aim 30 | 16 of 16 steps in 28.4 minutes | `.ci/run` on a clean clone of `7c40ed3` with an empty HOME, beside a whole sign-off |
+| CI | well inside 180 minutes, aim 30 | 16 of 16 steps in 24.8 minutes | `.ci/run` on a clean clone of `8bb2761` with an empty HOME, beside a release run |
 
 ## Open weaknesses
 
