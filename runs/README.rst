@@ -60,4 +60,5 @@ No. Run                            Commit    Stage    WNS (ns)  TNS (ns)  Hold  
 14  channel at 70% of its core     84e6626   final    +0.550    0         +0.132   0 real   n/a   0.88 mm2, 70%
 15  top outline, mode trees, slew  a06ebb1   final    +0.578    0         +0.084   0 real   n/a   9.26 mm2
 16  whole sign-off, clean checkout 19f17e1   final    +0.581    0         +0.107   0 real   0     9.26 mm2, 62.9%
+17  release 2.0                    19f17e1   final    +0.581    0         +0.107   0 real   0     9.26 mm2, 62.9%
 === ============================== ========= ======== ========= ========= ======== ======== ===== ==============

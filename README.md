@@ -22,17 +22,16 @@ and the turnaround pin registers. The specification is in `doc/` (start at
 
 ## State
 
-**Release 2.0 passes the whole sign-off at both levels** (run 16): one
-`make signoff` from a clean checkout of commit `19f17e1` gave SIGNOFF PASS
-for `puku_channel` (30 checks passed) and for `puku_rng` (31 passed, the
-`levels` check among them), and the project's own checks of the assembled
-layout and the hand-off views passed, in 80 minutes. The figures below come
-from that run unless a row says otherwise. The release runs of the sign-off
-command (`--release`) and the release record of release 2.0 follow in
-`runs/`; until the record lands, release 1.1 (commit `642c7f0`, four
-channels in one flat level) stays the signed-off release. The RTL freeze of
-release 2.0 is declared at commit `96bd110`, and the RTL has not changed
-since.
+**Release 2.0 is signed off at commit `19f17e1`** (runs 16 and 17). One
+`make signoff` from a clean checkout of that commit gave SIGNOFF PASS for
+`puku_channel` (30 checks passed) and for `puku_rng` (31 passed, the `levels`
+check among them), and the project's own checks of the assembled layout and
+the hand-off views passed, in 80 minutes. In the same clone, `signoff run
+... --release` then gave SIGNOFF PASS at both levels (run 17,
+`runs/17_release_2_0.rst`). The figures below come from run 16. The RTL
+freeze of release 2.0 is declared at commit `96bd110`, and the RTL has not
+changed since. Releases 1.0 (`27824a7`) and 1.1 (`642c7f0`) stay buildable
+from their commits.
 
 Closed in the closure of release 2.0:
 
@@ -59,8 +58,6 @@ Closed in the closure of release 2.0:
 
 Open (none stands in `signoff/pending`):
 
-- The release runs (`signoff run ... --release`) of both levels and the
-  release record.
 - The channel level's seven surviving mutants have no test or written reason
   (Verification, section 10.12).
 - The bench's twelve runs took 44 s and 59 s inside the whole runs, beside
