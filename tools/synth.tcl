@@ -73,7 +73,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 # Build and write
 # ------------------------------------------------------------------------------
 
-synthesize
+synthesize -effort high
 report_results > $out_dir/results.txt
 report_results
 report_cell_usage -flat > $out_dir/cell_usage.txt
