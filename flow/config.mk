@@ -40,6 +40,16 @@ export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_ty
 
 export CORNERS = slow fast
 
+# The kit's own standard-cell Liberty of each corner, which synthesis, the
+# views, the project's measurements and sign-off read too. The platform's
+# copies are an older characterization that times the channel's slowest
+# paths about 0.39 ns faster at the slow corner.
+CELL_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES  = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES      = $(TYP_LIB_FILES)
+
 # The platform's wire values, with the via resistance of the technology LEF
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 

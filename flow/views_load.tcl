@@ -3,6 +3,7 @@
 # ==============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # ------------------------------------------------------------------------------
@@ -19,11 +20,11 @@ set corner_views {
 
 # Cell library, then the view of every SRAM and channel that the layout places
 proc read_corner_libraries {corner {scene ""}} {
-  global platform sram_dir corner_views
+  global cell_dir sram_dir corner_views
   lassign [dict get $corner_views $corner] cells macros
   set where [expr {$scene eq "" ? {} : [list -corner $scene]}]
 
-  read_liberty {*}$where $platform/lib/$cells.lib
+  read_liberty {*}$where $cell_dir/$cells.lib
   set placed {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]

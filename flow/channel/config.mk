@@ -29,6 +29,16 @@ export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(HISTORY_SRAM)_typ_1p20V_25C.lib
 
 export CORNERS = slow fast
 
+# The kit's own standard-cell Liberty of each corner, which synthesis, the
+# views, the project's measurements and sign-off read too. The platform's
+# copies are an older characterization that times the channel's slowest
+# paths about 0.39 ns faster at the slow corner.
+CELL_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES  = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES      = $(TYP_LIB_FILES)
+
 # Kept out of repair: the latch clock gates, the bus keeper, the set-reset scan
 # flop and the antenna diode.
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \

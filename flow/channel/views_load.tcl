@@ -3,6 +3,7 @@
 # ==============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set history  RM_IHPSG13_1P_512x64_c2_bm_bist
 
@@ -30,6 +31,6 @@ set corner_views {
 
 if {[info exists ::env(VIEWS_CORNER)]} {
   lassign [dict get $corner_views $::env(VIEWS_CORNER)] cells macros
-  read_liberty $platform/lib/$cells.lib
+  read_liberty $cell_dir/$cells.lib
   read_liberty $sram_dir/lib/${history}_$macros.lib
 }

@@ -18,6 +18,7 @@ import klayout.db as db
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
+CELL_DIR = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "lib")
 SRAM_DIR = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram")
 TECH_LEF = os.path.join(PLATFORM, "lef", "sg13g2_tech.lef")
 CONSTRAINTS = os.path.join(ROOT, "constraints")
@@ -166,7 +167,7 @@ def read_table(path):
 def corner_libraries(corner, masters):
     """Cell library first, then each SRAM's and each hardened block's view of the corner."""
     cells, macros = CORNERS[corner]
-    libraries = [os.path.join(PLATFORM, "lib", f"{cells}.lib")]
+    libraries = [os.path.join(CELL_DIR, f"{cells}.lib")]
     for master in sorted(masters):
         if master in BLOCKS:
             libraries.append(os.path.join(BLOCKS[master], f"{master}_{corner}.lib"))
