@@ -92,12 +92,14 @@ export CHANNEL_STATUS         = $(CHANNEL_BUILD)/STATUS.txt
 # The leaves drive at most 8 pins, the library's fanout limit. A sg13g2_buf_16
 # at the root shortened the tree by about 0.14 ns. The builder is held to
 # buffers, because it once put an inverter straight after a clock gate. Its
-# own bound on skew comes from the tool's make include.
+# own bound on skew comes from the tool's make include. Hold repair aims at
+# 0.1 ns, which the SRAM's data pins need at the fast corner, and sign-off read
+# 0.09 ns of it on the routed channel.
 export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets \
                                 -root_buf sg13g2_buf_16 \
                                 -buf_list "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
                                 $(CTS_BUILDER_ARGS)
-export HOLD_SLACK_MARGIN      = 0.15
+export HOLD_SLACK_MARGIN      = 0.10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(CHANNEL_DIR)/post_cts.tcl
 

@@ -33,17 +33,17 @@ DENSITY = 0.70
 
 # Width to height of the core. Four channels, the pin window and the gaps set
 # the top's width, and two channels with the 423 um centre band its height, so
-# a taller channel costs the top less area, but leaves the top's own cells
-# less room in the band. At 1.13:1 the channel's core of about 0.873 mm2
-# gives a die of 9.34 mm2 (1.88:1) within the 9.36 mm2 goal, with the top's
-# contents at 47.8% of its own core, within their 48% ceiling.
-ASPECT = 1.13
+# a wider channel costs the top more area but gives the top's own cells more
+# room in the band. At 1.20:1 the channel's core of about 0.84 mm2 gives a die
+# of 9.12 mm2 (1.98:1) within the 9.36 mm2 goal, with the top's contents at
+# 47.2% of their own core, within their 48% ceiling. At 1.13:1 they read 48.5%.
+ASPECT = 1.20
 
 # Clock tree, port buffers and repair add this share to the scan netlist's
-# area without the synthesis buffers. The channel grew by 10.8% from its scan
-# netlist (404,797 um2) to routing (448,393 um2) with the tree of run 14,
-# whose tighter skew costs about 4,000 um2 of clock buffers.
-GROWTH = 0.108
+# area without the synthesis buffers. Repaired against the kit's Liberty, the
+# channel grew by 11.9% from its scan netlist (393,408 um2) to routing
+# (440,232 um2), which 12% covers.
+GROWTH = 0.12
 
 # Global placement aims this far above the placed cells' share of the rows
 # outside the SRAM keep-out, which leaves room for the tree and repair.
