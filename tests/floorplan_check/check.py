@@ -457,15 +457,17 @@ def check_chains(report, layout, masters, plan, channel_lengths):
             net = net_of.get((buffers[0], "X" if forward else "A"))
         return net
 
+    # A flop's output can feed several repair buffers, and any of them may
+    # lead on to the scan output.
     def reaches(net, target):
+        nets_to_visit = [net]
         for _ in range(BUFFER_DEPTH):
-            if net == target:
+            if target in nets_to_visit:
                 return True
-            buffers = [i for i, p in nets.get(net, []) if i != "PIN" and p == "A"
-                       and components[i]["master"].startswith("sg13g2_buf")]
-            if not buffers:
+            nets_to_visit = [net_of.get((i, "X")) for visit in nets_to_visit for i, p in nets.get(visit, [])
+                             if i != "PIN" and p == "A" and components[i]["master"].startswith("sg13g2_buf")]
+            if not nets_to_visit:
                 return False
-            net = net_of.get((buffers[0], "X"))
         return False
 
     # Every net that scan_en reaches through its buffer tree
