@@ -145,38 +145,38 @@ pin window, and its height by two channel outlines and the centre band
 =================================== ===========================================
 Quantity                            Value
 =================================== ===========================================
-Die                                 4,189.92 x 2,230.20 µm (9.344 mm², 1.88:1)
-Core (rows)                         4,179.36 x 2,215.08 µm, from (5.28, 7.56) µm
+Die                                 4,249.44 x 2,147.04 µm (9.124 mm², 1.98:1)
+Core (rows)                         4,238.88 x 2,131.92 µm, from (5.28, 7.56) µm
 Margin, west and east               5.28 µm, pins and their access only
 Margin, north and south             7.56 µm, pins and their access only
-Channel outline                     1,002.24 x 895.86 µm, north row at
-                                    y = 1,326.78 µm, south row at y = 7.56 µm
-Centre band                         423.36 µm high, y = 903.42 to 1,326.78 µm
-South window                        130.08 µm wide, x = 2,029.92 to 2,160.00 µm
+Channel outline                     1,017.12 x 854.28 µm, north row at
+                                    y = 1,285.20 µm, south row at y = 7.56 µm
+Centre band                         423.36 µm high, y = 861.84 to 1,285.20 µm
+South window                        130.08 µm wide, x = 2,059.68 to 2,189.76 µm
 =================================== ===========================================
 
 Every signal pin is a rectangle at the die edge, 1.0 µm deep and 0.2 µm wide,
 with its centre 0.5 µm inside the outline. The west pins are centred at
-x = 0.50 µm, the east pins at x = 4,189.42 µm and the south pins at
+x = 0.50 µm, the east pins at x = 4,248.94 µm and the south pins at
 y = 0.50 µm. The north edge carries no pin. The following table gives the
 455 signal pins by group, with the span of their centres along the edge.
 
 =============== ======= ======== ========== ====== ====================================
 Group           Edge    Layer    Pitch      Pins   Pin centres (µm)
 =============== ======= ======== ========== ====== ====================================
-Lane 0          west    Metal3   1.68 µm    27     y = 1,236.90 to 1,280.58
-Lane 1          west    Metal3   1.68 µm    27     y = 1,141.14 to 1,184.82
-Lane 2          west    Metal3   1.68 µm    27     y = 1,045.38 to 1,089.06
-Lane 3          west    Metal3   1.68 µm    27     y = 949.62 to 993.30
-Channel 0       east    Metal3   1.68 µm    26     y = 1,261.68 to 1,303.68
-Channel 1       east    Metal3   1.68 µm    26     y = 1,213.80 to 1,255.80
-Channel 2       east    Metal3   1.68 µm    26     y = 1,165.92 to 1,207.92
-Channel 3       east    Metal3   1.68 µm    26     y = 1,118.04 to 1,160.04
-Channel 4       east    Metal3   1.68 µm    26     y = 1,070.16 to 1,112.16
-Channel 5       east    Metal3   1.68 µm    26     y = 1,022.28 to 1,064.28
-Channel 6       east    Metal3   1.68 µm    26     y = 974.40 to 1,016.40
-Channel 7       east    Metal3   1.68 µm    26     y = 926.52 to 968.52
-South window    south   Metal2   0.648 µm   139    x = 2,050.08 to 2,139.36
+Lane 0          west    Metal3   1.68 µm    27     y = 1,195.32 to 1,239.00
+Lane 1          west    Metal3   1.68 µm    27     y = 1,099.56 to 1,143.24
+Lane 2          west    Metal3   1.68 µm    27     y = 1,003.80 to 1,047.48
+Lane 3          west    Metal3   1.68 µm    27     y = 908.04 to 951.72
+Channel 0       east    Metal3   1.68 µm    26     y = 1,220.10 to 1,262.10
+Channel 1       east    Metal3   1.68 µm    26     y = 1,172.22 to 1,214.22
+Channel 2       east    Metal3   1.68 µm    26     y = 1,124.34 to 1,166.34
+Channel 3       east    Metal3   1.68 µm    26     y = 1,076.46 to 1,118.46
+Channel 4       east    Metal3   1.68 µm    26     y = 1,028.58 to 1,070.58
+Channel 5       east    Metal3   1.68 µm    26     y = 980.70 to 1,022.70
+Channel 6       east    Metal3   1.68 µm    26     y = 932.82 to 974.82
+Channel 7       east    Metal3   1.68 µm    26     y = 884.94 to 926.94
+South window    south   Metal2   0.648 µm   139    x = 2,079.84 to 2,169.12
                                  (mean)
 =============== ======= ======== ========== ====== ====================================
 
@@ -191,19 +191,19 @@ following table gives their order from west to east.
 ======================================= ====== ==============================
 Ports                                   Pins   Pin centres, x (µm)
 ======================================= ====== ==============================
-``scan_in[0..20]``                      21     2,050.08 to 2,063.04
-``scan_out[0..20]``                     21     2,063.52 to 2,076.48
-``scan_en``, ``test_mode``              2      2,077.44, 2,077.92
-``core_rst_n``, ``core_clk``            2      2,078.40, 2,079.36
-``hclk``, ``hresetn``                   2      2,079.84, 2,080.32
-``ahb_hsel``, ``ahb_hwrite``,           8      2,081.28 to 2,085.60
+``scan_in[0..20]``                      21     2,079.84 to 2,092.80
+``scan_out[0..20]``                     21     2,093.28 to 2,106.24
+``scan_en``, ``test_mode``              2      2,107.20, 2,107.68
+``core_rst_n``, ``core_clk``            2      2,108.16, 2,109.12
+``hclk``, ``hresetn``                   2      2,109.60, 2,110.08
+``ahb_hsel``, ``ahb_hwrite``,           8      2,111.04 to 2,115.36
 ``ahb_hready``, ``ahb_htrans[1:0]``,
 ``ahb_hsize[2:0]``
-``ahb_haddr[15:0]``                     16     2,086.56 to 2,096.16
-``ahb_hwdata[31:0]``                    32     2,096.64 to 2,116.80
-``ahb_hreadyout``, ``ahb_hresp``,       3      2,117.28 to 2,118.72
+``ahb_haddr[15:0]``                     16     2,116.32 to 2,125.92
+``ahb_hwdata[31:0]``                    32     2,126.40 to 2,146.56
+``ahb_hreadyout``, ``ahb_hresp``,       3      2,147.04 to 2,148.48
 ``irq``
-``ahb_hrdata[31:0]``                    32     2,119.20 to 2,139.36
+``ahb_hrdata[31:0]``                    32     2,148.96 to 2,169.12
 ======================================= ====== ==============================
 
 Each bus runs from bit 0 in the west to its top bit in the east.
