@@ -217,47 +217,47 @@ TopMetal1 straps, which run north to south, the two nets alternating. Inside,
 each TopMetal1 strap joins the Metal5 straps of every channel that it crosses,
 and the SRAMs' array supply (``VDDARRAY!``) is joined to ``VDD``. The
 following table gives the straps that run over the whole height of the core,
-from y = 7.34 to 2,222.86 µm.
+from y = 7.34 to 2,139.70 µm.
 
 ======= ========== ========= ========= ======================== ========
 Net     Layer      Width     Pitch     Strap centres, x         Straps
 ======= ========== ========= ========= ======================== ========
 ``VSS`` TopMetal1  2.20 µm   75.6 µm   18.88 to 4,176.88 µm     56
-``VDD`` TopMetal1  2.20 µm   75.6 µm   56.68 to 4,139.08 µm     55
+``VDD`` TopMetal1  2.20 µm   75.6 µm   56.68 to 4,214.68 µm     56
 ======= ========== ========= ========= ======================== ========
 
 The ``VDD`` straps lie half a pitch (37.8 µm) east of the ``VSS`` straps. The
-LEF carries 61 pin shapes on ``VDD`` and 60 on ``VSS``, because a few more
-straps cover only part of the height. The following table gives them.
+``VSS`` strap at x = 2,135.68 µm, in the column of the south window, runs
+from y = 6.93 to 2,140.11 µm. The LEF carries 59 pin shapes on ``VDD`` and
+61 on ``VSS``, because a few more straps cover only part of the height. The
+following table gives them.
 
 ======= ================= ============================= ================================
 Net     Centre, x (µm)    Extent, y (µm)                Place
 ======= ================= ============================= ================================
-``VDD`` 1,016.06          7.34 to 911.61 and            gap between channels 4 and 5,
-                          1,318.59 to 2,222.86          and between channels 0 and 1
-``VDD`` 1,446.98          1,046.43 to 1,183.77          between the SRAMs of engine 0
-``VDD`` 3,170.66          7.34 to 911.61 and            gap between channels 6 and 7,
-                          1,318.59 to 2,222.86          and between channels 2 and 3
-``VDD`` 3,264.14          1,046.43 to 1,183.77          between the SRAMs of engine 1
-``VSS`` 1,020.62          6.93 to 911.20 and            gap between channels 4 and 5,
-                          1,319.00 to 2,223.27          and between channels 0 and 1
-``VSS`` 3,175.22          6.93 to 911.20 and            gap between channels 6 and 7,
-                          1,319.00 to 2,223.27          and between channels 2 and 3
+``VDD`` 1,446.98          1,008.63 to 1,138.41          between the SRAMs of engine 0
+``VDD`` 3,213.98          7.34 to 869.62 and            gap between channels 6 and 7,
+                          1,277.42 to 2,139.70          and between channels 2 and 3
+``VSS`` 1,029.74          6.93 to 870.03 and            gap between channels 4 and 5,
+                          1,277.01 to 2,140.11          and between channels 0 and 1
+``VSS`` 3,218.54          6.93 to 870.03 and            gap between channels 6 and 7,
+                          1,277.01 to 2,140.11          and between channels 2 and 3
+``VSS`` 3,316.58          1,004.85 to 1,142.19          between the SRAMs of engine 1
 ======= ================= ============================= ================================
 
 The chip reaches the straps from its own TopMetal2 straps, which run west to
 east, with a via array at every crossing of straps of the same net. The
 block's static drop is computed with a feed point at each crossing of the
-chip grid of the following table with the full-height straps only, 15 chip
-straps of each net over 55 ``VDD`` and 56 ``VSS`` block straps. A chip grid
-that is coarser than this, or that crosses fewer block straps, must be
+chip grid of the following table with the full-height straps only, 15
+``VDD`` and 14 ``VSS`` chip straps over 56 block straps of each net. A chip
+grid that is coarser than this, or that crosses fewer block straps, must be
 checked again.
 
 ============== ========= ========= ================================== ============
 Net            Layer     Pitch     Chip straps over the block, y      Feed points
 ============== ========= ========= ================================== ============
-``VDD``        TopMetal2 150 µm    37.5 to 2,137.5 µm                 825
-``VSS``        TopMetal2 150 µm    112.5 to 2,212.5 µm                840
+``VDD``        TopMetal2 150 µm    37.5 to 2,137.5 µm                 840
+``VSS``        TopMetal2 150 µm    112.5 to 2,062.5 µm                784
 ============== ========= ========= ================================== ============
 
 The block's limit is 3% static drop on each rail, from these feed points,
