@@ -447,14 +447,14 @@ Item                        Release 1.1                                 Release 
 =========================== =========================================== =========================================== ===================================
 Channels, SRAMs             4 channels, 8 SRAMs                         8 channels, 12 SRAMs                        as release 2.0
 Levels                      one flat level                              hardened channel placed 8 times in the top  as release 2.0
-Outline                     3,228.48 x 1,625.40 µm (5.248 mm²)          4,326.24 x 2,139.48 µm (9.256 mm²)          4,189.92 x 2,230.20 µm (9.344 mm²)
+Outline                     3,228.48 x 1,625.40 µm (5.248 mm²)          4,326.24 x 2,139.48 µm (9.256 mm²)          4,249.44 x 2,147.04 µm (9.124 mm²)
 Turnaround ports            ``ta_phase[95:0]``, ``ta_chip[3:0]``,       ``ta_phase[191:0]``, ``ta_chip[7:0]``,      as release 2.0
                             ``ta_lock[3:0]``, 104 east pins             ``ta_lock[7:0]``, 208 east pins
 Other ports                 as in Ports and registers                   unchanged                                   unchanged
 Pin positions               as in its integration notes                 as in section 11.4, every group moved       as in section 11.4, every group moved
-TopMetal1 straps            85, over the block                          114 over the whole height and 8 shorter,    111 over the whole height and 10
+TopMetal1 straps            85, over the block                          114 over the whole height and 8 shorter,    112 over the whole height and 8
                                                                         over the block and every channel            shorter
-Feed points                 on its own outline                          798 on each rail                            825 on ``VDD``, 840 on ``VSS``
+Feed points                 on its own outline                          798 on each rail                            840 on ``VDD``, 784 on ``VSS``
 Static drop limit           3% per rail in one level                    1.0% in each channel and 2.0% at the top    as release 2.0
 Register map                history 0x0000 to 0x3FFF, channel           history 0x0000 to 0x7FFF, channel           as release 2.0
                             registers 0xD000 to 0xD3FF, ``ID``          registers 0xD000 to 0xD7FF, ``ID``
