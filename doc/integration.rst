@@ -82,12 +82,12 @@ clock's figures cover every core sink, the eight channels' included.
 ============== ======== ================ ======= ============ =======
 Clock          Sinks    Insertion (ns)   Limit   Skew (ns)    Limit
 ============== ======== ================ ======= ============ =======
-``core_clk``   32,696   2.905            3.0     0.466        0.6
-``rclk0``      425      1.588            2.7     0.402        0.5
-``rclk1``      425      1.427            2.7     0.395        0.5
-``rclk2``      425      1.568            2.7     0.339        0.5
-``rclk3``      425      1.593            2.7     0.315        0.5
-``hclk``       115      0.676                    0.025
+``core_clk``   32,696   2.775            3.0     0.418        0.6
+``rclk0``      425      1.410            2.7     0.346        0.5
+``rclk1``      425      1.478            2.7     0.391        0.5
+``rclk2``      425      1.407            2.7     0.351        0.5
+``rclk3``      425      1.571            2.7     0.372        0.5
+``hclk``       115      0.713                    0.019
 ============== ======== ================ ======= ============ =======
 
 In mode ``shift`` all six clocks run at 25 MHz with ``scan_en`` and
@@ -266,19 +266,19 @@ the two levels add. The chip's own grid drop adds to the block's, so the chip
 budget must leave the block its 3%.
 
 The following table gives the static drop of each level against its share,
-from the whole sign-off of run 18. The channel's drop is computed with ideal
-supplies at its 21 ``VDD`` and 22 ``VSS`` pin shapes on Metal5, and the top's
-with ideal supplies at the 825 ``VDD`` and 840 ``VSS`` feed points.
+from the whole sign-off of run 19. The channel's drop is computed with ideal
+supplies at its 20 ``VDD`` and 21 ``VSS`` pin shapes on Metal5, and the top's
+with ideal supplies at the 840 ``VDD`` and 784 ``VSS`` feed points.
 
 =========== ========== ====================== ======================
 Level       Limit      ``VDD``                ``VSS``
 =========== ========== ====================== ======================
-channel     1.0%       0.066% (0.79 mV)       0.052% (0.62 mV)
-top         2.0%       0.071% (0.85 mV)       0.076% (0.91 mV)
+channel     1.0%       0.066% (0.79 mV)       0.059% (0.71 mV)
+top         2.0%       0.071% (0.85 mV)       0.091% (1.09 mV)
 =========== ========== ====================== ======================
 
-The top's sign-off gives the block 68.86 mW on the workload, with each
-channel counted at the 6.12 mW of its own sign-off. The power and both drops
+The top's sign-off gives the block 71.61 mW on the workload, with each
+channel counted at the 6.49 mW of its own sign-off. The power and both drops
 rest on the activity of the workload run at the typical corner, without
 glitch power, so they are estimates.
 
@@ -354,15 +354,15 @@ Release 1.1        9.425 to 10.340 core cycles over 20       3 stages on every c
 Release 2.0        9.425 to 10.244 core cycles over 20       3 stages on every bit of all 8
 (run 16)           core resets, spread 0.819 core cycle      channels
 Release 2.1        9.425 to 10.363 core cycles over 20       3 stages on every bit of all 8
-(run 18)           core resets, spread 0.938 core cycle      channels
+(run 19)           core resets, spread 0.938 core cycle      channels
 ================== ========================================= ======================================
 
 The release latency of release 2.1 is simulated on the routed netlists of both
 levels, with the lane clocks at random offsets within +/-300 ppm and random
 phases before each reset (Layout measurements, section 13.3). The simulation
 has no cell or wire delay, so it leaves out the lane tree insertion and the
-Gray bus delay. These move the one-cycle window by their sum, at most 1.593 ns
-and 0.425 ns, or 0.26 core cycle, and do not widen it. Every other lane's
+Gray bus delay. These move the one-cycle window by their sum, at most 1.571 ns
+and 0.425 ns, or 0.25 core cycle, and do not widen it. Every other lane's
 latency is that of the latest lane plus its own skew to the latest lane at the
 pins.
 
@@ -426,10 +426,10 @@ hold arcs include it. Each SDC copy counts its port budgets from a named
 register clock pin near the mean clock arrival, as the project's own
 constraints do, and is self-contained.
 
-``make views-check`` reads every view back against the layout. In run 18 it
-passes 149 of 149 items at the top and 152 of 152 at the channel. The top's
-Liberty models are within 9.3 ps of the layout at every port in both modes
-and all three corners, and the channel's within 17.4 ps of its
+``make views-check`` reads every view back against the layout. In run 19 it
+passes 158 of 158 items at the top and 152 of 152 at the channel. The top's
+Liberty models are within 9.4 ps of the layout at every port in both modes
+and all three corners, and the channel's within 17.8 ps of its
 binding mode and never more optimistic. The merged GDS holds all 8 channels
 and 12 SRAMs, and every library cell in it is drawn as its library draws it.
 

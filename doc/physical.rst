@@ -62,15 +62,16 @@ The specification's 62% is the density of the whole outline. Eight channels
 are three quarters of it, and the centre band is set by its crossing nets and
 not by its area (section 9.3), so the goal of 9.36 mm² leaves each channel
 about 0.89 mm² of die, which holds its routed contents at about 70%. So d is
-70%. The growth is 10.8%, measured from the scan netlist (404,797 µm²) to the
-routed channel (448,393 µm²) with the clock tree of run 14. The core is 1.13
-times as wide as it is high and at least as wide as the SRAM with a 20 µm
-keep-out on each side. Four channels, the pin window and the gaps set the
-top's width, and two channels with the 423.36 µm band its height, so a taller
-channel costs the top less area but leaves the top's own cells less room. At
-1.13:1 the channel of release 2.1 gives a die of 9.34 mm² at 1.88:1, and the
-top's contents fill 47.8% of its core outside the channels, within their
-ceiling of 48%. The die adds 5.28 µm on the west and east sides and 7.56 µm on
+70%. The growth is 12%, which covers the 11.9% measured from the scan netlist
+(393,408 µm²) to the routed channel (440,232 µm²) with every repair made
+against the kit's Liberty (run 19). The core is 1.20 times as wide as it is
+high and at least as wide as the SRAM with a 20 µm keep-out on each side. Four
+channels, the pin window and the gaps set the top's width, and two channels
+with the 423.36 µm band its height, so a wider channel costs the top more
+area but gives the top's own cells more room in the band. At 1.20:1 the
+channel of release 2.1 gives a die of 9.12 mm² at 1.98:1, and the top's
+contents fill 47.18% of its core outside the channels, within their ceiling
+of 48%. At 1.13:1 they filled 48.46%. The die adds 5.28 µm on the west and east sides and 7.56 µm on
 the north and south sides for pin access.
 
 The history SRAM (784.48 x 191.34 µm) stands on the north edge of the core,
@@ -95,22 +96,22 @@ turnaround      ``ta_lock``, ``ta_chip``, ``ta_phase``                    heads 
 The following table gives the channel's derivation, with the plan's estimate
 beside it. The middle column is the first layout (run 11, at 62%), and the
 last column comes from the channel's derivation table and the routed layout
-of run 18 (commit ``281c040``).
+of run 19.
 
 =================================== ===================== ===================== =====================
-Quantity                            Estimate              Run 11                Run 18
+Quantity                            Estimate              Run 11                Run 19
 =================================== ===================== ===================== =====================
-Cells, flip-flops (synthesized)     21,800, about 3,400   22,512 without        23,050, 3,519
-                                                          synthesis buffers,    flip-flops
-                                                          3,451 flip-flops
-:math:`A_{synth} + A_{scan}`        0.38 mm²              0.405 mm²             0.414 mm²
+Cells, flip-flops (synthesized)     21,800, about 3,400   22,512 without        21,120 without
+                                                          synthesis buffers,    synthesis buffers,
+                                                          3,451 flip-flops      3,519 flip-flops
+:math:`A_{synth} + A_{scan}`        0.38 mm²              0.405 mm²             0.393 mm²
 :math:`A_{SRAM}`                    0.150 mm²             0.150 mm²             0.150 mm²
-Density d, growth g                 62%, 11.5%            62%, 11.5%            70%, 10.8%
-:math:`A_{core}`                    0.93 mm²              0.970 mm²             0.870 mm²
-Core                                about 1,080 x 860 µm  1,101.60 x 880.74 µm  991.68 x 880.74 µm
-Die                                                       1,112.16 x 895.86 µm  1,002.24 x 895.86 µm
-Utilization, placed and routed      62% after routing     59.3%, 61.2%          64.6% estimated at
-                                                                                placement, 69.83%
+Density d, growth g                 62%, 11.5%            62%, 11.5%            70%, 12%
+:math:`A_{core}`                    0.93 mm²              0.970 mm²             0.844 mm²
+Core                                about 1,080 x 860 µm  1,101.60 x 880.74 µm  1,006.56 x 839.16 µm
+Die                                                       1,112.16 x 895.86 µm  1,017.12 x 854.28 µm
+Utilization, placed and routed      62% after routing     59.3%, 61.2%          64.3% estimated at
+                                                                                placement, 69.80%
                                                                                 routed
 =================================== ===================== ===================== =====================
 
@@ -156,13 +157,13 @@ nets beside a stacked pair, which blocked 237.6 µm, the band would have needed
 474 µm and a die of 9.47 mm², so the pairs now stand side by side. The band
 rounds up to whole rows. The following table gives the derivation. The last
 column comes from the top floorplan's derivation table and the routed layout
-of run 18 (commit ``281c040``).
+of run 19.
 
 =================================== ===================== ===================== =====================
-Quantity                            Estimate              First full pass       Run 18
+Quantity                            Estimate              First full pass       Run 19
                                                           (``96bd110``)
 =================================== ===================== ===================== =====================
-Channel outline (LEF)               1,080 x 860 µm        1,112.16 x 895.86 µm  1,002.24 x 895.86 µm
+Channel outline (LEF)               1,080 x 860 µm        1,112.16 x 895.86 µm  1,017.12 x 854.28 µm
 Band for the engine pair            357.6 µm (stacked)    357.6 µm (stacked)    198.8 µm (side by
                                                                                 side)
 Band for the east pins              389.4 µm              389.4 µm              389.4 µm
@@ -171,23 +172,23 @@ Crossing nets                       about 1,000 before    938 and 634 by the    
 Band for the nets                   about 450 µm at 70%   453.6 µm at 60%       417.4 µm at 70%
 Band                                about 450 µm          453.60 µm             423.36 µm
 Window                              at least 130 µm       173.76 µm             130.08 µm
-Core                                                      4,662.72 x            4,179.36 x
-                                                          2,245.32 µm           2,215.08 µm
-Die                                 about 4.5 x 2.2 mm    4,673.28 x            4,189.92 x
-                                                          2,260.44 µm           2,230.20 µm
-                                                          (10.56 mm²)           (9.34 mm², 1.88:1)
+Core                                                      4,662.72 x            4,238.88 x
+                                                          2,245.32 µm           2,131.92 µm
+Die                                 about 4.5 x 2.2 mm    4,673.28 x            4,249.44 x
+                                                          2,260.44 µm           2,147.04 µm
+                                                          (10.56 mm²)           (9.12 mm², 1.98:1)
 =================================== ===================== ===================== =====================
 
-On the layout of run 18 the router counted 812 crossing nets at the
-centreline (56% of 1,462 tracks) and 803 beside engine 1's pair (64% of
-1,263). Global routing left 4,502 tracks over the adjusted capacity, all on
-edges with free tracks, and detailed routing ended with no violation
-(section 9.10). The band was not lowered to these smaller counts, because
+On the layout of run 19 the router counted 782 crossing nets at the
+centreline (53% of 1,462 tracks), 730 beside engine 0's pair and 776 beside
+engine 1's pair (61% of 1,263). Global routing left 10,489 tracks over the
+adjusted capacity on 5,741 gcell edges, all with free tracks, and detailed
+routing ended with no violation (section 9.10). The band was not lowered to these smaller counts, because
 global routing still ran above the adjusted capacity beside the pairs.
 
 The outline goal of 9,360,000 µm² comes from 62% of the routed contents of
-the first full pass. The die of run 18 is 9,344,360 µm², 0.2% inside it, and
-the flat utilization is 63.42% (section 9.12).
+the first full pass. The die of run 19 is 9,123,718 µm², 2.5% inside it, and
+the flat utilization is 63.08% (section 9.12).
 
 Macro places
 ------------
@@ -292,14 +293,14 @@ figures.
 =========== ========================= =============== ==================================
 Level       Limit                     Feeds           Static drop
 =========== ========================= =============== ==================================
-channel     1.0% on each rail         Metal5 pins     0.066% on ``VDD``, 0.052% on
-                                                      ``VSS`` (run 18)
-top         2.0% on each rail         chip feed       0.071% on ``VDD``, 0.076% on
-                                      points          ``VSS`` (run 18)
+channel     1.0% on each rail         Metal5 pins     0.066% on ``VDD``, 0.059% on
+                                                      ``VSS`` (run 19)
+top         2.0% on each rail         chip feed       0.071% on ``VDD``, 0.091% on
+                                      points          ``VSS`` (run 19)
 =========== ========================= =============== ==================================
 
-The channel's drop is computed with ideal supplies at its 21 ``VDD`` and 22
-``VSS`` pin shapes on Metal5, and the top's at the 825 ``VDD`` and 840 ``VSS``
+The channel's drop is computed with ideal supplies at its 20 ``VDD`` and 21
+``VSS`` pin shapes on Metal5, and the top's at the 840 ``VDD`` and 784 ``VSS``
 feed points of the integration notes. The drop of each level rests on the
 power of the workload run at the typical corner, without glitch power, so it
 is an estimate.
@@ -325,8 +326,8 @@ channel's early clock pin. The top's flip-flops of a core chain lie in the
 band below or above the channel column that the chain passes through. The two
 stages of each synchronizer stay next to each other, first stage first, and
 no chain ends on a first stage. The following table gives the chains, with
-their lengths from the chain reports of both levels in run 18 (commit
-``281c040``).
+their lengths from the chain reports of both levels in run 19.
+
 
 =========== ==================== ======================== ==================================
 Chains      Ports                Clock                    Flip-flops each
@@ -355,7 +356,7 @@ Each channel balances its own tree from its ``core_clk`` pin, about 1.15 ns
 at the slow corner, with its SRAM's clock pin among its flops. A
 ``sg13g2_buf_16`` drives the channel's tree, and the builder's skew bound in
 the channel is 0.08 ns, which keeps the channel's own flops and SRAM within
-0.159 ns at slow and 0.071 ns at fast (run 18). In the first layout the bound
+0.116 ns at slow and 0.065 ns at fast (run 19). In the first layout the bound
 was 0.3 ns, and the SRAM hung on a short branch 0.22 ns before the earliest
 flop.
 
@@ -369,27 +370,28 @@ platform's wire values had set to a tenth, so the flow sees the delays that
 sign-off reads. The insertion limit of 3.0 ns and the skew limit of 0.6 ns
 hold over every core sink, the channels' included, measured flat at the slow
 and the fast corner. The following table gives the budget and the figures of
-the first full pass (commit ``96bd110``) and of run 18, with the late
+the first full pass (commit ``96bd110``) and of run 19, with the late
 derate. The flat figures come from ``make measure-clock-tree`` with
 sign-off's parasitics of both levels (Layout measurements).
 
 =============================== =================== ======================= =======================
-Stage                           Budget (ns)         First full pass (ns)    Run 18 (ns)
+Stage                           Budget (ns)         First full pass (ns)    Run 19 (ns)
 =============================== =================== ======================= =======================
-Channel tree, pin to flip-flop  about 1.2           0.763 to 1.223 (flow's  1.047 to 1.199 slow,
-                                                    extraction)             0.462 to 0.527 fast
-Channel means, eight channels   equal               2.692 to 2.758          2.721 to 2.845
-Latest core sink, flat          3.0 limit           2.828                   2.905 slow, 1.314 fast
-Skew over every core sink       0.6 limit           0.611, a miss           0.466 slow, 0.255 fast
+Channel tree, pin to flip-flop  about 1.2           0.763 to 1.223 (flow's  1.164 to 1.281 slow,
+                                                    extraction)             0.512 to 0.577 fast
+                                                                            (flow's extraction)
+Channel means, eight channels   equal               2.692 to 2.758          2.573 to 2.700
+Latest core sink, flat          3.0 limit           2.828                   2.775 slow, 1.260 fast
+Skew over every core sink       0.6 limit           0.611, a miss           0.418 slow, 0.240 fast
 =============================== =================== ======================= =======================
 
-In run 18 the 32,696 core sinks, the 12 SRAM clock pins included, arrive from
-2.439 ns (an address register in front of engine 0's replica SRAM) to 2.905 ns
-(a register of channel 4) at slow. The top's own sinks spread 0.444 ns and the
-channels' flops 0.159 ns within each channel. A ``sg13g2_buf_8`` at each lane
-clock pin and at ``hclk`` lets the pin drive one input on a short wire. The
-lane trees reach 1.427 to 1.593 ns of insertion and 0.315 to 0.402 ns of skew,
-and the ``hclk`` tree 0.676 ns and 0.025 ns.
+In run 19 the 32,696 core sinks, the 12 SRAM clock pins included, arrive from
+2.358 ns (the clock pin of engine 1's replica SRAM) to 2.775 ns (a head
+register of lane 0's receiver) at slow. The top's own sinks spread 0.418 ns
+and the channels' flops 0.116 ns within each channel. A ``sg13g2_buf_8`` at
+each lane clock pin and at ``hclk`` lets the pin drive one input on a short
+wire. The lane trees reach 1.407 to 1.571 ns of insertion and 0.346 to
+0.391 ns of skew, and the ``hclk`` tree 0.713 ns and 0.019 ns.
 
 The builder's leaves drive at most 8 pins, the library's fanout limit, and at
 the top its skew bound is 0.3 ns. It may use buffers only, and every clock gate drives
@@ -398,7 +400,7 @@ tree. Each lane clock's tree stays in its own fence in the west band, within
 2.7 ns of insertion and 0.5 ns of skew, and the ``hclk`` tree stays at the
 window. The tree step reads the constraints again with propagated clocks and
 ``scan_en`` free, and repairs setup and hold at both corners with a hold
-margin of 0.15 ns. The lane inputs are timed against their clock pin, so
+margin of 0.1 ns. The lane inputs are timed against their clock pin, so
 their hold is met by delay cells.
 
 Core reset
@@ -427,9 +429,9 @@ a held root at its pin, a hub where the window meets the band and a chain of
 engine pairs. Each spoke drives the next, a tap for the top's own loads on
 either side of the band and a ``sg13g2_buf_4`` in front of each channel pin
 near it (6 spokes, 22 taps, fanout at most 5). Repair builds only the local
-trees below the taps. In run 18 the deepest ``scan_en`` load is 18 cells from
+trees below the taps. In run 19 the deepest ``scan_en`` load is 19 cells from
 the pin and the deepest channel pin 6, where repair had left 37 and 31, and
-``test_mode`` is 7 deep.
+``test_mode`` is 6 deep.
 
 Routing
 -------
@@ -459,16 +461,18 @@ top     global route  +0.003         +0.101      6,265 tracks on 3,846 n/a
 top     final         +0.584         +0.120      cleared by the router 0
 ======= ============= ============== =========== ===================== ==================
 
+Both flows, the channel's views and sign-off read the kit's standard-cell
+Liberty of each corner, as synthesis and the project's measurements do.
 Sign-off reads the routed layouts with heavier parasitics (capacitance times
-1.12 at the slow corner). In run 18 it gives the channel +0.277 ns of setup
-and +0.128 ns of hold, and the top +0.386 ns and +0.111 ns with every channel
+1.12 at the slow corner). In run 19 it gives the channel +0.743 ns of setup
+and +0.094 ns of hold, and the top +0.466 ns and +0.080 ns with every channel
 read as its Liberty view, which makes the top's figures estimates across the
 channel pins. The flat timing of both netlists is given in Layout
 measurements. No pin of either level exceeds its slew limit. The worst at the
-top is 0.738 ns against 0.75 ns at the slow corner, at the antenna diode in
-front of a channel's input pin.
+top is 0.726 ns against 0.75 ns at the slow corner, at a channel's input pin
+(``in_word[40]`` of channel 4).
 
-In run 18 sign-off's DRC and LVS pass on both levels, with density not
+In run 19 sign-off's DRC and LVS pass on both levels, with density not
 checked. The channel's history SRAM is a black box, and at the top the
 channels and the engine SRAMs are.
 

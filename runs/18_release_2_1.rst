@@ -295,7 +295,10 @@ Utilization, channel and top        69.83%, 47.81%           70.77%, 48.15%
 The flat figure costs the channel's worst path about 0.39 ns against the
 channel timed alone, as it cost release 2.0's (0.367 ns). Where that cost
 comes from, the clock pin's slew from the top's buffer against the channel's
-own port driver or the derate on the top's tree, was not found.
+own port driver or the derate on the top's tree, was not found here. Run 19
+found it in the standard-cell Liberty: the flows and sign-off read an older
+copy than the project's flat timing, and on the same library flat and alone
+agree.
 
 Not run or not checked
 ----------------------

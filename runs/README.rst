@@ -37,7 +37,9 @@ Top          21,576 cells, 0.557 mm2 with      240,677 µm2    die 4,673.28 x 2,
 Run 18 is release 2.1, which mends seven functional faults of release 2.0
 and lays both levels out again from the changed RTL, whose freeze is
 declared at commit ``36cb456``. The channel is laid out at 1.13:1, which
-keeps the larger channel's die within the top's outline goal.
+keeps the larger channel's die within the top's outline goal. Run 19 lays
+the same RTL out again with every step on the kit's standard-cell Liberty,
+synthesis at high effort and the channel at 1.20:1.
 
 The overflow column is real overflow (edges without a free track), except in
 the rows of run 12, which give the tracks over the adjusted capacity after the
@@ -67,4 +69,5 @@ No. Run                            Commit    Stage    WNS (ns)  TNS (ns)  Hold  
 16  whole sign-off, clean checkout 19f17e1   final    +0.581    0         +0.107   0 real   0     9.26 mm2, 62.9%
 17  release 2.0                    19f17e1   final    +0.581    0         +0.107   0 real   0     9.26 mm2, 62.9%
 18  release 2.1, new layout        281c040   final    +0.386    0         +0.111   0 real   0     9.34 mm2, 63.4%
+19  release 2.1, kit's Liberty    666f257   final    +0.466    0         +0.080   0 real   0     9.12 mm2, 63.1%
 === ============================== ========= ======== ========= ========= ======== ======== ===== ==============
