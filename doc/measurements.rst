@@ -80,37 +80,37 @@ register, its first stage or a timed path between the two. The limits are
 6.0 ns of delay on every bit and 1.0 ns of skew on every bus, at both corners.
 
 The following table gives every bit's delay and every bus's skew at the slow
-corner. The worst delay is 0.425 ns (``wr1`` bit 3) and the worst skew
-0.078 ns (``wr1``), and every bus passes.
+corner. The worst delay is 0.425 ns (``rd0`` bit 1) and the worst skew
+0.080 ns (``rd0``), and every bus passes.
 
 ====== ========== ========== ========== ========== ========== ============
 Bus    Bit 0 (ns) Bit 1 (ns) Bit 2 (ns) Bit 3 (ns) Bit 4 (ns) Skew (ns)
 ====== ========== ========== ========== ========== ========== ============
-wr0    0.372      0.381      0.352      0.358      0.423      0.071
-wr1    0.387      0.376      0.352      0.425      0.347      0.078
-wr2    0.359      0.387      0.366      0.346      0.366      0.039
-wr3    0.376      0.363      0.349      0.353      0.349      0.028
-rd0    0.381      0.369      0.377      0.359      0.385      0.058
-rd1    0.407      0.350      0.348      0.349      0.354      0.059
-rd2    0.351      0.394      0.351      0.364      0.368      0.046
-rd3    0.384      0.383      0.377      0.374      0.386      0.012
+wr0    0.367      0.393      0.378      0.370      0.380      0.038
+wr1    0.380      0.364      0.392      0.381      0.386      0.027
+wr2    0.377      0.380      0.349      0.359      0.362      0.036
+wr3    0.343      0.397      0.349      0.396      0.365      0.057
+rd0    0.383      0.425      0.368      0.388      0.371      0.080
+rd1    0.355      0.372      0.363      0.362      0.365      0.017
+rd2    0.358      0.369      0.366      0.375      0.358      0.017
+rd3    0.369      0.362      0.384      0.364      0.371      0.040
 ====== ========== ========== ========== ========== ========== ============
 
 The following table gives the same figures at the fast corner. The worst
-delay is 0.170 ns (``wr0`` bit 4 and ``wr1`` bit 3) and the worst skew
-0.026 ns (``wr1``), and every bus passes.
+delay is 0.167 ns (``rd0`` bit 1) and the worst skew 0.019 ns (``rd0``), and
+every bus passes.
 
 ====== ========== ========== ========== ========== ========== ============
 Bus    Bit 0 (ns) Bit 1 (ns) Bit 2 (ns) Bit 3 (ns) Bit 4 (ns) Skew (ns)
 ====== ========== ========== ========== ========== ========== ============
-wr0    0.153      0.156      0.147      0.149      0.170      0.023
-wr1    0.157      0.154      0.146      0.170      0.144      0.026
-wr2    0.149      0.158      0.151      0.144      0.151      0.013
-wr3    0.155      0.150      0.146      0.147      0.146      0.009
-rd0    0.155      0.152      0.154      0.149      0.157      0.016
-rd1    0.164      0.146      0.145      0.145      0.147      0.020
-rd2    0.146      0.159      0.146      0.150      0.152      0.016
-rd3    0.156      0.156      0.154      0.153      0.157      0.004
+wr0    0.152      0.160      0.155      0.152      0.155      0.013
+wr1    0.156      0.151      0.159      0.156      0.158      0.009
+wr2    0.155      0.156      0.145      0.149      0.150      0.013
+wr3    0.144      0.162      0.145      0.161      0.151      0.018
+rd0    0.154      0.167      0.151      0.158      0.152      0.019
+rd1    0.147      0.153      0.149      0.149      0.150      0.007
+rd2    0.148      0.152      0.151      0.154      0.148      0.012
+rd3    0.151      0.149      0.156      0.150      0.152      0.014
 ====== ========== ========== ========== ========== ========== ============
 
 Mode ``shift`` was not measured, because the bound is a maximum delay and
