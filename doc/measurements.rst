@@ -174,9 +174,9 @@ bench on the RTL records the same figures (9.425 to 10.363 cycles).
 
 The simulation has no cell or wire delay, so the figures hold the pipeline of
 the layout's logic, its scan flip-flops, clock gates and hold buffers
-included, but not the insertion of the lane trees (at most 1.593 ns,
+included, but not the insertion of the lane trees (at most 1.571 ns,
 section 13.5) and the delay of the Gray buses (at most 0.425 ns, section
-13.2). These shift the window by at most 2.1 ns and do not widen it.
+13.2). These shift the window by at most 2.0 ns and do not widen it.
 
 Flat timing
 -----------
