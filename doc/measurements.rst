@@ -191,22 +191,22 @@ paths that cross a channel's pins.
 Mode   Corner  Setup (ns)   Hold (ns)    Setup across     Hold across
                                          channel pins     channel pins
 ====== ======= ============ ============ ================ ================
-func   slow    -0.112       +0.227       +0.674           +0.598
-func   fast    +3.098       +0.091       +5.128           +0.206
-shift  slow    +3.951       +0.227       +31.714          +0.598
-shift  fast    +5.219       -0.018       +36.168          +0.206
+func   slow    +0.428       +0.183       +1.092           +0.635
+func   fast    +3.062       +0.080       +5.230           +0.207
+shift  slow    +3.799       +0.183       +32.132          +0.635
+shift  fast    +5.161       +0.080       +36.270          +0.207
 ====== ======= ============ ============ ================ ================
 
-Two figures fail. In mode ``func`` at the slow corner, 56 endpoints miss
-setup, with a total of -3.302 ns. The worst is the path from
-``u_corr.corr[55]`` to ``u_loop.mag_early_q[27]`` in every channel copy at
--0.112 ns, which the channel's sign-off times at +0.277 ns alone. In mode
-``shift`` at the fast corner the scan output ``scan_out[10]`` misses hold by
-0.018 ns. The worst setup path across the channel pins is the register
-response of channel 4 (``u_reg_slice.bus_rdata[6]`` to
-``u_reg_bus.cresp_rdata_q[6]``). The worst hold path at the top runs into the
-scan input of engine 0's bins read register, and the worst across the
-channel pins from the register bus into channel 6's unit select.
+Every figure passes. The worst setup path lies in acquisition engine 1 at the
+top, from ``u_bank.window[14]`` to ``clipped_late``. The channel's sign-off
+times its worst path at +0.743 ns alone, and the flat run agrees, because
+none of its ten worst core clock paths, up to +0.548 ns, lies inside a
+channel. The worst setup path across the channel pins is the register
+response of channel 4 (``u_reg_slice.bus_rdata[26]`` to
+``u_reg_bus.cresp_rdata_q[26]``). The worst hold path at the top runs into
+the scan input of a buffer register of lane 1 at the fast corner, and the
+worst across the channel pins from channel 3's ``ta_phase`` output into its
+turnaround register at the east edge.
 
 Clock trees
 -----------
