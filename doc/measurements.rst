@@ -224,36 +224,35 @@ of the slow corner.
 Clock      Sinks    SRAMs   Insertion,   Insertion,   Limit   Skew,       Skew,       Limit
                             slow (ns)    fast (ns)            slow (ns)   fast (ns)
 ========== ======== ======= ============ ============ ======= =========== =========== =======
-core_clk   32,696   12      2.905        1.314        3.0     0.466       0.255       0.6
-rclk0      425      0       1.588        0.637        2.7     0.402       0.131       0.5
-rclk1      425      0       1.427        0.583        2.7     0.395       0.149       0.5
-rclk2      425      0       1.568        0.624        2.7     0.339       0.109       0.5
-rclk3      425      0       1.593        0.651        2.7     0.315       0.112       0.5
-hclk       115      0       0.676        0.293                0.025       0.016
+core_clk   32,696   12      2.775        1.260        3.0     0.418       0.240       0.6
+rclk0      425      0       1.410        0.578        2.7     0.346       0.118       0.5
+rclk1      425      0       1.478        0.592        2.7     0.391       0.131       0.5
+rclk2      425      0       1.407        0.564        2.7     0.351       0.123       0.5
+rclk3      425      0       1.571        0.631        2.7     0.372       0.134       0.5
+hclk       115      0       0.713        0.312                0.019       0.020
 ========== ======== ======= ============ ============ ======= =========== =========== =======
 
 Every clock passes. Of the core clock's sinks, 4,536 lie at the top and
-28,160 in the eight channels. The top's sinks arrive from 2.439 ns (an
-address register in front of engine 0's replica SRAM) to 2.883 ns (a
-register of lane 1's receiver), so the earliest core sink is at the top, and
-the latest (2.905 ns) is a register of channel 4. The following table gives
-each channel's sinks at the slow corner.
+28,160 in the eight channels. The top's sinks arrive from 2.358 ns (the clock
+pin of engine 1's replica SRAM) to 2.775 ns (a register of lane 0's
+receiver), so both the earliest and the latest core sink are at the top. The
+following table gives each channel's sinks at the slow corner.
 
 ========== ================== ========== ==========================
 Channel    Arrival (ns)       Mean (ns)  Spread (ns)
 ========== ================== ========== ==========================
-0          2.715 to 2.874     2.814      0.159
-1          2.622 to 2.781     2.721      0.159
-2          2.690 to 2.849     2.789      0.159
-3          2.685 to 2.844     2.784      0.159
-4          2.746 to 2.905     2.845      0.159
-5          2.683 to 2.842     2.782      0.159
-6          2.676 to 2.835     2.775      0.159
-7          2.684 to 2.844     2.784      0.159
+0          2.619 to 2.735     2.680      0.116
+1          2.589 to 2.705     2.650      0.116
+2          2.636 to 2.752     2.697      0.116
+3          2.512 to 2.628     2.573      0.116
+4          2.639 to 2.755     2.700      0.116
+5          2.611 to 2.727     2.672      0.116
+6          2.600 to 2.715     2.661      0.116
+7          2.635 to 2.751     2.696      0.116
 ========== ================== ========== ==========================
 
-The channel means lie within 0.124 ns of each other at the slow corner and
-0.089 ns at the fast corner.
+The channel means lie within 0.127 ns of each other at the slow corner and
+0.090 ns at the fast corner.
 
 NCO to pin register stages
 --------------------------
