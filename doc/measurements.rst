@@ -283,18 +283,18 @@ clocking, section 9.12). The following table gives each level.
 =========== ============== ============== ============ ============ ======
 Level       Used (µm²)     Core (µm²)     Utilization  Limit        Result
 =========== ============== ============== ============ ============ ======
-channel     609,891.3      873,412.2      69.83%       at most 70%  pass
-top         991,869.2      2,074,682.9    47.81%       at most 48%  pass
-flat        5,870,999.8    9,257,616.7    63.42%       at least     pass
+channel     589,610.0      844,664.9      69.80%       at most 70%  pass
+top         983,938.5      2,085,710.9    47.18%       at most 48%  pass
+flat        5,700,818.2    9,036,953.0    63.08%       at least     pass
                                                        61.53%
 =========== ============== ============== ============ ============ ======
 
 The channel counts its cells and SRAM over its own core. The top counts its
 own cells and SRAMs over its core less the eight channel outlines. The flat
 figure counts every cell and SRAM of the block, each channel by its contents,
-over the top's core. The channel holds 27,950 standard cells (710 in the clock
-tree, 4,302 repair buffers and delay cells) and the top 41,750 (1,570 and
-14,679). The top's figure lies 0.19 points below its ceiling.
+over the top's core. The channel holds 25,262 standard cells (731 in the clock
+tree, 3,407 repair buffers and delay cells) and the top 40,497 (1,506 and
+14,089). The top's figure lies 0.82 points below its ceiling.
 
 Other checks
 ------------
