@@ -300,7 +300,7 @@ Other checks
 ------------
 
 The following table gives the remaining checks of the assembled layout and of
-the hand-off views in run 18.
+the hand-off views in run 19.
 
 ================== ========================== ==========================================
 Check              Target                     Result
@@ -319,27 +319,26 @@ Equivalence        sign-off ``equiv``         pass at each level in the whole si
 Views              ``views-check``            pass, 149 of 149 items at the top and 152
                                               of 152 at the channel
 Channel            ``measure-channel``        pass, 148 of 148 items of the channel's
-                                              views check, utilization 69.83%
+                                              views check, utilization 69.80%
 ================== ========================== ==========================================
 
-The views check holds the top's Liberty models within 9.3 ps of the layout at
+The views check holds the top's Liberty models within 9.4 ps of the layout at
 every port in both modes and all three corners, and the channel's within
-17.4 ps of its binding mode and never more optimistic. Each delivered SPEF is
+17.8 ps of its binding mode and never more optimistic. Each delivered SPEF is
 one extraction of the routed DEF scaled by 1.12, 1.00 and 0.88 in
-capacitance. At the top that extraction reads 8.468 Mohm of wire resistance,
-as the final stage's does. At the channel it reads 4.675 Mohm where the
-channel flow's final SPEF reads 0.971 Mohm, because that file still takes the
+capacitance. At the top that extraction reads 8.703 Mohm of wire resistance,
+as the final stage's does. At the channel it reads 4.400 Mohm where the
+channel flow's final SPEF reads 0.935 Mohm, because that file still takes the
 platform's via resistance.
 
 ``make measure-channel`` reads the channel's views from the channel flow and
 times the layout on the flow's own extraction of each corner, from which the
 views were written, and not on the final SPEF. The channel's Liberty views
-are within 17.4 ps of the binding mode and never more optimistic.
+are within 17.8 ps of the binding mode and never more optimistic.
 
-The planted faults were last run on the layout of run 16, with run 16's
-sign-off extraction of both levels (``make measure-faults``, ``MEASURE FAULTS
-PASS``), and were not run on the layout of run 18. The following table gives
-the faults caught on the layout of run 16.
+The planted faults were run on the layout of run 19, with the same sign-off
+extraction of both levels (``make measure-faults``, ``MEASURE FAULTS PASS``).
+The following table gives the faults caught.
 
 =================== ========== =====================================================
 Check               Caught     Note
