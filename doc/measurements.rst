@@ -361,24 +361,24 @@ The simulations run without delays, so shift timing is left to sign-off.
 Comparison with earlier releases
 --------------------------------
 
-The following table compares the main figures of run 18 (release 2.1) with
-those of the four-channel layout of runs 07 and 08, on which release 1.1 was
-built, and with the first full pass and run 16 of release 2.0. Runs 07 and 08
-were measured with the flow's own extraction, the other columns with
+The following table compares the main figures of runs 18 and 19 (release 2.1)
+with those of the four-channel layout of runs 07 and 08, on which release 1.1
+was built, and with the first full pass and run 16 of release 2.0. Runs 07
+and 08 were measured with the flow's own extraction, the other columns with
 sign-off's.
 
-================================== ======================= ======================= ======================= =======================
-Figure                             Runs 07 and 08          First full pass,        Run 16, ``19f17e1``     Run 18, ``281c040``
+================================== ======================= ======================= ======================= ======================= =======================
+Figure                             Runs 07 and 08          First full pass,        Run 16, ``19f17e1``     Run 18, ``281c040``     Run 19
                                                            ``96bd110``
-================================== ======================= ======================= ======================= =======================
-Gray bus delay, worst bit          0.398 ns                0.388 ns                0.422 ns                0.425 ns
-Gray bus skew, worst bus           0.079 ns                0.040 ns                0.080 ns                0.078 ns
-Release latency from the pin       9.425 to 10.340 cycles  9.425 to 10.244 cycles  9.425 to 10.244 cycles  9.425 to 10.363 cycles
-Release latency spread             0.915 cycle             0.819 cycle             0.819 cycle             0.938 cycle
-``core_clk`` insertion, skew       2.142 ns, 0.451 ns      2.828 ns, 0.611 ns      2.690 ns, 0.426 ns      2.905 ns, 0.466 ns
-Lane clock insertion, worst        1.084 ns                1.707 ns                1.629 ns                1.593 ns
-Flat setup, hold (func)            not measured            +0.140 ns, +0.101 ns    +0.183 ns, +0.087 ns    -0.112 ns, +0.091 ns
-NCO to pin                         3 stages                3 stages                3 stages                3 stages
-Utilization, flat                  61.91%                  54.90%                  62.91%                  63.42%
-Die                                5.248 mm²               10.56 mm²               9.256 mm²               9.344 mm²
-================================== ======================= ======================= ======================= =======================
+================================== ======================= ======================= ======================= ======================= =======================
+Gray bus delay, worst bit          0.398 ns                0.388 ns                0.422 ns                0.425 ns                0.425 ns
+Gray bus skew, worst bus           0.079 ns                0.040 ns                0.080 ns                0.078 ns                0.080 ns
+Release latency from the pin       9.425 to 10.340 cycles  9.425 to 10.244 cycles  9.425 to 10.244 cycles  9.425 to 10.363 cycles  9.425 to 10.363 cycles
+Release latency spread             0.915 cycle             0.819 cycle             0.819 cycle             0.938 cycle             0.938 cycle
+``core_clk`` insertion, skew       2.142 ns, 0.451 ns      2.828 ns, 0.611 ns      2.690 ns, 0.426 ns      2.905 ns, 0.466 ns      2.775 ns, 0.418 ns
+Lane clock insertion, worst        1.084 ns                1.707 ns                1.629 ns                1.593 ns                1.571 ns
+Flat setup, hold (func)            not measured            +0.140 ns, +0.101 ns    +0.183 ns, +0.087 ns    -0.112 ns, +0.091 ns    +0.428 ns, +0.080 ns
+NCO to pin                         3 stages                3 stages                3 stages                3 stages                3 stages
+Utilization, flat                  61.91%                  54.90%                  62.91%                  63.42%                  63.08%
+Die                                5.248 mm²               10.56 mm²               9.256 mm²               9.344 mm²               9.124 mm²
+================================== ======================= ======================= ======================= ======================= =======================
