@@ -162,31 +162,29 @@ Results
 -------
 
 The following table gives the result of each check on the assembled layout
-of run 18, the top and channel that ``make signoff`` built from a clean
-checkout of commit ``281c040``, measured by ``make measure`` and ``make
-measure-channel`` with sign-off's own extraction of both levels. The figures
-of earlier releases are compared in Layout measurements, section 13.9.
+of run 19, the top and channel that ``make signoff`` built from a clean
+checkout, measured by ``make measure`` and ``make measure-channel`` with
+sign-off's own extraction of both levels. The figures of earlier releases are
+compared in Layout measurements, section 13.9.
 
 ================== ============ ==================================================
 Check              Result       Figures
 ================== ============ ==================================================
-Flat timing        FAIL         setup -0.112 ns (56 endpoints inside the
-                                channels) and hold +0.227 ns in ``func`` at the
-                                slow corner, +3.098 ns and +0.091 ns at the fast
-                                corner, and in ``shift`` +3.951 ns and +0.227 ns
-                                slow, +5.219 ns and -0.018 ns (``scan_out[10]``)
-                                fast
-Clock trees        pass         ``core_clk`` 2.905 ns of insertion and 0.466 ns
-                                of skew over 32,696 sinks at slow, 1.314 ns and
-                                0.255 ns at fast, lane clocks 1.427 to 1.593 ns
-                                and 0.315 to 0.402 ns, ``hclk`` 0.676 ns and
-                                0.025 ns at slow
-Gray buses         pass         at most 0.425 ns of delay and 0.078 ns of skew at
-                                slow, 0.170 ns and 0.026 ns at fast
+Flat timing        pass         setup +0.428 ns and hold +0.183 ns in ``func`` at
+                                the slow corner, +3.062 ns and +0.080 ns at the
+                                fast corner, and in ``shift`` +3.799 ns and
+                                +0.183 ns slow, +5.161 ns and +0.080 ns fast
+Clock trees        pass         ``core_clk`` 2.775 ns of insertion and 0.418 ns
+                                of skew over 32,696 sinks at slow, 1.260 ns and
+                                0.240 ns at fast, lane clocks 1.407 to 1.571 ns
+                                and 0.346 to 0.391 ns, ``hclk`` 0.713 ns and
+                                0.019 ns at slow
+Gray buses         pass         at most 0.425 ns of delay and 0.080 ns of skew at
+                                slow, 0.167 ns and 0.019 ns at fast
 Release latency    pass         9.425 to 10.363 core cycles over 20 resets,
                                 spread 0.938 cycle
 NCO to pin         pass         3 stages on every bit of every channel
-Utilization        pass         channel 69.83%, top 47.81%, whole block 63.42%
+Utilization        pass         channel 69.80%, top 47.18%, whole block 63.08%
 Scan shift         pass         21 of 21 chains, the longest 2,043 flip-flops,
                                 28,152 of the 34,499 flip-flops inside channels
 Four-state         pass         40 watched outputs known
@@ -195,9 +193,8 @@ Channel views      pass         every corner and mode against the channel
 Equivalence        pass         channel and top, by sign-off's equivalence check
                                 of each level (6 of 6 items each), ``make equiv``
                                 not run
-Planted faults     not run      ``make measure-faults`` not run on this layout,
-                                every check's faults caught on the layout of run
-                                16
+Planted faults     pass         ``make measure-faults`` on this layout, 40 of 40
+                                faults caught by the item that each names
 ================== ============ ==================================================
 
 The scan shift check first failed at chain 2, because the script stopped
