@@ -19,22 +19,21 @@ simulation in which the release latency repeats within one core cycle over
 20 resets with the lane clocks at +/-300 ppm and random phases. Both are given
 first, followed by the other measurements.
 
-Every figure of this chapter but the planted faults of section 13.8 comes
-from run 18 (commit ``281c040``, ``make signoff`` from a clean checkout), in
-which the sign-off command passed both levels of release 2.1 and the flat
-timing of section 13.4 failed. The run built the channel and the top from the
-committed files, signed off each level and then measured the assembled layout
-with ``make measure-channel measure`` on sign-off's extraction of each level.
-No release run was made for release 2.1. The following table gives the
-inputs.
+Every figure of this chapter comes from run 19 (``make signoff`` from a
+clean checkout), in which the sign-off command passed both levels of release
+2.1 and every measurement of this chapter passed. The run built the channel
+and the top from the committed files, signed off each level and measured the
+assembled layout with ``make measure-channel measure`` on sign-off's
+extraction of each level. No release run was made for release 2.1. The
+following table gives the inputs.
 
 ================ ==============================================================
 Input            Source
 ================ ==============================================================
-Top              routed netlist and DEF of run 18
-Channel          routed netlist, DEF and views of run 18
-Parasitics       sign-off's extraction of each level at each corner, from
-                 the whole sign-off of that level in the same run
+Top              routed netlist and DEF of run 19
+Channel          routed netlist, DEF and views of run 19
+Parasitics       sign-off's extraction of each level at each corner, the
+                 same as in the whole sign-off of that level in the same run
 Constraints      ``constraints/puku_rng_func.sdc`` and
                  ``constraints/puku_rng_shift.sdc``, with every clock
                  propagated
