@@ -19,22 +19,21 @@ simulation in which the release latency repeats within one core cycle over
 20 resets with the lane clocks at +/-300 ppm and random phases. Both are given
 first, followed by the other measurements.
 
-Every figure of this chapter but the planted faults of section 13.8 comes
-from run 18 (commit ``281c040``, ``make signoff`` from a clean checkout), in
-which the sign-off command passed both levels of release 2.1 and the flat
-timing of section 13.4 failed. The run built the channel and the top from the
-committed files, signed off each level and then measured the assembled layout
-with ``make measure-channel measure`` on sign-off's extraction of each level.
-No release run was made for release 2.1. The following table gives the
-inputs.
+Every figure of this chapter comes from run 19 (``make signoff`` from a
+clean checkout), in which the sign-off command passed both levels of release
+2.1 and every measurement of this chapter passed. The run built the channel
+and the top from the committed files, signed off each level and measured the
+assembled layout with ``make measure-channel measure`` on sign-off's
+extraction of each level. No release run was made for release 2.1. The
+following table gives the inputs.
 
 ================ ==============================================================
 Input            Source
 ================ ==============================================================
-Top              routed netlist and DEF of run 18
-Channel          routed netlist, DEF and views of run 18
-Parasitics       sign-off's extraction of each level at each corner, from
-                 the whole sign-off of that level in the same run
+Top              routed netlist and DEF of run 19
+Channel          routed netlist, DEF and views of run 19
+Parasitics       sign-off's extraction of each level at each corner, the
+                 same as in the whole sign-off of that level in the same run
 Constraints      ``constraints/puku_rng_func.sdc`` and
                  ``constraints/puku_rng_shift.sdc``, with every clock
                  propagated
@@ -80,37 +79,37 @@ register, its first stage or a timed path between the two. The limits are
 6.0 ns of delay on every bit and 1.0 ns of skew on every bus, at both corners.
 
 The following table gives every bit's delay and every bus's skew at the slow
-corner. The worst delay is 0.425 ns (``wr1`` bit 3) and the worst skew
-0.078 ns (``wr1``), and every bus passes.
+corner. The worst delay is 0.425 ns (``rd0`` bit 1) and the worst skew
+0.080 ns (``rd0``), and every bus passes.
 
 ====== ========== ========== ========== ========== ========== ============
 Bus    Bit 0 (ns) Bit 1 (ns) Bit 2 (ns) Bit 3 (ns) Bit 4 (ns) Skew (ns)
 ====== ========== ========== ========== ========== ========== ============
-wr0    0.372      0.381      0.352      0.358      0.423      0.071
-wr1    0.387      0.376      0.352      0.425      0.347      0.078
-wr2    0.359      0.387      0.366      0.346      0.366      0.039
-wr3    0.376      0.363      0.349      0.353      0.349      0.028
-rd0    0.381      0.369      0.377      0.359      0.385      0.058
-rd1    0.407      0.350      0.348      0.349      0.354      0.059
-rd2    0.351      0.394      0.351      0.364      0.368      0.046
-rd3    0.384      0.383      0.377      0.374      0.386      0.012
+wr0    0.367      0.393      0.378      0.370      0.380      0.038
+wr1    0.380      0.364      0.392      0.381      0.386      0.027
+wr2    0.377      0.380      0.349      0.359      0.362      0.036
+wr3    0.343      0.397      0.349      0.396      0.365      0.057
+rd0    0.383      0.425      0.368      0.388      0.371      0.080
+rd1    0.355      0.372      0.363      0.362      0.365      0.017
+rd2    0.358      0.369      0.366      0.375      0.358      0.017
+rd3    0.369      0.362      0.384      0.364      0.371      0.040
 ====== ========== ========== ========== ========== ========== ============
 
 The following table gives the same figures at the fast corner. The worst
-delay is 0.170 ns (``wr0`` bit 4 and ``wr1`` bit 3) and the worst skew
-0.026 ns (``wr1``), and every bus passes.
+delay is 0.167 ns (``rd0`` bit 1) and the worst skew 0.019 ns (``rd0``), and
+every bus passes.
 
 ====== ========== ========== ========== ========== ========== ============
 Bus    Bit 0 (ns) Bit 1 (ns) Bit 2 (ns) Bit 3 (ns) Bit 4 (ns) Skew (ns)
 ====== ========== ========== ========== ========== ========== ============
-wr0    0.153      0.156      0.147      0.149      0.170      0.023
-wr1    0.157      0.154      0.146      0.170      0.144      0.026
-wr2    0.149      0.158      0.151      0.144      0.151      0.013
-wr3    0.155      0.150      0.146      0.147      0.146      0.009
-rd0    0.155      0.152      0.154      0.149      0.157      0.016
-rd1    0.164      0.146      0.145      0.145      0.147      0.020
-rd2    0.146      0.159      0.146      0.150      0.152      0.016
-rd3    0.156      0.156      0.154      0.153      0.157      0.004
+wr0    0.152      0.160      0.155      0.152      0.155      0.013
+wr1    0.156      0.151      0.159      0.156      0.158      0.009
+wr2    0.155      0.156      0.145      0.149      0.150      0.013
+wr3    0.144      0.162      0.145      0.161      0.151      0.018
+rd0    0.154      0.167      0.151      0.158      0.152      0.019
+rd1    0.147      0.153      0.149      0.149      0.150      0.007
+rd2    0.148      0.152      0.151      0.154      0.148      0.012
+rd3    0.151      0.149      0.156      0.150      0.152      0.014
 ====== ========== ========== ========== ========== ========== ============
 
 Mode ``shift`` was not measured, because the bound is a maximum delay and
@@ -174,9 +173,9 @@ bench on the RTL records the same figures (9.425 to 10.363 cycles).
 
 The simulation has no cell or wire delay, so the figures hold the pipeline of
 the layout's logic, its scan flip-flops, clock gates and hold buffers
-included, but not the insertion of the lane trees (at most 1.593 ns,
+included, but not the insertion of the lane trees (at most 1.571 ns,
 section 13.5) and the delay of the Gray buses (at most 0.425 ns, section
-13.2). These shift the window by at most 2.1 ns and do not widen it.
+13.2). These shift the window by at most 2.0 ns and do not widen it.
 
 Flat timing
 -----------
@@ -191,22 +190,22 @@ paths that cross a channel's pins.
 Mode   Corner  Setup (ns)   Hold (ns)    Setup across     Hold across
                                          channel pins     channel pins
 ====== ======= ============ ============ ================ ================
-func   slow    -0.112       +0.227       +0.674           +0.598
-func   fast    +3.098       +0.091       +5.128           +0.206
-shift  slow    +3.951       +0.227       +31.714          +0.598
-shift  fast    +5.219       -0.018       +36.168          +0.206
+func   slow    +0.428       +0.183       +1.092           +0.635
+func   fast    +3.062       +0.080       +5.230           +0.207
+shift  slow    +3.799       +0.183       +32.132          +0.635
+shift  fast    +5.161       +0.080       +36.270          +0.207
 ====== ======= ============ ============ ================ ================
 
-Two figures fail. In mode ``func`` at the slow corner, 56 endpoints miss
-setup, with a total of -3.302 ns. The worst is the path from
-``u_corr.corr[55]`` to ``u_loop.mag_early_q[27]`` in every channel copy at
--0.112 ns, which the channel's sign-off times at +0.277 ns alone. In mode
-``shift`` at the fast corner the scan output ``scan_out[10]`` misses hold by
-0.018 ns. The worst setup path across the channel pins is the register
-response of channel 4 (``u_reg_slice.bus_rdata[6]`` to
-``u_reg_bus.cresp_rdata_q[6]``). The worst hold path at the top runs into the
-scan input of engine 0's bins read register, and the worst across the
-channel pins from the register bus into channel 6's unit select.
+Every figure passes. The worst setup path lies in acquisition engine 1 at the
+top, from ``u_bank.window[14]`` to ``clipped_late``. The channel's sign-off
+times its worst path at +0.743 ns alone, and the flat run agrees, because
+none of its ten worst core clock paths, up to +0.548 ns, lies inside a
+channel. The worst setup path across the channel pins is the register
+response of channel 4 (``u_reg_slice.bus_rdata[26]`` to
+``u_reg_bus.cresp_rdata_q[26]``). The worst hold path at the top runs into
+the scan input of a buffer register of lane 1 at the fast corner, and the
+worst across the channel pins from channel 3's ``ta_phase`` output into its
+turnaround register at the east edge.
 
 Clock trees
 -----------
@@ -224,36 +223,35 @@ of the slow corner.
 Clock      Sinks    SRAMs   Insertion,   Insertion,   Limit   Skew,       Skew,       Limit
                             slow (ns)    fast (ns)            slow (ns)   fast (ns)
 ========== ======== ======= ============ ============ ======= =========== =========== =======
-core_clk   32,696   12      2.905        1.314        3.0     0.466       0.255       0.6
-rclk0      425      0       1.588        0.637        2.7     0.402       0.131       0.5
-rclk1      425      0       1.427        0.583        2.7     0.395       0.149       0.5
-rclk2      425      0       1.568        0.624        2.7     0.339       0.109       0.5
-rclk3      425      0       1.593        0.651        2.7     0.315       0.112       0.5
-hclk       115      0       0.676        0.293                0.025       0.016
+core_clk   32,696   12      2.775        1.260        3.0     0.418       0.240       0.6
+rclk0      425      0       1.410        0.578        2.7     0.346       0.118       0.5
+rclk1      425      0       1.478        0.592        2.7     0.391       0.131       0.5
+rclk2      425      0       1.407        0.564        2.7     0.351       0.123       0.5
+rclk3      425      0       1.571        0.631        2.7     0.372       0.134       0.5
+hclk       115      0       0.713        0.312                0.019       0.020
 ========== ======== ======= ============ ============ ======= =========== =========== =======
 
 Every clock passes. Of the core clock's sinks, 4,536 lie at the top and
-28,160 in the eight channels. The top's sinks arrive from 2.439 ns (an
-address register in front of engine 0's replica SRAM) to 2.883 ns (a
-register of lane 1's receiver), so the earliest core sink is at the top, and
-the latest (2.905 ns) is a register of channel 4. The following table gives
-each channel's sinks at the slow corner.
+28,160 in the eight channels. The top's sinks arrive from 2.358 ns (the clock
+pin of engine 1's replica SRAM) to 2.775 ns (a register of lane 0's
+receiver), so both the earliest and the latest core sink are at the top. The
+following table gives each channel's sinks at the slow corner.
 
 ========== ================== ========== ==========================
 Channel    Arrival (ns)       Mean (ns)  Spread (ns)
 ========== ================== ========== ==========================
-0          2.715 to 2.874     2.814      0.159
-1          2.622 to 2.781     2.721      0.159
-2          2.690 to 2.849     2.789      0.159
-3          2.685 to 2.844     2.784      0.159
-4          2.746 to 2.905     2.845      0.159
-5          2.683 to 2.842     2.782      0.159
-6          2.676 to 2.835     2.775      0.159
-7          2.684 to 2.844     2.784      0.159
+0          2.619 to 2.735     2.680      0.116
+1          2.589 to 2.705     2.650      0.116
+2          2.636 to 2.752     2.697      0.116
+3          2.512 to 2.628     2.573      0.116
+4          2.639 to 2.755     2.700      0.116
+5          2.611 to 2.727     2.672      0.116
+6          2.600 to 2.715     2.661      0.116
+7          2.635 to 2.751     2.696      0.116
 ========== ================== ========== ==========================
 
-The channel means lie within 0.124 ns of each other at the slow corner and
-0.089 ns at the fast corner.
+The channel means lie within 0.127 ns of each other at the slow corner and
+0.090 ns at the fast corner.
 
 NCO to pin register stages
 --------------------------
@@ -284,24 +282,24 @@ clocking, section 9.12). The following table gives each level.
 =========== ============== ============== ============ ============ ======
 Level       Used (µm²)     Core (µm²)     Utilization  Limit        Result
 =========== ============== ============== ============ ============ ======
-channel     609,891.3      873,412.2      69.83%       at most 70%  pass
-top         991,869.2      2,074,682.9    47.81%       at most 48%  pass
-flat        5,870,999.8    9,257,616.7    63.42%       at least     pass
+channel     589,610.0      844,664.9      69.80%       at most 70%  pass
+top         983,938.5      2,085,710.9    47.18%       at most 48%  pass
+flat        5,700,818.2    9,036,953.0    63.08%       at least     pass
                                                        61.53%
 =========== ============== ============== ============ ============ ======
 
 The channel counts its cells and SRAM over its own core. The top counts its
 own cells and SRAMs over its core less the eight channel outlines. The flat
 figure counts every cell and SRAM of the block, each channel by its contents,
-over the top's core. The channel holds 27,950 standard cells (710 in the clock
-tree, 4,302 repair buffers and delay cells) and the top 41,750 (1,570 and
-14,679). The top's figure lies 0.19 points below its ceiling.
+over the top's core. The channel holds 25,262 standard cells (731 in the clock
+tree, 3,407 repair buffers and delay cells) and the top 40,497 (1,506 and
+14,089). The top's figure lies 0.82 points below its ceiling.
 
 Other checks
 ------------
 
 The following table gives the remaining checks of the assembled layout and of
-the hand-off views in run 18.
+the hand-off views in run 19.
 
 ================== ========================== ==========================================
 Check              Target                     Result
@@ -320,27 +318,26 @@ Equivalence        sign-off ``equiv``         pass at each level in the whole si
 Views              ``views-check``            pass, 149 of 149 items at the top and 152
                                               of 152 at the channel
 Channel            ``measure-channel``        pass, 148 of 148 items of the channel's
-                                              views check, utilization 69.83%
+                                              views check, utilization 69.80%
 ================== ========================== ==========================================
 
-The views check holds the top's Liberty models within 9.3 ps of the layout at
+The views check holds the top's Liberty models within 9.4 ps of the layout at
 every port in both modes and all three corners, and the channel's within
-17.4 ps of its binding mode and never more optimistic. Each delivered SPEF is
+17.8 ps of its binding mode and never more optimistic. Each delivered SPEF is
 one extraction of the routed DEF scaled by 1.12, 1.00 and 0.88 in
-capacitance. At the top that extraction reads 8.468 Mohm of wire resistance,
-as the final stage's does. At the channel it reads 4.675 Mohm where the
-channel flow's final SPEF reads 0.971 Mohm, because that file still takes the
+capacitance. At the top that extraction reads 8.703 Mohm of wire resistance,
+as the final stage's does. At the channel it reads 4.400 Mohm where the
+channel flow's final SPEF reads 0.935 Mohm, because that file still takes the
 platform's via resistance.
 
 ``make measure-channel`` reads the channel's views from the channel flow and
 times the layout on the flow's own extraction of each corner, from which the
 views were written, and not on the final SPEF. The channel's Liberty views
-are within 17.4 ps of the binding mode and never more optimistic.
+are within 17.8 ps of the binding mode and never more optimistic.
 
-The planted faults were last run on the layout of run 16, with run 16's
-sign-off extraction of both levels (``make measure-faults``, ``MEASURE FAULTS
-PASS``), and were not run on the layout of run 18. The following table gives
-the faults caught on the layout of run 16.
+The planted faults were run on the layout of run 19, with the same sign-off
+extraction of both levels (``make measure-faults``, ``MEASURE FAULTS PASS``).
+The following table gives the faults caught.
 
 =================== ========== =====================================================
 Check               Caught     Note
@@ -363,24 +360,24 @@ The simulations run without delays, so shift timing is left to sign-off.
 Comparison with earlier releases
 --------------------------------
 
-The following table compares the main figures of run 18 (release 2.1) with
-those of the four-channel layout of runs 07 and 08, on which release 1.1 was
-built, and with the first full pass and run 16 of release 2.0. Runs 07 and 08
-were measured with the flow's own extraction, the other columns with
+The following table compares the main figures of runs 18 and 19 (release 2.1)
+with those of the four-channel layout of runs 07 and 08, on which release 1.1
+was built, and with the first full pass and run 16 of release 2.0. Runs 07
+and 08 were measured with the flow's own extraction, the other columns with
 sign-off's.
 
-================================== ======================= ======================= ======================= =======================
-Figure                             Runs 07 and 08          First full pass,        Run 16, ``19f17e1``     Run 18, ``281c040``
+================================== ======================= ======================= ======================= ======================= =======================
+Figure                             Runs 07 and 08          First full pass,        Run 16, ``19f17e1``     Run 18, ``281c040``     Run 19
                                                            ``96bd110``
-================================== ======================= ======================= ======================= =======================
-Gray bus delay, worst bit          0.398 ns                0.388 ns                0.422 ns                0.425 ns
-Gray bus skew, worst bus           0.079 ns                0.040 ns                0.080 ns                0.078 ns
-Release latency from the pin       9.425 to 10.340 cycles  9.425 to 10.244 cycles  9.425 to 10.244 cycles  9.425 to 10.363 cycles
-Release latency spread             0.915 cycle             0.819 cycle             0.819 cycle             0.938 cycle
-``core_clk`` insertion, skew       2.142 ns, 0.451 ns      2.828 ns, 0.611 ns      2.690 ns, 0.426 ns      2.905 ns, 0.466 ns
-Lane clock insertion, worst        1.084 ns                1.707 ns                1.629 ns                1.593 ns
-Flat setup, hold (func)            not measured            +0.140 ns, +0.101 ns    +0.183 ns, +0.087 ns    -0.112 ns, +0.091 ns
-NCO to pin                         3 stages                3 stages                3 stages                3 stages
-Utilization, flat                  61.91%                  54.90%                  62.91%                  63.42%
-Die                                5.248 mm²               10.56 mm²               9.256 mm²               9.344 mm²
-================================== ======================= ======================= ======================= =======================
+================================== ======================= ======================= ======================= ======================= =======================
+Gray bus delay, worst bit          0.398 ns                0.388 ns                0.422 ns                0.425 ns                0.425 ns
+Gray bus skew, worst bus           0.079 ns                0.040 ns                0.080 ns                0.078 ns                0.080 ns
+Release latency from the pin       9.425 to 10.340 cycles  9.425 to 10.244 cycles  9.425 to 10.244 cycles  9.425 to 10.363 cycles  9.425 to 10.363 cycles
+Release latency spread             0.915 cycle             0.819 cycle             0.819 cycle             0.938 cycle             0.938 cycle
+``core_clk`` insertion, skew       2.142 ns, 0.451 ns      2.828 ns, 0.611 ns      2.690 ns, 0.426 ns      2.905 ns, 0.466 ns      2.775 ns, 0.418 ns
+Lane clock insertion, worst        1.084 ns                1.707 ns                1.629 ns                1.593 ns                1.571 ns
+Flat setup, hold (func)            not measured            +0.140 ns, +0.101 ns    +0.183 ns, +0.087 ns    -0.112 ns, +0.091 ns    +0.428 ns, +0.080 ns
+NCO to pin                         3 stages                3 stages                3 stages                3 stages                3 stages
+Utilization, flat                  61.91%                  54.90%                  62.91%                  63.42%                  63.08%
+Die                                5.248 mm²               10.56 mm²               9.256 mm²               9.344 mm²               9.124 mm²
+================================== ======================= ======================= ======================= ======================= =======================
