@@ -149,7 +149,8 @@ Gray buses          a synchronizer stage renamed, loads on pointer     missing b
 Release latency     release strobe of lane 0 or lane 3 held a cycle    a marker released apart from its group
 NCO to pin          a stage added at a pin register or taken out of    unequal count, count above the limit
                     channel 2
-Utilization         a channel filled to 64%                            channel utilization
+Utilization         an outline one channel pitch wider, a channel      flat, channel and top utilization
+                    filled to 72%, the top's contents filled to 64%
 Scan shift          a flop dropped from chain 5, from chain 20, and    the chain's length, and top chain 3 through
                     from chain 1 of a channel                          that channel chain
 Four-state          ``core_rst_n`` or ``hresetn`` never asserted       unknown outputs, lost transfers
