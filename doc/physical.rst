@@ -71,8 +71,8 @@ with the 423.36 µm band its height, so a wider channel costs the top more
 area but gives the top's own cells more room in the band. At 1.20:1 the
 channel of release 2.1 gives a die of 9.12 mm² at 1.98:1, and the top's
 contents fill 47.18% of its core outside the channels, within their ceiling
-of 48%. At 1.13:1 they filled 48.46%. The die adds 5.28 µm on the west and east sides and 7.56 µm on
-the north and south sides for pin access.
+of 48%. At 1.13:1 they filled 48.46%. The die adds 5.28 µm on the west and
+east sides and 7.56 µm on the north and south sides for pin access.
 
 The history SRAM (784.48 x 191.34 µm) stands on the north edge of the core,
 centred and unmirrored, with its pins facing south. Every signal pin of the
