@@ -22,17 +22,16 @@ the south edge. The block uses Metal1 to Metal5 for signals and Metal5 and
 TopMetal1 for its supply grid. TopMetal2 belongs to the chip, and nothing of
 the block is drawn on it.
 
-Release 2.1 is not signed off. In run 18 (commit ``281c040``, ``make signoff``
+Release 2.1 is signed off. In run 19 (commit ``666f257``, ``make signoff``
 from a clean checkout) the sign-off command gave SIGNOFF PASS for the channel
-and for the top, and the view checks passed on the same layout, but the flat
-timing of the assembled layout missed setup by 0.112 ns inside each channel
-and hold by 0.018 ns at ``scan_out[10]`` in mode ``shift``. No release run
-(``--release``) was made for release 2.1. These notes describe release 2.1.
+and for the top, and the project's measurements of the assembled layout and
+the view checks passed on the same layout. No release run (``--release``) was
+made for release 2.1. These notes describe release 2.1.
 Release 2.0 stays signed off at commit ``19f17e1``, whose notes give its own
 figures. The clocks, resets, port budgets and latencies are those of release
 1.1.
 
-Every figure of this chapter that comes from the layout is taken from run 18.
+Every figure of this chapter that comes from the layout is taken from run 19.
 The following table gives the steps of that run that the figures come from.
 
 =============== ==============================================================
@@ -427,7 +426,7 @@ register clock pin near the mean clock arrival, as the project's own
 constraints do, and is self-contained.
 
 ``make views-check`` reads every view back against the layout. In run 19 it
-passes 158 of 158 items at the top and 152 of 152 at the channel. The top's
+passes 149 of 149 items at the top and 152 of 152 at the channel. The top's
 Liberty models are within 9.4 ps of the layout at every port in both modes
 and all three corners, and the channel's within 17.8 ps of its
 binding mode and never more optimistic. The merged GDS holds all 8 channels

@@ -19,8 +19,8 @@ simulation in which the release latency repeats within one core cycle over
 20 resets with the lane clocks at +/-300 ppm and random phases. Both are given
 first, followed by the other measurements.
 
-Every figure of this chapter comes from run 19 (``make signoff`` from a
-clean checkout), in which the sign-off command passed both levels of release
+Every figure of this chapter comes from run 19 (commit ``666f257``, ``make
+signoff`` from a clean checkout), in which the sign-off command passed both levels of release
 2.1 and every measurement of this chapter passed. The run built the channel
 and the top from the committed files, signed off each level and measured the
 assembled layout with ``make measure-channel measure`` on sign-off's
@@ -367,7 +367,7 @@ and 08 were measured with the flow's own extraction, the other columns with
 sign-off's.
 
 ================================== ======================= ======================= ======================= ======================= =======================
-Figure                             Runs 07 and 08          First full pass,        Run 16, ``19f17e1``     Run 18, ``281c040``     Run 19
+Figure                             Runs 07 and 08          First full pass,        Run 16, ``19f17e1``     Run 18, ``281c040``     Run 19, ``666f257``
                                                            ``96bd110``
 ================================== ======================= ======================= ======================= ======================= =======================
 Gray bus delay, worst bit          0.398 ns                0.388 ns                0.422 ns                0.425 ns                0.425 ns

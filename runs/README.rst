@@ -60,7 +60,7 @@ No. Run                            Commit    Stage    WNS (ns)  TNS (ns)  Hold  
 08  release 1.0                    27824a7   final    +0.209    0         +0.042   0 real   0     5.25 mm2, 62%
 09  slip take ECO on run 08        af61dd8   ECO      +0.209    0         +0.042   n/a      0     5.25 mm2, 62%
 10  scan input buffers on run 08   23d66f7   ECO      +0.209    0         +0.042   n/a      0     5.25 mm2, 62%
-11  channel, first layout         adc4b03   final    +0.437    0         +0.124   0 real   0     1.00 mm2, 61%
+11  channel, first layout          adc4b03   final    +0.437    0         +0.124   0 real   0     1.00 mm2, 61%
 12  top, first full pass           3f6529d   final    -0.319    n/a       +0.052   5,972    0     10.53 mm2
 12  top, reset tree and slew limit 96bd110   final    +0.520    0         +0.124   6,265    0     10.56 mm2
 13  whole sign-off, both levels    96bd110   final    +0.520    0         +0.124   n/a      1,248 10.56 mm2
@@ -69,5 +69,5 @@ No. Run                            Commit    Stage    WNS (ns)  TNS (ns)  Hold  
 16  whole sign-off, clean checkout 19f17e1   final    +0.581    0         +0.107   0 real   0     9.26 mm2, 62.9%
 17  release 2.0                    19f17e1   final    +0.581    0         +0.107   0 real   0     9.26 mm2, 62.9%
 18  release 2.1, new layout        281c040   final    +0.386    0         +0.111   0 real   0     9.34 mm2, 63.4%
-19  release 2.1, kit's Liberty    666f257   final    +0.466    0         +0.080   0 real   0     9.12 mm2, 63.1%
+19  release 2.1, kit's Liberty     666f257   final    +0.466    0         +0.080   0 real   0     9.12 mm2, 63.1%
 === ============================== ========= ======== ========= ========= ======== ======== ===== ==============

@@ -18,24 +18,21 @@ register bus, both acquisition engines with their four SRAMs, the tap selects
 and the turnaround pin registers. The specification is in `doc/` (start at
 `doc/index.rst`), and chip integration starts at `doc/integration.rst`.
 
-![Routed layout of the top, run 18](doc/images/puku_rng_routed.png)
+![Routed layout of the top, run 19](doc/images/puku_rng_routed.png)
 
 ## State
 
-**Release 2.1 is not signed off.** It mends seven functional faults that
-testing release 2.0 at its ports found, and both levels were laid out again
-from the changed RTL (RTL freeze at `36cb456`). One `make signoff` from a
-clean checkout of commit `281c040` (run 18, `runs/18_release_2_1.rst`, 86
-minutes) gave SIGNOFF PASS for `puku_channel` (30 checks passed) and for
-`puku_rng` (31 passed, the `levels` check among them), and the hand-off views,
-the SRAM pin check and every measurement but one passed. The project's flat
-timing of the assembled layout fails: setup -0.112 ns in mode `func` at the
-slow corner on each channel's path from `u_corr.corr[55]` to
-`u_loop.mag_early_q[27]` (+0.277 ns when the channel is timed alone), and
-hold -0.018 ns at `scan_out[10]` in mode `shift` at the fast corner. The
-figures below come from run 18. Release 2.0 stays signed off at `19f17e1`,
-and releases 1.0 (`27824a7`) and 1.1 (`642c7f0`) stay buildable from their
-commits.
+**Release 2.1 is signed off at both levels.** It mends seven functional
+faults that testing release 2.0 at its ports found, and both levels were laid
+out again from the changed RTL (RTL freeze at `36cb456`). One `make signoff`
+from a clean checkout of commit `666f257` (run 19,
+`runs/19_kit_liberty.rst`, 99 minutes) gave SIGNOFF PASS for `puku_channel`
+(30 checks passed) and for `puku_rng` (31 passed, the `levels` check among
+them), and the project's measurements of the assembled layout, the flat
+timing among them, the hand-off views and the SRAM pin check passed. The
+figures below come from run 19. No `--release` run was made for release 2.1. Release 2.0
+stays signed off at `19f17e1`, and releases 1.0 (`27824a7`) and 1.1
+(`642c7f0`) stay buildable from their commits.
 
 Mended in release 2.1, each with a test that fails on release 2.0:
 
@@ -56,42 +53,44 @@ Mended in release 2.1, each with a test that fails on release 2.0:
   reset can at most cut the write in flight (`make sram-pins`, no simulation
   can show it).
 
-The channel is laid out at 1.13:1 in place of 1.23:1, so that the larger
-channel keeps the die within its goal and the top's own cells within their
-ceiling (Floorplan and clocking, section 9.2).
+Every step now reads the kit's own standard-cell Liberty: synthesis, both
+flows, the channel's views, the view check, the project's measurements and
+sign-off (a `[[corner]]` entry for each corner in both configurations). The
+flows and sign-off had read an older copy that ships with the flow's
+platform, which timed the channel's worst path 0.39 ns faster. That
+difference, not the hierarchy, was run 18's flat timing miss. To close on the
+kit's Liberty, synthesis runs at high effort, hold repair aims at 0.1 ns at
+both levels, and the channel's outline is derived with a growth of 12% at
+1.20:1 (Floorplan and clocking, section 9.2).
 
-Open (none stands in `signoff/pending`, because the sign-off command passes
-both levels):
-
-- Flat timing: the channel must keep about 0.4 ns of setup alone, which the
-  flat figure costs, and the scan output hold needs 18 ps more. A new layout
-  and a whole run are still to come.
-- The weaknesses listed below.
+Open: nothing stands in `signoff/pending`. The weaknesses below are known and
+not closed.
 
 ## Targets and results
 
-The following table gives the targets of release 2.1 against run 18 (commit
-`281c040`, `make signoff` from a clean checkout). Timing is sign-off's, with
-extracted parasitics, the 5% derate and the locked uncertainty.
+The following table gives the targets of release 2.1 against run 19 (commit
+`666f257`, `make signoff` from a clean checkout). Timing is sign-off's, with
+extracted parasitics, the 5% derate, the locked uncertainty and the kit's
+Liberty.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Sign-off, channel | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed | run 18 |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 31 passed | run 18 |
-| Cells at first synthesis | about 21,800 (channel), 26,000 (top) | 23,050 and 21,673 without buffers | run 18 derivation tables |
-| Outline | goal at most 997,000 µm² (channel), 9,360,000 µm² (top) | 897,867 µm² (1,002.24 x 895.86 µm), 9,344,360 µm² (4,189.92 x 2,230.20 µm, 1.88:1) | sign-off `goals`, run 18 |
-| Utilization | 62% of the outline | flat 63.42% (floor 61.53%), channel 69.83% (at most 70%), top 47.81% (at most 48%) | `make measure-utilization`, run 18 |
-| Setup, every clock, both modes | no negative slack | channel +0.277 ns, top +0.386 ns, **flat -0.112 ns** (56 endpoints) | sign-off `slack`, `make measure-flat-timing` |
-| Hold | no negative slack | channel +0.128 ns, top +0.111 ns, **flat -0.018 ns** (`scan_out[10]`, shift) | as above |
-| Core clock insertion and skew, flat | 3.0 ns and 0.6 ns | 2.905 ns and 0.466 ns slow, 1.314 ns and 0.255 ns fast | `make measure-clock-tree` |
-| Lane clock insertion and skew | 2.7 ns and 0.5 ns | 1.427 to 1.593 ns and 0.315 to 0.402 ns slow | `make measure-clock-tree` |
-| Gray pointer bus delay and skew | 6.0 ns and 1.0 ns | 0.425 ns and 0.078 ns slow, 0.170 ns and 0.026 ns fast | `make measure-gray-bus` |
+| Sign-off, channel | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed | run 19 |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 31 passed | run 19 |
+| Cells at first synthesis | about 21,800 (channel), 26,000 (top) | 21,120 and 21,130 without buffers | run 19 derivation tables |
+| Outline | goal at most 997,000 µm² (channel), 9,360,000 µm² (top) | 868,905 µm² (1,017.12 x 854.28 µm), 9,123,718 µm² (4,249.44 x 2,147.04 µm, 1.98:1) | sign-off `goals`, run 19 |
+| Utilization | 62% of the outline | flat 63.08% (floor 61.53%), channel 69.80% (at most 70%), top 47.18% (at most 48%) | `make measure-utilization`, run 19 |
+| Setup, every clock, both modes | no negative slack | channel +0.743 ns, top +0.466 ns, flat +0.428 ns | sign-off `slack`, `make measure-flat-timing` |
+| Hold | no negative slack | channel +0.094 ns, top +0.080 ns, flat +0.080 ns | as above |
+| Core clock insertion and skew, flat | 3.0 ns and 0.6 ns | 2.775 ns and 0.418 ns slow, 1.260 ns and 0.240 ns fast | `make measure-clock-tree` |
+| Lane clock insertion and skew | 2.7 ns and 0.5 ns | 1.407 to 1.571 ns and 0.346 to 0.391 ns slow | `make measure-clock-tree` |
+| Gray pointer bus delay and skew | 6.0 ns and 1.0 ns | 0.425 ns and 0.080 ns slow, 0.167 ns and 0.019 ns fast | `make measure-gray-bus` |
 | Latest marker at its pin to release | at most 24 cycles, spread within one | 9.425 to 10.363 cycles over 20 resets on the routed netlists | `make measure-latency` |
 | Carrier NCO to `ta_*` pin | at most 5 stages, equal per channel | 3 on every bit of every channel | `make measure-ta-latency` |
-| Static IR drop | 1.0% (channel), 2.0% (top) | 0.066% and 0.052%; 0.071% and 0.076% (estimate, typical-corner activity) | sign-off `ir` |
-| Power | | 68.86 mW on the workload, 6.12 mW a channel (estimate, typical corner) | sign-off `power` |
+| Static IR drop | 1.0% (channel), 2.0% (top) | 0.066% and 0.059%; 0.071% and 0.091% (estimate, typical-corner activity) | sign-off `ir` |
+| Power | | 71.61 mW on the workload, 6.49 mW a channel (estimate, typical corner) | sign-off `power` |
 | Slew, capacitance, fanout | Liberty and SDC limits | clean at both levels | sign-off `electrical` |
-| DRC, LVS, antennas, routing | clean | clean at both levels | sign-off, run 18 |
+| DRC, LVS, antennas, routing | clean | clean at both levels | sign-off, run 19 |
 | Equivalence | proved | both levels | sign-off `equiv` |
 | Mutants | 85% of 30, 70% of 20 | top 96.7% and 75%, channel 90% and 90% | sign-off `mutants` |
 | Coverage | 90% of lines and branches | top 98.59% and 96.77%, channel 98.58% and 96.62% | sign-off `coverage` |
@@ -100,7 +99,8 @@ extracted parasitics, the 5% derate and the locked uncertainty.
 | Scan | every chain shifts | 21 chains, longest 2,043 flops | `make measure-scan-shift` |
 | SRAM address and data registers | no asynchronous reset | none on 12 macros, planted reset caught | `make sram-pins sram-pins-faults` |
 | Hand-off views | every view read back | pass at both levels, every corner and mode | `make views views-check` |
-| CI | well inside 180 minutes, aim 30 | 17 of 17 steps in 27.1 minutes | `.ci/run` on a clean clone of `ab98db2` with an empty HOME |
+| Planted faults of the measurements | every fault caught | every fault caught on this layout | `make measure-faults` |
+| CI | well inside 180 minutes, aim 30 | 17 of 17 steps in 27.6 minutes | `.ci/run` on a clean clone of `6cbc82e` with an empty HOME |
 
 ## Open weaknesses
 
@@ -115,7 +115,9 @@ These are known and not closed.
   running channel, since the outage rule leaves no quiet gap long enough. The
   bench tests the replacement of a pending slip only on a stopped channel.
 - The shorter bench runs leave out what the verification chapter lists
-  (R21), and the model run's least window margin is 2 samples.
+  (R21), and the model run's least window margin is 2 samples. The twelve
+  runs took 60 s and 61 s inside the whole runs of run 19, against the 32 s
+  aim.
 - The RTL bench starts from zeros; random start states are simulated only in
   the sign-off command's gate simulations.
 - Six mutants of the top and five of the channel level survive without a
@@ -126,6 +128,12 @@ These are known and not closed.
 - The channel flow still reads the platform's via resistance (2 ohm a cut)
   in its repair estimates and final SPEF, while its views and the top flow
   use the technology's 20 ohm; its timing passes on sign-off's extraction.
+- The flows keep the platform's LEF files of the cells and the technology,
+  which differ from the kit's. The difference was not traced; the cells' GDS
+  files are the same.
+- The channel's contents fill 69.80% of its core against the 70% ceiling, and
+  the top's 47.18% against 48%, so a larger repair on either level needs a
+  new outline.
 - Gray buses are measured in mode `func` only, and the release latency
   simulation has no cell or wire delays.
 - DRC is run without the density rules.
