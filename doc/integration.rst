@@ -25,8 +25,8 @@ the block is drawn on it.
 Release 2.1 is signed off. In run 19 (commit ``666f257``, ``make signoff``
 from a clean checkout) the sign-off command gave SIGNOFF PASS for the channel
 and for the top, and the project's measurements of the assembled layout and
-the view checks passed on the same layout. No release run (``--release``) was
-made for release 2.1. These notes describe release 2.1.
+the view checks passed on the same layout. The release runs of both levels
+(``--release``) passed in the same checkout. These notes describe release 2.1.
 Release 2.0 stays signed off at commit ``19f17e1``, whose notes give its own
 figures. The clocks, resets, port budgets and latencies are those of release
 1.1.

@@ -20,12 +20,12 @@ simulation in which the release latency repeats within one core cycle over
 first, followed by the other measurements.
 
 Every figure of this chapter comes from run 19 (commit ``666f257``, ``make
-signoff`` from a clean checkout), in which the sign-off command passed both levels of release
-2.1 and every measurement of this chapter passed. The run built the channel
-and the top from the committed files, signed off each level and measured the
-assembled layout with ``make measure-channel measure`` on sign-off's
-extraction of each level. No release run was made for release 2.1. The
-following table gives the inputs.
+signoff`` from a clean checkout), in which the sign-off command passed both
+levels of release 2.1 and every measurement of this chapter passed. The run
+built the channel and the top from the committed files, signed off each level
+and measured the assembled layout with ``make measure-channel measure`` on
+sign-off's extraction of each level. The release runs of both levels passed
+in the same checkout. The following table gives the inputs.
 
 ================ ==============================================================
 Input            Source

@@ -184,9 +184,12 @@ routing ends with no violation.
 Not run or not checked
 ----------------------
 
-No ``--release`` run was made for release 2.1. CI passed 17 of 17 steps in
-1,657 s on a clean clone of ``6cbc82e`` with an empty ``HOME``; later commits
-change only documents and the record. The platform's LEF files, which the
+In the same checkout, ``signoff run signoff/puku_channel.toml --release`` and
+``signoff run signoff/puku_rng.toml --release``, each with its own ``--out``
+and side by side, gave SIGNOFF PASS (30 and 31 passed, the record compared)
+in 3,775 s and 4,125 s. CI passed 17 of 17 steps in 1,657 s on a clean clone
+of ``6cbc82e`` with an empty ``HOME``, and later commits change only documents
+and the record. The platform's LEF files, which the
 flows and sign-off still read, differ from the kit's, and the difference was
 not traced. The channel's repair still estimates wires with the platform's
 via resistance. The channel's contents fill 69.80% of its core and the top's
